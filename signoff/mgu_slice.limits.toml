@@ -1,0 +1,26 @@
+# Merge-and-gather slice: the hardened partition, placed eight times in the unit
+kind = "block"
+kit = "asap7"
+cells = 52000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw = { fakeram_256x64 = 2.5, fakeregfile_64x64 = 1.2 }
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 0.8889
+uncertainty_ns = [0.008, 0.0267]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
