@@ -1,0 +1,192 @@
+Design review
+=============
+
+The architecture plan was reviewed before any design work by reviewers
+who had no part in it and were given only the requirements and the plan.
+They worked concrete cases through it, recomputed its budgets and kept
+only the faults that they could show with a failing case. The plan was
+then fixed. Faults R1 to R10 come from that review. Faults S1 to S5 come
+from a second review of the fixed plan, also made by reading it.
+
+Each fault is covered by a bench run (named by its ``+test`` plusarg), a
+protocol model or a flow run. The status column says whether the covering
+test has been run and what it gave. A fault is closed only when every
+covering test in its row has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - Status
+   * - R1
+     - With full word credits, two beats for one list (slice 3, list 2)
+       arrive on consecutive cycles. The list buffer writes one word a
+       cycle, so the second beat overwrites the first after one word. A
+       partial beat cannot mark an empty half word or the list end.
+     - serious
+     - One beat register per list. The distributor sends a list at most
+       one beat every four cycles. The slice writes only packed words and
+       keeps the end pointer and odd flag of each list in registers.
+       Credits count words.
+     - ``edges``, and the overrun assertion on every list buffer
+     - planned
+   * - R2
+     - A union of list 0 (rows 0 to 199) and list 1 (rows 200 to 399), each
+       sent whole, stops after 16 beats when list 0 runs out of credit. Its
+       next beat blocks the shared stream and list 1 never arrives. Ordering
+       beats by their first position also hangs.
+     - serious
+     - The producer's beat order is part of the interface. A merge node
+       treats an empty list that has not ended as holding only positions
+       above its last consumed one, so it keeps advancing its other input.
+       Sending lists whole is a protocol violation that is expected to
+       hang.
+     - ``edges``, ``mix``
+     - planned
+   * - R3
+     - Half 0 holds segment 0 and no slice has a request outstanding for
+       it, so it is refilled with segment 2 while slice 3 still has
+       positions in segment 0 to come. Because status takes about three
+       cycles across the spine, a survivor issued on a stale valid bit can
+       also read a half that fill has begun to overwrite.
+     - serious
+     - Each slice reports the lowest segment it can still request, or
+       done. A half is released only when every slice is past its segment.
+       The valid bit is cleared, and fill is taken only after every slice
+       acknowledges the cleared bit with nothing in flight.
+     - Page-ownership Murphi model, ``pages``
+     - planned
+   * - R4
+     - With the result registers about 900 um from slice 0, a low
+       ``res_tready`` takes about five cycles to stop the reorder buffer,
+       and about seven rows a lane are already on their way. The plan held
+       two, and ``lane_`` had no flow control.
+     - serious
+     - Lane credits from the result assembly to each slice, with lane
+       buffering sized to the credit loop. Its flops are counted in the
+       top's size.
+     - ``stalls``
+     - planned
+   * - R5
+     - With one allocator slot a source, the credit loop of 8 or 9 cycles
+       just meets the demand of one request every 8 cycles from each pair.
+       A lost arbitration is never made up, and at a 9-cycle loop the unit
+       gives 7.1 rows a cycle. The response side has the same loop.
+     - serious
+     - Slots a source are sized from the measured credit loop so that each
+       pair has at least 1.25 times the evenly banked demand (two slots
+       at an 8 or 9 cycle loop), on both crossbars.
+     - ``workload``, ``random_banks``
+     - planned
+   * - R6
+     - A response queue written in cycle 7 loads ``rsp_`` in cycle 8 at the
+       earliest, so the reorder-buffer write fell in cycle 14 and the round
+       trip took 15 cycles against a budget of 14.
+     - serious
+     - SRAM data are written through to ``rsp_`` when the destination's
+       queue is empty and holds a credit. Spine stages are spaced from the
+       wire delay. The trip is 13 cycles for the worst pair.
+     - ``latency``, and SS timing of the write-through path at placement
+     - planned
+   * - R7
+     - The registers of the plan (one beside every slice port, allocator
+       slots, skids, spine stages and credit counters) come to about 14,400
+       flops before any select, repeater or clock cell, far over the top's
+       estimate of 16,000 cells.
+     - serious
+     - Spine stages serve as the port registers, and the ``lin_`` and
+       ``fill_`` buses are shared. The specification derives the top's
+       planned size from its registers, the first synthesis corrects it,
+       and the 15% ECO allowance is taken from the placed count.
+     - Trial synthesis of ``mgu_top``, with counts by unit in its run
+       record
+     - planned
+   * - R8
+     - An outline of 180 by 85 um holds 7,956 um2 at 52%. The macros take
+       3,979 um2, which leaves 0.153 um2 a cell for 26,000 cells, while the
+       queue and store flops alone take about 2,650 um2.
+     - serious
+     - The outline is derived from the first synthesis, and the far-pair
+       distance and the spine stages are recomputed from it.
+     - Slice utilization check after global placement
+     - planned
+   * - R9
+     - With a toggle handshake, a core reset alone after one write makes
+       the core take the held data again. After two writes it leaves the
+       defaults while AHB readback shows the written value. A fabric reset
+       alone drops held data in mid-query.
+     - serious
+     - Both ends of each handshake reset while either reset is asserted.
+       The register file is sent again after a core reset and a status bit
+       shows when it is current. A write to a core register during a core
+       reset answers ERROR.
+     - ``ahb``, ``reset_core``, ``reset_fabric``
+     - planned
+   * - R10
+     - ``rst_core_n`` falls before edge 1, but ``list_tready`` is a
+       synchronous-reset flop one stage after the synchronizer, so beats
+       are taken at edges 1 and 2. With the clock stopped in reset the
+       ready and valid outputs hold any value.
+     - serious
+     - ``list_tready``, ``fill_tready``, ``res_tvalid`` and the AHB response
+       are gated by a local reset synchronizer output that asserts
+       asynchronously, timed as recovery and removal.
+     - Four-state Icarus run with clocks stopped and resets low,
+       ``reset_core``, ``reset_fabric``, ``reset_both``
+     - planned
+   * - S1
+     - An intersecting leaf that finds no match for a long stretch emits
+       nothing. Under the old rule the root cannot advance its other input
+       past an empty input, so it hangs.
+     - serious
+     - Each node publishes a progress bound, and an empty input that has
+       not ended counts as a virtual entry at that bound.
+     - ``review``
+     - planned
+   * - S2
+     - The one-segment rule between slices was applied to the positions
+       of the new beat. A sparse list whose next position lies several
+       segments ahead then has no legal next beat, and the unit hangs.
+     - serious
+     - The rule is applied to the last position of the list's previous
+       beat.
+     - ``review``, Murphi message model
+     - planned
+   * - S3
+     - Bank grants did not reserve room in the response queues, so many
+       sources granted at one bank for one slow destination overflow that
+       destination's queue.
+     - serious
+     - A bank allocator grants only with a response-queue credit for the
+       destination, and the credit returns when the response leaves the
+       queue.
+     - ``review``
+     - planned
+   * - S4
+     - Rows waiting in the reorder buffer under a long ``res_tready`` stall
+       leave after their half has been released and refilled, and their
+       position is rebuilt with the later segment's number.
+     - serious
+     - A row counts as in flight for its half until it has left on
+       ``lane_``.
+     - ``review``
+     - planned
+   * - S5
+     - When the last row of a query has already left, no beat remains to
+       carry ``res_tlast``. A query with no match has no beat at all.
+     - serious
+     - One final beat with ``res_tlast`` set and ``res_tkeep`` clear, sent
+       after every slice is done and every lane is empty.
+     - ``review``
+     - planned
+
+The first review showed no fault in the ECO pin move, the 50% list-input
+budget, the merge loop (about 0.5 ns), the path from SRAM to response
+queue (about 0.45 ns), the pin counts of both levels, the spine's track
+supply (about 1,600 long wires against about 5,000 M4 and M6 tracks) or
+the split of the IR-drop limit.

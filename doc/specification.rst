@@ -1,0 +1,816 @@
+Merge-and-gather unit specification
+===================================
+
+The merge-and-gather unit merges sorted lists of 32-bit row positions and
+gathers one 64-bit payload row for each position that survives the merge.
+It is built in the ASAP7 kit at 1.125 GHz as two levels. The slice
+``mgu_slice`` is a hardened partition placed eight times (``u_slice_0`` to
+``u_slice_7``). Each slice merges the lists of one row range and holds
+one page bank of the table segment. The top ``mgu_top`` holds the
+crossbars that carry each gather request to the bank that owns the row
+and the payload back, the stream ports and the register file.
+
+The ports, the protocols and the registers are given in *Interface of the
+merge-and-gather unit*, and this page does not repeat them.
+
+Function and addressing
+-----------------------
+
+A query sends four lists to each slice. In each slice, leaf A merges
+lists 0 and 1, leaf B merges lists 2 and 3, and the root merges the
+outputs of A and B. Each of the three nodes intersects or unions, as set
+by ``QUERY_OP`` at the start of the query. Every position that leaves the
+root becomes a gather request, and its payload row leaves on the result
+lane of that slice in position order.
+
+A table segment is 4096 rows, and position ``p`` lies in segment
+``p[31:12]``. Slice ``s`` merges the positions with ``p[11:9] == s``, and the
+producer splits each list by slice. The row itself is held by the bank of
+slice ``p[2:0]``, at entry ``p[11:3]`` of half ``p[12]``. Even segments
+therefore use half 0 and odd segments half 1. Each half is two
+``fakeram_256x64`` macros selected by ``p[11]``. A request carries
+``p[12:3]`` and a tag, and no other position bits cross the strip.
+
+Because the low three bits pick the bank, eight consecutive positions of
+one slice fall in eight different banks. This spreading is what lets a
+dense workload reach every bank evenly.
+
+Slice pipeline
+--------------
+
+Each slice port is registered inside the slice. On the top side, the
+path from a slice pin holds only wire and buffers up to the nearest spine
+register, and the partition budgets follow from placed wire lengths (see
+`Timing budgets and modes`_).
+
+List input
+~~~~~~~~~~
+
+A beat on ``lin_`` is taken when ``lin_slice`` equals ``slice_id``, and is
+loaded into the beat register of its list. The four lists have one beat
+register each. From there the beat is written into the list buffer as
+packed 64-bit words of two positions, one word a cycle, and a full beat
+takes four cycles. The list distributor therefore sends a list at most
+one beat every four cycles, and eight positions a cycle need beats spread
+over at least four lists.
+
+The list buffer is a ``fakeregfile_64x64`` behind the wrapper
+``mgu_ram_1r1w_64x64``, used as a circular FIFO of 64 words (128
+positions). The end pointer, the odd-position flag of a half-full last
+word and the ended flag of each list are registers. Only packed words are
+written. A beat of zero positions with ``lin_last`` set just ends the list.
+Each word that leaf A or B reads out is returned as one pulse on
+``lcr_word``, and the distributor spends one credit for each word that a
+beat will fill. An assertion on each list buffer fires if a write would
+overrun a word that has not been read.
+
+Merge tree
+~~~~~~~~~~
+
+Each node (``mgu_merge_node``) takes two ascending streams with an end
+flag and emits at most one position a cycle. Union emits each position
+found in either input, once if it is in both. Intersection emits the
+positions found in both. An intersecting node still drains the other input to its end, to
+free list credits and to reach done.
+
+The compare-and-advance loop is one cycle and is the hardest path of the
+slice, at about 0.5 ns at SS. The loop holds only the two head registers,
+one 32-bit compare and the select of the next heads from registered next
+entries, which are fetched ahead. No SRAM read, FIFO pointer decode or
+downstream ready may enter the loop. The downstream ready is registered,
+and a two-entry skid register between nodes absorbs a stall.
+
+Every node also publishes a registered progress bound B, which means that
+every later output of the node is above B. For a list input the bound is
+its last consumed position. An input that is empty but has not ended is
+treated as if its head were a virtual entry at the bound of its source.
+That entry is compared but not emitted.
+
+* In intersection, an entry of the other input at or below the bound is
+  discarded. An intersecting leaf that discards for a long stretch
+  therefore still lets the root advance its other input.
+* In union, an entry of the other input is emitted only if it lies at or
+  below the bound.
+* An ended input counts as holding only positions above any 32-bit
+  value.
+
+The output bound of an intersecting node is the larger of its input
+bounds, and that of a union node the smaller. A consumer uses its
+producer's bound only while the skid register between them is empty,
+because an entry waiting in the skid can lie at or below the bound. A
+node's output ends when both inputs have ended and been drained.
+
+Request queue
+~~~~~~~~~~~~~
+
+Each root output must first find its segment resident. Segment
+``p[31:12]`` must equal the segment number of half ``p[12]`` on
+``cfg_half_seg``, with that half's valid bit set. Otherwise the position
+waits, and all later positions wait behind it.
+
+A resident position takes the next of 64 tags, in order. Its low bits
+(``p[12]`` and ``p[8:0]``) are written into a store indexed by the tag.
+``p[11:9]`` is the slice index and ``p[31:12]`` comes back from the half's
+segment number when the row leaves. The crossbars carry no position.
+The request ``{p[12:3], tag}`` then enters one of eight virtual output
+queues, one for each bank, of ``QUEUE_DEPTH`` entries. One request a cycle
+leaves on ``req_``, chosen round-robin among the queues that hold a credit
+for their bank. Each bank gives ``REQ_SLOTS`` credits, one back for each
+pulse on ``req_credit``. A tag is free again when its row has left on
+``lane_``.
+
+The slice counts the requests in flight for each half. A request counts
+from its tag allocation until its row has left on ``lane_``, because the
+row's position is rebuilt from the half's segment number at that moment.
+The status outputs are as follows.
+
+* ``sts_low_seg`` is the segment of the oldest position that has not
+  passed the residency check, or else the segment of the root's bound. It
+  does not decrease within a query and is 0 after reset and after
+  ``cfg_restart``.
+* ``sts_half_idle[h]`` is set when the slice's registered copy of half h's
+  valid bit is clear and its in-flight count for half h is zero.
+* ``sts_done`` is set when all four lists have ended, the tree is drained,
+  no tag is in use and every row has left on ``lane_``.
+
+Page bank
+~~~~~~~~~
+
+Requests for this slice's bank arrive on ``bank_`` into the bank input
+register. One read a cycle goes to the addressed half (``bank_addr[9]``),
+macro (``bank_addr[8]``) and entry (``bank_addr[7:0]``). Page fill writes
+the other half over ``fill_`` with the same addressing, one 64-bit word a
+cycle. A read and a fill do not meet on one macro, because fill is taken
+into a half only when no slice can request it. An assertion checks this.
+
+The read data are written straight from the SRAM outputs into eight
+response queues of ``QUEUE_DEPTH`` entries ``{tag, data}``, one for each
+destination slice. When the destination's queue is empty and holds a
+credit, the data pass straight through into the ``rsp_`` register in the
+same cycle (write-through). That path takes about 430 ps at SS with
+derates. One response a cycle leaves on ``rsp_``, round-robin among the
+queues that hold a credit. Each destination gives ``RSP_SLOTS`` credits,
+one back for each pulse on ``rsp_credit``.
+
+A response queue cannot overflow, because the bank's allocator in the top
+grants a request only while it holds a credit for that destination's
+queue at this bank (see `Request and response crossbars`_). An assertion
+checks it in the slice.
+
+Reorder buffer
+~~~~~~~~~~~~~~
+
+Returning responses on ``ret_`` are always taken. They are written by tag
+into a ``fakeregfile_64x64`` behind ``mgu_ram_1r1w_64x64``, with a valid
+flop for each tag. Rows leave in tag order, one a cycle, on ``lane_``.
+``lane_pos`` is rebuilt from the tag store, the slice index and the
+segment number of the row's half. Each row spends one of ``LANE_CREDITS``
+credits, and one returns with each pulse on ``lane_credit``. A reorder
+buffer takes any return, because its tag was reserved when the request
+was made. The response path therefore always drains.
+
+Top
+---
+
+No combinational path runs from one top port to another, and every top
+port is registered. ``list_tready``, ``fill_tready``, ``res_tvalid`` and
+the AHB response are also gated by a local reset synchronizer output that
+asserts asynchronously. A port therefore accepts or offers no transfer
+while the logic behind it is in reset, even with its clock stopped.
+
+List distributor
+~~~~~~~~~~~~~~~~
+
+The ``list_`` pins feed a skid register, and ``list_tready`` comes from a
+register and does not depend on ``list_tvalid`` or ``list_tdest``. For each
+of the 32 lists the distributor keeps a word-credit counter (``LIST_WORDS``
+at reset), a four-cycle busy count and an ended flag. A beat of n
+positions costs ceil(n/2) words. The stream is taken in order. A head beat
+whose list is busy or short of credit holds all beats behind it.
+The producer's beat order in the interface document keeps this from
+deadlocking. An accepted beat is sent as one registered broadcast along
+the north channel to all eight ``lin_`` ports, with ``lin_count`` taken
+from ``list_tkeep``.
+
+Request and response crossbars
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The request crossbar carries each slice's ``req_`` through two spine
+register stages to eight bank allocators. Allocator b is placed beside
+slice b and holds ``REQ_SLOTS`` slots for each source. It grants one
+request a cycle, round-robin among the sources. The grant is registered
+and drives ``bank_`` of slice b. A freed slot returns a credit to the
+source on ``req_credit[b]``. Because sources spend credits for slots, no
+ready signal crosses the strip within one cycle.
+
+A grant also needs a response-queue credit. Allocator b holds
+``QUEUE_DEPTH`` credits for each destination, spends one with each grant
+for that destination, and gets it back when bank b's slice sends the
+response on ``rsp_`` with ``rsp_dest`` equal to that destination. A bank
+that keeps receiving requests for one slow destination therefore stops
+granting them before that destination's response queue is full.
+
+The response crossbar has the same structure in the other direction.
+Each slice's ``rsp_`` passes two spine stages to eight destination
+allocators with ``RSP_SLOTS`` slots for each source bank. The registered
+grant drives ``ret_`` of the destination slice, and freed slots return on
+``rsp_credit``.
+
+The slots are sized from the credit loop. From a slot's grant to the
+credit reaching the source and a new request filling the slot takes 8 or
+9 cycles. The evenly banked workload sends one request every 8 cycles
+from each source to each bank. The capacity of a pair must be at least
+1.25 times that demand so that a lost arbitration can be made up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slots a source
+     - Capacity at a 9-cycle loop
+     - Against the demand of 1/8 a cycle
+   * - 1
+     - 1/9 = 0.111 a cycle
+     - 0.89 times, so the unit runs at 8 x 8/9 = 7.1 rows a cycle
+   * - 2 (``REQ_SLOTS``, ``RSP_SLOTS``)
+     - 2/9 = 0.222 a cycle
+     - 1.78 times
+
+Page-fill distributor
+~~~~~~~~~~~~~~~~~~~~~
+
+The ``fill_`` pins in the western third of the south edge feed a skid
+register. The distributor takes the segment number S from ``fill_tuser``
+on the first beat, counts 1,024 beats itself and sets FILL_ERROR when
+``fill_tlast`` does not fall on beat 1023. Beat k holds rows 4k to 4k+3,
+which lie in banks 0 to 3 when k is even and in banks 4 to 7 when k is
+odd. Slices b and b+4 (b from 0 to 3) are therefore wired to the same 64-bit field of one
+shared 256-bit bus, with ``fill_valid`` qualified by the parity of k and
+``fill_addr = {S[0], k[9:1]}`` common to all. The bus has two register
+stages along the spine.
+
+Page ownership
+~~~~~~~~~~~~~~
+
+The top keeps a segment number and a valid bit for each half and
+broadcasts them, registered, on ``cfg_half_valid`` and ``cfg_half_seg``. A
+half that holds segment S passes through these steps before it takes
+another segment.
+
+#. Each slice reports ``sts_low_seg`` and ``sts_done`` through the spine.
+#. The page owner releases the half when every slice is done or reports
+   a low segment above S. It clears the valid bit.
+#. Each slice sees the cleared bit, drains every request and row it
+   holds for the half, and then sets ``sts_half_idle`` for it.
+#. When every slice reports the half idle, ``fill_tready`` may rise for a
+   segment of that half's parity.
+#. After the last word of the new segment is written into the banks, the
+   half becomes valid with the new segment number.
+
+At the end of a query both halves are cleared. A slice's three status
+outputs reach the page owner through the same stages. The owner
+therefore cannot act on an idle report that is older than the
+low-segment report behind the release. *Protocol models* gives what the
+Murphi models of this protocol check, what they leave out and the
+decisions they forced.
+
+Result assembly and the final beat
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice's ``lane_`` passes one spine stage into a lane buffer of
+``LANE_CREDITS`` entries of 96 bits. Each entry popped returns one pulse on
+``lane_credit``. The buffers feed the result register bank and a skid
+register at the ``res_`` port. A beat leaves whenever any lane holds a row,
+with ``res_tkeep`` marking the lanes. Eight rows a cycle leave while
+``res_tready`` is high.
+
+The lane credit loop (the ``lane_`` register, the spine stage, the buffer,
+and the credit's way back) is about six cycles. Eight credits cover it,
+so full rate holds with ``res_tready`` high. When ``res_tready`` is low,
+each slice stops once its credits are spent, and no row is lost.
+
+The top holds each slice's ``sts_done`` for at least as many stages as
+the lane path, to avoid done overtaking the slice's last row. A query
+ends when every slice is done, every lane buffer and the result registers
+are empty and every list has ended. The top then queues one final beat
+with ``res_tlast`` set and ``res_tkeep`` clear, clears both halves, pulses
+``cfg_restart`` to the slices, clears the ended flags of the lists and
+counts the query in ``QUERY_COUNT``.
+
+Register file and handshakes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AHB-Lite slave runs on ``clk_fabric`` at the west end of the spine.
+``QUERY_OP`` reaches the core through a toggle handshake with held data,
+and the status fields return the same way. Both ends of each handshake
+are reset while either reset is asserted, because each domain takes a
+synchronized copy of the other domain's reset. After a core reset the
+register file sends ``QUERY_OP`` again, and CFG_CURRENT rises once the
+core's copy equals it. A write to ``QUERY_OP`` while the fabric sees the
+core in reset ends with an ERROR response.
+
+Resets
+~~~~~~
+
+``rst_core_n`` and ``rst_fabric_n`` are asynchronous at the top and enter
+reset synchronizers placed with the register file. A synchronizer asserts
+at once and releases after two cycles of its own clock, and
+``test_mode`` bypasses it. The slices' ``rst_core_n`` is synchronous and is
+fed through registered stages from the core synchronizer. Every other
+register uses a synchronous reset.
+
+What a reset of one domain alone does, and the minimum length of each
+reset, are as given in *Interface of the merge-and-gather unit*, section
+Resets.
+
+Gather round trip
+-----------------
+
+The gather round trip runs from a request in a slice's ``req_`` register
+to its payload being written into the same slice's reorder buffer. Its
+budget is 14 core cycles without contention. Every pair of slice and bank
+passes the same stages, and the count does not depend on distance. The
+worst pair is slice 0 and bank 7, whose centres are 7 x 200 = 1,400 um
+apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Level
+   * - 0
+     - Request in the slice's ``req_`` register
+     - slice
+   * - 1, 2
+     - Spine registers
+     - top
+   * - 3
+     - Allocator slot beside the bank's slice
+     - top
+   * - 4
+     - Grant, request in the top register that drives ``bank_``
+     - top
+   * - 5
+     - Bank input register
+     - slice
+   * - 6
+     - SRAM captures the address, data out
+     - slice
+   * - 7
+     - Data written through into the ``rsp_`` register
+     - slice
+   * - 8, 9
+     - Spine registers
+     - top
+   * - 10
+     - Allocator slot beside the destination slice
+     - top
+   * - 11
+     - Grant, response in the top register that drives ``ret_``
+     - top
+   * - 12
+     - Return input register
+     - slice
+   * - 13
+     - Reorder-buffer write
+     - slice
+
+The round trip is 13 cycles for each pair, one under the budget. Without
+write-through the response would load ``rsp_`` one cycle after the queue
+write, and the trip would take 15 cycles.
+
+Spine stages are spaced from the wire delay measured at placement, not
+from a fixed length. Buffered M6 at SS costs about 55 ps for each 100 um.
+A stage of 1,000 um then holds 550 ps of wire. Of the 888.9 ps period,
+26.7 ps go to uncertainty and about 60 ps to the clock-to-output and
+setup of the flops, and the 5% derate takes about 40 ps of the rest. That
+leaves about 210 ps for the logic at both ends and the clock skew, so
+1,000 um is the longest stage. The worst pair covers 1,400 um in three
+hops (about 470 um each), plus the short runs between the slice pins and
+the spine.
+
+The bench cannot see ``req_``, so the ``latency`` run measures each pair in
+an idle unit from the list beat's handshake to the row's result beat. Its
+bound is the gather budget of 14 cycles plus the fixed stages of the list
+path and of the result path, which are **TBD from the RTL stage counts**
+(the top and slice RTL give them, and the ``latency`` run prints the
+measured figure of each pair).
+
+Throughput
+----------
+
+Within resident segments, the evenly banked workload runs at 8 input
+positions and 8 gathered rows a cycle. Each slice merges one position a
+cycle, each bank reads one row a cycle, and each lane sends one row a
+cycle. Page fill brings 256 bits, or 4 rows, a cycle, and a segment takes
+1,024 cycles to fill. Over many segments fill bounds the rate. A query
+that gathers g rows from each segment runs at no more than g/1,024 rows a
+cycle once it has used the two segments filled before it, which is 4 rows
+a cycle for a dense query. When banks are hit at random, requests wait in
+the virtual output queues, and the rate follows from ``QUEUE_DEPTH``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Rate (per 1,000 cycles)
+     - Run
+   * - Evenly banked, segments resident (goal)
+     - 8,000 positions in and 8,000 rows out
+     - ``workload`` (``input_positions_per_kcycle``,
+       ``gathered_rows_per_kcycle``)
+   * - Random banks, ``QUEUE_DEPTH`` = 8
+     - **TBD from the random_banks run**
+     - ``random_banks`` (``random_banks_rows_per_kcycle``)
+   * - Dense query over many segments
+     - at most 4,000 rows (fill bound)
+     - none
+
+Clocks
+------
+
+``clk_core`` (888.9 ps) enters at the middle of the south edge and drives
+a balanced trunk along the spine to the eight slice clock pins and to the
+register clusters of the top. Each slice builds a tree of its own from its
+clock pin at the middle of its south edge. The top balances its port
+registers against the slice's insertion delay, taken from the slice's
+timing view. SRAM clock pins hang on the register tree rather than on a
+separate macro tree, to avoid skew between a macro and the registers
+around it. Skew and insertion delay are measured by the project's own
+script.
+
+``clk_fabric`` (2.5 ns, asynchronous to ``clk_core``) enters at the west
+end and clocks only the register file and the fabric ends of the
+handshakes. In mode ``shift`` both clock ports run scan shift at 100 MHz
+(10 ns).
+
+Scan and clock gating
+---------------------
+
+Both levels have full scan. ASAP7 has no scannable flop with an
+asynchronous reset, so each register except the reset synchronizers has
+a synchronous reset. The synchronizers stay out of the chains, and
+``test_mode`` bypasses them. Flops are swapped to SDFH by script after
+floorplan and stitched by location after global placement. Each chain
+stays in one clock domain, and no chain ends on the first stage of a
+synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Contents
+     - Planned length (flops)
+   * - 0 to 7 of the slice
+     - one eighth of the slice's flops each
+     - about 1,110
+   * - 0 to 7 of the top
+     - chain c of ``u_slice_0`` to ``u_slice_7`` in turn
+     - about 8,900
+   * - 8 of the top
+     - the top's core registers
+     - about 25,500
+   * - 9 of the top
+     - the top's fabric registers
+     - about 100
+
+Chain 8 is the longest and sets the shift time, about 255 us a load at
+100 MHz. Clock gates are ICG cells inserted in synthesis, with their test
+enable on ``scan_en`` so that shift clocks all registers.
+
+Floorplan
+---------
+
+Slice outline
+~~~~~~~~~~~~~
+
+The slice is landscape, and its nine SRAMs lie along its south long side
+in two back-to-back rows.
+
+* The page-bank row holds the four ``fakeram_256x64``. They are 16.72 by
+  42 um in the kit, turned R90 to 42 by 16.72 um, so their pins face south
+  into the bank band.
+* The bank band at the south edge holds the bank input registers and the
+  response queues, next to the ``bank_``, ``rsp_`` and ``fill_`` pins.
+* The list-buffer row above holds the four list buffers and the reorder
+  buffer (``fakeregfile_64x64``, 8.36 by 28 um in the kit), turned R270 to
+  28 by 8.36 um, so their pins face north into the merge logic.
+
+The width is set by the page-bank row. Its macros take 4 x 42 = 168 um,
+and a width of 190 um leaves about 4.4 um at both ends and between
+neighbours for the keep-outs around the macros. The
+list-buffer row needs 5 x 28 = 140 um.
+
+The height follows from 52% utilization of cells, taps and macros over
+the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - Area (um2)
+   * - Page bank
+     - 4 x 42 x 16.72
+     - 2,809
+   * - List buffers and reorder buffer
+     - 5 x 28 x 8.36
+     - 1,170
+   * - Macros
+     -
+     - 3,979
+   * - Standard cells and taps, as placed
+     - **TBD from the first synthesis**
+     - A
+   * - Core
+     - (3,979 + A) / 0.52
+     -
+   * - Height at 190 um
+     - (3,979 + A) / (0.52 x 190) = (3,979 + A) / 98.8
+     -
+
+The cell area A comes from the slice's first synthesis, plus the growth
+for scan, repair and the clock tree measured at global placement. As a
+planning figure, the slice's 8,900 flops (see `Sizing`_) take 8,900 x
+0.3645 = 3,244 um2 as SDFHx1. About 17,000 further cells at 0.09 um2 and
+about 3,300 taps (one every 25 um in each of 333 rows) add about 1,620
+um2, for A of about 4,860 um2. The height is then (3,979 + 4,860) / 98.8 =
+89 um, and the outline about 190 by 90 um. A height of 85 um would hold
+no more than 4,419 um2 of cells.
+
+From the south edge, the bank band takes about 17 um (about 4,500 flops
+of response queues and input registers with their select logic), then
+come the page-bank row (16.72 um), the list-buffer row (8.36 um) and
+their keep-outs. The merge tree, the request queue and the lane logic
+fill the remaining 45 um or so.
+
+Every spine pin (``req_``, ``bank_``, ``rsp_``, ``ret_``, ``fill_``,
+``lane_``, ``cfg_``, ``sts_`` and ``slice_id``) is on the south edge near the
+logic that uses it. The ``lin_`` and ``lcr_`` pins are on the north edge, and
+the clock pin at the middle of the south edge.
+
+Top strip
+~~~~~~~~~
+
+The unit is a strip with the eight slices in one row in index order from
+west to east. Channels between slices are at most 10 um, which makes the strip
+8 x 190 + 7 x 10 = 1,590 um long and the slice pitch is 200 um. The
+strip's height is set by the chip's slot at about 270 um, so the strip is
+1,590 / 270 = 5.9, or about 6:1.
+
+The height is shared out as follows. The slices take about 90 um. The
+south spine holds the crossbars, the fill distributor and the result
+assembly. About 1,600 long wires cross the middle of the spine, and M4
+(48 nm pitch) and M6 (64 nm pitch) give 20.8 + 15.6 = 36.4 tracks a
+micron. 140 um of spine thus gives about 5,100 tracks, three times the
+need. The north channel, about 40 um, holds the list distributor and the
+267-bit ``lin_`` broadcast. The spine is taller than its cells need, and
+its extra height goes to routing tracks for the crossbars. The register
+file and the fabric clock are at the west end of the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Place
+   * - ``list_``
+     - middle of the north edge
+   * - ``fill_``
+     - western third of the south edge
+   * - ``res_``
+     - middle third of the south edge (eastern third in the ECO revision)
+   * - ``clk_core``
+     - middle of the south edge
+   * - ``ahb_``, ``clk_fabric``, ``rst_core_n``, ``rst_fabric_n``, test ports
+     - west end
+
+The result register bank is placed so that each bit lies midway between
+its base pin and its ECO pin, with its port buffer beside it. The middle
+third of the south edge is centred at 795 um and the eastern third at
+1,325 um, and the bank sits at about 1,060 um. Each output then drives
+about a sixth of the strip (about 265 um) in both revisions, and the pin
+move needs new wires and few new cells. The list-input registers sit
+directly behind the pins with only a buffer before them, so the base
+revision already meets the ECO revision's 50% input budget.
+
+The spine stages follow from the same distances. The farthest lane
+(slice 0, centre at 95 um) is about 965 um from the result bank, which one
+lane stage splits into two hops of under 500 um. The fill pins, centred at
+about 265 um, are about 1,230 um from slice 7, which the two fill-bus
+stages split into hops of about 615 um. The ``list_`` pins are about 700 um
+from the end slices, within one broadcast stage.
+
+Layers, power and IR drop
+-------------------------
+
+Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only
+power. The slice's grid is M1 rails with M5 and M6 straps, and its supply
+pins are the M6 straps. The top's grid is an M8 and M9 mesh over the
+whole strip, joined to each slice's M6 straps by via stacks through M7 and
+to the top's M5 and M6 straps in the channels.
+
+The static drop may be 3% of the supply. A slice's M6 pins sit at the
+voltage that the top's mesh delivers there, so the two drops add, and the
+limit is shared out as 1% inside the slice and 2% in the top. The top gets
+the larger share because its mesh carries the current of all eight
+slices along 1,590 um. SRAM power for IR is 2.5 mW for each
+``fakeram_256x64`` and 1.2 mW for each ``fakeregfile_64x64``, applied to
+every instance. The drop is judged at the typical corner (0.7 V).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Drop at 0.7 V
+     - SRAM power
+     - SRAM current
+     - Grid resistance for the SRAMs alone
+   * - Slice
+     - 1%
+     - 7 mV
+     - 4 x 2.5 + 5 x 1.2 = 16 mW
+     - 22.9 mA
+     - at most 0.31 ohm
+   * - Top
+     - 2%
+     - 14 mV
+     - 8 x 16 = 128 mW
+     - 183 mA
+     - at most 77 mohm
+
+The standard-cell power, which lowers both resistance limits, is
+**TBD from the workload run** (the power analysis with the activity of
+the ``workload`` run).
+
+Timing budgets and modes
+------------------------
+
+Setup is judged at SS (0.63 V, 100 C) and hold at FF and at SS, both with
+5% on-chip variation, early and late, on cells and nets. LVT is the main
+flavour and gives the flops and clock buffers. SLVT cells may make up at
+most 28% of the cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``func``
+     - ``clk_core``
+     - 888.9 ps
+     - 26.7 ps (3%)
+     - 8 ps
+   * - ``func``
+     - ``clk_fabric``
+     - 2.5 ns
+     - 75 ps (3%)
+     - 8 ps
+   * - ``shift``
+     - both clock ports
+     - 10 ns
+     - 300 ps (3%)
+     - 8 ps
+
+In ``func``, ``scan_en`` and ``test_mode`` are held low. In ``shift`` they are
+held high. The two functional clocks are asynchronous. Their crossings
+are the toggle handshakes with held data and the reset synchronizers, and
+they carry a maximum-delay bound rather than a false path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Budget outside the unit
+     - At ``clk_core``
+   * - ``list_`` in
+     - 40% of the period (50% in the ECO revision)
+     - 355.6 ps (444.5 ps)
+   * - ``fill_`` in and out
+     - 45%
+     - 400.0 ps
+   * - ``res_`` out
+     - 40%
+     - 355.6 ps
+   * - ``ahb_`` in and out
+     - 1.25 ns on ``clk_fabric``
+     -
+
+The ports are driven by ``BUFx4_ASAP7_75t_L`` and load 10 fF.
+
+The slice's port budgets come from the top's wiring. The nearest spine
+register can be up to about 500 um from a slice pin, which is about 275 ps
+of buffered wire. With about 50 ps of clock-to-output at the far register,
+about 325 ps of the period (37%) lies outside the slice on its spine ports.
+The values used are in the slice's constraints, each with its reason.
+``slice_id`` is tied, and the ``cfg_`` inputs change only between queries.
+
+Sizing
+------
+
+The requirements estimate 26,000 cells for the slice and 16,000 for the
+top. The slice's response queues set its size most, so ``QUEUE_DEPTH`` (8
+planned, 4 to 16 allowed) is set after the first synthesis to bring the
+placed slice nearest 26,000 cells. The counts below are of flops, from the
+package constants ``QUEUE_DEPTH`` = 8, ``REQ_SLOTS`` = ``RSP_SLOTS`` = 2 and
+``LANE_CREDITS`` = 8.
+
+Slice flops
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Arithmetic
+     - Flops
+   * - Response queues
+     - 8 destinations x 8 entries x {tag 6, data 64}
+     - 4,480
+   * - Virtual output queues
+     - 8 banks x 8 entries x {addr 10, tag 6}
+     - 1,024
+   * - Tag store and tag valid bits
+     - 64 x 10 + 64
+     - 704
+   * - Beat registers
+     - 4 lists x (256 + count 4 + last 1)
+     - 1,044
+   * - Port registers
+     - ``req_``, ``bank_``, ``rsp_``, ``ret_``, ``fill_``, ``lane_``, ``cfg_``,
+       ``sts_``, ``lcr_`` and credit inputs
+     - 447
+   * - Merge tree and list read side
+     - 3 nodes x about 230, 4 lists x about 80
+     - about 1,000
+   * - Pointers, credit and in-flight counters
+     -
+     - about 230
+   * - Total
+     -
+     - about 8,900
+
+The queues change by 8 x (70 + 16) = 688 flops for each step of
+``QUEUE_DEPTH``. The slice holds about 6,200 flops at a depth of 4 and
+about 14,400 at 16. The slice's cell count is **TBD from the first
+synthesis** (the slice flow's first synthesis run, with counts by unit).
+
+Top flops
+~~~~~~~~~
+
+In the first form of the plan, a register beside every slice port, one
+slot a source, skids, spine stages and credit counters came to about
+14,400 flops. The registers beside the slice ports are gone, because the
+spine stages serve as those registers and the ``lin_`` and ``fill_`` buses
+are shared. The second slot a source and the lane buffers were added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Arithmetic
+     - Flops
+   * - List distributor
+     - skid 2 x 294, 32 lists x (credit 7, busy 2, ended 1), broadcast 267
+     - 1,175
+   * - Request crossbar
+     - spine 8 x 2 x 20, slots 8 x 8 x 2 x {addr 10, tag 6, valid 1},
+       response-queue credits 64 x 4, grants 8 x 20, credit returns 128,
+       pointers 24
+     - 3,064
+   * - Response crossbar
+     - spine 8 x 2 x 74, slots 8 x 8 x 2 x {tag 6, data 64, valid 1},
+       grants 8 x 71, credit returns 128, pointers 24
+     - 10,992
+   * - Page-fill distributor
+     - skid 2 x 277, segment and beat count 32, bus 2 x 268
+     - 1,122
+   * - Page ownership
+     - halves 2 x 21, broadcast 42, slice status 8 x 23 x 2 stages
+     - 452
+   * - Result assembly
+     - lane stages 8 x 97, lane buffers 8 x 8 x 96, pointers 80, credit
+       returns 8, result registers and skid 2 x 778
+     - 8,564
+   * - Register file, handshakes, resets and query control
+     -
+     - about 250
+   * - Total
+     -
+     - about 25,600
+
+The logic beside these flops is mostly select logic. The response
+allocators choose 71 bits out of 16 slots (8 x 71 x about 8 cells, about
+4,500 cells), the request allocators 17 bits (about 1,100), and the lane
+buffers are read through 8-to-1 selects (8 x 96 x about 4, about 3,100).
+Counters, arbitration and control add about 2,000. The planned top is
+therefore about 36,000 cells after synthesis, above the plan's range of
+25,000 to 35,000. The response slots and lane buffers hold 60% of its
+flops, and the first synthesis should be checked there first.
+Placement adds repeaters on the spine wires and the clock tree. The
+placed count, and with it the 15% ECO allowance, is **TBD from the top's
+first placement**. The trial synthesis of ``mgu_top`` corrects these
+figures, with its count by unit in the run record.
