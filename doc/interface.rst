@@ -66,8 +66,9 @@ List input (``list_``, north edge)
      - Up to eight positions, position i in bits ``32i+31:32i``
    * - ``list_tkeep``
      - 32
-     - Byte enables, four per position; kept positions form a prefix
-       (positions 0 to n-1)
+     - Byte enables, four per position, all four equal; kept positions
+       form a prefix (positions 0 to n-1). The unit reads bit ``4i`` for
+       position i
    * - ``list_tdest``
      - 5
      - Slice in ``[4:2]``, list in ``[1:0]``
@@ -139,14 +140,20 @@ counts beats itself. A ``fill_tlast`` that does not fall on beat 1023, or
 a missing one, sets the sticky ``FILL_ERROR`` status bit, and the
 segment still ends after beat 1023.
 
-``fill_tready`` is low until the half ``S[0]`` of segment ``S`` is free:
-every slice has passed the segment that the half held, the half's valid
-bit has been cleared, and every slice has acknowledged the cleared bit
-with nothing in flight for that half. After the last beat is written
+The unit takes the first beat of a segment into its input register, and
+then holds ``fill_tready`` low until the half ``S[0]`` of segment ``S`` is
+free: every slice has passed the segment that the half held, the half's
+valid bit has been cleared, and every slice has acknowledged the cleared
+bit with nothing in flight for that half. After the last beat is written
 the half becomes valid with segment ``S``. Once it is free a segment takes
-1,024 cycles at full rate. Fill segments in ascending order, and do not
-start a segment for the next query before the current query's final
-result beat has been accepted.
+1,024 cycles at full rate.
+
+Fill the segments that the query's rows need, in ascending order. A
+segment whose first beat is taken before the query's final result beat
+belongs to the current query, and the final beat waits until it is
+written in full. A fill beat taken after the final result beat belongs to
+the next query, so offer no segment that the current query does not need:
+both halves are cleared at the end of a query.
 
 Result (``res_``, south edge)
 ------------------------------
@@ -221,11 +228,12 @@ addresses, with ``ahb_haddr[1:0]`` ignored.
 ``QUERY_OP`` is sent to the core domain through a toggle handshake with
 held data. The core uses its copy when the next query starts (at the
 first list beat after the previous query ended). CFG_CURRENT is high when
-the core's copy equals ``QUERY_OP``. CORE_RESET is high while the fabric
+the core's copy equals ``QUERY_OP``, at most 12 ``clk_fabric`` cycles after
+a write or after the end of a core reset. CORE_RESET is high while the fabric
 domain sees the core in reset. BUSY is high from the first list beat of a
 query to its final result beat. FILL_ERROR is cleared by a core reset.
-Status reaches the register file a few ``clk_fabric`` cycles after it
-changes.
+BUSY, FILL_ERROR and ``QUERY_COUNT`` reach the register file at most 12
+``clk_fabric`` cycles after they change in the core.
 
 Responses: reads and writes of the registers above answer OKAY. A write
 to ``QUERY_OP`` while CORE_RESET is high answers ERROR and leaves the
@@ -305,9 +313,11 @@ become invalid, and ``QUERY_COUNT`` and FILL_ERROR clear. ``list_tready``,
 ``fill_tready`` and ``res_tvalid`` go low as soon as the reset asserts,
 even with the clock stopped, and stay low until the reset has ended and
 the synchronizer has released the logic behind them. The register file
-keeps its values, CORE_RESET reads high and CFG_CURRENT low, and after
-the reset the register file sends ``QUERY_OP`` again; CFG_CURRENT then
-rises.
+keeps its values, CORE_RESET reads high and CFG_CURRENT low. The core's
+copy of the configuration returns to the reset value of ``QUERY_OP``
+(0x7), and after the reset the register file sends ``QUERY_OP`` again;
+CFG_CURRENT then rises. A query that starts before CFG_CURRENT has risen
+uses whichever copy the core holds at its first beat.
 
 ``rst_fabric_n`` alone resets the register file (``QUERY_OP`` to its
 reset value) and both ends of the configuration and status handshakes.
@@ -315,6 +325,15 @@ The core's copy of the configuration returns to the reset value, but a
 running query keeps the operations that it started with. Core traffic
 continues. During the reset ``ahb_hreadyout`` reads high and
 ``ahb_hresp`` low, and no transfer is taken.
+
+Each domain leaves reset through its synchronizer. ``list_tready`` and
+``fill_tready`` can rise from the fifth ``clk_core`` edge after
+``rst_core_n`` rises, and the register file takes transfers whose address
+phase falls on the third ``clk_fabric`` edge after ``rst_fabric_n`` rises
+or later. Hold the AHB master off the unit until then, since an earlier
+transfer is not taken and still reads OKAY. The first query after a reset
+or after the previous query's final beat is taken 17 ``clk_core`` cycles
+after the end, while the restart reaches every slice.
 
 Both resets assert asynchronously. Each reset's minimum length is one
 period of its own clock (888.9 ps for ``rst_core_n``, 2.5 ns for

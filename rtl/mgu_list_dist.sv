@@ -1,0 +1,179 @@
+// List distributor
+
+module mgu_list_dist
+  import mgu_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  // list input pins
+  input  logic [255:0]           list_tdata,
+  input  logic [31:0]            list_tkeep,
+  input  logic [4:0]             list_tdest,
+  input  logic                   list_tlast,
+  input  logic                   list_tvalid,
+  output logic                   list_tready,
+
+  // broadcast to the slices
+  output logic                   lin_valid,
+  output logic [2:0]             lin_slice,
+  output logic [1:0]             lin_list,
+  output logic [3:0]             lin_count,
+  output logic                   lin_last,
+  output logic [255:0]           lin_data,
+
+  // word credits from the slices
+  input  logic [SLICES-1:0][3:0] lcr_word,
+
+  // query control
+  input  logic                   ended_clear,
+  output logic                   beat_taken,
+  output logic                   lists_ended
+);
+
+  localparam int DESTS = SLICES * LISTS;
+  localparam int BEAT_W = 256 + 8 + 5 + 1;
+  localparam int CREDIT_W = $clog2(LIST_WORDS + 1);
+
+  logic                            head_valid;
+  logic [BEAT_W-1:0]               head_beat;
+  logic                            skid_valid;
+  logic [BEAT_W-1:0]               skid_beat;
+  logic [BEAT_W-1:0]               pin_beat;
+  logic [7:0]                      pin_keep;
+  logic                            accept;
+  logic                            head_load;
+
+  logic [255:0]                    head_data;
+  logic [7:0]                      head_keep;
+  logic [4:0]                      head_dest;
+  logic                            head_last;
+  logic [3:0]                      head_count;
+  logic [2:0]                      head_cost;
+  logic                            head_ok;
+  logic                            take;
+
+  logic [DESTS-1:0][CREDIT_W-1:0]  credit;
+  logic [DESTS-1:0][1:0]           busy;
+  logic [DESTS-1:0]                ended;
+  logic [DESTS-1:0]                returned;
+
+  // pack the pins, one keep bit a position
+  for (genvar position = 0; position < 8; position++) begin : g_keep
+    assign pin_keep[position] = &list_tkeep[4*position +: 4];
+  end
+
+  assign pin_beat = {list_tdata, pin_keep, list_tdest, list_tlast};
+  assign accept = list_tvalid && list_tready;
+
+  // Skid pair behind the pins. The ready is its own register, cleared in
+  // reset, so that nothing is taken while the logic behind it is held.
+  assign head_load = !head_valid || take;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      list_tready <= 1'b0;
+    end else begin
+      if (head_load) begin
+        head_valid <= skid_valid || accept;
+      end
+      if (skid_valid && head_load) begin
+        skid_valid <= 1'b0;
+      end else if (accept && !head_load) begin
+        skid_valid <= 1'b1;
+      end
+      list_tready <= !(skid_valid && !head_load) && !(accept && !head_load);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_beat <= skid_valid ? skid_beat : pin_beat;
+    end
+    if (accept && !head_load) begin
+      skid_beat <= pin_beat;
+    end
+  end
+
+  // decode the head
+  assign head_data = head_beat[269:14];
+  assign head_keep = head_beat[13:6];
+  assign head_dest = head_beat[5:1];
+  assign head_last = head_beat[0];
+
+  always_comb begin
+    head_count = '0;
+    for (int position = 0; position < 8; position++) begin
+      head_count = head_count + {3'b000, head_keep[position]};
+    end
+  end
+
+  // a beat of n positions costs ceil(n/2) words
+  assign head_cost = 3'((head_count + 4'd1) >> 1);
+
+  // A list takes at most one beat every four cycles, and an ended list
+  // waits for the end of the query.
+  assign head_ok = !ended[head_dest] && busy[head_dest] == 2'd0 && credit[head_dest] >= CREDIT_W'(head_cost);
+  assign take = head_valid && head_ok;
+
+  // register the returned credits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      returned <= '0;
+    end else begin
+      returned <= lcr_word;
+    end
+  end
+
+  // list state
+  always_ff @(posedge clk) begin
+    for (int dest = 0; dest < DESTS; dest++) begin
+      if (!rst_n) begin
+        credit[dest] <= CREDIT_W'(LIST_WORDS);
+        busy[dest] <= 2'd0;
+        ended[dest] <= 1'b0;
+      end else begin
+        if (take && head_dest == 5'(dest)) begin
+          credit[dest] <= credit[dest] + CREDIT_W'(returned[dest]) - CREDIT_W'(head_cost);
+          busy[dest] <= 2'd3;
+        end else begin
+          credit[dest] <= credit[dest] + CREDIT_W'(returned[dest]);
+          if (busy[dest] != 2'd0) begin
+            busy[dest] <= busy[dest] - 2'd1;
+          end
+        end
+        if (ended_clear) begin
+          ended[dest] <= 1'b0;
+        end else if (take && head_last && head_dest == 5'(dest)) begin
+          ended[dest] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // broadcast register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lin_valid <= 1'b0;
+      beat_taken <= 1'b0;
+      lists_ended <= 1'b0;
+    end else begin
+      lin_valid <= take;
+      beat_taken <= take;
+      lists_ended <= &ended;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      lin_slice <= head_dest[4:2];
+      lin_list <= head_dest[1:0];
+      lin_count <= head_count;
+      lin_last <= head_last;
+      lin_data <= head_data;
+    end
+  end
+
+endmodule

@@ -1,0 +1,136 @@
+// Page owner
+
+module mgu_page_owner
+  import mgu_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+
+  // fill distributor
+  input  logic                         fill_start,
+  input  logic                         fill_start_half,
+  input  logic                         fill_done,
+  input  logic [SEG_W-1:0]             fill_done_seg,
+  output logic [1:0]                   half_free,
+
+  // query end
+  input  logic                         query_end,
+
+  // staged slice status
+  input  logic [SLICES-1:0][SEG_W-1:0] sts_low_seg,
+  input  logic [SLICES-1:0]            sts_done,
+  input  logic [SLICES-1:0][1:0]       sts_half_idle,
+
+  // half state, broadcast to the slices
+  output logic [1:0]                   half_valid,
+  output logic [1:0][SEG_W-1:0]        half_seg
+);
+
+  // Status answers a change of the valid bits after about seven cycles
+  // (broadcast, slice input, slice status and two spine stages), so the
+  // status is trusted only after a wait of twice that.
+  localparam logic [3:0] SETTLE_CYCLES = 4'd15;
+
+  logic [1:0]             filling;
+  logic [1:0]             void_fill;
+  logic [1:0][3:0]        settle;
+  logic [1:0]             settled;
+  logic [1:0][SLICES-1:0] slice_passed;
+  logic [1:0][SLICES-1:0] slice_idle;
+  logic [1:0]             passed;
+  logic [1:0]             idle;
+  logic [1:0]             release_half;
+  logic [1:0]             acknowledge;
+  logic [1:0]             done_here;
+  logic [1:0]             start_here;
+
+  // every slice past the half's segment, or done
+  for (genvar half = 0; half < 2; half++) begin : g_status
+    for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+      assign slice_passed[half][slice] = sts_done[slice] || sts_low_seg[slice] > half_seg[half];
+      assign slice_idle[half][slice] = sts_half_idle[slice][half];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      passed <= '0;
+      idle <= '0;
+    end else begin
+      passed[0] <= &slice_passed[0];
+      passed[1] <= &slice_passed[1];
+      idle[0] <= &slice_idle[0];
+      idle[1] <= &slice_idle[1];
+    end
+  end
+
+  // half events
+  for (genvar half = 0; half < 2; half++) begin : g_event
+    assign settled[half] = settle[half] == 4'd0;
+    assign start_here[half] = fill_start && fill_start_half == 1'(half);
+    assign done_here[half] = fill_done && fill_done_seg[0] == 1'(half);
+    assign release_half[half] = half_valid[half] && settled[half] && passed[half];
+    assign acknowledge[half] = !half_valid[half] && !filling[half] && !half_free[half] && settled[half] && idle[half];
+  end
+
+  // half state
+  always_ff @(posedge clk) begin
+    for (int half = 0; half < 2; half++) begin
+      if (!rst_n) begin
+        half_valid[half] <= 1'b0;
+        half_free[half] <= 1'b0;
+        filling[half] <= 1'b0;
+        void_fill[half] <= 1'b0;
+        settle[half] <= SETTLE_CYCLES;
+      end else begin
+        // valid bit
+        if (query_end || release_half[half]) begin
+          half_valid[half] <= 1'b0;
+        end else if (done_here[half] && !void_fill[half]) begin
+          half_valid[half] <= 1'b1;
+        end
+
+        // free for fill
+        if (start_here[half]) begin
+          half_free[half] <= 1'b0;
+        end else if (acknowledge[half]) begin
+          half_free[half] <= 1'b1;
+        end
+
+        // fill in progress
+        if (start_here[half]) begin
+          filling[half] <= 1'b1;
+        end else if (done_here[half]) begin
+          filling[half] <= 1'b0;
+        end
+
+        // A fill that runs across the end of a query belongs to the old query,
+        // so the half stays invalid when it completes.
+        if (start_here[half] || done_here[half]) begin
+          void_fill[half] <= 1'b0;
+        end
+        if (query_end && (filling[half] || start_here[half]) && !done_here[half]) begin
+          void_fill[half] <= 1'b1;
+        end
+
+        // settle count after every change of the valid bit
+        if (query_end || release_half[half] || done_here[half]) begin
+          settle[half] <= SETTLE_CYCLES;
+        end else if (!settled[half]) begin
+          settle[half] <= settle[half] - 4'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int half = 0; half < 2; half++) begin
+      if (!rst_n) begin
+        half_seg[half] <= '0;
+      end else if (done_here[half]) begin
+        half_seg[half] <= fill_done_seg;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,176 @@
+// Result assembly
+
+module mgu_result
+  import mgu_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  // lanes from the slices
+  input  logic [SLICES-1:0]       lane_valid,
+  input  logic [SLICES-1:0][31:0] lane_pos,
+  input  logic [SLICES-1:0][63:0] lane_data,
+  output logic [SLICES-1:0]       lane_credit,
+
+  // result pins
+  output logic [767:0]            res_tdata,
+  output logic [95:0]             res_tkeep,
+  output logic                    res_tlast,
+  output logic                    res_tvalid,
+  input  logic                    res_tready,
+
+  // query control
+  input  logic                    final_request,
+  output logic                    final_taken,
+  output logic                    lanes_idle
+);
+
+  localparam int ROW_BITS = 96;
+  localparam int ROWS_W = SLICES * ROW_BITS;
+
+  logic [SLICES-1:0]               staged_valid;
+  logic [SLICES-1:0][ROW_BITS-1:0] staged_row;
+  logic [SLICES-1:0]               head_valid;
+  logic [SLICES-1:0][ROW_BITS-1:0] head_row;
+  logic [SLICES-1:0]               pop;
+  logic [SLICES-1:0]               freed;
+
+  logic                            final_pending;
+  logic                            push;
+  logic [SLICES-1:0]               upstream_keep;
+  logic [ROWS_W-1:0]               upstream_rows;
+  logic                            take;
+  logic                            out_load;
+  logic                            out_fill;
+
+  logic                            out_last;
+  logic [SLICES-1:0]               out_keep;
+  logic [ROWS_W-1:0]               out_rows;
+  logic                            skid_valid;
+  logic                            skid_last;
+  logic [SLICES-1:0]               skid_keep;
+  logic [ROWS_W-1:0]               skid_rows;
+
+  // lane stage and buffer, one per slice
+  for (genvar lane = 0; lane < SLICES; lane++) begin : g_lane
+    mgu_spine_stage #(
+      .WIDTH (ROW_BITS)
+    ) u_stage (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .valid_in  (lane_valid[lane]),
+      .data_in   ({lane_data[lane], lane_pos[lane]}),
+      .valid_out (staged_valid[lane]),
+      .data_out  (staged_row[lane])
+    );
+
+    mgu_top_fifo #(
+      .WIDTH (ROW_BITS),
+      .DEPTH (LANE_CREDITS)
+    ) u_buffer (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .push       (staged_valid[lane]),
+      .push_data  (staged_row[lane]),
+      .pop        (pop[lane]),
+      .head_valid (head_valid[lane]),
+      .head_data  (head_row[lane])
+    );
+  end
+
+  // The final beat goes ahead of any row, because rows still in the
+  // buffers when it is requested can only belong to the next query.
+  assign push = !skid_valid && (final_pending || head_valid != '0);
+
+  for (genvar lane = 0; lane < SLICES; lane++) begin : g_pop
+    assign pop[lane] = push && !final_pending && head_valid[lane];
+  end
+
+  assign upstream_keep = final_pending ? '0 : head_valid;
+  assign upstream_rows = head_row;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      final_pending <= 1'b0;
+    end else if (final_request) begin
+      final_pending <= 1'b1;
+    end else if (push) begin
+      final_pending <= 1'b0;
+    end
+  end
+
+  // Result register bank and skid register. The rows above see only the
+  // registered skid state, so res_tready reaches no further than these.
+  assign take = res_tvalid && res_tready;
+  assign out_load = !res_tvalid || take;
+  assign out_fill = out_load && (skid_valid || push);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_tvalid <= 1'b0;
+      skid_valid <= 1'b0;
+      out_last <= 1'b0;
+      out_keep <= '0;
+      skid_last <= 1'b0;
+      skid_keep <= '0;
+    end else begin
+      if (out_load) begin
+        res_tvalid <= skid_valid || push;
+      end
+      if (skid_valid && out_load) begin
+        skid_valid <= 1'b0;
+      end else if (push && !out_load) begin
+        skid_valid <= 1'b1;
+      end
+      if (out_fill) begin
+        out_last <= skid_valid ? skid_last : final_pending;
+        out_keep <= skid_valid ? skid_keep : upstream_keep;
+      end
+      if (push && !out_load) begin
+        skid_last <= final_pending;
+        skid_keep <= upstream_keep;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_fill) begin
+      out_rows <= skid_valid ? skid_rows : upstream_rows;
+    end
+    if (push && !out_load) begin
+      skid_rows <= upstream_rows;
+    end
+  end
+
+  // drive the pins
+  assign res_tlast = out_last;
+  assign res_tdata = out_rows;
+
+  for (genvar lane = 0; lane < SLICES; lane++) begin : g_keep
+    assign res_tkeep[12*lane +: 12] = {12{out_keep[lane]}};
+  end
+
+  // credits and status
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      freed <= '0;
+      final_taken <= 1'b0;
+      lanes_idle <= 1'b0;
+    end else begin
+      freed <= pop;
+      final_taken <= take && res_tlast;
+      lanes_idle <= staged_valid == '0 && head_valid == '0;
+    end
+  end
+
+  // return stage toward the slices
+  mgu_top_flag_stage #(
+    .WIDTH (SLICES)
+  ) u_credit (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .flag_in  (freed),
+    .flag_out (lane_credit)
+  );
+
+endmodule

@@ -1,0 +1,61 @@
+// Register FIFO for slots and lanes
+
+module mgu_top_fifo #(
+  parameter int WIDTH = 1,
+  parameter int DEPTH = 2
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head_data
+);
+
+  localparam int POINTER_W = $clog2(DEPTH);
+
+  logic [WIDTH-1:0]     entries [DEPTH];
+  logic [POINTER_W-1:0] write_pointer;
+  logic [POINTER_W-1:0] read_pointer;
+  logic [POINTER_W:0]   count;
+
+  // pointers and fill count
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
+      if (push && !pop) begin
+        count <= count + 1'b1;
+      end else if (pop && !push) begin
+        count <= count - 1'b1;
+      end
+    end
+  end
+
+  // storage
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entries[write_pointer] <= push_data;
+    end
+  end
+
+  // head
+  assign head_valid = count != '0;
+  assign head_data = entries[read_pointer];
+
+  // The sender holds a credit for every entry, so a full FIFO is never pushed.
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    !(push && !pop && count == (POINTER_W + 1)'(DEPTH)));
+  no_underflow: assert property (@(posedge clk) disable iff (!rst_n)
+    !(pop && count == '0));
+
+endmodule

@@ -1,0 +1,121 @@
+// Query sequencer
+
+module mgu_top_query
+  import mgu_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+
+  // progress inputs
+  input  logic              beat_taken,
+  input  logic              lists_ended,
+  input  logic [SLICES-1:0] sts_done,
+  input  logic              lanes_idle,
+  input  logic              final_taken,
+  input  logic [2:0]        op_copy,
+
+  // query control
+  output logic [2:0]        cfg_op,
+  output logic              restart,
+  output logic              query_end,
+  output logic              final_request,
+  output logic              ended_clear,
+
+  // status
+  output logic              busy,
+  output logic [15:0]       query_count
+);
+
+  // The ended flags stay set for this long after the restart pulse, so
+  // that every slice has seen the restart before the next query's first
+  // beat arrives and its status no longer shows the old query.
+  localparam logic [4:0] DRAIN_CYCLES = 5'd16;
+
+  typedef enum logic [1:0] {
+    QUERY_IDLE,
+    QUERY_BUSY,
+    QUERY_DRAIN
+  } query_state_t;
+
+  query_state_t state;
+  logic [4:0]   drain_count;
+  logic         end_ready;
+  logic         final_outstanding;
+
+  // end condition
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      end_ready <= 1'b0;
+    end else begin
+      end_ready <= state == QUERY_BUSY && lists_ended && (&sts_done) && lanes_idle;
+    end
+  end
+
+  // sequence
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= QUERY_IDLE;
+      drain_count <= '0;
+      restart <= 1'b0;
+      query_end <= 1'b0;
+      final_request <= 1'b0;
+      ended_clear <= 1'b0;
+      query_count <= '0;
+    end else begin
+      restart <= 1'b0;
+      query_end <= 1'b0;
+      final_request <= 1'b0;
+      ended_clear <= 1'b0;
+      case (state)
+        QUERY_IDLE: begin
+          if (beat_taken) begin
+            state <= QUERY_BUSY;
+          end
+        end
+        QUERY_BUSY: begin
+          if (end_ready) begin
+            state <= QUERY_DRAIN;
+            drain_count <= DRAIN_CYCLES;
+            restart <= 1'b1;
+            query_end <= 1'b1;
+            final_request <= 1'b1;
+            query_count <= query_count + 16'd1;
+          end
+        end
+        default: begin
+          if (drain_count == '0) begin
+            state <= QUERY_IDLE;
+            ended_clear <= 1'b1;
+          end else begin
+            drain_count <= drain_count - 5'd1;
+          end
+        end
+      endcase
+    end
+  end
+
+  // operations, frozen while a query runs
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_op <= 3'b111;
+    end else if (state == QUERY_IDLE && !beat_taken) begin
+      cfg_op <= op_copy;
+    end
+  end
+
+  // busy until the final beat has left
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      final_outstanding <= 1'b0;
+      busy <= 1'b0;
+    end else begin
+      if (final_request) begin
+        final_outstanding <= 1'b1;
+      end else if (final_taken) begin
+        final_outstanding <= 1'b0;
+      end
+      busy <= state != QUERY_IDLE || final_outstanding;
+    end
+  end
+
+endmodule

@@ -1,0 +1,33 @@
+// Register file model, 64 x 64
+
+module fakeregfile_64x64 (
+  input  logic        wclk,
+  input  logic        rclk,
+  input  logic [5:0]  waddr_in,
+  input  logic [5:0]  raddr_in,
+  input  logic        wen_in,
+  input  logic        ren_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  output logic [63:0] rdata_out
+);
+
+  logic [63:0] memory [64];
+
+  // write under mask
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (wdata_in & wmask_in) | (memory[waddr_in] & ~wmask_in);
+    end
+  end
+
+  // Read on the clock edge. A read of the word written at the same edge
+  // returns the old word, and the output holds while ren_in is low. The
+  // slice relies on neither.
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+endmodule

@@ -1,0 +1,1704 @@
+// Merge-and-gather unit testbench
+
+`timescale 1ns / 1ps
+
+module mgu_tb;
+
+  // case file sizes
+  localparam int MAX_BEATS = 65536;
+  localparam int MAX_FILLS = 4096;
+  localparam int MAX_QUERIES = 256;
+  localparam int MAX_ROWS = 262144;
+
+  // unit figures
+  localparam int LANES = 8;
+  localparam int SEGMENT_BEATS = 1024;
+
+  // Idle latency bound in core cycles, from a list beat's handshake to the handshake of the
+  // result beat that carries one of its rows.
+  localparam int LATENCY_BOUND = 40;
+
+  // CFG_CURRENT must be high this many fabric cycles after a write or the end of a core
+  // reset. Other status bits lag by a few cycles, so the bench waits as long for them.
+  localparam int STATUS_LAG = 12;
+
+  // Inputs change this long after a clock edge, so the design samples them cleanly.
+  localparam real HOLD_NS = 0.1;
+
+  // cycles from the first row to the start of the throughput window
+  localparam int WINDOW_SKIP = 64;
+
+  // watchdog and error limits
+  localparam int STALL_LIMIT = 20000;
+  localparam int STATUS_POLLS = 200;
+  localparam int MAX_ERRORS = 20;
+
+  // register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_QUERY_OP = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_QUERY_COUNT = 12'h00C;
+  localparam logic [31:0] ID_VALUE = 32'h4D47_5501;
+  localparam logic [31:0] QUERY_OP_RESET = 32'h7;
+  localparam int CFG_CURRENT = 0;
+  localparam int CORE_RESET = 1;
+  localparam int BUSY = 2;
+  localparam int FILL_ERROR = 3;
+
+  // AHB responses as the bench reports them
+  localparam int AHB_OKAY = 0;
+  localparam int AHB_ERROR = 1;
+  localparam int AHB_CUT = 2;
+
+  // result ready patterns
+  localparam int READY_HIGH = 0;
+  localparam int READY_SINGLE = 1;
+  localparam int READY_TWENTY = 2;
+  localparam int READY_RANDOM = 3;
+  localparam int READY_LOW = 4;
+
+  // clocks and resets
+  logic clk_core = 1'b0;
+  logic clk_fabric = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_fabric_n = 1'b1;
+
+  // list input
+  logic [255:0] list_tdata = '0;
+  logic [31:0] list_tkeep = '0;
+  logic [4:0] list_tdest = '0;
+  logic list_tlast = 1'b0;
+  logic list_tvalid = 1'b0;
+  logic list_tready;
+
+  // page fill
+  logic [255:0] fill_tdata = '0;
+  logic [19:0] fill_tuser = '0;
+  logic fill_tlast = 1'b0;
+  logic fill_tvalid = 1'b0;
+  logic fill_tready;
+
+  // result
+  logic [767:0] res_tdata;
+  logic [95:0] res_tkeep;
+  logic res_tlast;
+  logic res_tvalid;
+  logic res_tready = 1'b1;
+
+  // register file
+  logic ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = 2'b00;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = '0;
+  logic ahb_hready;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic other_slave_wait = 1'b0;
+
+  // scan, held off
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [9:0] scan_in = '0;
+  logic [9:0] scan_out;
+
+  // The unit is the only slave, so the bus ready is its own ready unless another
+  // slave's wait state is being imitated.
+  assign ahb_hready = ahb_hreadyout && !other_slave_wait;
+
+  mgu_top dut (
+    .clk_core(clk_core),
+    .clk_fabric(clk_fabric),
+    .rst_core_n(rst_core_n),
+    .rst_fabric_n(rst_fabric_n),
+    .list_tdata(list_tdata),
+    .list_tkeep(list_tkeep),
+    .list_tdest(list_tdest),
+    .list_tlast(list_tlast),
+    .list_tvalid(list_tvalid),
+    .list_tready(list_tready),
+    .fill_tdata(fill_tdata),
+    .fill_tuser(fill_tuser),
+    .fill_tlast(fill_tlast),
+    .fill_tvalid(fill_tvalid),
+    .fill_tready(fill_tready),
+    .res_tdata(res_tdata),
+    .res_tkeep(res_tkeep),
+    .res_tlast(res_tlast),
+    .res_tvalid(res_tvalid),
+    .res_tready(res_tready),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string test_name = "workload";
+  string case_dir = "";
+  int seed = 1;
+  real period_ns = 0.8889;
+  real core_high_ns = 0.444;
+  real core_low_ns = 0.445;
+  longint watchdog_cycles = 2000000;
+
+  // case data
+  logic [287:0] beat_mem [MAX_BEATS];
+  logic [31:0] fill_mem [MAX_FILLS];
+  logic [7:0] op_mem [MAX_QUERIES];
+  logic [47:0] expect_mem [MAX_ROWS];
+  int beat_total = 0;
+  int fill_total = 0;
+  int query_total = 0;
+  int expect_total = 0;
+  int beats_from [MAX_QUERIES];
+  int beats_to [MAX_QUERIES];
+  int fills_from [MAX_QUERIES];
+  int fills_to [MAX_QUERIES];
+  int final_marks [MAX_QUERIES];
+  logic [31:0] lane_rows [MAX_QUERIES * LANES][$];
+  string case_files [4] = '{"beats.hex", "fills.hex", "ops.hex", "expect.hex"};
+
+  // bookkeeping
+  longint cycle = 0;
+  longint last_progress = 0;
+  int errors = 0;
+  string fail_reason = "";
+  bit completed = 1'b0;
+  int core_resets = 0;
+  int fabric_resets = 0;
+  bit checks_on = 1'b0;
+  bit core_clock_run = 1'b1;
+  bit fabric_clock_run = 1'b1;
+
+  // query state
+  int current_query = -1;
+  bit query_active = 1'b0;
+  bit query_done = 1'b0;
+  int lane_next [LANES];
+  bit expected_now [logic [31:0]];
+  longint waiting_rows [logic [31:0]];
+  longint queries_ended = 0;
+
+  // throughput window
+  longint positions_in = 0;
+  longint rows_out = 0;
+  longint first_row_cycle = -1;
+  longint window_start = -1;
+  longint window_start_positions = 0;
+  longint window_start_rows = 0;
+  bit window_on = 1'b0;
+  bit window_measure = 1'b0;
+  bit window_close = 1'b0;
+  bit window_by_lanes = 1'b0;
+  longint window_cycles = 0;
+  longint window_positions = 0;
+  longint window_rows = 0;
+  longint first_beat_cycle = -1;
+
+  // latency by slice and bank
+  int latency_worst [LANES][LANES];
+  int latency_count [LANES][LANES];
+  int latency_max = 0;
+
+  // report an error and stop once there are too many
+  function automatic void error_at(string text);
+    errors++;
+    if (errors <= MAX_ERRORS) begin
+      $display("ERROR cycle %0d: %s", cycle, text);
+    end
+    if (errors == MAX_ERRORS) begin
+      stop_run($sformatf("%0d errors, stopping", errors));
+    end
+  endfunction
+
+  // End the run. The verdict is printed by the final block, after every process has
+  // seen the last time step, so nothing can follow it.
+  function automatic void stop_run(string reason);
+    if (fail_reason == "") begin
+      fail_reason = reason;
+    end
+    $finish;
+  endfunction
+
+  final begin
+    if (completed && errors == 0 && fail_reason == "") begin
+      $display("BENCH PASS");
+    end else if (fail_reason != "") begin
+      $display("BENCH FAIL: %s", fail_reason);
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+  end
+
+  // payload of row p as the bench fills it
+  function automatic logic [63:0] payload(logic [31:0] position);
+    return {~position, position ^ 32'h5A5A_A5A5};
+  endfunction
+
+  // byte enables for a prefix of positions
+  function automatic logic [31:0] keep_mask(int count);
+    logic [31:0] mask;
+    mask = '0;
+    for (int i = 0; i < 4 * count; i++) begin
+      mask[i] = 1'b1;
+    end
+    return mask;
+  endfunction
+
+  // fields of a list beat line
+  function automatic int beat_query(int index);
+    return int'(beat_mem[index][287:280]);
+  endfunction
+
+  function automatic int beat_count(int index);
+    return int'(beat_mem[index][263:256]);
+  endfunction
+
+  function automatic logic [31:0] beat_position(int index, int slot);
+    return beat_mem[index][32 * slot +: 32];
+  endfunction
+
+  // core clock, restartable without a short pulse
+  initial begin
+    forever begin
+      #(core_low_ns);
+      if (core_clock_run) begin
+        clk_core = 1'b1;
+      end
+      #(core_high_ns);
+      clk_core = 1'b0;
+    end
+  end
+
+  // fabric clock, on a phase unrelated to the core clock
+  initial begin
+    #0.713;
+    forever begin
+      #1.25;
+      if (fabric_clock_run) begin
+        clk_fabric = 1'b1;
+      end
+      #1.25;
+      clk_fabric = 1'b0;
+    end
+  end
+
+  // core cycle count
+  always @(posedge clk_core) begin
+    cycle <= cycle + 1;
+  end
+
+  // Open the throughput window a while after the first row, so the lanes starting
+  // one by one do not count against the steady rate. The window is opened and closed
+  // between clock edges, where every count of the last edge is complete.
+  always @(negedge clk_core) begin
+    if (window_on && first_row_cycle >= 0 && window_start < 0 && cycle >= first_row_cycle + WINDOW_SKIP) begin
+      window_start = cycle;
+      window_start_positions = positions_in;
+      window_start_rows = rows_out;
+    end
+    if (window_close && window_start >= 0) begin
+      window_cycles += cycle - window_start;
+      window_positions += positions_in - window_start_positions;
+      window_rows += rows_out - window_start_rows;
+      window_start = -1;
+      window_on = 1'b0;
+    end
+    window_close = 1'b0;
+  end
+
+  // list stream
+  int list_index = 0;
+  int list_end = 0;
+  int list_gap = 0;
+  int list_gap_percent = 0;
+  int list_idle_gap = 0;
+  bit list_command = 1'b0;
+  int list_command_first = 0;
+  int list_command_end = 0;
+
+  // count a taken beat and stamp its rows
+  function automatic void take_list_beat(int index);
+    int count;
+    logic [31:0] position;
+    count = beat_count(index);
+    positions_in += count;
+    last_progress = cycle;
+    if (first_beat_cycle < 0) begin
+      first_beat_cycle = cycle;
+    end
+    for (int slot = 0; slot < count; slot++) begin
+      position = beat_position(index, slot);
+      if (expected_now.exists(position)) begin
+        waiting_rows[position] = cycle;
+      end
+    end
+
+    // close the throughput window at the query's last beat
+    if (query_active && index == beats_to[current_query] - 1 && !window_by_lanes) begin
+      window_close = 1'b1;
+    end
+  endfunction
+
+  always @(posedge clk_core) begin
+    bit list_command_edge;
+    list_command_edge = list_command;
+    if (list_tvalid && list_tready) begin
+      take_list_beat(list_index);
+      if (list_idle_gap > 0 && beat_count(list_index) > 0) begin
+        list_gap = list_idle_gap;
+      end else if (list_gap_percent > 0 && $urandom_range(99) < list_gap_percent) begin
+        list_gap = $urandom_range(6, 1);
+      end
+      list_index++;
+    end
+
+    // A new command drops tvalid for a cycle, so an offered beat never changes, except
+    // in a core reset, where the first beat is loaded at once to be offered in the
+    // first cycle after the reset.
+    if (list_command) begin
+      list_index = list_command_first;
+      list_end = list_command_end;
+      list_gap = 0;
+      list_command = 1'b0;
+    end
+    if (list_command_edge && rst_core_n) begin
+      list_tvalid <= 1'b0;
+    end else if (!list_tvalid || list_tready || list_command_edge) begin
+      if (list_gap > 0 || (list_idle_gap > 0 && waiting_rows.num() > 0)) begin
+        if (list_gap > 0) begin
+          list_gap--;
+        end
+        list_tvalid <= 1'b0;
+      end else if (list_index < list_end) begin
+        list_tdata <= beat_mem[list_index][255:0];
+        list_tkeep <= keep_mask(beat_count(list_index));
+        list_tdest <= beat_mem[list_index][276:272];
+        list_tlast <= beat_mem[list_index][264];
+        list_tvalid <= 1'b1;
+      end else begin
+        list_tvalid <= 1'b0;
+      end
+    end
+  end
+
+  task automatic start_list(int first, int last);
+    list_command_first = first;
+    list_command_end = last;
+    list_command = 1'b1;
+  endtask
+
+  // page fill stream
+  int fill_index = 0;
+  int fill_end = 0;
+  int fill_beat = 0;
+  int fill_gap = 0;
+  int fill_gap_percent = 0;
+  int fill_bad_last = -1;
+  int fill_segments_done = 0;
+  bit fill_command = 1'b0;
+  int fill_command_first = 0;
+  int fill_command_end = 0;
+
+  always @(posedge clk_core) begin
+    logic [19:0] segment;
+    logic [31:0] row;
+    bit fill_command_edge;
+    fill_command_edge = fill_command;
+    if (fill_tvalid && fill_tready) begin
+      last_progress = cycle;
+      fill_beat++;
+      if (fill_beat == SEGMENT_BEATS) begin
+        fill_beat = 0;
+        fill_index++;
+        fill_segments_done++;
+        fill_bad_last = -1;
+      end
+      if (fill_gap_percent > 0 && $urandom_range(99) < fill_gap_percent) begin
+        fill_gap = $urandom_range(4, 1);
+      end
+    end
+
+    // Stop the query's fills at its final result beat, because a fill taken after it
+    // belongs to the next query.
+    if (res_tvalid && res_tready && res_tlast) begin
+      fill_end = fill_index;
+      if (fill_beat != 0) begin
+        error_at($sformatf("final result beat while segment fill is at beat %0d", fill_beat));
+      end
+    end
+    if (fill_command) begin
+      fill_index = fill_command_first;
+      fill_end = fill_command_end;
+      fill_beat = 0;
+      fill_gap = 0;
+      fill_segments_done = 0;
+      fill_command = 1'b0;
+    end
+    if (fill_command_edge && rst_core_n) begin
+      fill_tvalid <= 1'b0;
+    end else if (!fill_tvalid || fill_tready || fill_command_edge || fill_index >= fill_end) begin
+      if (fill_gap > 0 && fill_index < fill_end) begin
+        fill_gap--;
+        fill_tvalid <= 1'b0;
+      end else if (fill_index < fill_end) begin
+        segment = fill_mem[fill_index][19:0];
+        for (int j = 0; j < 4; j++) begin
+          row = {segment, 12'h000} + 32'(4 * fill_beat + j);
+          fill_tdata[64 * j +: 64] <= payload(row);
+        end
+        fill_tuser <= segment;
+        if (fill_bad_last >= 0) begin
+          fill_tlast <= (fill_beat == fill_bad_last);
+        end else begin
+          fill_tlast <= (fill_beat == SEGMENT_BEATS - 1);
+        end
+        fill_tvalid <= 1'b1;
+      end else begin
+        fill_tvalid <= 1'b0;
+      end
+    end
+  end
+
+  task automatic start_fill(int first, int last);
+    fill_command_first = first;
+    fill_command_end = last;
+    fill_command = 1'b1;
+  endtask
+
+  // result ready patterns
+  int ready_mode = READY_HIGH;
+  int ready_low_left = 0;
+
+  always @(posedge clk_core) begin
+    case (ready_mode)
+      READY_SINGLE: begin
+        res_tready <= !res_tready || ($urandom_range(3) != 0);
+      end
+      READY_TWENTY: begin
+        if (ready_low_left > 0) begin
+          ready_low_left--;
+          res_tready <= 1'b0;
+        end else if ($urandom_range(59) == 0) begin
+          ready_low_left = 19;
+          res_tready <= 1'b0;
+        end else begin
+          res_tready <= 1'b1;
+        end
+      end
+      READY_RANDOM: begin
+        res_tready <= ($urandom_range(9) != 0);
+      end
+      READY_LOW: begin
+        res_tready <= 1'b0;
+      end
+      default: begin
+        res_tready <= 1'b1;
+      end
+    endcase
+  end
+
+  // result checks
+  bit res_waiting = 1'b0;
+  int res_reset_mark = 0;
+  logic [767:0] res_saved_data;
+  logic [95:0] res_saved_keep;
+  logic res_saved_last;
+
+  // check one row against its lane's next expected row
+  function automatic void check_row(int lane, logic [31:0] position, logic [63:0] data);
+    int key;
+    logic [31:0] expected;
+    int slice;
+    int bank;
+    key = current_query * LANES + lane;
+    if (lane_next[lane] >= lane_rows[key].size()) begin
+      error_at($sformatf("query %0d lane %0d: extra row %08h", current_query, lane, position));
+      return;
+    end
+    expected = lane_rows[key][lane_next[lane]];
+    lane_next[lane]++;
+    if (lane_next[lane] == lane_rows[key].size() && window_by_lanes) begin
+      window_close = 1'b1;
+    end
+    if (position != expected) begin
+      error_at($sformatf("query %0d lane %0d row %0d: position %08h, expected %08h",
+                         current_query, lane, lane_next[lane] - 1, position, expected));
+      return;
+    end
+    if (data != payload(position)) begin
+      error_at($sformatf("query %0d lane %0d position %08h: payload %016h, expected %016h",
+                         current_query, lane, position, data, payload(position)));
+    end
+
+    // idle latency from the beat that carried it
+    if (waiting_rows.exists(position)) begin
+      slice = int'(position[11:9]);
+      bank = int'(position[2:0]);
+      latency_count[slice][bank]++;
+      if (int'(cycle - waiting_rows[position]) > latency_worst[slice][bank]) begin
+        latency_worst[slice][bank] = int'(cycle - waiting_rows[position]);
+      end
+      waiting_rows.delete(position);
+    end
+  endfunction
+
+  // check a result beat at its handshake
+  function automatic void check_result_beat();
+    logic [11:0] keep;
+    int rows;
+    int key;
+    rows = 0;
+    last_progress = cycle;
+    if (!query_active) begin
+      error_at($sformatf("result beat with no query running (tkeep %024h, tlast %0d)", res_tkeep, res_tlast));
+      return;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      keep = res_tkeep[12 * lane +: 12];
+      if (keep != 12'h000 && keep != 12'hFFF) begin
+        error_at($sformatf("query %0d lane %0d: partial tkeep %03h", current_query, lane, keep));
+      end
+    end
+    if (res_tlast) begin
+      if (res_tkeep != '0) begin
+        error_at($sformatf("query %0d: final beat with tkeep %024h", current_query, res_tkeep));
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        key = current_query * LANES + lane;
+        if (lane_next[lane] != lane_rows[key].size()) begin
+          error_at($sformatf("query %0d lane %0d: final beat after %0d of %0d rows",
+                             current_query, lane, lane_next[lane], lane_rows[key].size()));
+        end
+      end
+      query_active = 1'b0;
+      query_done = 1'b1;
+      queries_ended++;
+      return;
+    end
+    if (res_tkeep == '0) begin
+      error_at($sformatf("query %0d: beat with no lane and no tlast", current_query));
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (res_tkeep[12 * lane]) begin
+        check_row(lane, res_tdata[96 * lane +: 32], res_tdata[96 * lane + 32 +: 64]);
+        rows++;
+      end
+    end
+    rows_out += rows;
+    if (rows > 0 && first_row_cycle < 0) begin
+      first_row_cycle = cycle;
+    end
+  endfunction
+
+  always @(posedge clk_core) begin
+    // hold the beat while it waits
+    if (checks_on && res_waiting && res_reset_mark == core_resets) begin
+      if (!res_tvalid) begin
+        error_at("res_tvalid fell before res_tready");
+      end else if (res_tdata != res_saved_data || res_tkeep != res_saved_keep || res_tlast != res_saved_last) begin
+        error_at("result beat changed while res_tready was low");
+      end
+    end
+    res_waiting = res_tvalid && !res_tready && rst_core_n;
+    res_saved_data = res_tdata;
+    res_saved_keep = res_tkeep;
+    res_saved_last = res_tlast;
+    res_reset_mark = core_resets;
+
+    if (checks_on && res_tvalid && res_tready) begin
+      check_result_beat();
+    end
+  end
+
+  // ports during reset
+  function automatic void check_core_ports(string when);
+    if (checks_on && !rst_core_n && (list_tready || fill_tready || res_tvalid)) begin
+      error_at($sformatf("%s: list_tready %0d fill_tready %0d res_tvalid %0d during core reset",
+                         when, list_tready, fill_tready, res_tvalid));
+    end
+  endfunction
+
+  function automatic void check_fabric_ports(string when);
+    if (checks_on && !rst_fabric_n && (!ahb_hreadyout || ahb_hresp)) begin
+      error_at($sformatf("%s: ahb_hreadyout %0d ahb_hresp %0d during fabric reset",
+                         when, ahb_hreadyout, ahb_hresp));
+    end
+  endfunction
+
+  always @(negedge rst_core_n) begin
+    core_resets++;
+    queries_ended = 0;
+    #0.001;
+    check_core_ports("core reset asserted");
+  end
+
+  always @(negedge rst_fabric_n) begin
+    fabric_resets++;
+    #0.001;
+    check_fabric_ports("fabric reset asserted");
+  end
+
+  always @(list_tready or fill_tready or res_tvalid or posedge clk_core) begin
+    check_core_ports("in core reset");
+  end
+
+  always @(ahb_hreadyout or ahb_hresp or posedge clk_fabric) begin
+    check_fabric_ports("in fabric reset");
+  end
+
+  // watchdog
+  always @(posedge clk_core) begin
+    if (query_active && cycle - last_progress > STALL_LIMIT) begin
+      $display("ERROR cycle %0d: query %0d made no progress for %0d cycles (%0d of %0d beats, %0d segments filled, %0d rows)",
+               cycle, current_query, STALL_LIMIT, list_index - beats_from[current_query],
+               beats_to[current_query] - beats_from[current_query], fill_segments_done, rows_out);
+      stop_run("watchdog");
+    end
+    if (cycle > watchdog_cycles) begin
+      $display("ERROR cycle %0d: run longer than %0d cycles", cycle, watchdog_cycles);
+      stop_run("watchdog");
+    end
+  end
+
+  // AHB-Lite master
+
+  // One transfer, address phase at the next fabric edge (or at once when the caller
+  // stands between edges and asks for it), then its data phase.
+  task automatic ahb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            input logic [2:0] size, input bit at_once,
+                            output logic [31:0] rdata, output int response);
+    int resets_before;
+    int wait_cycles;
+    bit error_first;
+    resets_before = fabric_resets;
+    response = AHB_OKAY;
+    rdata = '0;
+    if (at_once) begin
+      ahb_hsel = 1'b1;
+      ahb_htrans = 2'b10;
+      ahb_haddr = address;
+      ahb_hwrite = write;
+      ahb_hsize = size;
+    end else begin
+      @(posedge clk_fabric);
+      #(HOLD_NS);
+      ahb_hsel = 1'b1;
+      ahb_htrans = 2'b10;
+      ahb_haddr = address;
+      ahb_hwrite = write;
+      ahb_hsize = size;
+    end
+
+    // address phase
+    @(posedge clk_fabric);
+    #(HOLD_NS);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = write ? wdata : 32'h0;
+
+    // data phase
+    wait_cycles = 0;
+    error_first = 1'b0;
+    forever begin
+      @(posedge clk_fabric);
+      if (fabric_resets != resets_before) begin
+        response = AHB_CUT;
+        return;
+      end
+      if (ahb_hreadyout) begin
+        break;
+      end
+      wait_cycles++;
+      if (!ahb_hresp) begin
+        error_at($sformatf("AHB %s %03h: wait state on a zero-wait-state slave", write ? "write" : "read", address));
+      end else begin
+        error_first = 1'b1;
+      end
+      if (wait_cycles > 4) begin
+        error_at($sformatf("AHB %s %03h: no completion", write ? "write" : "read", address));
+        response = AHB_CUT;
+        return;
+      end
+    end
+    rdata = ahb_hrdata;
+    if (ahb_hresp) begin
+      response = AHB_ERROR;
+      if (!error_first || wait_cycles != 1) begin
+        error_at($sformatf("AHB %s %03h: ERROR without its first cycle", write ? "write" : "read", address));
+      end
+    end else if (wait_cycles != 0) begin
+      error_at($sformatf("AHB %s %03h: OKAY after %0d wait cycles", write ? "write" : "read", address, wait_cycles));
+    end
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] rdata);
+    int response;
+    ahb_access(1'b0, address, 32'h0, 3'd2, 1'b0, rdata, response);
+    if (response != AHB_OKAY) begin
+      error_at($sformatf("AHB read %03h: response %0d, expected OKAY", address, response));
+    end
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] wdata);
+    logic [31:0] rdata;
+    int response;
+    ahb_access(1'b1, address, wdata, 3'd2, 1'b0, rdata, response);
+    if (response != AHB_OKAY) begin
+      error_at($sformatf("AHB write %03h: response %0d, expected OKAY", address, response));
+    end
+  endtask
+
+  // read a register and compare
+  task automatic ahb_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] rdata;
+    ahb_read(address, rdata);
+    if (rdata != expected) begin
+      error_at($sformatf("%s: register %03h reads %08h, expected %08h", what, address, rdata, expected));
+    end
+  endtask
+
+  // two writes in consecutive address phases
+  task automatic ahb_write_pair(input logic [11:0] address, input logic [31:0] first, input logic [31:0] second);
+    @(posedge clk_fabric);
+    #(HOLD_NS);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    @(posedge clk_fabric);
+    #(HOLD_NS);
+    ahb_hwdata = first;
+    @(posedge clk_fabric);
+    if (!ahb_hreadyout || ahb_hresp) begin
+      error_at("AHB write pair: first write not OKAY");
+    end
+    #(HOLD_NS);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = second;
+    @(posedge clk_fabric);
+    if (!ahb_hreadyout || ahb_hresp) begin
+      error_at("AHB write pair: second write not OKAY");
+    end
+  endtask
+
+  task automatic fabric_cycles(int count);
+    repeat (count) @(posedge clk_fabric);
+  endtask
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  // Wait until STATUS shows the core's copy current. After a write or a core reset the
+  // first read must show it; after a fabric reset no bound is given, so it is polled.
+  task automatic wait_cfg_current(input string what, input bit bounded = 1'b1);
+    logic [31:0] status;
+    fabric_cycles(STATUS_LAG);
+    for (int poll = 0; poll < STATUS_POLLS; poll++) begin
+      ahb_read(REG_STATUS, status);
+      if (status[CFG_CURRENT]) begin
+        return;
+      end
+      if (poll == 0 && bounded) begin
+        error_at($sformatf("%s: CFG_CURRENT low %0d fabric cycles on (STATUS %08h)", what, STATUS_LAG, status));
+      end
+    end
+    error_at($sformatf("%s: CFG_CURRENT still low after %0d reads (STATUS %08h)", what, STATUS_POLLS, status));
+  endtask
+
+  // wait for a STATUS bit to reach a value
+  task automatic wait_status(input int bit_index, input bit value, input string what);
+    logic [31:0] status;
+    for (int poll = 0; poll < STATUS_POLLS; poll++) begin
+      ahb_read(REG_STATUS, status);
+      if (status[bit_index] == value) begin
+        return;
+      end
+    end
+    error_at($sformatf("%s: STATUS bit %0d not %0d after %0d reads (STATUS %08h)", what, bit_index, value, STATUS_POLLS, status));
+  endtask
+
+  // case files
+  function automatic bit readable(string path);
+    int descriptor;
+    descriptor = $fopen(path, "r");
+    if (descriptor == 0) begin
+      return 1'b0;
+    end
+    $fclose(descriptor);
+    return 1'b1;
+  endfunction
+
+  task automatic load_cases();
+    int query;
+    int previous;
+    int lane;
+    string path;
+
+    // read the four files
+    foreach (beat_mem[i]) beat_mem[i] = '0;
+    foreach (fill_mem[i]) fill_mem[i] = '0;
+    foreach (op_mem[i]) op_mem[i] = '0;
+    foreach (expect_mem[i]) expect_mem[i] = '0;
+    foreach (case_files[i]) begin
+      path = {case_dir, "/", case_files[i]};
+      if (!readable(path)) begin
+        $display("ERROR: case file %s cannot be read", path);
+        stop_run("missing case file");
+      end
+    end
+    $readmemh({case_dir, "/beats.hex"}, beat_mem);
+    $readmemh({case_dir, "/fills.hex"}, fill_mem);
+    $readmemh({case_dir, "/ops.hex"}, op_mem);
+    $readmemh({case_dir, "/expect.hex"}, expect_mem);
+
+    // find the terminators
+    beat_total = -1;
+    for (int i = 0; i < MAX_BEATS; i++) begin
+      if (&beat_mem[i]) begin
+        beat_total = i;
+        break;
+      end
+    end
+    fill_total = -1;
+    for (int i = 0; i < MAX_FILLS; i++) begin
+      if (&fill_mem[i]) begin
+        fill_total = i;
+        break;
+      end
+    end
+    query_total = -1;
+    for (int i = 0; i < MAX_QUERIES; i++) begin
+      if (&op_mem[i]) begin
+        query_total = i;
+        break;
+      end
+    end
+    expect_total = -1;
+    for (int i = 0; i < MAX_ROWS; i++) begin
+      if (&expect_mem[i]) begin
+        expect_total = i;
+        break;
+      end
+    end
+    if (beat_total < 0 || fill_total < 0 || query_total <= 0 || expect_total < 0) begin
+      $display("ERROR: case files in %s lack a terminator or a query (beats %0d, fills %0d, ops %0d, rows %0d)",
+               case_dir, beat_total, fill_total, query_total, expect_total);
+      stop_run("unreadable case files");
+    end
+
+    // index beats by query
+    for (int q = 0; q < MAX_QUERIES; q++) begin
+      beats_from[q] = 0;
+      beats_to[q] = 0;
+      fills_from[q] = 0;
+      fills_to[q] = 0;
+      final_marks[q] = 0;
+    end
+    previous = 0;
+    for (int i = 0; i < beat_total; i++) begin
+      query = beat_query(i);
+      if (query < previous || query >= query_total || beat_count(i) > 8 || beat_mem[i][271:265] != '0) begin
+        error_at($sformatf("beats.hex line %0d: bad query %0d, count %0d or tlast", i + 2, query, beat_count(i)));
+      end
+      if (beats_to[query] == 0) begin
+        beats_from[query] = i;
+      end
+      beats_to[query] = i + 1;
+      previous = query;
+    end
+
+    // index fills by query
+    previous = 0;
+    for (int i = 0; i < fill_total; i++) begin
+      query = int'(fill_mem[i][31:24]);
+      if (query < previous || query >= query_total) begin
+        error_at($sformatf("fills.hex line %0d: bad query %0d", i + 2, query));
+      end
+      if (fills_to[query] == 0) begin
+        fills_from[query] = i;
+      end
+      fills_to[query] = i + 1;
+      previous = query;
+    end
+
+    // rows by query and lane
+    for (int i = 0; i < expect_total; i++) begin
+      query = int'(expect_mem[i][47:40]);
+      lane = int'(expect_mem[i][39:32]);
+      if (query >= query_total) begin
+        error_at($sformatf("expect.hex line %0d: bad query %0d", i + 2, query));
+      end else if (lane == 8'hFF) begin
+        final_marks[query]++;
+      end else if (lane >= LANES || expect_mem[i][11:9] != lane[2:0]) begin
+        error_at($sformatf("expect.hex line %0d: row %08h in lane %0d", i + 2, expect_mem[i][31:0], lane));
+      end else begin
+        lane_rows[query * LANES + lane].push_back(expect_mem[i][31:0]);
+      end
+    end
+    for (int q = 0; q < query_total; q++) begin
+      if (final_marks[q] != 1) begin
+        error_at($sformatf("expect.hex: query %0d has %0d final-beat lines", q, final_marks[q]));
+      end
+    end
+    if (errors > 0) begin
+      stop_run($sformatf("case files in %s are malformed", case_dir));
+    end
+    $display("cases %s: %0d queries, %0d beats, %0d segment fills, %0d rows",
+             case_dir, query_total, beat_total, fill_total, expect_total - query_total);
+  endtask
+
+  // queries
+  function automatic int row_count(int query);
+    int total;
+    total = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      total += lane_rows[query * LANES + lane].size();
+    end
+    return total;
+  endfunction
+
+  // clear the checker for a query and arm the streams
+  task automatic begin_query(int query, bit fills_first);
+    current_query = query;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_next[lane] = 0;
+    end
+    expected_now.delete();
+    waiting_rows.delete();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int i = 0; i < lane_rows[query * LANES + lane].size(); i++) begin
+        expected_now[lane_rows[query * LANES + lane][i]] = 1'b1;
+      end
+    end
+    first_row_cycle = -1;
+    window_start = -1;
+    window_on = window_measure;
+    query_done = 1'b0;
+    query_active = 1'b1;
+    last_progress = cycle;
+    $display("cycle %0d: query %0d, op %0d, %0d beats, %0d segments, %0d rows expected",
+             cycle, query, op_mem[query][2:0], beats_to[query] - beats_from[query],
+             fills_to[query] - fills_from[query], row_count(query));
+    start_fill(fills_from[query], fills_to[query]);
+    // The first two segments fill both halves; later ones wait for a release, so
+    // they cannot come first.
+    if (fills_first) begin
+      core_cycles(2);
+      while (fill_segments_done < fills_to[query] - fills_from[query] && fill_segments_done < 2) begin
+        @(posedge clk_core);
+      end
+    end
+    start_list(beats_from[query], beats_to[query]);
+  endtask
+
+  // wait for the final beat of the running query
+  task automatic wait_query();
+    while (!query_done) begin
+      @(posedge clk_core);
+    end
+    $display("cycle %0d: query %0d ended", cycle, current_query);
+  endtask
+
+  // Set QUERY_OP for a query and wait until the core has it. A value that is already
+  // in place is not written again, so a query can check a copy sent after a reset.
+  task automatic set_op(int query);
+    logic [31:0] current;
+    ahb_read(REG_QUERY_OP, current);
+    if (current != {29'h0, op_mem[query][2:0]}) begin
+      ahb_write(REG_QUERY_OP, {29'h0, op_mem[query][2:0]});
+      wait_cfg_current($sformatf("query %0d", query));
+    end else begin
+      wait_cfg_current($sformatf("query %0d", query), 1'b0);
+    end
+  endtask
+
+  // compare QUERY_COUNT with the queries ended since the last core reset
+  task automatic check_query_count(input string what);
+    fabric_cycles(STATUS_LAG);
+    ahb_expect(REG_QUERY_COUNT, {16'h0, queries_ended[15:0]}, what);
+  endtask
+
+  task automatic run_query(int query);
+    set_op(query);
+    begin_query(query, 1'b0);
+    wait_query();
+  endtask
+
+  // stop both streams, as after a core reset
+  task automatic abort_query();
+    start_list(0, 0);
+    start_fill(0, 0);
+    query_active = 1'b0;
+    query_done = 1'b0;
+    waiting_rows.delete();
+  endtask
+
+  // resets
+
+  // wait a random fraction of a core period, so an edge of the reset is never on a clock edge
+  task automatic off_edge();
+    #(0.1 + 0.6 * period_ns * ($urandom_range(1000) / 1000.0));
+  endtask
+
+  task automatic core_reset_pulse(real length_ns);
+    rst_core_n = 1'b0;
+    #(length_ns);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic fabric_reset_pulse(real length_ns);
+    rst_fabric_n = 1'b0;
+    #(length_ns);
+    rst_fabric_n = 1'b1;
+  endtask
+
+  // first reset of the run
+  task automatic power_on_reset();
+    #0.2;
+    rst_core_n = 1'b0;
+    rst_fabric_n = 1'b0;
+    core_cycles(4);
+    fabric_cycles(4);
+    checks_on = 1'b1;
+    check_core_ports("power-on reset");
+    check_fabric_ports("power-on reset");
+    off_edge();
+    rst_core_n = 1'b1;
+    #3.1;
+    rst_fabric_n = 1'b1;
+    fabric_cycles(STATUS_LAG);
+  endtask
+
+  // runs
+
+  // every query of the case in order
+  task automatic run_all();
+    for (int query = 0; query < query_total; query++) begin
+      if (test_name == "stalls") begin
+        set_op(query);
+        begin_query(query, 1'b0);
+        stall_phases(query);
+        wait_query();
+      end else if (test_name == "review") begin
+        set_op(query);
+        begin_query(query, 1'b0);
+        review_stall();
+        wait_query();
+      end else if (test_name == "latency" || test_name == "workload" || test_name == "random_banks") begin
+        set_op(query);
+        begin_query(query, 1'b1);
+        wait_query();
+      end else begin
+        run_query(query);
+      end
+    end
+  endtask
+
+  // Stall the result in three phases by rows delivered: single low cycles, then
+  // 20-cycle lows, then res_tready high, where the rate is measured until a lane runs
+  // out of rows.
+  task automatic stall_phases(int query);
+    longint total;
+    longint start_rows;
+    total = row_count(query);
+    start_rows = rows_out;
+    ready_mode = READY_SINGLE;
+    $display("cycle %0d: res_tready low for single cycles", cycle);
+    while (!query_done && (rows_out - start_rows) * 3 < total) begin
+      @(posedge clk_core);
+    end
+    ready_mode = READY_TWENTY;
+    $display("cycle %0d: res_tready low for 20 cycles at a time", cycle);
+    while (!query_done && (rows_out - start_rows) * 3 < 2 * total) begin
+      @(posedge clk_core);
+    end
+    ready_mode = READY_HIGH;
+    $display("cycle %0d: res_tready high", cycle);
+    window_by_lanes = 1'b1;
+    window_on = 1'b1;
+  endtask
+
+  // Hold res_tready low for 1,500 cycles from the first row, so rows wait in the
+  // reorder buffers while the slices move on to the next page.
+  task automatic review_stall();
+    while (first_row_cycle < 0 && !query_done) begin
+      @(posedge clk_core);
+    end
+    if (query_done) begin
+      return;
+    end
+    ready_mode = READY_LOW;
+    $display("cycle %0d: res_tready low for 1500 cycles", cycle);
+    core_cycles(1500);
+    ready_mode = READY_HIGH;
+  endtask
+
+  // register accesses and the configuration handshake
+  task automatic run_ahb();
+    logic [31:0] rdata;
+    logic [31:0] status;
+    logic [31:0] decoy;
+    int response;
+    int query;
+    longint busy_from;
+
+    // reset values
+    $display("ahb: reset values");
+    ahb_expect(REG_ID, ID_VALUE, "ID");
+    ahb_expect(REG_QUERY_OP, QUERY_OP_RESET, "QUERY_OP after reset");
+    ahb_expect(REG_QUERY_COUNT, 32'h0, "QUERY_COUNT after reset");
+    wait_cfg_current("after reset", 1'b0);
+    ahb_read(REG_STATUS, status);
+    if (status[3:1] != 3'b000) begin
+      error_at($sformatf("STATUS after reset reads %08h", status));
+    end
+
+    // read-only, unmapped and sub-word addresses
+    $display("ahb: read-only and unmapped registers");
+    ahb_write(REG_ID, 32'h1234_5678);
+    ahb_expect(REG_ID, ID_VALUE, "ID after a write");
+    ahb_write(REG_QUERY_COUNT, 32'hFFFF);
+    ahb_expect(REG_QUERY_COUNT, 32'h0, "QUERY_COUNT after a write");
+    ahb_expect(12'h010, 32'h0, "unmapped 0x010");
+    ahb_write(12'hFFC, 32'hFFFF_FFFF);
+    ahb_expect(12'hFFC, 32'h0, "unmapped 0xFFC after a write");
+    ahb_write(12'h007, 32'h5);
+    ahb_expect(12'h006, 32'h5, "QUERY_OP at a sub-word address");
+    ahb_expect(REG_QUERY_OP, 32'h5, "QUERY_OP written at 0x007");
+
+    // transfers that are not for this slave
+    $display("ahb: idle transfers and other slaves");
+    @(posedge clk_fabric);
+    #(HOLD_NS);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b10;
+    ahb_haddr = REG_QUERY_OP;
+    ahb_hwrite = 1'b1;
+    @(posedge clk_fabric);
+    #(HOLD_NS);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = 32'h2;
+    @(posedge clk_fabric);
+    #(HOLD_NS);
+    ahb_hsel = 1'b0;
+    ahb_hwdata = 32'h3;
+    @(posedge clk_fabric);
+    if (!ahb_hreadyout || ahb_hresp) begin
+      error_at("AHB: idle transfer did not answer OKAY");
+    end
+    ahb_expect(REG_QUERY_OP, 32'h5, "QUERY_OP after idle transfers");
+
+    // Hold an address phase while another slave inserts waits, with that slave's
+    // data on the bus, so an early capture shows as a wrong value.
+    @(posedge clk_fabric);
+    #(HOLD_NS);
+    other_slave_wait = 1'b1;
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = REG_QUERY_OP;
+    ahb_hwrite = 1'b1;
+    ahb_hwdata = 32'h1;
+    fabric_cycles(2);
+    #(HOLD_NS);
+    other_slave_wait = 1'b0;
+    @(posedge clk_fabric);
+    #(HOLD_NS);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = 32'h6;
+    @(posedge clk_fabric);
+    if (!ahb_hreadyout || ahb_hresp) begin
+      error_at("AHB: write after another slave's waits did not answer OKAY");
+    end
+    ahb_expect(REG_QUERY_OP, 32'h6, "QUERY_OP after another slave's wait states");
+
+    // sizes other than a word
+    $display("ahb: ERROR responses");
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2) begin
+        continue;
+      end
+      ahb_access(1'b1, REG_QUERY_OP, 32'h1, 3'(size), 1'b0, rdata, response);
+      if (response != AHB_ERROR) begin
+        error_at($sformatf("AHB write with hsize %0d: response %0d, expected ERROR", size, response));
+      end
+      ahb_access(1'b0, REG_ID, 32'h0, 3'(size), 1'b0, rdata, response);
+      if (response != AHB_ERROR) begin
+        error_at($sformatf("AHB read with hsize %0d: response %0d, expected ERROR", size, response));
+      end
+    end
+    ahb_expect(REG_QUERY_OP, 32'h6, "QUERY_OP after ERROR writes");
+
+    // configuration after one write
+    $display("ahb: configuration after one write");
+    query = 0;
+    set_op(query);
+    ahb_expect(REG_QUERY_OP, {29'h0, op_mem[query][2:0]}, "QUERY_OP readback");
+    begin_query(query, 1'b0);
+
+    // BUSY while the query runs
+    while (first_beat_cycle < 0 || list_index == beats_from[query]) begin
+      @(posedge clk_core);
+    end
+    busy_from = cycle;
+    fabric_cycles(STATUS_LAG);
+    ahb_read(REG_STATUS, status);
+    if (!query_done && !status[BUSY]) begin
+      error_at($sformatf("STATUS %08h: BUSY low while query %0d runs", status, query));
+    end
+    wait_query();
+    fabric_cycles(STATUS_LAG);
+    ahb_read(REG_STATUS, status);
+    if (status[BUSY]) begin
+      error_at($sformatf("STATUS %08h: BUSY high after the final beat", status));
+    end
+    check_query_count("QUERY_COUNT after one query");
+
+    // configuration after two writes, back to back and then spaced
+    for (int gap = 0; gap < 6; gap++) begin
+      query = (1 + gap) % query_total;
+      decoy = {29'h0, ~op_mem[query][2:0]};
+      $display("ahb: configuration after two writes, %0d fabric cycles apart, query %0d", gap, query);
+      if (gap == 0) begin
+        ahb_write_pair(REG_QUERY_OP, decoy, {29'h0, op_mem[query][2:0]});
+      end else begin
+        ahb_write(REG_QUERY_OP, decoy);
+        fabric_cycles(gap - 1);
+        ahb_write(REG_QUERY_OP, {29'h0, op_mem[query][2:0]});
+      end
+      ahb_expect(REG_QUERY_OP, {29'h0, op_mem[query][2:0]}, "QUERY_OP after two writes");
+      wait_cfg_current("two writes");
+      if (gap % 2 == 0 || gap == 5) begin
+        begin_query(query, 1'b0);
+        wait_query();
+      end
+    end
+
+    // FILL_ERROR from a misplaced fill_tlast; the segment still ends after beat 1023
+    query = query_total > 1 ? 1 : 0;
+    $display("ahb: fill_tlast on beat 300, query %0d", query);
+    set_op(query);
+    fill_bad_last = 300;
+    begin_query(query, 1'b0);
+    wait_query();
+    wait_status(FILL_ERROR, 1'b1, "misplaced fill_tlast");
+    check_query_count("QUERY_COUNT after several queries");
+
+    // core reset: ERROR for QUERY_OP, status, and the register file sent again
+    $display("ahb: write during a core reset");
+    off_edge();
+    rst_core_n = 1'b0;
+    fabric_cycles(STATUS_LAG);
+    wait_status(CORE_RESET, 1'b1, "core reset");
+    ahb_read(REG_STATUS, status);
+    if (status[CFG_CURRENT]) begin
+      error_at($sformatf("STATUS %08h: CFG_CURRENT high during a core reset", status));
+    end
+    decoy = {29'h0, ~op_mem[query][2:0]};
+    ahb_access(1'b1, REG_QUERY_OP, decoy, 3'd2, 1'b0, rdata, response);
+    if (response != AHB_ERROR) begin
+      error_at($sformatf("write to QUERY_OP during a core reset: response %0d, expected ERROR", response));
+    end
+    ahb_expect(REG_QUERY_OP, {29'h0, op_mem[query][2:0]}, "QUERY_OP after a write in core reset");
+    ahb_write(REG_ID, 32'h0);
+    off_edge();
+    rst_core_n = 1'b1;
+    wait_cfg_current("after core reset");
+    ahb_read(REG_STATUS, status);
+    if (status[CORE_RESET] || status[FILL_ERROR]) begin
+      error_at($sformatf("STATUS %08h after core reset: CORE_RESET or FILL_ERROR high", status));
+    end
+    ahb_expect(REG_QUERY_COUNT, 32'h0, "QUERY_COUNT after core reset");
+    begin_query(query, 1'b0);
+    wait_query();
+    check_query_count("QUERY_COUNT after reset and one query");
+  endtask
+
+  // Arm a query to start again while the core reset is asserted. The fill beat is
+  // offered in the first cycle after the reset ends, and so is the first list beat
+  // when the query uses the reset value of QUERY_OP.
+  task automatic arm_restart(int query);
+    begin_query_checks(query);
+    start_fill(fills_from[query], fills_to[query]);
+    if (op_mem[query][2:0] == QUERY_OP_RESET[2:0]) begin
+      start_list(beats_from[query], beats_to[query]);
+    end else begin
+      start_list(0, 0);
+    end
+  endtask
+
+  // After the reset ends, read STATUS in the first fabric cycle, wait for the register
+  // file to send QUERY_OP again, and run the query to its end.
+  task automatic finish_restart(int query);
+    int response;
+    logic [31:0] rdata;
+    ahb_access(1'b0, REG_STATUS, 32'h0, 3'd2, 1'b1, rdata, response);
+    if (response != AHB_OKAY) begin
+      error_at($sformatf("STATUS read in the first fabric cycle after core reset: response %0d", response));
+    end
+    $display("cycle %0d: restart query %0d", cycle, query);
+    wait_cfg_current("restart");
+    if (op_mem[query][2:0] != QUERY_OP_RESET[2:0]) begin
+      start_list(beats_from[query], beats_to[query]);
+    end
+    wait_query();
+  endtask
+
+  // checker state for a query whose streams the caller starts
+  task automatic begin_query_checks(int query);
+    current_query = query;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_next[lane] = 0;
+    end
+    expected_now.delete();
+    waiting_rows.delete();
+    first_row_cycle = -1;
+    window_start = -1;
+    query_done = 1'b0;
+    query_active = 1'b1;
+    last_progress = cycle;
+  endtask
+
+  // Run a query and hit it with a core reset after a given number of cycles, then
+  // run it again from the beginning.
+  task automatic query_with_core_reset(int query, int delay, real length_ns, real stopped_ns);
+    set_op(query);
+    begin_query(query, 1'b0);
+    core_cycles(delay);
+    if (query_done) begin
+      $display("cycle %0d: query %0d ended before its reset", cycle, query);
+      return;
+    end
+    off_edge();
+    $display("cycle %0d: core reset for %0.3f ns in query %0d after %0d of its rows", cycle, length_ns, query,
+             lane_next.sum());
+    rst_core_n = 1'b0;
+    arm_restart(query);
+    if (stopped_ns > 0.0) begin
+      #1.0;
+      core_clock_run = 1'b0;
+      for (int step = 0; step < int'(stopped_ns); step++) begin
+        #1.0;
+        check_core_ports("core clock stopped");
+      end
+      core_clock_run = 1'b1;
+    end
+    #(length_ns);
+    rst_core_n = 1'b1;
+    finish_restart(query);
+  endtask
+
+  // Sweep a minimum-length core reset over the configuration handshake, one core
+  // cycle further on each time, and check the query that follows.
+  task automatic sweep_core_reset(int points);
+    int query;
+    logic [31:0] decoy;
+    for (int step = 0; step < points; step++) begin
+      query = step % query_total;
+      decoy = {29'h0, ~op_mem[query][2:0]};
+      ahb_write(REG_QUERY_OP, decoy);
+      wait_cfg_current("decoy");
+      ahb_write(REG_QUERY_OP, {29'h0, op_mem[query][2:0]});
+      core_cycles(step);
+      off_edge();
+      $display("cycle %0d: minimum core reset %0d core cycles after a QUERY_OP write", cycle, step);
+      core_reset_pulse(period_ns);
+      core_cycles(2);
+      wait_cfg_current("after a core reset in the handshake");
+      ahb_expect(REG_QUERY_OP, {29'h0, op_mem[query][2:0]}, "QUERY_OP after a core reset");
+      begin_query(query, 1'b0);
+      wait_query();
+    end
+  endtask
+
+  // run a query undisturbed and measure it in core cycles, to place resets inside it
+  task automatic timed_query(input int query, output int span);
+    longint start;
+    start = cycle;
+    run_query(query);
+    span = int'(cycle - start);
+    $display("query %0d takes %0d cycles undisturbed", query, span);
+  endtask
+
+  // core reset alone
+  task automatic run_reset_core();
+    int query;
+    int span;
+    timed_query(0, span);
+    $display("reset_core: long reset in mid-traffic, core clock stopped");
+    query_with_core_reset(0, span * 3 / 4, 40.0, 20.0);
+    check_query_count("QUERY_COUNT after the restarted query");
+
+    // minimum-length resets during fill, list and result traffic
+    $display("reset_core: minimum-length resets in mid-traffic");
+    for (int point = 1; point < 6; point++) begin
+      query = point % query_total;
+      query_with_core_reset(query, span * point / 6, period_ns, 0.0);
+    end
+
+    $display("reset_core: minimum-length resets across the configuration handshake");
+    sweep_core_reset(16);
+  endtask
+
+  // Run a query, and during its traffic write QUERY_OP and cut the write or its
+  // handshake with a fabric reset, offset fabric cycles after the write's address phase
+  // is driven. The query keeps its operations and ends normally.
+  task automatic query_with_fabric_reset(int query, int offset, real length_ns, real stopped_ns);
+    logic [31:0] rdata;
+    logic [31:0] next_op;
+    int response;
+    set_op(query);
+    begin_query(query, 1'b0);
+    core_cycles(1500);
+
+    // write, cut at the chosen cycle
+    @(posedge clk_fabric);
+    #(HOLD_NS);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = REG_QUERY_OP;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    if (offset > 0) begin
+      @(posedge clk_fabric);
+      #(HOLD_NS);
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+      ahb_hwdata = {29'h0, ~op_mem[query][2:0]};
+    end
+    if (offset > 1) begin
+      @(posedge clk_fabric);
+      if (!ahb_hreadyout || ahb_hresp) begin
+        error_at("QUERY_OP write before a fabric reset did not answer OKAY");
+      end
+      fabric_cycles(offset - 2);
+    end
+    #(0.2 + 2.0 * ($urandom_range(1000) / 1000.0));
+    $display("cycle %0d: fabric reset for %0.3f ns, %0d fabric cycles into a QUERY_OP write", cycle, length_ns, offset);
+    rst_fabric_n = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+
+    // stop the clock and offer a write while the reset is held
+    if (stopped_ns > 0.0) begin
+      #1.0;
+      fabric_clock_run = 1'b0;
+      for (int step = 0; step < int'(stopped_ns); step++) begin
+        #1.0;
+        check_fabric_ports("fabric clock stopped");
+      end
+      fabric_clock_run = 1'b1;
+      @(posedge clk_fabric);
+      #(HOLD_NS);
+      ahb_hsel = 1'b1;
+      ahb_htrans = 2'b10;
+      ahb_haddr = REG_QUERY_OP;
+      @(posedge clk_fabric);
+      #(HOLD_NS);
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+      ahb_hwdata = 32'h1;
+    end
+    #(length_ns);
+    rst_fabric_n = 1'b1;
+
+    // write the next query's operations in the first fabric cycle after the reset
+    next_op = {29'h0, op_mem[(query + 1) % query_total][2:0]};
+    ahb_access(1'b1, REG_QUERY_OP, next_op, 3'd2, 1'b1, rdata, response);
+    if (response != AHB_OKAY) begin
+      error_at($sformatf("write in the first fabric cycle after reset: response %0d", response));
+    end
+    ahb_read(REG_QUERY_OP, rdata);
+    if (rdata != QUERY_OP_RESET && rdata != next_op) begin
+      error_at($sformatf("QUERY_OP after fabric reset reads %08h", rdata));
+    end
+    $display("cycle %0d: QUERY_OP reads %0d after a write in the first fabric cycle", cycle, rdata);
+    wait_cfg_current("after fabric reset", 1'b0);
+    wait_query();
+  endtask
+
+  // fabric reset alone
+  task automatic run_reset_fabric();
+    $display("reset_fabric: long reset in mid-traffic, fabric clock stopped");
+    query_with_fabric_reset(0, 1, 20.0, 30.0);
+    check_query_count("QUERY_COUNT after a fabric reset");
+
+    $display("reset_fabric: minimum-length resets across an AHB write and its handshake");
+    for (int offset = 0; offset < 10; offset++) begin
+      query_with_fabric_reset((offset + 1) % query_total, offset, 2.5, 0.0);
+    end
+    check_query_count("QUERY_COUNT after fabric resets");
+  endtask
+
+  // both resets at minimum length from random points in a query
+  task automatic run_reset_both();
+    int query;
+    int delay;
+    int span;
+    real skew;
+    timed_query(0, span);
+    for (int round = 0; round < 6; round++) begin
+      query = $urandom_range(query_total - 1);
+      delay = $urandom_range(span - 50, 20);
+      set_op(query);
+      begin_query(query, 1'b0);
+      core_cycles(delay);
+      if (query_done) begin
+        continue;
+      end
+      off_edge();
+      abort_query();
+      if (round % 2 == 0) begin
+        $display("cycle %0d: both resets together, query %0d", cycle, query);
+        fork
+          core_reset_pulse(period_ns);
+          fabric_reset_pulse(2.5);
+        join
+      end else begin
+        skew = 2.0 * ($urandom_range(1000) / 1000.0);
+        $display("cycle %0d: overlapping resets, core %0.3f ns after fabric, query %0d", cycle, skew, query);
+        fork
+          fabric_reset_pulse(2.5);
+          begin
+            #(skew);
+            core_reset_pulse(period_ns);
+          end
+        join
+      end
+      fabric_cycles(3);
+      ahb_expect(REG_QUERY_OP, QUERY_OP_RESET, "QUERY_OP after both resets");
+      set_op(query);
+      begin_query(query, 1'b0);
+      wait_query();
+    end
+  endtask
+
+  // figures
+  task automatic print_figures();
+    if (test_name == "workload" || test_name == "random_banks" || test_name == "stalls") begin
+      if (window_cycles < 100) begin
+        error_at($sformatf("throughput window of %0d cycles is too short to measure", window_cycles));
+      end else begin
+        $display("window: %0d cycles, %0d positions in, %0d rows out", window_cycles, window_positions, window_rows);
+        if (test_name == "workload") begin
+          $display("FIGURE input_positions_per_kcycle %0d", window_positions * 1000 / window_cycles);
+          $display("FIGURE gathered_rows_per_kcycle %0d", window_rows * 1000 / window_cycles);
+        end else if (test_name == "random_banks") begin
+          $display("FIGURE random_banks_rows_per_kcycle %0d", window_rows * 1000 / window_cycles);
+        end else begin
+          $display("FIGURE stalls_ready_rows_per_kcycle %0d", window_rows * 1000 / window_cycles);
+        end
+      end
+    end
+    if (test_name == "latency") begin
+      for (int slice = 0; slice < LANES; slice++) begin
+        $display("latency slice %0d, banks 0-7: %3d %3d %3d %3d %3d %3d %3d %3d", slice,
+                 latency_worst[slice][0], latency_worst[slice][1], latency_worst[slice][2], latency_worst[slice][3],
+                 latency_worst[slice][4], latency_worst[slice][5], latency_worst[slice][6], latency_worst[slice][7]);
+        for (int bank = 0; bank < LANES; bank++) begin
+          if (latency_count[slice][bank] == 0) begin
+            error_at($sformatf("latency: no row measured for slice %0d bank %0d", slice, bank));
+          end else if (latency_worst[slice][bank] > LATENCY_BOUND) begin
+            error_at($sformatf("latency: slice %0d bank %0d took %0d cycles, bound %0d",
+                               slice, bank, latency_worst[slice][bank], LATENCY_BOUND));
+          end
+          if (latency_worst[slice][bank] > latency_max) begin
+            latency_max = latency_worst[slice][bank];
+          end
+        end
+      end
+      $display("FIGURE idle_latency_max_cycles %0d", latency_max);
+    end
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // main sequence
+  initial begin
+    int period_ps;
+
+    // read the run settings
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    void'($urandom(seed));
+    period_ps = int'(period_ns * 1000.0);
+    core_high_ns = (period_ps / 2) / 1000.0;
+    core_low_ns = (period_ps - period_ps / 2) / 1000.0;
+    foreach (latency_worst[slice, bank]) begin
+      latency_worst[slice][bank] = 0;
+      latency_count[slice][bank] = 0;
+    end
+
+    // choose the case directory
+    case (test_name)
+      "workload", "random_banks", "mix", "edges", "pages", "stalls", "latency", "ahb", "review": begin
+        case_dir = {"tests/cases/", test_name};
+      end
+      "reset_core", "reset_fabric", "reset_both": begin
+        case_dir = "tests/cases/reset";
+      end
+      default: begin
+        $display("ERROR: unknown test %s", test_name);
+        stop_run("unknown test");
+      end
+    endcase
+    void'($value$plusargs("cases=%s", case_dir));
+    $display("run %s, seed %0d, clk_core %0d ps, clk_fabric 2500 ps", test_name, seed, period_ps);
+    load_cases();
+
+    // stream behaviour by run
+    if (test_name == "mix") begin
+      list_gap_percent = 20;
+      fill_gap_percent = 10;
+      ready_mode = READY_RANDOM;
+    end
+    if (test_name == "pages") begin
+      list_gap_percent = 5;
+    end
+    if (test_name == "latency") begin
+      list_idle_gap = 30;
+    end
+    if (test_name == "workload" || test_name == "random_banks") begin
+      window_measure = 1'b1;
+    end
+    if (test_name == "random_banks") begin
+      window_by_lanes = 1'b1;
+    end
+
+    power_on_reset();
+    $display("cycle %0d: resets released", cycle);
+
+    case (test_name)
+      "ahb": run_ahb();
+      "reset_core": run_reset_core();
+      "reset_fabric": run_reset_fabric();
+      "reset_both": run_reset_both();
+      default: run_all();
+    endcase
+
+    // finish
+    print_figures();
+    completed = 1'b1;
+    $finish;
+  end
+
+endmodule
