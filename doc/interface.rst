@@ -408,7 +408,10 @@ integration.
        state
    * - ``sts_low_seg[19:0]``
      - out
-     - Lowest segment that the slice can still request
+     - Lowest segment that the slice can still request: that of the
+       oldest position not yet past the residency check, else that of the
+       root's progress bound; never falls within a query; 0 after a reset
+       or restart and 0xFFFFF once every list has ended and drained
    * - ``sts_done``
      - out
      - All four lists ended, and every row of the query has left on
@@ -421,6 +424,15 @@ integration.
    * - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, out
      - Eight scan chains
+
+A slice has passed segment ``S`` when ``sts_done`` is high or
+``sts_low_seg`` is above ``S``. ``sts_low_seg``, ``sts_done`` and
+``sts_half_idle`` are registered in the same cycle and reach the top's page
+owner through equal register stages, and after it changes a valid bit the
+page owner ignores ``sts_half_idle`` for the status round trip. The slice
+uses ``cfg_`` inputs one cycle after they change at its ports, and
+``sts_done`` rises one cycle after the slice's last ``lane_valid``. After
+``cfg_restart`` no ``lin_`` beat reaches the slice for 16 cycles.
 
 Credits start full after reset: ``LIST_WORDS`` words for each list at the
 distributor, ``REQ_SLOTS`` for each bank and ``RSP_SLOTS`` for each

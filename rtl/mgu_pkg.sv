@@ -3,7 +3,7 @@
 package mgu_pkg;
 
   // sizing
-  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_DEPTH = 4;
   localparam int SLICES = 8;
   localparam int LISTS = 4;
   localparam int TAGS = 64;

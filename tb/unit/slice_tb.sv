@@ -196,12 +196,12 @@ module slice_tb;
   endfunction
 
   // random list of this slice's positions in two segments
-  function automatic void make_list(output int unsigned list [$], input int length, input int unsigned first_segment, input int spread);
+  function automatic void make_list(output int unsigned list [$], input int length, input int unsigned first_segment, input int segments, input int spread);
     int unsigned pick [$];
     int unsigned value;
     pick = {};
     for (int n = 0; n < length; n++) begin
-      value = (first_segment + $urandom_range(0, 1)) * 4096 + SLICE * 512 + $urandom_range(0, spread - 1);
+      value = (first_segment + $urandom_range(0, segments - 1)) * 4096 + SLICE * 512 + $urandom_range(0, spread - 1);
       pick.push_back(value);
     end
     list = pick.unique();
@@ -219,6 +219,19 @@ module slice_tb;
       cycle++;
     end
     fill_valid = 1'b0;
+  endtask
+
+  // fill one segment while the query runs
+  task automatic fill_running(input int unsigned segment);
+    for (int r = SLICE; r < 4096; r += 8) begin
+      fill_valid = 1'b1;
+      fill_addr = {segment[0], 9'(r >> 3)};
+      fill_data = payload(segment * 4096 + r);
+      step();
+    end
+    fill_valid = 1'b0;
+    cfg_half_seg[20*segment[0] +: 20] = 20'(segment);
+    cfg_half_valid[segment[0]] = 1'b1;
   endtask
 
   // one beat for the list with the lowest key, if it may go
@@ -603,14 +616,22 @@ module slice_tb;
     finish_query("one bank", 4000);
     release_halves();
 
-    // random queries, two segments each, the second half filled late
+    // random queries over two or three segments, the later halves filled while they run
     for (int query = 0; query < 12; query++) begin
       int unsigned segment;
-      segment = 2 * (query + 1);
+      int segments;
+      int wait_cycles;
+      segment = 4 * (query + 1);
+      segments = (query % 3 == 1) ? 3 : 2;
       op = 3'($urandom_range(0, 7));
       length = (query % 3 == 0) ? 300 : $urandom_range(0, 120);
       for (int k = 0; k < 4; k++) begin
-        make_list(lists[k], (query == 5 && k == 1) ? 0 : $urandom_range(0, length), segment, (op == 3'b111) ? 512 : 96);
+        make_list(lists[k], (query == 5 && k == 1) ? 0 : $urandom_range(0, length), segment, segments, (op == 3'b111) ? 512 : 96);
+      end
+      // equal lists put equal positions on both sides of a beat boundary
+      if (query % 4 == 1) begin
+        lists[1] = lists[0];
+        lists[3] = lists[2];
       end
       contention = (query % 2 == 0) ? 0 : 6;
       lane_hold_percent = (query % 4 == 1) ? 30 : 0;
@@ -621,25 +642,40 @@ module slice_tb;
       cfg_half_seg[20*(segment % 2) +: 20] = 20'(segment);
       cfg_half_valid[segment % 2] = 1'b1;
       start_query(op);
-      // the odd segment arrives while the query runs
       repeat (200) begin
         step();
       end
-      if (!sts_done && (sts_low_seg > 20'(segment + 1))) begin
-        $display("FAIL query %0d: low segment %0d before the second half is filled", query, sts_low_seg);
-        errors++;
+      // the first row outside the resident half holds the low segment
+      foreach (expect_rows[i]) begin
+        if ((expect_rows[i] >> 12) > segment) begin
+          if (sts_low_seg > 20'(expect_rows[i] >> 12)) begin
+            $display("FAIL query %0d: low segment %0d while row %h waits for its half", query, sts_low_seg, expect_rows[i]);
+            errors++;
+          end
+          break;
+        end
       end
-      fill_valid = 1'b0;
-      for (int r = SLICE; r < 4096; r += 8) begin
-        fill_valid = 1'b1;
-        fill_addr = {1'b1 ^ segment[0], 9'(r >> 3)};
-        fill_data = payload((segment + 1) * 4096 + r);
-        step();
+      fill_running(segment + 1);
+      // release the first half once the slice is past its segment, as the top does
+      if (segments == 3) begin
+        wait_cycles = 0;
+        while (!sts_done && (sts_low_seg <= 20'(segment)) && (wait_cycles < 20000)) begin
+          step();
+          wait_cycles++;
+        end
+        cfg_half_valid[segment % 2] = 1'b0;
+        wait_cycles = 0;
+        while (!sts_half_idle[segment % 2] && (wait_cycles < 20000)) begin
+          step();
+          wait_cycles++;
+        end
+        if (!sts_half_idle[segment % 2]) begin
+          $display("FAIL query %0d: half %0d never idle after release", query, segment % 2);
+          errors++;
+        end
+        fill_running(segment + 2);
       end
-      fill_valid = 1'b0;
-      cfg_half_seg[20*((segment + 1) % 2) +: 20] = 20'(segment + 1);
-      cfg_half_valid[(segment + 1) % 2] = 1'b1;
-      finish_query($sformatf("%0d op %b", query, op), 20000);
+      finish_query($sformatf("%0d op %b over %0d segments", query, op, segments), 20000);
       release_halves();
     end
 

@@ -1,0 +1,65 @@
+# Unit top congestion check
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(PLACED_DB) 2_floorplan.sdc
+source $::env(FASTROUTE_TCL)
+set block [ord::get_db_block]
+
+# route without repair and keep the overflow
+set congestion_file $::env(REPORTS_DIR)/congestion_top.rpt
+global_route -allow_congestion -congestion_report_file $congestion_file -verbose
+
+# find the slice row
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend slices [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set row_bottom [tcl::mathfunc::min {*}[lmap slice $slices {lindex $slice 1}]]
+set row_top [tcl::mathfunc::max {*}[lmap slice $slices {lindex $slice 3}]]
+
+# Name the zone that holds a point
+proc zone_of {x y} {
+  global slices row_bottom row_top
+  if {$y < $row_bottom} {
+    return spine
+  }
+  if {$y > $row_top} {
+    return north
+  }
+  foreach slice $slices {
+    lassign $slice x1 y1 x2 y2
+    if {$x >= $x1 && $x <= $x2} {
+      return "over slices"
+    }
+  }
+  return "between slices"
+}
+
+# sum the overflow of each zone and layer
+set dbu [$block getDbUnitsPerMicron]
+set totals [dict create]
+set boxes 0
+set report [open $congestion_file]
+set overflow 0
+while {[gets $report line] >= 0} {
+  regexp {overflow:\s*(\d+)} $line -> overflow
+  if {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
+    set zone [zone_of [expr {($x1 + $x2) / 2 * $dbu}] [expr {($y1 + $y2) / 2 * $dbu}]]
+    dict incr totals "$zone $layer" $overflow
+    dict incr totals "$zone all" $overflow
+    incr boxes
+  }
+}
+close $report
+
+set summary [open $::env(REPORTS_DIR)/congestion_top.txt w]
+puts $summary "congested gcells $boxes"
+foreach key [lsort [dict keys $totals]] {
+  puts $summary "overflow $key [dict get $totals $key]"
+  puts "congestion_top: overflow $key [dict get $totals $key]"
+}
+close $summary
+puts "congestion_top: $boxes congested gcells, summary in $::env(REPORTS_DIR)/congestion_top.txt"

@@ -1,0 +1,25 @@
+# Slice power grid
+
+# supply nets
+add_global_connection -net {VDD} -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net {VSS} -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
+
+# rails and straps
+# The M6 straps are the slice's supply pins, where the top's via stacks land.
+define_pdn_grid -name {core} -voltage_domains {CORE} -pins {M6}
+add_pdn_stripe -grid {core} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
+add_pdn_stripe -grid {core} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
+add_pdn_stripe -grid {core} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
+add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
+add_pdn_connect -grid {core} -layers {M1 M2}
+add_pdn_connect -grid {core} -layers {M2 M5}
+add_pdn_connect -grid {core} -layers {M5 M6}
+
+# macros
+# Turned a quarter, the SRAMs' M4 supply bars run upright beside the M5 straps,
+# so they join the M6 straps that cross them by a via stack.
+define_pdn_grid -name {sram} -voltage_domains {CORE} -macro \
+  -orient {R90 R270 MXR90 MYR90} -halo {1.0 1.0 1.0 1.0} -default
+add_pdn_connect -grid {sram} -layers {M4 M6}

@@ -1,0 +1,274 @@
+# Unit top scan stitching
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Follow a net through port buffers to the pins that it feeds
+proc sinks_through_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        lappend found {*}[sinks_through_buffers $out]
+      }
+    } else {
+      lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend found [$bterm getName]
+    }
+  }
+  return $found
+}
+
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan_stitch_top: the design has no port $name"
+  }
+  return [$bterm getNet]
+}
+
+proc slice_net {block slice pin} {
+  set inst [$block findInst $slice]
+  if {$inst eq "NULL"} {
+    error "scan_stitch_top: no instance $slice"
+  }
+  return [[$inst findITerm $pin] getNet]
+}
+
+# check the slice chains
+# The RTL runs chain c through chain c of every slice in turn, so the links
+# are only checked here.
+for {set chain 0} {$chain < 8} {incr chain} {
+  set links [list [list scan_in\[$chain\] [port_net $block scan_in\[$chain\]] u_slice_0/scan_in\[$chain\]]]
+  for {set index 0} {$index < 7} {incr index} {
+    lappend links [list u_slice_$index/scan_out\[$chain\] \
+      [slice_net $block u_slice_$index scan_out\[$chain\]] u_slice_[expr {$index + 1}]/scan_in\[$chain\]]
+  }
+  lappend links [list u_slice_7/scan_out\[$chain\] [slice_net $block u_slice_7 scan_out\[$chain\]] scan_out\[$chain\]]
+  foreach link $links {
+    lassign $link from net to
+    if {$net eq "NULL" || [lsearch -exact [sinks_through_buffers $net] $to] < 0} {
+      error "scan_stitch_top: chain $chain does not run from $from to $to"
+    }
+  }
+  puts "scan_stitch_top: chain $chain runs through u_slice_0 to u_slice_7"
+}
+
+# Trace a clock pin back to its port
+# Clock gates and buffers pass the clock on, so a gated register belongs to
+# the domain of the gate's own clock.
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm A]
+    }
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# group the top's scan flops by clock domain
+set chain_of_root [dict create clk_core 8 clk_fabric 9]
+set domains [dict create clk_core {} clk_fabric {}]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set root [clock_root [$inst findITerm CLK]]
+  if {![dict exists $chain_of_root $root]} {
+    error "scan_stitch_top: [$inst getName] is clocked from '$root', not clk_core or clk_fabric"
+  }
+  set box [$inst getBBox]
+  dict lappend domains $root [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# find the slice row
+set row_bottom ""
+set row_top ""
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {$row_bottom eq "" || [$box yMin] < $row_bottom} {
+    set row_bottom [$box yMin]
+  }
+  if {$row_top eq "" || [$box yMax] > $row_top} {
+    set row_top [$box yMax]
+  }
+}
+set row_middle [expr {($row_bottom + $row_top) / 2}]
+
+# Order a band in 5 um columns from west to east, up and down in turn
+proc serpentine {flops column} {
+  set keyed {}
+  foreach flop $flops {
+    lassign $flop inst x y
+    set slot [expr {$x / $column}]
+    set rank [expr {$slot % 2 ? -$y : $y}]
+    lappend keyed [list $inst $slot $rank]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
+    lappend ordered [lindex $entry 0]
+  }
+  return $ordered
+}
+
+# Order each domain as one loop
+# Both scan ports sit at the west end, so a chain runs east through the spine
+# and returns west through the north channel, and crosses the slice row once.
+set column [expr {5 * $dbu}]
+set sync_pattern [expr {[info exists ::env(SCAN_SYNC_PATTERN)] ? $::env(SCAN_SYNC_PATTERN) : "*sync*"}]
+set chains {}
+dict for {root flops} $domains {
+  if {[llength $flops] == 0} {
+    error "scan_stitch_top: no scan flop on $root"
+  }
+  set south {}
+  set north {}
+  foreach flop $flops {
+    if {[lindex $flop 2] < $row_middle} {
+      lappend south $flop
+    } else {
+      lappend north $flop
+    }
+  }
+  set ordered [concat [serpentine $south $column] [lreverse [serpentine $north $column]]]
+
+  # Keep a synchronizer stage off the chain end
+  set last [expr {[llength $ordered] - 1}]
+  while {$last > 0 && [string match $sync_pattern [[lindex $ordered $last] getName]]} {
+    incr last -1
+  }
+  if {[string match $sync_pattern [[lindex $ordered $last] getName]]} {
+    error "scan_stitch_top: the $root chain holds only synchronizer stages"
+  }
+  set ordered [concat [lreplace $ordered $last $last] [list [lindex $ordered $last]]]
+  lappend chains [list [dict get $chain_of_root $root] $root $ordered [llength $south] [llength $north]]
+}
+
+# Find the net that feeds the chain from scan_in
+# An input buffer from port buffering, where present, drives the chain.
+proc chain_source {block name} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+    return $net
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out eq "NULL"} {
+        set out [odb::dbNet_create $block ${name}_buffered]
+        [$inst findITerm Y] connect $out
+      }
+      return $out
+    }
+  }
+  return $net
+}
+
+# Remove a tie cell that has nothing left to drive
+proc drop_idle_tie {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    odb::dbInst_destroy [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+}
+
+# Drive scan_out from the chain end
+# The RTL ties scan_out[9:8] low. The tie moves off the port, or off its
+# output buffer where port buffering put one in.
+proc drive_scan_out {block name net} {
+  set bterm [$block findBTerm $name]
+  set old [$bterm getNet]
+  if {$old ne "NULL"} {
+    foreach iterm [$old getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        set input [$inst findITerm A]
+        set tied [$input getNet]
+        $input disconnect
+        $input connect $net
+        if {$tied ne "NULL"} {
+          drop_idle_tie $tied
+        }
+        return
+      }
+    }
+    $bterm disconnect
+    drop_idle_tie $old
+  }
+  $bterm connect $net
+}
+
+# stitch chains 8 and 9
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+foreach entry [lsort -integer -index 0 $chains] {
+  lassign $entry chain root ordered south_count north_count
+  set source [chain_source $block scan_in\[$chain\]]
+  set length 0
+  set previous ""
+  foreach inst $ordered {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $source
+    set iterm [$inst findITerm QN]
+    set source [$iterm getNet]
+    if {$source eq "NULL"} {
+      set source [odb::dbNet_create $block [$inst getName]_scan_qn]
+      $iterm connect $source
+    }
+    lassign [$inst getLocation] x y
+    if {$previous ne ""} {
+      lassign $previous px py
+      incr length [expr {abs($x - $px) + abs($y - $py)}]
+    }
+    set previous [list $x $y]
+  }
+  drive_scan_out $block scan_out\[$chain\] $source
+  set summary "chain $chain domain $root flops [llength $ordered] (spine $south_count, north channel $north_count) length [format %.0f [expr {double($length) / $dbu}]] um first [[lindex $ordered 0] getName] last [[lindex $ordered end] getName]"
+  puts $report $summary
+  puts "scan_stitch_top: $summary"
+}
+for {set chain 0} {$chain < 8} {incr chain} {
+  puts $report "chain $chain through u_slice_0 to u_slice_7"
+}
+close $report

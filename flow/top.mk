@@ -1,0 +1,79 @@
+# Unit top flow targets
+
+TOP_CONFIG := $(CURDIR)/flow/mgu_top/config.mk
+TOP_BUILD := $(CURDIR)/build/mgu_top
+TOP_RESULTS := $(TOP_BUILD)/results/asap7/mgu_top/base
+TOP_CPUS ?= 0-3
+TOP_PIN := taskset -c $(TOP_CPUS)
+
+# DFFHQx4 has no scan twin, and the platform resets this list, so it is
+# passed on the command line.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+TOP_ORFS = $(TOP_PIN) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) FLOW_VARIANT=base \
+  NUM_CORES=4 "DONT_USE_CELLS=$(TOP_DONT_USE)"
+
+TOP_SLICE_DB ?= $(CURDIR)/build/mgu_slice/results/asap7/mgu_slice/base/3_3_place_gp.odb
+
+.PHONY: top-synth top-cells top-early top-slice-views top-floorplan top-place \
+  top-congestion top-timing top-image
+
+# synthesis, slice as a black box or by its views
+top-synth:
+	@echo "top: synthesis"
+	$(TOP_ORFS) SLICE_BLACK_BOX=1 $(TOP_RESULTS)/1_2_yosys.v
+
+# cell count by unit
+top-cells: top-synth
+	@echo "top: cells by unit"
+	python3 flow/scripts/cells_top.py $(TOP_RESULTS)/1_2_yosys.v
+
+# early sign-off on the synthesized netlist, since CI does not place the top
+top-early: top-synth
+	@echo "top: early sign-off"
+	$(TOP_PIN) signoff run signoff/mgu_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/mgu_top.early
+
+# slice abstract and timing views, one corner a session
+TOP_VIEWS := $(TOP_BUILD)/slice_views
+
+top-slice-views: $(TOP_VIEWS)/mgu_slice.lef
+
+$(TOP_VIEWS)/mgu_slice.lef: $(wildcard $(TOP_SLICE_DB))
+	@echo "top: slice views from $(TOP_SLICE_DB)"
+	@test -f $(TOP_SLICE_DB) || { echo "top: no placed slice at $(TOP_SLICE_DB); run slice-place first"; exit 1; }
+	for corner in slow typical fast; do \
+	  VIEW_CORNER=$$corner SLICE_VIEWS=$(TOP_VIEWS) SLICE_DB=$(TOP_SLICE_DB) \
+	  SLICE_SDC=$(CURDIR)/flow/sdc/mgu_slice_func.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(TOP_PIN) openroad -no_init -threads 4 -exit flow/scripts/slice_views_top.tcl || exit 1; \
+	done
+
+# floorplan: outline, slices, pins, groups and power grid
+top-floorplan: top-synth top-slice-views
+	@echo "top: floorplan"
+	$(TOP_ORFS) do-1_synth do-2_1_floorplan
+	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/floorplan_top.py RUN_LOG_NAME_STEM=2_2_floorplan_top run
+	$(TOP_ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+# global placement with scan stitching, then buffering of long wires
+top-place: top-floorplan
+	@echo "top: global placement"
+	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized
+
+# global routing of the placed top, to find where the overflow lies
+top-congestion:
+	@echo "top: congestion from global routing"
+	$(TOP_ORFS) PLACED_DB=3_4_place_resized.odb \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/congestion_top.tcl RUN_LOG_NAME_STEM=3_8_congestion_top run
+
+# setup and hold at SS on placement parasitics
+top-timing:
+	@echo "top: placed timing"
+	$(TOP_ORFS) PLACED_DB=3_4_place_resized.odb \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/timing_top.tcl RUN_LOG_NAME_STEM=3_9_timing_top run
+
+# picture of the placed strip
+top-image:
+	$(TOP_ORFS) 3_4_place_resized.odb.def
+	QT_QPA_PLATFORM=offscreen $(TOP_PIN) $(PYTHON_EXE) flow/scripts/image_top.py \
+	  $(TOP_RESULTS)/3_4_place_resized.odb.def $(TOP_VIEWS)/mgu_slice.lef $(TOP_BUILD)/mgu_top_placed.png

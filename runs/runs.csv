@@ -1,0 +1,7 @@
+run,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,cells,commit or state
+mgu_slice_synth_01,mgu_slice,synthesis,,,,,,4734,32197,uncommitted RTL of 22 Dec 20:20 (QUEUE_DEPTH 8)
+mgu_slice_place_01,mgu_slice,global placement (checks failed),-107.4,-5958.1,-12.9,,,5517,32936,uncommitted RTL of 22 Dec 20:20 (QUEUE_DEPTH 8)
+mgu_slice_place_02,mgu_slice,global placement,-44.6,-1418.0,-13.0,0.099,,5495,32995,uncommitted RTL of 22 Dec 20:20 (QUEUE_DEPTH 8)
+mgu_slice_place_02_clean,mgu_slice,global placement,-44.6,-1418.0,-13.0,0.099,,5495,32995,uncommitted RTL of 22 Dec 21:03 (QUEUE_DEPTH 8) from designs/mgu_slice.json in a fresh build folder
+mgu_slice_dp_01,mgu_slice,clock tree (stopped in the post-tree hook),,,,,,,,uncommitted RTL of 22 Dec 21:03 (QUEUE_DEPTH 8)
+mgu_slice_place_03,mgu_slice,global placement,-8.7,-60.9,-15.6,0.100,,3944,24344,9960407 with QUEUE_DEPTH 4 set in the working tree

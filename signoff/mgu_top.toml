@@ -1,0 +1,76 @@
+# Unit top sign-off
+include = "signoff/mgu_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[vars]
+results = "build/mgu_top/results/asap7/mgu_top/base"
+slice_views = "build/mgu_top/slice_views"
+slice_results = "build/mgu_slice/results/asap7/mgu_slice/base"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/mgu_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/mgu_top_shift.sdc"]
+
+# hardened slice, placed eight times
+[[macro]]
+name = "mgu_slice"
+lef = "$slice_views/mgu_slice.lef"
+gds = "$slice_results/6_final.gds"
+lib = { slow = "$slice_views/mgu_slice_slow.lib", typical = "$slice_views/mgu_slice_typical.lib", fast = "$slice_views/mgu_slice_fast.lib" }
+
+# memories inside the slice
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after placement, chains 8 and 9 through the top's own core and fabric registers"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fabric_n"]
+modes = ["func"]
+reason = "outside pins, asserted asynchronously, each released through a two-flop synchronizer in every domain and beside every port that it gates"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fabric_n"]
+modes = ["shift"]
+reason = "in test mode each reset synchronizer passes its pin straight through, so the pins reach the registers and the link resets combinationally, and the tester holds both resets released while it shifts"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_fabric_link_reset.stages"]
+modes = ["func"]
+reason = "the fabric end of the configuration link also holds the core end in reset, through the core end's own synchronizer"
+
+# configuration and status handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_link.request", "u_config_link.acknowledge", "u_status_link.request", "u_status_link.acknowledge"]
+reason = "toggle request and acknowledge of the two handshakes, each taken by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_link.held", "u_status_link.held"]
+reason = "held data, loaded in the receiving domain only when the synchronized request differs from the acknowledge, two cycles after the data settled"
