@@ -428,8 +428,9 @@ integration.
 A slice has passed segment ``S`` when ``sts_done`` is high or
 ``sts_low_seg`` is above ``S``. ``sts_low_seg``, ``sts_done`` and
 ``sts_half_idle`` are registered in the same cycle and reach the top's page
-owner through equal register stages, and after it changes a valid bit the
-page owner ignores ``sts_half_idle`` for the status round trip. The slice
+owner through equal register stages, and after every change of a half's valid bit the
+page owner neither releases that half nor takes its ``sts_half_idle`` for
+15 cycles, which cover the status round trip. The slice
 uses ``cfg_`` inputs one cycle after they change at its ports, and
 ``sts_done`` rises one cycle after the slice's last ``lane_valid``. After
 ``cfg_restart`` no ``lin_`` beat reaches the slice for 16 cycles.

@@ -11,7 +11,7 @@ RUN = RUMUR=$(RUMUR) CC=$(CC) THREADS=$(THREADS) TIME_LIMIT=$(TIME_LIMIT) BUILD=
 .PHONY: all check-tool messages pipeline variants \
 	messages-old-beat-rule messages-old-release messages-old-release-acknowledged \
 	messages-no-acknowledge messages-inflight-to-rob pipeline-no-acknowledge pipeline-inflight-to-rob \
-	pipeline-late-idle clean
+	pipeline-late-idle pipeline-no-settle clean
 
 all: messages pipeline variants
 
@@ -28,7 +28,7 @@ pipeline: check-tool
 # earlier rules, each expected to fail with the error named
 variants: messages-old-beat-rule messages-old-release messages-old-release-acknowledged messages-no-acknowledge \
 	messages-inflight-to-rob pipeline-no-acknowledge pipeline-inflight-to-rob \
-	pipeline-late-idle
+	pipeline-late-idle pipeline-no-settle
 
 messages-old-beat-rule: check-tool
 	@$(RUN) $@ page_messages.m deadlock OLD_BEAT_RULE=true SEGMENTS=4
@@ -52,7 +52,10 @@ pipeline-inflight-to-rob: check-tool
 	@$(RUN) $@ page_pipeline.m "row position rebuilt from a refilled half" INFLIGHT_UNTIL_LANE=false
 
 pipeline-late-idle: check-tool
-	@$(RUN) $@ page_pipeline.m "read of a half that is being filled" ACK_WAIT=0 IDLE_EXTRA_STAGES=2
+	@$(RUN) $@ page_pipeline.m "read of a half that is being filled" SETTLE_CYCLES=1 IDLE_EXTRA_STAGES=4
+
+pipeline-no-settle: check-tool
+	@$(RUN) $@ page_pipeline.m deadlock SETTLE_CYCLES=0
 
 clean:
 	rm -rf $(BUILD)

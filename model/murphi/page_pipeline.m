@@ -4,14 +4,18 @@ const
   SLICES: 2;
   SEGMENTS: 3;
   TAGS: 2;
-  DOWN_STAGES: 2;
-  UP_STAGES: 2;
-  REQUEST_STAGES: 1;
-  RETURN_STAGES: 1;
+  SURVIVORS: 1;
   FILL_CYCLES: 2;
 
-  -- Cycles from clearing a valid bit until the top first samples the idle bits.
-  ACK_WAIT: DOWN_STAGES + UP_STAGES + 1;
+  -- request path: bank queue, req_ and two spine registers to the allocator slot,
+  -- then bank_ and the bank input register, so the SRAM reads on the 7th edge
+  REQUEST_STAGES: 4;
+  BANK_STAGES: 2;
+  RETURN_STAGES: 1;
+
+  -- status path: the slice's status register and the two top stages
+  UP_STAGES: 3;
+  SETTLE_CYCLES: 15;
 
   -- variants kept runnable, each expected to fail
   WAIT_FOR_IDLE: true;
@@ -24,10 +28,11 @@ type
   segment_t: 0..SEGMENTS-1;
   bound_t: 0..SEGMENTS;
   tag_t: 0..TAGS-1;
-  phase_t: enum {FREE, FILLING, VALID, RELEASING};
   entry_t: enum {EMPTY, WAITING, READY};
+  flags_t: array [half_t] of boolean;
+  contents_t: array [half_t] of segment_t;
 
-  -- 0 holds, 1 to SEGMENTS emits a survivor in segment a-1, SEGMENTS+1 raises the bound
+  -- 0 holds, 1 to SEGMENTS takes a survivor in segment a-1, SEGMENTS+1 raises the bound
   action_t: 0..SEGMENTS+1;
 
   halves_t: record
@@ -53,6 +58,7 @@ type
   end;
 
   slice_state_t: record
+    taken: 0..SURVIVORS;
     bound: bound_t;
     head_full: boolean;
     head: segment_t;
@@ -64,10 +70,10 @@ type
     request_stages: array [0..REQUEST_STAGES-1] of request_t;
     slot_count: 0..TAGS;
     slots: array [0..TAGS-1] of request_t;
+    bank_stages: array [0..BANK_STAGES-1] of request_t;
     return_stages: array [0..RETURN_STAGES-1] of request_t;
     lane_started: boolean;
     lane_last: segment_t;
-    down: array [0..DOWN_STAGES-1] of halves_t;
     up: array [0..UP_STAGES-1] of status_t;
     idle_delay: array [0..IDLE_EXTRA_STAGES] of array [half_t] of boolean;
   end;
@@ -75,330 +81,351 @@ type
 var
   slices: array [slice_t] of slice_state_t;
   top: halves_t;
-  phase: array [half_t] of phase_t;
-  wait_count: array [half_t] of 0..ACK_WAIT;
-  contents_filling: array [half_t] of boolean;
-  contents: array [half_t] of segment_t;
+  half_free: flags_t;
+  filling: flags_t;
+  settle: array [half_t] of 0..SETTLE_CYCLES;
+  passed: array [half_t] of boolean;
+  idle: array [half_t] of boolean;
+  contents: contents_t;
   fill_count: 0..FILL_CYCLES;
   next_fill: bound_t;
   finished: boolean;
 
--- Slice status
+-- Slice status register input
 
-function Status(s: slice_t): status_t;
+function Status(slice: slice_state_t): status_t;
 var status: status_t;
 begin
-  if slices[s].head_full then
-    status.low := slices[s].head;
+  if slice.head_full then
+    status.low := slice.head;
   else
-    status.low := slices[s].bound;
+    status.low := slice.bound;
   end;
-  status.done := slices[s].bound = SEGMENTS & !slices[s].head_full
-    & (forall t: tag_t do slices[s].rob[t].state = EMPTY end);
+  status.done := slice.bound = SEGMENTS & !slice.head_full
+    & (forall t: tag_t do slice.rob[t].state = EMPTY end);
   for h: half_t do
-    status.idle[h] := !slices[s].copy.valid[h] & slices[s].inflight[h] = 0;
+    status.idle[h] := !slice.copy.valid[h] & slice.inflight[h] = 0;
   end;
   return status;
 end;
 
--- Top view of a slice, taken at the end of its status pipeline.
-function SeenLow(s: slice_t): bound_t;
-begin
-  return slices[s].up[UP_STAGES - 1].low;
-end;
+-- Idle flag at the page owner
 
-function SeenDone(s: slice_t): boolean;
-begin
-  return slices[s].up[UP_STAGES - 1].done;
-end;
-
-function SeenIdle(s: slice_t; h: half_t): boolean;
+function SeenIdle(slice: slice_state_t; h: half_t): boolean;
 begin
   if IDLE_EXTRA_STAGES = 0 then
-    return slices[s].up[UP_STAGES - 1].idle[h];
+    return slice.up[UP_STAGES - 1].idle[h];
   end;
-  return slices[s].idle_delay[IDLE_EXTRA_STAGES - 1][h];
+  return slice.idle_delay[IDLE_EXTRA_STAGES - 1][h];
 end;
 
-startstate "reset"
+-- One slice edge
+
+procedure SliceEdge(var slice: slice_state_t; old: slice_state_t; old_top: halves_t;
+                    old_filling: flags_t; old_contents: contents_t;
+                    action: action_t; grant: boolean; lane_ready: boolean);
+var request: request_t;
+var h: half_t;
+var p: segment_t;
+begin
+  -- register cfg_ from the port
+  slice.copy := old_top;
+
+  -- register the status and stage it to the top
+  for i: 0..UP_STAGES-1 do
+    if i > 0 then
+      slice.up[i] := old.up[i - 1];
+    end;
+  end;
+  slice.up[0] := Status(old);
+  if IDLE_EXTRA_STAGES > 0 then
+    for i: 0..IDLE_EXTRA_STAGES do
+      if i > 0 then
+        slice.idle_delay[i] := old.idle_delay[i - 1];
+      end;
+    end;
+    slice.idle_delay[0] := old.up[UP_STAGES - 1].idle;
+  end;
+
+  -- send the oldest row on the lane, its segment taken from the half
+  if old.rob[old.out_tag].state = READY & lane_ready then
+    alias entry: slice.rob[old.out_tag] do
+      h := entry.position % 2;
+      assert old.copy.segment[h] = entry.position "row position rebuilt from a refilled half";
+      assert !old.lane_started | entry.position >= old.lane_last
+        "rows leave a lane out of position order";
+      slice.lane_started := true;
+      slice.lane_last := entry.position;
+      if INFLIGHT_UNTIL_LANE then
+        slice.inflight[h] := slice.inflight[h] - 1;
+      end;
+      undefine entry;
+      entry.state := EMPTY;
+    end;
+    slice.out_tag := (old.out_tag + 1) % TAGS;
+  end;
+
+  -- write the returning row into the reorder buffer
+  request := old.return_stages[RETURN_STAGES - 1];
+  if request.full then
+    if old.rob[request.tag].state != WAITING then
+      error "return for a tag that is not waiting";
+    end;
+    slice.rob[request.tag].state := READY;
+    if !INFLIGHT_UNTIL_LANE then
+      slice.inflight[request.position % 2] := slice.inflight[request.position % 2] - 1;
+    end;
+  end;
+  for i: 0..RETURN_STAGES-1 do
+    if i > 0 then
+      slice.return_stages[i] := old.return_stages[i - 1];
+    end;
+  end;
+  undefine slice.return_stages[0];
+  slice.return_stages[0].full := false;
+
+  -- read the SRAM
+  request := old.bank_stages[BANK_STAGES - 1];
+  if request.full then
+    h := request.position % 2;
+    assert !old_filling[h] "read of a half that is being filled";
+    assert old_contents[h] = request.position "read of a half that holds another segment";
+    slice.return_stages[0] := request;
+  end;
+  for i: 0..BANK_STAGES-1 do
+    if i > 0 then
+      slice.bank_stages[i] := old.bank_stages[i - 1];
+    end;
+  end;
+  undefine slice.bank_stages[0];
+  slice.bank_stages[0].full := false;
+
+  -- grant the oldest request in the allocator
+  if old.slot_count > 0 & grant then
+    slice.bank_stages[0] := old.slots[0];
+    for i: 0..TAGS-1 do
+      if i < TAGS - 1 then
+        slice.slots[i] := old.slots[i + 1];
+      end;
+    end;
+    undefine slice.slots[TAGS - 1];
+    slice.slot_count := old.slot_count - 1;
+  end;
+
+  -- move requests along the spine into the allocator
+  request := old.request_stages[REQUEST_STAGES - 1];
+  if request.full then
+    slice.slots[slice.slot_count] := request;
+    slice.slot_count := slice.slot_count + 1;
+  end;
+  for i: 0..REQUEST_STAGES-1 do
+    if i > 0 then
+      slice.request_stages[i] := old.request_stages[i - 1];
+    end;
+  end;
+  undefine slice.request_stages[0];
+  slice.request_stages[0].full := false;
+
+  -- pass the survivor when its segment is resident and a tag is free
+  if old.head_full then
+    p := old.head;
+    h := p % 2;
+    if old.copy.valid[h] & old.copy.segment[h] = p & old.rob[old.next_tag].state = EMPTY then
+      assert !old_filling[h] & old_contents[h] = p
+        "request issued for a segment that is not resident";
+      slice.rob[old.next_tag].state := WAITING;
+      slice.rob[old.next_tag].position := p;
+      slice.inflight[h] := slice.inflight[h] + 1;
+      slice.request_stages[0].full := true;
+      slice.request_stages[0].tag := old.next_tag;
+      slice.request_stages[0].position := p;
+      slice.next_tag := (old.next_tag + 1) % TAGS;
+      slice.head_full := false;
+      undefine slice.head;
+    end;
+  end;
+
+  -- Load the head on the edge at which it empties, as the head register does.
+  -- An offer to a head that stays full is not taken.
+  if !slice.head_full then
+    if action >= 1 & action <= SEGMENTS then
+      slice.head_full := true;
+      slice.head := action - 1;
+      slice.bound := action - 1;
+      slice.taken := old.taken + 1;
+    elsif action = SEGMENTS + 1 then
+      if old.taken = SURVIVORS then
+        slice.bound := SEGMENTS;
+      else
+        slice.bound := old.bound + 1;
+      end;
+    end;
+  end;
+end;
+
+-- Start just after reset, with both halves free
+
+procedure Reset();
 begin
   undefine slices;
   for s: slice_t do
-    slices[s].bound := 0;
-    slices[s].head_full := false;
-    for h: half_t do
-      slices[s].copy.valid[h] := false;
-      slices[s].inflight[h] := 0;
-    end;
-    slices[s].next_tag := 0;
-    slices[s].out_tag := 0;
-    for t: tag_t do
-      slices[s].rob[t].state := EMPTY;
-    end;
-    for i: 0..REQUEST_STAGES-1 do
-      slices[s].request_stages[i].full := false;
-    end;
-    slices[s].slot_count := 0;
-    for i: 0..RETURN_STAGES-1 do
-      slices[s].return_stages[i].full := false;
-    end;
-    slices[s].lane_started := false;
-    for i: 0..DOWN_STAGES-1 do
-      slices[s].down[i].valid[0] := false;
-      slices[s].down[i].valid[1] := false;
-    end;
-    for i: 0..UP_STAGES-1 do
-      slices[s].up[i].low := 0;
-      slices[s].up[i].done := false;
-      slices[s].up[i].idle[0] := true;
-      slices[s].up[i].idle[1] := true;
-    end;
-    for i: 0..IDLE_EXTRA_STAGES do
-      slices[s].idle_delay[i][0] := true;
-      slices[s].idle_delay[i][1] := true;
+    alias slice: slices[s] do
+      slice.taken := 0;
+      slice.bound := 0;
+      slice.head_full := false;
+      for h: half_t do
+        slice.copy.valid[h] := false;
+        slice.copy.segment[h] := 0;
+        slice.inflight[h] := 0;
+      end;
+      slice.next_tag := 0;
+      slice.out_tag := 0;
+      for t: tag_t do
+        slice.rob[t].state := EMPTY;
+      end;
+      for i: 0..REQUEST_STAGES-1 do
+        slice.request_stages[i].full := false;
+      end;
+      slice.slot_count := 0;
+      for i: 0..BANK_STAGES-1 do
+        slice.bank_stages[i].full := false;
+      end;
+      for i: 0..RETURN_STAGES-1 do
+        slice.return_stages[i].full := false;
+      end;
+      slice.lane_started := false;
+      for i: 0..UP_STAGES-1 do
+        slice.up[i].low := 0;
+        slice.up[i].done := false;
+        slice.up[i].idle[0] := true;
+        slice.up[i].idle[1] := true;
+      end;
+      for i: 0..IDLE_EXTRA_STAGES do
+        slice.idle_delay[i][0] := true;
+        slice.idle_delay[i][1] := true;
+      end;
     end;
   end;
 
-  undefine top;
   undefine contents;
   for h: half_t do
     top.valid[h] := false;
-    phase[h] := FREE;
-    wait_count[h] := 0;
-    contents_filling[h] := false;
+    top.segment[h] := 0;
+    half_free[h] := true;
+    filling[h] := false;
+    settle[h] := 0;
+    passed[h] := false;
+    idle[h] := true;
   end;
   fill_count := 0;
   next_fill := 0;
   finished := false;
 end;
 
--- One clock edge. The survivor source, the lane credit, the allocator grant and
--- the fill stream are free inputs. Every register takes its next value from the
+startstate "reset"
+begin
+  Reset();
+end;
+
+-- One clock edge. The merge tree output, the allocator grant and the lane credit
+-- of each slice are free inputs. Every register takes its next value from the
 -- values before the edge.
-ruleset a0: action_t; a1: action_t; lane0: boolean; lane1: boolean;
-        grant0: boolean; grant1: boolean; fill_offered: boolean do
+
+ruleset a0: action_t; a1: action_t; grant0: boolean; grant1: boolean;
+        lane0: boolean; lane1: boolean do
   rule "clock"
     !finished
-    & (a0 >= 1 & a0 <= SEGMENTS -> !slices[0].head_full & a0 - 1 >= slices[0].bound)
-    & (a1 >= 1 & a1 <= SEGMENTS -> !slices[1].head_full & a1 - 1 >= slices[1].bound)
+    & (a0 >= 1 & a0 <= SEGMENTS -> slices[0].taken < SURVIVORS & a0 - 1 >= slices[0].bound)
+    & (a1 >= 1 & a1 <= SEGMENTS -> slices[1].taken < SURVIVORS & a1 - 1 >= slices[1].bound)
     & (a0 = SEGMENTS + 1 -> slices[0].bound < SEGMENTS)
     & (a1 = SEGMENTS + 1 -> slices[1].bound < SEGMENTS)
     & (grant0 -> slices[0].slot_count > 0)
     & (grant1 -> slices[1].slot_count > 0)
-    & (fill_offered -> next_fill < SEGMENTS & fill_count = 0)
+    & (lane0 -> slices[0].rob[slices[0].out_tag].state = READY)
+    & (lane1 -> slices[1].rob[slices[1].out_tag].state = READY)
   ==>
   var old: array [slice_t] of slice_state_t;
-  var status: array [slice_t] of status_t;
-  var action: action_t;
-  var lane_ready: boolean;
-  var granted: boolean;
   var old_top: halves_t;
-  var old_phase: array [half_t] of phase_t;
-  var old_filling: array [half_t] of boolean;
-  var old_contents: array [half_t] of segment_t;
-  var request: request_t;
-  var h: half_t;
-  var p: segment_t;
+  var old_free: flags_t;
+  var old_filling: flags_t;
+  var old_contents: contents_t;
   var release: boolean;
+  var acknowledge: boolean;
+  var h: half_t;
   begin
     old := slices;
     old_top := top;
-    old_phase := phase;
-    old_filling := contents_filling;
+    old_free := half_free;
+    old_filling := filling;
     old_contents := contents;
-    for s: slice_t do
-      status[s] := Status(s);
-    end;
 
     -- end the query when every slice reports done
-    if forall s: slice_t do SeenDone(s) end then
+    if forall s: slice_t do old[s].up[UP_STAGES - 1].done end then
       finished := true;
       return;
     end;
 
-    -- release a half that a waiting fill needs
     for half: half_t do
-      if old_phase[half] = VALID & next_fill < SEGMENTS then
-        if next_fill % 2 = half then
-          release := true;
-          for s: slice_t do
-            if !SeenDone(s) then
-              if SeenLow(s) <= old_top.segment[half] then
-                release := false;
-              end;
-            end;
-          end;
-          if release then
-            top.valid[half] := false;
-            if WAIT_FOR_IDLE then
-              phase[half] := RELEASING;
-              wait_count[half] := ACK_WAIT;
-            else
-              phase[half] := FREE;
-            end;
-          end;
-        end;
+      -- release a valid half that every slice has passed
+      release := old_top.valid[half] & settle[half] = 0 & passed[half];
+      if release then
+        top.valid[half] := false;
       end;
 
-      -- wait out the round trip, then for every idle bit
-      if old_phase[half] = RELEASING then
-        if wait_count[half] > 0 then
-          wait_count[half] := wait_count[half] - 1;
-        elsif forall s: slice_t do SeenIdle(s, half) end then
-          phase[half] := FREE;
-        end;
+      -- free a cleared half once every slice has acknowledged it
+      acknowledge := !old_top.valid[half] & !old_filling[half] & !old_free[half];
+      if WAIT_FOR_IDLE then
+        acknowledge := acknowledge & settle[half] = 0 & idle[half];
       end;
+      if acknowledge then
+        half_free[half] := true;
+      end;
+
+      -- restart the settle count after every change of the valid bit
+      if release | (fill_count = 1 & next_fill % 2 = half) then
+        settle[half] := SETTLE_CYCLES;
+      elsif settle[half] > 0 then
+        settle[half] := settle[half] - 1;
+      end;
+
+      -- register the staged status against the half
+      passed[half] := forall s: slice_t do
+        old[s].up[UP_STAGES - 1].done | old[s].up[UP_STAGES - 1].low > old_top.segment[half]
+      end;
+      idle[half] := forall s: slice_t do SeenIdle(old[s], half) end;
     end;
 
-    -- fill stream
+    -- fill the next segment into its half once the half is free
     if fill_count > 0 then
       h := next_fill % 2;
       if fill_count = 1 then
-        contents_filling[h] := false;
+        filling[h] := false;
         contents[h] := next_fill;
         top.valid[h] := true;
         top.segment[h] := next_fill;
-        phase[h] := VALID;
         next_fill := next_fill + 1;
       end;
       fill_count := fill_count - 1;
-    elsif fill_offered then
+    elsif next_fill < SEGMENTS then
       h := next_fill % 2;
-      if old_phase[h] = FREE then
-        phase[h] := FILLING;
-        contents_filling[h] := true;
+      if old_free[h] then
+        half_free[h] := false;
+        filling[h] := true;
         undefine contents[h];
         fill_count := FILL_CYCLES;
       end;
     end;
 
-    for s: slice_t do
-      if s = 0 then
-        action := a0;
-        lane_ready := lane0;
-        granted := grant0;
-      else
-        action := a1;
-        lane_ready := lane1;
-        granted := grant1;
-      end;
-
-      alias slice: slices[s] do
-
-        -- take the half state from the down pipeline
-        slice.copy := old[s].down[DOWN_STAGES - 1];
-        for i: 1..DOWN_STAGES-1 do
-          slice.down[i] := old[s].down[i - 1];
-        end;
-        slice.down[0] := old_top;
-
-        -- send the status up
-        for i: 1..UP_STAGES-1 do
-          slice.up[i] := old[s].up[i - 1];
-        end;
-        slice.up[0] := status[s];
-        if IDLE_EXTRA_STAGES > 0 then
-          for i: 0..IDLE_EXTRA_STAGES do
-            if i > 0 then
-              slice.idle_delay[i] := old[s].idle_delay[i - 1];
-            end;
-          end;
-          slice.idle_delay[0] := old[s].up[UP_STAGES - 1].idle;
-        end;
-
-        -- row leaves on the lane, its segment taken from the half
-        if old[s].rob[old[s].out_tag].state = READY & lane_ready then
-          alias entry: slice.rob[old[s].out_tag] do
-            h := entry.position % 2;
-            assert old[s].copy.segment[h] = entry.position "row position rebuilt from a refilled half";
-            assert !old[s].lane_started | entry.position >= old[s].lane_last
-              "rows leave a lane out of position order";
-            slice.lane_started := true;
-            slice.lane_last := entry.position;
-            if INFLIGHT_UNTIL_LANE then
-              slice.inflight[h] := slice.inflight[h] - 1;
-            end;
-            undefine entry;
-            entry.state := EMPTY;
-          end;
-          slice.out_tag := (old[s].out_tag + 1) % TAGS;
-        end;
-
-        -- write the returning row into the reorder buffer
-        request := old[s].return_stages[RETURN_STAGES - 1];
-        if request.full then
-          if old[s].rob[request.tag].state != WAITING then
-            error "return for a tag that is not waiting";
-          end;
-          slice.rob[request.tag].state := READY;
-          if !INFLIGHT_UNTIL_LANE then
-            slice.inflight[request.position % 2] := slice.inflight[request.position % 2] - 1;
-          end;
-        end;
-        for i: 1..RETURN_STAGES-1 do
-          slice.return_stages[i] := old[s].return_stages[i - 1];
-        end;
-        undefine slice.return_stages[0];
-        slice.return_stages[0].full := false;
-
-        -- read the bank for the granted request
-        if granted then
-          request := old[s].slots[0];
-          h := request.position % 2;
-          assert !old_filling[h] "read of a half that is being filled";
-          assert old_contents[h] = request.position "read of a half that holds another segment";
-          slice.return_stages[0] := request;
-          for i: 0..TAGS-2 do
-            slice.slots[i] := slice.slots[i + 1];
-          end;
-          undefine slice.slots[TAGS - 1];
-          slice.slot_count := slice.slot_count - 1;
-        end;
-
-        -- move requests along the spine into the allocator slots
-        request := old[s].request_stages[REQUEST_STAGES - 1];
-        if request.full then
-          slice.slots[slice.slot_count] := request;
-          slice.slot_count := slice.slot_count + 1;
-        end;
-        for i: 1..REQUEST_STAGES-1 do
-          slice.request_stages[i] := old[s].request_stages[i - 1];
-        end;
-        undefine slice.request_stages[0];
-        slice.request_stages[0].full := false;
-
-        -- issue the survivor when its segment is resident and a tag is free
-        if old[s].head_full then
-          p := old[s].head;
-          h := p % 2;
-          if old[s].copy.valid[h] & old[s].rob[old[s].next_tag].state = EMPTY then
-            if old[s].copy.segment[h] = p then
-              assert !old_filling[h] & old_contents[h] = p
-                "request issued for a segment that is not resident";
-              slice.rob[old[s].next_tag].state := WAITING;
-              slice.rob[old[s].next_tag].position := p;
-              slice.inflight[h] := slice.inflight[h] + 1;
-              slice.request_stages[0].full := true;
-              slice.request_stages[0].tag := old[s].next_tag;
-              slice.request_stages[0].position := p;
-              slice.next_tag := (old[s].next_tag + 1) % TAGS;
-              slice.head_full := false;
-              undefine slice.head;
-            end;
-          end;
-        end;
-
-        -- take the next survivor from the merge tree
-        if action >= 1 & action <= SEGMENTS then
-          slice.head_full := true;
-          slice.head := action - 1;
-          slice.bound := action - 1;
-        elsif action = SEGMENTS + 1 then
-          slice.bound := old[s].bound + 1;
-        end;
-      end;
-    end;
+    SliceEdge(slices[0], old[0], old_top, old_filling, old_contents, a0, grant0, lane0);
+    SliceEdge(slices[1], old[1], old_top, old_filling, old_contents, a1, grant1, lane1);
   end;
 endruleset;
 
-liveness "query ends" finished;
+-- Start the next query once every slice has reported done. A state from which
+-- no query end can be reached then shows as a deadlock.
+rule "next query"
+  finished
+==>
+begin
+  Reset();
+end;

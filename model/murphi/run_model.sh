@@ -35,14 +35,8 @@ for setting in "$@"; do
   sed -i "s/^  $constant: .*;/  $constant: $value;/" "$source_file"
 done
 
-# the pipeline model checks liveness and ends in a final state
-deadlock=stuttering
-if grep -q '^liveness' "$source_file"; then
-  deadlock=off
-fi
-
 echo "$name: generating the verifier"
-"${RUMUR:-rumur}" --quiet --threads "$threads" --deadlock-detection "$deadlock" \
+"${RUMUR:-rumur}" --quiet --threads "$threads" --deadlock-detection stuttering \
   --output "$build/$name.c" "$source_file"
 
 echo "$name: compiling"
