@@ -84,10 +84,11 @@ list's last one holds exactly eight positions. The last beat (``list_tlast``
 high) holds zero to eight. Positions within a list are strictly
 ascending, and every position sent to slice ``s`` has ``p[11:9] == s``.
 A query sends one list, possibly empty, to each of the 32 destinations,
-and each list ends with exactly one beat that has ``list_tlast`` high. A
-list whose last beat has been taken is not taken again until the query
-has ended (see `Query sequence`_), so ``list_tready`` stays low if you
-send the next query's beat for that list early.
+and each list ends with exactly one beat that has ``list_tlast`` high. Beats of the next query for a list that has ended wait until the current
+query has ended (see `Query sequence`_). The unit takes at most two such
+beats into its input registers and holds them there, and ``list_tready``
+then stays low until the current query's final result beat is offered on
+``res_``. The next query's rows always follow that final beat.
 
 Beat order
 ~~~~~~~~~~
@@ -302,7 +303,8 @@ Where requests meet
    * - A list beat or fill beat offered during a core reset
      - Not taken: ``list_tready`` and ``fill_tready`` read low.
    * - The next query's beat for a list that has ended
-     - Held (``list_tready`` low) until the current query has ended.
+     - At most two are taken into the input registers and held; then
+       ``list_tready`` is low until the final result beat is offered.
 
 Resets
 ------
@@ -331,9 +333,9 @@ Each domain leaves reset through its synchronizer. ``list_tready`` and
 ``rst_core_n`` rises, and the register file takes transfers whose address
 phase falls on the third ``clk_fabric`` edge after ``rst_fabric_n`` rises
 or later. Hold the AHB master off the unit until then, since an earlier
-transfer is not taken and still reads OKAY. The first query after a reset
-or after the previous query's final beat is taken 17 ``clk_core`` cycles
-after the end, while the restart reaches every slice.
+transfer is not taken and still reads OKAY. After the end of a query the next query's
+beats pass to the slices 17 ``clk_core`` cycles later, while the restart
+reaches every slice.
 
 Both resets assert asynchronously. Each reset's minimum length is one
 period of its own clock (888.9 ps for ``rst_core_n``, 2.5 ns for

@@ -16,7 +16,7 @@ SLICE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # The scan enable stays free in the flow, so that shift paths get hold repair.
 SLICE_ORFS = MGU_SCAN_FREE=1 taskset -c $(SLICE_CPUS) \
-  $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_BUILD) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(SLICE_DONT_USE)'
 
@@ -38,7 +38,7 @@ slice-place: slice-floorplan
 
 slice-place-checks:
 	MGU_SCAN_FREE=0 PLACED_DB=$(SLICE_PLACED) taskset -c $(SLICE_CPUS) \
-	  $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	  $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	  DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_BUILD) \
 	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(SLICE_DONT_USE)' \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/place_checks.tcl RUN_LOG_NAME_STEM=3_9_place_checks run

@@ -61,13 +61,21 @@ def case_workload():
 
 # Case random_banks
 
+def random_bank_lists(rng, segments, per_slice):
+    lists = new_lists()
+    for slice_index in range(SLICES):
+        for position in sample_sorted(rng, slice_rows_in(slice_index, segments), per_slice):
+            lists[slice_index][rng.randrange(LISTS)].append(position)
+    return lists
+
+
 def case_random_banks():
     rng = random.Random(2)
-    entries = []
-    for index in range(2):
-        lists = random_lists(rng, (0, 1), 30)
-        entries.append((Query(index, 0x7, lists), model.RoundRobin()))
-    return entries
+
+    # Split one row set a slice over its four lists, so every position is a row and the
+    # lanes run out together at the end of the window.
+    lists = random_bank_lists(rng, (0, 1), 880)
+    return [(Query(0, 0x7, lists), model.RoundRobin())]
 
 
 # Case mix
@@ -92,6 +100,27 @@ def case_mix():
                 own = rng.sample(pool, rng.choice([0, 1, 3, 8, 9, 12, 17]))
                 lists[slice_index][list_index] = sorted(set(shared) | set(own))
         entries.append((Query(index, op, lists), model.RandomChoice(rng)))
+
+    # union over high segments, so every position, segment and payload bit takes both values
+    high = (0x55555, 0xAAAAA, 0xFFFFF)
+    lists = new_lists()
+    for slice_index in range(SLICES):
+        pool = slice_rows_in(slice_index, high)
+        for list_index in range(LISTS):
+            lists[slice_index][list_index] = sample_sorted(rng, pool, 12)
+    lists[7][3] = sorted(set(lists[7][3]) | {0xFFFFFFFF, 0xFFFFF000 | 0xE00})
+    lists[0][0] = sorted(set(lists[0][0]) | {0x55555000, 0xAAAAA1FF})
+    entries.append((Query(len(entries), 0x7, lists), model.RandomChoice(rng)))
+
+    # Intersect lists that also hold unmatched positions in segments that are never
+    # filled, so the fills skip segments between the two that hold rows.
+    lists = new_lists()
+    for slice_index in range(SLICES):
+        common = sample_sorted(rng, slice_rows_in(slice_index, (0x80000, 0xFFFFE)), 10)
+        for list_index in range(LISTS):
+            stray = rng.sample(slice_rows_in(slice_index, (0x00003 + list_index, 0xC0001 + list_index)), 5)
+            lists[slice_index][list_index] = sorted(set(common) | set(stray))
+    entries.append((Query(len(entries), 0x0, lists), model.RandomChoice(rng)))
     return entries
 
 
@@ -183,7 +212,7 @@ def case_pages():
 
 def case_stalls():
     rng = random.Random(6)
-    return [(Query(0, 0x7, random_lists(rng, (0, 1), 110)), model.RoundRobin())]
+    return [(Query(0, 0x7, random_bank_lists(rng, (0, 1), 900)), model.RoundRobin())]
 
 
 # Case latency
@@ -223,7 +252,12 @@ def case_reset():
         common = rng.sample(pool, 80)
         lists[slice_index][2] = sorted(set(common) | set(rng.sample(pool, 30)))
         lists[slice_index][3] = sorted(set(common) | set(rng.sample(pool, 30)))
-    return [(Query(0, 0x5, lists), model.RoundRobin())]
+    entries = [(Query(0, 0x5, lists), model.RoundRobin())]
+
+    # The reset value of QUERY_OP lets this query's first list beat wait through a reset.
+    lists = random_bank_lists(rng, (0, 1), 240)
+    entries.append((Query(1, 0x7, lists), model.RoundRobin()))
+    return entries
 
 
 # Case review
@@ -278,6 +312,18 @@ def case_review():
         for list_index in range(LISTS):
             lists[slice_index][list_index] = [base + 4 * k + list_index for k in range(40)]
     entries.append((Query(5, 0x0, lists), model.RoundRobin()))
+
+    # Keep one intersecting leaf of every slice merging long after its lists have ended,
+    # with the other leaf empty. Leaf A is the busy one in even slices first, then in odd.
+    for index, busy_leaf in ((6, 0), (7, 1)):
+        lists = new_lists()
+        for slice_index in range(SLICES):
+            base = model.slice_range(slice_index, 0).start
+            leaf = busy_leaf ^ (slice_index & 1)
+            match = base + 300 + slice_index
+            lists[slice_index][2 * leaf] = [base + 2 * k for k in range(126)] + [match]
+            lists[slice_index][2 * leaf + 1] = [base + 2 * k + 1 for k in range(126)] + [match]
+        entries.append((Query(index, 0x4, lists), model.RoundRobin()))
     return entries
 
 

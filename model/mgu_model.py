@@ -151,9 +151,7 @@ def fill_beat(segment, beat):
 
 def fill_segments(query):
     rows = [position for positions in query_rows(query) for position in positions]
-    if not rows:
-        return []
-    return list(range(segment_of(max(rows)) + 1))
+    return sorted({segment_of(position) for position in rows})
 
 
 # List beats

@@ -102,7 +102,11 @@ def test_payload():
     lists[0][0] = [5]
     check("fills of a segment 0 query", compare([0], model.fill_segments(Query(0, 7, lists))))
     lists[3][2] = [4 * 4096 + 3 * 512]
-    check("fills up to segment 4", compare([0, 1, 2, 3, 4], model.fill_segments(Query(0, 7, lists))))
+    check("fills of segments 0 and 4 only", compare([0, 4], model.fill_segments(Query(0, 7, lists))))
+    lists[2][1] = [0xFFFFF * 4096 + 2 * 512 + 7]
+    lists[6][0] = [2 * 4096 + 6 * 512]
+    check("fills of union rows, ascending", compare([0, 2, 4, 0xFFFFF], model.fill_segments(Query(0, 7, lists))))
+    check("no fill for an intersection without rows", compare([], model.fill_segments(Query(0, 0, lists))))
 
 
 # List beats
@@ -433,6 +437,20 @@ def test_case_properties(cases):
     check("edges: the 1000-position list goes back to back", compare(len(indices) - 1, indices[-1] - indices[0]))
     empty = [key for key in lengths if key[0] == 3]
     check("edges: query 3 has every list empty", compare((32, 0), (len(empty), sum(lengths[key] for key in empty))))
+
+    mix = [row[2] for row in case_rows(cases / "mix") if row[1] != 0xFF]
+    missing = []
+    for word in range(4):
+        rows = [position for position in mix if position & 3 == word]
+        for bit in range(2, 32):
+            values = {(position >> bit) & 1 for position in rows}
+            if values != {0, 1}:
+                missing.append(f"row {word} of a fill beat: bit {bit} only {sorted(values)}")
+    check("mix: every position bit is 0 and 1 in rows of each fill-beat word", missing)
+    fills = read_hex(cases / "mix" / "fills.hex", 8)[0]
+    segments = sorted({value & 0xFFFFF for value in fills})
+    check("mix: fills reach segment 0xFFFFF and skip segments", compare(
+        (True, True), (0xFFFFF in segments, any(b - a > 1 for a, b in zip(segments, segments[1:])))))
 
     review = case_rows(cases / "review")
     counts = [sum(1 for row in review if row[0] == index and row[1] != 0xFF) for index in range(6)]

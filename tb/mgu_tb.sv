@@ -28,6 +28,9 @@ module mgu_tb;
   // cycles from the first row to the start of the throughput window
   localparam int WINDOW_SKIP = 64;
 
+  // list_tready and fill_tready stay low up to this core edge after the core reset ends
+  localparam int RELEASE_EDGE = 5;
+
   // watchdog and error limits
   localparam int STALL_LIMIT = 20000;
   localparam int STATUS_POLLS = 200;
@@ -44,6 +47,12 @@ module mgu_tb;
   localparam int CORE_RESET = 1;
   localparam int BUSY = 2;
   localparam int FILL_ERROR = 3;
+
+  // AHB transfer types
+  localparam logic [1:0] HTRANS_IDLE = 2'b00;
+  localparam logic [1:0] HTRANS_BUSY = 2'b01;
+  localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
+  localparam logic [1:0] HTRANS_SEQ = 2'b11;
 
   // AHB responses as the bench reports them
   localparam int AHB_OKAY = 0;
@@ -83,7 +92,7 @@ module mgu_tb;
   logic [95:0] res_tkeep;
   logic res_tlast;
   logic res_tvalid;
-  logic res_tready = 1'b1;
+  logic res_tready;
 
   // register file
   logic ahb_hsel = 1'b0;
@@ -320,6 +329,21 @@ module mgu_tb;
     window_close = 1'b0;
   end
 
+  // early beat of the next query
+  int early_query = -1;
+  longint early_taken = -1;
+  longint final_beat_cycle = -1;
+  int early_beats = 0;
+  bit final_offered = 1'b0;
+  localparam int EARLY_BEATS_MAX = 2;
+
+  // note the final beat once it is offered
+  always @(posedge clk_core) begin
+    if (query_active && res_tvalid && res_tlast) begin
+      final_offered = 1'b1;
+    end
+  end
+
   // list stream
   int list_index = 0;
   int list_end = 0;
@@ -345,6 +369,19 @@ module mgu_tb;
       if (expected_now.exists(position)) begin
         waiting_rows[position] = cycle;
       end
+    end
+
+    // the next query's beats wait in the input registers, at most two of them,
+    // until the final beat of the running one is offered
+    if (query_active && beat_query(index) != current_query && !final_offered) begin
+      early_beats++;
+      if (early_beats == EARLY_BEATS_MAX + 1) begin
+        error_at($sformatf("beat %0d of query %0d is the %0d-th taken before the final beat of query %0d was offered",
+                           index, beat_query(index), early_beats, current_query));
+      end
+    end
+    if (early_query >= 0 && beat_query(index) == early_query && early_taken < 0) begin
+      early_taken = cycle;
     end
 
     // close the throughput window at the query's last beat
@@ -412,6 +449,13 @@ module mgu_tb;
   bit fill_command = 1'b0;
   int fill_command_first = 0;
   int fill_command_end = 0;
+  bit fill_at_final = 1'b0;
+  int fill_final_first = 0;
+  int fill_final_end = 0;
+  bit fill_switched = 1'b0;
+  bit fill_watch = 1'b0;
+  longint fill_switch_cycle = -1;
+  longint fill_first_taken = -1;
 
   always @(posedge clk_core) begin
     logic [19:0] segment;
@@ -419,6 +463,10 @@ module mgu_tb;
     bit fill_command_edge;
     fill_command_edge = fill_command;
     if (fill_tvalid && fill_tready) begin
+      if (fill_watch && fill_first_taken < 0) begin
+        fill_first_taken = cycle;
+        fill_watch = 1'b0;
+      end
       last_progress = cycle;
       fill_beat++;
       if (fill_beat == SEGMENT_BEATS) begin
@@ -434,11 +482,24 @@ module mgu_tb;
 
     // Stop the query's fills at its final result beat, because a fill taken after it
     // belongs to the next query.
-    if (res_tvalid && res_tready && res_tlast) begin
+    if (res_tvalid && res_tready && res_tlast && !fill_switched) begin
       fill_end = fill_index;
       if (fill_beat != 0) begin
         error_at($sformatf("final result beat while segment fill is at beat %0d", fill_beat));
       end
+    end
+
+    // Switch to the next query's fills while the final beat is held, and release the
+    // beat, so the first fill beat is offered in the cycle of its handshake.
+    if (fill_at_final && !fill_switched && res_tvalid && res_tlast && !res_tready && fill_beat == 0 && fill_index >= fill_end) begin
+      fill_index = fill_final_first;
+      fill_end = fill_final_end;
+      fill_gap = 0;
+      fill_segments_done = 0;
+      fill_switched = 1'b1;
+      fill_watch = 1'b1;
+      fill_switch_cycle = cycle;
+      hold_final <= 1'b0;
     end
     if (fill_command) begin
       fill_index = fill_command_first;
@@ -482,31 +543,37 @@ module mgu_tb;
   // result ready patterns
   int ready_mode = READY_HIGH;
   int ready_low_left = 0;
+  logic ready_drive = 1'b1;
+  bit hold_final = 1'b0;
+
+  // Hold the final beat back without touching the rows before it. Ready may depend on
+  // valid, so the hold follows res_tlast in the same cycle.
+  assign res_tready = ready_drive && !(hold_final && res_tvalid && res_tlast);
 
   always @(posedge clk_core) begin
     case (ready_mode)
       READY_SINGLE: begin
-        res_tready <= !res_tready || ($urandom_range(3) != 0);
+        ready_drive <= !ready_drive || ($urandom_range(3) != 0);
       end
       READY_TWENTY: begin
         if (ready_low_left > 0) begin
           ready_low_left--;
-          res_tready <= 1'b0;
+          ready_drive <= 1'b0;
         end else if ($urandom_range(59) == 0) begin
           ready_low_left = 19;
-          res_tready <= 1'b0;
+          ready_drive <= 1'b0;
         end else begin
-          res_tready <= 1'b1;
+          ready_drive <= 1'b1;
         end
       end
       READY_RANDOM: begin
-        res_tready <= ($urandom_range(9) != 0);
+        ready_drive <= ($urandom_range(9) != 0);
       end
       READY_LOW: begin
-        res_tready <= 1'b0;
+        ready_drive <= 1'b0;
       end
       default: begin
-        res_tready <= 1'b1;
+        ready_drive <= 1'b1;
       end
     endcase
   end
@@ -587,6 +654,7 @@ module mgu_tb;
       query_active = 1'b0;
       query_done = 1'b1;
       queries_ended++;
+      final_beat_cycle = cycle;
       return;
     end
     if (res_tkeep == '0) begin
@@ -658,6 +726,38 @@ module mgu_tb;
 
   always @(ahb_hreadyout or ahb_hresp or posedge clk_fabric) begin
     check_fabric_ports("in fabric reset");
+  end
+
+  // first beats after a core reset
+  int release_edges = -1;
+  bit release_list_seen = 1'b0;
+  bit release_fill_seen = 1'b0;
+
+  always @(posedge rst_core_n) begin
+    release_edges = 0;
+    release_list_seen = 1'b0;
+    release_fill_seen = 1'b0;
+  end
+
+  always @(posedge clk_core) begin
+    if (release_edges >= 0 && rst_core_n) begin
+      release_edges++;
+      if (checks_on && release_edges < RELEASE_EDGE && (list_tready || fill_tready)) begin
+        error_at($sformatf("list_tready %0d fill_tready %0d on core edge %0d after the core reset ended",
+                           list_tready, fill_tready, release_edges));
+      end
+      if (list_tvalid && list_tready && !release_list_seen) begin
+        release_list_seen = 1'b1;
+        $display("cycle %0d: first list beat after the core reset taken on core edge %0d", cycle, release_edges);
+      end
+      if (fill_tvalid && fill_tready && !release_fill_seen) begin
+        release_fill_seen = 1'b1;
+        $display("cycle %0d: first fill beat after the core reset taken on core edge %0d", cycle, release_edges);
+      end
+      if (release_edges > 5000 || (release_list_seen && release_fill_seen)) begin
+        release_edges = -1;
+      end
+    end
   end
 
   // watchdog
@@ -795,6 +895,100 @@ module mgu_tb;
     if (!ahb_hreadyout || ahb_hresp) begin
       error_at("AHB write pair: second write not OKAY");
     end
+  endtask
+
+  // pipelined AHB transfers
+  typedef struct {
+    bit select;
+    logic [1:0] trans;
+    bit write;
+    logic [11:0] address;
+    logic [2:0] size;
+    logic [31:0] wdata;
+    bit error;
+    bit check;
+    logic [31:0] rdata;
+  } ahb_transfer_t;
+
+  ahb_transfer_t ahb_script [$];
+
+  function automatic void ahb_add(bit select, logic [1:0] trans, bit write, logic [11:0] address,
+                                  logic [31:0] wdata, bit check = 1'b0, logic [31:0] rdata = '0,
+                                  logic [2:0] size = 3'd2, bit error = 1'b0);
+    ahb_transfer_t transfer;
+    transfer.select = select;
+    transfer.trans = trans;
+    transfer.write = write;
+    transfer.address = address;
+    transfer.size = size;
+    transfer.wdata = wdata;
+    transfer.error = error;
+    transfer.check = check;
+    transfer.rdata = rdata;
+    ahb_script.push_back(transfer);
+  endfunction
+
+  // Run the script with each address phase in the data phase of the one before. After
+  // an ERROR the next address phase is held through both ERROR cycles.
+  task automatic ahb_run_script(input string what);
+    int next;
+    int active;
+    bit error_seen;
+    ahb_transfer_t transfer;
+    next = 0;
+    active = -1;
+    error_seen = 1'b0;
+    @(posedge clk_fabric);
+    while (next < ahb_script.size() || active >= 0) begin
+      #(HOLD_NS);
+      if (next < ahb_script.size()) begin
+        transfer = ahb_script[next];
+        ahb_hsel = transfer.select;
+        ahb_htrans = transfer.trans;
+        ahb_hwrite = transfer.write;
+        ahb_haddr = transfer.address;
+        ahb_hsize = transfer.size;
+      end else begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+      end
+      if (active >= 0) begin
+        ahb_hwdata = ahb_script[active].write ? ahb_script[active].wdata : 32'hDEAD_BEEF;
+      end
+      @(posedge clk_fabric);
+
+      // data phase of the transfer before
+      if (active >= 0) begin
+        transfer = ahb_script[active];
+        if (!ahb_hreadyout) begin
+          if (!ahb_hresp || !transfer.error || error_seen) begin
+            error_at($sformatf("%s, transfer %0d (%03h): hreadyout low with hresp %0d", what, active, transfer.address, ahb_hresp));
+          end
+          error_seen = 1'b1;
+          continue;
+        end
+        if (transfer.error != ahb_hresp || transfer.error != error_seen) begin
+          error_at($sformatf("%s, transfer %0d (%03h): hresp %0d after %0d ERROR cycles, expected %s",
+                             what, active, transfer.address, ahb_hresp, error_seen, transfer.error ? "ERROR" : "OKAY"));
+        end
+        if (transfer.check && transfer.select && transfer.trans[1] && ahb_hrdata != transfer.rdata) begin
+          error_at($sformatf("%s, transfer %0d: read %03h gives %08h, expected %08h", what, active,
+                             transfer.address, ahb_hrdata, transfer.rdata));
+        end
+        error_seen = 1'b0;
+      end
+
+      // this edge took the address phase, which needs a response even when idle
+      active = -1;
+      if (next < ahb_script.size()) begin
+        active = next;
+        next++;
+      end
+    end
+    #(HOLD_NS);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_script.delete();
   endtask
 
   task automatic fabric_cycles(int count);
@@ -992,6 +1186,7 @@ module mgu_tb;
     window_on = window_measure;
     query_done = 1'b0;
     query_active = 1'b1;
+    final_offered = 1'b0;
     last_progress = cycle;
     $display("cycle %0d: query %0d, op %0d, %0d beats, %0d segments, %0d rows expected",
              cycle, query, op_mem[query][2:0], beats_to[query] - beats_from[query],
@@ -1101,6 +1296,12 @@ module mgu_tb;
         begin_query(query, 1'b0);
         review_stall();
         wait_query();
+      end else if (test_name == "edges" && query % 2 == 0 && query + 1 < query_total) begin
+        query_with_early_beat(query);
+        query++;
+      end else if (test_name == "pages" && query == 0 && query_total > 1) begin
+        query_with_fill_at_final(query);
+        query++;
       end else if (test_name == "latency" || test_name == "workload" || test_name == "random_banks") begin
         set_op(query);
         begin_query(query, 1'b1);
@@ -1133,6 +1334,84 @@ module mgu_tb;
     $display("cycle %0d: res_tready high", cycle);
     window_by_lanes = 1'b1;
     window_on = 1'b1;
+  endtask
+
+  // Offer the next query's first beat, for a list that has ended, while this query's
+  // final beat is held back, and check that it waits for the final beat.
+  task automatic query_with_early_beat(int query);
+    int next;
+    next = query + 1;
+    set_op(query);
+    #(HOLD_NS);
+    hold_final = 1'b1;
+    begin_query(query, 1'b0);
+    while (list_index < beats_to[query]) begin
+      @(posedge clk_core);
+    end
+
+    // write the next operations while this query runs, which must not change it
+    set_op(next);
+    early_query = next;
+    early_taken = -1;
+    $display("cycle %0d: query %0d offers its first beat before query %0d has ended", cycle, next, query);
+    start_list(beats_from[next], beats_to[next]);
+    while (!(res_tvalid && res_tlast)) begin
+      @(posedge clk_core);
+    end
+    core_cycles(32);
+    #(HOLD_NS);
+    hold_final = 1'b0;
+    wait_query();
+    $display("early beat of query %0d taken %0d cycles after the final beat, %0d beats taken before it",
+             next, early_taken - final_beat_cycle, early_beats);
+    early_beats = 0;
+    if (early_beats > EARLY_BEATS_MAX) begin
+      error_at($sformatf("query %0d: %0d beats taken before the final beat of query %0d was offered",
+                         next, early_beats, query));
+    end
+    early_query = -1;
+
+    // run the next query from the beat already offered
+    begin_query_checks(next);
+    $display("cycle %0d: query %0d, op %0d, %0d beats, %0d segments, %0d rows expected", cycle, next,
+             op_mem[next][2:0], beats_to[next] - beats_from[next], fills_to[next] - fills_from[next], row_count(next));
+    start_fill(fills_from[next], fills_to[next]);
+    wait_query();
+  endtask
+
+  // Hold the final beat until every fill of the query is in, then offer the next
+  // query's first fill beat in the cycle of the final beat's handshake. That fill
+  // belongs to the next query, which must gather from it.
+  task automatic query_with_fill_at_final(int query);
+    int next;
+    longint final_cycle;
+    next = query + 1;
+    set_op(query);
+    fill_final_first = fills_from[next];
+    fill_final_end = fills_to[next];
+    fill_switched = 1'b0;
+    fill_first_taken = -1;
+    fill_at_final = 1'b1;
+    #(HOLD_NS);
+    hold_final = 1'b1;
+    begin_query(query, 1'b0);
+    wait_query();
+    fill_at_final = 1'b0;
+    if (!fill_switched) begin
+      error_at($sformatf("query %0d: the next fill was not offered with the final beat", query));
+    end
+    final_cycle = final_beat_cycle;
+    $display("cycle %0d: next fill offered from cycle %0d, final beat at cycle %0d", cycle, fill_switch_cycle + 1, final_cycle);
+
+    set_op(next);
+    begin_query_checks(next);
+    fill_switched = 1'b0;
+    $display("cycle %0d: query %0d, op %0d, %0d beats, %0d segments, %0d rows expected", cycle, next,
+             op_mem[next][2:0], beats_to[next] - beats_from[next], fills_to[next] - fills_from[next], row_count(next));
+    start_list(beats_from[next], beats_to[next]);
+    wait_query();
+    $display("first fill beat of query %0d taken %0d cycles after the final beat of query %0d",
+             next, fill_first_taken - final_cycle, query);
   endtask
 
   // Hold res_tready low for 1,500 cycles from the first row, so rows wait in the
@@ -1246,6 +1525,37 @@ module mgu_tb;
       end
     end
     ahb_expect(REG_QUERY_OP, 32'h6, "QUERY_OP after ERROR writes");
+
+    // pipelined transfers, each address phase in the data phase of the one before
+    $display("ahb: pipelined transfers with IDLE, BUSY, SEQ and hsel low");
+    ahb_add(1'b1, HTRANS_NONSEQ, 1'b1, REG_QUERY_OP, 32'h3);
+    ahb_add(1'b1, HTRANS_NONSEQ, 1'b0, REG_QUERY_OP, 32'h0, 1'b1, 32'h3);
+    ahb_add(1'b1, HTRANS_SEQ, 1'b0, REG_ID, 32'h0, 1'b1, ID_VALUE);
+    ahb_add(1'b1, HTRANS_SEQ, 1'b1, REG_QUERY_OP, 32'h2);
+    ahb_add(1'b1, HTRANS_SEQ, 1'b1, REG_QUERY_OP, 32'h1);
+    ahb_add(1'b1, HTRANS_SEQ, 1'b0, REG_QUERY_OP, 32'h0, 1'b1, 32'h1);
+    ahb_add(1'b1, HTRANS_BUSY, 1'b1, REG_QUERY_OP, 32'h4);
+    ahb_add(1'b1, HTRANS_SEQ, 1'b0, REG_QUERY_OP, 32'h0, 1'b1, 32'h1);
+    ahb_add(1'b1, HTRANS_IDLE, 1'b1, REG_QUERY_OP, 32'h5);
+    ahb_add(1'b0, HTRANS_NONSEQ, 1'b1, REG_QUERY_OP, 32'h6);
+    ahb_add(1'b0, HTRANS_IDLE, 1'b0, REG_ID, 32'h0);
+    ahb_add(1'b1, HTRANS_NONSEQ, 1'b0, REG_QUERY_OP, 32'h0, 1'b1, 32'h1);
+    ahb_add(1'b1, HTRANS_NONSEQ, 1'b1, REG_QUERY_COUNT, 32'hFFFF);
+    ahb_add(1'b1, HTRANS_NONSEQ, 1'b0, REG_QUERY_COUNT, 32'h0, 1'b1, 32'h0);
+    ahb_add(1'b1, HTRANS_NONSEQ, 1'b1, 12'h020, 32'h7);
+    ahb_add(1'b1, HTRANS_SEQ, 1'b0, 12'h020, 32'h0, 1'b1, 32'h0);
+    ahb_add(1'b1, HTRANS_NONSEQ, 1'b1, REG_QUERY_OP, 32'h4, 1'b0, 32'h0, 3'd0, 1'b1);
+    ahb_add(1'b1, HTRANS_IDLE, 1'b0, REG_QUERY_OP, 32'h0);
+    ahb_add(1'b1, HTRANS_NONSEQ, 1'b0, REG_QUERY_OP, 32'h0, 1'b1, 32'h1);
+    ahb_add(1'b1, HTRANS_NONSEQ, 1'b0, REG_ID, 32'h0, 1'b0, 32'h0, 3'd1, 1'b1);
+    ahb_add(1'b1, HTRANS_NONSEQ, 1'b1, REG_QUERY_OP, 32'h2);
+    ahb_add(1'b1, HTRANS_NONSEQ, 1'b0, REG_QUERY_OP, 32'h0, 1'b1, 32'h2);
+    ahb_add(1'b0, HTRANS_IDLE, 1'b0, REG_ID, 32'h0);
+    ahb_add(1'b1, HTRANS_NONSEQ, 1'b1, REG_QUERY_OP, 32'h6);
+    ahb_add(1'b1, HTRANS_NONSEQ, 1'b0, REG_STATUS, 32'h0);
+    ahb_add(1'b1, HTRANS_SEQ, 1'b0, REG_QUERY_OP, 32'h0, 1'b1, 32'h6);
+    ahb_run_script("pipelined transfers");
+    wait_cfg_current("pipelined writes");
 
     // configuration after one write
     $display("ahb: configuration after one write");
@@ -1374,6 +1684,7 @@ module mgu_tb;
     window_start = -1;
     query_done = 1'b0;
     query_active = 1'b1;
+    final_offered = 1'b0;
     last_progress = cycle;
   endtask
 
@@ -1565,7 +1876,6 @@ module mgu_tb;
         continue;
       end
       off_edge();
-      abort_query();
       if (round % 2 == 0) begin
         $display("cycle %0d: both resets together, query %0d", cycle, query);
         fork
@@ -1583,6 +1893,9 @@ module mgu_tb;
           end
         join
       end
+
+      // Stop the streams only now, because rows keep coming until the core reset asserts.
+      abort_query();
       fabric_cycles(3);
       ahb_expect(REG_QUERY_OP, QUERY_OP_RESET, "QUERY_OP after both resets");
       set_op(query);
