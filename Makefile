@@ -5,7 +5,7 @@ export TMPDIR := /tmp
 NUM_CORES ?= 6
 export NUM_CORES
 
-.PHONY: all ci bench bench-slice early model cases check-model clean
+.PHONY: all ci bench bench-slice fourstate model cases check-model clean
 
 all: ci
 
@@ -30,10 +30,14 @@ bench:
 bench-slice:
 	taskset -c $(BENCH_SLICE_CPUS) signoff run signoff/mgu_slice.toml -j 3 --only lock,design,bench,mutants --out build/signoff/ci_mgu_slice
 
+# four-state reset check in Icarus
+fourstate:
+	tests/fourstate/run.sh
+
 include flow/flow.mk
 
 # continuous integration
-ci: check-model bench bench-slice slice-place slice-early top-early check-floorplan
+ci: check-model fourstate bench bench-slice slice-place slice-early top-early check-floorplan
 
 clean:
 	rm -rf build/*

@@ -10,7 +10,8 @@ from a second review of the fixed plan, also made by reading it.
 
 Each fault is covered by a bench run (named by its ``+test`` plusarg), a
 protocol model or a flow run. The status column says whether the covering
-test has been run and what it gave. A fault is closed only when every
+test has been run and what it gave, for the bench at commit 6a2275a
+(QUEUE_DEPTH 4) and the runs named. A fault is closed only when every
 covering test in its row has passed.
 
 .. list-table::
@@ -34,7 +35,7 @@ covering test in its row has passed.
        keeps the end pointer and odd flag of each list in registers.
        Credits count words.
      - ``edges``, and the overrun assertion on every list buffer
-     - planned
+     - closed: ``edges`` passes, and the overrun assertion never fires in any run
    * - R2
      - A union of list 0 (rows 0 to 199) and list 1 (rows 200 to 399), each
        sent whole, stops after 16 beats when list 0 runs out of credit. Its
@@ -47,7 +48,7 @@ covering test in its row has passed.
        Sending lists whole is a protocol violation that is expected to
        hang.
      - ``edges``, ``mix``
-     - planned
+     - closed: ``edges`` and ``mix`` pass
    * - R3
      - Half 0 holds segment 0 and no slice has a request outstanding for
        it, so it is refilled with segment 2 while slice 3 still has
@@ -60,7 +61,7 @@ covering test in its row has passed.
        The valid bit is cleared, and fill is taken only after every slice
        acknowledges the cleared bit with nothing in flight.
      - Page-ownership Murphi model, ``pages``
-     - planned
+     - closed: both Murphi models pass and their variants without the fix fail; ``pages`` passes
    * - R4
      - With the result registers about 900 um from slice 0, a low
        ``res_tready`` takes about five cycles to stop the reorder buffer,
@@ -71,7 +72,7 @@ covering test in its row has passed.
        buffering sized to the credit loop. Its flops are counted in the
        top's size.
      - ``stalls``
-     - planned
+     - closed: ``stalls`` passes, 8000 rows per kcycle with ``res_tready`` high
    * - R5
      - With one allocator slot a source, the credit loop of 8 or 9 cycles
        just meets the demand of one request every 8 cycles from each pair.
@@ -82,7 +83,7 @@ covering test in its row has passed.
        pair has at least 1.25 times the evenly banked demand (two slots
        at an 8 or 9 cycle loop), on both crossbars.
      - ``workload``, ``random_banks``
-     - planned
+     - partly: ``workload`` gives 8000 rows per kcycle and ``random_banks`` 7753; empty-slot counts at the allocators are not measured, since the bench sees only ports
    * - R6
      - A response queue written in cycle 7 loads ``rsp_`` in cycle 8 at the
        earliest, so the reorder-buffer write fell in cycle 14 and the round
@@ -92,7 +93,7 @@ covering test in its row has passed.
        queue is empty and holds a credit. Spine stages are spaced from the
        wire delay. The trip is 13 cycles for the worst pair.
      - ``latency``, and SS timing of the write-through path at placement
-     - planned
+     - closed in simulation: 13 cycles for every pair (``latency`` passes its end-to-end bound); SS timing of the write-through path is open until routing
    * - R7
      - The registers of the plan (one beside every slice port, allocator
        slots, skids, spine stages and credit counters) come to about 14,400
@@ -105,7 +106,7 @@ covering test in its row has passed.
        and the 15% ECO allowance is taken from the placed count.
      - Trial synthesis of ``mgu_top``, with counts by unit in its run
        record
-     - planned
+     - open: the top synthesizes to 80,374 cells against 32,000 planned (run ``mgu_top_synth_02``)
    * - R8
      - An outline of 180 by 85 um holds 7,956 um2 at 52%. The macros take
        3,979 um2, which leaves 0.153 um2 a cell for 26,000 cells, while the
@@ -114,7 +115,7 @@ covering test in its row has passed.
      - The outline is derived from the first synthesis, and the far-pair
        distance and the spine stages are recomputed from it.
      - Slice utilization check after global placement
-     - planned
+     - partly: 49.5% after global placement at depth 4 (run ``mgu_slice_place_03``); the 52% figure is reached only after the tree and repair
    * - R9
      - With a toggle handshake, a core reset alone after one write makes
        the core take the held data again. After two writes it leaves the
@@ -126,7 +127,7 @@ covering test in its row has passed.
        shows when it is current. A write to a core register during a core
        reset answers ERROR.
      - ``ahb``, ``reset_core``, ``reset_fabric``
-     - planned
+     - closed: ``ahb``, ``reset_core`` and ``reset_fabric`` pass
    * - R10
      - ``rst_core_n`` falls before edge 1, but ``list_tready`` is a
        synchronous-reset flop one stage after the synchronizer, so beats
@@ -138,7 +139,7 @@ covering test in its row has passed.
        asynchronously, timed as recovery and removal.
      - Four-state Icarus run with clocks stopped and resets low,
        ``reset_core``, ``reset_fabric``, ``reset_both``
-     - planned
+     - closed: the reset runs pass, and ``tests/fourstate/run.sh`` (Icarus) reads every gated output at its reset value with the clocks stopped and known after release; it fails when the port gate is removed
    * - S1
      - An intersecting leaf that finds no match for a long stretch emits
        nothing. Under the old rule the root cannot advance its other input
@@ -147,7 +148,7 @@ covering test in its row has passed.
      - Each node publishes a progress bound, and an empty input that has
        not ended counts as a virtual entry at that bound.
      - ``review``
-     - planned
+     - closed: ``review`` passes, and the merge-node unit test covers a long discarding stretch
    * - S2
      - The one-segment rule between slices was applied to the positions
        of the new beat. A sparse list whose next position lies several
@@ -156,7 +157,7 @@ covering test in its row has passed.
      - The rule is applied to the last position of the list's previous
        beat.
      - ``review``, Murphi message model
-     - planned
+     - closed: ``review`` passes; the message model with the old rule deadlocks
    * - S3
      - Bank grants did not reserve room in the response queues, so many
        sources granted at one bank for one slow destination overflow that
@@ -166,7 +167,7 @@ covering test in its row has passed.
        destination, and the credit returns when the response leaves the
        queue.
      - ``review``
-     - planned
+     - closed: ``review`` passes, and the crossbar unit test stops grants at the credit limit
    * - S4
      - Rows waiting in the reorder buffer under a long ``res_tready`` stall
        leave after their half has been released and refilled, and their
@@ -175,7 +176,7 @@ covering test in its row has passed.
      - A row counts as in flight for its half until it has left on
        ``lane_``.
      - ``review``
-     - planned
+     - closed: ``review`` passes; both models with the old in-flight rule fail
    * - S5
      - When the last row of a query has already left, no beat remains to
        carry ``res_tlast``. A query with no match has no beat at all.
@@ -183,7 +184,7 @@ covering test in its row has passed.
      - One final beat with ``res_tlast`` set and ``res_tkeep`` clear, sent
        after every slice is done and every lane is empty.
      - ``review``
-     - planned
+     - closed: ``review`` passes, and every run checks exactly one final beat a query
 
 The first review showed no fault in the ECO pin move, the 50% list-input
 budget, the merge loop (about 0.5 ns), the path from SRAM to response
