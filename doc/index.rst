@@ -14,3 +14,5 @@ ASAP7.
   plan, their fixes and the tests that cover them.
 * *Protocol models* (``protocol_models.rst``) gives what the Murphi models
   of the page-ownership protocol check and what they leave out.
+* *Integration notes* (``integration.rst``) gives the pins, budgets,
+  clocks, power and scan that the chip team needs to place the unit.
