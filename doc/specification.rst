@@ -392,9 +392,12 @@ the spine.
 The bench cannot see ``req_``, so the ``latency`` run measures each pair in
 an idle unit from the list beat's handshake to the row's result beat. Its
 bound is the gather budget of 14 cycles plus the fixed stages of the list
-path and of the result path, which are **TBD from the RTL stage counts**
-(the top and slice RTL give them, and the ``latency`` run prints the
-measured figure of each pair).
+path and of the result path. The list path takes 2 cycles from the
+handshake to the slice's ``lin_`` register and 13 more to the ``req_``
+register in an idle slice, the gather round trip 13 to the reorder-buffer
+write, and the result path 3 from ``lane_`` to ``res_tvalid``. The
+``latency`` run measured 31 cycles end to end for the first position of a
+beat and 38 for the eighth (commit 6a2275a), against its bound of 40.
 
 Throughput
 ----------
@@ -419,8 +422,8 @@ the virtual output queues, and the rate follows from ``QUEUE_DEPTH``.
      - 8,000 positions in and 8,000 rows out
      - ``workload`` (``input_positions_per_kcycle``,
        ``gathered_rows_per_kcycle``)
-   * - Random banks, ``QUEUE_DEPTH`` = 8
-     - **TBD from the random_banks run**
+   * - Random banks, ``QUEUE_DEPTH`` = 4
+     - 7,753 rows (7,747 at ``QUEUE_DEPTH`` = 8)
      - ``random_banks`` (``random_banks_rows_per_kcycle``)
    * - Dense query over many segments
      - at most 4,000 rows (fill bound)
@@ -520,8 +523,8 @@ the core.
      -
      - 3,979
    * - Standard cells and taps, as placed
-     - **TBD from the first synthesis**
-     - A
+     - run ``mgu_slice_place_03``, ``QUEUE_DEPTH`` = 4
+     - A = 3,944 without taps
    * - Core
      - (3,979 + A) / 0.52
      -
@@ -639,9 +642,9 @@ every instance. The drop is judged at the typical corner (0.7 V).
      - 183 mA
      - at most 77 mohm
 
-The standard-cell power, which lowers both resistance limits, is
-**TBD from the workload run** (the power analysis with the activity of
-the ``workload`` run).
+The standard-cell power, which lowers both resistance limits, is not yet
+known: it needs the power analysis of a routed netlist with the activity
+of the ``workload`` run, and neither level is routed.
 
 Timing budgets and modes
 ------------------------
@@ -755,8 +758,11 @@ Slice flops
 
 The queues change by 8 x (70 + 16) = 688 flops for each step of
 ``QUEUE_DEPTH``. The slice holds about 6,200 flops at a depth of 4 and
-about 14,400 at 16. The slice's cell count is **TBD from the first
-synthesis** (the slice flow's first synthesis run, with counts by unit).
+about 14,400 at 16. The first synthesis gave 32,276 cells at a depth of 8
+and 22,802 at 4, and the slice placed at 32,995 and 24,344 cells (runs
+``mgu_slice_place_02`` and ``mgu_slice_place_03``, taps aside). A depth of 4
+is nearest the 26,000 cells planned, so ``mgu_pkg`` sets ``QUEUE_DEPTH`` to 4.
+The slice then has 6,192 flops and a die of 192.078 by 86.4 um.
 
 Top flops
 ~~~~~~~~~
@@ -811,6 +817,10 @@ therefore about 36,000 cells after synthesis, above the plan's range of
 25,000 to 35,000. The response slots and lane buffers hold 60% of its
 flops, and the first synthesis should be checked there first.
 Placement adds repeaters on the spine wires and the clock tree. The
-placed count, and with it the 15% ECO allowance, is **TBD from the top's
-first placement**. The trial synthesis of ``mgu_top`` corrects these
-figures, with its count by unit in the run record.
+placed count, and with it the 15% ECO allowance, follows from the top's
+first placement. The trial synthesis of ``mgu_top`` (run
+``mgu_top_synth_02``) gave 80,374 cells, 75,912 of them logic cells, with
+25,476 flops, of which the response crossbar holds 33,143 cells and the
+result assembly 25,353. That is 2.4 times the planned 32,000, beyond the
+1.5 times that synthesis may hold, and stays open until the slot and lane
+storage is reduced.
