@@ -5,7 +5,7 @@ export TMPDIR := /tmp
 NUM_CORES ?= 6
 export NUM_CORES
 
-.PHONY: all ci bench bench-slice fourstate model cases check-model clean
+.PHONY: all ci ci-slice bench bench-slice fourstate model cases check-model clean
 
 all: ci
 
@@ -37,7 +37,12 @@ fourstate:
 include flow/flow.mk
 
 # continuous integration
-ci: check-model fourstate bench bench-slice slice-place slice-early top-early check-floorplan
+ci: check-model fourstate bench bench-slice ci-slice top-early
+
+# the slice's checks read its placed database, so they follow the placement
+ci-slice:
+	$(MAKE) slice-place
+	$(MAKE) slice-early check-floorplan
 
 clean:
 	rm -rf build/*

@@ -1230,6 +1230,27 @@ module mgu_tb;
     ahb_expect(REG_QUERY_COUNT, {16'h0, queries_ended[15:0]}, what);
   endtask
 
+  // Hold the last segment's fill back until the lists have ended, so that the last
+  // positions wait in the slices with every tag free, and the query must not end
+  // before they are gathered.
+  task automatic query_with_late_fill(int query);
+    longint started;
+    set_op(query);
+    begin_query(query, 1'b0);
+    start_fill(fills_from[query], fills_to[query] - 1);
+    started = cycle;
+    while (list_index < beats_to[query] && cycle - started < 3000) begin
+      @(posedge clk_core);
+    end
+    core_cycles(300);
+    while (fill_index < fill_end || fill_beat != 0) begin
+      @(posedge clk_core);
+    end
+    $display("cycle %0d: query %0d, last segment filled late", cycle, query);
+    start_fill(fills_to[query] - 1, fills_to[query]);
+    wait_query();
+  endtask
+
   task automatic run_query(int query);
     set_op(query);
     begin_query(query, 1'b0);
@@ -1299,6 +1320,8 @@ module mgu_tb;
       end else if (test_name == "edges" && query % 2 == 0 && query + 1 < query_total) begin
         query_with_early_beat(query);
         query++;
+      end else if (test_name == "mix" && query % 2 == 1 && fills_to[query] - fills_from[query] >= 2) begin
+        query_with_late_fill(query);
       end else if (test_name == "pages" && query == 0 && query_total > 1) begin
         query_with_fill_at_final(query);
         query++;

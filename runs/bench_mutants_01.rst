@@ -1,0 +1,64 @@
+Bench mutants at queue depth 4
+==============================
+
+Both levels' mutant draws were run with ``signoff run signoff/mgu_top.toml
+--only mutants`` and ``signoff run signoff/mgu_slice.toml --only mutants``
+on the bench and RTL of commit 6a2275a plus the late-fill case below, with
+``QUEUE_DEPTH`` 4. Both passed their bars.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All (bar 85%)
+     - Control (bar 70%)
+     - Time
+   * - ``mgu_top``
+     - 28 of 30
+     - 17 of 20
+     - 1,074 s at two threads
+   * - ``mgu_slice`` (tested in the top's bench)
+     - 29 of 30
+     - 17 of 20
+     - 733 s at three threads
+
+The first draw of the top, on the bench before it was strengthened, caught
+26 of 30 and 17 of 20.
+
+Survivors
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - What was tried
+   * - top 7
+     - ``held_words[22]`` of one list input stuck at 1
+     - positions in high segments, and a 1,000-position list sent back to
+       back; the bit is rewritten before it is read unless the buffer write
+       stalls, which legal traffic does not cause
+   * - top 27, slice 99 and 109
+     - the merge tree's idle flag ignores the leaves
+     - a query whose last segment is filled only after every list has
+       ended (``mix``, odd queries), so the last positions wait in the tree
+       with every tag free; the final beat still waited, because the
+       request queue's own state holds ``sts_done`` low
+   * - top 93, slice 107
+     - a leaf's emit condition loses its ``out_valid`` term
+     - long discarding leaves and stalls; no rate or order change was seen
+   * - top 96
+     - the configuration copy is loaded in every cycle
+     - only the cycle in which a new ``QUERY_OP`` reaches the core moves,
+       which the interface leaves free
+   * - top 103
+     - the page owner's settle count starts at 14 in place of 15 after reset
+     - the first fill after a reset is taken at the same edge either way
+   * - slice 22
+     - the reorder buffer's ``lane_valid`` loses its reset
+     - the next-state logic clears it one cycle into the reset, and the
+       ports are gated during the reset, so no port differs
+
+The survivors are listed here rather than removed. None was removed by
+changing the design.
