@@ -10,7 +10,7 @@ TOP_PIN := taskset -c $(TOP_CPUS)
 # passed on the command line.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-TOP_ORFS = $(TOP_PIN) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+TOP_ORFS = $(TOP_PIN) $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) FLOW_VARIANT=base \
   NUM_CORES=4 "DONT_USE_CELLS=$(TOP_DONT_USE)"
 

@@ -5,3 +5,5 @@ mgu_slice_place_02,mgu_slice,global placement,-44.6,-1418.0,-13.0,0.099,,5495,32
 mgu_slice_place_02_clean,mgu_slice,global placement,-44.6,-1418.0,-13.0,0.099,,5495,32995,uncommitted RTL of 22 Dec 21:03 (QUEUE_DEPTH 8) from designs/mgu_slice.json in a fresh build folder
 mgu_slice_dp_01,mgu_slice,clock tree (stopped in the post-tree hook),,,,,,,,uncommitted RTL of 22 Dec 21:03 (QUEUE_DEPTH 8)
 mgu_slice_place_03,mgu_slice,global placement,-8.7,-60.9,-15.6,0.100,,3944,24344,9960407 with QUEUE_DEPTH 4 set in the working tree
+mgu_top_place_02,mgu_top,global placement and buffering (detail placement stopped),-790.8,-386953.3,17.6,0.099,,14185,129769,uncommitted RTL of 22 Dec 21:48 (QUEUE_DEPTH 4)
+mgu_top_place_02c,mgu_top,global placement and buffering (regions not held),-712.7,-56756.8,18.2,,,,,uncommitted RTL of 22 Dec 21:48 (QUEUE_DEPTH 4)

@@ -71,11 +71,15 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch_top.tcl
 # placement
 export PLACE_DENSITY = 0.40
 
-# Place for wire length alone and judge congestion with the global router.
-# The placer's own estimate counts the slices' M1 to M6 as full, while the top
-# may use M7 alone over them, and no placement can clear that overflow.
+# Place without routability passes and judge congestion with the global router.
+# The placer's own estimate appears to count the slices' M1 to M6 as full,
+# while the top may use M7 alone over them, and no placement clears that.
 export GPL_ROUTABILITY_DRIVEN = 0
-export GPL_TIMING_DRIVEN = 0
+
+# Weight the critical nets, because a broadcast to the eight slices keeps the
+# same wire length wherever its driver sits along the strip.
+export GPL_TIMING_DRIVEN = 1
+export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/scripts/resize_top.tcl
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -5,9 +5,10 @@ load_design $::env(PLACED_DB) 2_floorplan.sdc
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 
-# route without repair and keep the overflow
+# Route and keep the overflow. The repair passes stop after ten to keep the
+# run short, so the overflow left is an upper bound.
 set congestion_file $::env(REPORTS_DIR)/congestion_top.rpt
-global_route -allow_congestion -congestion_report_file $congestion_file -verbose
+global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $congestion_file -verbose
 
 # find the slice row
 set slices {}
@@ -48,8 +49,10 @@ while {[gets $report line] >= 0} {
   regexp {overflow:\s*(\d+)} $line -> overflow
   if {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
     set zone [zone_of [expr {($x1 + $x2) / 2 * $dbu}] [expr {($y1 + $y2) / 2 * $dbu}]]
-    dict incr totals "$zone $layer" $overflow
-    dict incr totals "$zone all" $overflow
+    if {$layer ne "-"} {
+      dict incr totals "$zone $layer" $overflow
+    }
+    dict incr totals "$zone all layers" $overflow
     incr boxes
   }
 }
@@ -63,3 +66,9 @@ foreach key [lsort [dict keys $totals]] {
 }
 close $summary
 puts "congestion_top: $boxes congested gcells, summary in $::env(REPORTS_DIR)/congestion_top.txt"
+
+# Flag a truncated report. The router's report stopped at exactly 20,000
+# gcells on a heavily congested run, and the sums then cover part of it.
+if {$boxes >= 20000} {
+  puts "congestion_top: WARNING the report holds $boxes gcells and may be cut short, so the zone sums are partial"
+}

@@ -169,13 +169,15 @@ if placed != total:
 print(f"floorplan_top: {placed} pins placed")
 
 
-# group cells by query
+# Group cells by query. The placer keeps only the members of a group to its
+# region, and a cell added to the region alone is placed anywhere.
 def make_region(name, members, box):
     region = odb.dbRegion_create(block, name)
     region.setRegionType("INCLUSIVE")
     odb.dbBox_create(region, *box)
+    group = odb.dbGroup_create(region, name)
     for inst in members:
-        region.addInst(inst)
+        group.addInst(inst)
     print(f"floorplan_top: region {name} holds {len(members)} cells")
     if not members:
         sys.exit(f"floorplan_top: no cell matches region {name}")

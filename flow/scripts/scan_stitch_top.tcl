@@ -26,6 +26,7 @@ proc sinks_through_buffers {net} {
   return $found
 }
 
+# Find the net of a port
 proc port_net {block name} {
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -34,6 +35,7 @@ proc port_net {block name} {
   return [$bterm getNet]
 }
 
+# Find the net on a slice pin
 proc slice_net {block slice pin} {
   set inst [$block findInst $slice]
   if {$inst eq "NULL"} {
