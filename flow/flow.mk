@@ -63,3 +63,4 @@ slice-clean:
 	rm -rf $(SLICE_BUILD)
 
 -include $(CURDIR)/flow/top.mk
+-include $(CURDIR)/flow/slice_late.mk

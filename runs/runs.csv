@@ -7,3 +7,6 @@ mgu_slice_dp_01,mgu_slice,clock tree (stopped in the post-tree hook),,,,,,,,unco
 mgu_slice_place_03,mgu_slice,global placement,-8.7,-60.9,-15.6,0.100,,3944,24344,9960407 with QUEUE_DEPTH 4 set in the working tree
 mgu_top_place_02,mgu_top,global placement and buffering (detail placement stopped),-790.8,-386953.3,17.6,0.099,,14185,129769,uncommitted RTL of 22 Dec 21:48 (QUEUE_DEPTH 4)
 mgu_top_place_02c,mgu_top,global placement and buffering (regions not held),-712.7,-56756.8,18.2,,,,,uncommitted RTL of 22 Dec 21:48 (QUEUE_DEPTH 4)
+mgu_slice_cts_01,mgu_slice,clock tree with repair (hold margin 20 ps),-19.1,-436.9,19.3,,,5056,33818,9960407 with QUEUE_DEPTH 4 set in the working tree
+mgu_slice_cts_01_margin10,mgu_slice,clock tree with repair (hold margin 10 ps),-13.8,-322.9,9.3,,,4796,31269,9960407 with QUEUE_DEPTH 4 set in the working tree
+mgu_slice_route_01,mgu_slice,global routing (pin access skipped; DRT-0073 in the flow),-321.4,-26721.6,19.0,0,,5409,37991,9960407 with QUEUE_DEPTH 4 set in the working tree

@@ -89,13 +89,18 @@ export SCAN_CHAINS = 8
 export ENABLE_DPO = 0
 
 # timing repair
+# A hold margin of 20 ps put a buffer on almost every scan link after the tree
+# (7,931 hold buffers, 4,913 of them on shift paths). 10 ps left 5,382 and
+# covers the 4 to 6 ps that hold loses in the top's flat timing.
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # clock tree
 # Port budgets follow the built tree, so the SDC is read again after the tree
-# and timing repair runs there instead of inside the tree step.
+# and timing repair runs there instead of inside the tree step. The SRAM clock
+# pins come off the net before the tree and go on the nearest ungated leaf of
+# the register tree after it.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MGU_SCRIPTS)/cts_slice.tcl
 export PRE_CTS_TCL = $(MGU_SCRIPTS)/macro_clock_detach.tcl

@@ -2,25 +2,73 @@
 
 set block [ord::get_db_block]
 
-# Find the leaf nets of the register tree
+# Report slack, cells and flavour
+proc ::slice_report {label} {
+  set block [ord::get_db_block]
+  set cells 0
+  set slvt 0
+  set area 0.0
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+  }
+  puts [format "cts_slice: %s cells %d, SLVT %.1f%%, cell area %.0f um2" \
+    $label $cells [expr {100.0 * $slvt / $cells}] $area]
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  foreach corner {slow fast} {
+    report_checks -path_delay min_max -scenes $corner -format end -digits 1
+  }
+}
+
+# Trace a clock net up to the port
+# An SRAM must not land behind a clock gate, so a leaf counts only if the
+# buffers above it lead back to clk_core without one.
+proc ::slice_ungated {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match *BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 1
+}
+
+# Find the ungated leaf nets of the register tree
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm CLK] getNet]
+  if {[dict exists $leaves [$net getName]]} continue
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match *BUF* [[[$iterm getInst] getMaster] getName]]} {
-      dict set leaves [$net getName] [[$iterm getInst] getLocation]
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match *BUF* [[$driver getMaster] getName]] \
+        && [::slice_ungated $net]} {
+      dict set leaves [$net getName] [$driver getLocation]
     }
   }
 }
+puts "cts_slice: [dict size $leaves] ungated leaf nets in the register tree"
 if {![dict size $leaves]} {
-  error "cts_slice: no buffered leaf in the register tree"
+  error "cts_slice: no ungated buffered leaf in the register tree"
 }
 
 # Hang each SRAM clock pin on the nearest leaf
 foreach entry $::sram_clock_pins {
   lassign $entry iterm root
-  lassign [[$iterm getInst] getLocation] x y
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   set best_distance 0
   dict for {name location} $leaves {
@@ -31,7 +79,8 @@ foreach entry $::sram_clock_pins {
     }
   }
   $iterm connect [$block findNet $best]
-  puts "cts_slice: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $best"
+  puts [format "cts_slice: %s/%s on %s, %.1f um away" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] $best [ord::dbu_to_microns $best_distance]]
 }
 
 # Read the constraints again on the built tree
@@ -40,8 +89,22 @@ set ::clock_tree_built 1
 source $::env(SLICE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+::slice_report "before repair"
+report_clock_skew -setup
+report_clock_skew -hold
+
+# Free the hold buffers
+# The platform bars every *xp* cell, the HB delay buffers too. Hold repair
+# after the tree needs thousands of buffers on scan links and SRAM inputs, and
+# one HB cell does the work of several BUFx2. Later stages bar them again.
+unset_dont_use [get_lib_cells *HB*xp67_ASAP7_75t_L]
 
 # Repair timing and legalize
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+::slice_report "after repair"
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end -digits 1
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end -digits 1
+report_checks -path_delay max -scenes slow -fields {fanout capacitance slew} -digits 1

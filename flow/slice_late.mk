@@ -1,0 +1,35 @@
+# Slice stages after global placement
+
+# Each target runs one stage from the database of the stage before, so a
+# change reruns only what follows it. ORFS's do- targets skip the make
+# dependencies, which would otherwise synthesize again whenever the RTL is
+# newer than the netlist.
+
+.PHONY: slice-dp slice-cts slice-grt slice-route slice-late slice-late-image
+
+# resize and detail placement
+slice-dp:
+	$(SLICE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# clock tree, SRAM clocks on the register tree, timing repair
+slice-cts:
+	$(SLICE_ORFS) do-4_1_cts do-4_cts
+
+# global routing with repair
+slice-grt:
+	$(SLICE_ORFS) do-5_1_grt
+
+# detailed routing and fill
+slice-route:
+	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# every stage from the placed database
+slice-late:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) slice-dp slice-cts slice-grt
+
+# picture of a later stage, for example SLICE_STAGE=4_cts
+SLICE_STAGE ?= 4_cts
+slice-late-image:
+	$(SLICE_ORFS) $(SLICE_STAGE).odb.def
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/scripts/slice_image.py \
+	  $(SLICE_RESULTS)/$(SLICE_STAGE).odb.def $(SLICE_BUILD)/mgu_slice_$(SLICE_STAGE).png

@@ -53,11 +53,13 @@ kit's single fakeram Liberty view with a 10% derate.
   top to all eight slices cross up to 1,400 um in one cycle and need register
   stages, and buffering put cells over the slices, so detail placement did not
   finish.
-- No level has routing, a GDS or a full sign-off run yet. The slice's clock
-  tree and global routing have been tried (runs `mgu_slice_cts_01` and
-  `mgu_slice_route_01`): bit 0 of every SRAM has no pin access beside the
-  first M4 ground strap, and the response path loses 157 ps with routing
-  parasitics.
+- No level has detailed routing, a GDS or a full sign-off run yet. The
+  slice's clock tree and global routing have been run (runs
+  `mgu_slice_cts_01` and `mgu_slice_route_01`): setup is -13.8 ps after the
+  tree and its repair but -321.4 ps at global routing, where the bank's
+  response path crosses both SRAM rows three times; bit 0 of every SRAM turned
+  R90 or R270 has no pin access beside the first M4 ground strap (DRT-0073);
+  and the clock gates get a tree apart from the registers.
 - Scan: the slice has eight chains; the top's chains 8 and 9 are stitched by
   location, and chain 8 holds 25,340 flops.
 
