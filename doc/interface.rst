@@ -432,7 +432,7 @@ A slice has passed segment ``S`` when ``sts_done`` is high or
 ``sts_half_idle`` are registered in the same cycle and reach the top's page
 owner through equal register stages, and after every change of a half's valid bit the
 page owner neither releases that half nor takes its ``sts_half_idle`` for
-15 cycles, which cover the status round trip. The slice
+17 cycles, which cover the status round trip of 7 cycles with margin. The slice
 uses ``cfg_`` inputs one cycle after they change at its ports, and
 ``sts_done`` rises one cycle after the slice's last ``lane_valid``. After
 ``cfg_restart`` no ``lin_`` beat reaches the slice for 16 cycles.

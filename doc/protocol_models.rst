@@ -483,3 +483,13 @@ Neither model carries state from one query into the next, and neither
 covers ``cfg_restart``, resets, the response crossbar's credits or the
 result assembly's buffering. The pipeline model gives every slice the
 same distance to the top.
+
+Stage counts since the broadcast tree
+-------------------------------------
+
+The pipeline model takes its stage counts from the RTL before the top's
+broadcast tree was added. The top now carries ``cfg_half_valid`` and
+``cfg_half_seg`` through two more register stages to the slices, the status
+round trip is 7 cycles, and the page owner's settle count is 17 where the
+model has 15. The model has not been rerun with the longer down path, so
+that case is open.

@@ -392,12 +392,12 @@ the spine.
 The bench cannot see ``req_``, so the ``latency`` run measures each pair in
 an idle unit from the list beat's handshake to the row's result beat. Its
 bound is the gather budget of 14 cycles plus the fixed stages of the list
-path and of the result path. The list path takes 2 cycles from the
-handshake to the slice's ``lin_`` register and 13 more to the ``req_``
-register in an idle slice, the gather round trip 13 to the reorder-buffer
-write, and the result path 3 from ``lane_`` to ``res_tvalid``. The
-``latency`` run measured 31 cycles end to end for the first position of a
-beat and 38 for the eighth (commit 6a2275a), against its bound of 40.
+path and of the result path. The list path takes 3 cycles from the
+handshake to the slice's ``lin_`` register, through the broadcast tree, and
+13 more to the ``req_`` register in an idle slice. The gather round trip
+takes 13 to the reorder-buffer write, and the result path 3 from ``lane_``
+to ``res_tvalid``. The ``latency`` run measured 33 cycles end to end for the
+first position of a beat and 40 for the eighth, against its bound of 40.
 
 Throughput
 ----------

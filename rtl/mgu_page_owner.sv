@@ -26,14 +26,14 @@ module mgu_page_owner
   output logic [1:0][SEG_W-1:0]        half_seg
 );
 
-  // Status answers a change of the valid bits after about seven cycles
-  // (broadcast, slice input, slice status and two spine stages), so the
-  // status is trusted only after a wait of twice that.
-  localparam logic [3:0] SETTLE_CYCLES = 4'd15;
+  // Status answers a change of a valid bit seven cycles later (two
+  // broadcast stages, slice input, slice status, two spine stages and the
+  // check register). Trust it only after 17 cycles to keep a wide margin.
+  localparam logic [4:0] SETTLE_CYCLES = 5'd17;
 
   logic [1:0]             filling;
   logic [1:0]             void_fill;
-  logic [1:0][3:0]        settle;
+  logic [1:0][4:0]        settle;
   logic [1:0]             settled;
   logic [1:0][SLICES-1:0] slice_passed;
   logic [1:0][SLICES-1:0] slice_idle;
@@ -66,7 +66,7 @@ module mgu_page_owner
 
   // half events
   for (genvar half = 0; half < 2; half++) begin : g_event
-    assign settled[half] = settle[half] == 4'd0;
+    assign settled[half] = settle[half] == 5'd0;
     assign start_here[half] = fill_start && fill_start_half == 1'(half);
     assign done_here[half] = fill_done && fill_done_seg[0] == 1'(half);
     assign release_half[half] = half_valid[half] && settled[half] && passed[half];
@@ -117,7 +117,7 @@ module mgu_page_owner
         if (query_end || release_half[half] || done_here[half]) begin
           settle[half] <= SETTLE_CYCLES;
         end else if (!settled[half]) begin
-          settle[half] <= settle[half] - 4'd1;
+          settle[half] <= settle[half] - 5'd1;
         end
       end
     end

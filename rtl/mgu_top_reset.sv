@@ -12,6 +12,7 @@ module mgu_top_reset
 
   logic synchronized_n;
   logic trunk_n;
+  logic [SLICES-1:0] column_copy_n;
 
   // synchronize
   mgu_reset_sync u_sync (
@@ -27,9 +28,20 @@ module mgu_top_reset
     trunk_n <= synchronized_n;
   end
 
+  // Keep one copy per slice and one for the top, so each can be placed
+  // beside the logic it resets.
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_column
+    (* keep *)
+    always_ff @(posedge clk) begin
+      column_copy_n[slice] <= trunk_n;
+    end
+  end
+
+  (* keep *)
   always_ff @(posedge clk) begin
-    column_rst_n <= {SLICES{trunk_n}};
     center_rst_n <= trunk_n;
   end
+
+  assign column_rst_n = column_copy_n;
 
 endmodule

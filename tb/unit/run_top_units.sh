@@ -9,7 +9,7 @@ common="rtl/mgu_pkg.sv rtl/mgu_spine_stage.sv rtl/mgu_top_flag_stage.sv rtl/mgu_
   rtl/mgu_bank_alloc.sv rtl/mgu_dest_alloc.sv rtl/mgu_req_xbar.sv rtl/mgu_rsp_xbar.sv"
 top="$common rtl/mgu_sync.sv rtl/mgu_reset_sync.sv rtl/mgu_reset_gate.sv rtl/mgu_list_dist.sv rtl/mgu_fill_dist.sv
   rtl/mgu_page_owner.sv rtl/mgu_top_query.sv rtl/mgu_result.sv rtl/mgu_cfg_handshake.sv rtl/mgu_ahb_regs.sv
-  rtl/mgu_top_reset.sv rtl/mgu_top.sv tb/unit/mgu_slice_stub.sv"
+  rtl/mgu_top_reset.sv rtl/mgu_top_broadcast.sv rtl/mgu_top.sv tb/unit/mgu_slice_stub.sv"
 flags="--binary --timing -j 2 --assert -Wno-fatal -Wno-lint -Wno-style"
 
 # build and run the crossbar test
