@@ -10,3 +10,4 @@ mgu_top_place_02c,mgu_top,global placement and buffering (regions not held),-712
 mgu_slice_cts_01,mgu_slice,clock tree with repair (hold margin 20 ps),-19.1,-436.9,19.3,,,5056,33818,9960407 with QUEUE_DEPTH 4 set in the working tree
 mgu_slice_cts_01_margin10,mgu_slice,clock tree with repair (hold margin 10 ps),-13.8,-322.9,9.3,,,4796,31269,9960407 with QUEUE_DEPTH 4 set in the working tree
 mgu_slice_route_01,mgu_slice,global routing (pin access skipped; DRT-0073 in the flow),-321.4,-26721.6,19.0,0,,5409,37991,9960407 with QUEUE_DEPTH 4 set in the working tree
+mgu_top_place_03,mgu_top,global placement and buffering,-803.5,-69355.6,17.8,,,,85841,ea5c0aa

@@ -34,9 +34,9 @@ come from the runs and commits named in the last column.
 | Slice setup slack at SS after placement | no worse than -44 ps | -8.7 ps (TNS -60.9 ps) | `mgu_slice_place_03`, 40d2223 |
 | Slice utilization | 52% | 49.5% after placement | `mgu_slice_place_03`, 40d2223 |
 | SLVT share | at most 28% of cells | 9.8% (slice) | `mgu_slice_place_03`, 40d2223 |
-| Top planned size | 32,000 cells (synthesis may hold 1.5 times) | 80,217 cells (75,771 logic) | `mgu_top_place_02`, fdd8ef3 |
-| Top strip | about 6:1 | 1,616.6 x 270 um (6.0:1), channels 10 um | `mgu_top_place_02`, fdd8ef3 |
-| Top setup slack at SS after placement | no worse than -44 ps | -790.8 ps (clk_core), +681.6 ps (clk_fabric) | `mgu_top_place_02`, fdd8ef3 |
+| Top planned size | 32,000 cells (synthesis may hold 1.5 times) | 85,841 cells (81,383 logic) | `mgu_top_place_03`, ea5c0aa |
+| Top strip | about 6:1 | 1,616.6 x 270 um (6.0:1), channels 10 um | `mgu_top_place_03`, ea5c0aa |
+| Top setup slack at SS after placement | no worse than -44 ps | -803.5 ps on `scan_out` in functional mode, -378.8 ps on functional paths, +714.4 ps on clk_fabric | `mgu_top_place_03`, ea5c0aa |
 | Clocks, modes, port budgets, derates | locked limits | early sign-off PARTIAL with no failure on both levels | `make slice-early top-early`, fdd8ef3 |
 | Protocol models | pass, with each old rule failing | pass (11.75 M and 1.28 M states) | `make model`, 38369d8 |
 
@@ -49,10 +49,13 @@ kit's single fakeram Liberty view with a 10% derate.
   slots (70 bits, two per source at each of eight allocators) and the result
   lane buffers hold 60% of its flops. The `size` check fails until they are
   reduced.
-- The top misses setup by 790.8 ps after placement. The broadcasts from the
-  top to all eight slices cross up to 1,400 um in one cycle and need register
-  stages, and buffering put cells over the slices, so detail placement did not
-  finish.
+- The top misses setup after placement (run `mgu_top_place_03`). The
+  broadcast tree took its total negative slack from -387 ns to -69 ns; what
+  is left is the functional-mode budget of the `scan_out` pins, the
+  placement of the tree's copies, and the logic depth of the response
+  allocator's select and of the query and page-owner compares. Buffering put
+  cells over the slices in run `mgu_top_place_02`, so detail placement did
+  not finish.
 - No level has detailed routing, a GDS or a full sign-off run yet. The
   slice's clock tree and global routing have been run (runs
   `mgu_slice_cts_01` and `mgu_slice_route_01`): setup is -13.8 ps after the
