@@ -80,5 +80,5 @@ copies need to be placed by the floorplan script beside their pair of
 slices. The response allocator's select and the query and page-owner
 compares are logic depth, which the RTL must split.
 
-Not run: detail placement, the clock tree and routing. The size check fails
+Not run: detail placement, the clock tree and routing. No new picture was made; the strip looks as in run 02. The size check fails
 further (81,383 logic cells against the 32,000 planned).
