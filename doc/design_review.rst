@@ -1,11 +1,10 @@
 Design review
 =============
 
-The architecture plan was reviewed before any design work by reviewers
-who had no part in it and were given only the requirements and the plan.
-They worked concrete cases through it, recomputed its budgets and kept
-only the faults that they could show with a failing case. The plan was
-then fixed. Faults R1 to R10 come from that review. Faults S1 to S5 come
+The architecture plan was reviewed before any design work, against the
+requirements alone. Concrete cases were worked through it, its budgets were
+recomputed, and only the faults that a failing case could show were kept.
+The plan was then fixed. Faults R1 to R10 come from that review. Faults S1 to S5 come
 from a second review of the fixed plan, also made by reading it.
 
 Each fault is covered by a bench run (named by its ``+test`` plusarg), a
