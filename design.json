@@ -31,6 +31,7 @@
     "rtl/mgu_request_queue.sv",
     "rtl/mgu_slice.sv",
     "rtl/mgu_top_query.sv",
+    "rtl/mgu_top_broadcast.sv",
     "rtl/mgu_top_reset.sv",
     "rtl/mgu_top.sv",
     "rtl/models/fakeram_256x64.sv",

@@ -50,6 +50,7 @@
       "rtl/mgu_dest_alloc.sv",
       "rtl/mgu_rsp_xbar.sv",
       "rtl/mgu_top_query.sv",
+      "rtl/mgu_top_broadcast.sv",
       "rtl/mgu_top_reset.sv",
       "rtl/mgu_top.sv",
       "tb/mgu_tb.sv"
