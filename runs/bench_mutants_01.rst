@@ -62,3 +62,15 @@ Survivors
 
 The survivors are listed here rather than removed. None was removed by
 changing the design.
+
+Draw on the broadcast tree
+--------------------------
+
+The CI run on commit b3aaf44 (the broadcast tree of commit ea5c0aa, with the
+design descriptions listing it) drew the top's mutants again from the
+changed RTL: 27 of 30 and 17 of 20 (887 s), with the slice unchanged at 29 of
+30 and 17 of 20. The new survivor is top 20, a bit of the page owner's
+settle compare stuck at 0 (``settle[half] == 0``), which only moves the cycle
+in which a half is released within its settle time; the settle count of 17
+covers the 7-cycle status round trip with room, so no port differs. The
+other survivors are the ones above (top 7, 28 for 27, 93, 96 and 103).

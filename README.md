@@ -25,11 +25,11 @@ come from the runs and commits named in the last column.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Input positions per kcycle, evenly banked | at least 8000 | 8000 | bench `test=workload`, 94b4388 |
-| Gathered rows per kcycle, evenly banked | at least 8000 | 8000 | bench `test=workload`, 94b4388 |
-| Rows per kcycle, uniformly random banks | stated as a figure of `QUEUE_DEPTH` | 7753 at depth 4 | bench `test=random_banks`, 94b4388 |
-| Gather round trip, idle unit | at most 14 cycles | 13 in RTL simulation (`req_` to `bank_` 4, to `rsp_` 3, to `ret_` 4, to the reorder write 2); 31 to 38 cycles from list beat to result beat | bench `test=latency`, 94b4388 |
-| Bench mutants (top, slice) | 85% of 30, 70% of 20 | 28 and 29 of 30, 17 and 17 of 20 | `runs/bench_mutants_01.rst`, 94b4388 |
+| Input positions per kcycle, evenly banked | at least 8000 | 8000 | bench `test=workload`, b3aaf44 |
+| Gathered rows per kcycle, evenly banked | at least 8000 | 8000 | bench `test=workload`, b3aaf44 |
+| Rows per kcycle, uniformly random banks | stated as a figure of `QUEUE_DEPTH` | 7753 at depth 4 | bench `test=random_banks`, b3aaf44 |
+| Gather round trip, idle unit | at most 14 cycles | 13 in RTL simulation (`req_` to `bank_` 4, to `rsp_` 3, to `ret_` 4, to the reorder write 2); 33 to 40 cycles from list beat to result beat | bench `test=latency`, b3aaf44 |
+| Bench mutants (top, slice) | 85% of 30, 70% of 20 | 27 and 29 of 30, 17 and 17 of 20 | CI on b3aaf44, `runs/bench_mutants_01.rst` |
 | Slice cells as placed | nearest 26,000 (sets `QUEUE_DEPTH`) | 24,344 at depth 4 (32,995 at 8) | `mgu_slice_place_03`, 40d2223 |
 | Slice setup slack at SS after placement | no worse than -44 ps | -8.7 ps (TNS -60.9 ps) | `mgu_slice_place_03`, 40d2223 |
 | Slice utilization | 52% | 49.5% after placement | `mgu_slice_place_03`, 40d2223 |
@@ -37,7 +37,7 @@ come from the runs and commits named in the last column.
 | Top planned size | 32,000 cells (synthesis may hold 1.5 times) | 85,841 cells (81,383 logic) | `mgu_top_place_03`, ea5c0aa |
 | Top strip | about 6:1 | 1,616.6 x 270 um (6.0:1), channels 10 um | `mgu_top_place_03`, ea5c0aa |
 | Top setup slack at SS after placement | no worse than -44 ps | -803.5 ps on `scan_out` in functional mode, -378.8 ps on functional paths, +714.4 ps on clk_fabric | `mgu_top_place_03`, ea5c0aa |
-| Clocks, modes, port budgets, derates | locked limits | early sign-off PARTIAL with no failure on both levels | `make slice-early top-early`, fdd8ef3 |
+| Clocks, modes, port budgets, derates | locked limits | early sign-off PARTIAL with no failure on both levels | CI on b3aaf44 |
 | Protocol models | pass, with each old rule failing | pass (11.75 M and 1.28 M states) | `make model`, 38369d8 |
 
 Figures from runs before routing are estimates. The SRAM timing rests on the
