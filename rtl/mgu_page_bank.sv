@@ -35,10 +35,9 @@ module mgu_page_bank
   logic [9:0]  write_addr;
   logic [63:0] write_data;
 
-  logic        read_valid;
-  logic [2:0]  read_dest;
+  logic [7:0]  read_arrive;
   logic [5:0]  read_tag;
-  logic [1:0]  read_macro;
+  logic [3:0]  read_macro;
 
   logic [3:0][63:0] macro_data;
   logic [63:0] read_data;
@@ -48,6 +47,8 @@ module mgu_page_bank
   logic [7:0][PTR_W-1:0]   queue_read;
   logic [7:0][COUNT_W-1:0] queue_count;
   logic [7:0][1:0]    credits;
+  logic [7:0]         queue_busy;
+  logic [7:0]         has_credit;
   logic [7:0]         credit_back;
   logic [7:0]         request;
   logic               grant_valid;
@@ -104,23 +105,33 @@ module mgu_page_bank
   end
 
   // track the read in flight
+  // The destination and the macro are kept one-hot, because both select
+  // wide data in the cycle after the macro read.
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
-      read_valid <= 1'b0;
+      read_arrive <= '0;
     end else begin
-      read_valid <= access_valid;
+      for (int d = 0; d < 8; d++) begin
+        read_arrive[d] <= access_valid && (access_src == 3'(d));
+      end
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (access_valid) begin
-      read_dest <= access_src;
       read_tag <= access_tag;
-      read_macro <= access_addr[9:8];
+      for (int m = 0; m < 4; m++) begin
+        read_macro[m] <= access_addr[9:8] == 2'(m);
+      end
     end
   end
 
-  assign read_data = macro_data[read_macro];
+  always_comb begin
+    read_data = '0;
+    for (int m = 0; m < 4; m++) begin
+      read_data = read_data | ({64{read_macro[m]}} & macro_data[m]);
+    end
+  end
 
   // An empty queue with a credit offers the read data itself, so the data
   // reach rsp_ at the edge after the macro read without a queue stage. Every
@@ -132,10 +143,10 @@ module mgu_page_bank
     logic pull;
     logic busy;
 
-    assign busy = queue_count[d] != '0;
+    assign busy = queue_busy[d];
 
-    assign arrive = read_valid && (read_dest == 3'(d));
-    assign request[d] = (busy || arrive) && (credits[d] != 2'd0);
+    assign arrive = read_arrive[d];
+    assign request[d] = (busy || arrive) && has_credit[d];
     assign pull = grant_select[d];
     assign push = arrive;
     assign offer[d] = busy ? queue_data[d][queue_read[d]] : {read_tag, read_data};
@@ -162,12 +173,29 @@ module mgu_page_bank
       end
     end
 
+    // keep the queue's occupancy as a flag of its own
+    always_ff @(posedge clk_core) begin
+      if (!rst_core_n) begin
+        queue_busy[d] <= 1'b0;
+      end else begin
+        queue_busy[d] <= (queue_count[d] + COUNT_W'(push) - COUNT_W'(pull)) != '0;
+      end
+    end
+
     // count destination slot credits
     always_ff @(posedge clk_core) begin
       if (!rst_core_n) begin
         credits[d] <= 2'(RSP_SLOTS);
       end else begin
         credits[d] <= credits[d] - 2'(pull) + 2'(credit_back[d]);
+      end
+    end
+
+    always_ff @(posedge clk_core) begin
+      if (!rst_core_n) begin
+        has_credit[d] <= 1'b1;
+      end else begin
+        has_credit[d] <= (credits[d] - 2'(pull) + 2'(credit_back[d])) != 2'd0;
       end
     end
 

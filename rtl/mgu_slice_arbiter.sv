@@ -9,30 +9,36 @@ module mgu_slice_arbiter (
   output logic [7:0] grant_select
 );
 
-  logic [2:0] last;
-  logic [2:0] candidate;
+  logic [7:0] after_last;
+  logic [7:0] masked;
+  logic [7:0] pick_masked;
+  logic [7:0] pick_any;
 
-  // search from after the last grant
+  // pick the lowest request after the last grant, else the lowest of all
+  // The mask holds a one for every index above the last grant, so the search
+  // is two priority picks instead of a rotated scan.
+  assign masked = request & after_last;
+  assign pick_masked = masked & (~masked + 8'd1);
+  assign pick_any = request & (~request + 8'd1);
+  assign grant_select = (masked != '0) ? pick_masked : pick_any;
+  assign grant_valid = request != '0;
+
   always_comb begin
-    grant_valid = 1'b0;
     grant_index = '0;
-    grant_select = '0;
-    candidate = '0;
-    for (int step = 8; step >= 1; step--) begin
-      candidate = last + 3'(step);
-      if (request[candidate]) begin
-        grant_valid = 1'b1;
-        grant_index = candidate;
-        grant_select = 8'b1 << candidate;
+    for (int i = 0; i < 8; i++) begin
+      if (grant_select[i]) begin
+        grant_index = 3'(i);
       end
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
-      last <= 3'd7;
+      after_last <= '0;
     end else if (grant_valid) begin
-      last <= grant_index;
+      for (int i = 0; i < 8; i++) begin
+        after_last[i] <= (grant_select & ((8'd1 << i) - 8'd1)) != '0;
+      end
     end
   end
 
