@@ -216,6 +216,16 @@ allocators with ``RSP_SLOTS`` slots for each source bank. The registered
 grant drives ``ret_`` of the destination slice, and freed slots return on
 ``rsp_credit``.
 
+The destination allocator selects 70 bits out of 16 slots, and two
+measures keep that select within the period. The second spine stage holds
+each response's destination decoded into one flag for each allocator, so
+a slot write needs no compare at the end of the spine wire. The allocator
+also arbitrates one cycle early, on the state that its slots will have in
+the next cycle, and registers the one-hot grant. The select then starts at
+a register, and the grants come in the same round-robin order as from an
+arbiter that works on the slots' present state. The gather round trip is
+unchanged.
+
 The slots are sized from the credit loop. From a slot's grant to the
 credit reaching the source and a new request filling the slot takes 8 or
 9 cycles. The evenly banked workload sends one request every 8 cycles
@@ -269,7 +279,10 @@ another segment.
 At the end of a query both halves are cleared. A slice's three status
 outputs reach the page owner through the same stages. The owner
 therefore cannot act on an idle report that is older than the
-low-segment report behind the release. *Protocol models* gives what the
+low-segment report behind the release. The owner registers the 16
+compares of each slice's low segment against each half's segment, and
+the AND over the slices follows in the next cycle, in which the owner
+acts on it. *Protocol models* gives what the
 Murphi models of this protocol check, what they leave out and the
 decisions they forced.
 
@@ -289,7 +302,9 @@ so full rate holds with ``res_tready`` high. When ``res_tready`` is low,
 each slice stops once its credits are spent, and no row is lost.
 
 The top holds each slice's ``sts_done`` for at least as many stages as
-the lane path, to avoid done overtaking the slice's last row. A query
+the lane path, to avoid done overtaking the slice's last row. The eight
+flags are combined in the second of these stages, so the query sequencer
+sees one registered done term. A query
 ends when every slice is done, every lane buffer and the result registers
 are empty and every list has ended. The top then queues one final beat
 with ``res_tlast`` set and ``res_tkeep`` clear, clears both halves, pulses
@@ -487,22 +502,31 @@ Floorplan
 Slice outline
 ~~~~~~~~~~~~~
 
-The slice is landscape, and its nine SRAMs lie along its south long side
-in two back-to-back rows.
+The slice is landscape, and its nine SRAMs stand along its south long side
+in one row, unrotated, with their pins towards channels of logic.
 
-* The page-bank row holds the four ``fakeram_256x64``. They are 16.72 by
-  42 um in the kit, turned R90 to 42 by 16.72 um, so their pins face south
-  into the bank band.
-* The bank band at the south edge holds the bank input registers and the
-  response queues, next to the ``bank_``, ``rsp_`` and ``fill_`` pins.
-* The list-buffer row above holds the four list buffers and the reorder
-  buffer (``fakeregfile_64x64``, 8.36 by 28 um in the kit), turned R270 to
-  28 by 8.36 um, so their pins face north into the merge logic.
+* The page bank holds the four ``fakeram_256x64`` (16.72 by 42 um) at the
+  west end, in two pairs. In each pair the first macro is mirrored (MY), so
+  that its pins face east, and the second stands R0 with its pins facing
+  west, and the bank's input registers, response queues and arbiter fill the
+  channel between them, next to the ``bank_``, ``rsp_`` and ``fill_`` pins.
+* The four list buffers and the reorder buffer (``fakeregfile_64x64``, 8.36
+  by 28 um) lie at the east end in the same pattern. The reorder buffer comes
+  last, mirrored, and faces the ``ret_`` and ``lane_`` pins.
+* The free width is shared out as 26% to each page-bank channel, 10% to each
+  list-buffer channel, 12% to the reorder channel and the rest to the gap
+  between the two groups.
 
-The width is set by the page-bank row. Its macros take 4 x 42 = 168 um,
-and a width of 190 um leaves about 4.4 um at both ends and between
-neighbours for the keep-outs around the macros. The
-list-buffer row needs 5 x 28 = 140 um.
+The architecture plan turns the macros a quarter (R90 and R270) so that
+their pins face south and north. In the kit's abstracts the read-data bit 0
+of both macros is a 24 nm square on M4 that lies 24 nm from the first M4
+ground bar, and turned a quarter it has no access point (DRT-0073), with or
+without the power grid and at any offset on the track grid. Unrotated or
+mirrored, every pin has access (run ``mgu_slice_pinaccess_01``). The macros
+therefore stand unrotated, and they are portrait rather than landscape.
+
+The width is set by the core area, since the row of macros takes only
+4 x 16.72 + 5 x 8.36 = 108.7 um of the 190 um core.
 
 The height follows from 52% utilization of cells, taps and macros over
 the core.
@@ -541,11 +565,9 @@ um2, for A of about 4,860 um2. The height is then (3,979 + 4,860) / 98.8 =
 89 um, and the outline about 190 by 90 um. A height of 85 um would hold
 no more than 4,419 um2 of cells.
 
-From the south edge, the bank band takes about 17 um (about 4,500 flops
-of response queues and input registers with their select logic), then
-come the page-bank row (16.72 um), the list-buffer row (8.36 um) and
-their keep-outs. The merge tree, the request queue and the lane logic
-fill the remaining 45 um or so.
+The macros take the south 42 um at the west end and 28 um at the east end.
+The merge tree, the request queue and the lane logic fill the rest, above
+the macros and in the gap between the groups.
 
 Every spine pin (``req_``, ``bank_``, ``rsp_``, ``ret_``, ``fill_``,
 ``lane_``, ``cfg_``, ``sts_`` and ``slice_id``) is on the south edge near the
@@ -783,20 +805,21 @@ are shared. The second slot a source and the lane buffers were added.
      - skid 2 x 294, 32 lists x (credit 7, busy 2, ended 1), broadcast 267
      - 1,175
    * - Request crossbar
-     - spine 8 x 2 x 20, slots 8 x 8 x 2 x {addr 10, tag 6, valid 1},
+     - spine 8 x (20 + 24), slots 8 x 8 x 2 x {addr 10, tag 6, valid 1},
        response-queue credits 64 x 4, grants 8 x 20, credit returns 128,
        pointers 24
-     - 3,064
+     - 3,096
    * - Response crossbar
-     - spine 8 x 2 x 74, slots 8 x 8 x 2 x {tag 6, data 64, valid 1},
-       grants 8 x 71, credit returns 128, pointers 24
-     - 10,992
+     - spine 8 x (74 + 78), slots 8 x 8 x 2 x {tag 6, data 64, valid 1},
+       grants 8 x (71 + 8), credit returns 128, pointers 24
+     - 11,088
    * - Page-fill distributor
      - skid 2 x 277, segment and beat count 32, bus 2 x 268
      - 1,122
    * - Page ownership
-     - halves 2 x 21, broadcast 42, slice status 8 x 23 x 2 stages
-     - 452
+     - halves 2 x 21, broadcast 42, slice status 8 x 23 x 2 stages,
+       compares 2 x 8, done term 1
+     - 469
    * - Result assembly
      - lane stages 8 x 97, lane buffers 8 x 8 x 96, pointers 80, credit
        returns 8, result registers and skid 2 x 778
@@ -806,7 +829,7 @@ are shared. The second slot a source and the lane buffers were added.
      - about 250
    * - Total
      -
-     - about 25,600
+     - about 25,700
 
 The logic beside these flops is mostly select logic. The response
 allocators choose 71 bits out of 16 slots (8 x 71 x about 8 cells, about

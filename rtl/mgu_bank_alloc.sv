@@ -2,15 +2,12 @@
 
 module mgu_bank_alloc
   import mgu_pkg::*;
-#(
-  parameter int BANK = 0
-) (
+(
   input  logic                     clk,
   input  logic                     rst_n,
 
   // requests from the spine
-  input  logic [SLICES-1:0]        spine_valid,
-  input  logic [SLICES-1:0][2:0]   spine_bank,
+  input  logic [SLICES-1:0]        spine_hit,
   input  logic [SLICES-1:0][9:0]   spine_addr,
   input  logic [SLICES-1:0][5:0]   spine_tag,
 
@@ -31,7 +28,6 @@ module mgu_bank_alloc
   localparam int ENTRY_W = 16;
   localparam int CREDIT_W = $clog2(QUEUE_DEPTH + 1);
 
-  logic [SLICES-1:0]               slot_push;
   logic [SLICES-1:0]               slot_valid;
   logic [SLICES-1:0][ENTRY_W-1:0]  slot_head;
   logic [SLICES-1:0][CREDIT_W-1:0] queue_credit;
@@ -42,15 +38,13 @@ module mgu_bank_alloc
 
   // slots, one FIFO per source
   for (genvar source = 0; source < SLICES; source++) begin : g_slot
-    assign slot_push[source] = spine_valid[source] && spine_bank[source] == 3'(BANK);
-
     mgu_top_fifo #(
       .WIDTH (ENTRY_W),
       .DEPTH (REQ_SLOTS)
     ) u_slot (
       .clk        (clk),
       .rst_n      (rst_n),
-      .push       (slot_push[source]),
+      .push       (spine_hit[source]),
       .push_data  ({spine_addr[source], spine_tag[source]}),
       .pop        (grant[source]),
       .head_valid (slot_valid[source]),

@@ -44,25 +44,37 @@ module mgu_page_owner
   logic [1:0]             done_here;
   logic [1:0]             start_here;
 
-  // every slice past the half's segment, or done
+  // Register each slice's compare rather than the whole release term, so
+  // the 20-bit compares and the eight-way AND fall in different cycles.
   for (genvar half = 0; half < 2; half++) begin : g_status
     for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
-      assign slice_passed[half][slice] = sts_done[slice] || sts_low_seg[slice] > half_seg[half];
       assign slice_idle[half][slice] = sts_half_idle[slice][half];
     end
   end
 
   always_ff @(posedge clk) begin
+    for (int half = 0; half < 2; half++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (!rst_n) begin
+          slice_passed[half][slice] <= 1'b0;
+        end else begin
+          slice_passed[half][slice] <= sts_done[slice] || sts_low_seg[slice] > half_seg[half];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      passed <= '0;
       idle <= '0;
     end else begin
-      passed[0] <= &slice_passed[0];
-      passed[1] <= &slice_passed[1];
       idle[0] <= &slice_idle[0];
       idle[1] <= &slice_idle[1];
     end
   end
+
+  assign passed[0] = &slice_passed[0];
+  assign passed[1] = &slice_passed[1];
 
   // half events
   for (genvar half = 0; half < 2; half++) begin : g_event

@@ -25,12 +25,14 @@ module mgu_req_xbar
 );
 
   localparam int REQUEST_W = 19;
+  localparam int ENTRY_W = 16;
 
   logic [SLICES-1:0]                first_valid;
   logic [SLICES-1:0][REQUEST_W-1:0] first_data;
-  logic [SLICES-1:0]                spine_valid;
-  logic [SLICES-1:0][REQUEST_W-1:0] spine_data;
-  logic [SLICES-1:0][2:0]           spine_bank;
+  logic [SLICES-1:0][SLICES-1:0]    first_hit;
+  logic [SLICES-1:0][SLICES-1:0]    spine_hit;
+  logic [SLICES-1:0][SLICES-1:0]    hit_by_bank;
+  logic [SLICES-1:0][ENTRY_W-1:0]   spine_data;
   logic [SLICES-1:0][9:0]           spine_addr;
   logic [SLICES-1:0][5:0]           spine_tag;
   logic [SLICES-1:0][SLICES-1:0]    slot_free;
@@ -49,31 +51,41 @@ module mgu_req_xbar
       .data_out  (first_data[source])
     );
 
-    mgu_spine_stage #(
-      .WIDTH (REQUEST_W)
-    ) u_second (
-      .clk       (clk),
-      .rst_n     (rst_n[source]),
-      .valid_in  (first_valid[source]),
-      .data_in   (first_data[source]),
-      .valid_out (spine_valid[source]),
-      .data_out  (spine_data[source])
+    always_ff @(posedge clk) begin
+      if (first_valid[source]) begin
+        spine_data[source] <= first_data[source][ENTRY_W-1:0];
+      end
+    end
+
+    // The second stage carries the bank decoded, one flag for each
+    // allocator, so that no allocator compares it on the long spine wire.
+    for (genvar bank = 0; bank < SLICES; bank++) begin : g_decode
+      assign first_hit[source][bank] = first_valid[source] && first_data[source][18:16] == 3'(bank);
+    end
+
+    mgu_top_flag_stage #(
+      .WIDTH (SLICES)
+    ) u_hit (
+      .clk      (clk),
+      .rst_n    (rst_n[source]),
+      .flag_in  (first_hit[source]),
+      .flag_out (spine_hit[source])
     );
 
-    assign spine_bank[source] = spine_data[source][18:16];
     assign spine_addr[source] = spine_data[source][15:6];
     assign spine_tag[source] = spine_data[source][5:0];
   end
 
   // one allocator beside each bank
   for (genvar bank = 0; bank < SLICES; bank++) begin : g_alloc
-    mgu_bank_alloc #(
-      .BANK (bank)
-    ) u_alloc (
+    for (genvar source = 0; source < SLICES; source++) begin : g_source
+      assign hit_by_bank[bank][source] = spine_hit[source][bank];
+    end
+
+    mgu_bank_alloc u_alloc (
       .clk           (clk),
       .rst_n         (rst_n[bank]),
-      .spine_valid   (spine_valid),
-      .spine_bank    (spine_bank),
+      .spine_hit     (hit_by_bank[bank]),
       .spine_addr    (spine_addr),
       .spine_tag     (spine_tag),
       .rsp_seen      (rsp_seen[bank]),

@@ -24,12 +24,14 @@ module mgu_rsp_xbar
 );
 
   localparam int RESPONSE_W = 73;
+  localparam int PAYLOAD_W = 70;
 
   logic [SLICES-1:0]                 first_valid;
   logic [SLICES-1:0][RESPONSE_W-1:0] first_data;
-  logic [SLICES-1:0]                 spine_valid;
-  logic [SLICES-1:0][RESPONSE_W-1:0] spine_data;
-  logic [SLICES-1:0][2:0]            spine_dest;
+  logic [SLICES-1:0][SLICES-1:0]     first_hit;
+  logic [SLICES-1:0][SLICES-1:0]     spine_hit;
+  logic [SLICES-1:0][SLICES-1:0]     hit_by_dest;
+  logic [SLICES-1:0][PAYLOAD_W-1:0]  spine_data;
   logic [SLICES-1:0][5:0]            spine_tag;
   logic [SLICES-1:0][63:0]           spine_payload;
   logic [SLICES-1:0][SLICES-1:0]     slot_free;
@@ -48,18 +50,27 @@ module mgu_rsp_xbar
       .data_out  (first_data[source])
     );
 
-    mgu_spine_stage #(
-      .WIDTH (RESPONSE_W)
-    ) u_second (
-      .clk       (clk),
-      .rst_n     (rst_n[source]),
-      .valid_in  (first_valid[source]),
-      .data_in   (first_data[source]),
-      .valid_out (spine_valid[source]),
-      .data_out  (spine_data[source])
+    always_ff @(posedge clk) begin
+      if (first_valid[source]) begin
+        spine_data[source] <= first_data[source][PAYLOAD_W-1:0];
+      end
+    end
+
+    // The second stage carries the destination decoded, one flag for each
+    // allocator, so that no allocator compares it on the long spine wire.
+    for (genvar dest = 0; dest < SLICES; dest++) begin : g_decode
+      assign first_hit[source][dest] = first_valid[source] && first_data[source][72:70] == 3'(dest);
+    end
+
+    mgu_top_flag_stage #(
+      .WIDTH (SLICES)
+    ) u_hit (
+      .clk      (clk),
+      .rst_n    (rst_n[source]),
+      .flag_in  (first_hit[source]),
+      .flag_out (spine_hit[source])
     );
 
-    assign spine_dest[source] = spine_data[source][72:70];
     assign spine_tag[source] = spine_data[source][69:64];
     assign spine_payload[source] = spine_data[source][63:0];
 
@@ -71,13 +82,14 @@ module mgu_rsp_xbar
 
   // one allocator beside each destination
   for (genvar dest = 0; dest < SLICES; dest++) begin : g_alloc
-    mgu_dest_alloc #(
-      .DEST (dest)
-    ) u_alloc (
+    for (genvar source = 0; source < SLICES; source++) begin : g_source
+      assign hit_by_dest[dest][source] = spine_hit[source][dest];
+    end
+
+    mgu_dest_alloc u_alloc (
       .clk         (clk),
       .rst_n       (rst_n[dest]),
-      .spine_valid (spine_valid),
-      .spine_dest  (spine_dest),
+      .spine_hit   (hit_by_dest[dest]),
       .spine_tag   (spine_tag),
       .spine_data  (spine_payload),
       .ret_valid   (ret_valid[dest]),

@@ -128,6 +128,8 @@ module mgu_top
   logic [SLICES-1:0]              sts_done;
   logic [SLICES-1:0][SEG_W-1:0]   sts_low_seg;
   logic [SLICES-1:0][1:0]         sts_half_idle;
+  logic [SLICES-1:0]              first_done;
+  logic                           slices_done;
 
   // query control
   logic [2:0]                     cfg_op;
@@ -343,10 +345,22 @@ module mgu_top
       .flag_out (status_second[slice])
     );
 
+    assign first_done[slice] = status_first[slice][22];
     assign sts_done[slice] = status_second[slice][22];
     assign sts_half_idle[slice] = status_second[slice][21:20];
     assign sts_low_seg[slice] = status_second[slice][19:0];
   end
+
+  // Combine the done flags in the second stage, so the query end sees one
+  // registered term, in step with the page owner's copies.
+  mgu_top_flag_stage #(
+    .WIDTH (1)
+  ) u_slices_done (
+    .clk      (clk_core),
+    .rst_n    (center_rst_n),
+    .flag_in  (&first_done),
+    .flag_out (slices_done)
+  );
 
   // query sequence
   mgu_top_query u_query (
@@ -354,7 +368,7 @@ module mgu_top
     .rst_n         (center_rst_n),
     .beat_taken    (beat_taken),
     .lists_ended   (lists_ended),
-    .sts_done      (sts_done),
+    .slices_done   (slices_done),
     .lanes_idle    (lanes_idle),
     .final_taken   (final_taken),
     .op_copy       (op_copy),

@@ -9,7 +9,7 @@ module mgu_top_query
   // progress inputs
   input  logic              beat_taken,
   input  logic              lists_ended,
-  input  logic [SLICES-1:0] sts_done,
+  input  logic              slices_done,
   input  logic              lanes_idle,
   input  logic              final_taken,
   input  logic [2:0]        op_copy,
@@ -47,7 +47,7 @@ module mgu_top_query
     if (!rst_n) begin
       end_ready <= 1'b0;
     end else begin
-      end_ready <= state == QUERY_BUSY && lists_ended && (&sts_done) && lanes_idle;
+      end_ready <= state == QUERY_BUSY && lists_ended && slices_done && lanes_idle;
     end
   end
 

@@ -284,6 +284,9 @@ module mgu_xbar_tb;
       for (int index = 1; index < ret_log.size(); index++) begin
         check(ret_log[index] / 64 == ret_log[index - 1] / 64 + 1, "returns on consecutive cycles");
       end
+      foreach (ret_log[index]) begin
+        check(ret_log[index] % 8 == index % 8, $sformatf("return %0d came from bank %0d", index, ret_log[index] % 8));
+      end
       for (int source = 0; source < SLICES; source++) begin
         int count;
         count = 0;
