@@ -5,7 +5,8 @@ The architecture plan was reviewed before any design work, against the
 requirements alone. Concrete cases were worked through it, its budgets were
 recomputed, and only the faults that a failing case could show were kept.
 The plan was then fixed. Faults R1 to R10 come from that review. Faults S1 to S5 come
-from a second review of the fixed plan, also made by reading it.
+from a second review of the fixed plan, also made by reading it. Faults P1
+and later were found by the flow runs named in their rows.
 
 Each fault is covered by a bench run (named by its ``+test`` plusarg), a
 protocol model or a flow run. The status column says whether the covering
@@ -184,6 +185,17 @@ covering test in its row has passed.
        after every slice is done and every lane is empty.
      - ``review``
      - closed: ``review`` passes, and every run checks exactly one final beat a query
+   * - P1
+     - The slice's SRAMs turned R90 and R270, as the plan places them, leave
+       read-data bit 0 of all nine without an access point (DRT-0073), so the
+       slice cannot be routed.
+     - serious
+     - The macros stand unrotated (R0 and MY) in facing pairs with channels
+       of logic between them (Specification, Slice outline).
+     - ``mgu_slice_pinaccess_01``
+     - closed for pin access: R0, MY and R180 give every pin access, R90,
+       R270, MXR90 and MYR90 do not; the macros are portrait, against the
+       plan's landscape rows
 
 The first review showed no fault in the ECO pin move, the 50% list-input
 budget, the merge loop (about 0.5 ns), the path from SRAM to response

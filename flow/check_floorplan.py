@@ -16,7 +16,10 @@ TOP_LAYER = "M6"
 NORTH_PORTS = r"(lin_|lcr_)"
 SOUTH_PORTS = r"(req_|bank_|rsp_|ret_|fill_|lane_|cfg_|sts_|slice_id|clk_core|rst_core_n|scan_|test_mode)"
 CLOCK_WINDOW = 0.05
-ROW_ORIENT = {"fakeram_256x64": "R90", "fakeregfile_64x64": "R270"}
+# The macros stand unrotated with their pins towards a channel (R0 faces
+# west, MY east), because turned a quarter they leave a pin without access.
+PIN_SIDE = {"R0": "west", "MY": "east"}
+MINIMUM_CHANNEL = 6.0
 
 failures = []
 
@@ -70,31 +73,45 @@ def check_macros(block, settings):
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     if len(macros) != 9:
         fail(f"{len(macros)} macros, expected 9")
-    rows = {}
+    core = block.getCoreArea()
     for inst in macros:
         name = inst.getName()
         master = inst.getMaster().getName()
         box = inst.getBBox()
         orient = inst.getOrient()
-        want = ROW_ORIENT.get(master)
-        if orient != want:
-            fail(f"{name} ({master}) is {orient}, expected {want}")
-        if box.getDX() <= box.getDY():
-            fail(f"{name} is not landscape")
+        side = PIN_SIDE.get(orient)
+        if side is None:
+            fail(f"{name} ({master}) is {orient}, expected R0 or MY")
         if box.yMin() > die.yMin() + die.dy() / 2:
             fail(f"{name} lies in the north half")
-        rows.setdefault(master, []).append(box)
+        if abs(um(block, box.yMin() - core.yMin())) > 0.001:
+            fail(f"{name} does not stand on the south edge of the core")
+
+        # channel in front of the pins
+        if side is not None:
+            front = box.xMin() if side == "west" else box.xMax()
+            room = None
+            for other in macros:
+                other_box = other.getBBox()
+                if other is inst or other_box.yMax() <= box.yMin() or other_box.yMin() >= box.yMax():
+                    continue
+                if side == "west" and other_box.xMax() <= front:
+                    distance = um(block, front - other_box.xMax())
+                elif side == "east" and other_box.xMin() >= front:
+                    distance = um(block, other_box.xMin() - front)
+                else:
+                    continue
+                room = distance if room is None else min(room, distance)
+            edge = um(block, front - core.xMin()) if side == "west" else um(block, core.xMax() - front)
+            room = edge if room is None else min(room, edge)
+            if room < MINIMUM_CHANNEL:
+                fail(f"{name} has {room:.2f} um in front of its pins, less than {MINIMUM_CHANNEL} um")
 
         # keep-out
         halo = inst.getHalo()
         if halo is None or um(block, halo.xMin()) < halo_x or um(block, halo.yMin()) < halo_y:
             fail(f"{name} has no keep-out of {halo_x} x {halo_y} um")
-    if rows.get("fakeram_256x64") and rows.get("fakeregfile_64x64"):
-        page_top = max(box.yMax() for box in rows["fakeram_256x64"])
-        buffer_bottom = min(box.yMin() for box in rows["fakeregfile_64x64"])
-        if buffer_bottom < page_top:
-            fail("the list-buffer row is not north of the page-bank row")
-    passed(f"{len(macros)} macros checked for orientation, row and keep-out")
+    passed(f"{len(macros)} macros checked for orientation, pin channel, edge and keep-out")
 
     # rows under keep-outs
     for row in block.getRows():

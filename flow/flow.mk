@@ -11,7 +11,9 @@ SLICE_RESULTS = $(SLICE_BUILD)/results/asap7/mgu_slice/base
 SLICE_PLACED = 3_3_place_gp.odb
 
 # DFFHQx4 has no scan twin, so flops must map to DFFHQN. The platform sets this
-# list itself, so it is given on the command line.
+# list itself, so it is given on the command line. It bars the HB delay cells
+# too, which hold repair frees in its own hooks (port buffering took HB3 as
+# an input buffer when they were free from the start).
 SLICE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # The scan enable stays free in the flow, so that shift paths get hold repair.

@@ -5,7 +5,7 @@
 # dependencies, which would otherwise synthesize again whenever the RTL is
 # newer than the netlist.
 
-.PHONY: slice-dp slice-cts slice-grt slice-route slice-late slice-late-image
+.PHONY: slice-dp slice-cts slice-grt slice-route slice-final slice-gds slice-late slice-late-image
 
 # resize and detail placement
 slice-dp:
@@ -23,9 +23,18 @@ slice-grt:
 slice-route:
 	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# fill, final report, netlist and parasitics
+slice-final:
+	$(SLICE_ORFS) do-finish
+
+# stream the GDS
+slice-gds:
+	$(SLICE_ORFS) do-gds
+
 # every stage from the placed database
 slice-late:
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) slice-dp slice-cts slice-grt
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) slice-dp slice-cts slice-grt \
+	  slice-route slice-final slice-gds
 
 # picture of a later stage, for example SLICE_STAGE=4_cts
 SLICE_STAGE ?= 4_cts

@@ -104,4 +104,12 @@ export TNS_END_PERCENT = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MGU_SCRIPTS)/cts_slice.tcl
 export PRE_CTS_TCL = $(MGU_SCRIPTS)/macro_clock_detach.tcl
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# The clock gates' branches are balanced by level with the free branches,
+# which left gated flops 42 ps early and u_bank's gated leaves 170 ps late
+# without it (runs mgu_slice_cts_01 and mgu_slice_route_01).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+
+# global routing
+# Hold repair at this stage gets the HB delay cells as well.
+export PRE_GLOBAL_ROUTE_TCL = $(MGU_SCRIPTS)/hold_cells.tcl

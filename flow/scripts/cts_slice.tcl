@@ -93,11 +93,7 @@ estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
 
-# Free the hold buffers
-# The platform bars every *xp* cell, the HB delay buffers too. Hold repair
-# after the tree needs thousands of buffers on scan links and SRAM inputs, and
-# one HB cell does the work of several BUFx2. Later stages bar them again.
-unset_dont_use [get_lib_cells *HB*xp67_ASAP7_75t_L]
+source [file join [file dirname [info script]] hold_cells.tcl]
 
 # Repair timing and legalize
 repair_timing_helper

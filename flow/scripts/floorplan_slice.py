@@ -10,16 +10,16 @@ PAGE_MASTER = "fakeram_256x64"
 BUFFER_MASTER = "fakeregfile_64x64"
 ROB_NAME = re.compile(r"rob|reorder", re.IGNORECASE)
 
-ROW_HEIGHT = 0.270
 SITE_WIDTH = 0.054
 PIN_LAYER = "M5"
 PIN_PITCH = 0.048
 PIN_SIZE = (0.024, 0.240)
 
-# The bank band holds the page bank's own cells, with room for the hold buffers
-# that the SRAM inputs need at every corner.
-BAND_DENSITY = 0.55
-BAND_MINIMUM = 8.0
+# Shares of the free core width
+PAGE_CHANNEL_SHARE = 0.26
+BUFFER_CHANNEL_SHARE = 0.10
+REORDER_CHANNEL_SHARE = 0.12
+MINIMUM_CHANNEL = 6.0
 
 # Pin groups by edge, as (name pattern, first and last fraction of the edge).
 # The spine pins sit on the south edge: fill_, bank_ and rsp_ along the bank
@@ -75,15 +75,13 @@ def find_macros(block):
     return pages, buffers, rob[0]
 
 
-def place_row(lines, block, insts, orient, left, bottom, pitch):
+def place(lines, block, inst, orient, left, bottom):
     scale = block.getDbUnitsPerMicron()
-    for index, inst in enumerate(insts):
-        x = left + index * pitch
-        lines.append(f"set inst [$block findInst {{{inst.getName()}}}]")
-        lines.append(f"$inst setOrient {orient}")
-        lines.append(f"$inst setLocation {round(x * scale)} {round(bottom * scale)}")
-        lines.append("$inst setPlacementStatus FIRM")
-        print(f"floorplan_slice: {inst.getName()} {orient} at ({x:.3f}, {bottom:.3f})")
+    lines.append(f"set inst [$block findInst {{{inst.getName()}}}]")
+    lines.append(f"$inst setOrient {orient}")
+    lines.append(f"$inst setLocation {round(left * scale)} {round(bottom * scale)}")
+    lines.append("$inst setPlacementStatus FIRM")
+    print(f"floorplan_slice: {inst.getName()} {orient} at ({left:.3f}, {bottom:.3f})")
 
 
 def unit_area(block, unit):
@@ -135,30 +133,57 @@ def main():
     pages, buffers, rob = find_macros(block)
     lines = ["set block [ord::get_db_block]"]
 
-    # Size the rows from the LEF
-    page_width = microns(block, pages[0].getMaster().getHeight())
-    page_height = microns(block, pages[0].getMaster().getWidth())
-    buffer_width = microns(block, buffers[0].getMaster().getHeight())
-    buffer_height = microns(block, buffers[0].getMaster().getWidth())
+    # Read the macro sizes from the LEF
+    # The macros stand unrotated, because turned a quarter their read-data bit 0
+    # has no access point (its pin lies 24 nm from the first M4 ground bar).
+    # Their pins are on one long side, so each pair faces a channel of logic.
+    page_width = microns(block, pages[0].getMaster().getWidth())
+    buffer_width = microns(block, buffers[0].getMaster().getWidth())
     core_width = core[2] - core[0]
 
-    # Size the bank band from the page bank's cells
+    # Share the free width among the channels
+    # The page bank's two channels hold its queues and response arbiter, so
+    # they get most of the room; the gap between the groups takes the rest.
+    macro_width = 4 * page_width + 5 * buffer_width
+    free = core_width - macro_width
+    shares = {"page": PAGE_CHANNEL_SHARE, "buffer": BUFFER_CHANNEL_SHARE,
+              "reorder": REORDER_CHANNEL_SHARE}
+    page_channel = snap(free * shares["page"], 0.0, SITE_WIDTH)
+    buffer_channel = snap(free * shares["buffer"], 0.0, SITE_WIDTH)
+    reorder_channel = snap(free * shares["reorder"], 0.0, SITE_WIDTH)
+    gap = free - 2 * page_channel - 2 * buffer_channel - reorder_channel
+    if gap < 0 or min(page_channel, buffer_channel, reorder_channel) < MINIMUM_CHANNEL:
+        sys.exit(f"floorplan_slice: channels do not fit in {free:.1f} um of free width")
     bank = pages[0].getName().split("/")[0]
-    bank_area = unit_area(block, bank)
-    band = snap(max(BAND_MINIMUM, bank_area / (core_width * BAND_DENSITY)), 0.0, ROW_HEIGHT)
-    print(f"floorplan_slice: {bank} holds {bank_area:.0f} um2 of cells, bank band {band:.2f} um")
-    page_bottom = core[1] + band
-    buffer_bottom = snap(page_bottom + page_height + ROW_HEIGHT / 2, core[1], ROW_HEIGHT)
+    print(f"floorplan_slice: {bank} holds {unit_area(block, bank):.0f} um2 of cells, "
+          f"page channels {page_channel:.2f} um, buffer channels {buffer_channel:.2f} um, "
+          f"reorder channel {reorder_channel:.2f} um, gap {gap:.2f} um")
 
-    # Place the page-bank row, pins facing south
-    page_pitch = math.ceil(page_width / SITE_WIDTH) * SITE_WIDTH
-    page_left = snap(core[0] + (core_width - 4 * page_pitch) / 2, core[0], SITE_WIDTH)
-    place_row(lines, block, pages, "R90", page_left, page_bottom, page_pitch)
+    # Place the page bank in two facing pairs at the west end
+    # Every macro starts on the site grid, so each step is rounded up to it.
+    def step(position, distance):
+        return core[0] + math.ceil(round((position + distance - core[0]) / SITE_WIDTH, 6)) * SITE_WIDTH
 
-    # Place the list-buffer row, pins facing north, reorder buffer at the east end
-    buffer_pitch = math.ceil(buffer_width / SITE_WIDTH) * SITE_WIDTH
-    buffer_left = snap(core[0] + (core_width - 5 * buffer_pitch) / 2, core[0], SITE_WIDTH)
-    place_row(lines, block, buffers + [rob], "R270", buffer_left, buffer_bottom, buffer_pitch)
+    bottom = core[1]
+    x = core[0]
+    for first, second in ((pages[0], pages[1]), (pages[2], pages[3])):
+        place(lines, block, first, "MY", x, bottom)
+        x = step(x, page_width + page_channel)
+        place(lines, block, second, "R0", x, bottom)
+        x = step(x, page_width)
+
+    # Place the list buffers in two facing pairs, then the reorder buffer
+    # facing east towards the return and lane pins
+    x = step(x, gap - 9 * SITE_WIDTH)
+    for first, second in ((buffers[0], buffers[1]), (buffers[2], buffers[3])):
+        place(lines, block, first, "MY", x, bottom)
+        x = step(x, buffer_width + buffer_channel)
+        place(lines, block, second, "R0", x, bottom)
+        x = step(x, buffer_width)
+    place(lines, block, rob, "MY", x, bottom)
+    x += buffer_width + reorder_channel
+    if x > core[2] + 0.001:
+        sys.exit(f"floorplan_slice: the macros end at {x:.3f} um, beyond the core")
 
     # Place the pins by interface
     taken = place_edge(lines, block, die, SOUTH_PINS, "south")

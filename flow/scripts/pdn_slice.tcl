@@ -18,8 +18,7 @@ add_pdn_connect -grid {core} -layers {M2 M5}
 add_pdn_connect -grid {core} -layers {M5 M6}
 
 # macros
-# Turned a quarter, the SRAMs' M4 supply bars run upright beside the M5 straps,
-# so they join the M6 straps that cross them by a via stack.
+# The SRAMs stand unrotated, so their M4 supply bars run across the M5 straps.
 define_pdn_grid -name {sram} -voltage_domains {CORE} -macro \
-  -orient {R90 R270 MXR90 MYR90} -halo {1.0 1.0 1.0 1.0} -default
-add_pdn_connect -grid {sram} -layers {M4 M6}
+  -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0} -default
+add_pdn_connect -grid {sram} -layers {M4 M5}
