@@ -1,0 +1,109 @@
+#!/usr/bin/env bash
+# Project checks on bad inputs
+
+set -u
+
+slice_db=${BAD_SLICE_DB:-build/mgu_slice/results/asap7/mgu_slice/base/6_final.odb}
+top_db=${BAD_TOP_DB:-build/mgu_top/results/asap7/mgu_top/base/6_final.odb}
+placed_top_db=${BAD_PLACED_TOP_DB:-build/mgu_top/results/asap7/mgu_top/base/3_4_place_resized.odb}
+slice_lib=${BAD_SLICE_LIB:-build/mgu_top/slice_views/mgu_slice_slow.lib}
+work=${BAD_WORK:-build/checks/bad_inputs}
+cpus=${CHECK_CPUS:-6-8}
+: "${FLOW_HOME:=/opt/orfs/flow}"
+export FLOW_HOME
+
+checks=$(dirname "$0")
+python_run="taskset -c $cpus openroad -python -no_splash -exit"
+tcl_run="taskset -c $cpus openroad -no_init -no_splash -exit"
+mkdir -p "$work"
+misses=0
+
+for needed in "$slice_db" "$top_db" "$placed_top_db" "$slice_lib"; do
+  if [ ! -f "$needed" ]; then
+    echo "bad_inputs: FAIL no good input at $needed"
+    exit 1
+  fi
+done
+
+# Run a check that must fail, and say how it failed.
+expect_fail() {
+  local name=$1
+  shift
+  local log=$work/$name.log
+  echo "bad_inputs: $name"
+  "$@" > "$log" 2>&1
+  local result=$?
+  local reason
+  reason=$(grep -m1 "FAIL" "$log")
+  if [ $result -ne 0 ] && [ -n "$reason" ]; then
+    echo "bad_inputs:   fails as it must: $reason"
+  else
+    echo "bad_inputs:   MISS status $result, log $log"
+    misses=$((misses + 1))
+  fi
+}
+
+mutate() {
+  $python_run "$checks/mutate.py" --odb "$1" --out "$2" --change "$3" > "$2.log" 2>&1 \
+    || { echo "bad_inputs: FAIL could not make $2"; exit 1; }
+}
+
+port_clocks() {
+  env CHECK_SDC=flow/sdc/$1_func.sdc CHECK_CORNER=SS CHECK_CLOCK=clk_core \
+    CHECK_SKEW_LIMIT=${LIMIT:-30} CHECK_EXTRA_LIBS=$slice_lib "${@:2}" \
+    $tcl_run "$checks/port_clocks.tcl"
+}
+
+# utilization
+expect_fail utilization_missing $python_run "$checks/utilization.py" --odb "$work/missing.odb"
+expect_fail utilization_wrong_design $python_run "$checks/utilization.py" --odb "$top_db"
+expect_fail utilization_target $python_run "$checks/utilization.py" --odb "$slice_db" --target 40
+
+# SLVT share
+mutate "$slice_db" "$work/slvt.odb" slvt
+expect_fail slvt_swapped $python_run "$checks/slvt_share.py" --odb "$work/slvt.odb" --design mgu_slice
+
+# slice row and strip
+mutate "$top_db" "$work/channel.odb" channel
+expect_fail slice_row_channel $python_run "$checks/slice_row.py" --odb "$work/channel.odb"
+mutate "$top_db" "$work/order.odb" order
+expect_fail slice_row_order $python_run "$checks/slice_row.py" --odb "$work/order.odb"
+mutate "$top_db" "$work/aspect.odb" aspect
+expect_fail strip_aspect_tall $python_run "$checks/strip_aspect.py" --odb "$work/aspect.odb"
+
+# result pins
+mutate "$top_db" "$work/result_pin.odb" result_pin
+expect_fail result_pin_moved $python_run "$checks/result_pins.py" --odb "$work/result_pin.odb"
+expect_fail result_pins_eco_window $python_run "$checks/result_pins.py" --odb "$top_db" --revision eco
+
+# clocks at the port registers
+expect_fail port_clocks_missing_spef port_clocks mgu_slice CHECK_ODB="$slice_db" CHECK_SPEF="$work/missing.spef"
+LIMIT=1 expect_fail port_clocks_limit port_clocks mgu_slice CHECK_ODB="$slice_db" CHECK_SPEF=
+expect_fail port_clocks_no_tree port_clocks mgu_top CHECK_ODB="$placed_top_db" CHECK_SPEF=
+
+# flat timing
+expect_fail flat_missing_netlist taskset -c "$cpus" "$checks/flat_timing.sh" \
+  --slice-out "$work/missing" --top-out "$work/missing" --modes func --corners SS --reports "$work/flat"
+
+# Make netlists and estimated SPEF of the good databases, then break them.
+env VIEW_ODB="$slice_db" VIEW_OUT="$work/slice" $tcl_run "$checks/placed_views.tcl" > "$work/slice_views.log" 2>&1 \
+  || { echo "bad_inputs: FAIL no slice netlist, see $work/slice_views.log"; exit 1; }
+env VIEW_ODB="$top_db" VIEW_OUT="$work/top" VIEW_EXTRA_LIBS="$slice_lib" $tcl_run "$checks/placed_views.tcl" \
+  > "$work/top_views.log" 2>&1 || { echo "bad_inputs: FAIL no top netlist, see $work/top_views.log"; exit 1; }
+sed 's/^module mgu_slice /module mgu_slice_renamed /' "$work/slice.v" > "$work/slice_renamed.v"
+awk '/^\*D_NET/ { count++; skip = (count <= 100) } !skip { print } /^\*END/ { skip = 0 }' \
+  "$work/slice.spef" > "$work/slice_stripped.spef"
+expect_fail port_clocks_unannotated port_clocks mgu_slice CHECK_ODB="$slice_db" CHECK_SPEF="$work/slice_stripped.spef"
+expect_fail flat_unlinked_slice taskset -c "$cpus" "$checks/flat_timing.sh" \
+  --slice-netlist "$work/slice_renamed.v" --top-netlist "$work/top.v" --no-spef --ideal-clocks \
+  --modes func --corners SS --reports "$work/flat"
+expect_fail flat_unannotated taskset -c "$cpus" "$checks/flat_timing.sh" \
+  --slice-netlist "$work/slice.v" --top-netlist "$work/top.v" \
+  --slice-spef "$work/slice_stripped.spef" --top-spef "$work/top.spef" --ideal-clocks \
+  --modes func --corners SS --reports "$work/flat"
+
+if [ $misses -ne 0 ]; then
+  echo "bad_inputs: FAIL $misses checks passed a bad input"
+  exit 1
+fi
+echo "bad_inputs: PASS every check failed on its bad input"
