@@ -20,6 +20,8 @@ CLOCK_WINDOW = 0.05
 # west, MY east), because turned a quarter they leave a pin without access.
 PIN_SIDE = {"R0": "west", "MY": "east"}
 MINIMUM_CHANNEL = 6.0
+# The row may be lifted by up to four rows to put the pins on the M4 tracks.
+SOUTH_EDGE_ROOM = 1.1
 
 failures = []
 
@@ -84,7 +86,7 @@ def check_macros(block, settings):
             fail(f"{name} ({master}) is {orient}, expected R0 or MY")
         if box.yMin() > die.yMin() + die.dy() / 2:
             fail(f"{name} lies in the north half")
-        if abs(um(block, box.yMin() - core.yMin())) > 0.001:
+        if um(block, box.yMin() - core.yMin()) > SOUTH_EDGE_ROOM or box.yMin() < core.yMin():
             fail(f"{name} does not stand on the south edge of the core")
 
         # channel in front of the pins

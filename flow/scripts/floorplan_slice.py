@@ -15,6 +15,11 @@ PIN_LAYER = "M5"
 PIN_PITCH = 0.048
 PIN_SIZE = (0.024, 0.240)
 
+ROW_HEIGHT = 0.270
+M4_TRACK_OFFSET = 0.012
+M4_TRACK_PITCH = 0.048
+PIN_CENTRE = 0.060
+
 # Shares of the free core width
 PAGE_CHANNEL_SHARE = 0.26
 BUFFER_CHANNEL_SHARE = 0.10
@@ -164,7 +169,16 @@ def main():
     def step(position, distance):
         return core[0] + math.ceil(round((position + distance - core[0]) / SITE_WIDTH, 6)) * SITE_WIDTH
 
+    # Lift the row onto the M4 track grid
+    # The macros' M4 pins sit half a track off the grid at the core's edge,
+    # which left a list buffer with pins that detailed routing could not reach
+    # (DRT-0255). The lowest row boundary on the grid is four rows up.
     bottom = core[1]
+    while abs(round((bottom - M4_TRACK_OFFSET + PIN_CENTRE) / M4_TRACK_PITCH)
+              * M4_TRACK_PITCH - (bottom - M4_TRACK_OFFSET + PIN_CENTRE)) > 0.0005:
+        bottom += ROW_HEIGHT
+        if bottom > core[1] + 20 * ROW_HEIGHT:
+            sys.exit("floorplan_slice: no row boundary puts the SRAM pins on the M4 tracks")
     x = core[0]
     for first, second in ((pages[0], pages[1]), (pages[2], pages[3])):
         place(lines, block, first, "MY", x, bottom)
