@@ -5,7 +5,8 @@ export TMPDIR := /tmp
 NUM_CORES ?= 6
 export NUM_CORES
 
-.PHONY: all ci ci-slice bench bench-slice fourstate model cases check-model clean
+.PHONY: all ci ci-slice bench bench-slice fourstate model cases check-model clean \
+  signoff signoff-slice signoff-top signoff-verdicts views scan-test
 
 all: ci
 
@@ -35,6 +36,7 @@ fourstate:
 	tests/fourstate/run.sh
 
 include flow/flow.mk
+include flow/checks.mk
 
 # continuous integration
 ci: check-model fourstate bench bench-slice ci-slice top-early
@@ -43,6 +45,47 @@ ci: check-model fourstate bench bench-slice ci-slice top-early
 ci-slice:
 	$(MAKE) slice-place
 	$(MAKE) slice-early check-floorplan
+
+# whole build and sign-off of both levels, from a clean checkout
+# Runs repeat exactly at a fixed thread count, so it is pinned here.
+SIGNOFF_CPUS ?= 0-7
+SIGNOFF_THREADS ?= 8
+
+signoff:
+	$(MAKE) slice-place slice-late SLICE_CPUS=$(SIGNOFF_CPUS) NUM_CORES=$(SIGNOFF_THREADS)
+	$(MAKE) signoff-slice
+	$(MAKE) top-slice-views top-place top-late TOP_CPUS=$(SIGNOFF_CPUS) TOP_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) signoff-top views
+	$(MAKE) -k check-slice-physical check-top-physical scan-test flat-timing \
+	  CHECK_CPUS=$(SIGNOFF_CPUS)
+	$(MAKE) signoff-verdicts
+
+# A level that fails still lets the build go on, so that every miss is
+# known; the verdicts are read back at the end.
+signoff-slice:
+	-taskset -c $(SIGNOFF_CPUS) signoff run signoff/mgu_slice.toml -j $(SIGNOFF_THREADS) --record
+
+signoff-top:
+	-taskset -c $(SIGNOFF_CPUS) signoff run signoff/mgu_top.toml -j $(SIGNOFF_THREADS) --record
+
+signoff-verdicts:
+	python3 -c 'import json,sys; v={n: json.load(open(f"build/signoff/{n}/report.json"))["verdict"] for n in ("mgu_slice","mgu_top")}; print(v); sys.exit(any(x not in ("PASS","OPEN") for x in v.values()))'
+
+# scan shift through every chain of the final netlists
+scan-test:
+	SCAN_CPUS=$(SIGNOFF_CPUS) tests/scan/run.sh --slice $(SLICE_RESULTS)/6_final.odb --top $(TOP_RESULTS)/6_final.odb
+
+# hand-off views of the slice: GDS, LEF, Liberty by corner, netlist, SPEF, SDC
+HANDOFF = build/handoff/mgu_slice
+views:
+	mkdir -p $(HANDOFF)
+	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF)/mgu_slice.gds
+	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/mgu_slice.v
+	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/mgu_slice.spef
+	cp flow/sdc/mgu_slice_func.sdc flow/sdc/mgu_slice_shift.sdc $(HANDOFF)/
+	cp $(TOP_VIEWS)/mgu_slice.lef $(TOP_VIEWS)/mgu_slice_slow.lib \
+	  $(TOP_VIEWS)/mgu_slice_typical.lib $(TOP_VIEWS)/mgu_slice_fast.lib $(HANDOFF)/
+	ls -l $(HANDOFF)
 
 clean:
 	rm -rf build/*

@@ -41,7 +41,8 @@ Clocks and resets
      - in, out
      - Scan chains. Chain c (0 to 7) runs through chain c of every slice,
        chain 8 holds the top's core registers and chain 9 its fabric
-       registers.
+       registers. Each ``scan_out`` is gated by ``scan_en`` and reads 0
+       while ``scan_en`` is low.
 
 Positions and segments
 ----------------------

@@ -192,6 +192,15 @@ deadlocking. An accepted beat is sent as one registered broadcast along
 the north channel to all eight ``lin_`` ports, with ``lin_count`` taken
 from ``list_tkeep``.
 
+Every list compares its own credit count with the head beat's cost, and
+the head's ``tdest`` then picks one of the 32 results, so the credit
+check needs no wide select. The ended flags stay set for 17 cycles after
+the ``cfg_restart`` pulse that ends a query, so that every slice has seen
+the restart before the next query's first beat. The query sequencer sends
+their clear a cycle early, and the distributor registers it again beside
+the flags, because the sequencer sits at the middle of the spine and the
+flags lie along the north channel.
+
 Request and response crossbars
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -216,15 +225,23 @@ allocators with ``RSP_SLOTS`` slots for each source bank. The registered
 grant drives ``ret_`` of the destination slice, and freed slots return on
 ``rsp_credit``.
 
-The destination allocator selects 70 bits out of 16 slots, and two
-measures keep that select within the period. The second spine stage holds
-each response's destination decoded into one flag for each allocator, so
-a slot write needs no compare at the end of the spine wire. The allocator
-also arbitrates one cycle early, on the state that its slots will have in
-the next cycle, and registers the one-hot grant. The select then starts at
-a register, and the grants come in the same round-robin order as from an
-arbiter that works on the slots' present state. The gather round trip is
-unchanged.
+Both kinds of allocator are built the same way to keep their selects
+within the period. The destination allocator selects 70 bits out of 16
+slots and the bank allocator 16 bits. The second spine stage holds each
+request's bank, or each response's destination, decoded into one flag
+for each allocator, so a slot write needs no compare at the end of the
+spine wire. The allocator also arbitrates one cycle early, on the state
+that its slots will have in the next cycle, and registers the one-hot
+grant. The select then starts at a register, and the grants come in the
+same round-robin order as from an arbiter that works on the slots'
+present state. The gather round trip is unchanged.
+
+The bank allocator's early arbitration also needs the next cycle's
+response-queue credits. Each credit counter therefore has two registered
+flags, one credit or more and two or more. A credit is left in the next
+cycle when a response for that destination is seen, when two or more
+are held, or when one or more are held and no grant is spending one. An
+assertion holds the flags equal to the counter.
 
 The slots are sized from the credit loop. From a slot's grant to the
 credit reaching the source and a new request filling the slot takes 8 or
@@ -302,9 +319,10 @@ so full rate holds with ``res_tready`` high. When ``res_tready`` is low,
 each slice stops once its credits are spent, and no row is lost.
 
 The top holds each slice's ``sts_done`` for at least as many stages as
-the lane path, to avoid done overtaking the slice's last row. The eight
-flags are combined in the second of these stages, so the query sequencer
-sees one registered done term. A query
+the lane path, to avoid done overtaking the slice's last row. The flags
+of each pair of slices are combined in the first of these stages and the
+four pair terms in the second, so the query sequencer sees one registered
+done term and no AND spans the strip within one cycle. A query
 ends when every slice is done, every lane buffer and the result registers
 are empty and every list has ended. The top then queues one final beat
 with ``res_tlast`` set and ``res_tkeep`` clear, clears both halves, pulses
@@ -332,6 +350,12 @@ at once and releases after two cycles of its own clock, and
 ``test_mode`` bypasses it. The slices' ``rst_core_n`` is synchronous and is
 fed through registered stages from the core synchronizer. Every other
 register uses a synchronous reset.
+
+The core synchronizer feeds one trunk register and then kept copies of
+it, one for each slice and three for the top's own logic (the spine
+units, the list distributor, and the query sequencer with the page
+owner). Every copy has the same depth, so the whole core leaves reset on
+one edge, and each copy can be placed beside the logic that it resets.
 
 What a reset of one domain alone does, and the minimum length of each
 reset, are as given in *Interface of the merge-and-gather unit*, section
@@ -618,6 +642,25 @@ move needs new wires and few new cells. The list-input registers sit
 directly behind the pins with only a buffer before them, so the base
 revision already meets the ECO revision's 50% input budget.
 
+The broadcast copies are placed by script before global placement and
+held there while the placer builds the rest around them. Each copy register
+of the ``lin_`` tree, with the inverter behind it, lies in the north channel
+within 90 um of the centre of its pair of slices, each copy of the
+configuration tree and each slice's fill copy in the 30 um of spine under
+its slices, and the roots of both trees within 60 um of the middle of the
+strip. Each result register is held a sixth of the strip east of its base
+pin, which is the midpoint between its base and ECO pins. The query state,
+the page owner and the done flags share a region at the middle of the spine,
+since they gather status from every slice. Left to the placer, the copies
+drifted towards the middle, with about 260 ps of wire on each side of a
+copy (run ``mgu_top_place_03``). Small regions were tried for the copies
+and failed, because the placer counts every fixed cell of the die against a
+region's free area (GPL-0302).
+
+The scan chains end at the east end of the strip and their pins are at the
+west end, so each ``scan_out`` is gated by ``scan_en`` at the chain end. In
+functional mode the pin is then constant, and it needs no output budget.
+
 The spine stages follow from the same distances. The farthest lane
 (slice 0, centre at 95 um) is about 965 um from the result bank, which one
 lane stage splits into two hops of under 500 um. The fill pins, centred at
@@ -802,13 +845,14 @@ are shared. The second slot a source and the lane buffers were added.
      - Arithmetic
      - Flops
    * - List distributor
-     - skid 2 x 294, 32 lists x (credit 7, busy 2, ended 1), broadcast 267
-     - 1,175
+     - skid 2 x 294, 32 lists x (credit 7, busy 2, ended 1), broadcast 267,
+       clear 1
+     - 1,176
    * - Request crossbar
      - spine 8 x (20 + 24), slots 8 x 8 x 2 x {addr 10, tag 6, valid 1},
-       response-queue credits 64 x 4, grants 8 x 20, credit returns 128,
-       pointers 24
-     - 3,096
+       response-queue credits 64 x (4 + 2), grants 8 x (20 + 8), credit
+       returns 128, pointers 24
+     - 3,288
    * - Response crossbar
      - spine 8 x (74 + 78), slots 8 x 8 x 2 x {tag 6, data 64, valid 1},
        grants 8 x (71 + 8), credit returns 128, pointers 24
@@ -818,8 +862,8 @@ are shared. The second slot a source and the lane buffers were added.
      - 1,122
    * - Page ownership
      - halves 2 x 21, broadcast 42, slice status 8 x 23 x 2 stages,
-       compares 2 x 8, done term 1
-     - 469
+       compares 2 x 8, done terms 4 + 1
+     - 473
    * - Result assembly
      - lane stages 8 x 97, lane buffers 8 x 8 x 96, pointers 80, credit
        returns 8, result registers and skid 2 x 778
@@ -829,7 +873,7 @@ are shared. The second slot a source and the lane buffers were added.
      - about 250
    * - Total
      -
-     - about 25,700
+     - about 25,900
 
 The logic beside these flops is mostly select logic. The response
 allocators choose 71 bits out of 16 slots (8 x 71 x about 8 cells, about

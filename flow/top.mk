@@ -5,16 +5,19 @@ TOP_BUILD := $(CURDIR)/build/mgu_top
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/mgu_top/base
 TOP_CPUS ?= 0-3
 TOP_PIN := taskset -c $(TOP_CPUS)
+TOP_THREADS ?= 4
 
-# DFFHQx4 has no scan twin, and the platform resets this list, so it is
-# passed on the command line.
-TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# The same cells as in the slice are barred (see flow.mk).
+TOP_DONT_USE := $(SLICE_DONT_USE)
 
 TOP_ORFS = $(TOP_PIN) $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) FLOW_VARIANT=base \
-  NUM_CORES=4 "DONT_USE_CELLS=$(TOP_DONT_USE)"
+  NUM_CORES=$(TOP_THREADS) SLICE_VIEWS=$(TOP_BUILD)/slice_views "DONT_USE_CELLS=$(TOP_DONT_USE)"
 
-TOP_SLICE_DB ?= $(CURDIR)/build/mgu_slice/results/asap7/mgu_slice/base/3_3_place_gp.odb
+# The slice's views come from its routed database and parasitics.
+TOP_SLICE_RESULTS ?= $(CURDIR)/build/mgu_slice/results/asap7/mgu_slice/base
+TOP_SLICE_DB ?= $(TOP_SLICE_RESULTS)/6_final.odb
+TOP_SLICE_SPEF ?= $(wildcard $(TOP_SLICE_RESULTS)/6_final.spef)
 
 .PHONY: top-synth top-cells top-early top-slice-views top-floorplan top-place \
   top-congestion top-timing top-image
@@ -43,10 +46,11 @@ $(TOP_VIEWS)/mgu_slice.lef: $(wildcard $(TOP_SLICE_DB))
 	@echo "top: slice views from $(TOP_SLICE_DB)"
 	@test -f $(TOP_SLICE_DB) || { echo "top: no placed slice at $(TOP_SLICE_DB); run slice-place first"; exit 1; }
 	for corner in slow typical fast; do \
-	  VIEW_CORNER=$$corner SLICE_VIEWS=$(TOP_VIEWS) SLICE_DB=$(TOP_SLICE_DB) \
+	  VIEW_CORNER=$$corner SLICE_VIEWS=$(TOP_VIEWS) SLICE_DB=$(TOP_SLICE_DB) SLICE_SPEF=$(TOP_SLICE_SPEF) \
 	  SLICE_SDC=$(CURDIR)/flow/sdc/mgu_slice_func.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  $(TOP_PIN) openroad -no_init -threads 4 -exit flow/scripts/slice_views_top.tcl || exit 1; \
 	done
+	if [ -f $(TOP_SLICE_RESULTS)/6_final.gds ]; then cp $(TOP_SLICE_RESULTS)/6_final.gds $(TOP_VIEWS)/mgu_slice.gds; fi
 
 # floorplan: outline, slices, pins, groups and power grid
 top-floorplan: top-synth top-slice-views
@@ -77,3 +81,28 @@ top-image:
 	$(TOP_ORFS) 3_4_place_resized.odb.def
 	QT_QPA_PLATFORM=offscreen $(TOP_PIN) $(PYTHON_EXE) flow/scripts/image_top.py \
 	  $(TOP_RESULTS)/3_4_place_resized.odb.def $(TOP_VIEWS)/mgu_slice.lef $(TOP_BUILD)/mgu_top_placed.png
+
+# Stages after global placement, each from the database of the one before
+.PHONY: top-dp top-cts top-grt top-route top-final top-gds top-late
+
+top-dp:
+	$(TOP_ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
+
+top-cts:
+	$(TOP_ORFS) do-4_1_cts do-4_cts
+
+top-grt:
+	$(TOP_ORFS) do-5_1_grt
+
+top-route:
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-final:
+	$(TOP_ORFS) do-finish
+
+top-gds:
+	$(TOP_ORFS) do-gds
+
+top-late:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-dp top-cts top-grt \
+	  top-route top-final top-gds

@@ -66,7 +66,8 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/pdn_top.tcl
 # Flops become scan flops after the floorplan and are stitched after global
 # placement, while the cells still carry their placed locations.
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap_top.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch_top.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/place_copies_top.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/post_place_top.tcl
 
 # placement
 export PLACE_DENSITY = 0.40
@@ -89,3 +90,36 @@ export MAX_ROUTING_LAYER = M7
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/layer_rc_top.tcl
+
+# corners
+# The slice's views come one corner a file, each written in a session of its
+# own.
+export CORNERS = slow fast
+ifneq ($(SLICE_BLACK_BOX),1)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(SLICE_VIEWS)/mgu_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(SLICE_VIEWS)/mgu_slice_fast.lib
+export ADDITIONAL_GDS = $(SLICE_VIEWS)/mgu_slice.gds
+endif
+export GDS_ALLOW_EMPTY = fake.*
+
+# detail placement
+# Buffers that repair puts on long nets land over the slices, up to 43 um
+# from the nearest row, beyond the legalizer's default reach.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 200}
+export ENABLE_DPO = 0
+
+# clock tree
+# Port budgets follow the built tree, so timing repair runs after the tree
+# step, with the constraints read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_wire_top.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_top.tcl
+export TOP_SDC = $(SDC_FILE)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+
+# global routing
+# Hold repair at this stage gets the HB delay cells as well.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/hold_cells.tcl

@@ -197,15 +197,32 @@ make_region("result_bank",
             cells_matching(r"^u_result[./](res_t(data|last|valid)|out_keep|skid_(rows|keep|last|valid))"),
             (die.xMin() + third + third // 2, bank_bottom, die.xMin() + 2 * third + third // 2, bank_top))
 
+# Split the channels into bands
+# Regions must not overlap, or the placer counts one as a blockage of the
+# other. The bands beside the slices are left for the broadcast copies.
+spine_band = to_dbu(30)
+north_box = (slice_top + to_dbu(2), slice_top + to_dbu(15))
+south_box = (spine_top - spine_band, spine_top - to_dbu(2))
+
 # register file and its crossings at the west end of the spine
 make_region("register_file",
             cells_matching(r"^u_(ahb_regs|ahb_gate|config_link|status_link|fabric_reset|core_seen|fabric_link_reset|core_link_reset)[./]"),
-            (core.xMin(), core.yMin(), core.xMin() + to_dbu(80), spine_top - to_dbu(2)))
+            (core.xMin(), core.yMin(), core.xMin() + to_dbu(80), south_box[0] - to_dbu(2)))
 
-# list distributor in the north channel
+# list distributor in the north channel, above the broadcast band
 make_region("list_distributor",
             cells_matching(r"^u_(list_dist|list_gate)[./]"),
-            (core.xMin(), slice_top + to_dbu(2), core.xMax(), core.yMax()))
+            (core.xMin(), north_box[1] + to_dbu(2), core.xMax(), core.yMax()))
+
+# The broadcast copies are moved beside their slices after global placement
+# (place_copies_top.tcl). As regions they failed: the placer counts every
+# fixed cell of the die against each region's free area (GPL-0302), so a
+# region smaller than that never converges.
+
+# query state and page ownership at the middle of the spine
+# They gather status from every slice and feed the configuration root.
+make_region("query_state", cells_matching(r"^u_(query|page_owner|slices_done)[./]"),
+            (middle - to_dbu(100), south_box[0] - to_dbu(40), middle + to_dbu(100), south_box[0] - to_dbu(2)))
 
 design.writeDb(target_db)
 print(f"floorplan_top: wrote {target_db}")

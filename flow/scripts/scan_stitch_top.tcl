@@ -274,3 +274,27 @@ for {set chain 0} {$chain < 8} {incr chain} {
   puts $report "chain $chain through u_slice_0 to u_slice_7"
 }
 close $report
+
+# Gate every scan_out with scan_en
+# The chains end at the east end of the strip and the pins sit at the west
+# end. Held low outside shift, scan_out carries no functional path and stops
+# toggling, so functional mode needs no budget for it.
+set enable [port_net $block scan_en]
+for {set chain 0} {$chain < 10} {incr chain} {
+  set bterm [$block findBTerm scan_out\[$chain\]]
+  set tail [$bterm getNet]
+  if {$tail eq "NULL"} {
+    error "scan_stitch_top: scan_out\[$chain\] has no driver"
+  }
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_L] scan_out_gate_$chain]
+  if {$gate eq "NULL"} {
+    error "scan_stitch_top: no AND2x2_ASAP7_75t_L for scan_out\[$chain\]"
+  }
+  $bterm disconnect
+  [$gate findITerm A] connect $tail
+  [$gate findITerm B] connect $enable
+  set gated [odb::dbNet_create $block scan_out_gated_$chain]
+  [$gate findITerm Y] connect $gated
+  $bterm connect $gated
+}
+puts "scan_stitch_top: scan_out\[9:0\] gated by scan_en"

@@ -25,7 +25,7 @@ read_liberty $::env(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 read_liberty $::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 puts "slice_views: $corner corner, [llength $libraries] cell libraries"
 
-# load the placed slice
+# load the slice
 read_db $::env(SLICE_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -43,8 +43,16 @@ foreach line $constraints {
 close $view_sdc
 read_sdc $view_sdc_path
 
-# estimate wires from placement
-estimate_parasitics -placement
+# Read the routed parasitics, or estimate wires from placement
+if {[info exists ::env(SLICE_SPEF)] && $::env(SLICE_SPEF) ne ""} {
+  read_spef $::env(SLICE_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $view_sdc_path
+  set_propagated_clock [all_clocks]
+  puts "slice_views: parasitics from $::env(SLICE_SPEF), propagated clock"
+} else {
+  estimate_parasitics -placement
+}
 
 # write the timing view
 write_timing_model -library_name mgu_slice_$corner $view_dir/mgu_slice_$corner.lib

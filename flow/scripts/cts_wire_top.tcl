@@ -1,0 +1,6 @@
+# Clock wire estimate
+
+# Estimate clock wires on M5
+# The platform's clock wire estimate is the M1-heavy average (51 ohm/um), and
+# the tree is routed on M5 (19 ohm/um).
+set_wire_rc -clock -layer M5

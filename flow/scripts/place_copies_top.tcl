@@ -1,0 +1,159 @@
+# Broadcast copies beside their slices
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::copies_fixed {}
+
+# Find the slice row
+set slices {}
+for {set index 0} {$index < 8} {incr index} {
+  set inst [$block findInst u_slice_$index]
+  if {$inst eq "NULL"} {
+    error "place_copies_top: no u_slice_$index"
+  }
+  lappend slices [$inst getBBox]
+}
+set slice_bottom [[lindex $slices 0] yMin]
+set slice_top [[lindex $slices 0] yMax]
+set strip_middle [expr {([[lindex $slices 0] xMin] + [[lindex $slices 7] xMax]) / 2}]
+
+proc ::copies_centre {slices indices} {
+  set west [[lindex $slices [lindex $indices 0]] xMin]
+  set east [[lindex $slices [lindex $indices end]] xMax]
+  return [expr {($west + $east) / 2}]
+}
+
+# Fix a register and the inverter or buffer behind its output at one place
+# Global placement then builds the wires around them, and the hook after it
+# frees them for legalization.
+proc ::copies_put {inst x y} {
+  # A register that drives several pins (a lane's keep bits) stays at the first.
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    return
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  lappend ::copies_fixed $inst
+  foreach name {QN Q} {
+    set iterm [$inst findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      set follower [$load getInst]
+      if {![$load isInputSignal] || $follower eq $inst} continue
+      if {[regexp {^(INV|BUF)} [[$follower getMaster] getName]]} {
+        if {[$follower getPlacementStatus] eq "FIRM"} continue
+        $follower setLocation [expr {$x + round(0.9 * [ord::microns_to_dbu 1])}] $y
+        $follower setPlacementStatus FIRM
+        lappend ::copies_fixed $follower
+      }
+    }
+  }
+}
+
+# Spread a group's cells over a box, row by row
+# Detail placement legalizes them later, so the grid only keeps them apart.
+proc ::copies_spread {block pattern centre half bottom top} {
+  set dbu [$block getDbUnitsPerMicron]
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      lappend members $inst
+    }
+  }
+  if {![llength $members]} {
+    error "place_copies_top: no cell matches $pattern"
+  }
+  set pitch_x [expr {round(1.62 * $dbu)}]
+  set pitch_y [expr {round(0.54 * $dbu)}]
+  set x [expr {$centre - $half}]
+  set y $bottom
+  foreach inst $members {
+    if {$x > $centre + $half} {
+      set x [expr {$centre - $half}]
+      incr y $pitch_y
+    }
+    if {$y > $top} {
+      error "place_copies_top: $pattern does not fit in its box"
+    }
+    ::copies_put $inst $x $y
+    incr x $pitch_x
+  }
+  puts [format "place_copies_top: %d cells of %s within %.0f um of x = %.1f um" \
+    [llength $members] $pattern [expr {double($half) / $dbu}] [expr {double($centre) / $dbu}]]
+}
+
+# Place the list broadcast north of the slices
+set half_copy [expr {round(90 * $dbu)}]
+set half_root [expr {round(60 * $dbu)}]
+set north [expr {$slice_top + round(2 * $dbu)}]
+set north_top [expr {$slice_top + round(14 * $dbu)}]
+::copies_spread $block {^u_lin_tree/root_} $strip_middle $half_root $north $north_top
+for {set pair 0} {$pair < 4} {incr pair} {
+  set centre [::copies_centre $slices [list [expr {2 * $pair}] [expr {2 * $pair + 1}]]]
+  ::copies_spread $block "^u_lin_tree/g_branch\\\\?\\\[$pair\\\\?\\\]\\.copy_" $centre $half_copy $north $north_top
+}
+
+# Place the configuration and fill copies south of the slices
+set config_bottom [expr {$slice_bottom - round(13 * $dbu)}]
+set config_top [expr {$slice_bottom - round(3 * $dbu)}]
+set fill_bottom [expr {$slice_bottom - round(28 * $dbu)}]
+set fill_top [expr {$slice_bottom - round(15 * $dbu)}]
+::copies_spread $block {^u_config_tree/root_} $strip_middle $half_root $config_bottom $config_top
+for {set pair 0} {$pair < 4} {incr pair} {
+  set centre [::copies_centre $slices [list [expr {2 * $pair}] [expr {2 * $pair + 1}]]]
+  ::copies_spread $block "^u_config_tree/g_branch\\\\?\\\[$pair\\\\?\\\]\\.copy_" $centre $half_copy $config_bottom $config_top
+}
+for {set index 0} {$index < 8} {incr index} {
+  set centre [::copies_centre $slices [list $index]]
+  ::copies_spread $block "^g_slice_inputs\\\\?\\\[$index\\\\?\\\]\\.u_fill_tree/(g_branch|data_out|control_out)" $centre $half_copy $fill_bottom $fill_top
+}
+
+# Put each result register midway between its base and ECO pins
+# The ECO revision moves the result pins one third of the strip east in the
+# same order, so a register's midpoint lies a sixth of the strip east of its
+# base pin. The register is found behind the port through inverters and
+# buffers.
+set die [$block getDieArea]
+set sixth [expr {[$die dx] / 6}]
+set moved 0
+set gated {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^res_t(data|keep|last|valid)} [$bterm getName]]} continue
+  set net [$bterm getNet]
+  set register ""
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {[string match SDFH* $master] || [string match DFF* $master]} {
+      set register $driver
+      break
+    }
+    if {![regexp {^(INV|BUF|HB)} $master]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$register eq ""} {
+    lappend gated [$bterm getName]
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {[[$block getCoreArea] yMin] + (($moved % 40) * round(0.54 * $dbu))}]
+  ::copies_put $register [expr {$pin_x + $sixth}] $y
+  incr moved
+}
+puts [format "place_copies_top: %d result registers moved %.1f um east of their pins" \
+  $moved [expr {double($sixth) / $dbu}]]
+if {[llength $gated]} {
+  puts "place_copies_top: left in place, with logic before the pin: $gated"
+}
+if {$moved < 600} {
+  error "place_copies_top: only $moved result registers found"
+}
+
+puts "place_copies_top: [llength $::copies_fixed] cells fixed for global placement"
