@@ -26,59 +26,131 @@ module mgu_bank_alloc
 );
 
   localparam int ENTRY_W = 16;
+  localparam int POINTER_W = $clog2(REQ_SLOTS);
+  localparam int COUNT_W = $clog2(REQ_SLOTS + 1);
   localparam int CREDIT_W = $clog2(QUEUE_DEPTH + 1);
 
-  logic [SLICES-1:0]               slot_valid;
-  logic [SLICES-1:0][ENTRY_W-1:0]  slot_head;
-  logic [SLICES-1:0][CREDIT_W-1:0] queue_credit;
-  logic [SLICES-1:0]               request;
-  logic [SLICES-1:0]               grant;
-  logic [2:0]                      grant_index;
-  logic [ENTRY_W-1:0]              grant_entry;
+  logic [SLICES-1:0][POINTER_W-1:0]  write_pointer;
+  logic [SLICES-1:0][POINTER_W-1:0]  read_pointer;
+  logic [SLICES-1:0][COUNT_W-1:0]    slot_count;
+  logic [SLICES-1:0][COUNT_W-1:0]    next_count;
+  logic [SLICES-1:0]                 next_valid;
+  logic [SLICES-1:0][ENTRY_W-1:0]    slot_head;
+
+  logic [SLICES-1:0]                 seen_here;
+  logic [SLICES-1:0][CREDIT_W-1:0]   queue_credit;
+  logic [SLICES-1:0][CREDIT_W-1:0]   next_credit;
+  logic [SLICES-1:0]                 credit_any;
+  logic [SLICES-1:0]                 credit_spare;
+  logic [SLICES-1:0]                 next_credit_any;
+
+  logic [SLICES-1:0]                 grant;
+  logic [SLICES-1:0]                 priority_mask;
+  logic [SLICES-1:0]                 next_mask;
+  logic [SLICES-1:0]                 next_request;
+  logic [SLICES-1:0]                 next_masked;
+  logic [SLICES-1:0]                 next_grant;
+  logic [2:0]                        grant_index;
+  logic [ENTRY_W-1:0]                grant_entry;
 
   // slots, one FIFO per source
   for (genvar source = 0; source < SLICES; source++) begin : g_slot
-    mgu_top_fifo #(
-      .WIDTH (ENTRY_W),
-      .DEPTH (REQ_SLOTS)
-    ) u_slot (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .push       (spine_hit[source]),
-      .push_data  ({spine_addr[source], spine_tag[source]}),
-      .pop        (grant[source]),
-      .head_valid (slot_valid[source]),
-      .head_data  (slot_head[source])
-    );
+    logic [ENTRY_W-1:0] entries [REQ_SLOTS];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_pointer[source] <= '0;
+        read_pointer[source] <= '0;
+        slot_count[source] <= '0;
+      end else begin
+        if (spine_hit[source]) begin
+          write_pointer[source] <= write_pointer[source] + 1'b1;
+        end
+        if (grant[source]) begin
+          read_pointer[source] <= read_pointer[source] + 1'b1;
+        end
+        slot_count[source] <= next_count[source];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (spine_hit[source]) begin
+        entries[write_pointer[source]] <= {spine_addr[source], spine_tag[source]};
+      end
+    end
+
+    always_comb begin
+      next_count[source] = slot_count[source];
+      if (spine_hit[source] && !grant[source]) begin
+        next_count[source] = slot_count[source] + 1'b1;
+      end else if (grant[source] && !spine_hit[source]) begin
+        next_count[source] = slot_count[source] - 1'b1;
+      end
+    end
+
+    assign next_valid[source] = next_count[source] != '0;
+    assign slot_head[source] = entries[read_pointer[source]];
+
+    // The source holds a credit for every slot, so a full FIFO is never pushed.
+    no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+      !(spine_hit[source] && !grant[source] && slot_count[source] == COUNT_W'(REQ_SLOTS)));
+    no_underflow: assert property (@(posedge clk) disable iff (!rst_n)
+      !(grant[source] && slot_count[source] == '0));
   end
 
   // Response-queue credits: a grant spends one, and a response that this
   // bank's slice sends to the source returns it.
-  always_ff @(posedge clk) begin
-    for (int source = 0; source < SLICES; source++) begin
-      if (!rst_n) begin
-        queue_credit[source] <= CREDIT_W'(QUEUE_DEPTH);
-      end else if (grant[source] && !(rsp_seen && rsp_seen_dest == 3'(source))) begin
-        queue_credit[source] <= queue_credit[source] - 1'b1;
-      end else if (!grant[source] && rsp_seen && rsp_seen_dest == 3'(source)) begin
-        queue_credit[source] <= queue_credit[source] + 1'b1;
+  for (genvar source = 0; source < SLICES; source++) begin : g_credit
+    assign seen_here[source] = rsp_seen && rsp_seen_dest == 3'(source);
+
+    always_comb begin
+      next_credit[source] = queue_credit[source];
+      if (grant[source] && !seen_here[source]) begin
+        next_credit[source] = queue_credit[source] - 1'b1;
+      end else if (seen_here[source] && !grant[source]) begin
+        next_credit[source] = queue_credit[source] + 1'b1;
       end
     end
+
+    // Decide from registered flags whether a credit is left next cycle,
+    // rather than from the count, to keep the early arbitration short.
+    assign next_credit_any[source] = seen_here[source] || credit_spare[source] || (credit_any[source] && !grant[source]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        queue_credit[source] <= CREDIT_W'(QUEUE_DEPTH);
+        credit_any[source] <= 1'b1;
+        credit_spare[source] <= QUEUE_DEPTH > 1;
+      end else begin
+        queue_credit[source] <= next_credit[source];
+        credit_any[source] <= next_credit_any[source];
+        credit_spare[source] <= next_credit[source] > CREDIT_W'(1);
+      end
+    end
+
+    credit_flags: assert property (@(posedge clk) disable iff (!rst_n)
+      credit_any[source] == (queue_credit[source] != '0) && credit_spare[source] == (queue_credit[source] > CREDIT_W'(1)));
+    no_overspend: assert property (@(posedge clk) disable iff (!rst_n)
+      !(grant[source] && queue_credit[source] == '0));
   end
 
-  // arbitrate
-  for (genvar source = 0; source < SLICES; source++) begin : g_request
-    assign request[source] = slot_valid[source] && queue_credit[source] != '0;
-  end
+  // Arbitrate a cycle ahead on the next state of the slots and credits, so
+  // the registered grant drives the select directly. The order is the same
+  // round-robin that a grant decided in its own cycle would give.
+  assign next_request = next_valid & next_credit_any;
+  assign next_mask = (grant != '0) ? ~((grant << 1) - 1'b1) : priority_mask;
+  assign next_masked = next_request & next_mask;
+  assign next_grant = (next_masked != '0) ? (next_masked & (~next_masked + 1'b1)) : (next_request & (~next_request + 1'b1));
 
-  mgu_top_rr_arbiter #(
-    .SOURCES (SLICES)
-  ) u_arbiter (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .request (request),
-    .grant   (grant)
-  );
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant <= '0;
+      priority_mask <= '1;
+    end else begin
+      grant <= next_grant;
+      priority_mask <= next_mask;
+    end
+  end
 
   // select the winner
   always_comb begin

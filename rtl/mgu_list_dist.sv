@@ -54,9 +54,14 @@ module mgu_list_dist
   logic                            take;
 
   logic [DESTS-1:0][CREDIT_W-1:0]  credit;
+  logic [DESTS-1:0][CREDIT_W-1:0]  credit_kept;
+  logic [DESTS-1:0][CREDIT_W-1:0]  credit_spent;
   logic [DESTS-1:0][1:0]           busy;
   logic [DESTS-1:0]                ended;
   logic [DESTS-1:0]                returned;
+  logic [DESTS-1:0]                list_ready;
+  logic [DESTS-1:0]                list_take;
+  logic                            clear_local;
 
   // pack the pins, one keep bit a position
   for (genvar position = 0; position < 8; position++) begin : g_keep
@@ -114,8 +119,13 @@ module mgu_list_dist
   assign head_cost = 3'((head_count + 4'd1) >> 1);
 
   // A list takes at most one beat every four cycles, and an ended list
-  // waits for the end of the query.
-  assign head_ok = !ended[head_dest] && busy[head_dest] == 2'd0 && credit[head_dest] >= CREDIT_W'(head_cost);
+  // waits for the end of the query. Every list compares its own credits
+  // with the head's cost, so the head's destination picks one bit.
+  for (genvar dest = 0; dest < DESTS; dest++) begin : g_ready
+    assign list_ready[dest] = !ended[dest] && busy[dest] == 2'd0 && credit[dest] >= CREDIT_W'(head_cost);
+  end
+
+  assign head_ok = list_ready[head_dest];
   assign take = head_valid && head_ok;
 
   // register the returned credits
@@ -127,6 +137,23 @@ module mgu_list_dist
     end
   end
 
+  // Register the clear beside the flags. The query sequencer pulses it a
+  // cycle early, so the flags still clear on the same edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_local <= 1'b0;
+    end else begin
+      clear_local <= ended_clear;
+    end
+  end
+
+  // credits after returns, with and without the head's cost
+  for (genvar dest = 0; dest < DESTS; dest++) begin : g_credit
+    assign credit_kept[dest] = credit[dest] + CREDIT_W'(returned[dest]);
+    assign credit_spent[dest] = credit_kept[dest] - CREDIT_W'(head_cost);
+    assign list_take[dest] = take && head_dest == 5'(dest);
+  end
+
   // list state
   always_ff @(posedge clk) begin
     for (int dest = 0; dest < DESTS; dest++) begin
@@ -135,18 +162,15 @@ module mgu_list_dist
         busy[dest] <= 2'd0;
         ended[dest] <= 1'b0;
       end else begin
-        if (take && head_dest == 5'(dest)) begin
-          credit[dest] <= credit[dest] + CREDIT_W'(returned[dest]) - CREDIT_W'(head_cost);
+        credit[dest] <= list_take[dest] ? credit_spent[dest] : credit_kept[dest];
+        if (list_take[dest]) begin
           busy[dest] <= 2'd3;
-        end else begin
-          credit[dest] <= credit[dest] + CREDIT_W'(returned[dest]);
-          if (busy[dest] != 2'd0) begin
-            busy[dest] <= busy[dest] - 2'd1;
-          end
+        end else if (busy[dest] != 2'd0) begin
+          busy[dest] <= busy[dest] - 2'd1;
         end
-        if (ended_clear) begin
+        if (clear_local) begin
           ended[dest] <= 1'b0;
-        end else if (take && head_last && head_dest == 5'(dest)) begin
+        end else if (list_take[dest] && head_last) begin
           ended[dest] <= 1'b1;
         end
       end

@@ -54,6 +54,8 @@ module mgu_top
   // core resets
   logic [SLICES-1:0]              column_rst_n;
   logic                           center_rst_n;
+  logic                           list_rst_n;
+  logic                           query_rst_n;
 
   // fabric resets and the link between the domains
   logic                           fabric_rst_n;
@@ -128,7 +130,7 @@ module mgu_top
   logic [SLICES-1:0]              sts_done;
   logic [SLICES-1:0][SEG_W-1:0]   sts_low_seg;
   logic [SLICES-1:0][1:0]         sts_half_idle;
-  logic [SLICES-1:0]              first_done;
+  logic [SLICES/2-1:0]            pair_done;
   logic                           slices_done;
 
   // query control
@@ -180,7 +182,9 @@ module mgu_top
     .rst_in_n     (rst_core_n),
     .test_mode    (test_mode),
     .column_rst_n (column_rst_n),
-    .center_rst_n (center_rst_n)
+    .center_rst_n (center_rst_n),
+    .list_rst_n   (list_rst_n),
+    .query_rst_n  (query_rst_n)
   );
 
   // fabric reset for the register file
@@ -219,7 +223,7 @@ module mgu_top
   // list distributor
   mgu_list_dist u_list_dist (
     .clk         (clk_core),
-    .rst_n       (center_rst_n),
+    .rst_n       (list_rst_n),
     .list_tdata  (list_tdata),
     .list_tkeep  (list_tkeep),
     .list_tdest  (list_tdest),
@@ -310,7 +314,7 @@ module mgu_top
   // page ownership
   mgu_page_owner u_page_owner (
     .clk             (clk_core),
-    .rst_n           (center_rst_n),
+    .rst_n           (query_rst_n),
     .fill_start      (fill_start),
     .fill_start_half (fill_start_half),
     .fill_done       (fill_done),
@@ -340,32 +344,43 @@ module mgu_top
       .WIDTH (23)
     ) u_second (
       .clk      (clk_core),
-      .rst_n    (center_rst_n),
+      .rst_n    (query_rst_n),
       .flag_in  (status_first[slice]),
       .flag_out (status_second[slice])
     );
 
-    assign first_done[slice] = status_first[slice][22];
     assign sts_done[slice] = status_second[slice][22];
     assign sts_half_idle[slice] = status_second[slice][21:20];
     assign sts_low_seg[slice] = status_second[slice][19:0];
   end
 
-  // Combine the done flags in the second stage, so the query end sees one
-  // registered term, in step with the page owner's copies.
+  // Combine the done flags by pairs of slices in the first stage and over
+  // the pairs in the second. The query end then sees one registered term in
+  // step with the page owner's copies, and no AND spans the strip.
+  for (genvar pair = 0; pair < SLICES / 2; pair++) begin : g_pair_done
+    mgu_top_flag_stage #(
+      .WIDTH (1)
+    ) u_pair_done (
+      .clk      (clk_core),
+      .rst_n    (column_rst_n[2*pair]),
+      .flag_in  (sts_done_raw[2*pair] && sts_done_raw[2*pair+1]),
+      .flag_out (pair_done[pair])
+    );
+  end
+
   mgu_top_flag_stage #(
     .WIDTH (1)
   ) u_slices_done (
     .clk      (clk_core),
-    .rst_n    (center_rst_n),
-    .flag_in  (&first_done),
+    .rst_n    (query_rst_n),
+    .flag_in  (&pair_done),
     .flag_out (slices_done)
   );
 
   // query sequence
   mgu_top_query u_query (
     .clk           (clk_core),
-    .rst_n         (center_rst_n),
+    .rst_n         (query_rst_n),
     .beat_taken    (beat_taken),
     .lists_ended   (lists_ended),
     .slices_done   (slices_done),

@@ -82,12 +82,16 @@ module mgu_top_query
             query_count <= query_count + 16'd1;
           end
         end
+        // The distributor registers the clear once more beside its ended
+        // flags, so it is sent a cycle before the drain ends.
         default: begin
           if (drain_count == '0) begin
             state <= QUERY_IDLE;
-            ended_clear <= 1'b1;
           end else begin
             drain_count <= drain_count - 5'd1;
+          end
+          if (drain_count == 5'd1) begin
+            ended_clear <= 1'b1;
           end
         end
       endcase

@@ -7,7 +7,9 @@ module mgu_top_reset
   input  logic              rst_in_n,
   input  logic              test_mode,
   output logic [SLICES-1:0] column_rst_n,
-  output logic              center_rst_n
+  output logic              center_rst_n,
+  output logic              list_rst_n,
+  output logic              query_rst_n
 );
 
   logic synchronized_n;
@@ -28,8 +30,9 @@ module mgu_top_reset
     trunk_n <= synchronized_n;
   end
 
-  // Keep one copy per slice and one for the top, so each can be placed
-  // beside the logic it resets.
+  // Keep one copy per slice and three for the top (the spine, the list
+  // distributor and the query state), so each can be placed beside the
+  // logic it resets.
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_column
     (* keep *)
     always_ff @(posedge clk) begin
@@ -40,6 +43,16 @@ module mgu_top_reset
   (* keep *)
   always_ff @(posedge clk) begin
     center_rst_n <= trunk_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    list_rst_n <= trunk_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    query_rst_n <= trunk_n;
   end
 
   assign column_rst_n = column_copy_n;

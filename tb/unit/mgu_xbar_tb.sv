@@ -261,7 +261,9 @@ module mgu_xbar_tb;
       step(12);
       check(sent == QUEUE_DEPTH + REQ_SLOTS, $sformatf("source stalls on slot credits after %0d requests", sent));
       check(grant_log.size() == sent, $sformatf("all requests granted after responses, saw %0d", grant_log.size()));
-      for (int index = 0; index < QUEUE_DEPTH + 3; index++) begin
+      // Answer only the grants still open, because more responses would
+      // wrap the bank's credit count for this source.
+      for (int index = 3; index < grant_log.size(); index++) begin
         send_response(4, 1, index);
         step(1);
       end
