@@ -27,7 +27,7 @@ Results
    * - cells, taps aside
      - 22,780
      - 29,618
-     - 30,098
+     - 30,098 in the legalizer's count
    * - utilization (cells, taps, macros)
      - 49.0%
      -

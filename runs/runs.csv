@@ -11,3 +11,6 @@ mgu_slice_cts_01,mgu_slice,clock tree with repair (hold margin 20 ps),-19.1,-436
 mgu_slice_cts_01_margin10,mgu_slice,clock tree with repair (hold margin 10 ps),-13.8,-322.9,9.3,,,4796,31269,9960407 with QUEUE_DEPTH 4 set in the working tree
 mgu_slice_route_01,mgu_slice,global routing (pin access skipped; DRT-0073 in the flow),-321.4,-26721.6,19.0,0,,5409,37991,9960407 with QUEUE_DEPTH 4 set in the working tree
 mgu_top_place_03,mgu_top,global placement and buffering,-803.5,-69355.6,17.8,,,,85841,ea5c0aa
+mgu_slice_route_02,mgu_slice,detailed routing (stopped: DRT-0255 on list-buffer pins off the M4 grid),2.0,0.0,10.0,0,,8708,30098,a268724
+mgu_top_place_04,mgu_top,global placement and buffering,-334.5,-33888.7,2.2,,,,81419,working tree of 22 Dec 03:54 (43dc3d5 with uncommitted top RTL edits) and the flow of 347dd98
+mgu_slice_route_03,mgu_slice,detailed routing (second iteration; session ended),1.0,0.0,10.0,0,10174 after the first iteration,8689,29870,4efcb8c

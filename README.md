@@ -8,63 +8,70 @@ two levels: the slice `mgu_slice` (nine SRAMs, placed eight times) and the top
 `mgu_top` (list distributor, request and response crossbars, page-fill
 distributor, result assembly and an AHB-Lite register file).
 
-![Placed slice at QUEUE_DEPTH 4](runs/mgu_slice_place_03.png)
+![Slice after global routing](runs/mgu_slice_route_03.png)
 
-The placed slice (run `mgu_slice_place_03`): the page-bank row faces south
-into the bank band, and the list buffers and reorder buffer face north into
-the merge logic.
+The slice after global routing (run `mgu_slice_route_03`): the page bank's
+two facing pairs of SRAMs at the west end and the list and reorder buffers at
+the east end, all unrotated, with their pins towards channels of logic.
 
 ## Status
 
-The design is **not signed off**. The RTL of both levels, the testbench, the
-protocol models, the constraints and the flow of both levels through global
-placement are in place. The slice meets the placement-stage timing goal; the
-top does not. Nothing has been routed, so every sign-off check that needs a
-routed database is open and listed in `signoff/pending`. The figures below
-come from the runs and commits named in the last column.
+The design is **not signed off**, and no level has been routed to GDS. The
+RTL of both levels, the testbench, the protocol models, the constraints and
+the flow of both levels through placement are in place, and the slice
+closes timing at global routing. Its detailed routing had not finished, so
+every sign-off check that needs a routed database is open and listed in
+`signoff/pending`, and no whole sign-off run has been recorded. The RTL is
+not frozen. The figures below come from the runs and commits named in the
+last column.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Input positions per kcycle, evenly banked | at least 8000 | 8000 | bench `test=workload`, b3aaf44 |
-| Gathered rows per kcycle, evenly banked | at least 8000 | 8000 | bench `test=workload`, b3aaf44 |
-| Rows per kcycle, uniformly random banks | stated as a figure of `QUEUE_DEPTH` | 7753 at depth 4 | bench `test=random_banks`, b3aaf44 |
-| Gather round trip, idle unit | at most 14 cycles | 13 in RTL simulation (`req_` to `bank_` 4, to `rsp_` 3, to `ret_` 4, to the reorder write 2); 33 to 40 cycles from list beat to result beat | bench `test=latency`, b3aaf44 |
-| Bench mutants (top, slice) | 85% of 30, 70% of 20 | 27 and 29 of 30, 17 and 17 of 20 | CI on b3aaf44, `runs/bench_mutants_01.rst` |
-| Slice cells as placed | nearest 26,000 (sets `QUEUE_DEPTH`) | 24,344 at depth 4 (32,995 at 8) | `mgu_slice_place_03`, 40d2223 |
-| Slice setup slack at SS after placement | no worse than -44 ps | -8.7 ps (TNS -60.9 ps) | `mgu_slice_place_03`, 40d2223 |
-| Slice utilization | 52% | 49.5% after placement | `mgu_slice_place_03`, 40d2223 |
-| SLVT share | at most 28% of cells | 9.8% (slice) | `mgu_slice_place_03`, 40d2223 |
-| Top planned size | 32,000 cells (synthesis may hold 1.5 times) | 85,841 cells (81,383 logic) | `mgu_top_place_03`, ea5c0aa |
-| Top strip | about 6:1 | 1,616.6 x 270 um (6.0:1), channels 10 um | `mgu_top_place_03`, ea5c0aa |
-| Top setup slack at SS after placement | no worse than -44 ps | -803.5 ps on `scan_out` in functional mode, -378.8 ps on functional paths, +714.4 ps on clk_fabric | `mgu_top_place_03`, ea5c0aa |
-| Clocks, modes, port budgets, derates | locked limits | early sign-off PARTIAL with no failure on both levels | CI on b3aaf44 |
+| Input positions per kcycle, evenly banked | at least 8000 | 8000 | bench `test=workload`, 38a0a2d |
+| Gathered rows per kcycle, evenly banked | at least 8000 | 8000 | bench `test=workload`, 38a0a2d |
+| Rows per kcycle, uniformly random banks | stated as a figure of `QUEUE_DEPTH` | 7753 at depth 4 | bench `test=random_banks`, 38a0a2d |
+| Gather round trip, idle unit | at most 14 cycles | 13 in RTL simulation; 33 to 40 cycles from list beat to result beat | bench `test=latency`, 38a0a2d |
+| Bench mutants (top, slice) | 85% of 30, 70% of 20 | 28 and 27 of 30, 17 and 17 of 20 | `signoff run --only design,bench,mutants` on 38a0a2d's RTL |
+| Slice cells as placed | nearest 26,000 (sets `QUEUE_DEPTH`) | 22,666 at depth 4 | `mgu_slice_route_03`, 4efcb8c |
+| Slice setup slack at SS | no worse than -44 ps after placement | 0.0 ps after placement, +18.3 ps after the tree, +1.0 ps at global routing (hold +10.0 ps) | `mgu_slice_route_03`, 4efcb8c |
+| Slice utilization | 52% | 48.9% after placement, 54.3% at global routing | `mgu_slice_route_03`, 4efcb8c |
+| Slice routing | no overflow, no DRC | no global-routing overflow; detailed routing unfinished (10,174 violations after its first iteration) | `mgu_slice_route_03`, 4efcb8c |
+| SLVT share | at most 28% of cells | 9.3% (slice, after the tree), 0% (top) | `mgu_slice_route_03`, `mgu_top_place_04` |
+| Top planned size | 32,000 cells (synthesis may hold 1.5 times) | 81,419 cells (76,957 logic) | `mgu_top_place_04` |
+| Top strip | about 6:1 | 1,616.6 x 270 um (6.0:1), channels 10 um | `mgu_top_place_04` |
+| Top setup slack at SS after placement | no worse than -44 ps | -334.5 ps (TNS -33.9 ns), +670.1 ps on clk_fabric | `mgu_top_place_04`, flow of 347dd98 on the RTL of 22 Dec 03:54 |
+| Scan shift through every chain | every chain passes | slice 8 x 774 flops, top 10 chains (77,705 flops) pass | `tests/scan/run.sh` on the tree database of `mgu_slice_cts_01` and the placed database of `mgu_top_place_03` |
+| Clocks, modes, port budgets, derates | locked limits | early sign-off PARTIAL with no failure on the slice | `signoff run --early` on `mgu_slice_route_03`'s placed database |
 | Protocol models | pass, with each old rule failing | pass (11.75 M and 1.28 M states) | `make model`, 38369d8 |
 
 Figures from runs before routing are estimates. The SRAM timing rests on the
-kit's single fakeram Liberty view with a 10% derate.
+kit's single fakeram Liberty view with a 10% derate. Run `mgu_top_place_04`
+used a netlist synthesized from the working tree before the last top RTL
+commit (38a0a2d), whose own placement on the earlier floorplan gave
+-248.3 ps.
 
 ## Open
 
+- The slice's detailed routing has not been run to its end, so there is no
+  GDS, hand-off view, whole sign-off run, flat timing or RTL freeze yet. The
+  project's own checks (`make check-slice-physical check-top-physical
+  flat-timing scan-test`) are written and have been seen failing on bad
+  inputs, but have not run on final databases.
+- The SRAMs stand unrotated (R0 and MY), not turned R90 and R270 as the
+  architecture plan places them, because turned they leave read-data bit 0
+  without pin access (review finding P1, run `mgu_slice_pinaccess_01`).
+- The slice's clock skew is about 250 ps, and about 5,500 cells of hold
+  repair take its utilization from 49% to 54%.
 - The top synthesizes to 2.4 times its planned size. The response-crossbar
-  slots (70 bits, two per source at each of eight allocators) and the result
-  lane buffers hold 60% of its flops. The `size` check fails until they are
-  reduced.
-- The top misses setup after placement (run `mgu_top_place_03`). The
-  broadcast tree took its total negative slack from -387 ns to -69 ns; what
-  is left is the functional-mode budget of the `scan_out` pins, the
-  placement of the tree's copies, and the logic depth of the response
-  allocator's select and of the query and page-owner compares. Buffering put
-  cells over the slices in run `mgu_top_place_02`, so detail placement did
-  not finish.
-- No level has detailed routing, a GDS or a full sign-off run yet. The
-  slice's clock tree and global routing have been run (runs
-  `mgu_slice_cts_01` and `mgu_slice_route_01`): setup is -13.8 ps after the
-  tree and its repair but -321.4 ps at global routing, where the bank's
-  response path crosses both SRAM rows three times; bit 0 of every SRAM turned
-  R90 or R270 has no pin access beside the first M4 ground strap (DRT-0073);
-  and the clock gates get a tree apart from the registers.
-- Scan: the slice has eight chains; the top's chains 8 and 9 are stitched by
-  location, and chain 8 holds 25,340 flops.
+  slots and the result lane buffers, sized by review findings R5 and R4, hold
+  most of its flops, and the `size` check fails.
+- The top misses setup after placement by 334.5 ps: the lane buffers' counts
+  to the result bank, which now sits at the pin midpoints, the list
+  distributor's credit update, one fill root, a slice reset and the result
+  pins' output budget (run `mgu_top_place_04`). The top has not been
+  detail-placed or routed.
+- The scan chains of the top are unbalanced: chain 8 holds 28,457 flops and
+  sets the shift time.
 
 ## Using the repository
 
@@ -78,10 +85,19 @@ with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator and Python 3.
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `make model` | Runs the Murphi protocol models (outside CI, about 8 minutes) |
 | `make slice-place` | Slice flow through global placement |
+| `make slice-late` | Slice stages from the placed database to GDS |
 | `make top-early` | Top synthesis and early sign-off on its netlist |
+| `make top-place`, `make top-late` | Top flow through placement, then to GDS |
+| `make signoff` | Both levels from a clean checkout to GDS, whole sign-off runs with `--record`, the project's checks, the scan shift test and flat timing (not yet run through) |
+| `make views` | The slice's hand-off views (GDS, LEF, Liberty by corner, netlist, SPEF, SDC) |
 
 Make `build/` a link to a folder outside the checkout before you start, since
 the flow writes several gigabytes there.
+
+Where `signoff` does not measure a target (utilization, SLVT share, channel
+width, strip aspect, clock skew at the port registers, result pin positions,
+scan chains, flat timing), the project's own scripts in `flow/checks` and
+`tests/scan` do; `doc/integration.rst` describes them.
 
 ## Documents
 
