@@ -49,12 +49,8 @@ module mgu_page_owner
   for (genvar half = 0; half < 2; half++) begin : g_status
     for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
       assign slice_idle[half][slice] = sts_half_idle[slice][half];
-    end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int half = 0; half < 2; half++) begin
-      for (int slice = 0; slice < SLICES; slice++) begin
+      always_ff @(posedge clk) begin
         if (!rst_n) begin
           slice_passed[half][slice] <= 1'b0;
         end else begin
