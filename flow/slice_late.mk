@@ -20,8 +20,13 @@ slice-grt:
 	$(SLICE_ORFS) do-5_1_grt
 
 # detailed routing and fill
+# SLICE_DRT_ITERATIONS caps the router's iterations for a first full pass, which
+# then goes on to GDS with the violations that are left, and skips the antenna
+# repair that would route again.
+SLICE_DRT_ITERATIONS ?=
+SLICE_DRT_CAP = $(if $(SLICE_DRT_ITERATIONS),DETAILED_ROUTE_END_ITERATION=$(SLICE_DRT_ITERATIONS) SKIP_ANTENNA_REPAIR_POST_DRT=1)
 slice-route:
-	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(SLICE_ORFS) $(SLICE_DRT_CAP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # fill, final report, netlist and parasitics
 slice-final:
