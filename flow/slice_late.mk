@@ -22,7 +22,8 @@ slice-grt:
 # detailed routing and fill
 # SLICE_DRT_ITERATIONS caps the router's iterations for a first full pass, which
 # then goes on to GDS with the violations that are left, and skips the antenna
-# repair that would route again.
+# repair that would route again. The router counts iterations from 0, so a
+# cap of N runs N + 1 of them.
 SLICE_DRT_ITERATIONS ?=
 SLICE_DRT_CAP = $(if $(SLICE_DRT_ITERATIONS),DETAILED_ROUTE_END_ITERATION=$(SLICE_DRT_ITERATIONS) SKIP_ANTENNA_REPAIR_POST_DRT=1)
 slice-route:

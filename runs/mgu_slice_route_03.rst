@@ -70,9 +70,16 @@ The first iteration took 36 minutes and ended with 10,174 violations:
    Short                0   1064     55    262      8    118      5     32      0      7
    eolKeepOut           0   2778      0    317      0    232      0     21      0      0
 
-Halfway through the second iteration 7,463 violations were left. No pin was
-without access, so the track-grid fix of run ``mgu_slice_route_02`` holds.
-Most violations are on M2, where the cells' pins meet the rails.
+Halfway through the second iteration 7,463 violations were left, when the
+run was stopped to free the machine. No pin was without access, so the
+track-grid fix of run ``mgu_slice_route_02`` holds. Most violations are on
+M2, where the cells' pins meet the rails.
+
+A second attempt from the same global-routing database, at ten threads with
+``SLICE_DRT_ITERATIONS=1`` to reach a GDS with the violations left, ended its
+first iteration after 37.5 minutes with the same 10,174 violations and then
+began a second one, because the router counts its iterations from 0. It was
+stopped there, so no routed database was written.
 
 Next
 ----
