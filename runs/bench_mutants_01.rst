@@ -74,3 +74,22 @@ settle compare stuck at 0 (``settle[half] == 0``), which only moves the cycle
 in which a half is released within its settle time; the settle count of 17
 covers the 7-cycle status round trip with room, so no port differs. The
 other survivors are the ones above (top 7, 28 for 27, 93, 96 and 103).
+
+Draw on the registered page-bank flags
+--------------------------------------
+
+A run of ``signoff run signoff/mgu_slice.toml -j 3 --only
+lock,design,bench,mutants`` in a clean clone of commit 4488a61 drew the
+slice's mutants from the RTL with the page bank's registered busy, arrival
+and credit flags: 27 of 30 and 17 of 20 (1,547 s on a loaded machine). The
+survivors are 22, 99, 107 and 109 from above, and two new ones in the
+credit flag, 24 (``has_credit`` computed as always set) and 29 (bit 0 of the
+next credit count stuck at 1). Both only matter once a destination's two
+slot credits are spent, and the top's grant rule never lets a third response
+queue up behind them, so no run reaches that state. They stay as listed
+misses; no test for them was written yet. The top drew 28 of 30 and 17 of
+20 in the same clone.
+
+The first try of the same run stopped with an error of ``signoff`` itself
+(``FileNotFoundError`` on a proof log of the mutants check) while the
+machine was also running detailed routing at ten threads; the repeat passed.

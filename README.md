@@ -19,7 +19,7 @@ the east end, all unrotated, with their pins towards channels of logic.
 The design is **not signed off**, and no level has been routed to GDS. The
 RTL of both levels, the testbench, the protocol models, the constraints and
 the flow of both levels through placement are in place, and the slice
-closes timing at global routing. Its detailed routing had not finished, so
+closes timing at global routing. Its detailed routing has not been run to its end (10,174 violations after the first iteration), so
 every sign-off check that needs a routed database is open and listed in
 `signoff/pending`, and no whole sign-off run has been recorded. The RTL is
 not frozen. The figures below come from the runs and commits named in the
@@ -27,11 +27,11 @@ last column.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Input positions per kcycle, evenly banked | at least 8000 | 8000 | bench `test=workload`, 38a0a2d |
-| Gathered rows per kcycle, evenly banked | at least 8000 | 8000 | bench `test=workload`, 38a0a2d |
-| Rows per kcycle, uniformly random banks | stated as a figure of `QUEUE_DEPTH` | 7753 at depth 4 | bench `test=random_banks`, 38a0a2d |
-| Gather round trip, idle unit | at most 14 cycles | 13 in RTL simulation; 33 to 40 cycles from list beat to result beat | bench `test=latency`, 38a0a2d |
-| Bench mutants (top, slice) | 85% of 30, 70% of 20 | 28 and 27 of 30, 17 and 17 of 20 | `signoff run --only design,bench,mutants` on 38a0a2d's RTL |
+| Input positions per kcycle, evenly banked | at least 8000 | 8000 | bench `test=workload`, 4488a61 |
+| Gathered rows per kcycle, evenly banked | at least 8000 | 8000 | bench `test=workload`, 4488a61 |
+| Rows per kcycle, uniformly random banks | stated as a figure of `QUEUE_DEPTH` | 7753 at depth 4 | bench `test=random_banks`, 4488a61 |
+| Gather round trip, idle unit | at most 14 cycles | 13 in RTL simulation; 33 to 40 cycles from list beat to result beat | bench `test=latency`, 4488a61 |
+| Bench mutants (top, slice) | 85% of 30, 70% of 20 | 28 and 27 of 30, 17 and 17 of 20 | `signoff run --only lock,design,bench,mutants` in a clean clone of 4488a61, `runs/bench_mutants_01.rst` |
 | Slice cells as placed | nearest 26,000 (sets `QUEUE_DEPTH`) | 22,666 at depth 4 | `mgu_slice_route_03`, 4efcb8c |
 | Slice setup slack at SS | no worse than -44 ps after placement | 0.0 ps after placement, +18.3 ps after the tree, +1.0 ps at global routing (hold +10.0 ps) | `mgu_slice_route_03`, 4efcb8c |
 | Slice utilization | 52% | 48.9% after placement, 54.3% at global routing | `mgu_slice_route_03`, 4efcb8c |
