@@ -21,15 +21,15 @@ check-model:
 model:
 	$(MAKE) -C model/murphi
 
-# bench, design checks and mutants of both levels
+# bench, design checks, mutants and coverage of both levels
 BENCH_CPUS ?= 0-2
 BENCH_SLICE_CPUS ?= 3-5
 
 bench:
-	taskset -c $(BENCH_CPUS) signoff run signoff/mgu_top.toml -j 3 --only lock,design,bench,mutants --out build/signoff/ci_mgu_top
+	taskset -c $(BENCH_CPUS) signoff run signoff/mgu_top.toml -j 3 --only lock,design,bench,mutants,coverage --out build/signoff/ci_mgu_top
 
 bench-slice:
-	taskset -c $(BENCH_SLICE_CPUS) signoff run signoff/mgu_slice.toml -j 3 --only lock,design,bench,mutants --out build/signoff/ci_mgu_slice
+	taskset -c $(BENCH_SLICE_CPUS) signoff run signoff/mgu_slice.toml -j 3 --only lock,design,bench,mutants,coverage --out build/signoff/ci_mgu_slice
 
 # four-state reset check in Icarus
 fourstate:

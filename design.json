@@ -9,7 +9,6 @@
     "rtl/mgu_list_dist.sv",
     "rtl/mgu_page_owner.sv",
     "rtl/mgu_top_fifo.sv",
-    "rtl/mgu_top_rr_arbiter.sv",
     "rtl/mgu_bank_alloc.sv",
     "rtl/mgu_spine_stage.sv",
     "rtl/mgu_top_flag_stage.sv",

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 work=build/top_rtl/unit
 mkdir -p "$work"
 
-common="rtl/mgu_pkg.sv rtl/mgu_spine_stage.sv rtl/mgu_top_flag_stage.sv rtl/mgu_top_fifo.sv rtl/mgu_top_rr_arbiter.sv
+common="rtl/mgu_pkg.sv rtl/mgu_spine_stage.sv rtl/mgu_top_flag_stage.sv rtl/mgu_top_fifo.sv
   rtl/mgu_bank_alloc.sv rtl/mgu_dest_alloc.sv rtl/mgu_req_xbar.sv rtl/mgu_rsp_xbar.sv"
 top="$common rtl/mgu_sync.sv rtl/mgu_reset_sync.sv rtl/mgu_reset_gate.sv rtl/mgu_list_dist.sv rtl/mgu_fill_dist.sv
   rtl/mgu_page_owner.sv rtl/mgu_top_query.sv rtl/mgu_result.sv rtl/mgu_cfg_handshake.sv rtl/mgu_ahb_regs.sv
