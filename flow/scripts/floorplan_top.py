@@ -190,11 +190,16 @@ def cells_matching(pattern):
 
 # Put each result register bit midway between its base pin (middle third)
 # and its ECO pin (eastern third), so the bank spans the two thirds' midpoints.
-# Its flops take the names of the ports that they drive.
+# Its flops take the names of the ports that they drive. The lane buffers and
+# the beat logic share the region: in one cycle the buffers' occupancy decides
+# the beat, and the beat pops the buffers and loads the bank. With the buffers
+# left free, that loop crossed the strip twice (-334.5 ps in run
+# mgu_top_place_04). The lane stages stay free, between the slices and the bank.
 bank_bottom = core.yMin()
-bank_top = core.yMin() + to_dbu(25)
+bank_top = core.yMin() + to_dbu(50)
 make_region("result_bank",
-            cells_matching(r"^u_result[./](res_t(data|last|valid)|out_keep|skid_(rows|keep|last|valid))"),
+            cells_matching(r"^u_result[./](res_t(data|last|valid)|out_keep|skid_(rows|keep|last|valid)"
+                           r"|final_pending|lanes_idle|_\d+_$|g_lane\[\d+\]\.u_buffer[./])"),
             (die.xMin() + third + third // 2, bank_bottom, die.xMin() + 2 * third + third // 2, bank_top))
 
 # Split the channels into bands
