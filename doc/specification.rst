@@ -891,3 +891,28 @@ first placement. The trial synthesis of ``mgu_top`` (run
 result assembly 25,353. That is 2.4 times the planned 32,000, beyond the
 1.5 times that synthesis may hold, and stays open until the slot and lane
 storage is reduced.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit 2912959. At that commit the
+benches of the top, which hold all eight slices, reach 99.8% of the RTL's
+lines (878 of 880) and 99.5% of its branches (404 of 406) in
+``signoff run --only coverage``, and coverage runs in CI with the bench and
+the mutants from then on. The lines not reached are the page owner's
+end-of-query clear of a half that is still filling (``mgu_page_owner``) and
+the test-mode arm of the reset synchronizer's bypass (``mgu_reset_sync``).
+
+Any later RTL change names its reason: a timing or sign-off report, a
+review finding or a failing test. Each such change is listed here with that
+reason and the commit that makes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - (none yet)
+     -
+     -

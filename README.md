@@ -22,7 +22,9 @@ the flow of both levels through placement are in place, and the slice
 closes timing at global routing. Its detailed routing has not been run to its end (10,174 violations after the first iteration), so
 every sign-off check that needs a routed database is open and listed in
 `signoff/pending`, and no whole sign-off run has been recorded. The RTL is
-not frozen. The figures below come from the runs and commits named in the
+frozen at commit 2912959, with coverage of 99.8% of lines and 99.5% of
+branches in CI; later RTL changes are listed with their reasons in the
+specification's RTL freeze section. The figures below come from the runs and commits named in the
 last column.
 
 | Target | Specification | Measured | Run, commit |
@@ -53,7 +55,7 @@ commit (38a0a2d), whose own placement on the earlier floorplan gave
 ## Open
 
 - The slice's detailed routing has not been run to its end, so there is no
-  GDS, hand-off view, whole sign-off run, flat timing or RTL freeze yet. The
+  GDS, hand-off view, whole sign-off run or flat timing yet. The
   project's own checks (`make check-slice-physical check-top-physical
   flat-timing scan-test`) are written and have been seen failing on bad
   inputs, but have not run on final databases.
@@ -81,7 +83,7 @@ with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that `.ci/run` calls: model self-checks, `signoff run --only lock,design,bench,mutants` on both levels, the slice flow through global placement with its placed checks, `signoff run --early` on both levels and the floorplan check |
+| `make ci` | The test command that `.ci/run` calls: model self-checks, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the slice flow through global placement with its placed checks, `signoff run --early` on both levels and the floorplan check |
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `make model` | Runs the Murphi protocol models (outside CI, about 8 minutes) |
 | `make slice-place` | Slice flow through global placement |
