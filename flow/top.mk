@@ -106,3 +106,8 @@ top-gds:
 top-late:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-dp top-cts top-grt \
 	  top-route top-final top-gds
+
+# failing paths grouped by start and end, with the worst of each in full
+top-paths:
+	$(TOP_ORFS) PLACED_DB=$(or $(TOP_PATHS_DB),3_4_place_resized.odb) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/paths_top.tcl RUN_LOG_NAME_STEM=3_9_paths_top run

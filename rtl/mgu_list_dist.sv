@@ -41,6 +41,13 @@ module mgu_list_dist
   logic [BEAT_W-1:0]               skid_beat;
   logic [BEAT_W-1:0]               pin_beat;
   logic [7:0]                      pin_keep;
+  logic [3:0]                      pin_count;
+  logic [2:0]                      pin_cost;
+  logic [DESTS-1:0]                pin_select;
+  logic [2:0]                      skid_cost;
+  logic [DESTS-1:0]                skid_select;
+  logic [2:0]                      head_cost_held;
+  logic [DESTS-1:0]                head_select;
   logic                            accept;
   logic                            head_load;
 
@@ -69,6 +76,23 @@ module mgu_list_dist
   end
 
   assign pin_beat = {list_tdata, pin_keep, list_tdest, list_tlast};
+
+  // A beat's cost in words and its destination, one-hot, are worked out at
+  // the pins and held beside the beat, so that the credit loop below starts
+  // from registers (the head's count and decode took 290 ps of that loop at
+  // placement in run mgu_top_place_05).
+  always_comb begin
+    pin_count = '0;
+    for (int position = 0; position < 8; position++) begin
+      pin_count = pin_count + {3'b000, pin_keep[position]};
+    end
+  end
+
+  assign pin_cost = 3'((pin_count + 4'd1) >> 1);
+
+  for (genvar dest = 0; dest < DESTS; dest++) begin : g_pin_select
+    assign pin_select[dest] = list_tdest == 5'(dest);
+  end
   assign accept = list_tvalid && list_tready;
 
   // Skid pair behind the pins. The ready is its own register, cleared in
@@ -96,9 +120,13 @@ module mgu_list_dist
   always_ff @(posedge clk) begin
     if (head_load) begin
       head_beat <= skid_valid ? skid_beat : pin_beat;
+      head_cost_held <= skid_valid ? skid_cost : pin_cost;
+      head_select <= skid_valid ? skid_select : pin_select;
     end
     if (accept && !head_load) begin
       skid_beat <= pin_beat;
+      skid_cost <= pin_cost;
+      skid_select <= pin_select;
     end
   end
 
@@ -115,8 +143,8 @@ module mgu_list_dist
     end
   end
 
-  // a beat of n positions costs ceil(n/2) words
-  assign head_cost = 3'((head_count + 4'd1) >> 1);
+  // a beat of n positions costs ceil(n/2) words, worked out at the pins
+  assign head_cost = head_cost_held;
 
   // A list takes at most one beat every four cycles, and an ended list
   // waits for the end of the query. Every list compares its own credits
@@ -125,7 +153,7 @@ module mgu_list_dist
     assign list_ready[dest] = !ended[dest] && busy[dest] == 2'd0 && credit[dest] >= CREDIT_W'(head_cost);
   end
 
-  assign head_ok = list_ready[head_dest];
+  assign head_ok = |(list_ready & head_select);
   assign take = head_valid && head_ok;
 
   // register the returned credits
@@ -151,7 +179,7 @@ module mgu_list_dist
   for (genvar dest = 0; dest < DESTS; dest++) begin : g_credit
     assign credit_kept[dest] = credit[dest] + CREDIT_W'(returned[dest]);
     assign credit_spent[dest] = credit_kept[dest] - CREDIT_W'(head_cost);
-    assign list_take[dest] = take && head_dest == 5'(dest);
+    assign list_take[dest] = take && head_select[dest];
   end
 
   // list state

@@ -51,6 +51,13 @@ module mgu_result
   logic [SLICES-1:0]               skid_keep;
   logic [ROWS_W-1:0]               skid_rows;
 
+  // per-lane copies of the bank's valid flags
+  logic [SLICES-1:0]               out_valid_copy;
+  logic [SLICES-1:0]               skid_valid_copy;
+  logic [SLICES-1:0]               lane_push;
+  logic [SLICES-1:0]               lane_load;
+  logic [SLICES-1:0]               lane_fill;
+
   // lane stage and buffer, one per slice
   for (genvar lane = 0; lane < SLICES; lane++) begin : g_lane
     mgu_spine_stage #(
@@ -110,9 +117,7 @@ module mgu_result
       res_tvalid <= 1'b0;
       skid_valid <= 1'b0;
       out_last <= 1'b0;
-      out_keep <= '0;
       skid_last <= 1'b0;
-      skid_keep <= '0;
     end else begin
       if (out_load) begin
         res_tvalid <= skid_valid || push;
@@ -124,22 +129,60 @@ module mgu_result
       end
       if (out_fill) begin
         out_last <= skid_valid ? skid_last : final_pending;
-        out_keep <= skid_valid ? skid_keep : upstream_keep;
       end
       if (push && !out_load) begin
         skid_last <= final_pending;
-        skid_keep <= upstream_keep;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_fill) begin
-      out_rows <= skid_valid ? skid_rows : upstream_rows;
+  // The bank's rows span a third of the strip, so each lane's 96 bits and
+  // keep bit are loaded under copies of the two valid flags kept beside them. One flag
+  // register drove all 1,536 row bits across the bank (-211.1 ps at
+  // placement in run mgu_top_place_05). Each copy is loaded exactly as its
+  // original, and an assertion holds them equal.
+  for (genvar lane = 0; lane < SLICES; lane++) begin : g_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        out_valid_copy[lane] <= 1'b0;
+        skid_valid_copy[lane] <= 1'b0;
+        out_keep[lane] <= 1'b0;
+        skid_keep[lane] <= 1'b0;
+      end else begin
+        if (lane_load[lane]) begin
+          out_valid_copy[lane] <= skid_valid_copy[lane] || lane_push[lane];
+        end
+        if (skid_valid_copy[lane] && lane_load[lane]) begin
+          skid_valid_copy[lane] <= 1'b0;
+        end else if (lane_push[lane] && !lane_load[lane]) begin
+          skid_valid_copy[lane] <= 1'b1;
+        end
+        if (lane_fill[lane]) begin
+          out_keep[lane] <= skid_valid_copy[lane] ? skid_keep[lane] : upstream_keep[lane];
+        end
+        if (lane_push[lane] && !lane_load[lane]) begin
+          skid_keep[lane] <= upstream_keep[lane];
+        end
+      end
     end
-    if (push && !out_load) begin
-      skid_rows <= upstream_rows;
+
+    assign lane_push[lane] = !skid_valid_copy[lane] && (final_pending || head_valid != '0);
+    assign lane_load[lane] = !out_valid_copy[lane] || res_tready;
+    assign lane_fill[lane] = lane_load[lane] && (skid_valid_copy[lane] || lane_push[lane]);
+
+    always_ff @(posedge clk) begin
+      if (lane_fill[lane]) begin
+        out_rows[ROW_BITS*lane +: ROW_BITS] <= skid_valid_copy[lane] ? skid_rows[ROW_BITS*lane +: ROW_BITS]
+                                                                      : upstream_rows[ROW_BITS*lane +: ROW_BITS];
+      end
+      if (lane_push[lane] && !lane_load[lane]) begin
+        skid_rows[ROW_BITS*lane +: ROW_BITS] <= upstream_rows[ROW_BITS*lane +: ROW_BITS];
+      end
     end
+
+    flag_copies: assert property (@(posedge clk) disable iff (!rst_n)
+      out_valid_copy[lane] == res_tvalid && skid_valid_copy[lane] == skid_valid);
   end
 
   // drive the pins

@@ -39,7 +39,10 @@ endif
 
 # synthesis
 export CORNER = WC
-export ASAP7_USE_VT = LVT RVT
+# LVT gives the flops and clock buffers, and repair may choose SLVT, as in
+# the slice. With RVT as the second flavour, the long spine wires were
+# buffered in RVT and the placed top missed by 458.0 ps (run mgu_top_place_05).
+export ASAP7_USE_VT = LVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0

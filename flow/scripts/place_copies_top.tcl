@@ -108,6 +108,52 @@ for {set index 0} {$index < 8} {incr index} {
   ::copies_spread $block "^g_slice_inputs\\\\?\\\[$index\\\\?\\\]\\.u_fill_tree/(g_branch|data_out|control_out)" $centre $half_copy $fill_bottom $fill_top
 }
 
+# Put each slice's fill root midway between the fill distributor and the
+# slice's copies. The distributor sits by the fill pins in the western third,
+# and a root left free lay a whole slice row from one of its ends (-191.2 ps
+# in run mgu_top_place_04). The roots take a band of their own below the copies.
+set fill_source [expr {[[$block getDieArea] xMin] + [[$block getDieArea] dx] / 6}]
+set root_bottom [expr {$slice_bottom - round(42 * $dbu)}]
+set root_top [expr {$slice_bottom - round(31 * $dbu)}]
+set half_fill_root [expr {round(40 * $dbu)}]
+for {set index 0} {$index < 8} {incr index} {
+  set centre [expr {([::copies_centre $slices [list $index]] + $fill_source) / 2}]
+  ::copies_spread $block "^g_slice_inputs\\\\?\\\[$index\\\\?\\\]\\.u_fill_tree/root_" $centre $half_fill_root $root_bottom $root_top
+}
+
+# Put the core reset trunk at the middle of the strip and each slice's column
+# copy in front of that slice's reset pin, so that no reset stage spans more
+# than half the strip. Left free, the copy for slice 7 missed by 147.6 ps
+# (run mgu_top_place_04).
+::copies_spread $block {^u_core_reset/trunk_n} $strip_middle [expr {round(2 * $dbu)}] $config_bottom $config_top
+set master [[$block findInst u_slice_0] getMaster]
+set reset_x ""
+foreach mterm [$master getMTerms] {
+  if {[$mterm getName] ne "rst_core_n"} continue
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set reset_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+}
+if {$reset_x eq ""} {
+  error "place_copies_top: the slice has no rst_core_n pin"
+}
+for {set index 0} {$index < 8} {incr index} {
+  set copy ""
+  foreach inst [$block getInsts] {
+    if {[regexp "^u_core_reset/column_rst_n\\\\?\\\[$index\\\\?\\\]" [$inst getName]]} {
+      set copy $inst
+    }
+  }
+  if {$copy eq ""} {
+    error "place_copies_top: no reset column copy for slice $index"
+  }
+  set slice_box [lindex $slices $index]
+  ::copies_put $copy [expr {[$slice_box xMin] + $reset_x}] [expr {$config_top - round(0.54 * $dbu)}]
+}
+puts "place_copies_top: reset trunk at the middle, column copies at each slice's reset pin"
+
 # Put each result register midway between its base and ECO pins
 # The ECO revision moves the result pins one third of the strip east in the
 # same order, so a register's midpoint lies a sixth of the strip east of its
