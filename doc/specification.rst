@@ -913,13 +913,13 @@ reason and the commit that makes it.
    * - Commit
      - Change
      - Reason
-   * - the commit that adds this row
+   * - c6fd118
      - ``mgu_list_dist``: the beat's cost in words and its one-hot
        destination are worked out at the pins and held beside the head
        beat. No cycle changes.
      - run ``mgu_top_place_05``: the head beat to the credit, busy and ended
        registers missed by 148.5 ps, 290 ps of it in the count and decode
-   * - the commit that adds this row
+   * - c6fd118
      - ``mgu_result``: each lane's row and keep bits load under per-lane
        copies of ``res_tvalid`` and the skid flag, held equal by an
        assertion. No cycle changes.

@@ -15,3 +15,4 @@ mgu_slice_route_02,mgu_slice,detailed routing (stopped: DRT-0255 on list-buffer 
 mgu_top_place_04,mgu_top,global placement and buffering,-334.5,-33888.7,2.2,,,,81419,working tree of 22 Dec 03:54 (43dc3d5 with uncommitted top RTL edits) and the flow of 347dd98
 mgu_slice_route_03,mgu_slice,detailed routing (second iteration; session ended),1.0,0.0,10.0,0,10174 after the first iteration,8689,29870,4efcb8c
 mgu_top_place_05,mgu_top,global placement and buffering,-458.0,-123693.2,2.4,,,,132378,74a2528
+mgu_top_place_06,mgu_top,global placement and buffering,-44.4,-265.2,1.2,,,,126039,c6fd118 (region pattern of the next commit)

@@ -199,7 +199,7 @@ bank_bottom = core.yMin()
 bank_top = core.yMin() + to_dbu(50)
 make_region("result_bank",
             cells_matching(r"^u_result[./](res_t(data|last|valid)|out_keep|skid_(rows|keep|last|valid)"
-                           r"|final_pending|lanes_idle|_\d+_$|g_lane\[\d+\]\.u_buffer[./])"),
+                           r"|final_pending|lanes_idle|_\d+_$|g_lane\\?\[\d+\\?\]\.u_buffer[./])"),
             (die.xMin() + third + third // 2, bank_bottom, die.xMin() + 2 * third + third // 2, bank_top))
 
 # Split the channels into bands

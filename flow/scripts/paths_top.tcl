@@ -37,7 +37,8 @@ foreach path $paths {
   set key "$start -> $end"
   set slack [get_property $path slack]
   if {![dict exists $groups $key]} {
-    dict set groups $key [list 0 $slack $path]
+    set ends [list [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    dict set groups $key [list 0 $slack $ends]
   }
   lassign [dict get $groups $key] count worst first
   dict set groups $key [list [expr {$count + 1}] $worst $first]
@@ -56,8 +57,11 @@ set shown 0
 foreach entry $sorted {
   if {[incr shown] > 12} break
   lassign $entry key
-  set path [lindex [dict get $groups $key] 2]
+  lassign [lindex [dict get $groups $key] 2] from to
   puts "paths_top: ==== $key"
-  report_checks -path_delay max -from [get_property $path startpoint] \
-    -to [get_property $path endpoint] -fields {fanout cap slew} -digits 1
+  set from_pin [get_pins -quiet $from]
+  if {![llength $from_pin]} { set from_pin [get_ports $from] }
+  set to_pin [get_pins -quiet $to]
+  if {![llength $to_pin]} { set to_pin [get_ports $to] }
+  report_checks -path_delay max -from $from_pin -to $to_pin -fields {fanout cap slew} -digits 1
 }
