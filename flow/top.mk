@@ -94,8 +94,12 @@ top-cts:
 top-grt:
 	$(TOP_ORFS) do-5_1_grt
 
+# TOP_DRT_ITERATIONS caps the router's iterations, as SLICE_DRT_ITERATIONS
+# does for the slice (a cap of N runs N + 1 iterations).
+TOP_DRT_ITERATIONS ?=
+TOP_DRT_CAP = $(if $(TOP_DRT_ITERATIONS),DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_ITERATIONS) SKIP_ANTENNA_REPAIR_POST_DRT=1)
 top-route:
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) $(TOP_DRT_CAP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-final:
 	$(TOP_ORFS) do-finish

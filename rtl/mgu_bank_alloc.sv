@@ -25,6 +25,17 @@ module mgu_bank_alloc
   output logic [SLICES-1:0]        slot_free
 );
 
+  // Assertions start at the first reset. A simulation that begins from
+  // random register values, as the gate-level runs do, sees this module's
+  // reset high for a few cycles before the reset reaches it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int ENTRY_W = 16;
   localparam int POINTER_W = $clog2(REQ_SLOTS);
   localparam int COUNT_W = $clog2(REQ_SLOTS + 1);
@@ -92,10 +103,14 @@ module mgu_bank_alloc
     assign slot_head[source] = entries[read_pointer[source]];
 
     // The source holds a credit for every slot, so a full FIFO is never pushed.
-    no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+    no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !(spine_hit[source] && !grant[source] && slot_count[source] == COUNT_W'(REQ_SLOTS)));
-    no_underflow: assert property (@(posedge clk) disable iff (!rst_n)
+`endif
+`ifndef SYNTHESIS
+    no_underflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !(grant[source] && slot_count[source] == '0));
+`endif
   end
 
   // Response-queue credits: a grant spends one, and a response that this
@@ -128,10 +143,14 @@ module mgu_bank_alloc
       end
     end
 
-    credit_flags: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+    credit_flags: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       credit_any[source] == (queue_credit[source] != '0) && credit_spare[source] == (queue_credit[source] > CREDIT_W'(1)));
-    no_overspend: assert property (@(posedge clk) disable iff (!rst_n)
+`endif
+`ifndef SYNTHESIS
+    no_overspend: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !(grant[source] && queue_credit[source] == '0));
+`endif
   end
 
   // Arbitrate a cycle ahead on the next state of the slots and credits, so

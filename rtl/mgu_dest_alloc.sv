@@ -20,6 +20,17 @@ module mgu_dest_alloc
   output logic [SLICES-1:0]        slot_free
 );
 
+  // Assertions start at the first reset. A simulation that begins from
+  // random register values, as the gate-level runs do, sees this module's
+  // reset high for a few cycles before the reset reaches it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int ENTRY_W = 70;
   localparam int POINTER_W = $clog2(RSP_SLOTS);
   localparam int COUNT_W = $clog2(RSP_SLOTS + 1);
@@ -77,10 +88,14 @@ module mgu_dest_alloc
     assign slot_head[source] = entries[read_pointer[source]];
 
     // The source holds a credit for every slot, so a full FIFO is never pushed.
-    no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+    no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !(spine_hit[source] && !grant[source] && slot_count[source] == COUNT_W'(RSP_SLOTS)));
-    no_underflow: assert property (@(posedge clk) disable iff (!rst_n)
+`endif
+`ifndef SYNTHESIS
+    no_underflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !(grant[source] && slot_count[source] == '0));
+`endif
   end
 
   // Arbitrate a cycle ahead on the slots' next state, so the registered

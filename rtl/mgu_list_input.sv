@@ -18,6 +18,17 @@ module mgu_list_input (
   output logic         credit
 );
 
+  // Assertions start at the first reset. A simulation that begins from
+  // random register values, as the gate-level runs do, sees this module's
+  // reset high for a few cycles before the reset reaches it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam logic [32:0] ENDED = {33{1'b1}};
 
   logic [2:0]   beat_words;
@@ -189,9 +200,13 @@ module mgu_list_input (
   end
 
   // check beat spacing
-  beat_spacing : assert property (@(posedge clk_core) disable iff (!rst_core_n) !beat_valid || (held_left == 2'd0));
+`ifndef SYNTHESIS
+  beat_spacing : assert property (@(posedge clk_core) disable iff (!rst_core_n || !reset_seen) !beat_valid || (held_left == 2'd0));
+`endif
 
   // check for buffer overrun
-  overrun : assert property (@(posedge clk_core) disable iff (!rst_core_n) !write_enable || ((write_ptr - read_ptr) != 7'd64));
+`ifndef SYNTHESIS
+  overrun : assert property (@(posedge clk_core) disable iff (!rst_core_n || !reset_seen) !write_enable || ((write_ptr - read_ptr) != 7'd64));
+`endif
 
 endmodule

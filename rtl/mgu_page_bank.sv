@@ -22,6 +22,17 @@ module mgu_page_bank
   input  logic [7:0]  rsp_credit
 );
 
+  // Assertions start at the first reset. A simulation that begins from
+  // random register values, as the gate-level runs do, sees this module's
+  // reset high for a few cycles before the reset reaches it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // size pointers for QUEUE_DEPTH 4 to 16
   localparam int PTR_W = (QUEUE_DEPTH > 8) ? 4 : ((QUEUE_DEPTH > 4) ? 3 : 2);
   localparam int COUNT_W = PTR_W + 1;
@@ -101,7 +112,9 @@ module mgu_page_bank
     );
 
     // check that fill never meets a read
-    no_collision : assert property (@(posedge clk_core) disable iff (!rst_core_n) !(read_hit && write_hit));
+`ifndef SYNTHESIS
+    no_collision : assert property (@(posedge clk_core) disable iff (!rst_core_n || !reset_seen) !(read_hit && write_hit));
+`endif
   end
 
   // track the read in flight
@@ -200,7 +213,9 @@ module mgu_page_bank
     end
 
     // check for overflow, which the top's grant rule prevents
-    no_overflow : assert property (@(posedge clk_core) disable iff (!rst_core_n) !push || pull || (queue_count[d] != COUNT_W'(QUEUE_DEPTH)));
+`ifndef SYNTHESIS
+    no_overflow : assert property (@(posedge clk_core) disable iff (!rst_core_n || !reset_seen) !push || pull || (queue_count[d] != COUNT_W'(QUEUE_DEPTH)));
+`endif
   end
 
   // register credit returns

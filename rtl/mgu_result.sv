@@ -25,6 +25,17 @@ module mgu_result
   output logic                    lanes_idle
 );
 
+  // Assertions start at the first reset. A simulation that begins from
+  // random register values, as the gate-level runs do, sees this module's
+  // reset high for a few cycles before the reset reaches it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int ROW_BITS = 96;
   localparam int ROWS_W = SLICES * ROW_BITS;
 
@@ -57,6 +68,7 @@ module mgu_result
   logic [SLICES-1:0]               lane_push;
   logic [SLICES-1:0]               lane_load;
   logic [SLICES-1:0]               lane_fill;
+  logic [SLICES-1:0]               copies_equal;
 
   // lane stage and buffer, one per slice
   for (genvar lane = 0; lane < SLICES; lane++) begin : g_lane
@@ -181,8 +193,12 @@ module mgu_result
       end
     end
 
-    flag_copies: assert property (@(posedge clk) disable iff (!rst_n)
-      out_valid_copy[lane] == res_tvalid && skid_valid_copy[lane] == skid_valid);
+    assign copies_equal[lane] = out_valid_copy[lane] == res_tvalid && skid_valid_copy[lane] == skid_valid;
+
+`ifndef SYNTHESIS
+    flag_copies: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      copies_equal[lane]);
+`endif
   end
 
   // drive the pins

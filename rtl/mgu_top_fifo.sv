@@ -13,6 +13,17 @@ module mgu_top_fifo #(
   output logic [WIDTH-1:0] head_data
 );
 
+  // Assertions start at the first reset. A simulation that begins from
+  // random register values, as the gate-level runs do, sees this module's
+  // reset high for a few cycles before the reset reaches it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int POINTER_W = $clog2(DEPTH);
 
   logic [WIDTH-1:0]     entries [DEPTH];
@@ -53,9 +64,13 @@ module mgu_top_fifo #(
   assign head_data = entries[read_pointer];
 
   // The sender holds a credit for every entry, so a full FIFO is never pushed.
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(push && !pop && count == (POINTER_W + 1)'(DEPTH)));
-  no_underflow: assert property (@(posedge clk) disable iff (!rst_n)
+`endif
+`ifndef SYNTHESIS
+  no_underflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(pop && count == '0));
+`endif
 
 endmodule

@@ -6,6 +6,10 @@ clock gates balanced by level, HB cells free for hold repair) from
 synthesis to detailed routing with ``make slice-place slice-late``, at six
 threads on cores 9 to 14. It stopped in detailed routing.
 
+A later reading of the tree step's log showed that this OpenROAD reports
+``-balance_levels`` obsolete (CTS-0132) and ignores it, so the clock gates
+were not balanced by level in this run or in any later one.
+
 Results
 -------
 

@@ -104,10 +104,11 @@ export TNS_END_PERCENT = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MGU_SCRIPTS)/cts_slice.tcl
 export PRE_CTS_TCL = $(MGU_SCRIPTS)/macro_clock_detach.tcl
-# The clock gates' branches are balanced by level with the free branches,
-# which left gated flops 42 ps early and u_bank's gated leaves 170 ps late
-# without it (runs mgu_slice_cts_01 and mgu_slice_route_01).
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+# -balance_levels was given here from commit a268724 on, but this OpenROAD
+# reports it obsolete (CTS-0132) and ignores it, so the runs since then were
+# built without it, and the change of clock skew between runs
+# mgu_slice_cts_01 and mgu_slice_route_03 is not its effect. It is left out.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 
 # global routing

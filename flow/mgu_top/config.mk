@@ -111,6 +111,9 @@ export GDS_ALLOW_EMPTY = fake.*
 # Buffers that repair puts on long nets land over the slices, up to 43 um
 # from the nearest row, beyond the legalizer's default reach.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 200}
+# Short rows in the channels go, and the scan_out gates are placed, before
+# legalization (pre_dp_top.tcl).
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/pre_dp_top.tcl
 export ENABLE_DPO = 0
 
 # clock tree
@@ -120,9 +123,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_wire_top.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_top.tcl
 export TOP_SDC = $(SDC_FILE)
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+# -balance_levels and -obstruction_aware are obsolete in this OpenROAD
+# (CTS-0132, CTS-0128) and are left out. The regions are released before the
+# tree (cts_wire_top.tcl), since the tree step's legalizer could not move
+# clock buffers out of them (DPL-0036, run mgu_top_route_01).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 
 # global routing
 # Hold repair at this stage gets the HB delay cells as well.
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/hold_cells.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/pre_grt_top.tcl
