@@ -925,3 +925,10 @@ reason and the commit that makes it.
        assertion. No cycle changes.
      - run ``mgu_top_place_05``: ``skid_valid`` to the 1,536 row bits missed
        by 211.1 ps, and the lane counts to the keep bits by 458.0 ps
+   * - 1fcdfe2
+     - Every module with assertions keeps a ``reset_seen`` flag that only
+       its assertions read, and its assertions start at the first reset.
+       No synthesized logic changes.
+     - the slice's gate-level runs in its first whole sign-off run: from
+       random register values, the top's assertions fired at time 0,
+       before the synchronized resets reached their modules

@@ -10,7 +10,13 @@ TOP_THREADS ?= 4
 # The same cells as in the slice are barred (see flow.mk).
 TOP_DONT_USE := $(SLICE_DONT_USE)
 
-TOP_ORFS = $(TOP_PIN) $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
+# TOP_FIRST_PASS = 1 bounds timing repair after the tree and skips the
+# global-route repair, so that a first pass reaches GDS (see cts_top.tcl).
+TOP_FIRST_PASS ?= 0
+export TOP_FIRST_PASS
+TOP_FIRST_PASS_ARGS = $(if $(filter 1,$(TOP_FIRST_PASS)),SKIP_INCREMENTAL_REPAIR=1)
+
+TOP_ORFS = $(TOP_PIN) $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) $(TOP_FIRST_PASS_ARGS) \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) FLOW_VARIANT=base \
   NUM_CORES=$(TOP_THREADS) SLICE_VIEWS=$(TOP_BUILD)/slice_views "DONT_USE_CELLS=$(TOP_DONT_USE)"
 

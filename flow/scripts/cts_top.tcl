@@ -14,7 +14,17 @@ report_clock_skew -hold
 source [file join [file dirname [info script]] hold_cells.tcl]
 
 # Repair timing and legalize
-repair_timing_helper
+# TOP_FIRST_PASS = 1 caps setup repair at 150 moves and leaves hold repair
+# out, so that a first pass reaches routing. The tree of run
+# mgu_top_route_01 clocked the top's registers 650 ps after the clock gates
+# and slice pins, and unbounded repair made no progress past -280 ps in 730
+# moves (20 minutes).
+if {[info exists ::env(TOP_FIRST_PASS)] && $::env(TOP_FIRST_PASS) == 1} {
+  puts "cts_top: first pass, setup repair capped at 150 moves, no hold repair"
+  repair_timing_helper -setup -max_iterations 150
+} else {
+  repair_timing_helper
+}
 detailed_placement -max_displacement {1000 200}
 check_placement -verbose
 estimate_parasitics -placement

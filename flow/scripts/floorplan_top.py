@@ -31,6 +31,13 @@ def snap(value, pitch, offset=0):
     return offset + int(round((value - offset) / pitch)) * pitch
 
 
+def track_grid(layer_name, vertical):
+    grid = block.findTrackGrid(layers.findLayer(layer_name))
+    if vertical:
+        return grid.getGridPatternX(0)
+    return grid.getGridPatternY(0)
+
+
 # find the slices
 slices = {}
 for inst in block.getInsts():
@@ -52,11 +59,18 @@ channel = to_dbu(slice_channel)
 row_width = 8 * slice_width + 7 * channel
 if row_width > core.dx():
     sys.exit("floorplan_top: the slice row is wider than the core")
-row_left = snap(core.xMin() + (core.dx() - row_width) // 2, site_width, core.xMin())
+# The slices' M5 pins lie on the slice's own M5 tracks, which share the top's
+# origin, so each slice starts on a whole M5 pitch and the step between them
+# is a whole number of pitches no wider than the planned channel. Off the
+# grid, pin access found no access point for bank_addr[0] (DRT-0073, run
+# mgu_top_route_01).
+m5_origin, m5_count, m5_pitch = track_grid("M5", True)
+step = (slice_width + channel) // m5_pitch * m5_pitch
+row_left = (core.xMin() + (core.dx() - 7 * step - slice_width) // 2) // m5_pitch * m5_pitch
 row_bottom = snap(die.yMax() - to_dbu(north_channel) - slice_height, row_height, core.yMin())
 for index in range(8):
     inst = slices[index]
-    x = row_left + index * (slice_width + channel)
+    x = row_left + index * step
     inst.setOrient("R0")
     inst.setLocation(x, row_bottom)
     inst.setPlacementStatus("FIRM")
@@ -71,7 +85,7 @@ for index in range(7):
     west = slices[index].getBBox().xMax()
     east = slices[index + 1].getBBox().xMin()
     odb.dbBlockage_create(block, west, row_bottom, east, slice_top)
-print(f"floorplan_top: 7 channel blockages of {channel / dbu:.2f} x {slice_height / dbu:.2f} um")
+print(f"floorplan_top: 7 channel blockages of {(step - slice_width) / dbu:.3f} x {slice_height / dbu:.2f} um")
 
 
 # pin placement
@@ -99,13 +113,6 @@ def place_pin(term, layer_name, x, y, edge):
     else:
         odb.dbBox_create(pin, layer, die.xMin(), y - width // 2, die.xMin() + depth, y + width // 2)
     pin.setPlacementStatus("LOCKED")
-
-
-def track_grid(layer_name, vertical):
-    grid = block.findTrackGrid(layers.findLayer(layer_name))
-    if vertical:
-        return grid.getGridPatternX(0)
-    return grid.getGridPatternY(0)
 
 
 def spread(terms, start, end, edge):
