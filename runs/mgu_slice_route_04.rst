@@ -55,7 +55,10 @@ that no longer failed; those rows were removed and the run was repeated
 cells placed (21,977 after synthesis), 4,634.6 um2 of cells in 15,998.7 um2
 of core, 206,696 um of wire, 65.0 mW.
 
-The checks that stay open:
+The repeat, with those rows removed, ended ``SIGNOFF OPEN mgu_slice (not
+signed off): 24 passed; open: ir, clocks, electrical``; the antenna check is
+not applicable, since the kit has no antenna rules. The checks that stay
+open:
 
 .. code-block:: text
 
