@@ -5,7 +5,7 @@
 # dependencies, which would otherwise synthesize again whenever the RTL is
 # newer than the netlist.
 
-.PHONY: slice-dp slice-cts slice-grt slice-route slice-final slice-gds slice-late slice-late-image
+.PHONY: slice-dp slice-cts slice-grt slice-route slice-final slice-gds slice-eco slice-late slice-late-image
 
 # resize and detail placement
 slice-dp:
@@ -37,10 +37,24 @@ slice-final:
 slice-gds:
 	$(SLICE_ORFS) do-gds
 
+# ECO on the routed database (flow/scripts/eco_slice.tcl): the final
+# database and its parasitics become the ECO's input, the ECO writes
+# 6_1_fill.odb, and the final report (do-6_report, not do-finish, which
+# would fill the routed database again) and the GDS follow from it. The database
+# before the ECO is kept as 6_final_pre_eco.odb.
+slice-eco:
+	cp $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_eco_input.odb
+	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_RESULTS)/6_eco_input.sdc
+	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_RESULTS)/6_eco_input.spef
+	cp $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final_pre_eco.odb
+	$(SLICE_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slice.tcl RUN_LOG_NAME_STEM=6_eco run
+	$(SLICE_ORFS) do-6_report
+	$(SLICE_ORFS) do-gds
+
 # every stage from the placed database
 slice-late:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) slice-dp slice-cts slice-grt \
-	  slice-route slice-final slice-gds
+	  slice-route slice-final slice-gds slice-eco
 
 # picture of a later stage, for example SLICE_STAGE=4_cts
 SLICE_STAGE ?= 4_cts

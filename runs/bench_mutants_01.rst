@@ -93,3 +93,30 @@ misses; no test for them was written yet. The top drew 28 of 30 and 17 of
 The first try of the same run stopped with an error of ``signoff`` itself
 (``FileNotFoundError`` on a proof log of the mutants check) while the
 machine was also running detailed routing at ten threads; the repeat passed.
+
+Draw on the frozen RTL with its later changes
+---------------------------------------------
+
+``make check-model fourstate bench bench-slice`` in a clean clone of commit
+0596354 (the list distributor's held cost, the result bank's flag copies
+and the assertions' reset flags) passed, with coverage now in the same
+runs: the top at 99.8% of lines and 99.5% of branches. The top's mutants
+were drawn again from the changed RTL (923 s), the slice's were not changed
+by it (938 s). The survivors, as ``signoff`` printed them:
+
+.. code-block:: text
+
+   top   9 (all):     rtl/mgu_list_input.sv:80: u_slice_3.g_list[2].u_list.held_words[22] stuck at 1 in 'held_words <= beat_data[255:64];'
+   top   19 (all):    rtl/mgu_page_owner.sv:77: u_page_owner.settle[7] stuck at 0 in 'settle[half] == 5'd0'
+   top   93 (control): rtl/mgu_merge_node.sv:82: u_slice_6.u_tree.u_leaf_b.out_valid stuck at 1 in '!out_valid'
+   top   96 (control): rtl/mgu_cfg_handshake.sv:67: 'request_seen != acknowledge' stuck at 1 as the condition of 'end else if (request_seen != acknowledge) begin'
+   top   105 (control): rtl/mgu_page_owner.sv:87: bit 4 of the value after 'if (!rst_n) begin' stuck at 0, in the logic of u_page_owner.settle
+   slice 22, 24, 29, 99, 107, 109 as above
+
+Top 9 is new: one bit of the held second word of slice 3's list 2 stuck at
+1. The bench's list beats for that slice and list evidently never carry a
+0 in bit 22 of the second word that reaches the result, which is a gap in
+the list data the cases use; a case with full-width random positions in
+every slice and list would reach it. Top 19 and 105 are the page owner's
+settle count (its 17-cycle margin hides them), 93 and 96 as before. No test
+for the new survivor was written in this session; it stays a listed miss.

@@ -8,72 +8,84 @@ two levels: the slice `mgu_slice` (nine SRAMs, placed eight times) and the top
 `mgu_top` (list distributor, request and response crossbars, page-fill
 distributor, result assembly and an AHB-Lite register file).
 
-![Slice after global routing](runs/mgu_slice_route_03.png)
+![Routed slice](runs/mgu_slice_route_04.png)
 
-The slice after global routing (run `mgu_slice_route_03`): the page bank's
-two facing pairs of SRAMs at the west end and the list and reorder buffers at
-the east end, all unrotated, with their pins towards channels of logic.
+The routed slice (run `mgu_slice_route_04`), drawn on M4 and M6: the page
+bank's two facing pairs of SRAMs at the west end and the list and reorder
+buffers at the east end, all unrotated, with their pins towards channels of
+logic.
 
 ## Status
 
-The design is **not signed off**, and no level has been routed to GDS. The
-RTL of both levels, the testbench, the protocol models, the constraints and
-the flow of both levels through placement are in place, and the slice
-closes timing at global routing. Its detailed routing has not been run to its end (10,174 violations after the first iteration), so
-every sign-off check that needs a routed database is open and listed in
-`signoff/pending`, and no whole sign-off run has been recorded. The RTL is
-frozen at commit 2912959, with coverage of 99.8% of lines and 99.5% of
-branches in CI; later RTL changes are listed with their reasons in the
-specification's RTL freeze section. The figures below come from the runs and commits named in the
-last column.
+The design is **not signed off**. The slice `mgu_slice` is routed to GDS
+with no routing violation, and its whole sign-off run ends **SIGNOFF OPEN**
+(24 checks pass; static IR drop, clock slew and signal slew are open). The
+top `mgu_top` is placed within 0.4 ps of the placement target and has its
+clock tree, but its tree clocks the clock gates about 650 ps ahead of the
+registers, so it misses setup and hold by about 330 ps; it has not been
+routed, and no whole sign-off run of the top exists. The RTL is frozen at
+commit 2912959, with coverage of 99.8% of lines and 99.5% of branches in CI;
+the later RTL changes, each with its report, are listed in the
+specification's RTL freeze section. The figures below come from the runs and
+commits named in the last column; the README's figures were taken at commit
+0596354 and after.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Input positions per kcycle, evenly banked | at least 8000 | 8000 | bench `test=workload`, 4488a61 |
-| Gathered rows per kcycle, evenly banked | at least 8000 | 8000 | bench `test=workload`, 4488a61 |
-| Rows per kcycle, uniformly random banks | stated as a figure of `QUEUE_DEPTH` | 7753 at depth 4 | bench `test=random_banks`, 4488a61 |
-| Gather round trip, idle unit | at most 14 cycles | 13 in RTL simulation; 33 to 40 cycles from list beat to result beat | bench `test=latency`, 4488a61 |
-| Bench mutants (top, slice) | 85% of 30, 70% of 20 | 28 and 27 of 30, 17 and 17 of 20 | `signoff run --only lock,design,bench,mutants` in a clean clone of 4488a61, `runs/bench_mutants_01.rst` |
-| Slice cells as placed | nearest 26,000 (sets `QUEUE_DEPTH`) | 22,666 at depth 4 | `mgu_slice_route_03`, 4efcb8c |
-| Slice setup slack at SS | no worse than -44 ps after placement | 0.0 ps after placement, +18.3 ps after the tree, +1.0 ps at global routing (hold +10.0 ps) | `mgu_slice_route_03`, 4efcb8c |
-| Slice utilization | 52% | 48.9% after placement, 54.3% at global routing | `mgu_slice_route_03`, 4efcb8c |
-| Slice routing | no overflow, no DRC | no global-routing overflow; detailed routing unfinished (10,174 violations after its first iteration) | `mgu_slice_route_03`, 4efcb8c |
-| SLVT share | at most 28% of cells | 9.3% (slice, after the tree), 0% (top) | `mgu_slice_route_03`, `mgu_top_place_04` |
-| Top planned size | 32,000 cells (synthesis may hold 1.5 times) | 81,419 cells (76,957 logic) | `mgu_top_place_04` |
-| Top strip | about 6:1 | 1,616.6 x 270 um (6.0:1), channels 10 um | `mgu_top_place_04` |
-| Top setup slack at SS after placement | no worse than -44 ps | -334.5 ps (TNS -33.9 ns), +670.1 ps on clk_fabric | `mgu_top_place_04`, flow of 347dd98 on the RTL of 22 Dec 03:54 |
-| Scan shift through every chain | every chain passes | slice 8 x 774 flops, top 10 chains (77,705 flops) pass | `tests/scan/run.sh` on the tree database of `mgu_slice_cts_01` and the placed database of `mgu_top_place_03` |
-| Clocks, modes, port budgets, derates | locked limits | early sign-off PARTIAL with no failure on the slice | `signoff run --early` on `mgu_slice_route_03`'s placed database |
+| Input positions per kcycle, evenly banked | at least 8000 | 8000 | bench `test=workload`, clean clone of 0596354 |
+| Gathered rows per kcycle, evenly banked | at least 8000 | 8000 | bench `test=workload`, clean clone of 0596354 |
+| Rows per kcycle, uniformly random banks | stated as a figure of `QUEUE_DEPTH` | 7753 at depth 4 | bench `test=random_banks`, clean clone of 0596354 |
+| Gather round trip, idle unit | at most 14 cycles | 13 in RTL simulation; 33 to 40 cycles from list beat to result beat | bench `test=latency`, clean clone of 0596354 |
+| Bench mutants (top, slice) | 26 of 30, 14 of 20 | both pass; survivors listed in `runs/bench_mutants_01.rst` | `make bench bench-slice` in a clean clone of 0596354 |
+| Line and branch coverage | at least 90% | 99.8% of lines, 99.5% of branches (top's benches, all RTL) | `signoff run --only coverage`, 2912959 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 pass; open ir, clocks, electrical | `signoff run signoff/mgu_slice.toml --record` on `mgu_slice_route_04`, acd188e |
+| Slice setup and hold slack, every mode and corner | at least 0 | +9.1 ps setup, +0.4 ps hold | same run, `runs/signoff.csv` |
+| Slice routing | no overflow, no DRC | 0 overflow, 0 detailed-routing violations; sign-off DRC passes on its windows | `mgu_slice_route_04`, 4efcb8c |
+| Slice static IR drop | at most 1% | 1.70% VDD, 1.35% VSS | same sign-off run |
+| Slice cells as placed | nearest 26,000 (sets `QUEUE_DEPTH`) | 20,598 placed at depth 4 (29,870 with repair, taps aside) | same sign-off run, `mgu_slice_route_04` |
+| Slice utilization | 52% | 54.3% (cells, taps and SRAMs) | `make check-slice-physical` on `mgu_slice_route_04` |
+| Port-register clock skew (own check) | at most 30 ps | slice 85.7 ps (insertion 236.5 to 322.2 ps at SS) | `make check-slice-physical` on `mgu_slice_route_04` |
+| SLVT share | at most 28% of cells | slice 9.2%; top 16.6% after synthesis | `make check-slice-physical`; `mgu_top_place_06` |
+| Top planned size | 32,000 cells (synthesis may hold 1.5 times) | 81,399 cells (77,160 logic) | `mgu_top_place_06`, c6fd118 |
+| Top strip | about 6:1 | 1,616.6 x 270 um (6.0:1), channels 10 um (9.954 um once on the M5 tracks) | `mgu_top_place_06` |
+| Top setup slack at SS after placement | no worse than -44 ps | -44.4 ps (TNS -265.2 ps, 13 endpoints), +758.8 ps on clk_fabric | `mgu_top_place_06`, c6fd118 |
+| Top setup and hold after the tree | at least 0 | -326.0 ps setup, -334.7 ps hold (first pass, bounded repair) | `mgu_top_route_01` |
+| Scan shift through every chain | every chain passes | slice 8 chains of 774 to 776 flops pass on the routed netlist; top 10 chains (77,705 flops) on the placed database of `mgu_top_place_03` | `tests/scan/run.sh` |
 | Protocol models | pass, with each old rule failing | pass (11.75 M and 1.28 M states) | `make model`, 38369d8 |
 
-Figures from runs before routing are estimates. The SRAM timing rests on the
-kit's single fakeram Liberty view with a 10% derate. Run `mgu_top_place_04`
-used a netlist synthesized from the working tree before the last top RTL
-commit (38a0a2d), whose own placement on the earlier floorplan gave
--248.3 ps.
+The SRAM timing rests on the kit's single fakeram Liberty view with a 10%
+derate, as `signoff` notes.
 
 ## Open
 
-- The slice's detailed routing has not been run to its end, so there is no
-  GDS, hand-off view, whole sign-off run or flat timing yet. The
-  project's own checks (`make check-slice-physical check-top-physical
-  flat-timing scan-test`) are written and have been seen failing on bad
-  inputs, but have not run on final databases.
+- **Top clock tree.** The tree builder puts the top's 398 clock gates on the
+  same tree as the eight slice clock pins and delays the registers to match
+  the slices' insertion delay (about 400 ps), so the registers are clocked
+  about 650 ps after the clock gates that feed them. Setup at the gates'
+  enables and hold from the slices to the top fail by about 330 ps (run
+  `mgu_top_route_01`). The tree needs the slices' pins hung on it by hand,
+  as the slice does for its SRAMs.
+- **Top routing and sign-off.** The top's first pass did not reach a routed
+  database in this session; there is no top GDS, hand-off view of the top,
+  whole sign-off run of the top, flat timing or top scan test on a final
+  netlist. `scan_en` reaches 29,014 scan-flop pins unbuffered, since the
+  functional constraints hold it by case analysis.
+- **Slice IR drop** (1.70% against 1%) needs more M5 and M6 straps over the
+  list buffers' SRAM row, and a new route.
+- **Slice slew**: 19 clock pins at 75.8 ps against 60 ps (TT) and 11 to 23
+  data pins up to 341 ps against 320 ps, all in the page bank; an ECO on the
+  routed database is the planned fix.
+- **Slice port-register clock skew** (own check): 85.7 ps against 30 ps.
 - The SRAMs stand unrotated (R0 and MY), not turned R90 and R270 as the
   architecture plan places them, because turned they leave read-data bit 0
   without pin access (review finding P1, run `mgu_slice_pinaccess_01`).
-- The slice's clock skew is about 250 ps, and about 5,500 cells of hold
-  repair take its utilization from 49% to 54%.
 - The top synthesizes to 2.4 times its planned size. The response-crossbar
   slots and the result lane buffers, sized by review findings R5 and R4, hold
   most of its flops, and the `size` check fails.
-- The top misses setup after placement by 334.5 ps: the lane buffers' counts
-  to the result bank, which now sits at the pin midpoints, the list
-  distributor's credit update, one fill root, a slice reset and the result
-  pins' output budget (run `mgu_top_place_04`). The top has not been
-  detail-placed or routed.
 - The scan chains of the top are unbalanced: chain 8 holds 28,457 flops and
   sets the shift time.
+- Mutant survivors stay listed in `runs/bench_mutants_01.rst`, among them a
+  new one in the list input's held word that the bench's list data miss.
 
 ## Using the repository
 
