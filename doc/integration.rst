@@ -193,8 +193,19 @@ Hand-off views
 --------------
 
 The hand-off views (GDS, LEF abstract, Liberty for each corner, netlist,
-SPEF and SDC by mode) are built from the routed databases. Neither level is
-routed yet, so no views are delivered in this state of the repository.
+SPEF and SDC by mode) are built from the routed databases. ``make views``
+collects the slice's into ``build/handoff/mgu_slice``: the GDS, netlist and
+SPEF of its final database, the two mode SDCs, and the LEF abstract and the
+slow, typical and fast Liberty views that ``make top-slice-views`` writes,
+each corner in an OpenROAD session of its own, from the slice SDC without
+``set_driving_cell``. The top is not routed yet, so it has no views.
+
+The slice's last stage is an ECO on its routed database (``make
+slice-eco``, ``flow/scripts/eco_slice.tcl``): it sizes up the drivers of
+clock nets whose slowest sink is over 55 ps at SS, repairs data slew with a
+10% margin, legalizes only the new and resized cells, reroutes only their
+nets, fills again, and hands the result to the flow's final report and GDS.
+The database before the ECO is kept as ``6_final_pre_eco.odb``.
 
 Project checks
 --------------

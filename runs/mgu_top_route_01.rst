@@ -72,6 +72,20 @@ skips hold repair and the global-route repair:
    u_list_dist/_8631_/ENA (ICGx1_ASAP7_75t_L) 1666.9 1992.8 -326.0 (VIOLATED)
    u_result/_6187_/ENA (ICGx1_ASAP7_75t_L) 1759.1 2051.9 -292.8 (VIOLATED)
 
+The builder's own summary shows how deep both trees are on a strip of
+1,617 um with its root at the middle of the south edge:
+
+.. code-block:: text
+
+   [INFO CTS-0098] Clock net "clk_core"         Sinks 406   Leaf buffers 102  Average sink wire length 645.38 um  Path depth 11 - 11
+   [INFO CTS-0098] Clock net "clk_core_regs"    Sinks 6207  Leaf buffers 510  Average sink wire length 895.26 um  Path depth 20 - 21
+
+A register tree 20 levels deep accounts for most of the 1,357 ps, so the
+tree needs a trunk of the project's own along the spine (placed buffers,
+taps beside each slice, the builder run below the taps only), as the
+specification's clocking plan describes, as well as the slices kept off the
+builder's macro tree.
+
 The fix is to keep the slices off the builder's macro tree (as the slice
 keeps its SRAMs off it) and hang their clock pins on the tree at the point
 that is their insertion delay ahead of the registers.
