@@ -113,4 +113,17 @@ then passed, and global routing began:
 
 ``scan_en`` is held by case analysis in the functional constraints, so no
 repair buffered it; it needs a buffer tree of its own. The extra iterations
-took about two and a half minutes each at one thread.
+ran at one thread, at first about two and a half minutes each; the 21st of
+30 had not ended after 36 minutes, and the run was stopped at 10:36, about
+75 minutes into global routing, so no global-routing database and no
+overflow figure exist. The router printed no overflow count per extra
+iteration at this verbosity.
+
+Next
+----
+
+* A clock trunk of the project's own along the spine, with the slice pins
+  hung at their insertion delay ahead of the registers.
+* A buffer tree for ``scan_en``.
+* Global routing judged from ``make top-congestion`` on the placed database
+  before the next attempt, since the overflow's place is not known.

@@ -17,3 +17,4 @@ mgu_slice_route_03,mgu_slice,detailed routing (second iteration; session ended),
 mgu_top_place_05,mgu_top,global placement and buffering,-458.0,-123693.2,2.4,,,,132378,74a2528
 mgu_top_place_06,mgu_top,global placement and buffering,-44.4,-265.2,1.2,,,,126039,c6fd118 (region pattern of the next commit)
 mgu_slice_route_04,mgu_slice,GDS (routed; 0 DRC violations in detailed routing),9.1,0.0,0.4,0,0,4635,20598,4efcb8c
+mgu_top_route_01,mgu_top,global routing (stopped while removing overflow),-326.0,-29829.7,-334.7,not known,,,,c6fd118 RTL; flow of 5487a32

@@ -65,10 +65,11 @@ derate, as `signoff` notes.
   enables and hold from the slices to the top fail by about 330 ps (run
   `mgu_top_route_01`). The tree needs the slices' pins hung on it by hand,
   as the slice does for its SRAMs.
-- **Top routing and sign-off.** The top's first pass did not reach a routed
-  database in this session; there is no top GDS, hand-off view of the top,
-  whole sign-off run of the top, flat timing or top scan test on a final
-  netlist. `scan_en` reaches 29,014 scan-flop pins unbuffered, since the
+- **Top routing and sign-off.** The top's first pass reached global
+  routing, which was still removing overflow after 75 minutes and was
+  stopped (run `mgu_top_route_01`); there is no routed top, top GDS,
+  hand-off view of the top, whole sign-off run of the top, flat timing or
+  top scan test on a final netlist. `scan_en` reaches 29,014 scan-flop pins unbuffered, since the
   functional constraints hold it by case analysis.
 - **Slice IR drop** (1.70% against 1%) needs more M5 and M6 straps over the
   list buffers' SRAM row, and a new route.
