@@ -205,7 +205,10 @@ slice-eco``, ``flow/scripts/eco_slice.tcl``): it sizes up the drivers of
 clock nets whose slowest sink is over 55 ps at SS, repairs data slew with a
 10% margin, legalizes only the new and resized cells, reroutes only their
 nets, fills again, and hands the result to the flow's final report and GDS.
-The database before the ECO is kept as ``6_final_pre_eco.odb``.
+The database before the ECO is kept as ``6_final_pre_eco.odb``. Its first
+run (``mgu_slice_eco_01``) did not converge in the time it had, so the
+stage is not yet part of ``make slice-late`` or ``make signoff``, and the
+slice's figures come from the database before it.
 
 Project checks
 --------------

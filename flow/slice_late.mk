@@ -37,7 +37,8 @@ slice-final:
 slice-gds:
 	$(SLICE_ORFS) do-gds
 
-# ECO on the routed database (flow/scripts/eco_slice.tcl): the final
+# ECO on the routed database (flow/scripts/eco_slice.tcl), run on its own
+# until one run of it has converged (run mgu_slice_eco_01 did not): the final
 # database and its parasitics become the ECO's input, the ECO writes
 # 6_1_fill.odb, and the final report (do-6_report, not do-finish, which
 # would fill the routed database again) and the GDS follow from it. The database
@@ -54,7 +55,7 @@ slice-eco:
 # every stage from the placed database
 slice-late:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) slice-dp slice-cts slice-grt \
-	  slice-route slice-final slice-gds slice-eco
+	  slice-route slice-final slice-gds
 
 # picture of a later stage, for example SLICE_STAGE=4_cts
 SLICE_STAGE ?= 4_cts

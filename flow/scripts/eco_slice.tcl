@@ -27,6 +27,18 @@ foreach inst [$block getInsts] {
 set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 
+# The global router starts its incremental mode before the edits, so that
+# it gives guides to the nets whose wires are removed below. The first ECO
+# run (mgu_slice_eco_01) started it after the edits instead, and detailed
+# routing then found 1,046 violations in its first iteration; that order is
+# the first suspect, not a proven cause.
+if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+  source $::env(FASTROUTE_TCL)
+} else {
+  source $::env(PLATFORM_DIR)/fastroute.tcl
+}
+global_route -start_incremental
+
 # Clock nets whose slowest sink is over the limit at SS get the next larger
 # buffer. SS slews lie above TT's, so the limit here is the sign-off limit at
 # TT less a margin.
@@ -105,12 +117,6 @@ if {$rerouted == 0 && [llength $changed] == 0} {
   puts "eco_slice: nothing to change"
 }
 
-if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
-  source $::env(FASTROUTE_TCL)
-} else {
-  source $::env(PLATFORM_DIR)/fastroute.tcl
-}
-global_route -start_incremental
 global_route -end_incremental
 detailed_route -droute_end_iter 20 -verbose 1 -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt
 set violations [detailed_route_num_drvs]

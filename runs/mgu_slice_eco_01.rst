@@ -1,0 +1,42 @@
+Slice ECO on the routed database, first tries
+=============================================
+
+Both tries ran ``make slice-eco`` (``flow/scripts/eco_slice.tcl``) on the
+routed slice of run ``mgu_slice_route_04``, to clear the slew misses that
+its sign-off run left open (11 to 23 data pins up to 341 ps against 320 ps,
+19 clock pins up to 75.8 ps against 60 ps at TT, all in the page bank).
+
+The edits, the same in both tries:
+
+.. code-block:: text
+
+   eco_slice: clock net clknet_leaf_59_clk_core_regs at 82.8 ps, clkbuf_leaf_59_clk_core_regs BUFx12_ASAP7_75t_L -> BUFx12f_ASAP7_75t_L
+   ... five more register-tree leaves at 81.5 to 279.5 ps, and one u_bank gated leaf at 80.7 ps
+   eco_slice: 7 clock drivers sized up
+   [INFO RSZ-0034] Found 5 slew violations.
+   [INFO RSZ-0039] Resized 2 instances.
+   [INFO RSZ-0038] Inserted 3 buffers in 3 nets.
+   eco_slice: 12 cells new or resized
+   eco_slice: 20 nets unrouted for rerouting
+
+The slews above are SS values read with the flow's own SPEF; the sign-off
+limit of 60 ps is judged at TT, so the script takes 55 ps at SS as its bar.
+``repair_design`` found only 5 data nets over the limit less its 10% margin
+with these parasitics, against the 11 that sign-off found at SS with its own
+extraction.
+
+First try, at five threads
+--------------------------
+
+The script started the global router's incremental mode after the edits
+rather than before them. Detailed routing then reported:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 1046.      (first iteration, 45 minutes)
+       Completing 40% with 994 violations.           (second iteration, after 10 more minutes)
+
+It was stopped, and no database was written; the routed slice of run
+``mgu_slice_route_04`` stays the slice's result. The order of the
+incremental calls is the first suspect and was changed for the second try;
+it is not a proven cause.
