@@ -26,9 +26,10 @@ registers, so it misses setup and hold by about 330 ps; it has not been
 routed, and no whole sign-off run of the top exists. The RTL is frozen at
 commit 2912959, with coverage of 99.8% of lines and 99.5% of branches in CI;
 the later RTL changes, each with its report, are listed in the
-specification's RTL freeze section. The figures below come from the runs and
-commits named in the last column; the README's figures were taken at commit
-0596354 and after.
+specification's RTL freeze section. Each figure below comes from the run
+and commit named in its last column; the newest are the slice's sign-off run
+on the files of commit acd188e and the bench, mutant and early runs in a
+clean clone of commit 0596354.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -74,8 +75,10 @@ derate, as `signoff` notes.
 - **Slice IR drop** (1.70% against 1%) needs more M5 and M6 straps over the
   list buffers' SRAM row, and a new route.
 - **Slice slew**: 19 clock pins at 75.8 ps against 60 ps (TT) and 11 to 23
-  data pins up to 341 ps against 320 ps, all in the page bank; an ECO on the
-  routed database is the planned fix.
+  data pins up to 341 ps against 320 ps, all in the page bank. The ECO stage
+  written for them (`make slice-eco`) did not converge in its first tries:
+  its detailed routing found about 1,000 violations after its first
+  iteration (run `mgu_slice_eco_01`).
 - **Slice port-register clock skew** (own check): 85.7 ps against 30 ps.
 - The SRAMs stand unrotated (R0 and MY), not turned R90 and R270 as the
   architecture plan places them, because turned they leave read-data bit 0
@@ -101,8 +104,10 @@ with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator and Python 3.
 | `make model` | Runs the Murphi protocol models (outside CI, about 8 minutes) |
 | `make slice-place` | Slice flow through global placement |
 | `make slice-late` | Slice stages from the placed database to GDS |
+| `make slice-eco` | ECO on the routed slice: slow clock leaves sized up, slew repaired, changed nets rerouted, final report and GDS again (not yet converged) |
 | `make top-early` | Top synthesis and early sign-off on its netlist |
-| `make top-place`, `make top-late` | Top flow through placement, then to GDS |
+| `make top-place`, `make top-late` | Top flow through placement, then to GDS (`TOP_FIRST_PASS=1` bounds repair for a first pass) |
+| `make top-timing`, `make top-paths` | Placed top's timing at SS, and its failing endpoints grouped by start and end register |
 | `make signoff` | Both levels from a clean checkout to GDS, whole sign-off runs with `--record`, the project's checks, the scan shift test and flat timing (not yet run through) |
 | `make views` | The slice's hand-off views (GDS, LEF, Liberty by corner, netlist, SPEF, SDC) |
 
