@@ -40,3 +40,20 @@ It was stopped, and no database was written; the routed slice of run
 ``mgu_slice_route_04`` stays the slice's result. The order of the
 incremental calls is the first suspect and was changed for the second try;
 it is not a proven cause.
+
+Second try, at fourteen threads
+-------------------------------
+
+With the incremental mode started before the edits (commit f4600b6), the
+same edits gave:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 1164.      (first iteration, 17 minutes)
+       Completing 20% with 955 violations.           (second iteration)
+
+So the order was not the cause. The try was stopped at 11:37 to land, and
+no database was written. The next step is to read the router's violation
+report of a short run (``-droute_end_iter 0``) to find which layers and
+nets the violations lie on before the ECO is run again; keeping the filler
+cells that do not overlap a new or resized cell is the next suspect.
