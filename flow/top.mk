@@ -2,7 +2,9 @@
 
 TOP_CONFIG := $(CURDIR)/flow/mgu_top/config.mk
 TOP_BUILD := $(CURDIR)/build/mgu_top
-TOP_RESULTS := $(TOP_BUILD)/results/asap7/mgu_top/base
+# TOP_VARIANT names a trial's own results folder (ORFS FLOW_VARIANT).
+TOP_VARIANT ?= base
+TOP_RESULTS := $(TOP_BUILD)/results/asap7/mgu_top/$(TOP_VARIANT)
 TOP_CPUS ?= 0-3
 TOP_PIN := taskset -c $(TOP_CPUS)
 TOP_THREADS ?= 4
@@ -16,8 +18,10 @@ TOP_FIRST_PASS ?= 0
 export TOP_FIRST_PASS
 TOP_FIRST_PASS_ARGS = $(if $(filter 1,$(TOP_FIRST_PASS)),SKIP_INCREMENTAL_REPAIR=1)
 
-TOP_ORFS = $(TOP_PIN) $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) $(TOP_FIRST_PASS_ARGS) \
-  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) FLOW_VARIANT=base \
+# The test inputs stay free in the flow, so that the shift paths get hold
+# repair (see mgu_top_func.sdc).
+TOP_ORFS = MGU_SCAN_FREE=1 $(TOP_PIN) $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) $(TOP_FIRST_PASS_ARGS) \
+  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) FLOW_VARIANT=$(TOP_VARIANT) \
   NUM_CORES=$(TOP_THREADS) SLICE_VIEWS=$(TOP_BUILD)/slice_views "DONT_USE_CELLS=$(TOP_DONT_USE)"
 
 # The slice's views come from its routed database and parasitics.
@@ -73,7 +77,7 @@ top-place: top-floorplan
 # global routing of the placed top, to find where the overflow lies
 top-congestion:
 	@echo "top: congestion from global routing"
-	$(TOP_ORFS) PLACED_DB=3_4_place_resized.odb \
+	$(TOP_ORFS) PLACED_DB=$(or $(TOP_CONGESTION_DB),3_4_place_resized.odb) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/congestion_top.tcl RUN_LOG_NAME_STEM=3_8_congestion_top run
 
 # setup and hold at SS on placement parasitics
@@ -89,7 +93,12 @@ top-image:
 	  $(TOP_RESULTS)/3_4_place_resized.odb.def $(TOP_VIEWS)/mgu_slice.lef $(TOP_BUILD)/mgu_top_placed.png
 
 # Stages after global placement, each from the database of the one before
-.PHONY: top-dp top-cts top-grt top-route top-final top-gds top-late
+.PHONY: top-resize top-dp top-cts top-grt top-route top-final top-gds top-late
+
+# buffering of long wires and of the test inputs' trees (part of top-place;
+# this target redoes it alone)
+top-resize:
+	$(TOP_ORFS) do-3_4_place_resized
 
 top-dp:
 	$(TOP_ORFS) do-3_5_place_dp do-3_place do-3_place.sdc

@@ -131,5 +131,19 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 
 # global routing
+# The congestion check on the placed strip (make top-congestion, run
+# mgu_top_route_02) left 1,470 overflow, all on nine two-pin nets from the
+# spine to the north channel that the router took straight over a slice
+# (one gcell of overflow in each of the 151 rows of the slice), with no
+# other overflow on the strip. The router then spent its extra iterations
+# on them (run mgu_top_route_01), so global routing keeps that overflow,
+# after ten iterations, for the detailed router: the slice's abstract has no
+# M7 obstruction (read from the database), so M7 over the slices is open to
+# it.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Antenna repair after global routing left the router with no routes for
+# the parasitics that follow (EST-0005, run mgu_top_route_04), so antennas
+# are repaired after detailed routing only.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # Hold repair at this stage gets the HB delay cells as well.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/pre_grt_top.tcl

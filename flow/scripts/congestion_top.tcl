@@ -4,6 +4,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(PLACED_DB) 2_floorplan.sdc
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
+# The slices must sit on the top's M5 tracks for pin access (see
+# slice_grid_top.tcl); a database placed before that rule gets them moved.
+source [file join [file dirname [info script]] slice_grid_top.tcl]
 
 # Route and keep the overflow. The repair passes stop after ten to keep the
 # run short, so the overflow left is an upper bound.

@@ -6,12 +6,30 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+# the built tree, kept so that the steps below can be tried again on it
+write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+source [file join [file dirname [info script]] slice_clock_hang_top.tcl]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_clock_skew -setup
 report_clock_skew -hold
 
 source [file join [file dirname [info script]] hold_cells.tcl]
+
+# Keep repair off the tree
+# Repair swapped 26 buffers of the clock gates' tree to SLVT (run
+# mgu_top_route_04: none in the built tree, 26 after repair), which clocked
+# the gates about 120 ps earlier still and cost their enables as much. The
+# tree's buffers are left alone.
+set tree_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[string match clkbuf* $name] || [string match delaybuf* $name] || [string match *_clock_driver $name]} {
+    $inst setDoNotTouch 1
+    incr tree_cells
+  }
+}
+puts "cts_top: $tree_cells clock tree cells kept from repair"
 
 # Repair timing and legalize
 # TOP_FIRST_PASS = 1 caps setup repair at 150 moves and leaves hold repair

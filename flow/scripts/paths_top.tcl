@@ -11,12 +11,21 @@ source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set db_path $::env(RESULTS_DIR)/$::env(PLACED_DB)
 read_db $db_path
+# A database after the tree times with the built tree's clocks, and its port
+# budgets count from the tree's mean arrival.
+set built [expr {![string match 3_* $::env(PLACED_DB)]}]
+if {$built} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
 if {[info exists ::env(PATHS_SPEF)] && $::env(PATHS_SPEF) ne ""} {
   read_spef $::env(PATHS_SPEF)
   set_propagated_clock [all_clocks]
 } else {
+  if {$built} {
+    set_propagated_clock [all_clocks]
+  }
   estimate_parasitics -placement
 }
 set limit [expr {[info exists ::env(PATHS_SLACK_PS)] ? $::env(PATHS_SLACK_PS) : -44.0}]

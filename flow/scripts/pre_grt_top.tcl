@@ -3,3 +3,33 @@
 source [file join [file dirname [info script]] hold_cells.tcl]
 source [file join [file dirname [info script]] dpl_reach_top.tcl]
 source [file join [file dirname [info script]] slice_grid_top.tcl]
+
+# Keep the global router's overflow in every call
+# The flow's first global_route takes GLOBAL_ROUTE_ARGS, but its incremental
+# calls after repair and power recovery take no -allow_congestion, and the
+# router stops on the nine nets over the slices (GRT-0116, run
+# mgu_top_route_04). Every call of this session keeps the overflow for the
+# detailed router, and an incremental call gets two extra iterations, not
+# the router's default of fifty.
+if {[info commands ::global_route_stock] eq ""} {
+  rename ::global_route ::global_route_stock
+  proc ::global_route {args} {
+    # With no repair and no power recovery between them, the flow's
+    # incremental pair changes nothing, and after it the router held no
+    # routes for the parasitics (EST-0005, run mgu_top_route_04), so it is
+    # left out then.
+    set incremental [expr {"-start_incremental" in $args || "-end_incremental" in $args}]
+    set recover [expr {[info exists ::env(RECOVER_POWER)] ? $::env(RECOVER_POWER) : 0}]
+    if {$incremental && $::env(SKIP_INCREMENTAL_REPAIR) && $recover == 0} {
+      puts "pre_grt_top: global_route $args left out, nothing changed since the last route"
+      return
+    }
+    if {"-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    if {"-end_incremental" in $args && "-congestion_iterations" ni $args} {
+      lappend args -congestion_iterations 2
+    }
+    uplevel 1 [list ::global_route_stock {*}$args]
+  }
+}

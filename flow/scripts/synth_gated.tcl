@@ -32,8 +32,15 @@ opt -purge
 # Each group of flops that shares a clock and an enable gets one ICG ahead of
 # flop mapping. The test enable is tied low here and moved to scan_en by the
 # scan swap after floorplan, because the kept modules have no scan_en port.
+# CLOCK_GATE_EXCLUDE names module patterns whose registers keep their
+# enables as multiplexers, a trial for enables too late for a gate that the
+# tree clocks early (run mgu_top_route_04); it is empty by default.
+set gated {*}
+foreach pattern [env_var_or_empty CLOCK_GATE_EXCLUDE] {
+  lappend gated $pattern %d
+}
 clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE \
-  -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+  -min_net_size $::env(CLOCK_GATE_MIN_FLOPS) {*}$gated
 tee -o $::env(REPORTS_DIR)/synth_clock_gates.txt select -count t:$::env(CLOCK_GATE_CELL)
 
 # Map latches and flops

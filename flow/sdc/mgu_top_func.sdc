@@ -14,10 +14,18 @@ set_clock_uncertainty -hold 8.0 [get_clocks clk_fabric]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 
-# Hold scan off, because this mode times only the functional paths.
-set_case_analysis 0 [get_ports scan_en]
-# Hold the reset and clock-gate test bypasses off for the same reason.
-set_case_analysis 0 [get_ports test_mode]
+# test inputs
+# In sign-off, scan is held off, because this mode times only the functional
+# paths, and the reset and clock-gate test bypasses are held off for the
+# same reason. In the flow from the placement on (MGU_SCAN_FREE = 1), both
+# stay free, so that the shift paths get hold repair and scan_en gets a
+# buffer tree; their budgets follow below.
+set test_inputs [get_ports {scan_en test_mode}]
+set scan_free [expr {[info exists ::env(MGU_SCAN_FREE)] && $::env(MGU_SCAN_FREE)}]
+if {!$scan_free} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -57,6 +65,24 @@ set_input_delay {*}$fabric_outside -max 1250.0 $ahb_inputs
 set_input_delay {*}$fabric_outside -min 0.0 $ahb_inputs
 set_output_delay {*}$fabric_outside -max 1250.0 $ahb_outputs
 set_output_delay {*}$fabric_outside -min 0.0 $ahb_outputs
+
+# The test inputs change only at the shift rate, so in the flow they are
+# timed for hold alone, against both clocks.
+if {$scan_free} {
+  set_false_path -setup -from $test_inputs
+  # With scan_en free, the chains' shift paths show up at the core clock,
+  # and a chain link that crosses the strip (the slices' scan_out to the
+  # west end, up to 1,490 ps over after the tree of run mgu_top_route_04)
+  # took repair's effort. Shift runs at the 10 ns clock of the shift mode,
+  # whose sign-off times these paths in full; here they keep hold repair.
+  set_false_path -setup -to [get_ports scan_out*]
+  set_false_path -setup -to [get_pins -hierarchical */SI]
+  set_false_path -setup -to [get_pins u_slice_*/scan_in*]
+  set_input_delay {*}$outside -min 0.0 $test_inputs
+  set_input_delay {*}$outside -max 0.0 $test_inputs
+  set_input_delay {*}$fabric_outside -min 0.0 -add_delay $test_inputs
+  set_input_delay {*}$fabric_outside -max 0.0 -add_delay $test_inputs
+}
 
 # scan chains, idle in this mode
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]

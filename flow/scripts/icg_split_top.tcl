@@ -1,0 +1,99 @@
+# Split the top's clock gates by place
+#
+# Synthesis gives each enable one clock gate, however many registers it
+# gates and however far apart they lie. The tree builder clocks a gate early
+# by the latency of the tree below it, so a gate over registers spread along
+# the strip is clocked hundreds of picoseconds early, and its enable misses
+# setup by as much: after the tree of run mgu_top_route_02, the result
+# assembly's gates' enables missed by up to 500 ps, and repair stopped at
+# -281.6 ps. Each gate whose registers number more than the limit is cloned
+# here, before the tree: its registers are split by place, in halves along
+# the longer side, into groups of at most the limit, and each group gets a
+# copy of the gate (same clock, enable and test enable) at its centre. The
+# gates' logic is unchanged, and the legalizer after the tree places the
+# copies.
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set limit [expr {[info exists ::env(TOP_ICG_SPLIT)] ? $::env(TOP_ICG_SPLIT) : 32}]
+
+proc ::icg_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc ::icg_split {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [::icg_split [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [::icg_split [lrange $sorted $half end] $limit]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set split 0
+set copies 0
+set largest 0
+foreach gate $gates {
+  set master [$gate getMaster]
+  set out [$gate findITerm GCLK]
+  set net [$out getNet]
+  if {$net eq "NULL"} continue
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [::icg_center $iterm] x y
+    lappend items [list $iterm $x $y]
+  }
+  set largest [expr {max($largest, [llength $items])}]
+  if {[llength $items] <= $limit} continue
+  set groups [::icg_split $items $limit]
+  set index 0
+  foreach group $groups {
+    set sum_x [::tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]]
+    set sum_y [::tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]]
+    set cx [expr {int($sum_x / [llength $group])}]
+    set cy [expr {int($sum_y / [llength $group])}]
+    if {$index == 0} {
+      # the gate itself keeps the first group and moves to its centre
+      set target $gate
+    } else {
+      set name "[$gate getName]_split$index"
+      set target [odb::dbInst_create $block $master $name]
+      if {$target eq "NULL"} {
+        error "icg_split_top: could not create $name"
+      }
+      foreach pin {CLK ENA SE} {
+        set from [[$gate findITerm $pin] getNet]
+        if {$from ne "NULL"} {
+          [$target findITerm $pin] connect $from
+        }
+      }
+      set gclk [odb::dbNet_create $block "[$net getName]_split$index"]
+      $gclk setSigType CLOCK
+      [$target findITerm GCLK] connect $gclk
+      foreach item $group {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $gclk
+      }
+      incr copies
+    }
+    $target setLocation $cx $cy
+    $target setPlacementStatus PLACED
+    incr index
+  }
+  incr split
+}
+puts "icg_split_top: [llength $gates] clock gates, the largest over $largest registers; $split split into groups of at most $limit, $copies copies added"
