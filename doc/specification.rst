@@ -481,6 +481,23 @@ separate macro tree, to avoid skew between a macro and the registers
 around it. Skew and insertion delay are measured by the project's own
 script.
 
+As built so far, the top's tree is the tree builder's, not a trunk of the
+project's own: the builder's tree over the strip is 26 buffers deep, and it
+clocks the top's registers at about 1,035 ps (median, SS, run
+``mgu_top_route_04``). Three steps of the flow shape it. Clock gates over
+more than 32 registers are cloned by place before the tree, one copy for
+each group of at most 32 (244 gates, 780 copies), so that no gate's own
+tree spans the strip. The slices' clock pins come off before the tree and
+are then driven, each by a buffer of its own beside the pin, from the tree
+net whose arrival is nearest the registers' median less the slice's
+insertion delay to its port registers (284.7 ps). The tree's cells are kept
+from timing repair. The builder still clocks each gate ahead of the
+registers that it gates, by 81 ps on average, and ahead of the registers
+that drive its enable by more, so the enables of the result assembly's and
+the list distributor's gates miss setup (see the records of runs
+``mgu_top_route_02`` and ``mgu_top_route_04``). A trunk of the project's
+own, as planned above, is open work.
+
 ``clk_fabric`` (2.5 ns, asynchronous to ``clk_core``) enters at the west
 end and clocks only the register file and the fabric ends of the
 handshakes. In mode ``shift`` both clock ports run scan shift at 100 MHz

@@ -57,3 +57,28 @@ no database was written. The next step is to read the router's violation
 report of a short run (``-droute_end_iter 0``) to find which layers and
 nets the violations lie on before the ECO is run again; keeping the filler
 cells that do not overlap a new or resized cell is the next suspect.
+
+Third try, at five threads
+--------------------------
+
+``ECO_SLEW_MARGIN=20 make slice-eco SLICE_CPUS=0-4 NUM_CORES=5`` on the
+same routed slice, with a wider slew margin so that more of the data nets
+that sign-off found are caught:
+
+.. code-block:: text
+
+   eco_slice: 7 clock drivers sized up
+   eco_slice: 18 cells new or resized
+   eco_slice: 29 nets unrouted for rerouting
+   [INFO DRT-0199]   Number of violations = 1304.      (first iteration, about 38 minutes)
+   [INFO DRT-0199]   Number of violations = 971.       (second iteration)
+   [ERROR DRT-1231] Pin u_request/queue_data\[0\]\[117\]$_DFFE_PP_/SI does not have access point
+
+The router stopped in its third iteration on a pin of a net that the ECO
+did not touch, and no database was written. This is the router's known
+stop on an ECO of a routed block: the way round is to destroy the wires of
+the nets so named as well and route again, or to destroy every wire and
+keep the guides, which for this slice is close to a full detailed route
+(1 h 53 min at 12 threads in run ``mgu_slice_route_04``). Neither was tried
+in this session; the routed slice of run ``mgu_slice_route_04`` stays the
+slice's result, and its slew misses stay open.
