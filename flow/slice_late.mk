@@ -63,3 +63,11 @@ slice-late-image:
 	$(SLICE_ORFS) $(SLICE_STAGE).odb.def
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/scripts/slice_image.py \
 	  $(SLICE_RESULTS)/$(SLICE_STAGE).odb.def $(SLICE_BUILD)/mgu_slice_$(SLICE_STAGE).png
+
+# static IR estimate of the placed slice (ir_estimate_slice.tcl); IR_PDN
+# rebuilds the grid from another script first
+IR_PDN ?=
+slice-ir-estimate:
+	IR_DB=$(SLICE_RESULTS)/$(SLICE_PLACED) IR_SDC=$(CURDIR)/flow/sdc/mgu_slice_func.sdc IR_PDN=$(IR_PDN) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 taskset -c $(SLICE_CPUS) \
+	  openroad -no_init -threads 2 -exit flow/scripts/ir_estimate_slice.tcl

@@ -89,6 +89,11 @@ export SCAN_CHAINS = 8
 export ENABLE_DPO = 0
 
 # timing repair
+# Slew: the first whole sign-off run of the routed slice (run
+# mgu_slice_route_04) found 11 to 23 data pins in the page bank at up to
+# 341 ps against the 320 ps limit, after repair to the limit itself on
+# estimated wires. Repair now keeps 20% below it.
+export SLEW_MARGIN = 20
 # A hold margin of 20 ps put a buffer on almost every scan link after the tree
 # (7,931 hold buffers, 4,913 of them on shift paths). 10 ps left 5,382 and
 # covers the 4 to 6 ps that hold loses in the top's flat timing.

@@ -93,6 +93,7 @@ estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
 
+source [file join [file dirname [info script]] clock_leaf_size.tcl]
 source [file join [file dirname [info script]] hold_cells.tcl]
 
 # Repair timing and legalize
