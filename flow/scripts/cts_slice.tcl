@@ -63,32 +63,187 @@ if {![dict size $leaves]} {
   error "cts_slice: no ungated buffered leaf in the register tree"
 }
 
-# Hang each SRAM clock pin on the nearest leaf
-foreach entry $::sram_clock_pins {
-  lassign $entry iterm root
-  set box [$iterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set best_distance 0
-  dict for {name location} $leaves {
-    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $name
-      set best_distance $distance
-    }
-  }
-  $iterm connect [$block findNet $best]
-  puts [format "cts_slice: %s/%s on %s, %.1f um away" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] $best [ord::dbu_to_microns $best_distance]]
-}
-
 # Read the constraints again on the built tree
 # Port budgets count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1
 source $::env(SLICE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+# Hang each SRAM on the tree by a driver of its own
+# Hung straight onto the nearest ungated leaf, the four page-bank SRAMs
+# shared one leaf whose wires reached 66 um, at 216 ps of slew at SS on
+# placement parasitics even with a BUFx24; hung by drivers from the net
+# that fed that leaf, that net reached 85.5 ps (first and second tries of
+# run mgu_slice_route_05). Each SRAM now gets a BUFx12f just outside its
+# pin edge, driving its clock pins alone, and the driver's input joins the
+# ungated tree net, among those with a sink within reach, whose arrival
+# there plus the driver and its stub comes nearest the registers' median
+# clock arrival. The reach widens only while nothing within it comes
+# within 15 ps.
+set driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+if {$driver_master eq "NULL"} {
+  error "cts_slice: no BUFx12f_ASAP7_75t_L"
+}
+set dbu [$block getDbUnitsPerMicron]
+proc ::slice_pin_arrival {iterm} {
+  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {![llength $pin]} {
+    return ""
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival > 1e6} {
+    return ""
+  }
+  return $arrival
+}
+# the registers' median clock arrival
+set arrivals {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set arrival [::slice_pin_arrival [$inst findITerm CLK]]
+  if {$arrival ne ""} {
+    lappend arrivals $arrival
+  }
+}
+set arrivals [lsort -real $arrivals]
+set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+puts [format "cts_slice: %d registers clocked from %.1f to %.1f ps, median %.1f ps" \
+  [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $median]
+# the ungated tree nets: from the clock port through buffers only
+set root [$block findNet clk_core]
+set candidates [list $root]
+set queue [list $root]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set out [$inst findITerm Y]
+    if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+      lappend candidates [$out getNet]
+      lappend queue [$out getNet]
+    }
+  }
+}
+set srams [dict create]
+foreach entry $::sram_clock_pins {
+  set iterm [lindex $entry 0]
+  dict lappend srams [[$iterm getInst] getName] $iterm
+}
+# pick the tree net for a driver at (dx, y) whose input adds delay ps
+proc ::slice_sram_pick {dx y delay median} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best ""
+  # Reach stops at 60 um: a second pass that reached 85.6 um for page
+  # SRAM 1 left its tree net at 74.0 ps of slew at SS (fourth try of run
+  # mgu_slice_route_05), and a slightly early or late SRAM clock costs less.
+  foreach limit {15.0 30.0 60.0} {
+    foreach net $::slice_candidates {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pbox [$iterm getBBox]
+        set distance [expr {(abs(([$pbox xMin] + [$pbox xMax]) / 2 - $dx) + abs(([$pbox yMin] + [$pbox yMax]) / 2 - $y)) / double($dbu)}]
+        if {$distance > $limit} continue
+        set arrival [::slice_pin_arrival $iterm]
+        if {$arrival eq ""} continue
+        # stub delay: about 0.45 ps a micron (the top's hang, fitted there)
+        set cost [expr {abs($arrival + 0.45 * $distance + $delay - $median)}]
+        if {$best eq "" || $cost < $best_cost} {
+          set best $net
+          set best_cost $cost
+          set best_arrival $arrival
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best ne "" && $best_cost < 15.0} break
+  }
+  if {$best eq ""} {
+    return ""
+  }
+  return [list $best $best_arrival $best_distance $best_cost]
+}
+set ::slice_candidates $candidates
+# The first pass assumes 22 ps for the driver; its SRAMs came out about
+# 35 ps after the registers' median (third try of run mgu_slice_route_05),
+# since the driver's load and the pin's own delay are more than that. So
+# each SRAM's clock arrival is measured after the first pass, and a second
+# pass picks again with the driver delay corrected by that SRAM's error.
+set driver_delay 22.0
+set index 0
+set drivers {}
+dict for {name iterms} $srams {
+  set inst [[lindex $iterms 0] getInst]
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {int(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2)}]
+  set y [expr {int(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2)}]
+  # the driver sits 2.5 um outside the SRAM's pin edge
+  set box [$inst getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  set offset [expr {int(2.5 * $dbu)}]
+  if {$x < $centre} {
+    set dx [expr {[$box xMin] - $offset - [$driver_master getWidth]}]
+  } else {
+    set dx [expr {[$box xMax] + $offset}]
+  }
+  set pick [::slice_sram_pick $dx $y $driver_delay $median]
+  if {$pick eq ""} {
+    error "cts_slice: no ungated tree net within 60 um of $name"
+  }
+  lassign $pick best best_arrival best_distance best_cost
+  set driver [odb::dbInst_create $block $driver_master sram_clock_driver_$index]
+  set driven [odb::dbNet_create $block sram_clock_$index]
+  $driven setSigType CLOCK
+  [$driver findITerm A] connect $best
+  [$driver findITerm Y] connect $driven
+  foreach iterm $iterms {
+    $iterm connect $driven
+  }
+  $driver setLocation $dx $y
+  $driver setPlacementStatus PLACED
+  lappend drivers $driver $name [expr {$best_arrival + 0.45 * $best_distance + $driver_delay}] $dx $y
+  puts [format "cts_slice: %s (%d clock pins) driven by sram_clock_driver_%d from %s, arrival there %.1f ps, %.1f um away" \
+    $name [llength $iterms] $index [$best getName] $best_arrival $best_distance]
+  incr index
+}
+estimate_parasitics -placement
+set second {}
+foreach {driver name predicted dx y} $drivers {
+  set arrival [::slice_pin_arrival [lindex [dict get $srams $name] 0]]
+  if {$arrival eq ""} {
+    error "cts_slice: $name has no clock arrival after the first pass"
+  }
+  set delay [expr {$driver_delay + $arrival - $predicted}]
+  puts [format "cts_slice: first pass %s clocked at %.1f ps (predicted %.1f, registers' median %.1f), driver delay taken as %.1f ps" \
+    $name $arrival $predicted $median $delay]
+  lappend second $driver $name $delay $dx $y
+}
+foreach {driver name delay dx y} $second {
+  set input [$driver findITerm A]
+  $input disconnect
+  set pick [::slice_sram_pick $dx $y $delay $median]
+  if {$pick eq ""} {
+    error "cts_slice: no ungated tree net within 60 um of $name"
+  }
+  lassign $pick best best_arrival best_distance best_cost
+  $input connect $best
+  puts [format "cts_slice: second pass %s from %s, arrival there %.1f ps, %.1f um away, expected %.1f ps" \
+    $name [$best getName] $best_arrival $best_distance [expr {$best_arrival + 0.45 * $best_distance + $delay}]]
+}
+estimate_parasitics -placement
+foreach {driver name delay dx y} $second {
+  set arrival [::slice_pin_arrival [lindex [dict get $srams $name] 0]]
+  puts [format "cts_slice: %s clocked at %s ps (registers' median %.1f)" $name $arrival $median]
+}
+
 ::slice_report "before repair"
 report_clock_skew -setup
 report_clock_skew -hold
