@@ -24,7 +24,7 @@ source [file join [file dirname [info script]] hold_cells.tcl]
 set tree_cells 0
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
-  if {[string match clkbuf* $name] || [string match delaybuf* $name] || [string match *_clock_driver $name]} {
+  if {[string match clkbuf* $name] || [string match delaybuf* $name] || [string match *_clock_driver $name] || [string match clk_trunk_* $name]} {
     $inst setDoNotTouch 1
     incr tree_cells
   }

@@ -89,12 +89,8 @@ set driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 if {$driver_master eq "NULL"} {
   error "slice_clock_hang_top: no BUFx12f_ASAP7_75t_L"
 }
-foreach entry $::slice_clock_pins {
-  lassign $entry pin old_net
-  lassign [::hang_center $pin] px py
-  # the driver sits 3 um south of the pin, in the spine's top rows
-  set bx $px
-  set by [expr {int($py - 3.0 * $dbu)}]
+proc ::hang_pick {bx by delay target reach candidates} {
+  set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
   set best ""
   set best_cost 0
   # The reach widens only while nothing within it comes within 30 ps of
@@ -111,20 +107,36 @@ foreach entry $::slice_clock_pins {
         # stub delay: about 0.45 ps a micron plus 0.0025 ps a square
         # micron, fitted to the first hangs
         set stub [expr {0.45 * $distance + 0.0025 * $distance * $distance}]
-        set cost [expr {abs($arrival + $stub + $driver_delay - $target)}]
+        set cost [expr {abs($arrival + $stub + $delay - $target)}]
         if {$best eq "" || $cost < $best_cost} {
           set best $net
           set best_cost $cost
           set best_arrival $arrival
           set best_distance $distance
+          set best_stub $stub
         }
       }
     }
     if {$best ne "" && $best_cost < 30.0} break
   }
   if {$best eq ""} {
+    return ""
+  }
+  return [list $best $best_arrival $best_distance [expr {$best_arrival + $best_stub + $delay}]]
+}
+
+set hung {}
+foreach entry $::slice_clock_pins {
+  lassign $entry pin old_net
+  lassign [::hang_center $pin] px py
+  # the driver sits 3 um south of the pin, in the spine's top rows
+  set bx $px
+  set by [expr {int($py - 3.0 * $dbu)}]
+  set pick [::hang_pick $bx $by $driver_delay $target $reach $candidates]
+  if {$pick eq ""} {
     error "slice_clock_hang_top: no tree net within [expr {4 * $reach}] um of [::hang_pin_name $pin]"
   }
+  lassign $pick best best_arrival best_distance predicted
   set slice [[$pin getInst] getName]
   set driver [odb::dbInst_create $block $driver_master ${slice}_clock_driver]
   set driven [odb::dbNet_create $block ${slice}_clock]
@@ -134,8 +146,37 @@ foreach entry $::slice_clock_pins {
   $pin connect $driven
   $driver setLocation [expr {$bx - [$driver_master getWidth] / 2}] $by
   $driver setPlacementStatus PLACED
+  lappend hung $pin $driver $predicted $bx $by
   puts [format "slice_clock_hang_top: %s driven from %s, sink arrival there %.1f ps, %.1f um away" \
     [::hang_pin_name $pin] [$best getName] $best_arrival $best_distance]
+}
+
+# Second pass
+# With the trunk (clock_trunk_top.tcl), the stub fit put five of the eight
+# pins 92 to 142 ps ahead of the aim (run mgu_top_route_05): a trunk net
+# is driven harder than the tree's leaves it was fitted to. Each pin's
+# arrival is measured, and its driver is fed again with the driver delay
+# corrected by that pin's error.
+estimate_parasitics -placement
+set second {}
+foreach {pin driver predicted bx by} $hung {
+  set arrival [get_property [get_pins [::hang_pin_name $pin]] arrival_max_rise]
+  set delay [expr {$driver_delay + $arrival - $predicted}]
+  puts [format "slice_clock_hang_top: first pass %s at %.1f ps (predicted %.1f, aim %.1f)" \
+    [::hang_pin_name $pin] $arrival $predicted $target]
+  lappend second $pin $driver $delay $bx $by
+}
+foreach {pin driver delay bx by} $second {
+  set input [$driver findITerm A]
+  $input disconnect
+  set pick [::hang_pick $bx $by $delay $target $reach $candidates]
+  if {$pick eq ""} {
+    error "slice_clock_hang_top: no tree net within [expr {4 * $reach}] um of [::hang_pin_name $pin]"
+  }
+  lassign $pick best best_arrival best_distance predicted
+  $input connect $best
+  puts [format "slice_clock_hang_top: second pass %s from %s, sink arrival there %.1f ps, %.1f um away, expected %.1f ps" \
+    [::hang_pin_name $pin] [$best getName] $best_arrival $best_distance $predicted]
 }
 
 # The pins' arrivals once connected

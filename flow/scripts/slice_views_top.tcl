@@ -51,7 +51,25 @@ if {[info exists ::env(SLICE_SPEF)] && $::env(SLICE_SPEF) ne ""} {
   set_propagated_clock [all_clocks]
   puts "slice_views: parasitics from $::env(SLICE_SPEF), propagated clock"
 } else {
+  # A database from the clock tree on has its tree, so its clock
+  # propagates, on placement parasitics: such views stand in for the routed
+  # ones while the slice routes, and clock about 40 ps later than those.
+  set tree 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkbuf* [$inst getName]]} {
+      set tree 1
+      break
+    }
+  }
   estimate_parasitics -placement
+  if {$tree} {
+    set ::clock_tree_built 1
+    read_sdc $view_sdc_path
+    set_propagated_clock [all_clocks]
+    puts "slice_views: placement parasitics, propagated clock"
+  } else {
+    puts "slice_views: placement parasitics, ideal clock"
+  }
 }
 
 # write the timing view
