@@ -94,18 +94,22 @@ export ENABLE_DPO = 0
 # 341 ps against the 320 ps limit, after repair to the limit itself on
 # estimated wires. Repair now keeps 20% below it.
 export SLEW_MARGIN = 20
+# Setup: the routed slice of run mgu_slice_route_05 lost 16 ps against its
+# global route (+0.2 ps after the global route's repair, -16.2 ps in
+# sign-off, on the reset input's fan-out), so repair before routing aims
+# 20 ps above met.
+export SETUP_SLACK_MARGIN = 20
 # A hold margin of 20 ps put a buffer on almost every scan link after the tree
 # (7,931 hold buffers, 4,913 of them on shift paths). 10 ps left 5,382 and
 # covers the 4 to 6 ps that hold loses in the top's flat timing.
-export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # clock tree
 # Port budgets follow the built tree, so the SDC is read again after the tree
 # and timing repair runs there instead of inside the tree step. The SRAM clock
-# pins come off the net before the tree and go on the nearest ungated leaf of
-# the register tree after it.
+# pins come off the net before the tree and go on drivers of their own, fed
+# from the register tree after it (cts_slice.tcl).
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MGU_SCRIPTS)/cts_slice.tcl
 export PRE_CTS_TCL = $(MGU_SCRIPTS)/macro_clock_detach.tcl

@@ -140,7 +140,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # after ten iterations, for the detailed router: the slice's abstract has no
 # M7 obstruction (read from the database), so M7 over the slices is open to
 # it.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# TOP_GRT_CUGR = 1 (a trial setting) routes with the CUGR router instead. It
+# takes a test net over a slice on M7 where the default router counts no M7
+# capacity, but on the whole placed top it left 46,137 nets with overflow
+# (total wire overflow 23,631) in 11 minutes (run mgu_top_route_05).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose $(if $(filter 1,$(TOP_GRT_CUGR)),-use_cugr)
 # Antenna repair after global routing left the router with no routes for
 # the parasitics that follow (EST-0005, run mgu_top_route_04), so antennas
 # are repaired after detailed routing only.

@@ -74,15 +74,21 @@ estimate_parasitics -placement
 # shared one leaf whose wires reached 66 um, at 216 ps of slew at SS on
 # placement parasitics even with a BUFx24; hung by drivers from the net
 # that fed that leaf, that net reached 85.5 ps (first and second tries of
-# run mgu_slice_route_05). Each SRAM now gets a BUFx12f just outside its
+# run mgu_slice_route_05). Each SRAM now gets a driver just outside its
 # pin edge, driving its clock pins alone, and the driver's input joins the
 # ungated tree net, among those with a sink within reach, whose arrival
 # there plus the driver and its stub comes nearest the registers' median
 # clock arrival. The reach widens only while nothing within it comes
 # within 15 ps.
-set driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+# The driver is a BUFx4: the first whole sign-off run with BUFx12f drivers
+# (run mgu_slice_route_05) found the slice's worst static drop, 1.08% on
+# VDD, at two of them, each at the end of a short row beside an SRAM, where
+# a clock-rate load on the thin rail lies a few microns from the nearest
+# strap. A BUFx4 draws about a third of that current and drives one SRAM's
+# clock pins over a stub of a few microns.
+set driver_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 if {$driver_master eq "NULL"} {
-  error "cts_slice: no BUFx12f_ASAP7_75t_L"
+  error "cts_slice: no BUFx4_ASAP7_75t_L"
 }
 set dbu [$block getDbUnitsPerMicron]
 proc ::slice_pin_arrival {iterm} {
@@ -171,6 +177,17 @@ set ::slice_candidates $candidates
 # since the driver's load and the pin's own delay are more than that. So
 # each SRAM's clock arrival is measured after the first pass, and a second
 # pass picks again with the driver delay corrected by that SRAM's error.
+# each vertical VDD strap on M5: its x and its span
+set ::slice_vdd_straps {}
+set ::slice_driver_spots {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach wire [$swire getWires] {
+    if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+    if {[$wire getDY] < [$wire getDX]} continue
+    lappend ::slice_vdd_straps [list [expr {([$wire xMin] + [$wire xMax]) / 2}] [$wire yMin] [$wire yMax]]
+  }
+}
+puts "cts_slice: [llength $::slice_vdd_straps] VDD straps on M5"
 set driver_delay 22.0
 set index 0
 set drivers {}
@@ -185,15 +202,54 @@ dict for {name iterms} $srams {
   }
   set x [expr {int(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2)}]
   set y [expr {int(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2)}]
-  # the driver sits 2.5 um outside the SRAM's pin edge
+  # The driver sits on the VDD strap nearest the SRAM's pin edge outside it
+  # (within 8 um; else 2.5 um outside the edge), a few rails away from any
+  # driver placed before it. Run mgu_slice_route_05 placed them 2.5 um out,
+  # and two of them in each 8 um channel between facing list buffers, where
+  # one VDD strap feeds the rails, drew the slice's worst static drop
+  # (1.08% on VDD, at the driver 3 um from that strap, on the rail that it
+  # shared with its neighbour).
   set box [$inst getBBox]
   set centre [expr {([$box xMin] + [$box xMax]) / 2}]
   set offset [expr {int(2.5 * $dbu)}]
+  set width [$driver_master getWidth]
   if {$x < $centre} {
-    set dx [expr {[$box xMin] - $offset - [$driver_master getWidth]}]
+    set dx [expr {[$box xMin] - $offset - $width}]
+    set edge [$box xMin]
+    set side -1
   } else {
     set dx [expr {[$box xMax] + $offset}]
+    set edge [$box xMax]
+    set side 1
   }
+  set strap ""
+  foreach entry $::slice_vdd_straps {
+    lassign $entry sx sy0 sy1
+    if {$y < $sy0 || $y > $sy1} continue
+    set gap [expr {($sx - $edge) * $side}]
+    if {$gap < int(1.0 * $dbu) + $width / 2 || $gap > int(8.0 * $dbu)} continue
+    if {$strap eq "" || $gap < $strap_gap} {
+      set strap $sx
+      set strap_gap $gap
+    }
+  }
+  if {$strap ne ""} {
+    set dx [expr {$strap - $width / 2}]
+  }
+  set rail [expr {int(1.08 * $dbu)}]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach {ox oy} $::slice_driver_spots {
+      if {abs($ox - $dx) < int(6.0 * $dbu) && abs($oy - $y) < $rail} {
+        set y [expr {$y + $rail}]
+        set moved 1
+      }
+    }
+  }
+  lappend ::slice_driver_spots $dx $y
+  puts [format "cts_slice: driver for %s at (%.2f, %.2f)%s" $name [expr {$dx / double($dbu)}] \
+    [expr {$y / double($dbu)}] [expr {$strap ne "" ? " on the VDD strap at x = [expr {$strap / double($dbu)}]" : ""}]]
   set pick [::slice_sram_pick $dx $y $driver_delay $median]
   if {$pick eq ""} {
     error "cts_slice: no ungated tree net within 60 um of $name"
