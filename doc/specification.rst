@@ -478,25 +478,39 @@ clock pin at the middle of its south edge. The top balances its port
 registers against the slice's insertion delay, taken from the slice's
 timing view. SRAM clock pins hang on the register tree rather than on a
 separate macro tree, to avoid skew between a macro and the registers
-around it. Skew and insertion delay are measured by the project's own
-script.
+around it. In the slice, each SRAM's clock pins get a buffer of their own
+on the VDD strap nearest the SRAM's pin edge, fed from the register tree's
+net whose arrival, with that buffer, comes nearest the registers' median
+(picked twice, the second time with the buffer's measured delay); the
+buffers of facing SRAMs stand on different rails. Skew and insertion delay
+are measured by the project's own script.
 
-As built so far, the top's tree is the tree builder's, not a trunk of the
-project's own: the builder's tree over the strip is 26 buffers deep, and it
-clocks the top's registers at about 1,035 ps (median, SS, run
-``mgu_top_route_04``). Three steps of the flow shape it. Clock gates over
-more than 32 registers are cloned by place before the tree, one copy for
-each group of at most 32 (244 gates, 780 copies), so that no gate's own
-tree spans the strip. The slices' clock pins come off before the tree and
-are then driven, each by a buffer of its own beside the pin, from the tree
-net whose arrival is nearest the registers' median less the slice's
-insertion delay to its port registers (284.7 ps). The tree's cells are kept
-from timing repair. The builder still clocks each gate ahead of the
-registers that it gates, by 81 ps on average, and ahead of the registers
-that drive its enable by more, so the enables of the result assembly's and
-the list distributor's gates miss setup (see the records of runs
-``mgu_top_route_02`` and ``mgu_top_route_04``). A trunk of the project's
-own, as planned above, is open work.
+As built (run ``mgu_top_route_05``), the top's tree is a trunk of the
+project's own with the tree builder's trees under its taps. A root buffer
+stands at the port and a riser takes the clock to the trunk's height; four
+levels of branches run along the strip, each branch of one length at its
+level (404, 202, 101 and 50.5 um) and repeated every 101 um at most, and
+end in sixteen taps at x = (2j + 1) W / 32, so every tap sees the same
+number of buffers and the same wire. The third level's buffers stand below
+the slices' centres. Each register and clock gate of the top joins the tap
+of its sixteenth of the strip, and the tree builder builds under each tap.
+Three further steps shape the tree. Clock gates over more than 32
+registers are cloned by place before the tree, one copy for each group of
+at most 32 (244 gates, 780 copies), so that no gate's own tree spans the
+strip. The slices' clock pins come off before the tree and are then
+driven, each by a buffer of its own beside the pin, from the tree net
+whose arrival is nearest the registers' median less the slice's insertion
+delay to its port registers (284.7 ps), picked twice: the second pick
+corrects the driver's delay by the first pick's measured error. The
+tree's cells are kept from timing repair.
+
+The strip's length sets most of the insertion delay: the trunk costs
+about 0.6 ps a micron on M5, and the top's registers are clocked at 866 ps
+(median, SS, placement parasitics), against 1,035 ps with the tree
+builder alone (run ``mgu_top_route_04``). The clock gates are clocked 80 to
+130 ps ahead of the registers that they gate, and the enables of the list
+distributor's gates, and the paths from the input ``res_tready`` to the
+result lanes, miss setup (see the record of run ``mgu_top_route_05``).
 
 ``clk_fabric`` (2.5 ns, asynchronous to ``clk_core``) enters at the west
 end and clocks only the register file and the fabric ends of the

@@ -134,7 +134,22 @@ counted as fully blocked. Removing the slice master's M6 power pins or the
 power grid's special wires did not give it back; allowing M8 gave back
 part of it. So the global router blocks M7 over the slices by a rule of
 its own, not from the abstract; which rule was not found (the router's
-source is not on this machine). This is not resolved: the nine nets keep their overflow (``-allow_congestion``) for the
+source is not on this machine).
+
+The other global router in OpenROAD (``global_route -use_cugr``), on the
+same test, took the net straight over the slice on M7 (its guide: M1 to
+M6 at each pin, M7 from y = 140.2 to 240.5 um). On the whole top (``make
+top-grt TOP_FIRST_PASS=1 TOP_GRT_CUGR=1``, trial 2's tree, 11 min 42 s,
+5.7 GB) it left far more overflow than the default router:
+
+.. code-block:: text
+
+   Stage 1: Pattern routing.              Nets with overflow: 62904.
+   Stage 2: Pattern routing with detours. Nets with overflow: 54888.
+   Stage 3: Maze routing on sparsified graph.   Nets with overflow: 46137.
+   Total wire overflow:   23631
+
+Where it finds that overflow was not read. This is not resolved: the nine nets keep their overflow (``-allow_congestion``) for the
 detailed router, which reads the abstract and may use M7.
 
 Global routing

@@ -27,3 +27,4 @@ mgu_slice_eco_03,mgu_slice,ECO detailed routing (stopped on DRT-1231),,,,,971 af
 mgu_slice_route_05,mgu_slice,GDS and whole sign-off (SIGNOFF FAIL: slack; ir open; clocks and electrical pass),-16.2,-439.7,1.9,0,0,4523,28511 after the tree's repair,57287f8 (flow of the slice) on the netlist of c45315b
 mgu_top_route_05_t1,mgu_top,clock tree (trial: own trunk; setup repair capped at 150 moves; no hold repair),-357.7,-40221.9,-247.0,,,,,77438c2 at an earlier state (root at the trunk's height; hang in one pass)
 mgu_top_route_05,mgu_top,global routing (overflow kept; no repair),-357.7,-23851.0,-247.0,1503,,,,77438c2
+mgu_slice_route_06,mgu_slice,GDS and whole sign-off (SIGNOFF PASS),37.1,0.0,3.6,0,0,4500,28425 (taps aside),dc779b6

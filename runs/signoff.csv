@@ -5,15 +5,15 @@ mgu_slice,bench_idle_latency_max_cycles,40
 mgu_slice,bench_input_positions_per_kcycle,8000
 mgu_slice,bench_random_banks_rows_per_kcycle,7753
 mgu_slice,bench_stalls_ready_rows_per_kcycle,8000
-mgu_slice,cell_area_um2,4523.4
+mgu_slice,cell_area_um2,4499.96
 mgu_slice,core_area_um2,15998.7
 mgu_slice,die_area_um2,16595.5
 mgu_slice,excepted_endpoints,0
 mgu_slice,exceptions,4
-mgu_slice,hold_slack_ns,0.001909
+mgu_slice,hold_slack_ns,0.003617
 mgu_slice,period_ns,0.8889
-mgu_slice,power_mw,65.149
-mgu_slice,setup_slack_ns,-0.016234
+mgu_slice,power_mw,65.1248
+mgu_slice,setup_slack_ns,0.037109
 mgu_slice,synth_cells,22027
 mgu_slice,timed_endpoints,27022
-mgu_slice,wire_length_um,202690
+mgu_slice,wire_length_um,202427

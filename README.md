@@ -8,35 +8,36 @@ two levels: the slice `mgu_slice` (nine SRAMs, placed eight times) and the top
 `mgu_top` (list distributor, request and response crossbars, page-fill
 distributor, result assembly and an AHB-Lite register file).
 
-![Routed slice](runs/mgu_slice_route_04.png)
+![Routed slice](runs/mgu_slice_route_06.png)
 
-The routed slice (run `mgu_slice_route_04`), drawn on M4 and M6: the page
+The routed slice (run `mgu_slice_route_06`), drawn on M4 and M6: the page
 bank's two facing pairs of SRAMs at the west end and the list and reorder
 buffers at the east end, all unrotated, with their pins towards channels of
 logic.
 
 ## Status
 
-The design is **not signed off**. The slice `mgu_slice` is routed to GDS
-with no routing violation, and its whole sign-off run ends **SIGNOFF OPEN**
-(24 checks pass; static IR drop, clock slew and signal slew are open). The
-top `mgu_top` is placed, has its clock tree and is globally routed (run
-`mgu_top_route_04`), with 1,502 overflow on nine nets that the router takes
-over a slice; its detailed routing was stopped in its first iteration, so there
-is no routed top, no top GDS and no whole sign-off run of the top. After its
-tree the top misses setup by 386.4 ps and hold by 223.0 ps with repair
-capped (278.6 ps setup with the flow's latest changes, trial t2 of that
-run), mostly at the enables of clock gates that the tree clocks early. The
-RTL is frozen at commit 2912959, with coverage of 99.8% of lines and 99.5%
-of branches in CI; the later RTL changes, each with its report, are listed
-in the specification's RTL freeze section. The top's netlist in these runs was
-synthesized from the RTL of commit c6fd118; the assertion-only changes of
-commit 1fcdfe2 give a netlist of 97 more cells (81,496) on synthesis today.
-Each figure below comes from the run and commit named in its last column;
-the newest are the top's runs `mgu_top_route_02` to `_04` on the flow of
-files committed in ef8e46d, the slice's sign-off run on the files of commit
-acd188e and the bench, mutant and early runs in a clean clone of commit
-0596354.
+The design is **not signed off**: the slice is, the top is not. The slice
+`mgu_slice` is routed to GDS with no routing violation, and its whole
+sign-off run ends **SIGNOFF PASS** (27 checks pass; run
+`mgu_slice_route_06`, flow of commit dc779b6, pending rows removed in the
+commit that follows it). Its hand-off views (GDS, LEF, Liberty by corner,
+netlist, SPEF, SDC) come from that routed database (`make views`). The top
+`mgu_top` is placed, has its clock tree (a trunk of the project's own) and
+is globally routed (run `mgu_top_route_05`, flow of commit 77438c2), with
+1,503 overflow on nets that the global router takes over a slice, where it
+counts no M7 capacity; detailed routing was not started, so there is no
+routed top, no top GDS and no whole sign-off run of the top. After its tree
+the top misses setup by 357.7 ps (TNS -23.9 ns) and hold by 247.0 ps with
+repair capped, worst from the input `res_tready` across the strip to the
+result lanes. The RTL is frozen at commit 2912959, with coverage of 99.8% of
+lines and 99.5% of branches in CI; the later RTL changes, each with its
+report, are listed in the specification's RTL freeze section. The top's
+netlist in run `mgu_top_route_05` was synthesized from the RTL of the clean
+clone of commit c45315b (81,496 cells). Each figure below comes from the
+run and commit named in its last column; the newest are the slice's runs
+`mgu_slice_route_05` and `_06` and the top's run `mgu_top_route_05`, and the
+bench, mutant and early runs in a clean clone of commit 0596354.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -46,20 +47,22 @@ acd188e and the bench, mutant and early runs in a clean clone of commit
 | Gather round trip, idle unit | at most 14 cycles | 13 in RTL simulation; 33 to 40 cycles from list beat to result beat | bench `test=latency`, clean clone of 0596354 |
 | Bench mutants (top, slice) | 26 of 30, 14 of 20 | both pass; survivors listed in `runs/bench_mutants_01.rst` | `make bench bench-slice` in a clean clone of 0596354 |
 | Line and branch coverage | at least 90% | 99.8% of lines, 99.5% of branches (top's benches, all RTL) | `signoff run --only coverage`, 2912959 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 pass; open ir, clocks, electrical | `signoff run signoff/mgu_slice.toml --record` on `mgu_slice_route_04`, acd188e |
-| Slice setup and hold slack, every mode and corner | at least 0 | +9.1 ps setup, +0.4 ps hold | same run, `runs/signoff.csv` |
-| Slice routing | no overflow, no DRC | 0 overflow, 0 detailed-routing violations; sign-off DRC passes on its windows | `mgu_slice_route_04`, 4efcb8c |
-| Slice static IR drop | at most 1% | 1.70% VDD, 1.35% VSS | same sign-off run |
-| Slice cells as placed | nearest 26,000 (sets `QUEUE_DEPTH`) | 20,598 placed at depth 4 (29,870 with repair, taps aside) | same sign-off run, `mgu_slice_route_04` |
-| Slice utilization | 52% | 54.3% (cells, taps and SRAMs) | `make check-slice-physical` on `mgu_slice_route_04` |
-| Port-register clock skew (own check) | at most 30 ps | slice 85.7 ps (insertion 236.5 to 322.2 ps at SS) | `make check-slice-physical` on `mgu_slice_route_04` |
-| SLVT share | at most 28% of cells | slice 9.2%; top 16.6% after synthesis | `make check-slice-physical`; `mgu_top_place_06` |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 pass | `signoff run signoff/mgu_slice.toml -j 10 --record` on `mgu_slice_route_06`, dc779b6 |
+| Slice setup and hold slack, every mode and corner | at least 0 | +37.1 ps setup (SS), +3.6 ps hold (FF) | same run, `runs/signoff.csv` |
+| Slice routing | no overflow, no DRC | 0 overflow, 0 detailed-routing violations; sign-off DRC passes on its windows | `mgu_slice_route_06`, dc779b6 |
+| Slice static IR drop | at most 1% | 0.50% VDD, 0.48% VSS | same sign-off run |
+| Slice clock and signal slew | at most 60 ps (clock, TT), 320 ps (signal) | 56.8 ps clock; 0 signal pins over | same sign-off run |
+| Top clock insertion, SS | (the trunk the specification plans) | registers' median 866 ps (107 to 1,072 ps) with the trunk, against 1,035 ps without | `mgu_top_route_05`, 77438c2 |
+| Slice cells as placed | nearest 26,000 (sets `QUEUE_DEPTH`) | 20,662 at depth 4 in sign-off's count (28,425 with repair, taps aside) | same sign-off run; `make check-slice-physical` on `mgu_slice_route_06` |
+| Slice utilization | 52% | 53.5% (cells, taps and SRAMs) | `make check-slice-physical` on `mgu_slice_route_06` |
+| Port-register clock skew (own check) | at most 30 ps | slice 51.6 ps (insertion 253.6 to 305.3 ps at SS); sign-off's own skew check, from the mean, passes at 28.0 ps against 44.4 ps | `make check-slice-physical` on `mgu_slice_route_06` |
+| SLVT share | at most 28% of cells | slice 10.0%; top 16.6% after synthesis | `make check-slice-physical` on `mgu_slice_route_06`; `mgu_top_place_06` |
 | Top planned size | 32,000 cells (synthesis may hold 1.5 times) | 81,399 cells (77,160 logic) | `mgu_top_place_06`, c6fd118 |
 | Top strip | about 6:1 | 1,616.6 x 270 um (6.0:1), channels 10 um (9.954 um once on the M5 tracks) | `mgu_top_place_06` |
 | Top setup slack at SS after placement | no worse than -44 ps | -44.4 ps (TNS -265.2 ps, 13 endpoints), +758.8 ps on clk_fabric | `mgu_top_place_06`, c6fd118 |
-| Top setup and hold after the tree | at least 0 | -386.4 ps setup (TNS -44.3 ns), -223.0 ps hold (setup repair capped at 150 moves, no hold repair); -278.6 ps setup (TNS -20.3 ns) with the tree kept from repair | `mgu_top_route_04` and its trial t2, flow files of ef8e46d |
-| Top global routing | no overflow | 1,502 overflow, all on nine spine-to-north nets over a slice; kept for detailed routing | `mgu_top_route_04`, flow files of ef8e46d |
-| Scan shift through every chain | every chain passes | slice 8 chains of 774 to 776 flops pass on the routed netlist; top 10 chains (77,705 flops) on the placed database of `mgu_top_place_03` | `tests/scan/run.sh` |
+| Top setup and hold after the tree | at least 0 | -357.7 ps setup (TNS -23.9 ns), -247.0 ps hold (setup repair capped at 150 moves, no hold repair) | `mgu_top_route_05`, 77438c2 |
+| Top global routing | no overflow | 1,503 overflow, all on spine-to-north nets over a slice; kept for detailed routing | `mgu_top_route_05`, 77438c2 |
+| Scan shift through every chain | every chain passes | slice 8 chains of 776 to 778 flops pass on the routed database of `mgu_slice_route_06`; top 10 chains (77,705 flops) on the placed database of `mgu_top_place_03` | `tests/scan/run.sh`, dc779b6 (slice) |
 | Protocol models | pass, with each old rule failing | pass (11.75 M and 1.28 M states) | `make model`, 38369d8 |
 
 The SRAM timing rests on the kit's single fakeram Liberty view with a 10%
@@ -67,32 +70,28 @@ derate, as `signoff` notes.
 
 ## Open
 
-- **Top clock tree.** The tree builder's tree over the strip is 26 buffers
-  deep (registers at about 1,035 ps). Clock gates are split by place and the
-  slices' pins are hung on the built tree by their own drivers, but the
-  builder still clocks the gates ahead of the registers that drive their
-  enables, so the enables of the result assembly's and list distributor's
-  gates miss setup by up to 351 ps (trial t2 of run `mgu_top_route_04`), and
-  the end slices' pins arrive up to 285 ps late. The trunk of the project's
-  own that the specification plans is not built. Leaving those gates out in
-  synthesis (`CLOCK_GATE_EXCLUDE`, a trial setting) gave no gain.
-- **Top routing and sign-off.** Global routing completes with 1,502
-  overflow on nine nets from the spine to the north channel that the router
-  takes over a slice; why it sees no capacity there on M7 is not known. The
-  first detailed-routing iteration reached 40% in 54 minutes at 13 threads,
-  with 33,056 violations and rising and 35 GB of memory, and was stopped
-  (run `mgu_top_route_04`), so there is no routed top, top GDS, hand-off
-  view of the top, whole sign-off run of the top, flat timing or top scan
-  test on a final netlist. Hold repair is still left out of the top's
-  passes (`TOP_FIRST_PASS=1`).
-- **Slice IR drop** (1.70% against 1%) needs more M5 and M6 straps over the
-  list buffers' SRAM row, and a new route.
-- **Slice slew**: 19 clock pins at 75.8 ps against 60 ps (TT) and 11 to 23
-  data pins up to 341 ps against 320 ps, all in the page bank. The ECO stage
-  written for them (`make slice-eco`) did not converge in three tries: the
-  last stopped in its third routing iteration on DRT-1231 at a pin of an
-  untouched net, after 1,304 and 971 violations (`runs/mgu_slice_eco_01.rst`).
-- **Slice port-register clock skew** (own check): 85.7 ps against 30 ps.
+- **Top timing.** With the trunk, the top's registers are clocked at 866 ps
+  (median, SS); the clock gates are clocked 80 to 130 ps ahead of their
+  registers, and six of the eight slice pins arrive within 42 ps of their
+  aim, slices 2 and 6 97 ps late (run `mgu_top_route_05`). Of the 282
+  endpoints below -44 ps after capped repair, 111 start at the input
+  `res_tready`, whose path crosses from the pin to the result register bank
+  midway between the base and ECO pins after its 40% budget; an RTL register
+  stage at the pins is the change that this calls for, not yet made. The
+  rest are clock-gate enables and credits in the list distributor and the
+  fill trees. Hold repair is still left out of the top's passes
+  (`TOP_FIRST_PASS=1`).
+- **Top routing and sign-off.** Global routing completes with 1,503
+  overflow on nets from the spine to the north channel that the global
+  router takes over a slice: it counts no M7 capacity over the slices,
+  although the slice's abstract blocks M1 to M6 only (measured in run
+  `mgu_top_route_05`); OpenROAD's other global router (`TOP_GRT_CUGR=1`)
+  routes over the slices on M7 but leaves 46,137 nets with overflow on the
+  whole top. Detailed routing was not started, so there is no routed top,
+  top GDS, hand-off view of the top, whole sign-off run of the top, flat
+  timing or top scan test on a final netlist.
+- **Slice port-register clock skew** (own check): 51.6 ps against 30 ps
+  (max less min); sign-off's skew check, measured from the mean, passes.
 - The SRAMs stand unrotated (R0 and MY), not turned R90 and R270 as the
   architecture plan places them, because turned they leave read-data bit 0
   without pin access (review finding P1, run `mgu_slice_pinaccess_01`).
@@ -117,7 +116,7 @@ with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator and Python 3.
 | `make model` | Runs the Murphi protocol models (outside CI, about 8 minutes) |
 | `make slice-place` | Slice flow through global placement |
 | `make slice-late` | Slice stages from the placed database to GDS |
-| `make slice-eco` | ECO on the routed slice: slow clock leaves sized up, slew repaired, changed nets rerouted, final report and GDS again (has not yet completed) |
+| `make slice-eco` | ECO on the routed slice: slow clock leaves sized up, slew repaired, changed nets rerouted, final report and GDS again (has not yet completed; the slice of run `mgu_slice_route_06` signs off without it) |
 | `make top-early` | Top synthesis and early sign-off on its netlist |
 | `make top-place`, `make top-late` | Top flow through placement, then to GDS (`TOP_FIRST_PASS=1` bounds repair for a first pass; `TOP_VARIANT` gives a trial its own results folder) |
 | `make top-congestion` | Global routing of the placed top, with the overflow summed by zone (spine, slices, channels) |
