@@ -20,8 +20,8 @@ logic.
 The design is **not signed off**: the slice is, the top is not. The slice
 `mgu_slice` is routed to GDS with no routing violation, and its whole
 sign-off run ends **SIGNOFF PASS** (27 checks pass; run
-`mgu_slice_route_06`, flow of commit dc779b6, pending rows removed in the
-commit that follows it). Its hand-off views (GDS, LEF, Liberty by corner,
+`mgu_slice_route_06`, flow of commit dc779b6, pending rows removed in
+commit d19ded0). Its hand-off views (GDS, LEF, Liberty by corner,
 netlist, SPEF, SDC) come from that routed database (`make views`). The top
 `mgu_top` is placed, has its clock tree (a trunk of the project's own) and
 is globally routed (run `mgu_top_route_05`, flow of commit 77438c2), with
