@@ -151,32 +151,49 @@ foreach entry $::slice_clock_pins {
     [::hang_pin_name $pin] [$best getName] $best_arrival $best_distance]
 }
 
-# Second pass
+# Second and third passes
 # With the trunk (clock_trunk_top.tcl), the stub fit put five of the eight
 # pins 92 to 142 ps ahead of the aim (run mgu_top_route_05): a trunk net
 # is driven harder than the tree's leaves it was fitted to. Each pin's
 # arrival is measured, and its driver is fed again with the driver delay
-# corrected by that pin's error.
-estimate_parasitics -placement
-set second {}
+# corrected by that pin's error. One correction left slices 2 and 6 97 ps
+# late (same run), because the second pick was a net of another kind than
+# the first, so the correction runs twice.
+set hang_delay [dict create]
 foreach {pin driver predicted bx by} $hung {
-  set arrival [get_property [get_pins [::hang_pin_name $pin]] arrival_max_rise]
-  set delay [expr {$driver_delay + $arrival - $predicted}]
-  puts [format "slice_clock_hang_top: first pass %s at %.1f ps (predicted %.1f, aim %.1f)" \
-    [::hang_pin_name $pin] $arrival $predicted $target]
-  lappend second $pin $driver $delay $bx $by
+  dict set hang_delay [::hang_pin_name $pin] $driver_delay
 }
-foreach {pin driver delay bx by} $second {
-  set input [$driver findITerm A]
-  $input disconnect
-  set pick [::hang_pick $bx $by $delay $target $reach $candidates]
-  if {$pick eq ""} {
-    error "slice_clock_hang_top: no tree net within [expr {4 * $reach}] um of [::hang_pin_name $pin]"
+for {set pass 2} {$pass <= 3} {incr pass} {
+  estimate_parasitics -placement
+  set again {}
+  foreach {pin driver predicted bx by} $hung {
+    set name [::hang_pin_name $pin]
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    set delay [expr {[dict get $hang_delay $name] + $arrival - $predicted}]
+    dict set hang_delay $name $delay
+    puts [format "slice_clock_hang_top: before pass %d %s at %.1f ps (predicted %.1f, aim %.1f)" \
+      $pass $name $arrival $predicted $target]
+    # A pin already within 15 ps of the aim stays: a third pass that moved
+    # slices 1 and 5 from 582 and 577 ps to other nets left them 70 ps late
+    # (same run, its tree on the routed slice's views).
+    if {abs($arrival - $target) < 15.0} {
+      puts [format "slice_clock_hang_top: pass %d %s kept" $pass $name]
+      lappend again $pin $driver $arrival $bx $by
+      continue
+    }
+    set input [$driver findITerm A]
+    $input disconnect
+    set pick [::hang_pick $bx $by $delay $target $reach $candidates]
+    if {$pick eq ""} {
+      error "slice_clock_hang_top: no tree net within [expr {4 * $reach}] um of $name"
+    }
+    lassign $pick best best_arrival best_distance predicted
+    $input connect $best
+    puts [format "slice_clock_hang_top: pass %d %s from %s, sink arrival there %.1f ps, %.1f um away, expected %.1f ps" \
+      $pass $name [$best getName] $best_arrival $best_distance $predicted]
+    lappend again $pin $driver $predicted $bx $by
   }
-  lassign $pick best best_arrival best_distance predicted
-  $input connect $best
-  puts [format "slice_clock_hang_top: second pass %s from %s, sink arrival there %.1f ps, %.1f um away, expected %.1f ps" \
-    [::hang_pin_name $pin] [$best getName] $best_arrival $best_distance $predicted]
+  set hung $again
 }
 
 # The pins' arrivals once connected
