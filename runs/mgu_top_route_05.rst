@@ -99,7 +99,7 @@ grouped 282 endpoints below -44 ps:
    -111.6 ps     1  u_core_reset/trunk_n -> u_core_reset/column_rst_n[]
     -92.3 ps     9  fill_tvalid -> u_fill_dist/accept_count[]
 
-111 of the 282 start at ``res_tready``. The input's budget is 40% of the
+77 of the 282 start at ``res_tready`` and 93 at ``u_list_dist/head_cost``. The input's budget is 40% of the
 period from the mean clock arrival, and the path then crosses from the
 pin to the result register bank, which the floorplan places midway between
 the base and ECO result pins, through a chain of five BUFx12f (about

@@ -28,15 +28,16 @@ is globally routed (run `mgu_top_route_05`, flow of commit 77438c2), with
 1,503 overflow on nets that the global router takes over a slice, where it
 counts no M7 capacity; detailed routing was not started, so there is no
 routed top, no top GDS and no whole sign-off run of the top. After its tree
-the top misses setup by 357.7 ps (TNS -23.9 ns) and hold by 247.0 ps with
-repair capped, worst from the input `res_tready` across the strip to the
+the top misses setup by 357.7 ps (TNS -21.5 ns, run `mgu_top_route_06`,
+on the routed slice's views) and hold by 249.7 ps with repair capped, worst from the input `res_tready` across the strip to the
 result lanes. The RTL is frozen at commit 2912959, with coverage of 99.8% of
 lines and 99.5% of branches in CI; the later RTL changes, each with its
 report, are listed in the specification's RTL freeze section. The top's
 netlist in run `mgu_top_route_05` was synthesized from the RTL of the clean
 clone of commit c45315b (81,496 cells). Each figure below comes from the
 run and commit named in its last column; the newest are the slice's runs
-`mgu_slice_route_05` and `_06` and the top's run `mgu_top_route_05`, and the
+`mgu_slice_route_05` and `_06` and the top's runs `mgu_top_route_05` and
+`_06`, and the
 bench, mutant and early runs in a clean clone of commit 0596354.
 
 | Target | Specification | Measured | Run, commit |
@@ -60,7 +61,7 @@ bench, mutant and early runs in a clean clone of commit 0596354.
 | Top planned size | 32,000 cells (synthesis may hold 1.5 times) | 81,399 cells (77,160 logic) | `mgu_top_place_06`, c6fd118 |
 | Top strip | about 6:1 | 1,616.6 x 270 um (6.0:1), channels 10 um (9.954 um once on the M5 tracks) | `mgu_top_place_06` |
 | Top setup slack at SS after placement | no worse than -44 ps | -44.4 ps (TNS -265.2 ps, 13 endpoints), +758.8 ps on clk_fabric | `mgu_top_place_06`, c6fd118 |
-| Top setup and hold after the tree | at least 0 | -357.7 ps setup (TNS -23.9 ns), -247.0 ps hold (setup repair capped at 150 moves, no hold repair) | `mgu_top_route_05`, 77438c2 |
+| Top setup and hold after the tree | at least 0 | -357.7 ps setup (TNS -21.5 ns), -249.7 ps hold (setup repair capped at 150 moves, no hold repair) | `mgu_top_route_06` (routed slice's views), flow of the commit that records it |
 | Top global routing | no overflow | 1,503 overflow, all on spine-to-north nets over a slice; kept for detailed routing | `mgu_top_route_05`, 77438c2 |
 | Scan shift through every chain | every chain passes | slice 8 chains of 776 to 778 flops pass on the routed database of `mgu_slice_route_06`; top 10 chains (77,705 flops) on the placed database of `mgu_top_place_03` | `tests/scan/run.sh`, dc779b6 (slice) |
 | Protocol models | pass, with each old rule failing | pass (11.75 M and 1.28 M states) | `make model`, 38369d8 |
@@ -72,15 +73,15 @@ derate, as `signoff` notes.
 
 - **Top timing.** With the trunk, the top's registers are clocked at 866 ps
   (median, SS); the clock gates are clocked 80 to 130 ps ahead of their
-  registers, and six of the eight slice pins arrive within 42 ps of their
-  aim, slices 2 and 6 97 ps late (run `mgu_top_route_05`). Of the 282
-  endpoints below -44 ps after capped repair, 111 start at the input
-  `res_tready`, whose path crosses from the pin to the result register bank
-  midway between the base and ECO pins after its 40% budget; an RTL register
-  stage at the pins is the change that this calls for, not yet made. The
-  rest are clock-gate enables and credits in the list distributor and the
-  fill trees. Hold repair is still left out of the top's passes
-  (`TOP_FIRST_PASS=1`).
+  registers, and the eight slice pins arrive within 8 ps of their aim (run
+  `mgu_top_route_06`, on the routed slice's views). Of the 252 endpoints
+  below -44 ps after capped repair, 80 start at the input `res_tready`,
+  whose path crosses from the pin to the result register bank midway
+  between the base and ECO pins after its 40% budget (worst -390.7 ps in
+  that script's estimate); an RTL register stage at the pins is the change
+  that this calls for, not yet made. 88 more are clock-gate enables and
+  credits in the list distributor. Hold repair is still left out of the
+  top's passes (`TOP_FIRST_PASS=1`).
 - **Top routing and sign-off.** Global routing completes with 1,503
   overflow on nets from the spine to the north channel that the global
   router takes over a slice: it counts no M7 capacity over the slices,
