@@ -61,7 +61,7 @@ bench, mutant and early runs in a clean clone of commit 0596354.
 | Top planned size | 32,000 cells (synthesis may hold 1.5 times) | 81,399 cells (77,160 logic) | `mgu_top_place_06`, c6fd118 |
 | Top strip | about 6:1 | 1,616.6 x 270 um (6.0:1), channels 10 um (9.954 um once on the M5 tracks) | `mgu_top_place_06` |
 | Top setup slack at SS after placement | no worse than -44 ps | -44.4 ps (TNS -265.2 ps, 13 endpoints), +758.8 ps on clk_fabric | `mgu_top_place_06`, c6fd118 |
-| Top setup and hold after the tree | at least 0 | -357.7 ps setup (TNS -21.5 ns), -249.7 ps hold (setup repair capped at 150 moves, no hold repair) | `mgu_top_route_06` (routed slice's views), flow of the commit that records it |
+| Top setup and hold after the tree | at least 0 | -357.7 ps setup (TNS -21.5 ns), -249.7 ps hold (setup repair capped at 150 moves, no hold repair) | `mgu_top_route_06` (routed slice's views), 6260dbe |
 | Top global routing | no overflow | 1,503 overflow, all on spine-to-north nets over a slice; kept for detailed routing | `mgu_top_route_05`, 77438c2 |
 | Scan shift through every chain | every chain passes | slice 8 chains of 776 to 778 flops pass on the routed database of `mgu_slice_route_06`; top 10 chains (77,705 flops) on the placed database of `mgu_top_place_03` | `tests/scan/run.sh`, dc779b6 (slice) |
 | Protocol models | pass, with each old rule failing | pass (11.75 M and 1.28 M states) | `make model`, 38369d8 |
