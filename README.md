@@ -28,17 +28,18 @@ is globally routed (run `mgu_top_route_05`, flow of commit 77438c2), with
 1,503 overflow on nets that the global router takes over a slice, where it
 counts no M7 capacity; detailed routing was not started, so there is no
 routed top, no top GDS and no whole sign-off run of the top. After its tree
-the top misses setup by 357.7 ps (TNS -21.5 ns, run `mgu_top_route_06`,
-on the routed slice's views) and hold by 249.7 ps with repair capped, worst from the input `res_tready` across the strip to the
-result lanes. The RTL is frozen at commit 2912959, with coverage of 99.8% of
-lines and 99.5% of branches in CI; the later RTL changes, each with its
-report, are listed in the specification's RTL freeze section. The top's
-netlist in run `mgu_top_route_05` was synthesized from the RTL of the clean
-clone of commit c45315b (81,496 cells). Each figure below comes from the
-run and commit named in its last column; the newest are the slice's runs
-`mgu_slice_route_05` and `_06` and the top's runs `mgu_top_route_05` and
-`_06`, and the
-bench, mutant and early runs in a clean clone of commit 0596354.
+the top misses setup by 357.7 ps (TNS -21.5 ns) and hold by 249.7 ps with
+repair capped (run `mgu_top_route_06`, on the routed slice's views), worst
+from the input `res_tready` across the strip to the result lanes. The RTL
+is frozen at commit 2912959, with coverage of 99.8% of lines and 99.5% of
+branches in CI; the later RTL changes, each with its report, are listed in
+the specification's RTL freeze section. The top's netlist in runs
+`mgu_top_route_05` and `_06` was synthesized from the RTL of a clean clone
+of commit c45315b (81,496 cells, 77,231 of them logic, by
+`flow/scripts/cells_top.py`). Each figure below comes from the run and
+commit named in its last column; the newest are the slice's runs
+`mgu_slice_route_05` and `_06`, the top's runs `mgu_top_route_05` and `_06`,
+and the bench, mutant and early runs in a clean clone of commit 0596354.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -46,7 +47,7 @@ bench, mutant and early runs in a clean clone of commit 0596354.
 | Gathered rows per kcycle, evenly banked | at least 8000 | 8000 | bench `test=workload`, clean clone of 0596354 |
 | Rows per kcycle, uniformly random banks | stated as a figure of `QUEUE_DEPTH` | 7753 at depth 4 | bench `test=random_banks`, clean clone of 0596354 |
 | Gather round trip, idle unit | at most 14 cycles | 13 in RTL simulation; 33 to 40 cycles from list beat to result beat | bench `test=latency`, clean clone of 0596354 |
-| Bench mutants (top, slice) | 26 of 30, 14 of 20 | both pass; survivors listed in `runs/bench_mutants_01.rst` | `make bench bench-slice` in a clean clone of 0596354 |
+| Bench mutants (top, slice) | 26 of 30, 14 of 20 | both pass; survivors listed in `runs/bench_mutants_01.rst`; the slice's sign-off run catches 27 of 30 (all) and 17 of 20 (control) | `make bench bench-slice` in a clean clone of 0596354; `mgu_slice_route_06`, dc779b6 |
 | Line and branch coverage | at least 90% | 99.8% of lines, 99.5% of branches (top's benches, all RTL) | `signoff run --only coverage`, 2912959 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 pass | `signoff run signoff/mgu_slice.toml -j 10 --record` on `mgu_slice_route_06`, dc779b6 |
 | Slice setup and hold slack, every mode and corner | at least 0 | +37.1 ps setup (SS), +3.6 ps hold (FF) | same run, `runs/signoff.csv` |
@@ -117,9 +118,10 @@ with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator and Python 3.
 | `make model` | Runs the Murphi protocol models (outside CI, about 8 minutes) |
 | `make slice-place` | Slice flow through global placement |
 | `make slice-late` | Slice stages from the placed database to GDS |
+| `make slice-ir-estimate` | Static IR estimate of the placed slice, optionally on a grid rebuilt from `IR_PDN` |
 | `make slice-eco` | ECO on the routed slice: slow clock leaves sized up, slew repaired, changed nets rerouted, final report and GDS again (has not yet completed; the slice of run `mgu_slice_route_06` signs off without it) |
 | `make top-early` | Top synthesis and early sign-off on its netlist |
-| `make top-place`, `make top-late` | Top flow through placement, then to GDS (`TOP_FIRST_PASS=1` bounds repair for a first pass; `TOP_VARIANT` gives a trial its own results folder) |
+| `make top-place`, `make top-late` | Top flow through placement, then to GDS (`TOP_FIRST_PASS=1` bounds repair for a first pass; `TOP_VARIANT` gives a trial its own results folder; `TOP_CLOCK_TRUNK=0` leaves the trunk out and `TOP_GRT_CUGR=1` tries the CUGR global router) |
 | `make top-congestion` | Global routing of the placed top, with the overflow summed by zone (spine, slices, channels) |
 | `make top-timing`, `make top-paths` | Placed top's timing at SS, and its failing endpoints grouped by start and end register |
 | `make signoff` | Both levels from a clean checkout to GDS, whole sign-off runs with `--record`, the project's checks, the scan shift test and flat timing (not yet run through) |
