@@ -510,7 +510,9 @@ about 0.6 ps a micron on M5, and the top's registers are clocked at 866 ps
 builder alone (run ``mgu_top_route_04``). The clock gates are clocked 80 to
 130 ps ahead of the registers that they gate, and the enables of the list
 distributor's gates, and the paths from the input ``res_tready`` to the
-result lanes, miss setup (see the record of run ``mgu_top_route_05``).
+result lanes, miss setup, as do the paths from the reset input to the
+outputs that it gates (see the records of runs ``mgu_top_route_05`` and
+``_06``).
 
 ``clk_fabric`` (2.5 ns, asynchronous to ``clk_core``) enters at the west
 end and clocks only the register file and the fabric ends of the

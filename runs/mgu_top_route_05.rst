@@ -83,8 +83,10 @@ against -386.4 ps, total -23.9 ns against -44.3 ns, hold -247.0 ps against
 -223.0 ps, both without hold repair.
 
 ``make top-paths TOP_PATHS_DB=4_cts.odb`` (SS, placement parasitics; this
-script estimates the clock wires with the platform's average layer, not M5)
-grouped 282 endpoints below -44 ps:
+script then estimated the clock wires with the platform's average layer,
+not M5, and read the port budgets before the parasitics, which made the
+input paths about 110 ps worse than the tree step's own report: see run
+``mgu_top_route_06``) grouped 282 endpoints below -44 ps:
 
 .. code-block:: text
 

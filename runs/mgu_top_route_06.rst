@@ -38,21 +38,48 @@ The aim uses the slice's insertion delay to its port registers of run
 ``mgu_slice_route_04`` (284.7 ps); run ``mgu_slice_route_06`` measures
 284.1 ps (mean, SS).
 
-``make top-paths TOP_PATHS_DB=4_cts.odb`` (SS, placement parasitics) found
-252 endpoints below -44 ps (282 in run ``mgu_top_route_05``), by start:
+The worst path
+--------------
+
+The tree step's own report (``4_1_cts.log``) puts the worst setup slack,
+-357.7 ps, not in ``clk_core`` but in the group of ``set_max_delay`` paths:
 
 .. code-block:: text
 
-   80  res_tready                                  (worst -390.7 ps, to u_result/res_tkeep[])
-   67  u_list_dist/head_cost[]                     (worst -150.4 ps, clock-gate enables and credits)
-   27  u_lin_tree/root_data[]
-   21  u_list_dist/returned[]
-   19  g_slice_inputs[].u_fill_tree/root_data[]
-   17  u_rsp_xbar/g_spine[].u_first/data_out[]
-   10  fill_tvalid
-    7  u_result/g_lane[].u_buffer/count[]
-    2  others
+   list_tready (output)                  533.3  891.1 -357.7 (VIOLATED)
+   res_tvalid (output)                   533.3  856.2 -322.8 (VIOLATED)
+   fill_tready (output)                  488.9  712.0 -223.1 (VIOLATED)
 
-The slices' own paths no longer stand among the worst: with every slice
-pin at its aim, what is left is the input ``res_tready`` (see run
-``mgu_top_route_05``) and the list distributor's enable and credit logic.
+Read in full on ``4_cts.odb`` (SS, clock wires on M5): the path starts at
+the input ``rst_core_n`` at the west end, runs through nine repeaters
+(about 650 ps) to ``u_list_gate``, whose reset synchronizer gates
+``list_tready`` as review finding R10 asks, and ends at the pin in the
+middle of the north edge. The constraint is the one the constraints give
+``rst_core_n`` (one core period, for clearing synchronizers) less the
+output's 40% budget: 533.3 ps. The reset's assertion reaching the gated
+outputs is a path of the reset input, not of a clock edge, and its budget
+needs its own reason and bench check; the constraints are not changed
+here, so these three ports stay as the top's worst misses. In ``clk_core``
+the worst is -280.2 ps, at the enables of ``u_result``'s clock gates from
+the input ``res_tready``.
+
+``make top-paths TOP_PATHS_DB=4_cts.odb`` (SS, placement parasitics; this
+script now estimates clock wires on M5 and reads the port budgets on the
+parasitics, as the tree step does) found 134 endpoints in ``clk_core``
+below -44 ps, by start:
+
+.. code-block:: text
+
+   63  res_tready                          (worst -280.5 ps, to u_result/_6172__split3/ENA)
+   32  u_list_dist/head_cost[]             (clock-gate enables and credits)
+   18  u_result/g_lane[].u_buffer/count[]
+    8  u_list_dist/returned[]
+    6  u_rsp_xbar/g_spine[].u_first/data_out[]
+    7  others
+
+Before that change the same script read 252 endpoints (80 from
+``res_tready``, worst -390.7 ps): with the platform's average layer for the
+clock wires, the trunk came out slower and the input budgets counted from a
+later clock arrival (1,170 ps). The figures of run ``mgu_top_route_05``'s
+record were read that way. With every slice pin at its aim, the slices'
+own paths no longer stand among the worst.

@@ -28,4 +28,4 @@ mgu_slice_route_05,mgu_slice,GDS and whole sign-off (SIGNOFF FAIL: slack; ir ope
 mgu_top_route_05_t1,mgu_top,clock tree (trial: own trunk; setup repair capped at 150 moves; no hold repair),-357.7,-40221.9,-247.0,,,,,77438c2 at an earlier state (root at the trunk's height; hang in one pass)
 mgu_top_route_05,mgu_top,global routing (overflow kept; no repair),-357.7,-23851.0,-247.0,1503,,,,77438c2
 mgu_slice_route_06,mgu_slice,GDS and whole sign-off (SIGNOFF PASS),37.1,0.0,3.6,0,0,4500,28425 (taps aside),dc779b6
-mgu_top_route_06,mgu_top,clock tree (routed slice views; setup repair capped at 150 moves; no hold repair),-357.7,-21539.8,-249.7,,,,,6260dbe
+mgu_top_route_06,mgu_top,clock tree (routed slice views; setup repair capped at 150 moves; no hold repair; worst in the set_max_delay group),-357.7,-21539.8,-249.7,,,,,6260dbe

@@ -24,9 +24,21 @@ if {[info exists ::env(PATHS_SPEF)] && $::env(PATHS_SPEF) ne ""} {
   set_propagated_clock [all_clocks]
 } else {
   if {$built} {
+    # The tree step estimates clock wires on M5 (cts_wire_top.tcl). With the
+    # platform's average layer, the trunk's long wires came out slower, and
+    # the port budgets, read before any parasitics, counted the input
+    # res_tready from a clock arrival of 1,170 ps: this script read the
+    # path to u_result/res_tkeep[84] at -390.7 ps where the tree step's own
+    # report had -279.7 ps (run mgu_top_route_06). The budgets are read
+    # again on the parasitics.
+    set_wire_rc -clock -layer M5
     set_propagated_clock [all_clocks]
   }
   estimate_parasitics -placement
+  if {$built} {
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+  }
 }
 set limit [expr {[info exists ::env(PATHS_SLACK_PS)] ? $::env(PATHS_SLACK_PS) : -44.0}]
 

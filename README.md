@@ -30,7 +30,7 @@ counts no M7 capacity; detailed routing was not started, so there is no
 routed top, no top GDS and no whole sign-off run of the top. After its tree
 the top misses setup by 357.7 ps (TNS -21.5 ns) and hold by 249.7 ps with
 repair capped (run `mgu_top_route_06`, on the routed slice's views), worst
-from the input `res_tready` across the strip to the result lanes. The RTL
+from the reset input to the gated ready and valid outputs across the strip. The RTL
 is frozen at commit 2912959, with coverage of 99.8% of lines and 99.5% of
 branches in CI; the later RTL changes, each with its report, are listed in
 the specification's RTL freeze section. The top's netlist in runs
@@ -75,12 +75,17 @@ derate, as `signoff` notes.
 - **Top timing.** With the trunk, the top's registers are clocked at 866 ps
   (median, SS); the clock gates are clocked 80 to 130 ps ahead of their
   registers, and the eight slice pins arrive within 8 ps of their aim (run
-  `mgu_top_route_06`, on the routed slice's views). Of the 252 endpoints
-  below -44 ps after capped repair, 80 start at the input `res_tready`,
-  whose path crosses from the pin to the result register bank midway
-  between the base and ECO pins after its 40% budget (worst -390.7 ps in
-  that script's estimate); an RTL register stage at the pins is the change
-  that this calls for, not yet made. 88 more are clock-gate enables and
+  `mgu_top_route_06`, on the routed slice's views). The worst miss, -357.7
+  ps, is the reset input `rst_core_n` at the west end reaching the gated
+  output `list_tready` at the middle of the north edge (review finding R10)
+  through about 650 ps of repeated wire, against one core period less the
+  output's 40% budget; `res_tvalid` (-322.8 ps) and `fill_tready` (-223.1
+  ps) likewise. That path's budget needs a reason and a bench check of its
+  own, which it does not have yet. In `clk_core`, 134 endpoints lie below
+  -44 ps, worst -280.5 ps: 63 from the input `res_tready`, which crosses
+  from the pin to the result register bank midway between the base and ECO
+  pins after its 40% budget (an RTL register stage at the pins is the
+  change this calls for, not yet made), and 40 at clock-gate enables and
   credits in the list distributor. Hold repair is still left out of the
   top's passes (`TOP_FIRST_PASS=1`).
 - **Top routing and sign-off.** Global routing completes with 1,503
