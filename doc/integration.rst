@@ -287,7 +287,11 @@ fails the check.
 
 The ECO revision moves the result pins from the middle third to the
 eastern third of the south edge in the same order, so each ECO pin lies
-one third of the strip east of its base pin. The midpoint of a bit is
+one third of the strip east of its base pin. ``res_tready`` is the
+exception: it stands at the east end of the middle third, which is the
+centre of the result bank, and its ECO pin stands at the west end of the
+eastern third, so that it reaches every lane's loads within a sixth of
+the strip in both revisions. The midpoint of a bit is
 therefore a sixth of the strip east of its base pin. A bit is taken at the
 first cell behind its pin that is not a buffer or inverter, which is the
 register or, for ``res_tvalid``, the reset gate. The tolerance lets the

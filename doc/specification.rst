@@ -504,6 +504,17 @@ delay to its port registers (284.7 ps), picked twice: the second pick
 corrects the driver's delay by the first pick's measured error. The
 tree's cells are kept from timing repair.
 
+The tree builder balances each tap's tree on its own, and the taps' trees
+differ in depth with their sink counts (20 to 5,600 registers), so after
+the tree each tap whose registers' mean arrival lies before the latest
+tap's gets a chain of BUFx4 between the tap and its tree (about 23 to 29
+ps a buffer), aimed short once and then topped up on the measured step.
+Each clock gate is sized by the registers that it drives (ICGx2 up to 4,
+ICGx3 up to 10, ICGx4 up to 20, ICGx5 above), since an ICGx1 over 16
+registers gave a clock slew of 174 ps and a delay of 86 ps at SS that its
+enable lost as well. In run ``mgu_top_cts_07`` the taps' mean register
+arrivals then lie within 21 ps of each other (868 to 889 ps).
+
 The strip's length sets most of the insertion delay: the trunk costs
 about 0.6 ps a micron on M5, and the top's registers are clocked at 866 ps
 (median, SS, placement parasitics), against 1,035 ps with the tree

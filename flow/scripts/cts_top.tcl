@@ -8,7 +8,16 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 # the built tree, kept so that the steps below can be tried again on it
 write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+if {![info exists ::env(TOP_CLOCK_TRUNK)] || $::env(TOP_CLOCK_TRUNK) != 0} {
+  source [file join [file dirname [info script]] clock_balance_top.tcl]
+}
 source [file join [file dirname [info script]] slice_clock_hang_top.tcl]
+
+# Read the constraints again, since the port budgets' reference moves with
+# the balanced tree
+source $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_clock_skew -setup

@@ -97,3 +97,41 @@ foreach gate $gates {
   incr split
 }
 puts "icg_split_top: [llength $gates] clock gates, the largest over $largest registers; $split split into groups of at most $limit, $copies copies added"
+
+# Size each gate by its registers
+# An ICGx1 over 16 registers gave its clock a slew of 174 ps and a delay of
+# 86 ps at SS (run mgu_top_route_06), and the tree builder balances the
+# gate's clock pin, not its registers, so its enable lost that delay too.
+# Repair leaves clock gates alone (DONT_USE_CELLS), so they are sized here.
+set sized 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match ICG* [$master getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads <= 4} {
+    set size ICGx2
+  } elseif {$loads <= 10} {
+    set size ICGx3
+  } elseif {$loads <= 20} {
+    set size ICGx4
+  } else {
+    set size ICGx5
+  }
+  set flavour [lindex [split [$master getName] _] end]
+  set bigger [[ord::get_db] findMaster ${size}_ASAP7_75t_$flavour]
+  if {$bigger eq "NULL"} {
+    error "icg_split_top: no ${size}_ASAP7_75t_$flavour"
+  }
+  if {$bigger ne $master} {
+    $inst swapMaster $bigger
+    incr sized
+  }
+}
+puts "icg_split_top: $sized clock gates sized up by their registers"

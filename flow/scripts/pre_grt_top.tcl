@@ -4,6 +4,14 @@ source [file join [file dirname [info script]] hold_cells.tcl]
 source [file join [file dirname [info script]] dpl_reach_top.tcl]
 source [file join [file dirname [info script]] slice_grid_top.tcl]
 
+# TOP_GRT_SLICE_VIEW = 1 routes over a routing view of the slices
+# (slice_route_view_top.tcl). Over the abstract, M7 above the slices has no
+# capacity (run mgu_top_route_05).
+set ::slice_route_view [expr {[info exists ::env(TOP_GRT_SLICE_VIEW)] && $::env(TOP_GRT_SLICE_VIEW) == 1}]
+if {$::slice_route_view} {
+  source [file join [file dirname [info script]] slice_route_view_top.tcl]
+}
+
 # Keep the global router's overflow in every call
 # The flow's first global_route takes GLOBAL_ROUTE_ARGS, but its incremental
 # calls after repair and power recovery take no -allow_congestion, and the
@@ -30,6 +38,15 @@ if {[info commands ::global_route_stock] eq ""} {
     if {"-end_incremental" in $args && "-congestion_iterations" ni $args} {
       lappend args -congestion_iterations 2
     }
-    uplevel 1 [list ::global_route_stock {*}$args]
+    if {$incremental || !$::slice_route_view} {
+      return [uplevel 1 [list ::global_route_stock {*}$args]]
+    }
+    # Swap to the routing view only here, after pin access, which on the
+    # view took vias from M6 onto the slices' M5 pins under the top-level M6
+    # obstruction. Incremental routes stay on the abstract.
+    slice_route_view_enter
+    catch {uplevel 1 [list ::global_route_stock {*}$args]} message options
+    slice_route_view_leave
+    return -options $options $message
   }
 }
