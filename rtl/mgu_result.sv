@@ -42,11 +42,14 @@ module mgu_result
   logic [SLICES-1:0]               staged_valid;
   logic [SLICES-1:0][ROW_BITS-1:0] staged_row;
   logic [SLICES-1:0]               head_valid;
+  logic [SLICES-1:0]               next_valid;
   logic [SLICES-1:0][ROW_BITS-1:0] head_row;
   logic [SLICES-1:0]               pop;
   logic [SLICES-1:0]               freed;
 
   logic                            final_pending;
+  logic                            rows_waiting;
+  logic [SLICES-1:0]               lane_rows_waiting;
   logic                            push;
   logic [SLICES-1:0]               upstream_keep;
   logic [ROWS_W-1:0]               upstream_rows;
@@ -93,16 +96,42 @@ module mgu_result
       .push_data  (staged_row[lane]),
       .pop        (pop[lane]),
       .head_valid (head_valid[lane]),
-      .head_data  (head_row[lane])
+      .head_data  (head_row[lane]),
+      .next_valid (next_valid[lane])
     );
   end
 
   // The final beat goes ahead of any row, because rows still in the
   // buffers when it is requested can only belong to the next query.
-  assign push = !skid_valid && (final_pending || head_valid != '0);
+  assign push = !skid_valid && (final_pending || rows_waiting);
 
   for (genvar lane = 0; lane < SLICES; lane++) begin : g_pop
-    assign pop[lane] = push && !final_pending && head_valid[lane];
+    assign pop[lane] = lane_push[lane] && !final_pending && head_valid[lane];
+  end
+
+  // Register whether any lane holds a row, one copy for the beat logic and
+  // one beside each lane, from the buffers' next occupancy. The OR of the
+  // eight heads spans the bank, and taken straight into every lane's push
+  // and clock-gate enable it missed setup by 220.2 ps after the tree (run
+  // mgu_top_cts_07). An assertion holds each copy equal to the OR.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rows_waiting <= 1'b0;
+    end else begin
+      rows_waiting <= next_valid != '0;
+    end
+  end
+
+  for (genvar lane = 0; lane < SLICES; lane++) begin : g_waiting
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lane_rows_waiting[lane] <= 1'b0;
+      end else begin
+        lane_rows_waiting[lane] <= next_valid != '0;
+      end
+    end
   end
 
   assign upstream_keep = final_pending ? '0 : head_valid;
@@ -179,7 +208,7 @@ module mgu_result
       end
     end
 
-    assign lane_push[lane] = !skid_valid_copy[lane] && (final_pending || head_valid != '0);
+    assign lane_push[lane] = !skid_valid_copy[lane] && (final_pending || lane_rows_waiting[lane]);
     assign lane_load[lane] = !out_valid_copy[lane] || res_tready;
     assign lane_fill[lane] = lane_load[lane] && (skid_valid_copy[lane] || lane_push[lane]);
 
@@ -193,7 +222,8 @@ module mgu_result
       end
     end
 
-    assign copies_equal[lane] = out_valid_copy[lane] == res_tvalid && skid_valid_copy[lane] == skid_valid;
+    assign copies_equal[lane] = out_valid_copy[lane] == res_tvalid && skid_valid_copy[lane] == skid_valid
+                                && lane_rows_waiting[lane] == (head_valid != '0) && rows_waiting == (head_valid != '0);
 
 `ifndef SYNTHESIS
     flag_copies: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)

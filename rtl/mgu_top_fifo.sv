@@ -10,7 +10,8 @@ module mgu_top_fifo #(
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
   output logic             head_valid,
-  output logic [WIDTH-1:0] head_data
+  output logic [WIDTH-1:0] head_data,
+  output logic             next_valid
 );
 
   // Assertions start at the first reset. A simulation that begins from
@@ -62,6 +63,9 @@ module mgu_top_fifo #(
   // head
   assign head_valid = count != '0;
   assign head_data = entries[read_pointer];
+
+  // head after this cycle
+  assign next_valid = push || count > (POINTER_W + 1)'(pop);
 
   // The sender holds a credit for every entry, so a full FIFO is never pushed.
 `ifndef SYNTHESIS
