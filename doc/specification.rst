@@ -976,3 +976,13 @@ reason and the commit that makes it.
      - the slice's gate-level runs in its first whole sign-off run: from
        random register values, the top's assertions fired at time 0,
        before the synchronized resets reached their modules
+   * - 582f0b1
+     - ``mgu_result`` and ``mgu_top_fifo``: whether any lane holds a row is
+       registered, one copy for the beat logic and one beside each lane,
+       from the lane buffers' next occupancy (a new ``next_valid`` output of
+       the FIFO), and each lane's push and pop read its own copy. An
+       assertion holds every copy equal to the OR of the heads. No cycle
+       changes.
+     - run ``mgu_top_cts_07`` (trial ``fp2``): the lane buffers' occupancy,
+       ORed across the 540 um bank into every lane's push and clock-gate
+       enable, missed setup by 220.2 ps after the tree

@@ -124,9 +124,8 @@ for the new survivor was written in this session; it stays a listed miss.
 Draw on the registered row flag of the result bank
 --------------------------------------------------
 
-``make bench`` in the working tree of the result bank's registered
-row flag (commit message "mgu_result: register whether any lane holds a
-row") passed in 12 min 40 s: bench 16 of 16, coverage 99.8% of lines (936
+``make bench`` on the RTL of commit 582f0b1 (the result bank's registered
+row flag) passed in 12 min 40 s: bench 16 of 16, coverage 99.8% of lines (936
 of 938) and 99.5% of branches (435 of 437), mutants 28 of 30 and 17 of 20.
 The survivors are the same five as above (top 9, 19, 93, 96 and 105). The
 new assertion on the flag's copies fired in the runs ``reset_both`` and

@@ -30,5 +30,5 @@ mgu_top_route_05,mgu_top,global routing (overflow kept; no repair),-357.7,-23851
 mgu_slice_route_06,mgu_slice,GDS and whole sign-off (SIGNOFF PASS),37.1,0.0,3.6,0,0,4500,28425 (taps aside),dc779b6
 mgu_top_route_06,mgu_top,clock tree (routed slice views; setup repair capped at 150 moves; no hold repair; worst in the set_max_delay group),-357.7,-21539.8,-249.7,,,,,6260dbe
 mgu_top_cts_07_icg16,mgu_top,clock tree (trial: clock gates split by 16; setup repair capped at 150 moves; no hold repair),-351.4,-31610.2,-249.4,,,,,flow of 5d933ab with TOP_ICG_SPLIT=16
-mgu_top_cts_07_bal1,mgu_top,clock tree (trial: taps balanced and clock gates sized; capped repair; no hold repair),-351.2,-12538.3,-150.5,,,,,flow of the next commit on the placement of mgu_top_route_06
-mgu_top_cts_07_fp2,mgu_top,clock tree (trial: as bal1 with res_tready at the east end of the middle third; new floorplan and placement),-331.4,-25675.1,-148.2,,,,,flow of the next commit
+mgu_top_cts_07_bal1,mgu_top,clock tree (trial: taps balanced and clock gates sized; capped repair; no hold repair),-351.2,-12538.3,-150.5,,,,,flow of 340027b on the placement of mgu_top_route_06
+mgu_top_cts_07_fp2,mgu_top,clock tree (trial: as bal1 with res_tready at the east end of the middle third; new floorplan and placement),-331.4,-25675.1,-148.2,,,,,flow of 340027b
