@@ -48,6 +48,7 @@ module mgu_result
   logic [SLICES-1:0]               freed;
 
   logic                            final_pending;
+  logic [SLICES-1:0]               lane_final_pending;
   logic                            rows_waiting;
   logic [SLICES-1:0]               lane_rows_waiting;
   logic                            push;
@@ -106,7 +107,7 @@ module mgu_result
   assign push = !skid_valid && (final_pending || rows_waiting);
 
   for (genvar lane = 0; lane < SLICES; lane++) begin : g_pop
-    assign pop[lane] = lane_push[lane] && !final_pending && head_valid[lane];
+    assign pop[lane] = lane_push[lane] && !lane_final_pending[lane] && head_valid[lane];
   end
 
   // Register whether any lane holds a row, one copy for the beat logic and
@@ -134,7 +135,25 @@ module mgu_result
     end
   end
 
-  assign upstream_keep = final_pending ? '0 : head_valid;
+  // Keep a copy of the final-beat flag beside each lane, for its pop, push
+  // and keep. From the one flag, the pops' path crossed the bank twice
+  // (-161.4 ps after the tree, run mgu_top_cts_08).
+  for (genvar lane = 0; lane < SLICES; lane++) begin : g_final
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lane_final_pending[lane] <= 1'b0;
+      end else if (final_request) begin
+        lane_final_pending[lane] <= 1'b1;
+      end else if (lane_push[lane]) begin
+        lane_final_pending[lane] <= 1'b0;
+      end
+    end
+  end
+
+  for (genvar lane = 0; lane < SLICES; lane++) begin : g_upstream_keep
+    assign upstream_keep[lane] = !lane_final_pending[lane] && head_valid[lane];
+  end
   assign upstream_rows = head_row;
 
   always_ff @(posedge clk) begin
@@ -208,7 +227,7 @@ module mgu_result
       end
     end
 
-    assign lane_push[lane] = !skid_valid_copy[lane] && (final_pending || lane_rows_waiting[lane]);
+    assign lane_push[lane] = !skid_valid_copy[lane] && (lane_final_pending[lane] || lane_rows_waiting[lane]);
     assign lane_load[lane] = !out_valid_copy[lane] || res_tready;
     assign lane_fill[lane] = lane_load[lane] && (skid_valid_copy[lane] || lane_push[lane]);
 
@@ -223,7 +242,8 @@ module mgu_result
     end
 
     assign copies_equal[lane] = out_valid_copy[lane] == res_tvalid && skid_valid_copy[lane] == skid_valid
-                                && lane_rows_waiting[lane] == (head_valid != '0) && rows_waiting == (head_valid != '0);
+                                && lane_rows_waiting[lane] == (head_valid != '0) && rows_waiting == (head_valid != '0)
+                                && lane_final_pending[lane] == final_pending;
 
 `ifndef SYNTHESIS
     flag_copies: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
