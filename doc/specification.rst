@@ -986,3 +986,10 @@ reason and the commit that makes it.
      - run ``mgu_top_cts_07`` (trial ``fp2``): the lane buffers' occupancy,
        ORed across the 540 um bank into every lane's push and clock-gate
        enable, missed setup by 220.2 ps after the tree
+   * - 26cae91
+     - ``mgu_result``: each lane keeps a copy of the final-beat flag for
+       its pop, push and keep bit, held equal to the flag by the same
+       assertion. No cycle changes.
+     - run ``mgu_top_cts_08`` (trial ``fp3``): the one flag reached the
+       registered row flag through every lane's pop and back across the
+       bank, and missed setup by 161.4 ps after the tree
