@@ -32,3 +32,5 @@ mgu_top_route_06,mgu_top,clock tree (routed slice views; setup repair capped at 
 mgu_top_cts_07_icg16,mgu_top,clock tree (trial: clock gates split by 16; setup repair capped at 150 moves; no hold repair),-351.4,-31610.2,-249.4,,,,,flow of 5d933ab with TOP_ICG_SPLIT=16
 mgu_top_cts_07_bal1,mgu_top,clock tree (trial: taps balanced and clock gates sized; capped repair; no hold repair),-351.2,-12538.3,-150.5,,,,,flow of 340027b on the placement of mgu_top_route_06
 mgu_top_cts_07_fp2,mgu_top,clock tree (trial: as bal1 with res_tready at the east end of the middle third; new floorplan and placement),-331.4,-25675.1,-148.2,,,,,flow of 340027b
+mgu_top_cts_08_fp3,mgu_top,clock tree (trial: registered row flag; capped repair; no hold repair),-319.3,-9650.0,-150.8,,,,,RTL of 582f0b1; flow of 340027b
+mgu_top_cts_08_fp4,mgu_top,clock tree (trial: as fp3 with the lanes' final-beat flag copies),-316.4,-9442.4,-141.9,,,,,RTL of 26cae91; flow of 340027b

@@ -97,15 +97,16 @@ proc spef_divider {path} {
 
 # parasitics
 if {$use_spef} {
-  puts "$label reading $top_spef"
-  sta::set_path_divider [spef_divider $top_spef]
+  # Keep the netlists' divider while reading. The SPEF's own divider is |,
+  # and a / inside its flattened names then matches the netlists' escaped
+  # names. With the divider switched to |, no top net was annotated (run
+  # mgu_top_route_07: 412,439 loaded nets without parasitics).
+  puts "$label reading $top_spef (divider [spef_divider $top_spef])"
   read_spef $top_spef
-  sta::set_path_divider [spef_divider $slice_spef]
   foreach index {0 1 2 3 4 5 6 7} {
     puts "$label reading $slice_spef for u_slice_$index"
     read_spef -path u_slice_$index $slice_spef
   }
-  sta::set_path_divider /
 } else {
   puts "$label note: no SPEF read, wires are timed as ideal"
 }

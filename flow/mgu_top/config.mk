@@ -131,20 +131,21 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 
 # global routing
-# The congestion check on the placed strip (make top-congestion, run
-# mgu_top_route_02) left 1,470 overflow, all on nine two-pin nets from the
-# spine to the north channel that the router took straight over a slice
-# (one gcell of overflow in each of the 151 rows of the slice), with no
-# other overflow on the strip. The router then spent its extra iterations
-# on them (run mgu_top_route_01), so global routing keeps that overflow,
-# after ten iterations, for the detailed router: the slice's abstract has no
-# M7 obstruction (read from the database), so M7 over the slices is open to
-# it.
+# The router charges the slices' M6 obstruction against M7 too, so over the
+# abstract nine nets from the spine to the north channel crossed a slice
+# with no M7 capacity (1,541 overflow in run mgu_top_route_07). The
+# pre-route hook routes over a routing view of the slices instead, with
+# their M6 obstruction at the top level, which left no overflow (run
+# mgu_top_route_07, trial fp4). The router still keeps any overflow for the
+# detailed router after ten iterations.
 # TOP_GRT_CUGR = 1 (a trial setting) routes with the CUGR router instead. It
 # takes a test net over a slice on M7 where the default router counts no M7
 # capacity, but on the whole placed top it left 46,137 nets with overflow
 # (total wire overflow 23,631) in 11 minutes (run mgu_top_route_05).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose $(if $(filter 1,$(TOP_GRT_CUGR)),-use_cugr)
+# Route long nets by resistance, so that the strip's critical nets take M6
+# and M7.
+export ENABLE_RESISTANCE_AWARE = 1
 # Antenna repair after global routing left the router with no routes for
 # the parasitics that follow (EST-0005, run mgu_top_route_04), so antennas
 # are repaired after detailed routing only.

@@ -54,6 +54,12 @@ if {[info exists ::env(TOP_FIRST_PASS)] && $::env(TOP_FIRST_PASS) == 1} {
 }
 detailed_placement -max_displacement {1000 200}
 check_placement -verbose
+
+# Tie the supplies of the cells that the tree's scripts added
+# The trunk, the clock-gate copies, the balance chains and the slice pins'
+# drivers are made by odb, and 2,472 of their supply pins reached sign-off
+# on no net (run mgu_top_route_07).
+global_connect
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -max -digits 1

@@ -4,10 +4,11 @@ source [file join [file dirname [info script]] hold_cells.tcl]
 source [file join [file dirname [info script]] dpl_reach_top.tcl]
 source [file join [file dirname [info script]] slice_grid_top.tcl]
 
-# TOP_GRT_SLICE_VIEW = 1 routes over a routing view of the slices
-# (slice_route_view_top.tcl). Over the abstract, M7 above the slices has no
-# capacity (run mgu_top_route_05).
-set ::slice_route_view [expr {[info exists ::env(TOP_GRT_SLICE_VIEW)] && $::env(TOP_GRT_SLICE_VIEW) == 1}]
+# Route over a routing view of the slices (slice_route_view_top.tcl), since
+# over the abstract M7 above the slices has no capacity and global routing
+# kept 1,541 overflow (run mgu_top_route_07). TOP_GRT_SLICE_VIEW = 0 routes
+# over the abstract.
+set ::slice_route_view [expr {![info exists ::env(TOP_GRT_SLICE_VIEW)] || $::env(TOP_GRT_SLICE_VIEW) != 0}]
 if {$::slice_route_view} {
   source [file join [file dirname [info script]] slice_route_view_top.tcl]
 }

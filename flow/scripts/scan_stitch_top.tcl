@@ -290,6 +290,13 @@ for {set chain 0} {$chain < 10} {incr chain} {
   if {$gate eq "NULL"} {
     error "scan_stitch_top: no AND2x2_ASAP7_75t_L for scan_out\[$chain\]"
   }
+  # Rename the chain's tail, which still carries the port's name: written
+  # out, the port and that net then share one name, and the final netlist
+  # of run mgu_top_route_07 read as a loop with two drivers on each of
+  # scan_out[7:0].
+  if {[$tail getName] eq [$bterm getName]} {
+    $tail rename scan_out_tail_$chain
+  }
   $bterm disconnect
   [$gate findITerm A] connect $tail
   [$gate findITerm B] connect $enable

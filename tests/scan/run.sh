@@ -105,7 +105,8 @@ echo "scan: $design, work folder $out"
 netlist_of() {
   local source=$1
   local name
-  name=$(basename "${source%.*}")
+  # Prefix the level, since both final databases are named 6_final.odb.
+  name=$2_$(basename "${source%.*}")
   netlist=$source
   if [[ "$source" != *.odb ]]; then
     return
@@ -117,11 +118,11 @@ netlist_of() {
     || fail "openroad could not write $name.v (see $out/write_$name.log)"
   netlist=$out/$name.v
 }
-netlist_of "$slice"
+netlist_of "$slice" mgu_slice
 slice_netlist=$netlist
 top_netlist=""
 if [ -n "$top" ]; then
-  netlist_of "$top"
+  netlist_of "$top" mgu_top
   top_netlist=$netlist
 fi
 
