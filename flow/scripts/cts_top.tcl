@@ -13,6 +13,14 @@ if {![info exists ::env(TOP_CLOCK_TRUNK)] || $::env(TOP_CLOCK_TRUNK) != 0} {
 }
 source [file join [file dirname [info script]] slice_clock_hang_top.tcl]
 
+# Tie the supplies of the tree's cells
+# The tree builder's buffers, the trunk, the clock-gate copies, the balance
+# chains and the slice pins' drivers reached sign-off with 2,472 supply pins
+# on no net (run mgu_top_route_07). global_connect skips cells marked do
+# not touch (ODB-0383), so it runs before they are, and before the
+# parasitics are estimated again (EST-0104 after it).
+global_connect
+
 # Read the constraints again, since the port budgets' reference moves with
 # the balanced tree
 source $::env(TOP_SDC)
@@ -54,12 +62,6 @@ if {[info exists ::env(TOP_FIRST_PASS)] && $::env(TOP_FIRST_PASS) == 1} {
 }
 detailed_placement -max_displacement {1000 200}
 check_placement -verbose
-
-# Tie the supplies of the cells that the tree's scripts added
-# The trunk, the clock-gate copies, the balance chains and the slice pins'
-# drivers are made by odb, and 2,472 of their supply pins reached sign-off
-# on no net (run mgu_top_route_07).
-global_connect
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
