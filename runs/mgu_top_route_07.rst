@@ -160,9 +160,15 @@ The slack items at SS:
    fail port_skew/func/SS/clk_core: 0.19861 ns (at most 0.044445), u_status_link/held[20]$_SDFFE_PN0P_/CLK at 0.6246, mean 0.8232; 1435 of 1712 port registers over
    fail slew/func/TT: 471.27 ps (at most 60), u_rsp_xbar/g_alloc[5].u_alloc/g_slot[2].entries[0][37]$_DFFE_PP_/CLK; 22807 of 28615 pins over
 
-The ``set_max_delay`` paths from ``rst_core_n`` to the gated outputs, the
-worst misses of every tree on placement parasitics, are not among the
-misses on the extracted wires, where the router took them onto M6 and M7.
+The ``set_max_delay`` paths from ``rst_core_n``, the worst misses of
+every tree on placement parasitics (to ``list_tready`` through its reset
+gate), do not miss here: sign-off ends them at the reset synchronizers'
+bypass gates (``u_list_gate/u_sync/_6_/A2``, +422.0 ps against the 888.9
+ps bound), and the three gated outputs meet their output budgets from the
+clock (``list_tready`` +307.1 ps, ``fill_tready`` +288.4 ps,
+``res_tvalid`` +197.2 ps). The two tools trace the reset through the
+synchronizers' asynchronous clear differently; which layers the router
+gave these nets was not read.
 
 What the run found, and what was done about it:
 
