@@ -90,11 +90,12 @@ derate, as `signoff` notes.
   198.6 ps from their mean clock arrival against 44.4 ps. The flow's later
   trees (taps balanced, gates sized, runs `mgu_top_cts_07` and `_08`) take
   the worst setup in `clk_core` to -138.0 ps and the total to -9.4 ns at SS
-  on placement parasitics; the worst of all, -316.4 ps, stays the reset
+  on placement parasitics; the worst of all there, -316.4 ps, is the reset
   input `rst_core_n` at the west end reaching the gated `list_tready` at
-  the middle of the north edge (review finding R10), whose budget of one
-  core period less the output's 40% needs wire on M6 and M7 across the
-  strip. The placed top of those trials misses the -44 ps placement target
+  the middle of the north edge (review finding R10). Sign-off on the
+  routed top ends those reset paths at the synchronizers' bypass gates
+  (+422.0 ps), and the gated outputs meet their budgets from the clock,
+  so the flow's reading and sign-off's differ there. The placed top of those trials misses the -44 ps placement target
   (-95.2 ps, the core reset's column copies to the crossbars, trial `fp4`);
   run `mgu_top_place_06` measured -44.4 ps. Hold repair is still left out
   (`TOP_FIRST_PASS=1`).
