@@ -16,7 +16,13 @@ TOP_DONT_USE := $(SLICE_DONT_USE)
 # global-route repair, so that a first pass reaches GDS (see cts_top.tcl).
 TOP_FIRST_PASS ?= 0
 export TOP_FIRST_PASS
-TOP_FIRST_PASS_ARGS = $(if $(filter 1,$(TOP_FIRST_PASS)),SKIP_INCREMENTAL_REPAIR=1)
+# Otherwise TOP_SETUP_MOVES caps setup repair after the tree (empty: no cap)
+# and hold is repaired in full there, and TOP_GRT_REPAIR = 0 leaves out the
+# repair after global routing, which redoes the incremental routes.
+TOP_SETUP_MOVES ?=
+export TOP_SETUP_MOVES
+TOP_GRT_REPAIR ?= 1
+TOP_FIRST_PASS_ARGS = $(if $(filter 1,$(TOP_FIRST_PASS))$(filter 0,$(TOP_GRT_REPAIR)),SKIP_INCREMENTAL_REPAIR=1)
 
 # The test inputs stay free in the flow, so that the shift paths get hold
 # repair (see mgu_top_func.sdc).

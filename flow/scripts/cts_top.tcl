@@ -54,11 +54,24 @@ puts "cts_top: $tree_cells clock tree cells kept from repair"
 # mgu_top_route_01 clocked the top's registers 650 ps after the clock gates
 # and slice pins, and unbounded repair made no progress past -280 ps in 730
 # moves (20 minutes).
+# Otherwise TOP_SETUP_MOVES, where set, caps setup repair, and hold is
+# repaired in full.
+# Slew and capacitance are repaired first: the clock-gate copies' test
+# enables join the scan_en tree after it was buffered, and 6,027 pins, most
+# of them those enables, were over the slew limit at sign-off (run
+# mgu_top_route_07). The tree's cells are kept from it as from the rest.
+repair_design_helper
 if {[info exists ::env(TOP_FIRST_PASS)] && $::env(TOP_FIRST_PASS) == 1} {
   puts "cts_top: first pass, setup repair capped at 150 moves, no hold repair"
   repair_timing_helper -setup -max_iterations 150
 } else {
-  repair_timing_helper
+  if {[info exists ::env(TOP_SETUP_MOVES)] && $::env(TOP_SETUP_MOVES) ne ""} {
+    puts "cts_top: setup repair capped at $::env(TOP_SETUP_MOVES) moves, then hold repair"
+    repair_timing_helper -setup -max_iterations $::env(TOP_SETUP_MOVES)
+  } else {
+    repair_timing_helper -setup
+  }
+  repair_timing_helper -hold
 }
 detailed_placement -max_displacement {1000 200}
 check_placement -verbose

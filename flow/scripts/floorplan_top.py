@@ -81,11 +81,22 @@ slice_top = row_bottom + slice_height
 # Block cells from the channels between slices. Below M7 these channels are
 # the only way between the north channel and the spine, and they carry the
 # M5 and M6 straps, so they are kept for wires.
+# The blockages also cover the rows that the tap step cuts at the slices'
+# halo (MACRO_ROWS_HALO_Y), and the strip's two ends beside the slice row:
+# the pieces of those rows are shorter than 12 um and lose their taps
+# (pre_dp_top.tcl), and in run mgu_top_route_07 2,067 cells placed there
+# had no tap within 30 um (the sign-off placement check).
+halo_y = to_dbu(float(os.environ.get("MACRO_ROWS_HALO_Y", "0")))
+band_bottom = core.yMin() + (row_bottom - halo_y - core.yMin()) // row_height * row_height
+band_top = core.yMin() - (-(slice_top + halo_y - core.yMin()) // row_height) * row_height
+spans = [(core.xMin(), slices[0].getBBox().xMin())]
 for index in range(7):
-    west = slices[index].getBBox().xMax()
-    east = slices[index + 1].getBBox().xMin()
-    odb.dbBlockage_create(block, west, row_bottom, east, slice_top)
-print(f"floorplan_top: 7 channel blockages of {(step - slice_width) / dbu:.3f} x {slice_height / dbu:.2f} um")
+    spans.append((slices[index].getBBox().xMax(), slices[index + 1].getBBox().xMin()))
+spans.append((slices[7].getBBox().xMax(), core.xMax()))
+for west, east in spans:
+    odb.dbBlockage_create(block, west, band_bottom, east, band_top)
+print(f"floorplan_top: 7 channel blockages of {(step - slice_width) / dbu:.3f} um and 2 end blockages,"
+      f" from y {band_bottom / dbu:.3f} to {band_top / dbu:.3f} um")
 
 
 # pin placement

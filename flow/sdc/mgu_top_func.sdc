@@ -16,16 +16,22 @@ set_timing_derate -late 1.05 -cell_delay -net_delay
 
 # test inputs
 # In sign-off, scan is held off, because this mode times only the functional
-# paths, and the reset and clock-gate test bypasses are held off for the
-# same reason. In the flow from the placement on (MGU_SCAN_FREE = 1), both
-# stay free, so that the shift paths get hold repair and scan_en gets a
-# buffer tree; their budgets follow below.
-set test_inputs [get_ports {scan_en test_mode}]
+# paths, and the reset test bypass (test_mode) is held off for the same
+# reason. In the flow from the placement on (MGU_SCAN_FREE = 1), scan_en
+# stays free, so that the shift paths get hold repair and scan_en gets a
+# buffer tree; its budgets follow below.
+# test_mode is held at 0 in the flow too. It only selects the reset
+# synchronizers' bypass (mgu_reset_sync), so left free it opened a path from
+# rst_core_n through the bypass to the gated outputs that exists only in
+# test, where the shift mode times it at 10 ns. Against the functional
+# budget that path read -550.7 ps after the tree, and setup repair spent its
+# moves on it without gain (trial fp6, RSZ log of the tree step).
+set test_inputs [get_ports {scan_en}]
 set scan_free [expr {[info exists ::env(MGU_SCAN_FREE)] && $::env(MGU_SCAN_FREE)}]
 if {!$scan_free} {
   set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports test_mode]
 }
+set_case_analysis 0 [get_ports test_mode]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
