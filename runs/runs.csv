@@ -35,3 +35,5 @@ mgu_top_cts_07_fp2,mgu_top,clock tree (trial: as bal1 with res_tready at the eas
 mgu_top_cts_08_fp3,mgu_top,clock tree (trial: registered row flag; capped repair; no hold repair),-319.3,-9650.0,-150.8,,,,,RTL of 582f0b1; flow of 340027b
 mgu_top_cts_08_fp4,mgu_top,clock tree (trial: as fp3 with the lanes' final-beat flag copies),-316.4,-9442.4,-141.9,,,,,RTL of 26cae91; flow of 340027b
 mgu_top_route_07,mgu_top,GDS and whole sign-off (dirty: detailed routing capped at two iterations; no hold repair),-291.3,-66990.0,-290.9,1541 (0 over the routing view on the tree of fp4),12554 after detailed routing,,,6260dbe flow with routing by resistance; RTL of c45315b
+mgu_top_route_08,mgu_top,GDS and whole sign-off (SIGNOFF FAIL: open size ir slack clocks electrical levels),-155.0,-19630.0,-77.2,0,0 after detailed routing,,,flow of 81aa4c4; netlist of RTL 26cae91 (trial fp6)
+mgu_top_place_07,mgu_top,global placement and buffering (trials pt1 to pt5; pt5 on 792d944),4.4,0.0,0.9,,,,126146,792d944
