@@ -4,7 +4,9 @@ module mgu_req_xbar
   import mgu_pkg::*;
 (
   input  logic                    clk,
+  // resets of the spine ends and of the allocators
   input  logic [SLICES-1:0]       rst_n,
+  input  logic [SLICES-1:0]       alloc_rst_n,
 
   // requests from each slice
   input  logic [SLICES-1:0]       req_valid,
@@ -67,7 +69,7 @@ module mgu_req_xbar
       .WIDTH (SLICES)
     ) u_hit (
       .clk      (clk),
-      .rst_n    (rst_n[source]),
+      .rst_n    (alloc_rst_n[source]),
       .flag_in  (first_hit[source]),
       .flag_out (spine_hit[source])
     );
@@ -84,7 +86,7 @@ module mgu_req_xbar
 
     mgu_bank_alloc u_alloc (
       .clk           (clk),
-      .rst_n         (rst_n[bank]),
+      .rst_n         (alloc_rst_n[bank]),
       .spine_hit     (hit_by_bank[bank]),
       .spine_addr    (spine_addr),
       .spine_tag     (spine_tag),

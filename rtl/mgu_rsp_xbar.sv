@@ -4,7 +4,9 @@ module mgu_rsp_xbar
   import mgu_pkg::*;
 (
   input  logic                    clk,
+  // resets of the spine ends and of the allocators
   input  logic [SLICES-1:0]       rst_n,
+  input  logic [SLICES-1:0]       alloc_rst_n,
 
   // responses from each bank
   input  logic [SLICES-1:0]       rsp_valid,
@@ -66,7 +68,7 @@ module mgu_rsp_xbar
       .WIDTH (SLICES)
     ) u_hit (
       .clk      (clk),
-      .rst_n    (rst_n[source]),
+      .rst_n    (alloc_rst_n[source]),
       .flag_in  (first_hit[source]),
       .flag_out (spine_hit[source])
     );
@@ -88,7 +90,7 @@ module mgu_rsp_xbar
 
     mgu_dest_alloc u_alloc (
       .clk         (clk),
-      .rst_n       (rst_n[dest]),
+      .rst_n       (alloc_rst_n[dest]),
       .spine_hit   (hit_by_dest[dest]),
       .spine_tag   (spine_tag),
       .spine_data  (spine_payload),

@@ -53,6 +53,8 @@ module mgu_top
 
   // core resets
   logic [SLICES-1:0]              column_rst_n;
+  logic [SLICES-1:0]              request_rst_n;
+  logic [SLICES-1:0]              response_rst_n;
   logic                           center_rst_n;
   logic                           list_rst_n;
   logic                           query_rst_n;
@@ -178,13 +180,15 @@ module mgu_top
 
   // core reset tree
   mgu_top_reset u_core_reset (
-    .clk          (clk_core),
-    .rst_in_n     (rst_core_n),
-    .test_mode    (test_mode),
-    .column_rst_n (column_rst_n),
-    .center_rst_n (center_rst_n),
-    .list_rst_n   (list_rst_n),
-    .query_rst_n  (query_rst_n)
+    .clk            (clk_core),
+    .rst_in_n       (rst_core_n),
+    .test_mode      (test_mode),
+    .column_rst_n   (column_rst_n),
+    .request_rst_n  (request_rst_n),
+    .response_rst_n (response_rst_n),
+    .center_rst_n   (center_rst_n),
+    .list_rst_n     (list_rst_n),
+    .query_rst_n    (query_rst_n)
   );
 
   // fabric reset for the register file
@@ -254,6 +258,7 @@ module mgu_top
   mgu_req_xbar u_req_xbar (
     .clk           (clk_core),
     .rst_n         (column_rst_n),
+    .alloc_rst_n   (request_rst_n),
     .req_valid     (req_valid),
     .req_bank      (req_bank),
     .req_addr      (req_addr),
@@ -271,6 +276,7 @@ module mgu_top
   mgu_rsp_xbar u_rsp_xbar (
     .clk           (clk_core),
     .rst_n         (column_rst_n),
+    .alloc_rst_n   (response_rst_n),
     .rsp_valid     (rsp_valid),
     .rsp_dest      (rsp_dest),
     .rsp_tag       (rsp_tag),

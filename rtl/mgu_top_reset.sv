@@ -7,6 +7,8 @@ module mgu_top_reset
   input  logic              rst_in_n,
   input  logic              test_mode,
   output logic [SLICES-1:0] column_rst_n,
+  output logic [SLICES-1:0] request_rst_n,
+  output logic [SLICES-1:0] response_rst_n,
   output logic              center_rst_n,
   output logic              list_rst_n,
   output logic              query_rst_n
@@ -15,6 +17,8 @@ module mgu_top_reset
   logic synchronized_n;
   logic trunk_n;
   logic [SLICES-1:0] column_copy_n;
+  logic [SLICES-1:0] request_copy_n;
+  logic [SLICES-1:0] response_copy_n;
 
   // synchronize
   mgu_reset_sync u_sync (
@@ -40,6 +44,22 @@ module mgu_top_reset
     end
   end
 
+  // Keep one more copy for each allocator of the two crossbars, left free
+  // for placement to put beside it. The allocators lie in the middle of the
+  // strip, and from the column copy in front of slice 7 the reset crossed
+  // 770 um to allocator 7 and missed by 95.7 ps (trial fp6).
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_crossbar
+    (* keep *)
+    always_ff @(posedge clk) begin
+      request_copy_n[slice] <= trunk_n;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      response_copy_n[slice] <= trunk_n;
+    end
+  end
+
   (* keep *)
   always_ff @(posedge clk) begin
     center_rst_n <= trunk_n;
@@ -56,5 +76,22 @@ module mgu_top_reset
   end
 
   assign column_rst_n = column_copy_n;
+  assign request_rst_n = request_copy_n;
+  assign response_rst_n = response_copy_n;
+
+  // Assertions start once the trunk has been low, since a simulation from
+  // random register values begins with unequal copies.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!trunk_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+`ifndef SYNTHESIS
+  crossbar_copies: assert property (@(posedge clk) disable iff (!reset_seen)
+    request_copy_n == column_copy_n && response_copy_n == column_copy_n);
+`endif
 
 endmodule

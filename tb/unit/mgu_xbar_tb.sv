@@ -42,6 +42,7 @@ module mgu_xbar_tb;
   mgu_req_xbar u_req_xbar (
     .clk           (clk),
     .rst_n         (rst_n),
+    .alloc_rst_n   (rst_n),
     .req_valid     (req_valid),
     .req_bank      (req_bank),
     .req_addr      (req_addr),
@@ -58,6 +59,7 @@ module mgu_xbar_tb;
   mgu_rsp_xbar u_rsp_xbar (
     .clk           (clk),
     .rst_n         (rst_n),
+    .alloc_rst_n   (rst_n),
     .rsp_valid     (rsp_valid),
     .rsp_dest      (rsp_dest),
     .rsp_tag       (rsp_tag),
