@@ -42,6 +42,7 @@ module mgu_result
   logic [SLICES-1:0]               staged_valid;
   logic [SLICES-1:0][ROW_BITS-1:0] staged_row;
   logic [SLICES-1:0]               head_valid;
+  logic [SLICES-1:0]               second_valid;
   logic [SLICES-1:0]               next_valid;
   logic [SLICES-1:0][ROW_BITS-1:0] head_row;
   logic [SLICES-1:0]               pop;
@@ -91,14 +92,14 @@ module mgu_result
       .WIDTH (ROW_BITS),
       .DEPTH (LANE_CREDITS)
     ) u_buffer (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .push       (staged_valid[lane]),
-      .push_data  (staged_row[lane]),
-      .pop        (pop[lane]),
-      .head_valid (head_valid[lane]),
-      .head_data  (head_row[lane]),
-      .next_valid (next_valid[lane])
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .push         (staged_valid[lane]),
+      .push_data    (staged_row[lane]),
+      .pop          (pop[lane]),
+      .head_valid   (head_valid[lane]),
+      .head_data    (head_row[lane]),
+      .second_valid (second_valid[lane])
     );
   end
 
@@ -108,6 +109,21 @@ module mgu_result
 
   for (genvar lane = 0; lane < SLICES; lane++) begin : g_pop
     assign pop[lane] = lane_push[lane] && !lane_final_pending[lane] && head_valid[lane];
+  end
+
+  // Work out each lane's occupancy after this cycle from registers alone.
+  // A lane with one row pops it unless the skid or the final beat holds the
+  // bank, because a lane that holds a row also sees its row flag set (the
+  // assertion below). Through the pop, the row flag reached itself across
+  // the bank and missed by 85.1 ps at placement (trial fp6).
+  for (genvar lane = 0; lane < SLICES; lane++) begin : g_next
+    assign next_valid[lane] = staged_valid[lane] || second_valid[lane]
+                              || (head_valid[lane] && (skid_valid_copy[lane] || lane_final_pending[lane]));
+
+`ifndef SYNTHESIS
+    next_occupancy: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      next_valid[lane] == (staged_valid[lane] || second_valid[lane] || (head_valid[lane] && !pop[lane])));
+`endif
   end
 
   // Register whether any lane holds a row, one copy for the beat logic and

@@ -11,7 +11,7 @@ module mgu_top_fifo #(
   input  logic             pop,
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
-  output logic             next_valid
+  output logic             second_valid
 );
 
   // Assertions start at the first reset. A simulation that begins from
@@ -64,8 +64,8 @@ module mgu_top_fifo #(
   assign head_valid = count != '0;
   assign head_data = entries[read_pointer];
 
-  // head after this cycle
-  assign next_valid = push || count > (POINTER_W + 1)'(pop);
+  // an entry behind the head
+  assign second_valid = count > (POINTER_W + 1)'(1);
 
   // The sender holds a credit for every entry, so a full FIFO is never pushed.
 `ifndef SYNTHESIS
