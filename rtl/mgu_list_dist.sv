@@ -31,6 +31,17 @@ module mgu_list_dist
   output logic                   lists_ended
 );
 
+  // Assertions start at the first reset. A simulation that begins from
+  // random register values, as the gate-level runs do, sees this module's
+  // reset high for a few cycles before the reset reaches it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int DESTS = SLICES * LISTS;
   localparam int BEAT_W = 256 + 8 + 5 + 1;
   localparam int CREDIT_W = $clog2(LIST_WORDS + 1);
@@ -175,12 +186,20 @@ module mgu_list_dist
     end
   end
 
-  // credits after returns, with and without the head's cost
+  // Credits after returns, with and without the head's cost. Each list
+  // takes the head on its own ready bit, not on the OR of all 32, since the
+  // one-hot select makes the two the same. Through the OR the head's cost
+  // reached the credits in 901 ps and missed by 61.1 ps (trial fp6).
   for (genvar dest = 0; dest < DESTS; dest++) begin : g_credit
     assign credit_kept[dest] = credit[dest] + CREDIT_W'(returned[dest]);
     assign credit_spent[dest] = credit_kept[dest] - CREDIT_W'(head_cost);
-    assign list_take[dest] = take && head_select[dest];
+    assign list_take[dest] = head_valid && head_select[dest] && list_ready[dest];
   end
+
+`ifndef SYNTHESIS
+  one_list: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    head_valid |-> $onehot(head_select));
+`endif
 
   // list state
   always_ff @(posedge clk) begin
