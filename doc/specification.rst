@@ -352,10 +352,14 @@ fed through registered stages from the core synchronizer. Every other
 register uses a synchronous reset.
 
 The core synchronizer feeds one trunk register and then kept copies of
-it, one for each slice and three for the top's own logic (the spine
-units, the list distributor, and the query sequencer with the page
-owner). Every copy has the same depth, so the whole core leaves reset on
-one edge, and each copy can be placed beside the logic that it resets.
+it. There is one copy for each slice, one for each allocator of the two
+crossbars, which also resets the second spine stage of the same index,
+and three for the top's own logic (the spine units, the list
+distributor, and the query sequencer with the page owner). Every copy
+has the same depth, so the whole core leaves reset on one edge, and each
+copy can be placed beside the logic that it resets. The slices' copies
+are held in front of their reset pins, and the allocators' copies are
+left for the placer to put beside their allocators.
 
 What a reset of one domain alone does, and the minimum length of each
 reset, are as given in *Interface of the merge-and-gather unit*, section
@@ -678,7 +682,8 @@ file and the fabric clock are at the west end of the spine.
      - west end
 
 The result register bank is placed so that each bit lies midway between
-its base pin and its ECO pin, with its port buffer beside it. The middle
+its base pin and its ECO pin, and each port buffer is moved to its pin
+after global placement. The middle
 third of the south edge is centred at 795 um and the eastern third at
 1,325 um, and the bank sits at about 1,060 um. Each output then drives
 about a sixth of the strip (about 265 um) in both revisions, and the pin
@@ -993,3 +998,30 @@ reason and the commit that makes it.
      - run ``mgu_top_cts_08`` (trial ``fp3``): the one flag reached the
        registered row flag through every lane's pop and back across the
        bank, and missed setup by 161.4 ps after the tree
+   * - 904093f
+     - ``mgu_top_reset``, ``mgu_req_xbar`` and ``mgu_rsp_xbar``: each
+       allocator of the two crossbars, with the second spine stage of its
+       index, is reset by a kept copy of its own, loaded from the trunk at
+       the column copies' depth and left for the placer. An assertion holds
+       every such copy equal to the column copy of its index. No cycle
+       changes.
+     - trial ``fp6``: the column copy in front of slice 7 reached allocator
+       7, which lies 770 um away in the middle of the strip, through 8
+       buffers and missed by 95.7 ps, and the response crossbar's slot
+       flags and hit stages missed by 52.3 ps and 45.0 ps
+   * - 90e390a
+     - ``mgu_result`` and ``mgu_top_fifo``: each lane's occupancy after
+       the cycle is worked out from registers (a row staged, a second entry
+       held, or the head held by the skid or the final beat) instead of
+       through the lane's pop. The FIFO's ``next_valid`` output gives way to
+       ``second_valid``, and an assertion holds the new form equal to the
+       old. No cycle changes.
+     - trial ``fp6``: the row flag reached itself through the pop and
+       across the bank and missed by 85.1 ps
+   * - 09895d2
+     - ``mgu_list_dist``: each list takes the head on its own ready bit,
+       since the head's one-hot select makes that equal to the OR over the
+       32 lists. An assertion holds the select one-hot. No cycle changes.
+     - trial ``fp6``: the head's cost reached the credit counters through
+       that OR and missed by 61.1 ps (150 endpoints), and the busy counts
+       by 34.1 ps
