@@ -90,6 +90,12 @@ returned data, from its grant through the 70-bit select (-10.1 ps), and
 request allocator 6's grants, from the response spine's first stage
 (-7.8 ps). Both lie inside the target and were left alone.
 
+Trial ``pt2`` placed commit 1744a1b again from a clean tree, with the same
+settings, and repeated ``pt1`` to the figure (-10.1 ps, TNS -26.0 ps, the
+same five endpoints). A first start of ``pt2`` was stopped in global
+placement, because it had begun with 9 GB free beside the detailed route
+that shared the machine.
+
 The bench, mutants and coverage pass on the RTL of commit 09895d2
 (``make bench``): 16 of 16 bench runs, 28 of 30 mutants caught (all) and 17
 of 20 (control), 99.8% of lines (956 of 958) and 99.5% of branches (441 of
