@@ -202,4 +202,44 @@ if {$moved < 600} {
   error "place_copies_top: only $moved result registers found"
 }
 
+# Put each lane stage's valid register beside its lane of the bank
+# The flag feeds the row flags' OR across the bank in the same cycle. Left
+# to the placer, lane 0's flag lay halfway to its slice, 320 um west of its
+# lane buffer, and the row flags missed by 86.3 ps (trial pt3).
+set lane_y [expr {[[$block getCoreArea] yMin] + round(24 * $dbu)}]
+for {set lane 0} {$lane < 8} {incr lane} {
+  set sum 0
+  for {set bit [expr {96 * $lane}]} {$bit < 96 * ($lane + 1)} {incr bit} {
+    set box [[lindex [[$block findBTerm "res_tdata\[$bit\]"] getBPins] 0] getBBox]
+    incr sum [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+  set lane_x [expr {$sum / 96 + $sixth}]
+  set flag ""
+  foreach inst [$block getInsts] {
+    if {[regexp "^u_result/g_lane\\\\?\\\[$lane\\\\?\\\]\\.u_stage/valid_out" [$inst getName]]} {
+      set flag $inst
+    }
+  }
+  if {$flag eq ""} {
+    error "place_copies_top: no valid register in lane stage $lane"
+  }
+  ::copies_put $flag $lane_x $lane_y
+}
+puts [format "place_copies_top: lane stage valid registers at y = %.1f um beside their lanes" \
+  [expr {double($lane_y) / $dbu}]]
+
+# Hold each response allocator's return registers a third of the way from
+# the middle of the strip to their slice. The allocators lie near the middle,
+# and the placer drew allocator 7's returned data towards slice 7, 400 um
+# from its select (-182.1 ps in trial pt3). The registers keep a cycle of
+# their own for the rest of the way to the slice.
+set return_bottom [expr {$slice_bottom - round(44 * $dbu)}]
+set return_top [expr {$slice_bottom - round(34 * $dbu)}]
+set half_return [expr {round(20 * $dbu)}]
+for {set index 0} {$index < 8} {incr index} {
+  set slice_centre [::copies_centre $slices [list $index]]
+  set centre [expr {$strip_middle + ($slice_centre - $strip_middle) / 3}]
+  ::copies_spread $block "^u_rsp_xbar/g_alloc\\\\?\\\[$index\\\\?\\\]\\.u_alloc/ret_" $centre $half_return $return_bottom $return_top
+}
+
 puts "place_copies_top: [llength $::copies_fixed] cells fixed for global placement"
