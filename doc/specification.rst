@@ -698,7 +698,12 @@ within 90 um of the centre of its pair of slices, each copy of the
 configuration tree and each slice's fill copy in the 30 um of spine under
 its slices, and the roots of both trees within 60 um of the middle of the
 strip. Each result register is held a sixth of the strip east of its base
-pin, which is the midpoint between its base and ECO pins. The query state,
+pin, which is the midpoint between its base and ECO pins. Each lane
+stage's valid register is held beside its lane of the bank, since the row
+flags' OR across the bank reads it in the same cycle. Each response
+allocator's return registers are held a third of the way from the middle
+of the strip to their slice, near the allocator's select, and keep a cycle
+of their own for the rest of the way. The query state,
 the page owner and the done flags share a region at the middle of the spine,
 since they gather status from every slice. Left to the placer, the copies
 drifted towards the middle, with about 260 ps of wire on each side of a

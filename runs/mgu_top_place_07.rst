@@ -3,12 +3,12 @@ Top placement 07: allocator reset copies, lane and list terms from registers, po
 
 Trial ``fp6``, the netlist of main at commit d175b52, missed the placement
 target of -44 ps in clk_core by 51.7 ps. This run found the cause of each
-failing group in that trial's paths and placed the fixed top again. Trial
+failing group in that trial's paths and placed the fixed top again, in
+five trials at three threads on cores 12 to 14 (``make top-place
+top-timing``, then ``make top-paths`` with ``PATHS_SLACK_PS=0``). Trial
 ``pt1`` synthesized and placed the RTL and flow of commits 904093f to
-2dc3171 at three threads on cores 12 to 14 (``make top-place top-timing``,
-then ``make top-paths`` with ``PATHS_SLACK_PS=0``). Figures are at SS with
-placement parasitics, ideal clocks and the 5% derate, before any timing
-repair.
+2dc3171. Figures are at SS with placement parasitics, ideal clocks and the
+5% derate, before any timing repair.
 
 Causes and fixes
 ----------------
@@ -101,17 +101,88 @@ The bench, mutants and coverage pass on the RTL of commit 09895d2
 of 20 (control), 99.8% of lines (956 of 958) and 99.5% of branches (441 of
 443).
 
+On main's newer flow
+--------------------
+
+Main's commit 81aa4c4 came in during this run. It blocks the short rows at
+the strip's ends and at the slices' halo and holds ``test_mode`` at 0 in
+the flow, as trial ``fp6`` already did. Trial ``pt3`` placed the RTL of
+commit 09895d2 with that commit's flow edits applied to the tree for the
+trial alone, and missed by far more than ``fp6``.
+
+.. code-block:: text
+
+   pt3: clk_core setup WNS -182.1 ps, TNS -5434.4 ps, 72 failing endpoints
+     -182.1 ps    55  u_rsp_xbar/g_alloc[].u_alloc/grant[] -> u_rsp_xbar/g_alloc[].u_alloc/ret_data[]
+      -86.3 ps     6  u_result/g_lane[].u_stage/valid_out -> u_result/lane_rows_waiting[]
+      -49.6 ps     1  u_list_dist/head_cost[] -> u_list_dist/beat_taken
+
+Allocator 7's select sat at x 936 um, but the placer drew its returned
+data towards slice 7 (median x 1,336 um). Lane 0's stage flag lay at x
+538 um, 320 um west of its lane buffer, and reached every row flag across
+the bank. Commit 792d944 holds each lane stage's valid register beside its
+lane and each response allocator's return registers a third of the way
+from the middle of the strip to their slice. Trial ``pt4`` repeated
+``pt3`` with that commit and met the target, and trial ``pt5`` placed
+commit 792d944 itself, on this branch's flow, with the same result.
+
+.. code-block:: text
+
+   pt4: clk_core setup WNS 9.9 ps, TNS 0.0 ps, 0 failing endpoints
+   pt4: clk_core worst path u_result/res_tdata[568]$_DFFE_PP_/QN -> res_tdata[568], 3 stages
+   pt5: clk_core setup WNS 4.4 ps, TNS 0.0 ps, 0 failing endpoints
+   pt5: clk_core worst path u_result/res_tdata[568]$_DFFE_PP_/QN -> res_tdata[568], 3 stages
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Flow
+     - clk_core WNS
+     - TNS
+     - Failing endpoints
+   * - ``fp6``
+     - main with the edits of 81aa4c4, RTL of d175b52
+     - -95.7 ps
+     - -12,179.5 ps
+     - 382
+   * - ``pt1``, ``pt2``
+     - 2dc3171
+     - -10.1 ps
+     - -26.0 ps
+     - 5
+   * - ``pt3``
+     - 2dc3171 with the edits of 81aa4c4
+     - -182.1 ps
+     - -5,434.4 ps
+     - 72
+   * - ``pt4``
+     - 792d944 with the edits of 81aa4c4
+     - +9.9 ps
+     - 0
+     - 0
+   * - ``pt5``
+     - 792d944
+     - +4.4 ps
+     - 0
+     - 0
+
+In ``pt4`` the returned data have +198.3 ps, the row flags +147.5 ps and
+the list credits +179.5 ps, and the path-delay group passes as well
+(+12.5 ps at ``list_gate``'s synchronizer). ``pt5`` has 126,146 instances
+after buffering.
+
 Not compared and not checked
 ----------------------------
 
-Trial ``fp6`` ran with two edits of the flow that were not committed on
-main, blockages at the strip's ends and at the slices' halo rows
-(``floorplan_top.py``), and ``test_mode`` held at 0 in its timing. Both
-trials here ran on the committed flow, so some of the gain may come from
-the floorplan. The path-delay group is not comparable either. With
+Trial ``fp6`` ran with the flow edits that main later committed as
+81aa4c4. Trials ``pt1``, ``pt2`` and ``pt5`` ran without them, so their
+path-delay group is not comparable with that of ``fp6`` or ``pt4``. With
 ``test_mode`` free, ``rst_core_n`` reaches ``list_tready`` through the
-synchronizer's test bypass at -433.4 ps in ``pt1``, the known path of
-review finding R10, while ``fp6`` ends such paths at the gates.
+synchronizer's test bypass at -421.1 ps in ``pt5`` (-433.4 ps in ``pt1``),
+the known path of review finding R10. The placement fix of commit 792d944
+was measured on two trials only, and the wide swing between ``pt1`` and
+``pt3`` shows how much one placement can differ from the next.
 
 Only the copy assertion was seen failing on a bad copy. The assertions on
 the lanes' next occupancy and on the head's one-hot select were not run
