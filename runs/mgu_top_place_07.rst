@@ -96,8 +96,9 @@ same five endpoints). A first start of ``pt2`` was stopped in global
 placement, because it had begun with 9 GB free beside the detailed route
 that shared the machine.
 
-The bench, mutants and coverage pass on the RTL of commit 09895d2
-(``make bench``): 16 of 16 bench runs, 28 of 30 mutants caught (all) and 17
+The bench, mutants and coverage pass on the RTL of commit 09895d2, and
+again on the tree of commit 7d01e73, whose RTL is the same (``make
+bench``): 16 of 16 bench runs, 28 of 30 mutants caught (all) and 17
 of 20 (control), 99.8% of lines (956 of 958) and 99.5% of branches (441 of
 443).
 
