@@ -189,3 +189,15 @@ Only the copy assertion was seen failing on a bad copy. The assertions on
 the lanes' next occupancy and on the head's one-hot select were not run
 against a wrong form. No tree, hold repair or routing was run on these
 trials.
+
+Assertions seen failing
+-----------------------
+
+Each new assertion was run once on a wrong form of its logic, with
+``signoff run signoff/mgu_top.toml --only bench`` on a scratch copy.
+``one_list`` (``mgu_list_dist``), with head select bit 0 forced on, failed
+in every run. ``next_occupancy`` (``mgu_result``), with the skid term left
+out of the next occupancy, failed in the runs ``mix``, ``stalls`` and
+``review``. With the final-beat term left out instead, the bench passed:
+no run has the final beat pending while a lane holds a row, so that term
+is not exercised by the bench. This is a listed weakness of the bench.
