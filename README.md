@@ -24,25 +24,18 @@ sign-off run ends **SIGNOFF PASS** (27 checks pass; run
 commit d19ded0). Its hand-off views (GDS, LEF, Liberty by corner,
 netlist, SPEF, SDC) come from that routed database (`make views`).
 
-The top `mgu_top` has been routed once, dirty, to a GDS, and its first
-whole sign-off run was made on it (run `mgu_top_route_07`: the tree of run
-`mgu_top_route_06`, netlist from the RTL of commit c45315b, flow of
-commit 6260dbe with routing by resistance). Detailed routing was capped
-at two iterations and left 12,554 violations, which sign-off's LVS reads
-as 725 shorts; hold repair was left out and setup repair capped, so setup
-misses by 291.3 ps and hold by 290.9 ps at SS. The whole run was
-stopped after 2 h 19 min inside its routing check, so it has no verdict;
-every other check ran, and those of the routed top that fail stand in
-`signoff/pending` with their figures. Flat
-timing across both levels and the scan shift test through all ten top
-chains ran on that routed top. The flow has since changed where that run
-showed faults (commits 340027b, a60e50d and 4290b9d): global routing over a routing view of the
-slices (no overflow, against 1,541 over their abstract), the clock tree's
-taps balanced and clock gates sized, `res_tready` at the result bank's
-centre, supplies tied after the tree, and the scan-out tail renamed. The
-later trials of the tree (runs `mgu_top_cts_07` and `_08`) bring the top's
-worst setup in `clk_core` to -138.0 ps and its total to -9.4 ns at SS with
-placement parasitics; none of them was routed in detail.
+The top `mgu_top` is routed to GDS with no detailed-routing violation,
+and its whole sign-off run is recorded in `runs/signoff.csv` (run
+`mgu_top_route_08`: netlist from the RTL of commit 26cae91, flow of
+commit 81aa4c4, hold repaired after the tree). It ends **SIGNOFF FAIL**,
+with every failing check on the pending list or only asking for a pending
+row's removal: LVS, DRC on the sampled windows, grid, placement, routing,
+equivalence and structure pass; setup misses by 155.0 ps and hold by
+77.2 ps at SS, and size, IR drop, port skew, clock and signal slew and
+the levels check stay open (`signoff/pending`). Flat timing and the scan
+shift test (ten chains pass) ran on that routed top. After that run, RTL
+and placement changes (commit 828f9c9, run `mgu_top_place_07`) place the
+top at +4.4 ps in `clk_core` (trial `pt5`); they are not routed yet.
 
 The RTL is frozen at commit 2912959, with coverage in CI; the later RTL
 changes, each with its report, are listed in the specification's RTL
@@ -70,11 +63,11 @@ comes from the run and commit named in its last column.
 | SLVT share | at most 28% of cells | slice 10.0%; top 16.6% after synthesis | `make check-slice-physical` on `mgu_slice_route_06`; `mgu_top_place_06` |
 | Top planned size | 32,000 cells (synthesis may hold 1.5 times) | 81,399 cells (77,160 logic) | `mgu_top_place_06`, c6fd118 |
 | Top strip | about 6:1 | 1,616.6 x 270 um (6.0:1), channels 10 um (9.954 um once on the M5 tracks) | `mgu_top_place_06` |
-| Top setup slack at SS after placement | no worse than -44 ps | -44.4 ps (TNS -265.2 ps, 13 endpoints), +758.8 ps on clk_fabric | `mgu_top_place_06`, c6fd118 |
+| Top setup slack at SS after placement | no worse than -44 ps | +4.4 ps in clk_core (TNS 0) | `mgu_top_place_07` trial `pt5`, 792d944 |
 | Top setup and hold after the tree | at least 0 | -316.4 ps setup (`rst_core_n` to `list_tready`; -138.0 ps in clk_core), TNS -9.4 ns, -141.9 ps hold (setup repair capped at 150 moves, no hold repair) | `mgu_top_cts_08` trial `fp4`, RTL 26cae91, flow 340027b |
 | Top global routing | no overflow | 0 over the slices' routing view (1,541 over their abstract in the routed run) | `mgu_top_route_07` on the tree of `fp4`, a60e50d |
-| Top detailed routing | no violation | 12,554 violations after two capped iterations (1 h 29 min, 40.7 GB at 11 threads) | `mgu_top_route_07`, 6260dbe |
-| Top sign-off, SS setup and hold | at least 0 | -291.3 ps setup (1,068 endpoints), -290.9 ps hold (5,930 endpoints), no hold repair | `mgu_top_route_07` sign-off run (stopped in its routing check) |
+| Top detailed routing | no violation | 0 violations after eight iterations (1 h 37 min, 38.9 GB at 12 threads) | `mgu_top_route_08`, 81aa4c4 |
+| Top sign-off, SS setup and hold | at least 0 | -155.0 ps setup (522 endpoints), -77.2 ps hold (133 endpoints; -84.1 ps at FF); SIGNOFF FAIL with open rows | `mgu_top_route_08` whole sign-off run, 81aa4c4 |
 | Flat timing, both levels | at least 0 | func SS: -281.8 ps setup, -290.9 ps hold; func FF: -41.9, -185.5 ps; shift: hold -155.4 (SS), -133.5 ps (FF); 46 nets without parasitics (the scan-out tail) | `flow/checks/flat_timing.sh` on `mgu_top_route_07`, a60e50d |
 | Scan shift through every chain | every chain passes | slice 8 chains of 776 to 778 flops pass on the routed database of `mgu_slice_route_06`; top 10 chains (78,373 flops, the longest 28,543) pass on the routed top with the routed slices | `tests/scan/run.sh`, dc779b6 (slice); `mgu_top_route_07`, a60e50d (top) |
 | Protocol models | pass, with each old rule failing | pass (11.75 M and 1.28 M states) | `make model`, 38369d8 |
@@ -84,31 +77,18 @@ derate, as `signoff` notes.
 
 ## Open
 
-- **Top timing.** The routed top of run `mgu_top_route_07` misses setup
-  by 291.3 ps (from `res_tready` to a result clock gate's enable) and hold
-  by 290.9 ps at SS, without hold repair, and its port registers lie up to
-  198.6 ps from their mean clock arrival against 44.4 ps. The flow's later
-  trees (taps balanced, gates sized, runs `mgu_top_cts_07` and `_08`) take
-  the worst setup in `clk_core` to -138.0 ps and the total to -9.4 ns at SS
-  on placement parasitics; the worst of all there, -316.4 ps, is the reset
-  input `rst_core_n` at the west end reaching the gated `list_tready` at
-  the middle of the north edge (review finding R10). Sign-off on the
-  routed top ends those reset paths at the synchronizers' bypass gates
-  (+422.0 ps), and the gated outputs meet their budgets from the clock,
-  so the flow's reading and sign-off's differ there. The placed top of those trials misses the -44 ps placement target
-  (-95.2 ps, the core reset's column copies to the crossbars, trial `fp4`);
-  run `mgu_top_place_06` measured -44.4 ps. Hold repair is still left out
-  (`TOP_FIRST_PASS=1`).
-- **Top routing and sign-off.** Detailed routing of run `mgu_top_route_07`
-  stopped after two capped iterations with 12,554 violations, mostly on M2
-  to M4 in the spine, which LVS reads as 725 shorts. That run also found
-  faults that the flow now mends, but that no routed top carries yet: the
-  scan-out tails named like their ports (eight loops in the netlist), the
-  tree's cells with supply pins on no net (so the IR drop was not
-  computed), and short rows beside the slices without taps (2,067 cells).
-  The routing view of the slices now gives global routing no overflow.
-  The clock-gate copies' test enables join the `scan_en` tree after it is
-  buffered, and 6,027 pins miss the slew limit.
+- **Top timing and sign-off** (run `mgu_top_route_08`): setup -155.0 ps
+  and hold -77.2 ps at SS (-84.1 ps at FF), the port registers up to
+  105.0 ps from their mean clock arrival against 44.4 ps, clock slew
+  121.5 ps at TT against 60 ps, 6,231 scan-enable pins over the 320 ps
+  slew limit, 11 scan ports without a buffer, and a static drop of 7.7%
+  against 2% with sign-off's supply points on the M9 pins. The `levels`
+  check reads the slice's passing run as changed, since two top files
+  that the slice's bench compiles changed after it. The placement fixes
+  of run `mgu_top_place_07` are not routed yet, and placement varies much
+  from run to run (-10.1 to -182.1 ps for one RTL across two floorplans).
+- **Bench weakness:** no bench run has the final beat pending while a lane
+  holds a row (run `mgu_top_place_07`).
 - **Slice port-register clock skew** (own check): 51.6 ps against 30 ps
   (max less min); sign-off's skew check, measured from the mean, passes.
 - The SRAMs stand unrotated (R0 and MY), not turned R90 and R270 as the
