@@ -198,7 +198,7 @@ module mgu_list_dist
 
 `ifndef SYNTHESIS
   one_list: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    head_valid |-> $onehot(head_select));
+    !head_valid || (head_select != '0 && (head_select & (head_select - 1'b1)) == '0));
 `endif
 
   // list state
