@@ -57,3 +57,30 @@ foreach bterm [$block getBTerms] {
   incr placed
 }
 puts "pre_dp_top: placed $placed scan_out gates beside their pins"
+
+# Buffer the scan ports at their pins
+# buffer_ports skipped scan_in[9] and every scan_out (their nets are created
+# by the stitch, and the outputs' gates sit under case analysis), and
+# sign-off found 11 scan ports meeting logic with no buffer (run
+# mgu_top_route_08).
+set buffered 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_(in|out)\[[0-9]+\]$} [$bterm getName]]} continue
+  set net [$bterm getNet]
+  set buffer_found 0
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffer_found 1
+    }
+  }
+  if {$buffer_found} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set x [expr {min(max($x, [$core xMin] / double($dbu) + 3.0), [$core xMax] / double($dbu) - 3.0)}]
+  set y [expr {min(max($y, [$core yMin] / double($dbu) + 3.0), [$core yMax] / double($dbu) - 3.0)}]
+  insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L -location [list $x $y] \
+    -buffer_name [string map {[ _ ] {}} [$bterm getName]]_buffer
+  incr buffered
+}
+puts "pre_dp_top: buffered $buffered scan ports at their pins"
