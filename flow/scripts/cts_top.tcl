@@ -13,6 +13,16 @@ if {![info exists ::env(TOP_CLOCK_TRUNK)] || $::env(TOP_CLOCK_TRUNK) != 0} {
 }
 source [file join [file dirname [info script]] slice_clock_hang_top.tcl]
 
+# Size up the slow clock leaves
+# Sign-off found 2,276 clock pins over 60 ps at TT behind the clock gates
+# (run mgu_top_route_08), so the slice's leaf sizing runs here too, at the
+# top's own value at SS on placement parasitics.
+set ::env(SLICE_CLOCK_SLEW_PS) [expr {[info exists ::env(TOP_CLOCK_SLEW_PS)] ? $::env(TOP_CLOCK_SLEW_PS) : 45.0}]
+source [file join [file dirname [info script]] clock_leaf_size.tcl]
+
+# Bring the port registers' clocks together
+source [file join [file dirname [info script]] port_skew_top.tcl]
+
 # Tie the supplies of the tree's cells
 # The tree builder's buffers, the trunk, the clock-gate copies, the balance
 # chains and the slice pins' drivers reached sign-off with 2,472 supply pins

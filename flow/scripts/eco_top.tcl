@@ -1,0 +1,129 @@
+# Unit top ECO on the routed database
+#
+# The whole sign-off run of the routed top (run mgu_top_route_08) found
+# 6,231 pins over the 320 ps slew limit at SS, most of them scan-flop SE
+# pins in the response crossbar's slots, 2,276 clock pins over 60 ps at TT
+# behind the clock gates, and hold misses on scan hops and list inputs
+# (-77.2 ps SS, -84.1 ps FF). The flow repairs on placement parasitics only,
+# and not after global routing. This stage reads the routed database with
+# its extracted parasitics, sizes up slow clock leaves, repairs slew with a
+# margin, then hold and setup, legalizes only the new and resized cells,
+# reroutes only the nets whose pins changed, and fills again. It writes
+# 6_1_fill.odb, from which the final report and the GDS follow (make
+# top-eco).
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_input.odb 6_eco_input.sdc
+set_propagated_clock [all_clocks]
+
+# Read the extracted parasitics for each corner, since with one read the
+# fast corner keeps the slow one's.
+foreach corner [sta::corners] {
+  read_spef -corner [$corner name] $::env(RESULTS_DIR)/6_eco_input.spef
+}
+
+set block [ord::get_db_block]
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
+set setup_moves [expr {[info exists ::env(TOP_ECO_SETUP_MOVES)] ? $::env(TOP_ECO_SETUP_MOVES) : 300}]
+
+# what each cell is before the ECO
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+set_dont_use $::env(DONT_USE_CELLS)
+source [file join [file dirname [info script]] hold_cells.tcl]
+source [file join [file dirname [info script]] dpl_reach_top.tcl]
+remove_fillers
+
+# Start the router's incremental mode before the edits, so that it gives
+# guides to the nets whose wires are removed below (as in eco_slice.tcl).
+if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+  source $::env(FASTROUTE_TCL)
+} else {
+  source $::env(PLATFORM_DIR)/fastroute.tcl
+}
+global_route -start_incremental -allow_congestion
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -violators -format end
+
+# Size up the slow clock leaves
+# The tree's cells are kept from repair by do-not-touch, which also stops
+# replace_cell, so it is lifted for this step alone. SS slews lie above
+# TT's, so the value is the sign-off limit at TT less a margin.
+set kept {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend kept $inst
+  }
+}
+set ::env(SLICE_CLOCK_SLEW_PS) [expr {[info exists ::env(TOP_ECO_CLOCK_SLEW_PS)] ? $::env(TOP_ECO_CLOCK_SLEW_PS) : 55.0}]
+source [file join [file dirname [info script]] clock_leaf_size.tcl]
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
+
+# Repair slew, then hold, then setup within a bound
+repair_design -slew_margin $slew_margin -verbose
+repair_timing -hold -hold_margin 0.005 -allow_setup_violations -verbose
+repair_timing -setup -max_iterations $setup_moves -verbose
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Legalize only the new and resized cells
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+puts "eco_top: [llength $changed] cells new or resized"
+set locked {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $changed $inst] >= 0} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement {200 40}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Reroute the nets of every changed cell
+set rerouted 0
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+}
+puts "eco_top: $rerouted nets unrouted for rerouting"
+
+global_route -end_incremental -allow_congestion -congestion_iterations 2
+detailed_route -droute_end_iter 20 -verbose 1 -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt
+set violations [detailed_route_num_drvs]
+puts "eco_top: $violations routing violations left"
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+if {$violations > 0} {
+  error "eco_top: $violations routing violations left"
+}
