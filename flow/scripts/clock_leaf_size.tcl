@@ -40,6 +40,7 @@ for {set round 1} {$round <= 4} {incr round} {
       set worst_all $worst
     }
     if {$driver eq "" || $worst <= $clock_slew_ps} continue
+    if {[info exists ::clock_leaf_drivers] && ![::clock_leaf_driver_wanted $driver]} continue
     incr over
     set master [[$driver getMaster] getName]
     set clock_sizes {}

@@ -8,17 +8,24 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 # the built tree, kept so that the steps below can be tried again on it
 write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+# Size up the slow clock leaves
+# Sign-off found 2,276 clock pins over 60 ps at TT behind the clock gates
+# (run mgu_top_route_08), so the slice's leaf sizing runs here too, at the
+# top's own value at SS on placement parasitics, and before the taps are
+# balanced. It sizes only clock gates and the tree builder's leaf buffers:
+# on every clock net it also sized the trunk's buffers after they were
+# balanced (796 drivers in the first try of run mgu_top_route_09).
+set ::clock_leaf_drivers 1
+proc ::clock_leaf_driver_wanted {inst} {
+  return [expr {[string match ICG* [[$inst getMaster] getName]] || [string match clkbuf_leaf_* [$inst getName]]}]
+}
+set ::env(SLICE_CLOCK_SLEW_PS) [expr {[info exists ::env(TOP_CLOCK_SLEW_PS)] ? $::env(TOP_CLOCK_SLEW_PS) : 45.0}]
+source [file join [file dirname [info script]] clock_leaf_size.tcl]
+
 if {![info exists ::env(TOP_CLOCK_TRUNK)] || $::env(TOP_CLOCK_TRUNK) != 0} {
   source [file join [file dirname [info script]] clock_balance_top.tcl]
 }
 source [file join [file dirname [info script]] slice_clock_hang_top.tcl]
-
-# Size up the slow clock leaves
-# Sign-off found 2,276 clock pins over 60 ps at TT behind the clock gates
-# (run mgu_top_route_08), so the slice's leaf sizing runs here too, at the
-# top's own value at SS on placement parasitics.
-set ::env(SLICE_CLOCK_SLEW_PS) [expr {[info exists ::env(TOP_CLOCK_SLEW_PS)] ? $::env(TOP_CLOCK_SLEW_PS) : 45.0}]
-source [file join [file dirname [info script]] clock_leaf_size.tcl]
 
 # Bring the port registers' clocks together
 source [file join [file dirname [info script]] port_skew_top.tcl]
