@@ -16,7 +16,8 @@ set clock_chains [list \
   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
   {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}]
 set block [ord::get_db_block]
-for {set round 1} {$round <= 4} {incr round} {
+set rounds [expr {[info exists ::clock_leaf_rounds] ? $::clock_leaf_rounds : 4}]
+for {set round 1} {$round <= $rounds} {incr round} {
   set resized 0
   set over 0
   set worst_all 0.0
@@ -60,6 +61,6 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   puts [format "clock_leaf_size: round %d, worst clock sink %.1f ps, %d nets over %.1f ps, %d drivers sized up" \
     $round $worst_all $over $clock_slew_ps $resized]
-  if {$resized == 0} break
+  if {$resized == 0 || $round == $rounds} break
   estimate_parasitics -placement
 }
