@@ -18,8 +18,8 @@ set_propagated_clock [all_clocks]
 
 # Read the extracted parasitics for each corner, since with one read the
 # fast corner keeps the slow one's.
-foreach corner [sta::corners] {
-  read_spef -corner [$corner name] $::env(RESULTS_DIR)/6_eco_input.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_input.spef
 }
 
 set block [ord::get_db_block]
@@ -38,12 +38,15 @@ remove_fillers
 
 # Start the router's incremental mode before the edits, so that it gives
 # guides to the nets whose wires are removed below (as in eco_slice.tcl).
+# With -allow_congestion here as well, the incremental route of the first
+# trial on run mgu_top_route_08 stopped with GRT-0703 (no segment reaches a
+# pin); without it, the same edits routed.
 if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
   source $::env(FASTROUTE_TCL)
 } else {
   source $::env(PLATFORM_DIR)/fastroute.tcl
 }
-global_route -start_incremental -allow_congestion
+global_route -start_incremental
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -52,13 +55,22 @@ report_check_types -max_slew -violators -format end
 # Size up the slow clock leaves
 # The tree's cells are kept from repair by do-not-touch, which also stops
 # replace_cell, so it is lifted for this step alone. SS slews lie above
-# TT's, so the value is the sign-off limit at TT less a margin.
+# TT's, so the value is the sign-off limit at TT less a margin. As after
+# the tree (cts_top.tcl), only clock gates and leaf buffers are sized, so
+# that the trunk's balance holds.
 set kept {}
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch]} {
     $inst setDoNotTouch 0
     lappend kept $inst
   }
+}
+set ::clock_leaf_drivers 1
+# One round only, since a second would need the wires estimated from
+# placement, which would replace the extracted parasitics.
+set ::clock_leaf_rounds 1
+proc ::clock_leaf_driver_wanted {inst} {
+  return [expr {[string match ICG* [[$inst getMaster] getName]] || [string match clkbuf_leaf_* [$inst getName]]}]
 }
 set ::env(SLICE_CLOCK_SLEW_PS) [expr {[info exists ::env(TOP_ECO_CLOCK_SLEW_PS)] ? $::env(TOP_ECO_CLOCK_SLEW_PS) : 55.0}]
 source [file join [file dirname [info script]] clock_leaf_size.tcl]
