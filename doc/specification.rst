@@ -519,6 +519,19 @@ registers gave a clock slew of 174 ps and a delay of 86 ps at SS that its
 enable lost as well. In run ``mgu_top_cts_07`` the taps' mean register
 arrivals then lie within 21 ps of each other (868 to 889 ps).
 
+Two more steps follow from the routed top's sign-off run
+(``mgu_top_route_08``), where clock pins behind the gates reached 121.5 ps
+of slew at TT and the port registers lay up to 105.0 ps from their mean
+arrival. Before the taps are balanced, each clock gate and leaf buffer
+whose slowest sink is over 45 ps at SS on placement parasitics gets the
+next larger cell, in up to four rounds; the trunk is left alone, since
+sizing it after the balance undid the balance. After the slices' pins are
+hung, the port registers that lie more than 36 ps before the latest ones
+(taken at the 99.5th percentile) move behind a BUFx4 on their own leaf
+net, in rounds that measure again. In run ``mgu_top_route_09`` this took
+103 buffers and brought the port registers from 51.0 to 25.8 ps of their
+mean at SS on placement parasitics.
+
 The strip's length sets most of the insertion delay: the trunk costs
 about 0.6 ps a micron on M5, and the top's registers are clocked at 866 ps
 (median, SS, placement parasitics), against 1,035 ps with the tree
