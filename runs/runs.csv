@@ -37,3 +37,6 @@ mgu_top_cts_08_fp4,mgu_top,clock tree (trial: as fp3 with the lanes' final-beat 
 mgu_top_route_07,mgu_top,GDS and whole sign-off (dirty: detailed routing capped at two iterations; no hold repair),-291.3,-66990.0,-290.9,1541 (0 over the routing view on the tree of fp4),12554 after detailed routing,,,6260dbe flow with routing by resistance; RTL of c45315b
 mgu_top_route_08,mgu_top,GDS and whole sign-off (SIGNOFF FAIL: open size ir slack clocks electrical levels),-155.0,-19630.0,-77.2,0,0 after detailed routing,,,flow of 81aa4c4; netlist of RTL 26cae91 (trial fp6)
 mgu_top_place_07,mgu_top,global placement and buffering (trials pt1 to pt5; pt5 on 792d944),4.4,0.0,0.9,,,,126146,792d944
+mgu_top_route_09_place,mgu_top,global placement and buffering (trial fp7; SS; placement parasitics; ideal clocks),9.9,0.0,0.8,,,,,RTL of main at 03d888d; flow of 1ec1f36
+mgu_top_route_09_cts,mgu_top,clock tree with leaf sizing and port-register alignment (setup repair capped at 400 moves; hold repaired),-22.4,-1455.5,-104.2,,,,,flow of a779404
+mgu_top_route_09_grt,mgu_top,global routing with the flow's repair on its parasitics,0.034,0.0,-78.5,0,,,,flow of 7c6b9ab

@@ -35,7 +35,13 @@ equivalence and structure pass; setup misses by 155.0 ps and hold by
 the levels check stay open (`signoff/pending`). Flat timing and the scan
 shift test (ten chains pass) ran on that routed top. After that run, RTL
 and placement changes (commit 828f9c9, run `mgu_top_place_07`) place the
-top at +4.4 ps in `clk_core` (trial `pt5`); they are not routed yet.
+top at +4.4 ps in `clk_core` (trial `pt5`). Run `mgu_top_route_09` (trial
+`fp7`) takes main's RTL with those changes through the tree and global
+routing with new clock steps (leaf sizing, port registers aligned) and
+the flow's repair after global routing: +9.9 ps placed, -22.4 ps setup
+after the tree, no overflow and +0.034 ps setup after global routing, with
+hold at the list inputs still -78.5 ps. Its sign-off run has not been
+made.
 
 The RTL is frozen at commit 2912959, with coverage in CI; the later RTL
 changes, each with its report, are listed in the specification's RTL
@@ -63,9 +69,10 @@ comes from the run and commit named in its last column.
 | SLVT share | at most 28% of cells | slice 10.0%; top 16.6% after synthesis | `make check-slice-physical` on `mgu_slice_route_06`; `mgu_top_place_06` |
 | Top planned size | 32,000 cells (synthesis may hold 1.5 times) | 81,399 cells (77,160 logic) | `mgu_top_place_06`, c6fd118 |
 | Top strip | about 6:1 | 1,616.6 x 270 um (6.0:1), channels 10 um (9.954 um once on the M5 tracks) | `mgu_top_place_06` |
-| Top setup slack at SS after placement | no worse than -44 ps | +4.4 ps in clk_core (TNS 0) | `mgu_top_place_07` trial `pt5`, 792d944 |
-| Top setup and hold after the tree | at least 0 | -316.4 ps setup (`rst_core_n` to `list_tready`; -138.0 ps in clk_core), TNS -9.4 ns, -141.9 ps hold (setup repair capped at 150 moves, no hold repair) | `mgu_top_cts_08` trial `fp4`, RTL 26cae91, flow 340027b |
-| Top global routing | no overflow | 0 over the slices' routing view (1,541 over their abstract in the routed run) | `mgu_top_route_07` on the tree of `fp4`, a60e50d |
+| Top setup slack at SS after placement | no worse than -44 ps | +4.4 ps in clk_core (TNS 0); +9.9 ps on main's RTL and flow | `mgu_top_place_07` trial `pt5`, 792d944; `mgu_top_route_09` trial `fp7`, 1ec1f36 |
+| Top setup and hold after the tree | at least 0 | -22.4 ps setup, TNS -1.46 ns, -104.2 ps hold (setup repair capped at 400 moves, hold repaired), placement parasitics | `mgu_top_route_09` trial `fp7`, a779404 |
+| Top port registers' clock, after the tree | at most 44.4 ps from their mean | 25.8 ps at SS on placement parasitics (51.0 ps before the alignment step) | `mgu_top_route_09` trial `fp7`, a779404 |
+| Top global routing | no overflow | 0 overflow over the slices' routing view; after the flow's repair on its parasitics +0.034 ps setup and -78.5 ps hold (list inputs) | `mgu_top_route_09` trial `fp7`, 7c6b9ab |
 | Top detailed routing | no violation | 0 violations after eight iterations (1 h 37 min, 38.9 GB at 12 threads) | `mgu_top_route_08`, 81aa4c4 |
 | Top sign-off, SS setup and hold | at least 0 | -155.0 ps setup (522 endpoints), -77.2 ps hold (133 endpoints; -84.1 ps at FF); SIGNOFF FAIL with open rows | `mgu_top_route_08` whole sign-off run, 81aa4c4 |
 | Flat timing, both levels | at least 0 | func SS: -281.8 ps setup, -290.9 ps hold; func FF: -41.9, -185.5 ps; shift: hold -155.4 (SS), -133.5 ps (FF); 46 nets without parasitics (the scan-out tail) | `flow/checks/flat_timing.sh` on `mgu_top_route_07`, a60e50d |
@@ -82,11 +89,23 @@ derate, as `signoff` notes.
   105.0 ps from their mean clock arrival against 44.4 ps, clock slew
   121.5 ps at TT against 60 ps, 6,231 scan-enable pins over the 320 ps
   slew limit, 11 scan ports without a buffer, and a static drop of 7.7%
-  against 2% with sign-off's supply points on the M9 pins. The `levels`
-  check reads the slice's passing run as changed, since two top files
-  that the slice's bench compiles changed after it. The placement fixes
-  of run `mgu_top_place_07` are not routed yet, and placement varies much
-  from run to run (-10.1 to -182.1 ps for one RTL across two floorplans).
+  against 2% with sign-off's supply points on the M9 pins. Run
+  `mgu_top_route_09` answers the scan ports, port skew and slew in its
+  flow, but has no sign-off run yet; its hold at the list inputs' skid
+  registers (-78.5 ps at global routing) is left, since their clock
+  arrives behind a clock gate, and 692 leaf nets under the largest clock
+  gate (ICGx5) stay over 45 ps at SS, up to 197.1 ps. Placement varies
+  much from run to run (-10.1 to -182.1 ps for one RTL across two
+  floorplans).
+- **Top IR drop:** sign-off's analysis takes each slice's current in at
+  the slice's centre column (72.9 of 93 mA through the centre's via
+  stacks), so the drop is that of a line load on one M7 strap. Whether
+  the grid or that model has to change is not settled.
+- **Top ECO stage** (`make top-eco`): on the routed top of run
+  `mgu_top_route_08` it repaired slew, hold and setup on the extracted
+  parasitics and routed the changes globally, but its detailed route
+  needs about 30 GB and was stopped beside another run; it has not
+  completed.
 - **Bench weakness:** no bench run has the final beat pending while a lane
   holds a row (run `mgu_top_place_07`).
 - **Slice port-register clock skew** (own check): 51.6 ps against 30 ps
@@ -119,6 +138,7 @@ with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator and Python 3.
 | `make slice-eco` | ECO on the routed slice: slow clock leaves sized up, slew repaired, changed nets rerouted, final report and GDS again (has not yet completed; the slice of run `mgu_slice_route_06` signs off without it) |
 | `make top-early` | Top synthesis and early sign-off on its netlist |
 | `make top-place`, `make top-late` | Top flow through placement, then to GDS (`TOP_FIRST_PASS=1` bounds repair for a first pass; `TOP_VARIANT` gives a trial its own results folder; `TOP_CLOCK_TRUNK=0` leaves the trunk out and `TOP_GRT_CUGR=1` tries the CUGR global router) |
+| `make top-eco` | ECO on the routed top: clock leaves sized, slew, hold and bounded setup repaired on the extracted parasitics, changed nets rerouted, final report and GDS again (has not yet completed) |
 | `make top-congestion` | Global routing of the placed top, with the overflow summed by zone (spine, slices, channels) |
 | `make top-timing`, `make top-paths` | Placed top's timing at SS, and its failing endpoints grouped by start and end register |
 | `make signoff` | Both levels from a clean checkout to GDS, whole sign-off runs with `--record`, the project's checks, the scan shift test and flat timing (not yet run through as a whole; flat timing and the scan test ran on the routed top of run `mgu_top_route_07`) |
