@@ -33,6 +33,14 @@ at their pins before legalization (``pre_dp_top.tcl``):
 
    pre_dp_top: buffered 12 scan ports at their pins
 
+.. image:: mgu_top_route_09_placed.png
+
+The placed top (``make top-image``), cells coloured by unit: the list
+distributor in the north channel (red), the response and request
+crossbars in the spine below the middle slices (green and blue), and the
+result lanes' buffers in blocks along the south edge east of the middle
+(orange), with their port buffers at the pins below them.
+
 Clock tree
 ----------
 
