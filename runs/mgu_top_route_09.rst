@@ -147,13 +147,21 @@ Detailed routing
 
 Detailed routing (``make top-route``, 12 threads) started from the
 repaired global route with more violations to clear than run
-``mgu_top_route_08`` had:
+``mgu_top_route_08`` had, and then converged:
 
 .. code-block:: text
 
    iteration 0:  66,136 violations in 43 min (route 08: 48,413 in 37 min)
-   iteration 1:  18,191 violations in about 50 min (route 08: 8,197 in 39 min)
-   peak memory 39.8 GB
+   iteration 1:  18,191 in about 50 min (route 08: 8,197 in 39 min)
+   iterations 2 to 13: 15,453, 2,352, 908, 499, 266, 176, 119, 63, 18, 11, 3, 3
+   Command terminated by signal 9
+   Elapsed time: 2:26:14[h:]min:sec. ... Peak memory: 41568964KB.
+
+In its fourteenth iteration, with three violations left, the router was
+killed by the kernel for memory (35.8 GB resident), because a CI run had
+been started beside it on cores 12 to 14. No routed database was written,
+so the route has to be run again; beside it nothing larger than a few GB
+may run (the router peaked at 41.6 GB).
 
 What is not yet run
 -------------------

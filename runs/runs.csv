@@ -40,3 +40,4 @@ mgu_top_place_07,mgu_top,global placement and buffering (trials pt1 to pt5; pt5 
 mgu_top_route_09_place,mgu_top,global placement and buffering (trial fp7; SS; placement parasitics; ideal clocks),9.9,0.0,0.8,,,,,RTL of main at 03d888d; flow of 1ec1f36
 mgu_top_route_09_cts,mgu_top,clock tree with leaf sizing and port-register alignment (setup repair capped at 400 moves; hold repaired),-22.4,-1455.5,-104.2,,,,,flow of a779404
 mgu_top_route_09_grt,mgu_top,global routing with the flow's repair on its parasitics,0.034,0.0,-78.5,0,,,,flow of 7c6b9ab
+mgu_top_route_09_drt,mgu_top,detailed routing (killed for memory in iteration 13 with 3 violations; no database written),,,,,3 after 13 iterations,,,flow of 7c6b9ab

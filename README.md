@@ -40,8 +40,9 @@ top at +4.4 ps in `clk_core` (trial `pt5`). Run `mgu_top_route_09` (trial
 routing with new clock steps (leaf sizing, port registers aligned) and
 the flow's repair after global routing: +9.9 ps placed, -22.4 ps setup
 after the tree, no overflow and +0.034 ps setup after global routing, with
-hold at the list inputs still -78.5 ps. Its sign-off run has not been
-made.
+hold at the list inputs still -78.5 ps. Its detailed route came down to
+3 violations in 2 h 26 min and was then killed by the kernel for memory,
+so it has no routed database and no sign-off run yet.
 
 The RTL is frozen at commit 2912959, with coverage in CI; the later RTL
 changes, each with its report, are listed in the specification's RTL
