@@ -56,7 +56,7 @@ signoff:
 	$(MAKE) signoff-slice
 	$(MAKE) top-slice-views top-place top-late TOP_CPUS=$(SIGNOFF_CPUS) TOP_THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) signoff-top views
-	$(MAKE) -k check-slice-physical check-top-physical scan-test flat-timing \
+	$(MAKE) -k check-slice-physical check-top-physical check-top-ir scan-test flat-timing \
 	  CHECK_CPUS=$(SIGNOFF_CPUS)
 	$(MAKE) signoff-verdicts
 

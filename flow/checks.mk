@@ -23,7 +23,7 @@ FLAT_SLICE_OUT ?= build/signoff/mgu_slice
 FLAT_TOP_OUT ?= build/signoff/mgu_top
 FLAT_OPTIONS ?=
 
-.PHONY: check-slice-physical check-top-physical flat-timing check-bad-inputs
+.PHONY: check-slice-physical check-top-physical check-top-ir flat-timing check-bad-inputs
 
 # utilization, Vt mix and port clocks of the slice
 check-slice-physical:
@@ -50,6 +50,20 @@ check-top-physical:
 	  $(CHECK_TCL) $(CHECK_DIR)/port_clocks.tcl || status=1; \
 	if [ $$status -ne 0 ]; then echo "check-top-physical: FAIL"; exit 1; fi; \
 	echo "check-top-physical: PASS"
+
+# The top's static drop with each slice's current spread along its supply
+# straps, on sign-off's exported top and both levels' sign-off power tables
+# (sign-off's own analysis takes a slice's current in at its centre column).
+# About 40 minutes a net and mode on the whole network.
+TOP_IR_DB ?= $(CURDIR)/build/signoff/mgu_top/layout/final.odb
+TOP_IR_LIMIT ?= 2.0
+IR_OPTIONS ?=
+check-top-ir:
+	FLOW_HOME=$(FLOW_HOME) $(CHECK_PIN) $(CHECK_DIR)/ir_spread.sh --top-db $(TOP_IR_DB) \
+	  --top-power $(CURDIR)/build/signoff/mgu_top/power/instances.tsv \
+	  --slice-db $(SLICE_FINAL_DB) --slice-power $(CURDIR)/build/signoff/mgu_slice/power/instances.tsv \
+	  --slice-report $(CURDIR)/build/signoff/mgu_slice/report.json --limit $(TOP_IR_LIMIT) \
+	  --out $(CHECK_BUILD)/ir_spread $(IR_OPTIONS)
 
 # both levels flat in sta, func and shift at SS and FF
 flat-timing:

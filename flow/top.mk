@@ -122,8 +122,16 @@ TOP_DRT_CAP = $(if $(TOP_DRT_ITERATIONS),DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_
 top-route:
 	$(TOP_ORFS) $(TOP_DRT_CAP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# The final report's drop analysis takes each slice's current in at the
+# slice's centre column, as sign-off's does; sign-off repeats it, and the
+# project's own check (check-top-ir) spreads the current. The stage leaves it
+# out, since at the top it is long and takes much memory, unless
+# TOP_FINAL_IR=1.
+TOP_FINAL_IR ?= 0
+TOP_FINAL_IR_ARGS = $(if $(filter 1,$(TOP_FINAL_IR)),,PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=)
+
 top-final:
-	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) $(TOP_FINAL_IR_ARGS) do-finish
 
 top-gds:
 	$(TOP_ORFS) do-gds
@@ -149,5 +157,5 @@ top-eco:
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_eco_input.spef
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final_pre_eco.odb
 	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_top.tcl RUN_LOG_NAME_STEM=6_eco run
-	$(TOP_ORFS) do-6_report
+	$(TOP_ORFS) $(TOP_FINAL_IR_ARGS) do-6_report
 	$(TOP_ORFS) do-gds

@@ -7,6 +7,7 @@ slice_db=${BAD_SLICE_DB:-build/mgu_slice/results/asap7/mgu_slice/base/6_final.od
 top_db=${BAD_TOP_DB:-build/mgu_top/results/asap7/mgu_top/base/6_final.odb}
 placed_top_db=${BAD_PLACED_TOP_DB:-build/mgu_top/results/asap7/mgu_top/base/3_4_place_resized.odb}
 slice_lib=${BAD_SLICE_LIB:-build/mgu_top/slice_views/mgu_slice_slow.lib}
+top_power=${BAD_TOP_POWER:-build/signoff/mgu_top/power/instances.tsv}
 work=${BAD_WORK:-build/checks/bad_inputs}
 cpus=${CHECK_CPUS:-6-8}
 : "${FLOW_HOME:=/opt/orfs/flow}"
@@ -18,7 +19,7 @@ tcl_run="taskset -c $cpus openroad -no_init -no_splash -exit"
 mkdir -p "$work"
 misses=0
 
-for needed in "$slice_db" "$top_db" "$placed_top_db" "$slice_lib"; do
+for needed in "$slice_db" "$top_db" "$placed_top_db" "$slice_lib" "$top_power"; do
   if [ ! -f "$needed" ]; then
     echo "bad_inputs: FAIL no good input at $needed"
     exit 1
@@ -80,6 +81,14 @@ expect_fail result_pins_eco_window $python_run "$checks/result_pins.py" --odb "$
 expect_fail port_clocks_missing_spef port_clocks mgu_slice CHECK_ODB="$slice_db" CHECK_SPEF="$work/missing.spef"
 LIMIT=1 expect_fail port_clocks_limit port_clocks mgu_slice CHECK_ODB="$slice_db" CHECK_SPEF=
 expect_fail port_clocks_no_tree port_clocks mgu_top CHECK_ODB="$placed_top_db" CHECK_SPEF=
+
+# top drop with the slices' current spread
+printf '# profile with a bad line\n0 0.001\n1 x\n' > "$work/bad_profile.txt"
+expect_fail ir_spread_bad_profile taskset -c "$cpus" "$checks/ir_spread.sh" --top-db "$top_db" \
+  --top-power "$top_power" --slice-mw 65 --profile "$work/bad_profile.txt" --out "$work/ir_spread" \
+  --modes spread --nets VDD
+expect_fail ir_spread_missing_power taskset -c "$cpus" "$checks/ir_spread.sh" --top-db "$top_db" \
+  --top-power "$work/missing.tsv" --slice-mw 65 --profile "$work/bad_profile.txt" --out "$work/ir_spread"
 
 # flat timing
 expect_fail flat_missing_netlist taskset -c "$cpus" "$checks/flat_timing.sh" \
