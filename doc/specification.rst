@@ -778,6 +778,21 @@ The standard-cell power, which lowers both resistance limits, is not yet
 known: it needs the power analysis of a routed netlist with the activity
 of the ``workload`` run, and neither level is routed.
 
+How the top's drop is judged. Sign-off's drop analysis (OpenROAD's) takes
+a hardened block's whole current in at one node at the block's centre,
+joined to its supply pins at the centre column only. The slice's pins are
+M6 straps across its whole width, so at the top each slice's current
+enters the grid through the M7 straps at its centre, a line load that the
+slice does not draw: in run ``mgu_top_route_08`` that model gives 7.66% on
+VDD and 7.31% on VSS. The project's own check (``make check-top-ir``)
+keeps the network and cuts each slice's pins into one strip for each pair
+of M7 straps that crosses it, each strip carrying the share of the slice's
+power that the slice's own power analysis puts under it. On the same top
+it gives 1.18% on VDD and 1.17% on VSS (run ``mgu_top_ir_01``), within
+the top's 2%; with the slice's 0.50% the two add to less than 3%. The
+limit stays sign-off's check, and stays open, until sign-off can spread a
+block's current.
+
 Timing budgets and modes
 ------------------------
 

@@ -163,9 +163,90 @@ been started beside it on cores 12 to 14. No routed database was written,
 so the route has to be run again; beside it nothing larger than a few GB
 may run (the router peaked at 41.6 GB).
 
+Detailed routing, second try
+----------------------------
+
+The route was run again from the same global route, alone on the machine
+(12 threads on cores 0 to 11, flow of commit 3f51e24). At a fixed thread
+count it repeated the first try iteration for iteration, and then ended:
+
+.. code-block:: text
+
+   violations after each iteration: 66136 18191 15453 2352 908 499 266 176 119 63 18 11 3 3 1 1 0
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 3468550 um.
+   Total number of vias = 1628947.
+   Elapsed time: 2:30:46[h:]min:sec. ... Peak memory: 41978384KB.
+
+Seventeen iterations, 2 h 31 min, 42.0 GB at the peak. Fill, the final
+database and its extraction (``make top-final``, with the final report's
+lumped drop analysis left out, commit 160806d) took 4.5 minutes, and the
+GDS (``make top-gds``) 46 seconds.
+
+.. image:: mgu_top_route_09_routed.png
+
+The routed top (``flow/scripts/image_top.py`` on ``6_final.def``), cells
+coloured by unit as in the placed picture above.
+
+Scan shift on the routed top
+----------------------------
+
+``tests/scan/run.sh`` with the routed slice of run ``mgu_slice_route_06``
+and this routed top traced ten chains (eight through the slices, 6,208
+to 6,224 flops each; chain 8 in ``clk_core`` with 28,576 flops; chain 9 in
+``clk_fabric`` with 54) and shifted through all of them:
+
+.. code-block:: text
+
+   scan trace: 78406 flops on 10 chains
+   scan sim: 171457 cycles in 37.8 s
+   scan: 10 passed, 0 failed
+   scan: PASS
+
+Sign-off timing and placement checks
+------------------------------------
+
+``signoff run signoff/mgu_top.toml -D results=.../fp7 --only
+timing,placement -j 8 --out build/signoff/mgu_top_route09_timing`` (so no
+verdict; commit 160806d). Placement, parasitics and corners pass; slack and
+electrical stay open:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 250 s
+   OPEN  electrical   7 of 13 items passed, 1882 s
+   OPEN  slack        28 of 36 items passed, 1890 s
+   fail setup/func/SS: -0.087812 ns (at least 0), u_lin_tree/root_data[210]$_DFF_P_/QN to u_lin_tree/g_branch[0].copy_data[210]$_DFF_P_/D; 144 of 62496 endpoints miss, by 3.659 ns in all
+   fail output_setup/func/SS: -0.010121 ns (at least 0), u_result/res_tdata[233]$_DFFE_PP_/QN to res_tdata[233]; 8 of 894 endpoints miss, by 0.03717 ns in all
+   fail hold/func/SS: -0.10094 ns (at least 0), list_tkeep[18] to u_list_dist/skid_beat[10]$_DFFE_PP_/D; 8 of 62487 endpoints miss, by 0.2639 ns in all
+   fail hold/func/FF: -0.089163 ns (at least 0), list_tkeep[18] to u_list_dist/skid_beat[10]$_DFFE_PP_/D; 109 of 62487 endpoints miss, by 1.012 ns in all
+   fail slew/func/SS: 374 pins over; worst u_lin_tree/g_branch[0].copy_data[57]$_DFF_P_/D 1.268 ns (at most 0.32)
+
+Against run ``mgu_top_route_08`` (-155.0 ps on 522 endpoints, -19.63 ns;
+hold -77.2 ps at SS on 133 and -84.1 ps at FF on 606; 6,231 slew pins),
+setup and the slew count improve by far, and every port now has its
+buffer. What is left:
+
+- Setup: the list tree's hop from the root (clocked from tap 8, mid-strip)
+  to the west branch copy (tap 1) crosses about 700 um through five
+  repeaters, the last three BUFx3, for 674 ps of data delay; the copies'
+  nets with the worst slew (1.27 ns at ``g_branch[0].copy_data[57]``) sit
+  on the same hop. The flow repaired slew on global-routing parasitics
+  only; the extracted wires are slower.
+- Hold: the list inputs into the list distributor's skid registers are
+  held from the reference register's clock (0.77 ns into the cycle at SS)
+  and reach ``skid_beat`` at 0.86 ns, while its clock comes through the
+  gate that loads it about 80 ps after the port registers' mean. At FF
+  109 endpoints miss: 42 in the list distributor, 23 in the response
+  crossbar, 9 each in the request crossbar and the list tree, 17 in the
+  page-fill trees, and a few elsewhere.
+
+The clock checks (``clocks``) and the SDC checks had not ended when the
+figures above were taken; they ran on for more than an hour, as they did
+in run ``mgu_top_route_08`` (2 h 13 min there).
+
 What is not yet run
 -------------------
 
-No sign-off command ran on this trial, and neither did the flat timing
-or the scan shift test; its figures above are the flow's own, at SS on
-placement or global-routing parasitics. The ECO stage has not run on it.
+No whole sign-off run has been made on this trial, so it has no verdict,
+no drop, DRC or LVS figure of its own; flat timing has not run on it.

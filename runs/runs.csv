@@ -18,9 +18,9 @@ mgu_top_place_05,mgu_top,global placement and buffering,-458.0,-123693.2,2.4,,,,
 mgu_top_place_06,mgu_top,global placement and buffering,-44.4,-265.2,1.2,,,,126039,c6fd118 (region pattern of the next commit)
 mgu_slice_route_04,mgu_slice,GDS (routed; 0 DRC violations in detailed routing),9.1,0.0,0.4,0,0,4635,20598,4efcb8c
 mgu_top_route_01,mgu_top,global routing (stopped while removing overflow),-326.0,-29829.7,-334.7,not known,,,,c6fd118 RTL; flow of 5487a32
-mgu_top_route_02,mgu_top,clock tree (stopped in repair at -281.6 ps),-500.1 before repair,,-224.0,1470 in the congestion check (nine nets over slices),,,,flow files committed in ef8e46d, at an earlier uncommitted state; RTL of c6fd118
-mgu_top_route_03,mgu_top,clock tree (stopped in repair),-1103.5 before repair,,-312.2,,,,,flow files committed in ef8e46d, at an earlier uncommitted state; RTL of c6fd118
-mgu_top_route_04,mgu_top,detailed routing (first iteration; session's runs stopped),-386.4,-44317.0,-223.0,1502 kept for detailed routing,,,,flow files committed in ef8e46d, at an earlier uncommitted state; RTL of c6fd118
+mgu_top_route_02,mgu_top,clock tree (stopped in repair at -281.6 ps),-500.1 before repair,,-224.0,1470 in the congestion check (nine nets over slices),,,,"flow files committed in ef8e46d, at an earlier uncommitted state; RTL of c6fd118"
+mgu_top_route_03,mgu_top,clock tree (stopped in repair),-1103.5 before repair,,-312.2,,,,,"flow files committed in ef8e46d, at an earlier uncommitted state; RTL of c6fd118"
+mgu_top_route_04,mgu_top,detailed routing (first iteration; session's runs stopped),-386.4,-44317.0,-223.0,1502 kept for detailed routing,,,,"flow files committed in ef8e46d, at an earlier uncommitted state; RTL of c6fd118"
 mgu_top_route_04_t2,mgu_top,clock tree (trial),-278.6,-20252.1,-181.0,,,,,flow files committed in ef8e46d (with the hang's wider reach); RTL of c6fd118
 mgu_top_route_04_t3,mgu_top,clock tree (trial without gates in u_result and u_list_dist; stopped in repair),-423.9,,-181.9,,,,,same; CLOCK_GATE_EXCLUDE trial
 mgu_slice_eco_03,mgu_slice,ECO detailed routing (stopped on DRT-1231),,,,,971 after the second iteration,,,902ed7f
@@ -41,3 +41,6 @@ mgu_top_route_09_place,mgu_top,global placement and buffering (trial fp7; SS; pl
 mgu_top_route_09_cts,mgu_top,clock tree with leaf sizing and port-register alignment (setup repair capped at 400 moves; hold repaired),-22.4,-1455.5,-104.2,,,,,flow of a779404
 mgu_top_route_09_grt,mgu_top,global routing with the flow's repair on its parasitics,0.034,0.0,-78.5,0,,,,flow of 7c6b9ab
 mgu_top_route_09_drt,mgu_top,detailed routing (killed for memory in iteration 13 with 3 violations; no database written),,,,,3 after 13 iterations,,,flow of 7c6b9ab
+mgu_top_route_09_drt2,mgu_top,detailed routing again alone (17 iterations; 2 h 31 min; 42.0 GB at 12 threads) then fill and GDS,,,,,0,,,flow of 3f51e24 (final report without its drop analysis: 160806d)
+mgu_top_route_09_timing,mgu_top,sign-off's timing and placement checks only (--only timing and placement; SS setup; SS hold; 374 slew pins over at SS),-87.8,-3659.0,-100.9,,,,,160806d
+mgu_top_ir_01,mgu_top,own static drop check with each slice's current spread along its straps (top of mgu_top_route_08): 1.18% VDD and 1.17% VSS against 2% (sign-off's lumped model: 7.66% and 7.31%),,,,,,,,160806d

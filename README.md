@@ -31,18 +31,26 @@ commit 81aa4c4, hold repaired after the tree). It ends **SIGNOFF FAIL**,
 with every failing check on the pending list or only asking for a pending
 row's removal: LVS, DRC on the sampled windows, grid, placement, routing,
 equivalence and structure pass; setup misses by 155.0 ps and hold by
-77.2 ps at SS, and size, IR drop, port skew, clock and signal slew and
-the levels check stay open (`signoff/pending`). Flat timing and the scan
-shift test (ten chains pass) ran on that routed top. After that run, RTL
-and placement changes (commit 828f9c9, run `mgu_top_place_07`) place the
-top at +4.4 ps in `clk_core` (trial `pt5`). Run `mgu_top_route_09` (trial
-`fp7`) takes main's RTL with those changes through the tree and global
-routing with new clock steps (leaf sizing, port registers aligned) and
-the flow's repair after global routing: +9.9 ps placed, -22.4 ps setup
-after the tree, no overflow and +0.034 ps setup after global routing, with
-hold at the list inputs still -78.5 ps. Its detailed route came down to
-3 violations in 2 h 26 min and was then killed by the kernel for memory,
-so it has no routed database and no sign-off run yet.
+77.2 ps at SS, and size, IR drop, port skew, clock and signal slew stay
+open (`signoff/pending`). Flat timing and the scan shift test (ten chains
+pass) ran on that routed top.
+
+Run `mgu_top_route_09` (trial `fp7`: main's RTL with the placement fixes
+of run `mgu_top_place_07`, new clock steps, and the flow's repair after
+global routing) is routed with no violation (17 iterations, 2 h 31 min)
+and streamed to GDS. Sign-off's timing and placement checks alone
+(`--only timing,placement`, so no sign-off verdict) give setup -87.8 ps
+at SS on 144 endpoints (the list tree's root-to-branch hop, behind
+nets with up to 1.27 ns of slew), hold -100.9 ps at SS and -89.2 ps at FF
+(the list inputs' skid registers, and 109 endpoints at FF), 374 pins over
+the slew limit, and placement passes; the scan shift test passes on it.
+Its whole sign-off run, the clock checks among it, has not been run.
+
+Sign-off's IR drop check takes each slice's current in at the slice's
+centre column, a line load that the slice does not draw: its 7.66% stays
+open as a tool row. The project's own check with the slices' current
+spread along their straps (`make check-top-ir`) finds 1.18% on VDD and
+1.17% on VSS on the same top, against 2% (run `mgu_top_ir_01`).
 
 The RTL is frozen at commit 2912959, with coverage in CI; the later RTL
 changes, each with its report, are listed in the specification's RTL
@@ -74,10 +82,12 @@ comes from the run and commit named in its last column.
 | Top setup and hold after the tree | at least 0 | -22.4 ps setup, TNS -1.46 ns, -104.2 ps hold (setup repair capped at 400 moves, hold repaired), placement parasitics | `mgu_top_route_09` trial `fp7`, a779404 |
 | Top port registers' clock, after the tree | at most 44.4 ps from their mean | 25.8 ps at SS on placement parasitics (51.0 ps before the alignment step) | `mgu_top_route_09` trial `fp7`, a779404 |
 | Top global routing | no overflow | 0 overflow over the slices' routing view; after the flow's repair on its parasitics +0.034 ps setup and -78.5 ps hold (list inputs) | `mgu_top_route_09` trial `fp7`, 7c6b9ab |
-| Top detailed routing | no violation | 0 violations after eight iterations (1 h 37 min, 38.9 GB at 12 threads) | `mgu_top_route_08`, 81aa4c4 |
+| Top detailed routing | no violation | 0 violations after 17 iterations (2 h 31 min, 42.0 GB at 12 threads) | `mgu_top_route_09` trial `fp7`, 3f51e24 |
 | Top sign-off, SS setup and hold | at least 0 | -155.0 ps setup (522 endpoints), -77.2 ps hold (133 endpoints; -84.1 ps at FF); SIGNOFF FAIL with open rows | `mgu_top_route_08` whole sign-off run, 81aa4c4 |
+| Top setup and hold, routed trial (sign-off's timing checks only) | at least 0 | -87.8 ps setup at SS (144 endpoints, -3.66 ns), -10.1 ps at 8 result outputs; hold -100.9 ps at SS (8 endpoints), -89.2 ps at FF (109); 374 pins over the slew limit at SS | `signoff run --only timing,placement` on `mgu_top_route_09` trial `fp7`, 160806d |
+| Top static IR drop | at most 2% | sign-off 7.66% VDD, 7.31% VSS (each slice's current at its centre column; tool row); own check with the current spread 1.18% VDD, 1.17% VSS | `mgu_top_route_08` sign-off run; `make check-top-ir` (`mgu_top_ir_01`), 160806d |
 | Flat timing, both levels | at least 0 | func SS: -281.8 ps setup, -290.9 ps hold; func FF: -41.9, -185.5 ps; shift: hold -155.4 (SS), -133.5 ps (FF); 46 nets without parasitics (the scan-out tail) | `flow/checks/flat_timing.sh` on `mgu_top_route_07`, a60e50d |
-| Scan shift through every chain | every chain passes | slice 8 chains of 776 to 778 flops pass on the routed database of `mgu_slice_route_06`; top 10 chains (78,373 flops, the longest 28,543) pass on the routed top with the routed slices | `tests/scan/run.sh`, dc779b6 (slice); `mgu_top_route_07`, a60e50d (top) |
+| Scan shift through every chain | every chain passes | slice 8 chains of 776 to 778 flops pass on the routed database of `mgu_slice_route_06`; top 10 chains (78,373 flops, the longest 28,543) pass on the routed top with the routed slices; 10 chains (78,406 flops, the longest 28,576) on the routed top of trial `fp7` | `tests/scan/run.sh`, dc779b6 (slice); `mgu_top_route_07`, a60e50d and `mgu_top_route_09`, 160806d (top) |
 | Protocol models | pass, with each old rule failing | pass (11.75 M and 1.28 M states) | `make model`, 38369d8 |
 
 The SRAM timing rests on the kit's single fakeram Liberty view with a 10%
@@ -85,23 +95,27 @@ derate, as `signoff` notes.
 
 ## Open
 
-- **Top timing and sign-off** (run `mgu_top_route_08`): setup -155.0 ps
-  and hold -77.2 ps at SS (-84.1 ps at FF), the port registers up to
-  105.0 ps from their mean clock arrival against 44.4 ps, clock slew
-  121.5 ps at TT against 60 ps, 6,231 scan-enable pins over the 320 ps
-  slew limit, 11 scan ports without a buffer, and a static drop of 7.7%
-  against 2% with sign-off's supply points on the M9 pins. Run
-  `mgu_top_route_09` answers the scan ports, port skew and slew in its
-  flow, but has no sign-off run yet; its hold at the list inputs' skid
-  registers (-78.5 ps at global routing) is left, since their clock
-  arrives behind a clock gate, and 692 leaf nets under the largest clock
-  gate (ICGx5) stay over 45 ps at SS, up to 197.1 ps. Placement varies
-  much from run to run (-10.1 to -182.1 ps for one RTL across two
-  floorplans).
-- **Top IR drop:** sign-off's analysis takes each slice's current in at
-  the slice's centre column (72.9 of 93 mA through the centre's via
-  stacks), so the drop is that of a line load on one M7 strap. Whether
-  the grid or that model has to change is not settled.
+- **Top timing and sign-off:** the routed trial `fp7` (run
+  `mgu_top_route_09`) misses setup by 87.8 ps at SS on the list tree's
+  root-to-branch hop, whose nets reach 1.27 ns of slew after detailed
+  routing (374 pins over 320 ps), and hold by 100.9 ps at SS and 89.2 ps
+  at FF: the list inputs into the list distributor's skid registers,
+  clocked about 80 ps after the port registers' mean through the clock
+  gate that loads them, against inputs held from 0 ps. Moving that gate's
+  clock input up the tree is the planned fix. 692 leaf nets under the
+  largest clock gate (ICGx5) were over 45 ps at SS after the tree, up to
+  197.1 ps. Sign-off's clock checks (port skew, clock slew) have not run
+  on this trial; in run `mgu_top_route_08` the port registers lay up to
+  105.0 ps from their mean against 44.4 ps and clock slew reached
+  121.5 ps at TT against 60 ps. Placement varies much from run to run
+  (-10.1 to -182.1 ps for one RTL across two floorplans).
+- **Top IR drop (tool row):** sign-off's analysis takes each slice's
+  current in at the slice's centre column (72.9 of 93 mA through the
+  centre's via stacks), a line load that the slice does not draw, and
+  reports 7.66%. The project's own check (`make check-top-ir`) spreads
+  each slice's current over its straps by the slice's power profile and
+  finds 1.18% against 2%; it stands in while the row is open. It has run
+  on the top of run `mgu_top_route_08` only.
 - **Top ECO stage** (`make top-eco`): on the routed top of run
   `mgu_top_route_08` it repaired slew, hold and setup on the extracted
   parasitics and routed the changes globally, but its detailed route
@@ -142,6 +156,7 @@ with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator and Python 3.
 | `make top-eco` | ECO on the routed top: clock leaves sized, slew, hold and bounded setup repaired on the extracted parasitics, changed nets rerouted, final report and GDS again (has not yet completed) |
 | `make top-congestion` | Global routing of the placed top, with the overflow summed by zone (spine, slices, channels) |
 | `make top-timing`, `make top-paths` | Placed top's timing at SS, and its failing endpoints grouped by start and end register |
+| `make check-top-ir` | The top's static drop with each slice's current spread along its supply straps, on sign-off's exported top and both levels' sign-off power tables (own stand-in for the IR tool row; about 15 minutes a net) |
 | `make signoff` | Both levels from a clean checkout to GDS, whole sign-off runs with `--record`, the project's checks, the scan shift test and flat timing (not yet run through as a whole; flat timing and the scan test ran on the routed top of run `mgu_top_route_07`) |
 | `make views` | The slice's hand-off views (GDS, LEF, Liberty by corner, netlist, SPEF, SDC) |
 
