@@ -8,9 +8,9 @@
 # and not after global routing. This stage reads the routed database with
 # its extracted parasitics, sizes up slow clock leaves, repairs slew with a
 # margin, then hold and setup, legalizes only the new and resized cells,
-# reroutes only the nets whose pins changed, and fills again. It writes
-# 6_1_fill.odb, from which the final report and the GDS follow (make
-# top-eco).
+# reroutes only the nets whose pins changed, globally here and in detail in
+# eco_route_top.tcl, which fills again and writes 6_1_fill.odb, from which
+# the final report and the GDS follow (make top-eco).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_input.odb 6_eco_input.sdc
@@ -125,17 +125,11 @@ foreach inst $changed {
 puts "eco_top: $rerouted nets unrouted for rerouting"
 
 global_route -end_incremental -allow_congestion -congestion_iterations 2
-detailed_route -droute_end_iter 20 -verbose 1 -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt
-set violations [detailed_route_num_drvs]
-puts "eco_top: $violations routing violations left"
 
-# fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-if {$violations > 0} {
-  error "eco_top: $violations routing violations left"
-}
+# The detailed route runs in a session of its own (eco_route_top.tcl),
+# since this one holds both corners' parasitics: on trial fp7 of run
+# mgu_top_route_09 the router reached 45 GB in its first iteration here,
+# against 42 GB for the whole route in a session of its own. The guides
+# stay in the database.
+orfs_write_db $::env(RESULTS_DIR)/6_eco_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_eco_grt.sdc
