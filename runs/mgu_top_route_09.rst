@@ -241,9 +241,11 @@ buffer. What is left:
   crossbar, 9 each in the request crossbar and the list tree, 17 in the
   page-fill trees, and a few elsewhere.
 
-The clock checks (``clocks``) and the SDC checks had not ended when the
-figures above were taken; they ran on for more than an hour, as they did
-in run ``mgu_top_route_08`` (2 h 13 min there).
+The clock checks (``clocks``) and the SDC checks had not ended after 55
+minutes (they took 2 h 13 min in run ``mgu_top_route_08``), when a memory
+watchdog stopped the run to keep the ECO's router alive (run
+``mgu_top_eco_01``); so this trial has no port-skew or clock-slew figure
+from sign-off.
 
 What is not yet run
 -------------------

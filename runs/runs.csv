@@ -44,3 +44,4 @@ mgu_top_route_09_drt,mgu_top,detailed routing (killed for memory in iteration 13
 mgu_top_route_09_drt2,mgu_top,detailed routing again alone (17 iterations; 2 h 31 min; 42.0 GB at 12 threads) then fill and GDS,,,,,0,,,flow of 3f51e24 (final report without its drop analysis: 160806d)
 mgu_top_route_09_timing,mgu_top,sign-off's timing and placement checks only (--only timing and placement; SS setup; SS hold; 374 slew pins over at SS),-87.8,-3659.0,-100.9,,,,,160806d
 mgu_top_ir_01,mgu_top,own static drop check with each slice's current spread along its straps (top of mgu_top_route_08): 1.18% VDD and 1.17% VSS against 2% (sign-off's lumped model: 7.66% and 7.31%),,,,,,,,160806d
+mgu_top_eco_01,mgu_top,ECO on the routed trial fp7: repairs on extracted parasitics (resizer figures; EST-0027) then detailed route in a second session (not completed in the session),-3.1,,-49.3,,,,,5add256

@@ -1,0 +1,60 @@
+Top ECO 01: repairs on the routed trial fp7, and the router's memory
+====================================================================
+
+The ECO stage (``make top-eco``: ``eco_top.tcl``, then
+``eco_route_top.tcl``) ran on the routed top of run ``mgu_top_route_09``
+(trial ``fp7``), in a variant of its own (``fp7eco``, whose
+``6_eco_input.*`` are links to ``fp7``'s ``6_final.*``), at 12 threads on
+cores 0 to 11.
+
+Repair on the extracted parasitics
+----------------------------------
+
+The stage reads the flow's extracted parasitics once for each corner. Its
+first reports equal sign-off's timing checks of the same database (run
+``mgu_top_route_09``: -87.8 ps setup, the same 1,267.6 ps slew at
+``u_lin_tree/g_branch[0].copy_data[57]``):
+
+.. code-block:: text
+
+   worst slack max -87.8
+   worst slack min -93.0
+   clock_leaf_size: round 1, worst clock sink 177.8 ps, 867 nets over 55.0 ps, 250 drivers sized up
+   [INFO RSZ-0034] Found 471 slew violations.
+   [INFO RSZ-0038] Inserted 156 buffers in 307 nets.
+   [INFO RSZ-0046] Found 109 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 115 hold buffers.
+   [INFO RSZ-0094] Found 268 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 673 instances: 122 up, 0 up match, 0 down, 551 VT
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   worst slack max -3.1
+   worst slack min -49.3
+   eco_top: 1191 cells new or resized
+   eco_top: 1906 nets unrouted for rerouting
+
+The repairs print ``EST-0027`` (no estimated parasitics, wire load
+models): the nets that they change are timed without wires until they
+are routed and extracted again, so -3.1 ps and -49.3 ps are the
+resizer's own figures, not a measurement. The hold left is the list
+inputs into the skid registers, as at every stage before. The clock-leaf
+sizing at 55 ps (TT limit less a margin) found 867 leaf nets over it at
+SS and sized 250 drivers; the rest hang on the largest clock gate
+(ICGx5), for which there is no larger cell.
+
+The router's memory
+-------------------
+
+In the first try, the detailed route ran in the same session as the
+repairs, with both corners' parasitics loaded. At 10% of its first
+iteration it held 45.2 GB (the whole route of run ``mgu_top_route_09``,
+in a session of its own, peaked at 42.0 GB), a sign-off run beside it was
+stopped by a memory watchdog, and the stage was stopped before the
+kernel would have killed it. The stage now writes its database after the
+incremental global route (``6_eco_grt.odb``, the guides in it) and routes
+in a second session without parasitics (commit 5add256). The repair
+session took 10 minutes (most of it reading the two parasitic files). In
+the second session the router held 34 GB at 20% of its first iteration,
+and it redoes that iteration over the whole die (about 40 minutes at this
+pace), however few nets changed.
+
+The second session's route had not ended when this record was written; no routed ECO database exists yet, and nothing of it has been timed.
