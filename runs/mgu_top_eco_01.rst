@@ -57,4 +57,37 @@ the second session the router held 34 GB at 20% of its first iteration,
 and it redoes that iteration over the whole die (about 40 minutes at this
 pace), however few nets changed.
 
-The second session's route had not ended when this record was written; no routed ECO database exists yet, and nothing of it has been timed.
+Second session: DRT-1231
+------------------------
+
+The second session's router stopped 23 minutes in, at 60% of its first
+iteration (36.7 GB):
+
+.. code-block:: text
+
+   Completing 60% with 12501 violations.
+   elapsed time = 00:23:19, memory = 36711.08 (MB).
+   [ERROR DRT-1231] Pin u_rsp_xbar/g_alloc\[7\].u_alloc/g_slot\[3\].entries\[1\]\[15\]$_DFFE_PP_/D does not have access point
+   Error: eco_route_top.tcl, 10 DRT-1231
+
+That pin's net (``u_rsp_xbar/g_alloc[7].u_alloc/_3141_``) is one of the
+nets that the ECO unrouted; the flop's other nets kept their wires.
+Sign-off's notes give the cure: remove the named cell's wires too and
+route again. ``eco_route_top.tcl`` now does so on each DRT-1231, at most
+``ECO_ROUTE_RETRIES`` (4) times, with the pin taken from the router's
+message (``utl::teeStringBegin``); the lookup of the pin and its cell's
+nets was tried on the database of this run. In the next try the router
+stopped at the same pin at the same point, and the new step did what it
+should:
+
+.. code-block:: text
+
+   eco_route_top: DRT-1231 at u_rsp_xbar/g_alloc\[7\].u_alloc/g_slot\[3\].entries\[1\]\[15\]$_DFFE_PP_/D; 4 nets of its cell unrouted, retry 1 of 4
+
+The retry was still in the router's first iteration when the session's
+runs were stopped, so whether the unrouted cell gains an access point is
+not known. If the same pin stops it again, the access is blocked by what
+the ECO placed beside the flop, and the fix belongs in the repair
+session (keeping new cells off that flop's pins), not in the router.
+
+No routed ECO database exists yet, and nothing of the ECO has been timed.

@@ -7,7 +7,45 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_grt.odb 6_eco_grt.sdc
 
-detailed_route -droute_end_iter 20 -verbose 1 -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt
+# The router can stop with DRT-1231 (a pin without an access point) on a
+# cell that the ECO left alone: on trial fp7 (run mgu_top_eco_01) it did so
+# 23 minutes in, at u_rsp_xbar/g_alloc[7].u_alloc/g_slot[3].entries[1][15]/D.
+# The cure that sign-off's notes give is to remove that cell's wires too
+# and route again, so each such stop unroutes the named cell's nets and
+# starts over, at most ECO_ROUTE_RETRIES times.
+set block [ord::get_db_block]
+set retries [expr {[info exists ::env(ECO_ROUTE_RETRIES)] ? $::env(ECO_ROUTE_RETRIES) : 4}]
+set attempt 0
+while {1} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -droute_end_iter 20 -verbose 1 -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt
+  } message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} {
+    error $message
+  }
+  incr attempt
+  if {$attempt > $retries} {
+    error "eco_route_top: DRT-1231 again after $retries retries, at $pin_name"
+  }
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    error "eco_route_top: DRT-1231 at $pin_name, which the database does not hold"
+  }
+  set unrouted 0
+  foreach other [[$iterm getInst] getITerms] {
+    set net [$other getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr unrouted
+    }
+  }
+  puts "eco_route_top: DRT-1231 at $pin_name; $unrouted nets of its cell unrouted, retry $attempt of $retries"
+}
 set violations [detailed_route_num_drvs]
 puts "eco_route_top: $violations routing violations left"
 

@@ -121,9 +121,11 @@ derate, as `signoff` notes.
   hold from -93.0 to -49.3 ps by the resizer's own count (156 slew
   buffers, 115 hold buffers, 673 cells resized; run `mgu_top_eco_01`),
   but its detailed route has not completed: in the repair session it
-  reached 45 GB and was stopped, and in a session of its own (commit
-  5add256) it redoes its first iteration over the whole die, about 40
-  minutes. No routed ECO database has been timed yet.
+  reached 45 GB and was stopped; in a session of its own (commit 5add256)
+  it stopped 23 minutes in with DRT-1231 (a flop's data pin without an
+  access point), and the retry that now unroutes that cell's nets was
+  still running at the end of the session. No routed ECO database has
+  been timed yet.
 - **Bench weakness:** no bench run has the final beat pending while a lane
   holds a row (run `mgu_top_place_07`).
 - **Slice port-register clock skew** (own check): 51.6 ps against 30 ps
