@@ -84,9 +84,9 @@ should:
 
    eco_route_top: DRT-1231 at u_rsp_xbar/g_alloc\[7\].u_alloc/g_slot\[3\].entries\[1\]\[15\]$_DFFE_PP_/D; 4 nets of its cell unrouted, retry 1 of 4
 
-The retry was still in the router's first iteration when the session's
-runs were stopped, so whether the unrouted cell gains an access point is
-not known. If the same pin stops it again, the access is blocked by what
+The retry was stopped in the router's first iteration, to leave the
+machine to the last CI run of the session, so whether the unrouted cell
+gains an access point is not known. If the same pin stops it again, the access is blocked by what
 the ECO placed beside the flop, and the fix belongs in the repair
 session (keeping new cells off that flop's pins), not in the router.
 

@@ -123,9 +123,9 @@ derate, as `signoff` notes.
   but its detailed route has not completed: in the repair session it
   reached 45 GB and was stopped; in a session of its own (commit 5add256)
   it stopped 23 minutes in with DRT-1231 (a flop's data pin without an
-  access point), and the retry that now unroutes that cell's nets was
-  still running at the end of the session. No routed ECO database has
-  been timed yet.
+  access point); the retry that now unroutes that cell's nets was
+  stopped in its first iteration, so its outcome is not known. No routed
+  ECO database has been timed yet.
 - **Bench weakness:** no bench run has the final beat pending while a lane
   holds a row (run `mgu_top_place_07`).
 - **Slice port-register clock skew** (own check): 51.6 ps against 30 ps
