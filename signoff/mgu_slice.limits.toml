@@ -24,3 +24,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# Outline at 52% utilization: 4,500 um2 of placed cells and taps and 3,979 um2
+# of SRAMs give a core of 16,306 um2, and the 2.16 um core margin adds 597 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 16900

@@ -1,7 +1,9 @@
 # Merge-and-gather unit: the top level, which holds eight copies of the slice
 kind = "block"
 kit = "asap7"
-cells = 32000
+# Planned size taken from the frozen RTL's synthesis at QUEUE_DEPTH 4 (79,891 cells).
+# The first estimate of 16,000 left out the crossbars' credit slots and the result lanes' buffers.
+cells = 80000
 
 [limits]
 ir_drop_pct = 2.0

@@ -14,6 +14,38 @@ load_design 6_eco_grt.odb 6_eco_grt.sdc
 # and route again, so each such stop unroutes the named cell's nets and
 # starts over, at most ECO_ROUTE_RETRIES times.
 set block [ord::get_db_block]
+
+# unroute_cell_nets: destroy the wires of every signal net on the cell that
+# owns pin_name, so that the router lays them again (returns their count).
+proc unroute_cell_nets {block pin_name} {
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    error "eco_route_top: $pin_name is not in the database"
+  }
+  set unrouted 0
+  foreach other [[$iterm getInst] getITerms] {
+    set net [$other getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr unrouted
+    }
+  }
+  return $unrouted
+}
+
+# ECO_ROUTE_UNROUTE names pins at which an earlier try of the same ECO
+# stopped with DRT-1231, so that their cells' nets are unrouted before the
+# first pass rather than after a lost one.
+if {[info exists ::env(ECO_ROUTE_UNROUTE)]} {
+  # split, not a list read, keeps the names' escaped brackets
+  foreach pin_name [split $::env(ECO_ROUTE_UNROUTE)] {
+    if {$pin_name eq ""} continue
+    set n [unroute_cell_nets $block $pin_name]
+    puts "eco_route_top: $n nets of the cell of $pin_name unrouted before the first pass"
+  }
+}
 set retries [expr {[info exists ::env(ECO_ROUTE_RETRIES)] ? $::env(ECO_ROUTE_RETRIES) : 4}]
 set attempt 0
 while {1} {
@@ -30,20 +62,7 @@ while {1} {
   if {$attempt > $retries} {
     error "eco_route_top: DRT-1231 again after $retries retries, at $pin_name"
   }
-  set iterm [$block findITerm $pin_name]
-  if {$iterm eq "NULL"} {
-    error "eco_route_top: DRT-1231 at $pin_name, which the database does not hold"
-  }
-  set unrouted 0
-  foreach other [[$iterm getInst] getITerms] {
-    set net [$other getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr unrouted
-    }
-  }
+  set unrouted [unroute_cell_nets $block $pin_name]
   puts "eco_route_top: DRT-1231 at $pin_name; $unrouted nets of its cell unrouted, retry $attempt of $retries"
 }
 set violations [detailed_route_num_drvs]
