@@ -15,6 +15,13 @@
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set limit [expr {[info exists ::env(TOP_ICG_SPLIT)] ? $::env(TOP_ICG_SPLIT) : 32}]
+# A group is split further while its registers span more than this (width
+# plus height, um). With the count alone, 692 gated leaf nets of run
+# mgu_top_route_09 stayed over 45 ps of slew at SS, up to 197.1 ps in
+# u_fill_dist, where a group of fewer than 32 registers lay hundreds of
+# microns apart.
+set span_limit [expr {[info exists ::env(TOP_ICG_SPAN)] ? $::env(TOP_ICG_SPAN) : 40.0}]
+set ::icg_span_dbu [expr {$span_limit * $dbu}]
 
 proc ::icg_center {iterm} {
   set box [$iterm getBBox]
@@ -22,13 +29,13 @@ proc ::icg_center {iterm} {
 }
 
 proc ::icg_split {items limit} {
-  if {[llength $items] <= $limit} {
-    return [list $items]
-  }
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] == 1 || ([llength $items] <= $limit && $width + $height <= $::icg_span_dbu)} {
+    return [list $items]
+  }
   set index [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $index $items]
   set half [expr {[llength $sorted] / 2}]
@@ -57,8 +64,8 @@ foreach gate $gates {
     lappend items [list $iterm $x $y]
   }
   set largest [expr {max($largest, [llength $items])}]
-  if {[llength $items] <= $limit} continue
   set groups [::icg_split $items $limit]
+  if {[llength $groups] == 1} continue
   set index 0
   foreach group $groups {
     set sum_x [::tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]]
@@ -96,7 +103,7 @@ foreach gate $gates {
   }
   incr split
 }
-puts "icg_split_top: [llength $gates] clock gates, the largest over $largest registers; $split split into groups of at most $limit, $copies copies added"
+puts "icg_split_top: [llength $gates] clock gates, the largest over $largest registers; $split split into groups of at most $limit spanning at most $span_limit um, $copies copies added"
 
 # Size each gate by its registers
 # An ICGx1 over 16 registers gave its clock a slew of 174 ps and a delay of

@@ -1,22 +1,19 @@
-# Delay the early port registers' clocks
+# Bring the port registers' clocks to their aims
 #
-# Port budgets count from the mean clock arrival at the port registers, and
+# Port budgets count from the mean clock arrival at the registers, and
 # sign-off allows each port register 44.4 ps from that mean. After the
 # balanced tree of run mgu_top_route_08 the result bank was clocked up to
 # 105 ps before the mean and the list distributor up to 60 ps after it. The
-# tree builder ignores latencies on pins, so here, after the tree, the port
-# registers that lie more than a window before the latest ones are moved
-# behind a buffer on their own leaf net, one leaf net at a time, in rounds
-# that measure again. The latest ones are taken at the 99.5th percentile,
-# so that a few stragglers do not set the window. On the tree of run
-# mgu_top_route_08 (SS, placement parasitics), aiming at the mean left the
-# late registers 57.9 ps from it, since only the early ones move, and a
-# 40 ps window below the 98th percentile left 48.4 ps. The
+# tree builder ignores latencies on pins, so here, after the tree, in rounds
+# that measure again, a leaf net with late port registers has its driver
+# moved one level up the tree, and early port registers are moved behind a
+# buffer on their own leaf net. Delaying only the early ones (runs
+# mgu_top_route_08 and _09) left the late ones where they were, 89 ps after
+# the mean at the list distributor's skid registers once routed. The
 # buffers are named delaybuf_port_*, so that repair leaves them alone with
 # the rest of the tree (cts_top.tcl).
 # Needs the constraints read and parasitics estimated.
 set block [ord::get_db_block]
-set window_ps [expr {[info exists ::env(TOP_PORT_WINDOW_PS)] ? $::env(TOP_PORT_WINDOW_PS) : 36.0}]
 set delay_cell BUFx4_ASAP7_75t_L
 
 # Trace each functional port to its registers' clock pins. The test ports
@@ -59,39 +56,149 @@ proc ::port_arrival {name} {
   return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
 }
 
+# Split the port registers by side
+# A register that only takes inputs is aimed early, since its inputs are held
+# from 0 ps of the mean and 5% derates on both clock paths cost about a
+# tenth of the insertion delay: in run mgu_top_route_09 the list inputs into
+# u_list_dist/skid_beat missed hold by 100.9 ps at SS, clocked 89 ps after
+# the mean through the clock gate that loads them. Other port registers are
+# aimed just before the mean, where output setup gains and output hold
+# still holds.
+set input_aim [expr {[info exists ::env(TOP_PORT_INPUT_AIM_PS)] ? $::env(TOP_PORT_INPUT_AIM_PS) : -30.0}]
+set other_aim [expr {[info exists ::env(TOP_PORT_OTHER_AIM_PS)] ? $::env(TOP_PORT_OTHER_AIM_PS) : -5.0}]
+set tolerance 12.0
+set output_side [dict create]
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {$name in $clock_sources || [regexp {^(scan_|test_mode)} $name]} continue
+  if {[get_property $port direction] eq "input"} continue
+  foreach start [get_fanin -to $port -startpoints_only -flat -trace_arcs enabled] {
+    if {[get_property $start is_port]} continue
+    foreach pin [get_pins -of_objects [get_cells -of_objects $start]] {
+      if {[get_property $pin is_register_clock]} {
+        dict set output_side [get_full_name $pin] 1
+      }
+    }
+  }
+}
+set aims [dict create]
+dict for {name clock} $port_pins {
+  dict set aims $name [expr {[dict exists $output_side $name] ? $other_aim : $input_aim}]
+}
+
+# The mean over every register of each clock, as the port budgets count it
+proc ::register_means {} {
+  set sums [dict create]
+  set counts [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} continue
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 0} continue
+    set clock [get_property [lindex $clocks 0] full_name]
+    set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+    if {$arrival > 1e6} continue
+    dict set sums $clock [expr {([dict exists $sums $clock] ? [dict get $sums $clock] : 0.0) + $arrival}]
+    dict incr counts $clock
+  }
+  set means [dict create]
+  dict for {clock sum} $sums {
+    dict set means $clock [expr {$sum / [dict get $counts $clock]}]
+  }
+  return $means
+}
+
+# Move a clock leaf's driver one level up the tree
+# The driver's clock input leaves its net for the net ahead of that net's
+# buffer. Trunk buffers are passed over only at the taps' balance chains.
+proc ::advance_leaf {net_name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    return 0
+  }
+  set input [$driver findITerm CLK]
+  if {$input eq "NULL"} {
+    set input [$driver findITerm A]
+  }
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    return 0
+  }
+  set parent [$input getNet]
+  set upper ""
+  foreach iterm [$parent getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set upper [$iterm getInst]
+    }
+  }
+  if {$upper eq "" || ![string match BUF* [[$upper getMaster] getName]]} {
+    return 0
+  }
+  set upper_name [$upper getName]
+  if {[string match clk_trunk_* $upper_name] && ![string match clk_trunk_tap_*_delay_* $upper_name]} {
+    return 0
+  }
+  set source [[$upper findITerm A] getNet]
+  if {$source eq "NULL"} {
+    return 0
+  }
+  $input disconnect
+  $input connect $source
+  return 1
+}
+
 set added 0
+set advanced 0
+set advances [dict create]
 for {set round 1} {$round <= 8} {incr round} {
   estimate_parasitics -placement
+  set means [::register_means]
 
-  # arrivals per clock
-  set arrivals [dict create]
-  set by_clock [dict create]
-  dict for {name clock} $port_pins {
-    set arrival [::port_arrival $name]
-    dict set arrivals $name $arrival
-    dict lappend by_clock $clock $arrival
-  }
-
-  # early registers, grouped by their clock net
-  set early [dict create]
+  # arrivals against each clock's mean
+  set offsets [dict create]
   set worst 0.0
-  set latest [dict create]
-  dict for {clock values} $by_clock {
-    set sorted [lsort -real $values]
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    set worst [expr {max($worst, $mean - [lindex $sorted 0], [lindex $sorted end] - $mean)}]
-    dict set latest $clock [lindex $sorted [expr {int(0.995 * ([llength $sorted] - 1))}]]
-  }
   dict for {name clock} $port_pins {
-    if {[dict get $arrivals $name] >= [dict get $latest $clock] - $window_ps} continue
-    set iterm [sta::sta_to_db_pin [get_pins $name]]
-    dict lappend early [[$iterm getNet] getName] $name
+    if {![dict exists $means $clock]} continue
+    set offset [expr {[::port_arrival $name] - [dict get $means $clock]}]
+    dict set offsets $name $offset
+    set worst [expr {max($worst, abs($offset))}]
   }
-  puts [format "port_skew_top: round %d, worst %.1f ps from the mean, %d leaf nets with early port registers" \
-    $round $worst [dict size $early]]
+
+  # late groups move up, early registers get a buffer
+  set late [dict create]
+  set early [dict create]
+  dict for {name offset} $offsets {
+    set aim [dict get $aims $name]
+    set net_name [[[sta::sta_to_db_pin [get_pins $name]] getNet] getName]
+    if {$offset > $aim + $tolerance} {
+      dict lappend late $net_name $offset
+    } elseif {$offset < $aim - $tolerance} {
+      dict lappend early $net_name $name
+    }
+  }
+  puts [format "port_skew_top: round %d, worst %.1f ps from the mean, %d leaf nets late, %d early" \
+    $round $worst [dict size $late] [dict size $early]]
+  set moved 0
+  dict for {net_name offsets_late} $late {
+    if {[dict exists $advances $net_name] && [dict get $advances $net_name] >= 2} continue
+    if {[::advance_leaf $net_name]} {
+      dict incr advances $net_name
+      incr advanced
+      incr moved
+    }
+  }
+  if {$moved > 0} {
+    continue
+  }
   if {[dict size $early] == 0} break
 
-  # one buffer ahead of each group
+  # one buffer ahead of each early group
   dict for {net_name pins} $early {
     set xs {}
     set ys {}
@@ -109,4 +216,4 @@ for {set round 1} {$round <= 8} {incr round} {
     incr added
   }
 }
-puts "port_skew_top: $added delay buffers added on port registers' leaf nets"
+puts "port_skew_top: $advanced leaf drivers moved up the tree, $added delay buffers added on port registers' leaf nets"
