@@ -200,15 +200,16 @@ slow, typical and fast Liberty views that ``make top-slice-views`` writes,
 each corner in an OpenROAD session of its own, from the slice SDC without
 ``set_driving_cell``. The top is not routed yet, so it has no views.
 
-The slice's last stage is an ECO on its routed database (``make
-slice-eco``, ``flow/scripts/eco_slice.tcl``): it sizes up the drivers of
-clock nets whose slowest sink is over 55 ps at SS, repairs data slew with a
-10% margin, legalizes only the new and resized cells, reroutes only their
-nets, fills again, and hands the result to the flow's final report and GDS.
-The database before the ECO is kept as ``6_final_pre_eco.odb``. Its first
-run (``mgu_slice_eco_01``) did not converge in the time it had, so the
-stage is not yet part of ``make slice-late`` or ``make signoff``, and the
-slice's figures come from the database before it.
+The slice's last stage is a post-route repair on its routed database
+(``make slice-repair``, ``flow/scripts/repair_slice.tcl``). It sizes up
+the drivers of clock nets whose slowest sink is over 55 ps at SS, repairs
+data slew with a 10% margin, legalizes only the new and resized cells,
+reroutes only their nets, fills again, and hands the result to the flow's
+final report and GDS. The database before the repair is kept as
+``6_final_pre_repair.odb``. Its first run (``mgu_slice_eco_01``) did not
+converge in the time it had, so the stage is not yet part of ``make
+slice-late`` or ``make signoff``, and the slice's figures come from the
+database before it.
 
 Project checks
 --------------

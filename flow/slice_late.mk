@@ -5,7 +5,7 @@
 # dependencies, which would otherwise synthesize again whenever the RTL is
 # newer than the netlist.
 
-.PHONY: slice-dp slice-cts slice-grt slice-route slice-final slice-gds slice-eco slice-late slice-late-image
+.PHONY: slice-dp slice-cts slice-grt slice-route slice-final slice-gds slice-repair slice-late slice-late-image
 
 # resize and detail placement
 slice-dp:
@@ -37,18 +37,18 @@ slice-final:
 slice-gds:
 	$(SLICE_ORFS) do-gds
 
-# ECO on the routed database (flow/scripts/eco_slice.tcl), run on its own
+# post-route repair (flow/scripts/repair_slice.tcl), run on its own
 # until one run of it has converged (run mgu_slice_eco_01 did not): the final
-# database and its parasitics become the ECO's input, the ECO writes
+# database and its parasitics become the repair's input, the repair writes
 # 6_1_fill.odb, and the final report (do-6_report, not do-finish, which
 # would fill the routed database again) and the GDS follow from it. The database
-# before the ECO is kept as 6_final_pre_eco.odb.
-slice-eco:
-	cp $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_eco_input.odb
-	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_RESULTS)/6_eco_input.sdc
-	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_RESULTS)/6_eco_input.spef
-	cp $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final_pre_eco.odb
-	$(SLICE_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slice.tcl RUN_LOG_NAME_STEM=6_eco run
+# before the repair is kept as 6_final_pre_repair.odb.
+slice-repair:
+	cp $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_repair_input.odb
+	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_RESULTS)/6_repair_input.sdc
+	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_RESULTS)/6_repair_input.spef
+	cp $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final_pre_repair.odb
+	$(SLICE_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/repair_slice.tcl RUN_LOG_NAME_STEM=6_repair run
 	$(SLICE_ORFS) do-6_report
 	$(SLICE_ORFS) do-gds
 

@@ -145,19 +145,19 @@ top-paths:
 	$(TOP_ORFS) PLACED_DB=$(or $(TOP_PATHS_DB),3_4_place_resized.odb) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/paths_top.tcl RUN_LOG_NAME_STEM=3_9_paths_top run
 
-# ECO on the routed top (eco_top.tcl): slew, clock-leaf, hold and bounded
-# setup repair on the extracted parasitics, rerouting only the changed nets
-# (the detailed route in a second session, eco_route_top.tcl).
+# post-route repair of the top (repair_top.tcl): slew, clock-leaf, hold and
+# bounded setup repair on the extracted parasitics, rerouting only the changed
+# nets (the detailed route in a second session, repair_route_top.tcl).
 # It writes 6_1_fill.odb, and the final report (do-6_report, not do-finish,
 # which would fill the routed database again) and the GDS follow from it.
-# The database before the ECO is kept as 6_final_pre_eco.odb.
-.PHONY: top-eco
-top-eco:
-	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_eco_input.odb
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_eco_input.sdc
-	cp $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_eco_input.spef
-	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final_pre_eco.odb
-	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_top.tcl RUN_LOG_NAME_STEM=6_eco run
-	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route_top.tcl RUN_LOG_NAME_STEM=6_eco_route run
+# The database before the repair is kept as 6_final_pre_repair.odb.
+.PHONY: top-repair
+top-repair:
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_repair_input.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_repair_input.sdc
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_repair_input.spef
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final_pre_repair.odb
+	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/repair_top.tcl RUN_LOG_NAME_STEM=6_repair run
+	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/repair_route_top.tcl RUN_LOG_NAME_STEM=6_repair_route run
 	$(TOP_ORFS) $(TOP_FINAL_IR_ARGS) do-6_report
 	$(TOP_ORFS) do-gds

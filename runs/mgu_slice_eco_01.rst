@@ -1,6 +1,9 @@
 Slice ECO on the routed database, first tries
 =============================================
 
+The stage that this record calls the slice ECO was later renamed post-route
+repair (``make slice-repair``, ``flow/scripts/repair_slice.tcl``).
+
 Both tries ran ``make slice-eco`` (``flow/scripts/eco_slice.tcl``) on the
 routed slice of run ``mgu_slice_route_04``, to clear the slew misses that
 its sign-off run left open (11 to 23 data pins up to 341 ps against 320 ps,

@@ -1,6 +1,9 @@
 Slice routed to GDS
 ===================
 
+The ECO proposed under Next was later built as the post-route repair
+stage (``make slice-repair``).
+
 This run took the slice of run ``mgu_slice_route_03`` (commit 4efcb8c,
 global routing with +1.0 ps setup, +10.0 ps hold and no overflow) from its
 global-routing database through detailed routing, fill, the final report

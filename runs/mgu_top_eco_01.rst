@@ -1,6 +1,9 @@
 Top ECO 01: repairs on the routed trial fp7, and the router's memory
 ====================================================================
 
+The stage that this record calls the top ECO was later renamed post-route
+repair (``make top-repair``, ``repair_top.tcl`` and ``repair_route_top.tcl``).
+
 The ECO stage (``make top-eco``: ``eco_top.tcl``, then
 ``eco_route_top.tcl``) ran on the routed top of run ``mgu_top_route_09``
 (trial ``fp7``), in a variant of its own (``fp7eco``, whose

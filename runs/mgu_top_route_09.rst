@@ -1,6 +1,9 @@
 Top route 09: the placement fixes routed, clock leaves sized, port registers aligned
 =====================================================================================
 
+The ECO stage that this record names was later renamed post-route repair
+(``make top-repair``).
+
 Trial ``fp7`` took main's RTL (the placement fixes of run
 ``mgu_top_place_07``, merged in commit 828f9c9) from synthesis to a
 routed database with the flow of commits 1ec1f36 (placement), a779404

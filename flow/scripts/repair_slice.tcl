@@ -1,4 +1,4 @@
-# Slice ECO on the routed database
+# Slice post-route repair
 #
 # The first whole sign-off run of the routed slice (run mgu_slice_route_04)
 # left two kinds of slew miss, both in the page bank: 11 to 23 data pins up
@@ -8,18 +8,18 @@
 # data nets' slew with a margin, legalizes only the new and resized cells,
 # reroutes only the nets whose pins changed, and fills again. It writes
 # 6_1_fill.odb, from which the flow's final report and GDS follow
-# (make slice-eco).
+# (make slice-repair).
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_eco_input.odb 6_eco_input.sdc
+load_design 6_repair_input.odb 6_repair_input.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/6_eco_input.spef
+read_spef $::env(RESULTS_DIR)/6_repair_input.spef
 
 set block [ord::get_db_block]
-set clock_slew_ps [expr {[info exists ::env(ECO_CLOCK_SLEW_PS)] ? $::env(ECO_CLOCK_SLEW_PS) : 55.0}]
-set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
+set clock_slew_ps [expr {[info exists ::env(REPAIR_CLOCK_SLEW_PS)] ? $::env(REPAIR_CLOCK_SLEW_PS) : 55.0}]
+set slew_margin [expr {[info exists ::env(REPAIR_SLEW_MARGIN)] ? $::env(REPAIR_SLEW_MARGIN) : 10}]
 
-# what each cell is before the ECO
+# what each cell is before the repair
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
@@ -28,7 +28,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 
 # The global router starts its incremental mode before the edits, so that
-# it gives guides to the nets whose wires are removed below. The first ECO
+# it gives guides to the nets whose wires are removed below. The first repair
 # run (mgu_slice_eco_01) started it after the edits instead, and detailed
 # routing then found 1,046 violations in its first iteration; that order is
 # the first suspect, not a proven cause.
@@ -64,15 +64,15 @@ foreach net [$block getNets] {
   set master [[$driver getMaster] getName]
   set position [lsearch -exact $clock_sizes $master]
   if {$position < 0 || $position == [llength $clock_sizes] - 1} {
-    puts "eco_slice: clock net [$net getName] at [format %.1f $worst] ps, driver $master not sized"
+    puts "repair_slice: clock net [$net getName] at [format %.1f $worst] ps, driver $master not sized"
     continue
   }
   set larger [lindex $clock_sizes [expr {$position + 1}]]
   replace_cell [$driver getName] $larger
   incr clock_resized
-  puts "eco_slice: clock net [$net getName] at [format %.1f $worst] ps, [$driver getName] $master -> $larger"
+  puts "repair_slice: clock net [$net getName] at [format %.1f $worst] ps, [$driver getName] $master -> $larger"
 }
-puts "eco_slice: $clock_resized clock drivers sized up"
+puts "repair_slice: $clock_resized clock drivers sized up"
 
 # data slew with a margin
 repair_design -slew_margin $slew_margin -verbose
@@ -85,7 +85,7 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-puts "eco_slice: [llength $changed] cells new or resized"
+puts "repair_slice: [llength $changed] cells new or resized"
 set locked {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $changed $inst] >= 0} continue
@@ -112,15 +112,15 @@ foreach inst $changed {
     }
   }
 }
-puts "eco_slice: $rerouted nets unrouted for rerouting"
+puts "repair_slice: $rerouted nets unrouted for rerouting"
 if {$rerouted == 0 && [llength $changed] == 0} {
-  puts "eco_slice: nothing to change"
+  puts "repair_slice: nothing to change"
 }
 
 global_route -end_incremental
-detailed_route -droute_end_iter 20 -verbose 1 -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt
+detailed_route -droute_end_iter 20 -verbose 1 -output_drc $::env(REPORTS_DIR)/6_repair_route_drc.rpt
 set violations [detailed_route_num_drvs]
-puts "eco_slice: $violations routing violations left"
+puts "repair_slice: $violations routing violations left"
 
 # fill and supplies
 filler_placement $::env(FILL_CELLS)
@@ -130,5 +130,5 @@ check_placement -verbose
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 if {$violations > 0} {
-  error "eco_slice: $violations routing violations left"
+  error "repair_slice: $violations routing violations left"
 }

@@ -1,4 +1,4 @@
-# Unit top ECO on the routed database
+# Top post-route repair
 #
 # The whole sign-off run of the routed top (run mgu_top_route_08) found
 # 6,231 pins over the 320 ps slew limit at SS, most of them scan-flop SE
@@ -9,24 +9,24 @@
 # its extracted parasitics, sizes up slow clock leaves, repairs slew with a
 # margin, then hold and setup, legalizes only the new and resized cells,
 # reroutes only the nets whose pins changed, globally here and in detail in
-# eco_route_top.tcl, which fills again and writes 6_1_fill.odb, from which
-# the final report and the GDS follow (make top-eco).
+# repair_route_top.tcl, which fills again and writes 6_1_fill.odb, from which
+# the final report and the GDS follow (make top-repair).
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_eco_input.odb 6_eco_input.sdc
+load_design 6_repair_input.odb 6_repair_input.sdc
 set_propagated_clock [all_clocks]
 
 # Read the extracted parasitics for each corner, since with one read the
 # fast corner keeps the slow one's.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_input.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_repair_input.spef
 }
 
 set block [ord::get_db_block]
-set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
-set setup_moves [expr {[info exists ::env(TOP_ECO_SETUP_MOVES)] ? $::env(TOP_ECO_SETUP_MOVES) : 300}]
+set slew_margin [expr {[info exists ::env(REPAIR_SLEW_MARGIN)] ? $::env(REPAIR_SLEW_MARGIN) : 10}]
+set setup_moves [expr {[info exists ::env(TOP_REPAIR_SETUP_MOVES)] ? $::env(TOP_REPAIR_SETUP_MOVES) : 300}]
 
-# what each cell is before the ECO
+# what each cell is before the repair
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
@@ -37,7 +37,7 @@ source [file join [file dirname [info script]] dpl_reach_top.tcl]
 remove_fillers
 
 # Start the router's incremental mode before the edits, so that it gives
-# guides to the nets whose wires are removed below (as in eco_slice.tcl).
+# guides to the nets whose wires are removed below (as in repair_slice.tcl).
 # With -allow_congestion here as well, the incremental route of the first
 # trial on run mgu_top_route_08 stopped with GRT-0703 (no segment reaches a
 # pin); without it, the same edits routed.
@@ -72,7 +72,7 @@ set ::clock_leaf_rounds 1
 proc ::clock_leaf_driver_wanted {inst} {
   return [expr {[string match ICG* [[$inst getMaster] getName]] || [string match clkbuf_leaf_* [$inst getName]]}]
 }
-set ::env(SLICE_CLOCK_SLEW_PS) [expr {[info exists ::env(TOP_ECO_CLOCK_SLEW_PS)] ? $::env(TOP_ECO_CLOCK_SLEW_PS) : 55.0}]
+set ::env(SLICE_CLOCK_SLEW_PS) [expr {[info exists ::env(TOP_REPAIR_CLOCK_SLEW_PS)] ? $::env(TOP_REPAIR_CLOCK_SLEW_PS) : 55.0}]
 source [file join [file dirname [info script]] clock_leaf_size.tcl]
 foreach inst $kept {
   $inst setDoNotTouch 1
@@ -94,7 +94,7 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-puts "eco_top: [llength $changed] cells new or resized"
+puts "repair_top: [llength $changed] cells new or resized"
 set locked {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $changed $inst] >= 0} continue
@@ -122,14 +122,14 @@ foreach inst $changed {
     }
   }
 }
-puts "eco_top: $rerouted nets unrouted for rerouting"
+puts "repair_top: $rerouted nets unrouted for rerouting"
 
 global_route -end_incremental -allow_congestion -congestion_iterations 2
 
-# The detailed route runs in a session of its own (eco_route_top.tcl),
+# The detailed route runs in a session of its own (repair_route_top.tcl),
 # since this one holds both corners' parasitics: on trial fp7 of run
 # mgu_top_route_09 the router reached 45 GB in its first iteration here,
 # against 42 GB for the whole route in a session of its own. The guides
 # stay in the database.
-orfs_write_db $::env(RESULTS_DIR)/6_eco_grt.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_eco_grt.sdc
+orfs_write_db $::env(RESULTS_DIR)/6_repair_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_repair_grt.sdc

@@ -116,7 +116,7 @@ derate, as `signoff` notes.
   each slice's current over its straps by the slice's power profile and
   finds 1.18% against 2%; it stands in while the row is open. It has run
   on the top of run `mgu_top_route_08` only.
-- **Top ECO stage** (`make top-eco`): on the routed trial `fp7` its
+- **Top post-route repair** (`make top-repair`): on the routed trial `fp7` its
   repairs on the extracted parasitics took setup from -87.8 to -3.1 ps and
   hold from -93.0 to -49.3 ps by the resizer's own count (156 slew
   buffers, 115 hold buffers, 673 cells resized; run `mgu_top_eco_01`),
@@ -124,8 +124,8 @@ derate, as `signoff` notes.
   reached 45 GB and was stopped; in a session of its own (commit 5add256)
   it stopped 23 minutes in with DRT-1231 (a flop's data pin without an
   access point); the retry that now unroutes that cell's nets was
-  stopped in its first iteration, so its outcome is not known. No routed
-  ECO database has been timed yet.
+  stopped in its first iteration, so its outcome is not known. No repaired
+  database has been timed yet.
 - **Bench weakness:** no bench run has the final beat pending while a lane
   holds a row (run `mgu_top_place_07`).
 - **Slice port-register clock skew** (own check): 51.6 ps against 30 ps
@@ -155,10 +155,10 @@ with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator and Python 3.
 | `make slice-place` | Slice flow through global placement |
 | `make slice-late` | Slice stages from the placed database to GDS |
 | `make slice-ir-estimate` | Static IR estimate of the placed slice, optionally on a grid rebuilt from `IR_PDN` |
-| `make slice-eco` | ECO on the routed slice: slow clock leaves sized up, slew repaired, changed nets rerouted, final report and GDS again (has not yet completed; the slice of run `mgu_slice_route_06` signs off without it) |
+| `make slice-repair` | Post-route repair of the slice: slow clock leaves sized up, slew repaired, changed nets rerouted, final report and GDS again (has not yet completed; the slice of run `mgu_slice_route_06` signs off without it) |
 | `make top-early` | Top synthesis and early sign-off on its netlist |
 | `make top-place`, `make top-late` | Top flow through placement, then to GDS (`TOP_FIRST_PASS=1` bounds repair for a first pass; `TOP_VARIANT` gives a trial its own results folder; `TOP_CLOCK_TRUNK=0` leaves the trunk out and `TOP_GRT_CUGR=1` tries the CUGR global router) |
-| `make top-eco` | ECO on the routed top: clock leaves sized, slew, hold and bounded setup repaired on the extracted parasitics, changed nets rerouted globally, then routed in detail in a second session, final report and GDS again (has not yet completed) |
+| `make top-repair` | Post-route repair of the top: clock leaves sized, slew, hold and bounded setup repaired on the extracted parasitics, changed nets rerouted globally, then routed in detail in a second session, final report and GDS again (has not yet completed) |
 | `make top-congestion` | Global routing of the placed top, with the overflow summed by zone (spine, slices, channels) |
 | `make top-timing`, `make top-paths` | Placed top's timing at SS, and its failing endpoints grouped by start and end register |
 | `make check-top-ir` | The top's static drop with each slice's current spread along its supply straps, on sign-off's exported top and both levels' sign-off power tables (own stand-in for the IR tool row; about 15 minutes a net) |
