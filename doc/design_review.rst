@@ -92,8 +92,17 @@ covering test in its row has passed.
      - SRAM data are written through to ``rsp_`` when the destination's
        queue is empty and holds a credit. Spine stages are spaced from the
        wire delay. The trip is 13 cycles for the worst pair.
-     - ``latency``, and SS timing of the write-through path at placement
-     - closed in simulation: 13 cycles for every pair (``latency`` passes its end-to-end bound); SS timing of the write-through path is open until routing
+     - ``latency``, and SS setup timing of the write-through path and the
+       spine stages after routing
+     - closed: ``latency`` passes its end-to-end bound with 13 cycles for
+       every pair. Every path of the routed slice, the write-through among
+       them, meets setup at SS by at least 37.1 ps (``mgu_slice_route_06``,
+       dc779b6), an estimate because the SRAMs are timed on the kit's
+       fakeram model. In the routed top every setup endpoint at SS in the
+       request and response crossbars and at the slices' input pins meets
+       by at least 23.7 ps (read from sign-off's SS timing table of
+       ``mgu_top_route_09``, 160806d). That trial has no whole sign-off run
+       yet.
    * - R7
      - The registers of the plan (one beside every slice port, allocator
        slots, skids, spine stages and credit counters) come to about 14,400
@@ -105,8 +114,14 @@ covering test in its row has passed.
        planned size from its registers, the first synthesis corrects it,
        and the 15% ECO allowance is taken from the placed count.
      - Trial synthesis of ``mgu_top``, with counts by unit in its run
-       record
-     - open: the top synthesizes to 80,374 cells against 32,000 planned (run ``mgu_top_synth_02``)
+       record, and sign-off's ``size`` check
+     - open: sign-off's ``size`` check fails on the routed top with 75,792
+       cells (buffers and ties aside) against 48,000 allowed for 32,000
+       planned (``mgu_top_route_08``, 81aa4c4). The limits in
+       ``signoff/mgu_top.limits.toml`` now plan 80,000 cells from the frozen
+       RTL's synthesis (79,891 cells in the same run), but no sign-off run
+       has checked them yet. The 15% allowance has not yet been worked out
+       from a placed count.
    * - R8
      - An outline of 180 by 85 um holds 7,956 um2 at 52%. The macros take
        3,979 um2, which leaves 0.153 um2 a cell for 26,000 cells, while the
@@ -114,8 +129,15 @@ covering test in its row has passed.
      - serious
      - The outline is derived from the first synthesis, and the far-pair
        distance and the spine stages are recomputed from it.
-     - Slice utilization check after global placement
-     - partly: 49.5% after global placement at depth 4 (run ``mgu_slice_place_03``); the 52% figure is reached only after the tree and repair
+     - Slice utilization check, and SS setup slack of the longest top
+       stage after routing
+     - partly: the routed slice is at 53.5%, within 3 points of the 52%
+       target (``make check-slice-physical`` on ``mgu_slice_route_06``,
+       dc779b6), after 49.5% at global placement (``mgu_slice_place_03``).
+       The longest top stage is still open. The list tree's hop of about
+       700 um from its root to the west branch copy misses setup by 87.8 ps
+       at SS (``mgu_top_route_09``, 160806d), with 674 ps of data delay
+       where the specification plans 55 ps for each 100 um.
    * - R9
      - With a toggle handshake, a core reset alone after one write makes
        the core take the held data again. After two writes it leaves the
@@ -187,18 +209,29 @@ covering test in its row has passed.
      - closed: ``review`` passes, and every run checks exactly one final beat a query
    * - P1
      - The slice's SRAMs turned R90 and R270, as the plan places them, leave
-       read-data bit 0 of all nine without an access point (DRT-0073), so the
-       slice cannot be routed.
+       read-data bit 0 of the four page SRAMs without an access point
+       (DRT-0073), and of the five list and reorder buffers too when
+       via-in-pin is allowed, so the slice cannot be routed.
      - serious
      - The macros stand unrotated (R0 and MY) in facing pairs with channels
        of logic between them (Specification, Slice outline).
-     - ``mgu_slice_pinaccess_01``
-     - closed for pin access: R0, MY and R180 give every pin access, R90,
-       R270, MXR90 and MYR90 do not; the macros are portrait, against the
-       plan's landscape rows
+     - ``mgu_slice_pinaccess_01``, and detailed routing of the slice and
+       the top
+     - closed: R0, MY, R180 and MX give every pin access and R90, R270,
+       MXR90 and MYR90 do not (``mgu_slice_pinaccess_01``). With the macros
+       at R0 and MY the slice routes with 0 violations and signs off
+       (``mgu_slice_route_06``, dc779b6), and the top routes over the eight
+       slices with 0 violations (``mgu_top_route_09``, 3f51e24). The macros
+       are portrait, against the plan's landscape rows.
 
 The first review showed no fault in the ECO pin move, the 50% list-input
 budget, the merge loop (about 0.5 ns), the path from SRAM to response
 queue (about 0.45 ns), the pin counts of both levels, the spine's track
 supply (about 1,600 long wires against about 5,000 M4 and M6 tracks) or
-the split of the IR-drop limit.
+the split of the IR-drop limit. The routed runs agree. The top's global
+route has no overflow (``mgu_top_route_09``, 7c6b9ab). Sign-off reports a
+drop of 7.66% on the routed top (``mgu_top_route_08``) because it takes
+each slice's current in at the slice's centre column. With that current
+spread along the slice's straps, the top's drop is 1.18% against its 2%
+(``mgu_top_ir_01``, 160806d), and the slice's own is 0.50% against 1%
+(``mgu_slice_route_06``).
