@@ -37,6 +37,7 @@ fourstate:
 
 include flow/flow.mk
 include flow/checks.mk
+include flow/eco.mk
 
 # continuous integration
 ci: check-model fourstate bench bench-slice ci-slice top-early
