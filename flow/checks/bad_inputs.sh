@@ -76,6 +76,8 @@ expect_fail strip_aspect_tall $python_run "$checks/strip_aspect.py" --odb "$work
 mutate "$top_db" "$work/result_pin.odb" result_pin
 expect_fail result_pin_moved $python_run "$checks/result_pins.py" --odb "$work/result_pin.odb"
 expect_fail result_pins_eco_window $python_run "$checks/result_pins.py" --odb "$top_db" --revision eco
+expect_fail result_pins_eco_unmoved $python_run "$checks/result_pins.py" --odb "$top_db" --revision eco \
+  --base "$top_db"
 
 # clocks at the port registers
 expect_fail port_clocks_missing_spef port_clocks mgu_slice CHECK_ODB="$slice_db" CHECK_SPEF="$work/missing.spef"

@@ -7,6 +7,8 @@ from layout import Check, um
 parser = argparse.ArgumentParser()
 parser.add_argument("--odb", required=True)
 parser.add_argument("--revision", choices=("base", "eco"), default="base")
+parser.add_argument("--base", default=None,
+                    help="routed base database, to which an ECO top's pins are compared one by one")
 parser.add_argument("--tolerance", type=float, default=None,
                     help="allowed distance of a bit from its midpoint in um (a 24th of the strip)")
 args = parser.parse_args()
@@ -49,6 +51,35 @@ for term in terms:
         outside.append(f"{term.getName()} is not on the south edge")
     elif not low <= centre <= high:
         outside.append(f"{term.getName()} at {um(block, centre):.1f} um")
+
+# An ECO top keeps the base order and pitch, so every pin moves by the same
+# whole number of M5 pitches, which lies within one pitch of a third.
+if args.base:
+    if args.revision != "eco":
+        check.stop("--base compares an ECO top with its base, so it needs --revision eco")
+    base_block = check.read_block(args.base, "mgu_top")
+    base_die = base_block.getDieArea()
+    if (base_die.xMin(), base_die.yMin(), base_die.xMax(), base_die.yMax()) != (die.xMin(), die.yMin(), die.xMax(), die.yMax()):
+        check.miss("the ECO top's die differs from the base")
+    pitch = block.findTrackGrid(block.getTech().findLayer("M5")).getGridPatternX(0)[2]
+    shifts = {}
+    for term in terms:
+        base_term = base_block.findBTerm(term.getName())
+        if base_term is None or not base_term.getBPins():
+            check.stop(f"the base has no placed pin {term.getName()}")
+        base_box = base_term.getBPins()[0].getBBox()
+        box = term.getBPins()[0].getBBox()
+        if (box.yMin(), box.yMax(), box.dx()) != (base_box.yMin(), base_box.yMax(), base_box.dx()):
+            check.miss(f"{term.getName()} changed its shape or edge")
+        shifts.setdefault(box.xMin() - base_box.xMin(), []).append(term.getName())
+    common = max(shifts, key=lambda value: len(shifts[value]))
+    check.say(f"pins moved {um(block, common):.3f} um from the base, a third of the strip is {um(block, third):.3f} um")
+    for value, names in shifts.items():
+        if value != common:
+            check.miss(f"{len(names)} pins moved {um(block, value):.3f} um, such as {names[0]}")
+    if common % pitch or abs(common - third) > pitch:
+        check.miss(f"the shift of {um(block, common):.3f} um is not a whole number of M5 pitches within one of a third")
+
 span = [um(block, value) for value in (min(centres.values()), max(centres.values()))]
 check.say(f"{len(terms)} pins from {span[0]:.1f} to {span[1]:.1f} um, "
           f"{args.revision} window {um(block, low):.1f} to {um(block, high):.1f} um")
