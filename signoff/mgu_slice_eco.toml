@@ -11,9 +11,12 @@ synth = "$base_results/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
-# The ECO starts from the routed base slice, and every pin stays.
+# The ECO starts from the routed base slice, and every pin stays. The start
+# is the base's DEF, written from the same database by the final report,
+# since sign-off will not compare a database with an equal copy of itself,
+# which is what the slice's ECO keeps while no budget changes.
 [frozen]
-start = "$base_results/6_final.odb"
+start = "$base_results/6_final.def"
 keep = ["logic", "clock_tree", "outline", "pins"]
 
 # modes, each the base constraints followed by the ECO's own
