@@ -1058,3 +1058,151 @@ reason and the commit that makes it.
      - trial ``fp6``: the head's cost reached the credit counters through
        that OR and missed by 61.1 ps (150 endpoints), and the busy counts
        by 34.1 ps
+
+ECO revision
+------------
+
+The chip floorplan revision that shifts the materialization block east
+awaits approval, so the unit is delivered in two revisions. The ECO
+revision keeps the RTL, the outline and the clock tree of the base, and it
+is made by a script on each level's routed base database, not by a new
+run of the flow. It differs from the base in two ways: the result pins
+lie in the eastern third of the south edge, and the list inputs get a
+tighter budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Base revision
+     - ECO revision
+   * - ``res_tdata``, ``res_tkeep``, ``res_tlast``, ``res_tvalid``,
+       ``res_tready``
+     - middle third of the south edge (538.9 to 1,077.7 um)
+     - eastern third of the south edge (1,077.7 to 1,616.6 um)
+   * - every other pin
+     - as in *Top strip*
+     - unchanged
+
+The result pins keep their order and pitch. Each moves east by the same
+distance, a third of the die's width rounded to whole M5 pitches
+(538.896 um, 11,227 pitches of 48 nm), so every pin stays on its track.
+Because the result register bank lies midway between the two pin rows,
+the wire from a register to its pin is about a sixth of the strip in
+both revisions. The ECO moves each port buffer to its new pin and
+reflects each output's repeaters about the register that launches the
+bit, which gives the new wire the length and buffering of the old one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Base revision
+     - ECO revision
+     - At ``clk_core`` in the ECO revision
+   * - ``list_`` inputs
+     - 40% of the period
+     - 50% of the period
+     - 444.5 ps
+   * - ``list_tready``
+     - 40% of the period
+     - 50% of the period
+     - 444.5 ps
+   * - ``res_`` and every other port
+     - as in *Timing budgets and modes*
+     - unchanged
+     -
+
+``list_tready`` is an output to the same north neighbour as the list
+data. It gets the same 50% as the data, because it crosses the same wire
+back to the scan engines and ends in their handshake logic, so the longer
+path outside the unit that tightens the data's budget is taken to tighten
+the ready's as well. The late change states no budget for it, and the
+looser choice of keeping 40% would rest on nothing that is known of the
+neighbour. ``list_tready`` comes from a register behind the pins, with its
+reset gate and a buffer before the pin, and it had 289.3 ps of setup slack
+at 40% in sign-off's timing of trial ``fp7`` (run ``mgu_top_route_09``), so
+the extra 88.9 ps cost no repair. In ``shift`` the list interface takes 50%
+of the 10 ns period too, and every other budget of that mode is unchanged.
+
+The same timing shows what the ECO must repair. The list inputs do not all
+end in a register with only a buffer before it: ``list_tdest`` is decoded
+into the head select of the list distributor in the same cycle, and that
+path missed by 8.9 ps at 40%, so it is expected to miss by about 98 ps at
+50% before repair. ``res_tready`` had 2.0 ps of slack into the skid
+register with its pin at the centre of the bank, and the ECO pin, a third
+of the strip east, lies about 537 um from that centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path at SS, trial ``fp7``, base constraints
+     - Setup slack
+     - Hold slack
+   * - ``list_tdest[4]`` to ``u_list_dist/head_select[14]``
+     - -8.9 ps
+     -
+   * - ``list_tkeep[18]`` to ``u_list_dist/skid_beat[10]``
+     -
+     - -100.9 ps
+   * - ``u_list_dist/list_tready`` to ``list_tready``
+     - +289.3 ps
+     - +164.9 ps
+   * - ``res_tready`` to ``u_result/skid_valid``
+     - +2.0 ps
+     -
+   * - ``u_result/res_tdata[233]`` to ``res_tdata[233]``
+     - -10.1 ps
+     -
+
+The slice's port budgets are unchanged. Every path that the ECO
+changes runs between a top port and a top register (the list inputs into
+the skid register at the pins, ``list_tready`` from its register, the
+result bank to its pins and ``res_tready`` into the bank), and none
+crosses a slice pin. The slice's ECO compares the port delays of its two
+revisions, finds them equal and keeps a copy of the base database.
+
+What the ECO must not change, and what it may, is held by each level's
+sign-off configuration of the ECO revision (``signoff/mgu_top_eco.toml``,
+``signoff/mgu_slice_eco.toml``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Kept as in the routed base
+     - Standard cells added, resized or moved
+   * - ``mgu_top``
+     - logic (the netlist up to sizes and buffers), clock tree, outline
+     - at most 15% of the base's standard cells
+   * - ``mgu_slice``
+     - logic, clock tree, outline, pins
+     - at most 3% of the base's standard cells
+
+The final netlist of each level is proved equal to the frozen RTL by
+sign-off's ``equiv`` and ``rtl`` checks. No clock cell is added, moved
+or resized, and the ECO scripts hold every register too: repair may
+only size and buffer the combinational cells on the paths that the ECO
+changes, and a script stops if a register or a clock cell differs from
+the base. The share counts each cell once against that level's own base
+(115,373 standard cells in the routed top of trial ``fp7``, 28,425 in
+the routed slice), without fill, taps or the slices.
+
+To build the ECO revision, you run the base flow to its routed database
+and then:
+
+.. code-block:: text
+
+   make eco-slice          # slice: compares budgets, keeps or repairs
+   make eco-top            # top: pins, repair, global route, detailed route, GDS
+   make signoff-eco        # sign-off of both ECO configurations
+
+``make eco-top`` runs ``eco/top_eco.tcl`` on ``6_final.odb`` of the base
+and writes the results folder ``base_eco`` beside ``base``, so the base
+results are left as they were. ``ECO_TOP_BASE`` names another routed
+base, such as a trial folder. The detailed route runs in a session of its
+own (``make eco-top-route``) and needs about 42 GB at the top. The ECO's
+constraints are the base constraints followed by ``eco/mgu_top_eco_func.sdc``
+and ``eco/mgu_top_eco_shift.sdc``. ``make check-eco-pins`` then checks
+that every result pin moved by the same whole number of M5 pitches into
+the eastern third, and that the bank lies midway between the pin rows.
