@@ -57,6 +57,8 @@ signoff:
 	$(MAKE) signoff-slice
 	$(MAKE) top-slice-views top-place top-late TOP_CPUS=$(SIGNOFF_CPUS) TOP_THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) signoff-top views
+	$(MAKE) eco-slice eco-top SLICE_CPUS=$(SIGNOFF_CPUS) TOP_CPUS=$(SIGNOFF_CPUS) TOP_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) signoff-eco
 	$(MAKE) -k check-slice-physical check-top-physical check-top-ir scan-test flat-timing \
 	  CHECK_CPUS=$(SIGNOFF_CPUS)
 	$(MAKE) signoff-verdicts
@@ -70,7 +72,7 @@ signoff-top:
 	-taskset -c $(SIGNOFF_CPUS) signoff run signoff/mgu_top.toml -j $(SIGNOFF_THREADS) --record
 
 signoff-verdicts:
-	python3 -c 'import json,sys; v={n: json.load(open(f"build/signoff/{n}/report.json"))["verdict"] for n in ("mgu_slice","mgu_top")}; print(v); sys.exit(any(x not in ("PASS","OPEN") for x in v.values()))'
+	python3 -c 'import json,sys; v={n: json.load(open(f"build/signoff/{n}/report.json"))["verdict"] for n in ("mgu_slice","mgu_top","mgu_slice_eco","mgu_top_eco")}; print(v); sys.exit(any(x not in ("PASS","OPEN") for x in v.values()))'
 
 # scan shift through every chain of the final netlists
 scan-test:

@@ -75,4 +75,5 @@ signoff-eco-slice:
 
 signoff-eco-top:
 	-taskset -c $(SIGNOFF_CPUS) signoff run signoff/mgu_top_eco.toml -j $(SIGNOFF_THREADS) \
-	  -D base=$(ECO_TOP_BASE) --record
+	  -D base_results=build/mgu_top/results/asap7/mgu_top/$(ECO_TOP_BASE) \
+	  -D results=build/mgu_top/results/asap7/mgu_top/$(ECO_TOP_VARIANT) --record
