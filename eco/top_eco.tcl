@@ -5,6 +5,10 @@ set ::clock_tree_built 1
 load_design 6_eco_input.odb 6_eco.sdc
 set_propagated_clock [all_clocks]
 
+# Fill is taken out before any estimate, since removed afterwards the
+# repair stopped with EST-0104 (inconsistent parasitics state) on the slice.
+remove_fillers
+
 # Read the base parasitics
 # Every net is estimated from placement first, so that a net that the ECO
 # changes can be estimated again on its own (est::estimate_parasitic_net
@@ -93,7 +97,6 @@ proc estimate_cell_nets {cells} {
 }
 
 # Record the base
-remove_fillers
 set before [eco_record $block]
 set clock_cells [dict create]
 foreach inst [$block getInsts] {
