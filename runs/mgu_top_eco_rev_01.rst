@@ -100,6 +100,13 @@ bank's centre. The floorplan moved it to that centre after it missed by
 280.5 ps at 540 um (run ``mgu_top_route_06``), so the same miss is
 expected here and may not close by buffering alone.
 
+Sign-off's ``frozen``, ``placement`` and ``goals`` checks of
+``signoff/mgu_top_eco.toml`` were started on that scratch database
+against ``fp7``, to see the share that the goal computes. Sign-off's own
+process reached 6.4 GB after 4.7 minutes, before any check had ended, and
+was stopped to keep within the memory allowed beside the router, so it
+gave no figure.
+
 What did not run
 ----------------
 
