@@ -327,6 +327,34 @@ def case_review():
     return entries
 
 
+# Case final_hold
+
+def case_final_hold():
+    entries = []
+
+    # Two rows on lane 0 only, which fill the result register and the skid while
+    # res_tready is low, so the query can end with both still waiting.
+    lists = new_lists()
+    base = model.slice_range(0, 0).start
+    lists[0][0] = [base + 17, base + 42]
+    entries.append((Query(0, 0x7, lists), model.RoundRobin()))
+
+    # one row on every lane, from segment 1 and a different bank each
+    lists = new_lists()
+    for slice_index in range(SLICES):
+        base = model.slice_range(slice_index, 1).start
+        lists[slice_index][slice_index % LISTS] = [base + 8 * (3 * slice_index + 1) + (7 - slice_index)]
+    entries.append((Query(1, 0x7, lists), model.RoundRobin()))
+
+    # the two rows again, then a query with no row that can end while the final beat waits
+    lists = new_lists()
+    base = model.slice_range(0, 0).start
+    lists[0][1] = [base + 99, base + 300]
+    entries.append((Query(2, 0x7, lists), model.RoundRobin()))
+    entries.append((Query(3, 0x7, new_lists()), model.RoundRobin()))
+    return entries
+
+
 CASES = {
     "workload": case_workload,
     "random_banks": case_random_banks,
@@ -338,6 +366,7 @@ CASES = {
     "ahb": case_ahb,
     "reset": case_reset,
     "review": case_review,
+    "final_hold": case_final_hold,
 }
 
 
