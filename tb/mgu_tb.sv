@@ -580,6 +580,7 @@ module mgu_tb;
 
   // result checks
   bit res_waiting = 1'b0;
+  int chained_query = -1;
   int res_reset_mark = 0;
   logic [767:0] res_saved_data;
   logic [95:0] res_saved_keep;
@@ -655,6 +656,13 @@ module mgu_tb;
       query_done = 1'b1;
       queries_ended++;
       final_beat_cycle = cycle;
+
+      // Rows that wait behind the final beat can follow it in the next cycle, so
+      // the next query's checks start at the handshake itself.
+      if (chained_query >= 0) begin
+        begin_query_checks(chained_query);
+        chained_query = -1;
+      end
       return;
     end
     if (res_tkeep == '0) begin
@@ -1452,6 +1460,100 @@ module mgu_tb;
     ready_mode = READY_HIGH;
   endtask
 
+  // Hold res_tready low through a query whose two rows fill the result register and
+  // the skid, so that its final beat waits, and offer the next query meanwhile. The
+  // next query's fill comes before that final beat, against the interface's fill
+  // rule, because no legal traffic puts a row in a lane while a final beat waits.
+  task automatic hold_final_beat(int query);
+    int next;
+    longint started;
+    longint ended_before;
+    longint final_cycle;
+    logic [31:0] count;
+    next = query + 1;
+    set_op(query);
+    ready_mode = READY_LOW;
+    begin_query(query, 1'b0);
+
+    // queue the next query's beats behind this one's
+    while (list_index < beats_to[query]) begin
+      @(posedge clk_core);
+    end
+    set_op(next);
+    early_beats = 0;
+    $display("cycle %0d: query %0d offers its beats while res_tready is low", cycle, next);
+    start_list(beats_from[next], beats_to[next]);
+
+    // A third beat taken shows that the unit has ended the query and cleared its lists.
+    started = cycle;
+    while (early_beats <= EARLY_BEATS_MAX && cycle - started < 3000) begin
+      @(posedge clk_core);
+    end
+    $display("cycle %0d: %0d beats of query %0d taken, final beat of query %0d not offered", cycle, early_beats,
+             next, query);
+
+    // fill the next query's segments and let its rows reach the lanes
+    if (fills_to[next] > fills_from[next]) begin
+      start_fill(fills_from[next], fills_to[next]);
+      core_cycles(2);
+      while (fill_index < fill_end || fill_beat != 0) begin
+        @(posedge clk_core);
+      end
+    end
+    core_cycles(200);
+
+    // release the result and check both queries from one stream
+    chained_query = next;
+    ended_before = queries_ended;
+    $display("cycle %0d: res_tready high, %0d beats of query %0d taken before the final beat of query %0d",
+             cycle, early_beats, next, query);
+    ready_mode = READY_HIGH;
+    while (queries_ended == ended_before) begin
+      @(posedge clk_core);
+    end
+    final_cycle = final_beat_cycle;
+    $display("cycle %0d: query %0d ended", final_cycle, query);
+    early_beats = 0;
+
+    // Both queries were counted inside the unit, so a final beat lost between them
+    // shows as a count ahead of the final beats.
+    started = cycle;
+    while (!query_done && cycle - started < 2000) begin
+      @(posedge clk_core);
+    end
+    if (!query_done) begin
+      ahb_read(REG_QUERY_COUNT, count);
+      error_at($sformatf("query %0d: no final beat %0d cycles after the final beat of query %0d, QUERY_COUNT %0d, %0d final beats",
+                         next, cycle - final_cycle, query, count, queries_ended));
+      stop_run("final beat lost");
+      return;
+    end
+    $display("cycle %0d: query %0d ended", cycle, next);
+    if (first_row_cycle >= 0) begin
+      $display("first row of query %0d taken %0d cycles after the final beat of query %0d", next,
+               first_row_cycle - final_cycle, query);
+    end
+  endtask
+
+  // Counts of the final-beat state, written by tb/mgu_probes.sv in the probe build
+  // alone. They read -1 in a bench built without it.
+  longint final_hold_cycles = -1;
+  longint final_term_cycles = -1;
+
+  // a row waits in a lane while the final beat waits
+  task automatic run_final_hold();
+    hold_final_beat(0);
+    if (final_hold_cycles < 0) begin
+      error_at("final_hold: built without tb/mgu_probes.sv, so the lanes cannot be counted");
+    end else begin
+      $display("final_hold: %0d cycles with the final beat pending and a lane holding a row", final_hold_cycles);
+      $display("final_hold: %0d cycles in which only the final beat kept a lane's one row", final_term_cycles);
+      if (final_hold_cycles == 0 || final_term_cycles == 0) begin
+        error_at("final_hold: the final beat never waited while a lane held a row alone");
+      end
+    end
+  endtask
+
   // register accesses and the configuration handshake
   task automatic run_ahb();
     logic [31:0] rdata;
@@ -1696,7 +1798,7 @@ module mgu_tb;
   endtask
 
   // checker state for a query whose streams the caller starts
-  task automatic begin_query_checks(int query);
+  function automatic void begin_query_checks(int query);
     current_query = query;
     for (int lane = 0; lane < LANES; lane++) begin
       lane_next[lane] = 0;
@@ -1709,7 +1811,7 @@ module mgu_tb;
     query_active = 1'b1;
     final_offered = 1'b0;
     last_progress = cycle;
-  endtask
+  endfunction
 
   // Run a query and hit it with a core reset after a given number of cycles, then
   // run it again from the beginning.
@@ -1986,8 +2088,11 @@ module mgu_tb;
 
     // choose the case directory
     case (test_name)
-      "workload", "random_banks", "mix", "edges", "pages", "stalls", "latency", "ahb", "review": begin
+      "workload", "random_banks", "mix", "edges", "pages", "stalls", "latency", "ahb", "review", "final_hold": begin
         case_dir = {"tests/cases/", test_name};
+      end
+      "final_empty": begin
+        case_dir = "tests/cases/final_hold";
       end
       "reset_core", "reset_fabric", "reset_both": begin
         case_dir = "tests/cases/reset";
@@ -2028,6 +2133,8 @@ module mgu_tb;
       "reset_core": run_reset_core();
       "reset_fabric": run_reset_fabric();
       "reset_both": run_reset_both();
+      "final_hold": run_final_hold();
+      "final_empty": hold_final_beat(2);
       default: run_all();
     endcase
 
