@@ -1523,9 +1523,9 @@ module mgu_tb;
     end
     if (!query_done) begin
       ahb_read(REG_QUERY_COUNT, count);
-      error_at($sformatf("query %0d: no final beat %0d cycles after the final beat of query %0d, QUERY_COUNT %0d, %0d final beats",
-                         next, cycle - final_cycle, query, count, queries_ended));
-      stop_run("final beat lost");
+      error_at($sformatf("query %0d: no final beat %0d cycles after the final beat of query %0d (%0d of %0d rows, QUERY_COUNT %0d, %0d final beats)",
+                         next, cycle - final_cycle, query, lane_next.sum(), row_count(next), count, queries_ended));
+      stop_run("no final beat");
       return;
     end
     $display("cycle %0d: query %0d ended", cycle, next);

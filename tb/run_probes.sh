@@ -42,10 +42,10 @@ for spec in $tests; do
   status=0
   timeout 300 "$work/obj/bench" +verilator+seed+1 "+test=$test" "+seed=$seed" +period_ns=0.8889 > "$log" 2>&1 \
     || status=$?
-  grep -E '^(PROBE|FIGURE|final_hold|first row|ERROR|BENCH|%Error)' "$log" || true
+  grep -E '^(PROBE|FIGURE|final_hold|first row|ERROR|BENCH|%Error)|Assertion failed' "$log" || true
 
   # a run passes on its verdict and its probe report
-  if [ "$status" -ne 0 ] || ! grep -q '^BENCH PASS' "$log" || grep -q -E '^(BENCH FAIL|%Error)' "$log" \
+  if [ "$status" -ne 0 ] || ! grep -q '^BENCH PASS' "$log" || grep -q -E '^(BENCH FAIL|%Error)|Assertion failed' "$log" \
       || ! grep -q '^PROBE response sources' "$log"; then
     echo "FAIL: $test (exit $status, log $log)"
     failed="$failed $test"
