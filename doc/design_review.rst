@@ -83,7 +83,7 @@ covering test in its row has passed.
        pair has at least 1.25 times the evenly banked demand (two slots
        at an 8 or 9 cycle loop), on both crossbars.
      - ``workload``, ``random_banks``
-     - partly: ``workload`` gives 8000 rows per kcycle and ``random_banks`` 7753; empty-slot counts at the allocators are not measured, since the bench sees only ports
+     - closed: ``workload`` gives 8000 rows per kcycle with at least 15 of 16 slots free at every allocator and no pair using its second slot, and ``random_banks`` 7753 with at least 7 free; no allocator ran out of slots (probed bench, run ``bench_cases_02``, e8b2a84)
    * - R6
      - A response queue written in cycle 7 loads ``rsp_`` in cycle 8 at the
        earliest, so the reorder-buffer write fell in cycle 14 and the round

@@ -126,8 +126,7 @@ derate, as `signoff` notes.
   access point); the retry that now unroutes that cell's nets was
   stopped in its first iteration, so its outcome is not known. No routed
   ECO database has been timed yet.
-- **Bench weakness:** no bench run has the final beat pending while a lane
-  holds a row (run `mgu_top_place_07`).
+- **Final beat held back** (runs `final_hold` and `final_empty`, record `runs/bench_cases_02.rst`, outside sign-off's twelve bench runs): with `res_tready` low the unit takes every beat of the next query before the final beat is offered, against the interface's limit of two, and a next query with no row then loses its final beat (QUERY_COUNT 2, one final beat). The final-beat term of the lanes' next occupancy is now exercised, in the probed bench only and with a fill the interface forbids.
 - **Slice port-register clock skew** (own check): 51.6 ps against 30 ps
   (max less min); sign-off's skew check, measured from the mean, passes.
 - The SRAMs stand unrotated (R0 and MY), not turned R90 and R270 as the
