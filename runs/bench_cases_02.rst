@@ -158,7 +158,7 @@ dropping the second slot to meet the size check. What one slot a pair would
 cost in ``random_banks`` was not measured, since the package constants are
 frozen. At most 9 of 16 request slots and 7 of 16 response slots were
 full at once. Because each source owns its slots, that headroom cannot be
-shared without a new credit scheme.
+pooled between sources without a new credit scheme.
 
 Checks seen failing
 -------------------
