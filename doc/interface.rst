@@ -88,8 +88,8 @@ A query sends one list, possibly empty, to each of the 32 destinations,
 and each list ends with exactly one beat that has ``list_tlast`` high. Beats of the next query for a list that has ended wait until the current
 query has ended (see `Query sequence`_). The unit takes at most two such
 beats into its input registers and holds them there, and ``list_tready``
-then stays low until the current query's final result beat is offered on
-``res_``. The next query's rows always follow that final beat.
+then stays low until the current query's final result beat has been taken
+on ``res_``. The next query's rows always follow that final beat.
 
 Beat order
 ~~~~~~~~~~

@@ -1058,6 +1058,16 @@ reason and the commit that makes it.
      - trial ``fp6``: the head's cost reached the credit counters through
        that OR and missed by 61.1 ps (150 endpoints), and the busy counts
        by 34.1 ps
+   * - (this commit)
+     - ``mgu_top_query``: the drain after a query's end waits at its last
+       count, with the list distributor's ended flags still set, until the
+       final result beat has been taken. A query now ends inside the unit
+       only after the previous final beat has left.
+     - bench runs ``final_hold`` and ``final_empty`` (record
+       ``bench_cases_02``): with ``res_tready`` low the unit took all 32
+       beats of the next query, against the interface's two, and a next
+       query with no rows merged its final beat into the waiting one
+       (QUERY_COUNT 2, one final beat)
 
 ECO revision
 ------------

@@ -83,14 +83,17 @@ module mgu_top_query
           end
         end
         // The distributor registers the clear once more beside its ended
-        // flags, so it is sent a cycle before the drain ends.
+        // flags, so it is sent a cycle before the drain ends. The drain
+        // also waits at its last count until the final beat has been
+        // taken: the result bank holds one final beat, and a next query
+        // with no rows could otherwise end while it still waits.
         default: begin
           if (drain_count == '0) begin
             state <= QUERY_IDLE;
-          end else begin
+          end else if (drain_count != 5'd1 || !final_outstanding) begin
             drain_count <= drain_count - 5'd1;
           end
-          if (drain_count == 5'd1) begin
+          if (drain_count == 5'd1 && !final_outstanding) begin
             ended_clear <= 1'b1;
           end
         end

@@ -197,3 +197,28 @@ trace would differ after the first wait. ``flow/checks/bad_inputs.sh``
 was not extended, since its checks read layout databases. The interface's
 text on fills taken between the unit's end of a query and its final beat
 was not changed.
+
+After the fix in ``mgu_top_query``
+----------------------------------
+
+The query sequencer now holds its drain, and with it the list
+distributor's ended flags, until the final result beat has been taken
+(specification, section RTL freeze). The probed runs on that RTL
+(``tb/run_probes.sh final_empty final_hold workload``):
+
+.. code-block:: text
+
+   final_empty: cycle 3385: res_tready high, 2 beats of query 3 taken before the final beat of query 2
+   final_empty: query 2 ended, query 3 ended, BENCH PASS
+   final_hold:  2 beats of query 1 taken before the final beat of query 0
+   final_hold:  0 cycles with the final beat pending and a lane holding a row
+   final_hold:  ERROR the final beat never waited while a lane held a row alone, BENCH FAIL
+   workload:    BENCH PASS, 8000 positions and 8000 rows per kcycle
+
+``final_empty`` passes, and both runs take two beats of the next query, as
+the interface allows. ``final_hold`` now fails as a listed miss: with the
+next query held back until the final beat has left, even the forbidden
+fill no longer gives a lane a row while the final beat waits, so the
+final-beat term of the lanes' next occupancy is not reached by any bench
+run. Sign-off's bench (``--only bench``) passes 16 of 16 items on the
+fixed RTL.
