@@ -1058,7 +1058,7 @@ reason and the commit that makes it.
      - trial ``fp6``: the head's cost reached the credit counters through
        that OR and missed by 61.1 ps (150 endpoints), and the busy counts
        by 34.1 ps
-   * - (this commit)
+   * - 53073a5
      - ``mgu_top_query``: the drain after a query's end waits at its last
        count, with the list distributor's ended flags still set, until the
        final result beat has been taken. A query now ends inside the unit
