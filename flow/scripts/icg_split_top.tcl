@@ -14,7 +14,10 @@
 # copies.
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
-set limit [expr {[info exists ::env(TOP_ICG_SPLIT)] ? $::env(TOP_ICG_SPLIT) : 32}]
+# An ICGx5 over 32 registers within 40 um drove them at up to 76.8 ps at
+# SS on placement parasitics (u_result lane buffers, first tree of trial
+# fp8), so a group holds at most 20.
+set limit [expr {[info exists ::env(TOP_ICG_SPLIT)] ? $::env(TOP_ICG_SPLIT) : 20}]
 # A group is split further while its registers span more than this (width
 # plus height, um). With the count alone, 692 gated leaf nets of run
 # mgu_top_route_09 stayed over 45 ps of slew at SS, up to 197.1 ps in

@@ -25,6 +25,7 @@ foreach clock [all_clocks] {
   }
 }
 set port_pins [dict create]
+set output_side [dict create]
 foreach port [get_ports *] {
   set name [get_full_name $port]
   if {$name in $clock_sources || [regexp {^(scan_|test_mode)} $name]} continue
@@ -42,6 +43,9 @@ foreach port [get_ports *] {
     foreach pin [get_pins -of_objects $inst] {
       if {[get_property $pin is_register_clock]} {
         dict set port_pins [get_full_name $pin] [get_property [lindex [get_property $pin clocks] 0] full_name]
+        if {[get_property $port direction] ne "input"} {
+          dict set output_side [get_full_name $pin] 1
+        }
       }
     }
   }
@@ -67,20 +71,6 @@ proc ::port_arrival {name} {
 set input_aim [expr {[info exists ::env(TOP_PORT_INPUT_AIM_PS)] ? $::env(TOP_PORT_INPUT_AIM_PS) : -30.0}]
 set other_aim [expr {[info exists ::env(TOP_PORT_OTHER_AIM_PS)] ? $::env(TOP_PORT_OTHER_AIM_PS) : -5.0}]
 set tolerance 12.0
-set output_side [dict create]
-foreach port [get_ports *] {
-  set name [get_full_name $port]
-  if {$name in $clock_sources || [regexp {^(scan_|test_mode)} $name]} continue
-  if {[get_property $port direction] eq "input"} continue
-  foreach start [get_fanin -to $port -startpoints_only -flat -trace_arcs enabled] {
-    if {[get_property $start is_port]} continue
-    foreach pin [get_pins -of_objects [get_cells -of_objects $start]] {
-      if {[get_property $pin is_register_clock]} {
-        dict set output_side [get_full_name $pin] 1
-      }
-    }
-  }
-}
 set aims [dict create]
 dict for {name clock} $port_pins {
   dict set aims $name [expr {[dict exists $output_side $name] ? $other_aim : $input_aim}]
@@ -108,10 +98,12 @@ proc ::register_means {} {
   return $means
 }
 
-# Move a clock leaf's driver one level up the tree
-# The driver's clock input leaves its net for the net ahead of that net's
+# Find where a clock leaf's driver would move one level up the tree
+# Its clock input would leave its net for the net ahead of that net's
 # buffer. Trunk buffers are passed over only at the taps' balance chains.
-proc ::advance_leaf {net_name} {
+# Returns the driver's input, the net it would join and the arrival that it
+# would gain, or nothing.
+proc ::advance_target {net_name} {
   set block [ord::get_db_block]
   set net [$block findNet $net_name]
   set driver ""
@@ -121,42 +113,46 @@ proc ::advance_leaf {net_name} {
     }
   }
   if {$driver eq ""} {
-    return 0
+    return {}
   }
   set input [$driver findITerm CLK]
   if {$input eq "NULL"} {
     set input [$driver findITerm A]
   }
   if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-    return 0
+    return {}
   }
-  set parent [$input getNet]
   set upper ""
-  foreach iterm [$parent getITerms] {
+  foreach iterm [[$input getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
       set upper [$iterm getInst]
     }
   }
   if {$upper eq "" || ![string match BUF* [[$upper getMaster] getName]]} {
-    return 0
+    return {}
   }
   set upper_name [$upper getName]
   if {[string match clk_trunk_* $upper_name] && ![string match clk_trunk_tap_*_delay_* $upper_name]} {
-    return 0
+    return {}
   }
-  set source [[$upper findITerm A] getNet]
-  if {$source eq "NULL"} {
-    return 0
+  set upper_input [$upper findITerm A]
+  if {[$upper_input getNet] eq "NULL"} {
+    return {}
   }
-  $input disconnect
-  $input connect $source
-  return 1
+  set now [get_property [get_pins "[$driver getName]/[[$input getMTerm] getName]"] arrival_max_rise]
+  set then [get_property [get_pins "$upper_name/A"] arrival_max_rise]
+  return [list $input [$upper_input getNet] [expr {$now - $then}]]
 }
 
+# The loop: late leaf drivers move up where that leaves no register more
+# than the floor before the mean, and early registers get a buffer. The
+# first version of this step moved every late driver up and left the port
+# registers 74.6 ps from the mean in the middle rounds and 43.4 ps at the
+# end (first tree of trial fp8).
 set added 0
 set advanced 0
-set advances [dict create]
-for {set round 1} {$round <= 8} {incr round} {
+set floor 40.0
+for {set round 1} {$round <= 10} {incr round} {
   estimate_parasitics -placement
   set means [::register_means]
 
@@ -170,35 +166,40 @@ for {set round 1} {$round <= 8} {incr round} {
     set worst [expr {max($worst, abs($offset))}]
   }
 
-  # late groups move up, early registers get a buffer
+  # leaf nets with late or early port registers
   set late [dict create]
   set early [dict create]
   dict for {name offset} $offsets {
     set aim [dict get $aims $name]
     set net_name [[[sta::sta_to_db_pin [get_pins $name]] getNet] getName]
     if {$offset > $aim + $tolerance} {
-      dict lappend late $net_name $offset
+      set lowest $offset
+      if {[dict exists $late $net_name]} {
+        set lowest [expr {min($lowest, [dict get $late $net_name])}]
+      }
+      dict set late $net_name $lowest
     } elseif {$offset < $aim - $tolerance} {
       dict lappend early $net_name $name
     }
   }
   puts [format "port_skew_top: round %d, worst %.1f ps from the mean, %d leaf nets late, %d early" \
     $round $worst [dict size $late] [dict size $early]]
+
+  # move late drivers up
   set moved 0
-  dict for {net_name offsets_late} $late {
-    if {[dict exists $advances $net_name] && [dict get $advances $net_name] >= 2} continue
-    if {[::advance_leaf $net_name]} {
-      dict incr advances $net_name
-      incr advanced
-      incr moved
-    }
+  dict for {net_name lowest} $late {
+    set target [::advance_target $net_name]
+    if {![llength $target]} continue
+    lassign $target input source gain
+    if {$lowest - $gain < -$floor} continue
+    $input disconnect
+    $input connect $source
+    incr advanced
+    incr moved
   }
-  if {$moved > 0} {
-    continue
-  }
-  if {[dict size $early] == 0} break
 
   # one buffer ahead of each early group
+  set delayed 0
   dict for {net_name pins} $early {
     set xs {}
     set ys {}
@@ -214,6 +215,25 @@ for {set round 1} {$round <= 8} {incr round} {
     insert_buffer -net $net_name -buffer_cell $delay_cell -load_pins [get_pins $pins] \
       -location [list $x $y] -buffer_name delaybuf_port_$added
     incr added
+    incr delayed
+  }
+  if {$moved == 0 && $delayed == 0} break
+}
+
+# the spread left, by side
+estimate_parasitics -placement
+set means [::register_means]
+foreach side {input other} {
+  set values {}
+  dict for {name clock} $port_pins {
+    set is_input [expr {![dict exists $output_side $name]}]
+    if {($side eq "input") != $is_input || ![dict exists $means $clock]} continue
+    lappend values [expr {[::port_arrival $name] - [dict get $means $clock]}]
+  }
+  if {[llength $values]} {
+    set values [lsort -real $values]
+    puts [format "port_skew_top: %s-side port registers %d, %.1f to %.1f ps from the mean" \
+      $side [llength $values] [lindex $values 0] [lindex $values end]]
   }
 }
 puts "port_skew_top: $advanced leaf drivers moved up the tree, $added delay buffers added on port registers' leaf nets"
