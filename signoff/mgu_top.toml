@@ -43,7 +43,7 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are swapped for scan flops after the floorplan and stitched after placement, chains 8 and 9 through the top's own core and fabric registers"
+reason = "flops are swapped for scan flops after the floorplan and stitched after placement. The top's own core registers are spread by place over chains 0 to 8 (after u_slice_7 on chains 0 to 7), and its fabric registers form chain 9"
 
 # register file ports that the design does not use
 [[allow]]

@@ -99,12 +99,11 @@ proc clock_root {iterm} {
 }
 
 # group the top's scan flops by clock domain
-set chain_of_root [dict create clk_core 8 clk_fabric 9]
 set domains [dict create clk_core {} clk_fabric {}]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set root [clock_root [$inst findITerm CLK]]
-  if {![dict exists $chain_of_root $root]} {
+  if {![dict exists $domains $root]} {
     error "scan_stitch_top: [$inst getName] is clocked from '$root', not clk_core or clk_fabric"
   }
   set box [$inst getBBox]
@@ -142,16 +141,11 @@ proc serpentine {flops column} {
   return $ordered
 }
 
-# Order each domain as one loop
-# Both scan ports sit at the west end, so a chain runs east through the spine
-# and returns west through the north channel, and crosses the slice row once.
-set column [expr {5 * $dbu}]
-set sync_pattern [expr {[info exists ::env(SCAN_SYNC_PATTERN)] ? $::env(SCAN_SYNC_PATTERN) : "*sync*"}]
-set chains {}
-dict for {root flops} $domains {
-  if {[llength $flops] == 0} {
-    error "scan_stitch_top: no scan flop on $root"
-  }
+# Order a group of flops as one loop
+# The loop runs east through the spine and returns west through the north
+# channel, so it crosses the slice row once and ends at its west side, the
+# side of the scan ports.
+proc loop_order {flops row_middle column sync_pattern} {
   set south {}
   set north {}
   foreach flop $flops {
@@ -169,11 +163,62 @@ dict for {root flops} $domains {
     incr last -1
   }
   if {[string match $sync_pattern [[lindex $ordered $last] getName]]} {
-    error "scan_stitch_top: the $root chain holds only synchronizer stages"
+    return ""
   }
   set ordered [concat [lreplace $ordered $last $last] [list [lindex $ordered $last]]]
-  lappend chains [list [dict get $chain_of_root $root] $root $ordered [llength $south] [llength $north]]
+  return [list $ordered [llength $south] [llength $north]]
 }
+
+# Share the core flops among chains 0 to 8
+# Chains 0 to 7 already hold eight slice chains each, so each takes only
+# what brings it to an even share, and chain 8 takes the rest. Every slice
+# chain holds 776 to 778 flops in the slice's stitch report, so
+# SCAN_SLICE_CHAIN_FLOPS sets 778.
+set slice_chain_flops [expr {[info exists ::env(SCAN_SLICE_CHAIN_FLOPS)] ? $::env(SCAN_SLICE_CHAIN_FLOPS) : 778}]
+set core_flops [lsort -integer -index 1 [dict get $domains clk_core]]
+set core_count [llength $core_flops]
+set share [expr {round(double($core_count + 64 * $slice_chain_flops) / 9)}]
+set segment [expr {$share - 8 * $slice_chain_flops}]
+if {$segment < 1 || 8 * $segment >= $core_count} {
+  error "scan_stitch_top: $core_count core flops cannot bring the slice chains ($slice_chain_flops flops a slice) to an even share"
+}
+puts "scan_stitch_top: $core_count core flops, $segment on each of chains 0 to 7 and [expr {$core_count - 8 * $segment}] on chain 8, for about $share flops a chain"
+
+# Cut the strip along x into one region a chain
+# Chain 8 begins and ends at the west end, so it takes the western region.
+# The others run back to the west end from u_slice_7 anyway, so their
+# regions follow eastward in chain order.
+set column [expr {5 * $dbu}]
+set sync_pattern [expr {[info exists ::env(SCAN_SYNC_PATTERN)] ? $::env(SCAN_SYNC_PATTERN) : "*sync*"}]
+set regions [list 8 [expr {$core_count - 8 * $segment}]]
+for {set chain 0} {$chain < 8} {incr chain} {
+  lappend regions $chain $segment
+}
+set chains {}
+set first 0
+foreach {chain count} $regions {
+  set members [lrange $core_flops $first [expr {$first + $count - 1}]]
+  incr first $count
+  set order [loop_order $members $row_middle $column $sync_pattern]
+  if {$order eq ""} {
+    error "scan_stitch_top: the region of chain $chain holds only synchronizer stages"
+  }
+  set west [lindex $members 0 1]
+  set east [lindex $members end 1]
+  lappend chains [list $chain clk_core {*}$order $west $east]
+}
+
+# Order the fabric flops as chain 9
+set fabric_flops [dict get $domains clk_fabric]
+if {![llength $fabric_flops]} {
+  error "scan_stitch_top: no scan flop on clk_fabric"
+}
+set order [loop_order $fabric_flops $row_middle $column $sync_pattern]
+if {$order eq ""} {
+  error "scan_stitch_top: the clk_fabric chain holds only synchronizer stages"
+}
+set fabric_x [lsort -integer [lmap flop $fabric_flops {lindex $flop 1}]]
+lappend chains [list 9 clk_fabric {*}$order [lindex $fabric_x 0] [lindex $fabric_x end]]
 
 # Find the net that feeds the chain from scan_in
 # An input buffer from port buffering, where present, drives the chain.
@@ -241,11 +286,8 @@ proc drive_scan_out {block name net} {
   $bterm connect $net
 }
 
-# stitch chains 8 and 9
-set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
-foreach entry [lsort -integer -index 0 $chains] {
-  lassign $entry chain root ordered south_count north_count
-  set source [chain_source $block scan_in\[$chain\]]
+# Link a list of flops from a net, QN to SI
+proc stitch {block source ordered} {
   set length 0
   set previous ""
   foreach inst $ordered {
@@ -265,19 +307,54 @@ foreach entry [lsort -integer -index 0 $chains] {
     }
     set previous [list $x $y]
   }
-  drive_scan_out $block scan_out\[$chain\] $source
-  set summary "chain $chain domain $root flops [llength $ordered] (spine $south_count, north channel $north_count) length [format %.0f [expr {double($length) / $dbu}]] um first [[lindex $ordered 0] getName] last [[lindex $ordered end] getName]"
+  return [list $source $length]
+}
+
+# stitch the chains
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+foreach entry [lsort -integer -index 0 $chains] {
+  lassign $entry chain root ordered south_count north_count west east
+  if {$chain >= 8} {
+    set source [chain_source $block scan_in\[$chain\]]
+    lassign [stitch $block $source $ordered] tail length
+    drive_scan_out $block scan_out\[$chain\] $tail
+    set place "from scan_in\[$chain\]"
+  } else {
+    # Put the segment between u_slice_7 and scan_out: the slice pin gets a
+    # net of its own, and the loads of its old net (the port or its buffer)
+    # move to the segment's last flop.
+    set slice_pin [[$block findInst u_slice_7] findITerm scan_out\[$chain\]]
+    set old [$slice_pin getNet]
+    $slice_pin disconnect
+    set link [odb::dbNet_create $block scan_link_$chain]
+    if {$link eq "NULL"} {
+      error "scan_stitch_top: a net scan_link_$chain exists already"
+    }
+    $slice_pin connect $link
+    lassign [stitch $block $link $ordered] tail length
+    foreach iterm [$old getITerms] {
+      $iterm disconnect
+      $iterm connect $tail
+    }
+    foreach bterm [$old getBTerms] {
+      $bterm disconnect
+      $bterm connect $tail
+    }
+    odb::dbNet_destroy $old
+    set place "after u_slice_7"
+  }
+  set summary [format "chain %d domain %s top flops %d (spine %d, north channel %d) %s, x %.0f to %.0f um, length %.0f um, first %s last %s" \
+    $chain $root [llength $ordered] $south_count $north_count $place \
+    [expr {double($west) / $dbu}] [expr {double($east) / $dbu}] [expr {double($length) / $dbu}] \
+    [[lindex $ordered 0] getName] [[lindex $ordered end] getName]]
   puts $report $summary
   puts "scan_stitch_top: $summary"
-}
-for {set chain 0} {$chain < 8} {incr chain} {
-  puts $report "chain $chain through u_slice_0 to u_slice_7"
 }
 close $report
 
 # Gate every scan_out with scan_en
-# The chains end at the east end of the strip and the pins sit at the west
-# end. Held low outside shift, scan_out carries no functional path and stops
+# The chains end along the strip and the pins sit at its west end. Held low
+# outside shift, scan_out carries no functional path and stops
 # toggling, so functional mode needs no budget for it.
 set enable [port_net $block scan_en]
 for {set chain 0} {$chain < 10} {incr chain} {
