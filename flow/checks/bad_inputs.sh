@@ -94,6 +94,10 @@ expect_fail ir_spread_missing_power taskset -c "$cpus" "$checks/ir_spread.sh" --
 expect_fail flat_missing_netlist taskset -c "$cpus" "$checks/flat_timing.sh" \
   --slice-out "$work/missing" --top-out "$work/missing" --modes func --corners SS --reports "$work/flat"
 
+# scan chain balance, with no room above the mean
+expect_fail scan_balance_limit taskset -c "$cpus" tests/scan/run.sh --slice "$slice_db" --top "$top_db" \
+  --trace-only --balance-limit 0 --out "$work/scan_balance"
+
 # Make netlists and estimated SPEF of the good databases, then break them.
 env VIEW_ODB="$slice_db" VIEW_OUT="$work/slice" $tcl_run "$checks/placed_views.tcl" > "$work/slice_views.log" 2>&1 \
   || { echo "bad_inputs: FAIL no slice netlist, see $work/slice_views.log"; exit 1; }

@@ -171,9 +171,10 @@ proc loop_order {flops row_middle column sync_pattern} {
 
 # Share the core flops among chains 0 to 8
 # Chains 0 to 7 already hold eight slice chains each, so each takes only
-# what brings it to an even share, and chain 8 takes the rest. Every slice
-# chain holds 776 to 778 flops in the slice's stitch report, so
-# SCAN_SLICE_CHAIN_FLOPS sets 778.
+# what brings it to an even share, and chain 8 takes the rest. The slice is
+# an abstract here, so SCAN_SLICE_CHAIN_FLOPS gives its chain length. The
+# default of 778 is the longest chain in the slice's stitch report (chain 7
+# holds 776).
 set slice_chain_flops [expr {[info exists ::env(SCAN_SLICE_CHAIN_FLOPS)] ? $::env(SCAN_SLICE_CHAIN_FLOPS) : 778}]
 set core_flops [lsort -integer -index 1 [dict get $domains clk_core]]
 set core_count [llength $core_flops]
@@ -353,9 +354,9 @@ foreach entry [lsort -integer -index 0 $chains] {
 close $report
 
 # Gate every scan_out with scan_en
-# The chains end along the strip and the pins sit at its west end. Held low
-# outside shift, scan_out carries no functional path and stops
-# toggling, so functional mode needs no budget for it.
+# The chains end along the strip and the pins sit at its west end. Held
+# low outside shift, scan_out carries no functional path and stops toggling,
+# so functional mode needs no budget for it.
 set enable [port_net $block scan_en]
 for {set chain 0} {$chain < 10} {incr chain} {
   set bterm [$block findBTerm scan_out\[$chain\]]

@@ -15,6 +15,9 @@ usage: tests/scan/run.sh --slice NETLIST [--top NETLIST] [options]
   --chain-report FILE  stitch report (scan_chains.txt) to compare lengths with
   --break-chain N      swap one scan link of chain N in a copy of the netlist
                        and simulate that copy, which must fail
+  --balance-limit PCT  how far the longest core chain may lie above the mean
+                       of the core chains (default 15)
+  --trace-only         trace and check the chains, but build and shift nothing
 EOF
   exit 2
 }
@@ -33,6 +36,8 @@ out=""
 limit=3600
 report=""
 break_chain=""
+balance_limit=15
+trace_only=0
 while [ $# -gt 0 ]; do
   case "$1" in
     --slice) slice=${2:?}; shift 2 ;;
@@ -41,6 +46,8 @@ while [ $# -gt 0 ]; do
     --timeout) limit=${2:?}; shift 2 ;;
     --chain-report) report=${2:?}; shift 2 ;;
     --break-chain) break_chain=${2:?}; shift 2 ;;
+    --balance-limit) balance_limit=${2:?}; shift 2 ;;
+    --trace-only) trace_only=1; shift ;;
     *) usage ;;
   esac
 done
@@ -157,7 +164,7 @@ if [ -n "$report" ]; then
 fi
 trace_status=0
 step "tracing" python3 $here/scan_chains.py trace "${design_args[@]}" "${report_args[@]}" \
-  --expect "$out/chains.txt" --bench "$out/scan_bench.sv" | tee "$out/trace.log" || trace_status=$?
+  --balance-limit "$balance_limit" --expect "$out/chains.txt" --bench "$out/scan_bench.sv" | tee "$out/trace.log" || trace_status=$?
 [ -s "$out/scan_bench.sv" ] || fail "the tracer wrote no bench"
 
 # break one link in a copy
@@ -183,6 +190,13 @@ if [ -n "$break_chain" ]; then
 fi
 if [ "$trace_status" -ne 0 ] && [ ! -s "$out/chains.txt" ]; then
   fail "the chains could not be traced (see $out/trace.log)"
+fi
+
+# stop after the trace if asked
+if [ "$trace_only" -eq 1 ]; then
+  [ "$trace_status" -eq 0 ] || fail "the tracer found faults (see $out/trace*.log)"
+  echo "scan: chains traced and checked, no shift simulated (--trace-only)"
+  exit 0
 fi
 
 # build the simulator

@@ -450,6 +450,7 @@ def trace_module(graph, chain_count, block_chains, log):
             continue
         net = start
         length = 0
+        own = 0
         parity = 0
         elements = []
         roots = set()
@@ -476,6 +477,7 @@ def trace_module(graph, chain_count, block_chains, log):
                     break
                 on_chain[target] = chain
                 length += 1
+                own += 1
                 output_pin = "QN" if "QN" in instance.pins else "Q"
                 parity ^= output_pin == "QN"
                 root = graph.backward(graph.net(target, "CLK"), True)
@@ -523,9 +525,9 @@ def trace_module(graph, chain_count, block_chains, log):
         elif next(iter(roots))[1]:
             faults.append(f"chain {chain}: clocked from an inverted {next(iter(roots))[0]}")
         domain = next(iter(roots))[0] if roots else "none"
-        chains.append({"length": length, "parity": parity, "end": end, "roots": roots,
+        chains.append({"length": length, "own": own, "parity": parity, "end": end, "roots": roots,
                        "domain": domain, "elements": elements})
-        log(f"chain {chain}: {length} flops, parity {parity}, clock {domain}, "
+        log(f"chain {chain}: {length} flops ({own} in {module.name}), parity {parity}, clock {domain}, "
             f"first {elements[0][1] if elements else '-'}, last {elements[-1][1] if elements else '-'}")
 
     # Check that every scan flop sits on a chain
@@ -567,10 +569,13 @@ def describe_sink(graph, sink):
 def read_chain_report(path):
     lengths = {}
     with open(path) as handle:
-        for line in handle:
-            match = re.match(r"chain (\d+) domain \S+ flops (\d+)", line)
-            if match:
-                lengths[int(match.group(1))] = int(match.group(2))
+        for number, line in enumerate(handle, 1):
+            if not line.strip():
+                continue
+            match = re.match(r"chain (\d+) domain \S+ (?:top )?flops (\d+)", line)
+            if not match:
+                raise NetlistError(f"{path} line {number} is not a chain line: {line.strip()[:80]}")
+            lengths[int(match.group(1))] = int(match.group(2))
     if not lengths:
         raise NetlistError(f"{path} lists no chain lengths")
     return lengths
@@ -618,13 +623,38 @@ def command_trace(args):
     faults += top_faults
 
     # Compare with the stitch report
+    # The report counts only the flops that the stitch placed on a chain,
+    # not those inside the blocks.
     if args.chain_report:
         reported = read_chain_report(args.chain_report)
         for chain, length in sorted(reported.items()):
-            traced = chains[chain]["length"] if chain < len(chains) and chains[chain] else None
+            traced = chains[chain]["own"] if chain < len(chains) and chains[chain] else None
             if traced != length:
-                faults.append(f"chain {chain}: {traced} flops traced, {length} in {args.chain_report}")
+                faults.append(f"chain {chain}: {traced} flops of {top_name} traced, {length} in {args.chain_report}")
         log(f"lengths compared with {args.chain_report} for chains {sorted(reported)}")
+
+    # List the chain lengths
+    log("chain  domain      flops  in blocks  own")
+    for index, chain in enumerate(chains):
+        if chain:
+            log(f"{index:5d}  {chain['domain']:10s} {chain['length']:6d}  {chain['length'] - chain['own']:9d}  {chain['own']:5d}")
+        else:
+            log(f"{index:5d}  broken")
+    longest = max((chain["length"] for chain in chains if chain), default=0)
+    log(f"one load takes {longest} shift cycles, {longest * 10 / 1000:.1f} us at 100 MHz")
+
+    # Check the balance of the core chains
+    core = [chain["length"] for chain in chains if chain and chain["domain"] == "clk_core"]
+    if not core:
+        faults.append("balance: no core chain traced")
+    else:
+        mean = sum(core) / len(core)
+        excess = 100 * (max(core) - mean) / mean
+        log(f"balance: longest core chain {max(core)} flops, mean of {len(core)} core chains {mean:.0f}, "
+            f"{excess:.2f}% above the mean (limit {args.balance_limit:g}%)")
+        if excess > args.balance_limit:
+            faults.append(f"balance: the longest core chain is {excess:.2f}% above the mean of the core chains, "
+                          f"more than {args.balance_limit:g}%")
 
     total = sum(chain["length"] for chain in chains if chain)
     log(f"{total} flops on {sum(1 for chain in chains if chain)} chains")
@@ -838,6 +868,8 @@ def main():
             command.add_argument("--expect")
             command.add_argument("--bench")
             command.add_argument("--chain-report")
+            command.add_argument("--balance-limit", type=float, default=15.0,
+                                 help="percent by which the longest core chain may exceed their mean")
         else:
             command.add_argument("--chain", type=int, required=True)
             command.add_argument("--out", required=True)
