@@ -68,10 +68,40 @@ Scan
 ----
 
 The unit has ten chains on ``scan_in[9:0]`` and ``scan_out[9:0]``, shifted
-with ``scan_en`` and ``test_mode`` high. Chains 0 to 7 pass through the
-eight slices in index order, chain 8 holds the top's core registers and
-chain 9 its fabric registers. The stitching of chains 8 and 9 is still
-open.
+with ``scan_en`` and ``test_mode`` high. All ports are on the west edge.
+Chains 0 to 8 are clocked by ``clk_core`` and chain 9 by ``clk_fabric``.
+A chain of odd parity returns its load inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Path
+     - Flops
+     - Parity
+   * - 0 to 6
+     - the eight slices in index order, then top core registers
+     - 8,708
+     - even
+   * - 7
+     - the eight slices in index order, then top core registers
+     - 8,692
+     - even
+   * - 8
+     - top core registers
+     - 8,704
+     - even
+   * - 9
+     - top fabric registers
+     - 54
+     - even
+
+The lengths are those of run ``mgu_top_scan_01`` (commit 2c87b3a) after
+global placement, where a load takes 8,708 shift cycles, or 87.1 us at
+100 MHz. They move by a few flops when the top is placed again, because
+the stitch shares the top's registers by count. Every SDFH flop inverts
+(QN), so a parity changes with the length. Take the final lengths and
+parities from the scan shift test's trace of the final netlist.
 
 Scan shift test
 ---------------
@@ -100,9 +130,17 @@ and ``SCAN_JOBS`` sets the compile jobs (default 2).
        the run.
    * - ``--chain-report FILE``
      - Compares the traced lengths with a stitch report (``scan_chains.txt``).
+       The report counts the flops that the stitch put on each chain, so at
+       the top the slices' flops are left out of the comparison.
    * - ``--break-chain N``
      - Swaps one scan link of chain N in a copy of the netlist and simulates
        the copy against the intact netlist's chains. The run must fail.
+   * - ``--balance-limit PCT``
+     - How far the longest core chain may lie above the mean of the core
+       chains (default 15).
+   * - ``--trace-only``
+     - Traces and checks the chains, then stops without building or
+       simulating a model.
 
 The run has three stages. First, cell models are built from the ASAP7
 Liberty files of the flow (SS corner, LVT, RVT and SLVT) by Yosys
@@ -119,7 +157,12 @@ simulation expects come from this trace, not from the stitch report. The
 trace fails on a chain that forks, loops, ends at another pin or holds no
 flop, on a scan flop that is on no chain, on a chain clocked from more
 than one clock port or from an inverted clock, and on a scan flop or
-clock gate whose SE pin does not come from ``scan_en``.
+clock gate whose SE pin does not come from ``scan_en``. It then lists each
+chain's length, split into the flops inside slice instances and the
+flops of the design itself, and the shift time of one load at 100 MHz. The
+core chains (those clocked from ``clk_core``) must be balanced, so the
+trace fails when the longest of them lies more than the balance limit
+above their mean.
 
 Third, Verilator simulates shift mode with ``scan_en`` and ``test_mode``
 tied high, both resets held high and both clock ports on one 10 ns clock.
@@ -137,32 +180,41 @@ file or tool, a chain of length 0 and a time-out.
 Results
 ~~~~~~~
 
-These were measured on two cores of a shared machine, on the slice after
-the clock tree and on the top after placement with that slice netlist in
-every copy. Both passed. Most of the top's build time goes to Verilator
-itself (about 260 s) and to the C++ compiler (about 430 s).
+The figures below are from run ``mgu_top_scan_01`` (stitch of commit
+2c87b3a, test of commit b9445da), on three cores of a shared machine. The slice is the routed slice of run
+``mgu_slice_route_06``. The first top row is trial ``fp7`` of run
+``mgu_top_route_09``, stitched before the top's registers were shared
+out, and the second is trial ``scan`` after global placement and
+buffering (``3_4_place_resized.odb``).
 
 .. list-table::
    :header-rows: 1
 
    * - Design
      - Chains and flops
-     - Shift cycles
-     - Model build
-     - Simulation
+     - Balance
+     - Result
    * - ``mgu_slice``
-     - 8 chains of 774 (6,192 flops)
-     - 4,645
-     - 64 s
-     - under 1 s
-   * - ``mgu_top``
-     - chains 0 to 7 of 6,192, chain 8 of 28,115, chain 9 of 54 (77,705 flops)
-     - 168,691
-     - 736 s
-     - 33 s
+     - 8 chains of 776 to 778 (6,222 flops)
+     - 0.03% above the mean
+     - passed, 4,669 shift cycles, model built in 111 s
+   * - ``mgu_top``, trial ``fp7``
+     - chains 0 to 7 of 6,208 to 6,224, chain 8 of 28,576, chain 9 of 54
+       (78,406 flops)
+     - 228.2% above the mean
+     - trace failed on the balance alone
+   * - ``mgu_top``, trial ``scan``
+     - chains 0 to 7 of 8,692 to 8,708, chain 8 of 8,704, chain 9 of 54
+       (78,406 flops)
+     - 0.03% above the mean
+     - trace passed, shift not simulated
 
-Chain 8 holds 4.5 times the flops of chains 0 to 7, so it sets the shift
-time of the top (281 us a load at 100 MHz).
+The shift of trial ``scan`` was not simulated, because the Verilator build
+of the top went past 6 GB, the most that one process may take on the
+shared machine, and was stopped after about 100 s. Its chains are
+therefore checked by the trace alone. The shift simulation of trial
+``fp7`` (run ``mgu_top_route_09``) passed on all ten chains in 171,457
+cycles, with its old chains.
 
 With ``--break-chain 3`` on the slice, the middle flop of chain 3 took its
 own output as scan input and so left the chain. The trace reported that

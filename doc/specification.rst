@@ -558,28 +558,43 @@ floorplan and stitched by location after global placement. Each chain
 stays in one clock domain, and no chain ends on the first stage of a
 synchronizer.
 
+The top keeps ten scan ports. Chain c (0 to 7) runs from ``scan_in[c]``
+through chain c of ``u_slice_0`` to ``u_slice_7`` and then through a
+segment of the top's own core registers to ``scan_out[c]``. The top's core
+registers are shared out so that chains 0 to 8 reach about the same
+length. The strip is cut along x into nine regions of the required counts,
+so each chain's top registers lie together. Chain 8 takes the western
+region, because both of its ports are at the west end. Chains 0 to 7 take
+the regions east of it in chain order, since they return from
+``u_slice_7`` to the west end in any case. Within a region the chain runs
+east through the spine and back west through the north channel, so it
+crosses the slice row once.
+
 .. list-table::
    :header-rows: 1
 
    * - Chain
      - Contents
-     - Planned length (flops)
+     - Flops (run ``mgu_top_scan_01``, commit 2c87b3a)
    * - 0 to 7 of the slice
      - one eighth of the slice's flops each
-     - about 1,110
+     - 776 to 778
    * - 0 to 7 of the top
-     - chain c of ``u_slice_0`` to ``u_slice_7`` in turn
-     - about 8,900
+     - chain c of ``u_slice_0`` to ``u_slice_7``, then 2,484 top core
+       registers
+     - 8,692 to 8,708
    * - 8 of the top
-     - the top's core registers
-     - about 25,500
+     - the top's core registers west of x = 702 um
+     - 8,704
    * - 9 of the top
      - the top's fabric registers
-     - about 100
+     - 54
 
-Chain 8 is the longest and sets the shift time, about 255 us a load at
-100 MHz. Clock gates are ICG cells inserted in synthesis, with their test
-enable on ``scan_en`` so that shift clocks all registers.
+The longest core chain is 0.03% above the mean of the core chains, and
+the scan shift test fails the top if it is more than 15% above. A load takes
+8,708 shift cycles, or 87.1 us at 100 MHz. Clock gates are ICG cells
+inserted in synthesis, with their test enable on ``scan_en`` so that shift
+clocks all registers.
 
 Floorplan
 ---------
@@ -724,8 +739,8 @@ copy (run ``mgu_top_place_03``). Small regions were tried for the copies
 and failed, because the placer counts every fixed cell of the die against a
 region's free area (GPL-0302).
 
-The scan chains end at the east end of the strip and their pins are at the
-west end, so each ``scan_out`` is gated by ``scan_en`` at the chain end. In
+The scan chains end along the strip and their pins are at the west end,
+so each ``scan_out`` is gated by ``scan_en`` at the chain end. In
 functional mode the pin is then constant, and it needs no output budget.
 
 The spine stages follow from the same distances. The farthest lane
