@@ -71,10 +71,32 @@ proc ::port_arrival {name} {
 set input_aim [expr {[info exists ::env(TOP_PORT_INPUT_AIM_PS)] ? $::env(TOP_PORT_INPUT_AIM_PS) : -30.0}]
 set other_aim [expr {[info exists ::env(TOP_PORT_OTHER_AIM_PS)] ? $::env(TOP_PORT_OTHER_AIM_PS) : -5.0}]
 set tolerance 12.0
+# An input-side register whose own setup slack is short keeps the other
+# aim: on the first tree of trial fp8, aiming every input-side register
+# early cost the list distributor's head and skid cost registers, behind the
+# destination decode at the pins, up to 136 ps of setup.
+set setup_floor [expr {[info exists ::env(TOP_PORT_EARLY_SLACK_PS)] ? $::env(TOP_PORT_EARLY_SLACK_PS) : 100.0}]
 set aims [dict create]
+set early_count 0
 dict for {name clock} $port_pins {
-  dict set aims $name [expr {[dict exists $output_side $name] ? $other_aim : $input_aim}]
+  set aim $other_aim
+  if {![dict exists $output_side $name]} {
+    set slack ""
+    foreach pin [get_pins -of_objects [get_cells -of_objects [get_pins $name]] -filter "direction == input"] {
+      if {[get_property $pin is_register_clock]} continue
+      set value [get_property $pin slack_max]
+      if {$value eq "" || [string toupper $value] eq "INF" || $value > 1e6} continue
+      set slack [expr {$slack eq "" ? $value : min($slack, $value)}]
+    }
+    if {$slack ne "" && $slack >= $setup_floor} {
+      set aim $input_aim
+      incr early_count
+    }
+  }
+  dict set aims $name $aim
 }
+puts "port_skew_top: $early_count input-side registers with at least $setup_floor ps of setup slack aimed at $input_aim ps"
+
 
 # The mean over every register of each clock, as the port budgets count it
 proc ::register_means {} {
@@ -98,12 +120,16 @@ proc ::register_means {} {
   return $means
 }
 
-# Find where a clock leaf's driver would move one level up the tree
-# Its clock input would leave its net for the net ahead of that net's
-# buffer. Trunk buffers are passed over only at the taps' balance chains.
-# Returns the driver's input, the net it would join and the arrival that it
-# would gain, or nothing.
-proc ::advance_target {net_name} {
+# Hang a late leaf driver on an earlier tree net
+# The leaf driver (a clock gate or the tree builder's leaf buffer) gets a
+# BUFx12f of its own beside it, fed from the ungated tree net whose arrival,
+# with that buffer and its stub, comes nearest the driver's aim, picked as
+# the slices' clock pins are (slice_clock_hang_top.tcl). Moving the driver's
+# input straight onto its parent net instead (first trees of trials fp8
+# and fp9) put the list distributor's gates in the north channel on a net
+# at the spine, 120 um away, and left their registers 220 ps late once
+# repaired.
+proc ::hang_leaf {net_name shift serial reach candidates} {
   set block [ord::get_db_block]
   set net [$block findNet $net_name]
   set driver ""
@@ -112,46 +138,50 @@ proc ::advance_target {net_name} {
       set driver [$iterm getInst]
     }
   }
-  if {$driver eq ""} {
-    return {}
+  if {$driver eq "" || [string match clk_trunk_* [$driver getName]]} {
+    return 0
   }
   set input [$driver findITerm CLK]
   if {$input eq "NULL"} {
     set input [$driver findITerm A]
   }
   if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-    return {}
+    return 0
   }
-  set upper ""
-  foreach iterm [[$input getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set upper [$iterm getInst]
-    }
+  set pin_name "[$driver getName]/[[$input getMTerm] getName]"
+  set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+  set target [expr {$arrival - $shift}]
+  lassign [::hang_center $input] bx by
+  set pick [::hang_pick $bx $by 25.0 $target $reach $candidates]
+  if {![llength $pick]} {
+    return 0
   }
-  if {$upper eq "" || ![string match BUF* [[$upper getMaster] getName]]} {
-    return {}
+  lassign $pick best best_arrival distance predicted
+  if {abs($predicted - $target) > 15.0 || $predicted > $arrival - 10.0} {
+    return 0
   }
-  set upper_name [$upper getName]
-  if {[string match clk_trunk_* $upper_name] && ![string match clk_trunk_tap_*_delay_* $upper_name]} {
-    return {}
-  }
-  set upper_input [$upper findITerm A]
-  if {[$upper_input getNet] eq "NULL"} {
-    return {}
-  }
-  set now [get_property [get_pins "[$driver getName]/[[$input getMTerm] getName]"] arrival_max_rise]
-  set then [get_property [get_pins "$upper_name/A"] arrival_max_rise]
-  return [list $input [$upper_input getNet] [expr {$now - $then}]]
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master clkbuf_port_$serial]
+  set driven [odb::dbNet_create $block clkbuf_port_${serial}_out]
+  $driven setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $driven
+  $input disconnect
+  $input connect $driven
+  $buffer setLocation [expr {$bx - [$master getWidth] / 2}] $by
+  $buffer setPlacementStatus PLACED
+  return 1
 }
 
-# The loop: late leaf drivers move up where that leaves no register more
-# than the floor before the mean, and early registers get a buffer. The
-# first version of this step moved every late driver up and left the port
-# registers 74.6 ps from the mean in the middle rounds and 43.4 ps at the
-# end (first tree of trial fp8).
+# The loop: late leaf drivers are hung earlier, and early registers get a
+# buffer. The first version of this step only delayed early registers and
+# left the late ones where they were (route 09), and moving late drivers
+# onto their parent nets overshot or ran long stubs (first trees of
+# trials fp8 and fp9).
 set added 0
-set advanced 0
-set floor 40.0
+set hung 0
+set hung_nets [dict create]
+set reach 60.0
 for {set round 1} {$round <= 10} {incr round} {
   estimate_parasitics -placement
   set means [::register_means]
@@ -173,11 +203,11 @@ for {set round 1} {$round <= 10} {incr round} {
     set aim [dict get $aims $name]
     set net_name [[[sta::sta_to_db_pin [get_pins $name]] getNet] getName]
     if {$offset > $aim + $tolerance} {
-      set lowest $offset
+      set excess [expr {$offset - $aim}]
       if {[dict exists $late $net_name]} {
-        set lowest [expr {min($lowest, [dict get $late $net_name])}]
+        set excess [expr {min($excess, [dict get $late $net_name])}]
       }
-      dict set late $net_name $lowest
+      dict set late $net_name $excess
     } elseif {$offset < $aim - $tolerance} {
       dict lappend early $net_name $name
     }
@@ -185,17 +215,20 @@ for {set round 1} {$round <= 10} {incr round} {
   puts [format "port_skew_top: round %d, worst %.1f ps from the mean, %d leaf nets late, %d early" \
     $round $worst [dict size $late] [dict size $early]]
 
-  # move late drivers up
+  # hang late drivers earlier, once each
   set moved 0
-  dict for {net_name lowest} $late {
-    set target [::advance_target $net_name]
-    if {![llength $target]} continue
-    lassign $target input source gain
-    if {$lowest - $gain < -$floor} continue
-    $input disconnect
-    $input connect $source
-    incr advanced
-    incr moved
+  dict for {net_name excess} $late {
+    if {[dict exists $hung_nets $net_name]} continue
+    dict set hung_nets $net_name 1
+    if {[::hang_leaf $net_name $excess $hung $reach $candidates]} {
+      incr hung
+      incr moved
+    }
+  }
+  # The resizer stops on connections changed since the last estimate
+  # (EST-0104), so the new nets are estimated before any buffer goes in.
+  if {$moved > 0} {
+    estimate_parasitics -placement
   }
 
   # one buffer ahead of each early group
@@ -236,4 +269,4 @@ foreach side {input other} {
       $side [llength $values] [lindex $values 0] [lindex $values end]]
   }
 }
-puts "port_skew_top: $advanced leaf drivers moved up the tree, $added delay buffers added on port registers' leaf nets"
+puts "port_skew_top: $hung leaf drivers hung earlier, $added delay buffers added on port registers' leaf nets"
