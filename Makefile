@@ -6,7 +6,7 @@ NUM_CORES ?= 6
 export NUM_CORES
 
 .PHONY: all ci ci-slice bench bench-slice fourstate model cases check-model clean \
-  signoff signoff-slice signoff-top signoff-verdicts views scan-test
+  signoff signoff-slice signoff-top signoff-verdicts scan-test
 
 all: ci
 
@@ -37,6 +37,7 @@ fourstate:
 
 include flow/flow.mk
 include flow/checks.mk
+include flow/views.mk
 
 # continuous integration
 ci: check-model fourstate bench bench-slice ci-slice top-early
@@ -74,18 +75,6 @@ signoff-verdicts:
 # scan shift through every chain of the final netlists
 scan-test:
 	SCAN_CPUS=$(SIGNOFF_CPUS) tests/scan/run.sh --slice $(SLICE_RESULTS)/6_final.odb --top $(TOP_RESULTS)/6_final.odb
-
-# hand-off views of the slice: GDS, LEF, Liberty by corner, netlist, SPEF, SDC
-HANDOFF = build/handoff/mgu_slice
-views:
-	mkdir -p $(HANDOFF)
-	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF)/mgu_slice.gds
-	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/mgu_slice.v
-	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/mgu_slice.spef
-	cp flow/sdc/mgu_slice_func.sdc flow/sdc/mgu_slice_shift.sdc $(HANDOFF)/
-	cp $(TOP_VIEWS)/mgu_slice.lef $(TOP_VIEWS)/mgu_slice_slow.lib \
-	  $(TOP_VIEWS)/mgu_slice_typical.lib $(TOP_VIEWS)/mgu_slice_fast.lib $(HANDOFF)/
-	ls -l $(HANDOFF)
 
 clean:
 	rm -rf build/*
