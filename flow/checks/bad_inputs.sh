@@ -8,6 +8,7 @@ top_db=${BAD_TOP_DB:-build/mgu_top/results/asap7/mgu_top/base/6_final.odb}
 placed_top_db=${BAD_PLACED_TOP_DB:-build/mgu_top/results/asap7/mgu_top/base/3_4_place_resized.odb}
 slice_lib=${BAD_SLICE_LIB:-build/mgu_top/slice_views/mgu_slice_slow.lib}
 top_power=${BAD_TOP_POWER:-build/signoff/mgu_top/power/instances.tsv}
+handoff=${BAD_HANDOFF:-build/handoff/mgu_slice/base}
 work=${BAD_WORK:-build/checks/bad_inputs}
 cpus=${CHECK_CPUS:-6-8}
 : "${FLOW_HOME:=/opt/orfs/flow}"
@@ -19,7 +20,7 @@ tcl_run="taskset -c $cpus openroad -no_init -no_splash -exit"
 mkdir -p "$work"
 misses=0
 
-for needed in "$slice_db" "$top_db" "$placed_top_db" "$slice_lib" "$top_power"; do
+for needed in "$slice_db" "$top_db" "$placed_top_db" "$slice_lib" "$top_power" "$handoff/mgu_slice.lef"; do
   if [ ! -f "$needed" ]; then
     echo "bad_inputs: FAIL no good input at $needed"
     exit 1
@@ -110,6 +111,33 @@ expect_fail flat_unannotated taskset -c "$cpus" "$checks/flat_timing.sh" \
   --slice-netlist "$work/slice.v" --top-netlist "$work/top.v" \
   --slice-spef "$work/slice_stripped.spef" --top-spef "$work/top.spef" --ideal-clocks \
   --modes func --corners SS --reports "$work/flat"
+
+# hand-off views of the slice
+views_sta="taskset -c $cpus sta -no_init -no_splash -exit"
+mkdir -p "$work/views"
+awk '/^  PIN lin_valid$/ { skip = 1 } !skip { print } /^  END lin_valid$/ { skip = 0 }' \
+  "$handoff/mgu_slice.lef" > "$work/views/no_pin.lef"
+expect_fail views_lef_missing_pin env VIEW_DESIGN=mgu_slice VIEW_ODB="$slice_db" VIEW_LEF="$work/views/no_pin.lef" \
+  VIEW_SUPPLY_LAYER=M6 $tcl_run flow/scripts/views_check_lef.tcl
+grep -v "clock : true" "$handoff/mgu_slice_SS.lib" > "$work/views/no_clock.lib"
+expect_fail views_liberty_no_clock env VIEW_DESIGN=mgu_slice VIEW_CORNER=SS VIEW_LIB="$work/views/no_clock.lib" \
+  VIEW_NETLIST="$handoff/mgu_slice.v" VIEW_CLOCKS=clk_core $views_sta flow/scripts/views_check_liberty.tcl
+check_views_sdc() {
+  env VIEW_DESIGN=mgu_slice VIEW_MODE=func VIEW_CORNER=SS VIEW_OUT_SDC="$1" VIEW_NETLIST="$handoff/mgu_slice.v" \
+    VIEW_SPEF="$handoff/mgu_slice_SS.spef" VIEW_EXTRA_LIBS= VIEW_SLACKS="$handoff/checks/sdc_func_SS.slack" \
+    VIEW_TOLERANCE=2.0 $views_sta flow/scripts/views_check_sdc.tcl
+}
+{ echo "source /opt/signoff/sdc.tcl"; cat "$handoff/mgu_slice_func_SS.sdc"; } > "$work/views/sources.sdc"
+expect_fail views_sdc_sources check_views_sdc "$work/views/sources.sdc"
+awk '/^set_output_delay .* -max / { for (i = 1; i < NF; i++) if ($i == "-max") $(i + 1) += 100 } { print }' \
+  "$handoff/mgu_slice_func_SS.sdc" > "$work/views/shifted.sdc"
+expect_fail views_sdc_shifted check_views_sdc "$work/views/shifted.sdc"
+sed -e '/^source \/opt\/signoff\/sdc.tcl/d' -e 's/\[at_mean_arrival clk_core\]/{-clock clk_core}/' \
+  flow/sdc/mgu_slice_func.sdc > "$work/views/no_reference.sdc"
+expect_fail views_sdc_no_reference env VIEW_DESIGN=mgu_slice VIEW_MODE=func VIEW_CORNER=SS VIEW_ODB="$slice_db" \
+  VIEW_SPEF="$handoff/mgu_slice_SS.spef" VIEW_SDC="$work/views/no_reference.sdc" VIEW_EXTRA_LIBS= \
+  VIEW_OUT_SDC="$work/views/no_reference_out.sdc" VIEW_SLACKS="$work/views/no_reference.slack" \
+  $tcl_run flow/scripts/views_sdc.tcl
 
 if [ $misses -ne 0 ]; then
   echo "bad_inputs: FAIL $misses checks passed a bad input"
