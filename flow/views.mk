@@ -7,20 +7,20 @@ endif
 VIEWS_REVISION := $(if $(filter eco,$(REVISION)),ECO,BASE)
 
 # routed results and constraints of each revision
-# The ECO leaves the slice as it is, so the slice's ECO revision is its base
-# unless SLICE_ECO_RESULTS names another folder.
+# Each mode's constraints are a list of files, read in order. An ECO mode
+# reads the base constraints and then its own.
 SLICE_BASE_RESULTS ?= $(CURDIR)/build/mgu_slice/results/asap7/mgu_slice/base
-SLICE_ECO_RESULTS ?= $(SLICE_BASE_RESULTS)
+SLICE_ECO_RESULTS ?= $(CURDIR)/build/mgu_slice/results/asap7/mgu_slice/eco
 SLICE_BASE_FUNC_SDC ?= flow/sdc/mgu_slice_func.sdc
 SLICE_BASE_SHIFT_SDC ?= flow/sdc/mgu_slice_shift.sdc
-SLICE_ECO_FUNC_SDC ?= $(SLICE_BASE_FUNC_SDC)
+SLICE_ECO_FUNC_SDC ?= $(SLICE_BASE_FUNC_SDC) eco/mgu_slice_eco_func.sdc
 SLICE_ECO_SHIFT_SDC ?= $(SLICE_BASE_SHIFT_SDC)
 TOP_BASE_RESULTS ?= $(CURDIR)/build/mgu_top/results/asap7/mgu_top/base
 TOP_ECO_RESULTS ?= $(CURDIR)/build/mgu_top/results/asap7/mgu_top/base_eco
 TOP_BASE_FUNC_SDC ?= flow/sdc/mgu_top_func.sdc
 TOP_BASE_SHIFT_SDC ?= flow/sdc/mgu_top_shift.sdc
-TOP_ECO_FUNC_SDC ?= eco/mgu_top_eco_func.sdc
-TOP_ECO_SHIFT_SDC ?= eco/mgu_top_eco_shift.sdc
+TOP_ECO_FUNC_SDC ?= $(TOP_BASE_FUNC_SDC) eco/mgu_top_eco_func.sdc
+TOP_ECO_SHIFT_SDC ?= $(TOP_BASE_SHIFT_SDC) eco/mgu_top_eco_shift.sdc
 
 VIEWS_CORNERS ?= SS TT FF
 VIEWS_TOLERANCE ?= 2.0
@@ -92,7 +92,7 @@ $(2)/$(1).lef: $(wildcard $(3)/6_final.odb) flow/scripts/views_lef.tcl
 # timing models in the functional mode, one corner a session
 $(2)/$(1)_%.lib: $(2)/$(1)_%.spef $(wildcard $(4)) $(6) flow/scripts/views_liberty.tcl
 	$$(call views_memory,$(1))
-	VIEW_DESIGN=$(1) VIEW_CORNER=$$* VIEW_ODB=$(3)/6_final.odb VIEW_SPEF=$$< VIEW_SDC=$(4) \
+	VIEW_DESIGN=$(1) VIEW_CORNER=$$* VIEW_ODB=$(3)/6_final.odb VIEW_SPEF=$$< VIEW_SDC="$(4)" \
 	  VIEW_EXTRA_LIBS="$$(subst %,$$*,$(6))" VIEW_MODEL_SDC=$(CURDIR)/build/views/$(1)_$(REVISION)_model_$$*.sdc VIEW_LIB=$$@ \
 	  $$(VIEWS_OPENROAD) flow/scripts/views_liberty.tcl
 
@@ -123,7 +123,7 @@ $(2)/$(1)_$(4)_%.sdc: $(2)/$(1)_%.spef $(wildcard $(5)) $(6) flow/scripts/views_
   flow/scripts/views_slack.tcl
 	$$(call views_memory,$(1))
 	@mkdir -p $(2)/checks
-	VIEW_DESIGN=$(1) VIEW_MODE=$(4) VIEW_CORNER=$$* VIEW_ODB=$(3)/6_final.odb VIEW_SPEF=$$< VIEW_SDC=$(5) \
+	VIEW_DESIGN=$(1) VIEW_MODE=$(4) VIEW_CORNER=$$* VIEW_ODB=$(3)/6_final.odb VIEW_SPEF=$$< VIEW_SDC="$(5)" \
 	  VIEW_EXTRA_LIBS="$$(subst %,$$*,$(6))" VIEW_OUT_SDC=$$@ VIEW_SLACKS=$(2)/checks/sdc_$(4)_$$*.slack \
 	  $$(VIEWS_OPENROAD) flow/scripts/views_sdc.tcl
 

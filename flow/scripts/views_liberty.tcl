@@ -32,24 +32,29 @@ read_spef $::env(VIEW_SPEF)
 
 # Drop set_driving_cell from a copy of the constraints, because
 # write_timing_model would count the driver into every arc.
-set source_sdc [open $::env(VIEW_SDC)]
-set constraints [split [read $source_sdc] "\n"]
-close $source_sdc
 set model_sdc_path $::env(VIEW_MODEL_SDC)
 file mkdir [file dirname $model_sdc_path]
 set model_sdc [open $model_sdc_path w]
-puts $model_sdc "# Written by flow/scripts/views_liberty.tcl from $::env(VIEW_SDC), without set_driving_cell"
+puts $model_sdc "# Written by flow/scripts/views_liberty.tcl from [join $::env(VIEW_SDC) {, }], without set_driving_cell"
 set dropped 0
-foreach line $constraints {
-  if {[regexp {^\s*set_driving_cell\s} $line]} {
-    incr dropped
-    continue
+foreach sdc_file $::env(VIEW_SDC) {
+  if {![file readable $sdc_file]} {
+    stop "no constraints at $sdc_file"
   }
-  puts $model_sdc $line
+  set stream [open $sdc_file]
+  set constraints [split [read $stream] "\n"]
+  close $stream
+  foreach line $constraints {
+    if {[regexp {^\s*set_driving_cell\s} $line]} {
+      incr dropped
+      continue
+    }
+    puts $model_sdc $line
+  }
 }
 close $model_sdc
 if {$dropped == 0} {
-  puts "$label note: $::env(VIEW_SDC) has no set_driving_cell"
+  puts "$label note: [join $::env(VIEW_SDC) {, }] set no driving cell"
 }
 
 # constrain as sign-off does, on the built tree
