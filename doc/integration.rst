@@ -1,77 +1,495 @@
 Integration notes
 =================
 
-These notes are for the chip team that places the merge-and-gather unit
-(``mgu_top``) in its slot. The unit is a strip of about 1,600 by 270 um
-between the scan-engine cluster on the north and the DMA and
-materialization blocks on the south. Ports, registers and protocols are in
-the interface document, and the reasons behind the sizes in the
-specification.
+The merge-and-gather unit (``mgu_top``) is a strip of 1,616.6 by 270 um
+that sits between the scan-engine cluster on the north and the DMA and
+materialization blocks on the south. It holds eight copies of the hardened
+slice ``mgu_slice`` in one row and the shared logic around them. The unit
+is delivered in two revisions. The ECO revision moves the result pins to
+the eastern third of the south edge and tightens the list inputs' budget,
+and the RTL, the outline, the clock tree and the slice stay as in the base
+revision. Ports, registers and protocols are given in the interface
+document, and the reasons behind the sizes in the specification.
 
-Pins and neighbours
--------------------
+Pins
+----
+
+Signal pins are 0.4 um deep at the die edge, on M5 along the north and
+south edges and on M4 at the west end. The places below are pin centres,
+measured on the routed trial ``fp7`` (run ``mgu_top_route_09``). The
+south edge is split into thirds at 538.9 and 1,077.7 um.
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
+   * - Pins
      - Edge
-     - Neighbour
-     - Budget inside the unit
-   * - ``list_``
-     - middle of the north edge
-     - scan engines
-     - input delay 40% of ``clk_core`` (50% in the ECO revision)
-   * - ``fill_``
-     - western third of the south edge
-     - DMA block
-     - input delay 45% of ``clk_core``
-   * - ``res_``
-     - middle third of the south edge (eastern third in the ECO revision)
-     - materialization block
-     - output delay 40% of ``clk_core``
-   * - ``ahb_``
-     - west end
-     - fabric
-     - 1.25 ns in and out on ``clk_fabric``
+     - Base revision (um)
+     - ECO revision (um)
+   * - ``list_`` (296 pins)
+     - north, middle
+     - x 660.8 to 955.8
+     - unchanged
+   * - ``fill_`` (279 pins)
+     - south, western third
+     - x 20.9 to 537.9
+     - unchanged
+   * - ``res_tdata`` and ``res_tkeep`` of lanes 0 to 3, ``res_tlast``
+     - south
+     - x 539.2 to 804.0
+     - x 1,078.1 to 1,342.9
    * - ``clk_core``
-     - middle of the south edge
-     - clock trunk
-     -
-   * - ``clk_fabric``, resets, test ports
-     - west end
-     - fabric, reset and test controllers
-     -
+     - south, middle
+     - x 808.3
+     - unchanged
+   * - ``res_tvalid``, ``res_tdata`` and ``res_tkeep`` of lanes 4 to 7
+     - south
+     - x 812.6 to 1,073.4
+     - x 1,351.5 to 1,612.3
+   * - ``res_tready``
+     - south
+     - x 1,075.7
+     - x 1,614.6
+   * - ``clk_fabric``, ``rst_fabric_n``
+     - west
+     - y 11.1, 13.4
+     - unchanged
+   * - ``ahb_`` (86 pins)
+     - west
+     - y 15.6 to 207.1
+     - unchanged
+   * - ``rst_core_n``, ``scan_en``, ``test_mode``
+     - west
+     - y 209.3, 211.6, 213.8
+     - unchanged
+   * - ``scan_in[9:0]``, ``scan_out[9:0]``
+     - west
+     - y 216.1 to 236.4, 238.6 to 258.9
+     - unchanged
 
-Budgets count from the mean clock arrival at the unit's port registers.
-Every port is registered inside the unit, and no combinational path runs
-from one port to another. The drivers assumed are ``BUFx4_ASAP7_75t_L``
-with a 10 fF load.
+In the ECO revision every result pin moves east by a third of the strip,
+rounded to whole M5 pitches (538.896 um), and keeps its order and pitch.
+The ECO columns are the base places moved by that distance. The ECO
+revision's abstract holds the pins as placed. The result register bank
+lies midway between the two rows, so each result output drives about a
+sixth of the strip of wire in either revision.
 
-Clocks and resets
------------------
+Port budgets
+------------
 
-``clk_core`` (1.125 GHz) and ``clk_fabric`` (400 MHz) are asynchronous to
-each other. In scan shift both run at 100 MHz. ``rst_core_n`` and
-``rst_fabric_n`` may assert at any time, with or without their clocks, and
-must be released only with the clocks running. Their minimum lengths and
-what each does alone are given in the interface document, section Resets.
+Each budget is the part of the clock period that the unit leaves to the
+logic and wire outside it. Every port is registered inside the unit, and
+no combinational path runs from one port to another. The minimum delay is
+0 on every port, so a neighbour's register may launch or capture on the
+same edge as the unit's. Inputs are driven by ``BUFx4_ASAP7_75t_L`` and
+outputs load 10 fF.
 
-Power and layers
-----------------
+.. list-table::
+   :header-rows: 1
 
-The unit routes signals on M1 to M7 and uses M8 and M9 for its power mesh.
-Connect the chip's M9 supply to the mesh. The static drop budget is 3% of
-the supply, of which 2% is the top's and 1% the slice's.
+   * - Ports
+     - Clock
+     - Base revision
+     - ECO revision
+   * - ``list_`` inputs, ``list_tready``
+     - ``clk_core``
+     - 40% (355.6 ps)
+     - 50% (444.5 ps)
+   * - ``fill_`` inputs, ``fill_tready``
+     - ``clk_core``
+     - 45% (400.0 ps)
+     - unchanged
+   * - ``res_`` outputs, ``res_tready``
+     - ``clk_core``
+     - 40% (355.6 ps)
+     - unchanged
+   * - ``scan_in[8:0]``, ``scan_out[8:0]``
+     - ``clk_core``
+     - 40% (355.6 ps)
+     - unchanged
+   * - ``ahb_`` inputs and outputs
+     - ``clk_fabric``
+     - 1,250 ps
+     - unchanged
+   * - ``scan_in[9]``, ``scan_out[9]``
+     - ``clk_fabric``
+     - 1,000 ps
+     - unchanged
 
-Scan
-----
+In mode ``shift`` every port is budgeted at 40% of the 10 ns shift period
+(4,000 ps), and the list interface at 50% in the ECO revision. The
+slice's own ports, which face only the top, are budgeted at 45% of the
+period (400 ps) in ``func`` and 4,500 ps in ``shift``.
+``rst_core_n`` and ``rst_fabric_n`` are not timed against a clock. Each
+must reach its synchronizer within one period of its own clock (888.9 ps
+and 2,500 ps, 10 ns in shift), and it has no hold requirement.
 
-The unit has ten chains on ``scan_in[9:0]`` and ``scan_out[9:0]``, shifted
-with ``scan_en`` and ``test_mode`` high. Chains 0 to 7 pass through the
-eight slices in index order, chain 8 holds the top's core registers and
-chain 9 its fabric registers. The stitching of chains 8 and 9 is still
-open.
+A budget counts from the mean clock arrival at the unit's registers, not
+from the clock pin. The project's SDC takes that reference from the
+routed layout through sign-off's helper, which picks the register nearest
+the mean. The stand-alone SDCs in the hand-off views write each delay as a
+plain number against the clock edge at the pin: an input delay adds that
+register's clock arrival and an output delay subtracts it, the late
+arrival for ``-max`` and the early one for ``-min``. For the slice in
+mode ``func`` at SS, the register nearest the mean (281.6 ps) is clocked
+at 301.9 ps late and 261.3 ps early, so its 400 ps input budget is written
+as 701.9 ps and its 400 ps output budget as 98.1 ps. These numbers hold
+for one layout and one corner, so each corner has its own file.
+
+Clocks
+------
+
+``clk_core`` (888.9 ps) and ``clk_fabric`` (2,500 ps) are asynchronous to
+each other. In mode ``shift`` both run at 100 MHz. Inside the unit
+``clk_core`` drives a trunk along the strip to the eight slices and the
+top's register clusters, and ``clk_fabric`` clocks only the register file
+and the fabric ends of the handshakes at the west end.
+
+The chip's tree must balance the unit's clock pins against the insertion
+delays below. They are the mean arrivals at the registers, counted from
+the clock pin, with propagated clocks and extracted parasitics, from the
+whole sign-off runs of the routed slice (run ``mgu_slice_route_06``) and
+of the routed top (run ``mgu_top_route_08``). A neighbour's register that
+is clocked at the same time as these registers sees the full budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock pin
+     - SS
+     - TT
+     - FF
+   * - ``mgu_slice``
+     - ``clk_core``
+     - 281.6 ps
+     - 208.9 ps
+     - 167.8 ps
+   * - ``mgu_top``
+     - ``clk_core``
+     - 832.6 ps
+     - 659.7 ps
+     - 557.0 ps
+   * - ``mgu_top``
+     - ``clk_fabric``
+     - 83.5 ps
+     - 61.8 ps
+     - 49.3 ps
+
+On the later routed trial ``fp7`` (run ``mgu_top_route_09``, sign-off's
+timing checks only) the registers nearest the mean were clocked at 826.4,
+654.0 and 551.3 ps on ``clk_core`` and 80.7, 59.8 and 47.8 ps on
+``clk_fabric``. Inside the top, each slice's clock pin is driven early by
+the slice's insertion delay to its port registers (284.7 ps at SS), so
+the slices' registers and the top's are balanced.
+
+Power
+-----
+
+The unit's supply pins are its M9 straps, 81 for ``VDD`` and 81 for
+``VSS``, each 1.6 um wide, running north to south over the strip and repeated
+every 20 um. The ``VDD`` straps are centred at x = 9.36 + 20k um and the
+``VSS`` straps at x = 6.16 + 20k um (k = 0 to 80). Under them an M8 mesh
+of the same width and pitch, M7 straps every 20 um, and M5 and M6 straps
+over the top's own area carry the supply down to the rails. Connect the chip's
+supply to every M9 strap along its whole length, since the unit's drop
+analyses feed the straps there.
+
+A slice's supply pins are its M6 straps (16 ``VDD`` and 16 ``VSS``,
+0.288 um wide, 5.4 um pitch, across the whole slice), and the top joins
+them from the M7 straps that cross them with M6 to M7 via arrays.
+
+The static drop may be 3% of the supply on each rail. It is shared out as
+1% inside the slice and 2% in the top, since a slice's M6 pins sit at the
+voltage that the top's mesh delivers there. The figures are measured
+from the unit's M9 straps, so the chip's own drop up to them is not
+included. The whole unit took 562.1 mW at
+TT in the sign-off run of ``mgu_top_route_08`` (65.1 mW in each slice),
+about 0.8 A at 0.7 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Measured (VDD, VSS)
+     - Run
+   * - ``mgu_slice``
+     - 1%
+     - 0.50%, 0.48%
+     - sign-off of ``mgu_slice_route_06``
+   * - ``mgu_top``
+     - 2%
+     - 1.18%, 1.17% with each slice's current spread along its straps
+       (own check); 7.66%, 7.31% in sign-off's analysis
+     - ``mgu_top_ir_01`` on the top of ``mgu_top_route_08``
+
+Sign-off's analysis takes each slice's whole current in at the slice's
+centre column, which the slice does not draw, so its figure stays open as
+a tool row (see `Deviations and open items`_).
+
+Scan and reset
+--------------
+
+The unit has ten scan chains on ``scan_in[9:0]`` and ``scan_out[9:0]``.
+You shift them with ``scan_en`` and ``test_mode`` high and both clocks at
+100 MHz. Each chain stays in one clock domain, and no chain inverts the
+data (the scan shift test traces each chain's parity from the netlist).
+Each ``scan_out`` is gated by ``scan_en`` and reads 0 while ``scan_en`` is
+low. Chain c (0 to 7) runs through chain c of every slice from
+``u_slice_0`` to ``u_slice_7``, chain 8 holds the top's core registers
+and chain 9 its fabric registers. The reset synchronizers are on no
+chain, and ``test_mode`` bypasses them.
+
+The top's chains are being rebalanced. The lengths below are those of the
+current stitch, traced by the scan shift test on the routed trial ``fp7``
+(run ``mgu_top_route_09``) with the routed slice of run
+``mgu_slice_route_06``, and the rebalanced lengths will replace them with
+their run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0 to 6
+     - ``clk_core``
+     - 6,224 each (778 in each slice)
+   * - 7
+     - ``clk_core``
+     - 6,208 (776 in each slice)
+   * - 8
+     - ``clk_core``
+     - 28,576
+   * - 9
+     - ``clk_fabric``
+     - 54
+
+Chain 8 sets the shift time, 285.8 us a load at 100 MHz.
+
+Both resets are active low and assert asynchronously. Each must be held
+for at least one period of its own clock (888.9 ps for ``rst_core_n``,
+2.5 ns for ``rst_fabric_n``), and released only with its clock running.
+While ``rst_core_n`` is low, ``list_tready``, ``fill_tready`` and
+``res_tvalid`` read 0, even with the clock stopped. After ``rst_core_n``
+rises, ``list_tready`` and ``fill_tready`` can rise from the fifth
+``clk_core`` edge. After ``rst_fabric_n`` rises, the register file takes
+transfers whose address phase falls on the third ``clk_fabric`` edge or
+later, so hold the AHB master off until then. What each reset clears
+alone is given in the interface document, section Resets.
+
+Hand-off views
+--------------
+
+``make views`` builds the views of both levels in one revision from their
+routed results, and ``make views-slice`` and ``make views-top`` build one
+level. ``REVISION`` (``base`` or ``eco``) picks the results folder and the
+constraints. Each file goes to ``build/handoff/LEVEL/REVISION``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - View
+     - Made from
+   * - ``LEVEL.gds``
+     - layout
+     - the flow's ``6_final.gds``
+   * - ``LEVEL.v``
+     - netlist
+     - the flow's ``6_final.v``
+   * - ``LEVEL.lef``
+     - abstract, with every occupied layer blocked over the core
+     - ``write_abstract_lef`` on ``6_final.odb``
+   * - ``LEVEL_CORNER.spef``
+     - parasitics at SS, TT and FF
+     - extraction with the kit's rules and cut resistances
+   * - ``LEVEL_CORNER.lib``
+     - timing model in mode ``func``
+     - ``write_timing_model`` with that corner's SPEF
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - stand-alone constraints
+     - ``flow/scripts/views_sdc.tcl``
+
+Each corner is written in an OpenROAD session of its own, since a session
+with several corners loaded gives the fast model the slow clock-to-output.
+The timing models are written from a copy of the mode's constraints
+without ``set_driving_cell``, because ``write_timing_model`` would
+otherwise count the driver into every arc. The kit's extraction rules hold
+one model, so the three SPEF files differ only in their header. A top
+session reads the slice's views of the same revision and corner.
+
+The stand-alone SDC is the mode's SDC with the port reference written out
+as numbers (see `Port budgets`_), and with ``set_propagated_clock``
+added. It sources no other file. Its header names the register, the mean
+and the late and early arrivals that it counts from.
+
+Every view is checked once, and a check's report in ``checks/`` is kept
+only when it passes:
+
+* the abstract is read back by ``read_lef`` and must have exactly the
+  routed block's ports, with their directions, a shape on each, ``VDD`` and
+  ``VSS`` on the level's supply layer (M6 for the slice, M9 for the top),
+  obstructions and the die's size;
+* each timing model is read by ``sta`` and must have exactly the netlist's
+  ports, with their directions, and the clock pins (``clk_core``, and
+  ``clk_fabric`` at the top);
+* each stand-alone SDC is read by ``sta`` with the netlist and SPEF. It
+  must name no helper or other file, leave no more than 10 loaded nets
+  without parasitics, give ``check_setup`` no warning that the original
+  SDC does not give, and time within 2 ps of the original SDC (worst
+  setup and hold slack, of all paths and of the paths from the inputs and
+  to the outputs).
+
+OpenSTA passes no clock through a clock gate whose test enable is held
+high, so in mode ``shift`` both SDCs leave the registers behind the
+gates untimed in ``sta`` (6,959 endpoints of the slice). Sign-off times
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+   * - ``SLICE_BASE_RESULTS``, ``SLICE_ECO_RESULTS``
+     - ``build/mgu_slice/results/asap7/mgu_slice/base``, ``.../eco``
+   * - ``TOP_BASE_RESULTS``, ``TOP_ECO_RESULTS``
+     - ``build/mgu_top/results/asap7/mgu_top/base``, ``.../base_eco``
+   * - ``SLICE_BASE_FUNC_SDC``, ``SLICE_BASE_SHIFT_SDC``
+     - ``flow/sdc/mgu_slice_func.sdc``, ``flow/sdc/mgu_slice_shift.sdc``
+   * - ``SLICE_ECO_FUNC_SDC``, ``SLICE_ECO_SHIFT_SDC``
+     - the base's, followed by ``eco/mgu_slice_eco_func.sdc`` in ``func``
+   * - ``TOP_BASE_FUNC_SDC``, ``TOP_BASE_SHIFT_SDC``
+     - ``flow/sdc/mgu_top_func.sdc``, ``flow/sdc/mgu_top_shift.sdc``
+   * - ``TOP_ECO_FUNC_SDC``, ``TOP_ECO_SHIFT_SDC``
+     - the base's, followed by ``eco/mgu_top_eco_func.sdc`` and
+       ``eco/mgu_top_eco_shift.sdc``
+   * - ``VIEWS_CORNERS``
+     - ``SS TT FF``
+   * - ``VIEWS_CPUS``, ``VIEWS_THREADS``
+     - ``12-14``, 3
+
+A top session with parasitics needs 8 to 12 GB, so each one starts only
+while 16 GB are available (``VIEWS_MEMORY_GB_mgu_top``), and every
+session prints its time and peak memory.
+
+Results
+~~~~~~~
+
+On the routed slice of run ``mgu_slice_route_06`` (``make views-slice``,
+commit 4d666be) every check passed. The stand-alone SDCs timed within
+0.001 ps of the original ones at every corner, and both equal sign-off's
+slack. Each session took under a minute and under 1 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Reference register, late and early
+     - Setup slack
+     - Hold slack
+   * - ``func``
+     - SS
+     - 301.9 ps, 261.3 ps
+     - +37.1 ps
+     - +12.6 ps
+   * - ``func``
+     - TT
+     - 224.2 ps, 193.6 ps
+     - +140.0 ps
+     - +9.2 ps
+   * - ``func``
+     - FF
+     - 179.5 ps, 156.1 ps
+     - +194.2 ps
+     - +3.6 ps
+   * - ``shift``
+     - SS
+     - 313.8 ps, 274.6 ps
+     - +4,763.0 ps
+     - +24.4 ps
+   * - ``shift``
+     - TT
+     - 232.0 ps, 203.7 ps
+     - +4,870.0 ps
+     - +12.9 ps
+   * - ``shift``
+     - FF
+     - 185.8 ps, 163.5 ps
+     - +4,925.7 ps
+     - +7.1 ps
+
+The abstract has the slice's 739 pins, and each timing model its 737
+signal pins with ``clk_core`` as clock.
+
+Deviations and open items
+-------------------------
+
+The slice is signed off (run ``mgu_slice_route_06``, SIGNOFF PASS). The
+top is not, so its views are not those of a signed-off layout. These
+items stay open, each in ``signoff/pending`` or in the README's open
+list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Limit
+     - Run
+   * - Top setup slack at SS
+     - -155.0 ps (522 endpoints); -87.8 ps on trial ``fp7`` (144 endpoints)
+     - 0
+     - ``mgu_top_route_08`` sign-off; ``mgu_top_route_09``, timing checks only
+   * - Top hold slack
+     - -77.2 ps at SS, -84.1 ps at FF; -100.9 ps and -89.2 ps on ``fp7``
+     - 0
+     - same runs
+   * - Top port registers' clock arrival
+     - up to 105.0 ps from their mean at SS
+     - 44.4 ps
+     - ``mgu_top_route_08`` sign-off
+   * - Top clock slew at TT
+     - 121.5 ps
+     - 60 ps
+     - same run
+   * - Top signal slew at SS
+     - 6,231 pins over the limit; 374 on ``fp7``
+     - 320 ps
+     - ``mgu_top_route_08``; ``mgu_top_route_09``
+   * - Top static drop (tool row)
+     - 7.66% on VDD, 7.31% on VSS in sign-off; 1.18% and 1.17% in the
+       own check
+     - 2%
+     - ``mgu_top_route_08``; ``mgu_top_ir_01``
+   * - Top size
+     - 75,792 cells
+     - 48,000 allowed when that run was signed off
+     - ``mgu_top_route_08``
+   * - Slice port registers' clock skew (own check)
+     - 51.6 ps (253.6 to 305.3 ps at SS); sign-off's check from the mean
+       passes at 28.0 ps
+     - 30 ps
+     - ``mgu_slice_route_06``
+   * - Top scan chains
+     - chain 8 holds 28,576 of 78,406 flops
+     - balanced chains
+     - ``mgu_top_route_09``
+
+The size row predates the locked limits' new planned size of 80,000
+cells, and the next whole sign-off run of the top decides it. The ECO
+revision has not been routed or signed off at either level, so its views
+cannot be built yet. The slice's SRAMs stand unrotated rather than turned
+a quarter as the architecture plan places them, because turned they leave
+a read-data pin without access. That changes nothing at the slice's pins.
+
+The top's post-route repair stage took setup from -87.8 to -3.1 ps and
+hold from -93.0 to -49.3 ps on trial ``fp7`` by the resizer's own count,
+but its detailed route has not completed (run ``mgu_top_eco_01``). The
+testbench has no run with the final beat pending while a lane holds a
+row, and its mutant survivors are listed in ``runs/bench_mutants_01.rst``.
 
 Scan shift test
 ---------------
@@ -188,27 +606,6 @@ instead. The reset synchronizer stages are not on chains, and their
 ``test_mode`` bypass is only held, not toggled. At the top every slice
 copy is the same netlist, so a fault in one placed copy of the slice is
 not seen.
-
-Hand-off views
---------------
-
-The hand-off views (GDS, LEF abstract, Liberty for each corner, netlist,
-SPEF and SDC by mode) are built from the routed databases. ``make views``
-collects the slice's into ``build/handoff/mgu_slice``: the GDS, netlist and
-SPEF of its final database, the two mode SDCs, and the LEF abstract and the
-slow, typical and fast Liberty views that ``make top-slice-views`` writes,
-each corner in an OpenROAD session of its own, from the slice SDC without
-``set_driving_cell``. The top is not routed yet, so it has no views.
-
-The slice's last stage is an ECO on its routed database (``make
-slice-eco``, ``flow/scripts/eco_slice.tcl``): it sizes up the drivers of
-clock nets whose slowest sink is over 55 ps at SS, repairs data slew with a
-10% margin, legalizes only the new and resized cells, reroutes only their
-nets, fills again, and hands the result to the flow's final report and GDS.
-The database before the ECO is kept as ``6_final_pre_eco.odb``. Its first
-run (``mgu_slice_eco_01``) did not converge in the time it had, so the
-stage is not yet part of ``make slice-late`` or ``make signoff``, and the
-slice's figures come from the database before it.
 
 Project checks
 --------------
@@ -334,7 +731,7 @@ default. You can point them at any database of the level.
        (``build/signoff/mgu_top``), ``FLAT_OPTIONS``
    * - ``make check-bad-inputs``
      - every check on a bad copy of its input, each of which must fail
-     - ``BAD_SLICE_DB``, ``BAD_TOP_DB``, ``BAD_PLACED_TOP_DB`` (environment)
+     - ``BAD_SLICE_DB``, ``BAD_TOP_DB``, ``BAD_PLACED_TOP_DB``, ``BAD_HANDOFF`` (environment)
 
 Flat timing takes each level's netlist from ``OUT/layout/final.v`` and its
 SPEF from ``OUT/parasitics/CORNER.spef`` of the level's sign-off run. To
@@ -360,5 +757,10 @@ cells swapped to SLVT, a top copy with one channel at 16 um, one with
 ``res_tdata[0]`` at the west end, the base pins judged against the ECO
 window, a missing SPEF, a skew limit of 1 ps, a top database without a
 clock tree, missing netlists, a slice netlist under another module name,
-and a slice SPEF with 100 nets removed (for the port clocks and flat
-timing).
+a slice SPEF with 100 nets removed (for the port clocks and flat
+timing), and, from the slice's hand-off views, an abstract without the
+``lin_valid`` pin, a timing model without its clock pin, a stand-alone
+SDC that sources sign-off's helper, one whose output budgets are 100 ps
+off, and a mode SDC without a port reference for the generator. The
+views' cases need the slice's base views (``BAD_HANDOFF``, default
+``build/handoff/mgu_slice/base``).
