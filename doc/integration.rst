@@ -344,8 +344,11 @@ only when it passes:
 
 OpenSTA passes no clock through a clock gate whose test enable is held
 high, so in mode ``shift`` both SDCs leave the registers behind the
-gates untimed in ``sta`` (6,959 endpoints of the slice). Sign-off times
-them.
+gates untimed in ``sta`` (6,959 endpoints of the slice), and the mean
+arrival counts only the other registers. Sign-off times them all. For
+the slice at SS the shift SDC therefore counts from 294.2 ps, where
+sign-off counts from 281.6 ps as in ``func``, and its setup slack reads
++4,763.0 ps against sign-off's +4,774.9 ps.
 
 .. list-table::
    :header-rows: 1
@@ -379,8 +382,8 @@ Results
 
 On the routed slice of run ``mgu_slice_route_06`` (``make views-slice``,
 commit 4d666be) every check passed. The stand-alone SDCs timed within
-0.001 ps of the original ones at every corner, and both equal sign-off's
-slack. Each session took under a minute and under 1 GB.
+0.001 ps of the original ones at every corner, and in mode ``func`` both
+equal sign-off's slack. Each session took under a minute and under 1 GB.
 
 .. list-table::
    :header-rows: 1
