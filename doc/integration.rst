@@ -344,11 +344,14 @@ only when it passes:
 
 OpenSTA passes no clock through a clock gate whose test enable is held
 high, so in mode ``shift`` both SDCs leave the registers behind the
-gates untimed in ``sta`` (6,959 endpoints of the slice), and the mean
-arrival counts only the other registers. Sign-off times them all. For
+gates untimed in ``sta`` (6,959 endpoints of the slice, 43,279 of the
+top), and the mean arrival counts only the other registers. Sign-off times them all. For
 the slice at SS the shift SDC therefore counts from 294.2 ps, where
 sign-off counts from 281.6 ps as in ``func``, and its setup slack reads
-+4,763.0 ps against sign-off's +4,774.9 ps.
++4,763.0 ps against sign-off's +4,774.9 ps. At the top both SDCs also
+leave ``rst_core_n`` and ``rst_fabric_n`` without an input delay, since
+each is bounded by ``set_max_delay`` instead, and ``check_setup`` warns
+of both.
 
 .. list-table::
    :header-rows: 1
@@ -373,59 +376,110 @@ sign-off counts from 281.6 ps as in ``func``, and its setup slack reads
    * - ``VIEWS_CPUS``, ``VIEWS_THREADS``
      - ``12-14``, 3
 
-A top session with parasitics needs 8 to 12 GB, so each one starts only
-while 16 GB are available (``VIEWS_MEMORY_GB_mgu_top``), and every
+A session starts only while 4 GB (slice) or 8 GB (top) are available
+(``VIEWS_MEMORY_GB_mgu_slice``, ``VIEWS_MEMORY_GB_mgu_top``), and every
 session prints its time and peak memory.
 
 Results
 ~~~~~~~
 
-On the routed slice of run ``mgu_slice_route_06`` (``make views-slice``,
-commit 4d666be) every check passed. The stand-alone SDCs timed within
-0.001 ps of the original ones at every corner, and in mode ``func`` both
-equal sign-off's slack. Each session took under a minute and under 1 GB.
+The slice's views come from its signed-off layout (run
+``mgu_slice_route_06``) and the top's from the routed trial ``fp7`` (run
+``mgu_top_route_09``), built by ``make views`` at commit 4d666be with
+``SLICE_BASE_RESULTS`` and ``TOP_BASE_RESULTS`` pointing at them. Every
+check passed. The stand-alone SDCs timed within 0.001 ps of the original
+ones in every mode and corner, and in mode ``func`` both equal sign-off's
+slack. The abstracts have 739 pins (slice) and 1,556 pins (top), and the
+timing models 737 and 1,554 signal pins with their clocks.
 
 .. list-table::
    :header-rows: 1
 
-   * - Mode
+   * - Level
+     - Mode
      - Corner
-     - Reference register, late and early
+     - ``clk_core`` reference, late and early
      - Setup slack
      - Hold slack
-   * - ``func``
+   * - ``mgu_slice``
+     - ``func``
      - SS
      - 301.9 ps, 261.3 ps
      - +37.1 ps
      - +12.6 ps
-   * - ``func``
+   * - ``mgu_slice``
+     - ``func``
      - TT
      - 224.2 ps, 193.6 ps
      - +140.0 ps
      - +9.2 ps
-   * - ``func``
+   * - ``mgu_slice``
+     - ``func``
      - FF
      - 179.5 ps, 156.1 ps
      - +194.2 ps
      - +3.6 ps
-   * - ``shift``
+   * - ``mgu_slice``
+     - ``shift``
      - SS
      - 313.8 ps, 274.6 ps
      - +4,763.0 ps
      - +24.4 ps
-   * - ``shift``
+   * - ``mgu_slice``
+     - ``shift``
      - TT
      - 232.0 ps, 203.7 ps
      - +4,870.0 ps
      - +12.9 ps
-   * - ``shift``
+   * - ``mgu_slice``
+     - ``shift``
      - FF
      - 185.8 ps, 163.5 ps
      - +4,925.7 ps
      - +7.1 ps
+   * - ``mgu_top``
+     - ``func``
+     - SS
+     - 880.1 ps, 772.6 ps
+     - -87.8 ps
+     - -100.9 ps
+   * - ``mgu_top``
+     - ``func``
+     - TT
+     - 696.0 ps, 612.0 ps
+     - +58.5 ps
+     - -92.7 ps
+   * - ``mgu_top``
+     - ``func``
+     - FF
+     - 586.0 ps, 516.7 ps
+     - +145.0 ps
+     - -89.2 ps
+   * - ``mgu_top``
+     - ``shift``
+     - SS
+     - 880.6 ps, 776.4 ps
+     - +3,913.8 ps
+     - +3.7 ps
+   * - ``mgu_top``
+     - ``shift``
+     - TT
+     - 696.0 ps, 614.8 ps
+     - +4,238.7 ps
+     - -8.3 ps
+   * - ``mgu_top``
+     - ``shift``
+     - FF
+     - 586.2 ps, 518.6 ps
+     - +4,440.5 ps
+     - -22.5 ps
 
-The abstract has the slice's 739 pins, and each timing model its 737
-signal pins with ``clk_core`` as clock.
+At the top the ``clk_fabric`` reference was clocked at 86.8 and 74.5 ps
+(SS), 64.2 and 55.3 ps (TT) and 51.3 and 44.4 ps (FF). A slice session
+took under a minute and 0.8 GB at most. A top session took up to 142 s
+and 2.9 GB (the timing models and the SDC generator), and the top's 23
+sessions took 34 minutes on three cores. The ECO revision was not built,
+because no routed ECO top exists yet.
 
 Deviations and open items
 -------------------------

@@ -30,10 +30,11 @@ HANDOFF_DIR = $(CURDIR)/build/handoff
 SLICE_HANDOFF = $(HANDOFF_DIR)/mgu_slice/$(REVISION)
 TOP_HANDOFF = $(HANDOFF_DIR)/mgu_top/$(REVISION)
 
-# A top session with parasitics takes 8 to 12 GB, so it starts only while
-# this much memory is available.
+# Start a session only while this much memory is available. A top session
+# with parasitics peaked at 2.9 GB and a slice session at 0.8 GB, and the
+# machine is shared with the router.
 VIEWS_MEMORY_GB_mgu_slice ?= 4
-VIEWS_MEMORY_GB_mgu_top ?= 16
+VIEWS_MEMORY_GB_mgu_top ?= 8
 
 VIEWS_RUN = env -u MGU_SCAN_FREE FLOW_HOME=$(FLOW_HOME) /usr/bin/time -f 'views: $(@F) in %e s and %M kB at peak' \
   taskset -c $(VIEWS_CPUS)
