@@ -187,13 +187,13 @@ Power
 -----
 
 The unit's supply pins are its M9 straps, 81 for ``VDD`` and 81 for
-``VSS``, each 1.6 um wide, running north to south over the strip and repeated
-every 20 um. The ``VDD`` straps are centred at x = 9.36 + 20k um and the
-``VSS`` straps at x = 6.16 + 20k um (k = 0 to 80). Under them an M8 mesh
-of the same width and pitch, M7 straps every 20 um, and M5 and M6 straps
-over the top's own area carry the supply down to the rails. Connect the chip's
-supply to every M9 strap along its whole length, since the unit's drop
-analyses feed the straps there.
+``VSS``, each 1.6 um wide, running north to south over the strip and
+repeated every 20 um. The ``VDD`` straps are centred at x = 9.36 + 20k um
+and the ``VSS`` straps at x = 6.16 + 20k um (k = 0 to 80). Under them an
+M8 mesh of the same width and pitch, M7 straps every 20 um, and M5 and M6
+straps over the top's own area carry the supply down to the rails. Connect
+the chip's supply to every M9 strap along its whole length, since the
+unit's drop analyses feed the straps there.
 
 A slice's supply pins are its M6 straps (16 ``VDD`` and 16 ``VSS``,
 0.288 um wide, 5.4 um pitch, across the whole slice), and the top joins
@@ -201,11 +201,10 @@ them from the M7 straps that cross them with M6 to M7 via arrays.
 
 The static drop may be 3% of the supply on each rail. It is shared out as
 1% inside the slice and 2% in the top, since a slice's M6 pins sit at the
-voltage that the top's mesh delivers there. The figures are measured
-from the unit's M9 straps, so the chip's own drop up to them is not
-included. The whole unit took 562.1 mW at
-TT in the sign-off run of ``mgu_top_route_08`` (65.1 mW in each slice),
-about 0.8 A at 0.7 V.
+voltage that the top's mesh delivers there. The figures are measured from
+the unit's M9 straps, so the chip's own drop up to them is not included.
+The whole unit took 562.1 mW at TT in the sign-off run of
+``mgu_top_route_08`` (65.1 mW in each slice), about 0.8 A at 0.7 V.
 
 .. list-table::
    :header-rows: 1
