@@ -254,10 +254,10 @@ set list_inputs [get_ports {list_tdata* list_tkeep* list_tdest* list_tlast list_
 set result_outputs [get_ports {res_tdata* res_tkeep* res_tlast res_tvalid}]
 set scope [dict create]
 foreach cell [concat \
-    [all_fanout -from $list_inputs -flat -only_cells] \
-    [all_fanin -to [get_ports list_tready] -flat -only_cells] \
-    [all_fanin -to $result_outputs -flat -only_cells] \
-    [all_fanout -from [get_ports res_tready] -flat -only_cells]] {
+    [get_fanout -from $list_inputs -flat -only_cells] \
+    [get_fanin -to [get_ports list_tready] -flat -only_cells] \
+    [get_fanin -to $result_outputs -flat -only_cells] \
+    [get_fanout -from [get_ports res_tready] -flat -only_cells]] {
   set inst [$block findInst [get_full_name $cell]]
   if {$inst eq "NULL" || ![eco_standard_cell $inst] || [dict exists $clock_cells [$inst getName]]} continue
   dict set scope [$inst getName] 1

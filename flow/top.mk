@@ -22,6 +22,9 @@ export TOP_FIRST_PASS
 TOP_SETUP_MOVES ?=
 export TOP_SETUP_MOVES
 TOP_GRT_REPAIR ?= 1
+# TOP_GRT_REPAIR_MOVES caps each timing repair after global routing.
+TOP_GRT_REPAIR_MOVES ?=
+export TOP_GRT_REPAIR_MOVES
 TOP_FIRST_PASS_ARGS = $(if $(filter 1,$(TOP_FIRST_PASS))$(filter 0,$(TOP_GRT_REPAIR)),SKIP_INCREMENTAL_REPAIR=1)
 
 # The test inputs stay free in the flow, so that the shift paths get hold

@@ -51,3 +51,19 @@ if {[info commands ::global_route_stock] eq ""} {
     return -options $options $message
   }
 }
+
+# Cap the repair after global routing
+# In run mgu_top_route_09 the repair on global-routing parasitics spent 53
+# minutes on hold, one endpoint an iteration, for 30 buffers; the
+# post-route repair (repair_top.tcl) takes hold on the extracted
+# parasitics anyway. TOP_GRT_REPAIR_MOVES, where set, caps each repair.
+if {[info exists ::env(TOP_GRT_REPAIR_MOVES)] && $::env(TOP_GRT_REPAIR_MOVES) ne ""
+    && [info commands ::repair_timing_helper_stock] eq ""} {
+  rename ::repair_timing_helper ::repair_timing_helper_stock
+  proc ::repair_timing_helper {args} {
+    if {"-max_iterations" ni $args} {
+      lappend args -max_iterations $::env(TOP_GRT_REPAIR_MOVES)
+    }
+    uplevel 1 [list ::repair_timing_helper_stock {*}$args]
+  }
+}
