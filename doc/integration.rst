@@ -211,8 +211,10 @@ buffering (``3_4_place_resized.odb``).
 
 The shift of trial ``scan`` was not simulated, because the Verilator build
 of the top went past 6 GB, the most that one process may take on the
-shared machine, and was stopped after about 100 s. Its chains are
-therefore checked by the trace alone. The shift simulation of trial
+shared machine, and was stopped after about 100 s. With every cell kept
+a module of its own (Verilator ``-fno-inline``) the build stayed under
+6 GB but had not finished after 81 minutes. The chains of trial ``scan``
+are therefore checked by the trace alone. The shift simulation of trial
 ``fp7`` (run ``mgu_top_route_09``) passed on all ten chains in 171,457
 cycles, with its old chains.
 

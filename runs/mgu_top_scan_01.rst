@@ -23,7 +23,9 @@ threads on cores 12 to 14. Synthesis and floorplan ran as ``make
 top-floorplan TOP_VARIANT=scan``. The placement steps of ``make
 top-place`` were called in ORFS directly, with a hook that sources the
 same scripts as ``post_place_top.tcl`` and also writes the database
-before the stitch. Global placement took 674 s at a peak of 1.7 GB.
+before the stitch. Global placement took 674 s at a peak of 1.7 GB. The
+stitch printed these lines (the names of each segment's first and last
+flop are cut here):
 
 .. code-block:: text
 
@@ -39,10 +41,10 @@ while chain 8's covers the western 690 um.
 Scan test
 ---------
 
-``tests/scan/run.sh`` (commit b9445da) now splits each traced chain into the flops inside
-slice instances and the top's own, compares the latter with the stitch
-report, and fails when the longest core chain lies more than 15% above
-the core chains' mean. On trial ``fp7`` (``--trace-only``, without the old
+``tests/scan/run.sh`` (commit b9445da) now splits each traced chain into
+the flops inside slice instances and the top's own, compares the latter
+with the stitch report, and fails when the longest core chain lies more
+than 15% above the core chains' mean. On trial ``fp7`` (``--trace-only``, without the old
 report, whose lines for chains 0 to 7 the stricter reader refuses) the
 check failed as it must:
 
@@ -102,8 +104,11 @@ Results
      - 14,334 um
      - 14,343 um
 
-The wire figures are Manhattan distances between cell centres at global
-placement (``3_3_place_gp.odb`` of each trial), not routed lengths. The
+The wire figures are Manhattan distances at global placement
+(``3_3_place_gp.odb`` of each trial), not routed lengths. Flop to flop,
+they are the stitch report's sums over cell origins. The links were
+measured from pin centres to cell centres with a short OpenROAD script
+that is not kept. The
 links of chains 0 to 7 are about as long as before (1,628 to 1,766 um
 against 1,696 to 1,716 um from ``u_slice_7`` to ``scan_out``), because
 they run from the east end to the west end either way.
@@ -114,7 +119,11 @@ What was not run
 The shift simulation of trial ``scan`` did not run. Its Verilator build
 passed 6 GB after about 100 s and was stopped under the machine's limit
 of 6 GB a process, so the new chains are checked by the trace alone, not
-by shifting. The trial was not taken past buffering, so the links from
+by shifting. A second try, by hand, kept every cell a module of its own
+(Verilator ``-fno-inline``). Its front end levelled off at 5.3 GB but had
+not finished after 81 minutes, and it was stopped, together with a run of
+the test script with that setting added, which had reached the same point
+after 44 minutes. The setting is not kept. The trial was not taken past buffering, so the links from
 ``u_slice_7`` to the segments have not been through hold repair, the
 clock tree or routing, and shift timing (mode ``shift``) was not run on
 them. Their setup is timed only in that mode, as every ``SI`` pin is
