@@ -39,10 +39,11 @@ Clocks and resets
      - Scan shift enable and test mode. Hold both low in functional use.
    * - ``scan_in[9:0]``, ``scan_out[9:0]``
      - in, out
-     - Scan chains. Chain c (0 to 7) runs through chain c of every slice,
-       chain 8 holds the top's core registers and chain 9 its fabric
-       registers. Each ``scan_out`` is gated by ``scan_en`` and reads 0
-       while ``scan_en`` is low.
+     - Scan chains. Chain c (0 to 7) runs through chain c of every slice
+       and then a share of the top's core registers, chain 8 holds top
+       core registers only and chain 9 the top's fabric registers. Each
+       ``scan_out`` is gated by ``scan_en`` and reads 0 while ``scan_en``
+       is low.
 
 Positions and segments
 ----------------------
