@@ -542,6 +542,35 @@ result lanes, miss setup, as do the paths from the reset input to the
 outputs that it gates (see the records of runs ``mgu_top_route_05`` and
 ``_06``).
 
+The insertion delay sets a tax on every path whose two clocks part early.
+Sign-off applies 5% early and late derates to the clock paths, and credits
+only the part that launch and capture share. For a port, whose delay
+counts from a reference register's clock, nothing is shared, so a port
+path carries about a tenth of the insertion delay. Between two taps, the
+unshared part is everything below the trunk level where they part: about
+750 ps for the list tree's hop from the middle of the strip to its west
+end. The budgets below hold these figures, and a tree that exceeds them
+takes the difference from the paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, SS
+     - Budget
+     - Measured
+   * - Mean register clock arrival (the port budgets' reference)
+     - 850 ps
+     - 826.4 ps (``fp7``, run ``mgu_top_route_09``)
+   * - Trunk, clock port to a tap
+     - 550 ps
+     - 490 to 554 ps (same run)
+   * - Pessimism on a port path (0.1 of the reference's arrival)
+     - 85 ps
+     - about 83 ps (same run)
+   * - Pessimism on the longest spine hop (taps 8 to 1)
+     - 80 ps
+     - about 75 ps (same run)
+
 ``clk_fabric`` (2.5 ns, asynchronous to ``clk_core``) enters at the west
 end and clocks only the register file and the fabric ends of the
 handshakes. In mode ``shift`` both clock ports run scan shift at 100 MHz
