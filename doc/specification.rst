@@ -561,9 +561,9 @@ takes the difference from the paths.
    * - Mean register clock arrival (the port budgets' reference)
      - 850 ps
      - 826.4 ps (``fp7``, run ``mgu_top_route_09``)
-   * - Trunk, clock port to a tap
-     - 550 ps
-     - 490 to 554 ps (same run)
+   * - Trunk, clock port to a tap's output
+     - 600 ps (late)
+     - 524 ps early, 592 ps late (taps 8 and 9, same run)
    * - Pessimism on a port path (0.1 of the reference's arrival)
      - 85 ps
      - about 83 ps (same run)

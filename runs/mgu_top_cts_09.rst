@@ -145,7 +145,7 @@ changed, without a new estimate, stopped the resizer (EST-0104).
 Insertion delay and the derates
 -------------------------------
 
-On ``fp7`` at SS the trunk takes 0.49 to 0.55 ns from the port to a tap
+On ``fp7`` at SS the trunk takes 0.52 ns (early) to 0.59 ns (late) from the port to a tap's output
 (root, riser, up to nine BUFx24 about 101 um apart on M6, each 45 to 70 ps),
 and the tree builder's trees under the taps add 0.25 to 0.40 ns (three to
 five levels, a balance chain and a clock gate). The registers' mean is
