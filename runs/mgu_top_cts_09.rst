@@ -58,9 +58,24 @@ global router put them there. M2 has 46 ohm/um in the platform's table
 against 12 on M6. The flow asks for resistance-aware layer assignment
 (``ENABLE_RESISTANCE_AWARE``), which acts on the nets that the router counts
 as critical, and their share (``-critical_nets_percentage``) is 0 by
-default. The global route of trials from now on counts 10% of the nets as
-critical (``TOP_GRT_CRITICAL``). A global route of ``fp7``'s tree with that
-setting was started on its own to compare the same nets (see below).
+default. A global route of ``fp7``'s tree alone (``do-5_1_grt`` with no
+repair, 2 threads) with 10% of the nets counted as critical
+(``-critical_nets_percentage 10``, now ``TOP_GRT_CRITICAL``) changed
+nothing: the same nets got the same M2 guides, and every layer's demand
+matched route 09's to the unit.
+
+.. code-block:: text
+
+   place57023 net56927 {'M1': 1, 'M2': 113, 'M3': 2}     (route 09: the same)
+   M2   8281930  2167241  26.17%   0 / 0 / 0              (route 09: the same)
+   Took 2105 seconds: global_route ... -critical_nets_percentage 10 -resistance_aware
+   (route 09: 2045 seconds)
+
+The share stays 0, and the hop is left to the post-route repair on
+extracted parasitics, which took ``fp7`` from -87.8 to -3.1 ps by the
+resizer's count (run ``mgu_top_eco_01``). Keeping such nets off M2 needs
+the global router to see M2 as full where they run, or repeaters that
+allow for M2's resistance; neither was tried.
 
 Clock gates by span
 -------------------

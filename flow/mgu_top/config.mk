@@ -144,14 +144,14 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # (total wire overflow 23,631) in 11 minutes (run mgu_top_route_05).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose -critical_nets_percentage $(TOP_GRT_CRITICAL) $(if $(filter 1,$(TOP_GRT_CUGR)),-use_cugr)
 # Route long nets by resistance, so that the strip's critical nets take M6
-# and M7. The resistance-aware layer assignment applies to the nets that the
-# router counts as critical, of which there are none by default: in run
-# mgu_top_route_09 the list tree's 110 um hops to the west branch were
-# globally routed on M2 (46 ohm/um against 12 on M6), and the routed hop
-# missed setup by 87.8 ps with 1.27 ns of slew. TOP_GRT_CRITICAL sets the
-# share of nets, by worst slack, that count as critical.
+# and M7. The resistance-aware layer assignment acts only on the nets that
+# the router counts as critical, none by default. With 10% of the nets
+# counted (TOP_GRT_CRITICAL = 10), the global route of trial fp7's tree put
+# the list tree's west hops on M2 as before (113 um of M2 guides a net) and
+# used every layer exactly as without (run mgu_top_cts_09), so the share
+# stays 0 and the post-route repair takes those hops.
 export ENABLE_RESISTANCE_AWARE = 1
-export TOP_GRT_CRITICAL ?= 10
+export TOP_GRT_CRITICAL ?= 0
 # Antenna repair after global routing left the router with no routes for
 # the parasitics that follow (EST-0005, run mgu_top_route_04), so antennas
 # are repaired after detailed routing only.
