@@ -45,3 +45,7 @@ mgu_top_route_09_drt2,mgu_top,detailed routing again alone (17 iterations; 2 h 3
 mgu_top_route_09_timing,mgu_top,sign-off's timing and placement checks only (--only timing and placement; SS setup; SS hold; 374 slew pins over at SS),-87.8,-3659.0,-100.9,,,,,160806d
 mgu_top_ir_01,mgu_top,own static drop check with each slice's current spread along its straps (top of mgu_top_route_08): 1.18% VDD and 1.17% VSS against 2% (sign-off's lumped model: 7.66% and 7.31%),,,,,,,,160806d
 mgu_top_eco_01,mgu_top,ECO on the routed trial fp7: repairs on extracted parasitics (resizer figures; EST-0027) then detailed route in a second session (not completed in the session),-3.1,,-49.3,,,,,5add256
+mgu_top_scan_01,mgu_top,"global placement of trial scan with the top's core scan flops shared over chains 0 to 8 by place: longest core chain 8,708 (was 28,576), traced only",,,,,,,,2c87b3a
+bench_cases_02,mgu_top,"RTL bench: final_hold and final_empty runs and allocator probes; final beat lost and next query's beats taken early on the RTL before 53073a5, final_empty passes after it, final_hold a listed miss",,,,,,,,53073a5
+mgu_top_cts_08_fp8,mgu_top,"tree of trial fp8 (clock gates split by 20 registers and 40 um; port registers moved up the tree): 183 leaf nets over 45 ps at SS; setup and hold after repair on placement parasitics",-143.7,-6387.1,-63.1,,,,,107e654
+mgu_top_cts_09_fp9,mgu_top,"tree of trial fp9 (query fix, balanced scan stitch, gates split by 20 registers and 40 um, route 09's port-register step): 136 leaf nets over 45 ps at SS; port registers 44.8 ps from their mean; setup and hold after repair on placement parasitics",-64.8,-1775.9,-82.0,,,,,d112d3d
