@@ -94,3 +94,32 @@ the ECO placed beside the flop, and the fix belongs in the repair
 session (keeping new cells off that flop's pins), not in the router.
 
 No routed ECO database exists yet, and nothing of the ECO has been timed.
+
+Third try of the route (stage now named post-route repair)
+----------------------------------------------------------
+
+The route was run once more from the same global route (``6_eco_grt.odb``
+of ``fp7eco``), at 8 threads on cores 0 to 7, with the flop's nets unrouted
+before the first pass (``ECO_ROUTE_UNROUTE``, commit 4d3a270). This time the
+router passed the point where it had stopped and finished its first
+iteration:
+
+.. code-block:: text
+
+   eco_route_top: 4 nets of the cell of u_rsp_xbar/g_alloc\[7\].u_alloc/g_slot\[3\].entries\[1\]\[15\]$_DFFE_PP_/D unrouted before the first pass
+   [INFO DRT-0267] ... elapsed time = 00:00:06, memory = 6116.81 (MB)       (pin access and track assignment done)
+   [INFO DRT-0199]   Number of violations = 26303.
+   [INFO DRT-0267] cpu time = 06:56:22, elapsed time = 00:56:37, memory = 33575.36 (MB), peak = 36326.88 (MB)
+
+So the cell's own wires, not what the repair placed beside it, kept the pin
+from an access point. The whole route took 66,136 violations after its
+first iteration and converged in 17 (run ``mgu_top_route_09``); this route
+starts from 26,303. The try was stopped in its second iteration to free
+the machine for the trees of trials ``fp8`` and ``fp9`` (run
+``mgu_top_cts_09``), so the repaired top is still not routed.
+
+Memory: 6.1 GB up to the start of detailed routing, and 36.3 GB at the
+peak of the first iteration at 8 threads, against 36.7 GB at 12 threads
+in the same iteration of the second try and 42.0 GB for the whole route
+at 12 threads. The thread count moves the peak little; the router's
+shapes for the whole top set it.
