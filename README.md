@@ -17,128 +17,112 @@ logic.
 
 ## Status
 
-The design is **not signed off**: the slice is, the top is not. The slice
-`mgu_slice` is routed to GDS with no routing violation, and its whole
-sign-off run ends **SIGNOFF PASS** (27 checks pass; run
-`mgu_slice_route_06`, flow of commit dc779b6, pending rows removed in
-commit d19ded0). Its hand-off views (GDS, LEF, Liberty by corner,
-netlist, SPEF, SDC) come from that routed database (`make views`).
+The design is **not signed off**: the slice is, the top is not, and the
+ECO revision has been signed off at neither level. Figures below come
+from the run and commit named in the last column; main's newest commit
+does not change them unless a row names it.
 
-The top `mgu_top` is routed to GDS with no detailed-routing violation,
-and its whole sign-off run is recorded in `runs/signoff.csv` (run
-`mgu_top_route_08`: netlist from the RTL of commit 26cae91, flow of
-commit 81aa4c4, hold repaired after the tree). It ends **SIGNOFF FAIL**,
-with every failing check on the pending list or only asking for a pending
-row's removal: LVS, DRC on the sampled windows, grid, placement, routing,
-equivalence and structure pass; setup misses by 155.0 ps and hold by
-77.2 ps at SS, and size, IR drop, port skew, clock and signal slew stay
-open (`signoff/pending`). Flat timing and the scan shift test (ten chains
-pass) ran on that routed top.
+- The slice `mgu_slice` is routed to GDS and its whole sign-off run ends
+  **SIGNOFF PASS** (run `mgu_slice_route_06`, flow of dc779b6). Its ECO
+  revision is the base database, since the ECO top leaves the slice's
+  port budgets unchanged; sign-off's frozen, placement and goals checks
+  pass on it (run `mgu_top_eco_rev_01`).
+- The top `mgu_top` has routed databases but no passing sign-off. Its
+  last whole sign-off run ended **SIGNOFF FAIL** with every miss pending
+  (run `mgu_top_route_08`, 81aa4c4). The best routed trial, `fp7` (run
+  `mgu_top_route_09`), misses setup by 87.8 ps and hold by 100.9 ps at SS
+  in sign-off's timing checks. Its post-route repair brings setup to
+  -3.1 ps by the resizer's count, but has not finished its detailed route
+  (run `mgu_top_eco_01`).
+- The RTL changed once after the last routed top: the query sequencer now
+  holds the next query until the final result beat has been taken
+  (commit 53073a5), since a next query with no rows could lose its final
+  beat. No routed top has that RTL yet; trial `fp9` carries it through
+  its clock tree (run `mgu_top_cts_09`).
+- The ECO revision's scripts (`make eco-slice`, `make eco-top`) and
+  sign-off configurations exist. The top's ECO moves the result pins and
+  repairs its paths, but stops in its incremental global route, so no
+  ECO top is routed (run `mgu_top_eco_rev_01`).
 
-Run `mgu_top_route_09` (trial `fp7`: main's RTL with the placement fixes
-of run `mgu_top_place_07`, new clock steps, and the flow's repair after
-global routing) is routed with no violation (17 iterations, 2 h 31 min)
-and streamed to GDS. Sign-off's timing and placement checks alone
-(`--only timing,placement`, so no sign-off verdict) give setup -87.8 ps
-at SS on 144 endpoints (the list tree's root-to-branch hop, behind
-nets with up to 1.27 ns of slew), hold -100.9 ps at SS and -89.2 ps at FF
-(the list inputs' skid registers, and 109 endpoints at FF), 374 pins over
-the slew limit, and placement passes; the scan shift test passes on it.
-Its whole sign-off run, the clock checks among it, has not been run.
+## Targets
 
-Sign-off's IR drop check takes each slice's current in at the slice's
-centre column, a line load that the slice does not draw: its 7.66% stays
-open as a tool row. The project's own check with the slices' current
-spread along their straps (`make check-top-ir`) finds 1.18% on VDD and
-1.17% on VSS on the same top, against 2% (run `mgu_top_ir_01`).
-
-The RTL is frozen at commit 2912959, with coverage in CI; the later RTL
-changes, each with its report, are listed in the specification's RTL
-freeze section, the newest in commits 582f0b1 and 26cae91 (the result
-bank's registered row flag and final-beat flag copies). Each figure below
-comes from the run and commit named in its last column.
-
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| Input positions per kcycle, evenly banked | at least 8000 | 8000 | bench `test=workload`, clean clone of 0596354 |
-| Gathered rows per kcycle, evenly banked | at least 8000 | 8000 | bench `test=workload`, clean clone of 0596354 |
-| Rows per kcycle, uniformly random banks | stated as a figure of `QUEUE_DEPTH` | 7753 at depth 4 | bench `test=random_banks`, clean clone of 0596354 |
-| Gather round trip, idle unit | at most 14 cycles | 13 in RTL simulation; 33 to 40 cycles from list beat to result beat | bench `test=latency`, clean clone of 0596354 |
-| Bench mutants (top, slice) | at least 85% (all), 70% (control) | top 28 of 30 and 17 of 20; survivors listed in `runs/bench_mutants_01.rst`; the slice's sign-off run catches 27 of 30 (all) and 17 of 20 (control) | `make bench` on the RTL of 582f0b1; `mgu_slice_route_06`, dc779b6 |
-| Line and branch coverage | at least 90% | 99.8% of lines (936 of 938), 99.5% of branches (435 of 437) (top's benches, all RTL) | `make bench` on the RTL of 582f0b1 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 pass | `signoff run signoff/mgu_slice.toml -j 10 --record` on `mgu_slice_route_06`, dc779b6 |
-| Slice setup and hold slack, every mode and corner | at least 0 | +37.1 ps setup (SS), +3.6 ps hold (FF) | same run, `runs/signoff.csv` |
-| Slice routing | no overflow, no DRC | 0 overflow, 0 detailed-routing violations; sign-off DRC passes on its windows | `mgu_slice_route_06`, dc779b6 |
-| Slice static IR drop | at most 1% | 0.50% VDD, 0.48% VSS | same sign-off run |
-| Slice clock and signal slew | at most 60 ps (clock, TT), 320 ps (signal) | 56.8 ps clock; 0 signal pins over | same sign-off run |
-| Top clock insertion, SS | (the trunk the specification plans) | registers' median 880 ps, the taps' mean register arrivals within 22 ps of each other (871 to 893 ps) once balanced | `mgu_top_cts_08` trial `fp4`, 340027b |
-| Slice cells as placed | nearest 26,000 (sets `QUEUE_DEPTH`) | 20,662 at depth 4 in sign-off's count (28,425 with repair, taps aside) | same sign-off run; `make check-slice-physical` on `mgu_slice_route_06` |
-| Slice utilization | 52% | 53.5% (cells, taps and SRAMs) | `make check-slice-physical` on `mgu_slice_route_06` |
-| Port-register clock skew (own check) | at most 30 ps | slice 51.6 ps (insertion 253.6 to 305.3 ps at SS); sign-off's own skew check, from the mean, passes at 28.0 ps against 44.4 ps | `make check-slice-physical` on `mgu_slice_route_06` |
-| SLVT share | at most 28% of cells | slice 10.0%; top 16.6% after synthesis | `make check-slice-physical` on `mgu_slice_route_06`; `mgu_top_place_06` |
-| Top planned size | 32,000 cells (synthesis may hold 1.5 times) | 81,399 cells (77,160 logic) | `mgu_top_place_06`, c6fd118 |
-| Top strip | about 6:1 | 1,616.6 x 270 um (6.0:1), channels 10 um (9.954 um once on the M5 tracks) | `mgu_top_place_06` |
-| Top setup slack at SS after placement | no worse than -44 ps | +4.4 ps in clk_core (TNS 0); +9.9 ps on main's RTL and flow | `mgu_top_place_07` trial `pt5`, 792d944; `mgu_top_route_09` trial `fp7`, 1ec1f36 |
-| Top setup and hold after the tree | at least 0 | -22.4 ps setup, TNS -1.46 ns, -104.2 ps hold (setup repair capped at 400 moves, hold repaired), placement parasitics | `mgu_top_route_09` trial `fp7`, a779404 |
-| Top port registers' clock, after the tree | at most 44.4 ps from their mean | 25.8 ps at SS on placement parasitics (51.0 ps before the alignment step) | `mgu_top_route_09` trial `fp7`, a779404 |
-| Top global routing | no overflow | 0 overflow over the slices' routing view; after the flow's repair on its parasitics +0.034 ps setup and -78.5 ps hold (list inputs) | `mgu_top_route_09` trial `fp7`, 7c6b9ab |
-| Top detailed routing | no violation | 0 violations after 17 iterations (2 h 31 min, 42.0 GB at 12 threads) | `mgu_top_route_09` trial `fp7`, 3f51e24 |
-| Top sign-off, SS setup and hold | at least 0 | -155.0 ps setup (522 endpoints), -77.2 ps hold (133 endpoints; -84.1 ps at FF); SIGNOFF FAIL with open rows | `mgu_top_route_08` whole sign-off run, 81aa4c4 |
-| Top setup and hold, routed trial (sign-off's timing checks only) | at least 0 | -87.8 ps setup at SS (144 endpoints, -3.66 ns), -10.1 ps at 8 result outputs; hold -100.9 ps at SS (8 endpoints), -89.2 ps at FF (109); 374 pins over the slew limit at SS | `signoff run --only timing,placement` on `mgu_top_route_09` trial `fp7`, 160806d |
-| Top static IR drop | at most 2% | sign-off 7.66% VDD, 7.31% VSS (each slice's current at its centre column; tool row); own check with the current spread 1.18% VDD, 1.17% VSS | `mgu_top_route_08` sign-off run; `make check-top-ir` (`mgu_top_ir_01`), 160806d |
-| Flat timing, both levels | at least 0 | func SS: -281.8 ps setup, -290.9 ps hold; func FF: -41.9, -185.5 ps; shift: hold -155.4 (SS), -133.5 ps (FF); 46 nets without parasitics (the scan-out tail) | `flow/checks/flat_timing.sh` on `mgu_top_route_07`, a60e50d |
-| Scan shift through every chain | every chain passes | slice 8 chains of 776 to 778 flops pass on the routed database of `mgu_slice_route_06`; top 10 chains (78,373 flops, the longest 28,543) pass on the routed top with the routed slices; 10 chains (78,406 flops, the longest 28,576) on the routed top of trial `fp7` | `tests/scan/run.sh`, dc779b6 (slice); `mgu_top_route_07`, a60e50d and `mgu_top_route_09`, 160806d (top) |
-| Protocol models | pass, with each old rule failing | pass (11.75 M and 1.28 M states) | `make model`, 38369d8 |
+| Target | Specification | Base revision | ECO revision | Run, commit |
+|---|---|---|---|---|
+| Input positions per kcycle, evenly banked | at least 8000 | 8000 | same RTL | sign-off `--only bench` on the RTL of 53073a5 |
+| Gathered rows per kcycle, evenly banked | at least 8000 | 8000 | same RTL | same run |
+| Rows per kcycle, uniformly random banks | stated as a figure of `QUEUE_DEPTH` | 7753 at depth 4 | same RTL | same run |
+| Gather round trip, idle unit | at most 14 cycles | 13 in RTL simulation; 33 to 40 cycles from list beat to result beat | same RTL | bench `test=latency`, clean clone of 0596354 |
+| Bench mutants (top, slice) | at least 85% (all), 70% (control) | top 28 of 30 and 17 of 20 (survivors in `runs/bench_mutants_01.rst`); slice 27 of 30 and 17 of 20 | same RTL | `make bench` on the RTL of 582f0b1; `mgu_slice_route_06`, dc779b6 |
+| Line and branch coverage | at least 90% | 99.8% of lines, 99.5% of branches | same RTL | `make bench` on the RTL of 582f0b1 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | frozen, placement and goals pass; no whole run | `mgu_slice_route_06`, dc779b6; `mgu_top_eco_rev_01` |
+| Slice setup and hold, every mode and corner | at least 0 | +37.1 ps setup (SS), +3.6 ps hold (FF) | the base database | `mgu_slice_route_06` |
+| Slice routing | no overflow, no DRC | 0 overflow, 0 violations, sign-off DRC passes | the base database | `mgu_slice_route_06` |
+| Slice static IR drop | at most 1% | 0.50% VDD, 0.48% VSS | the base database | `mgu_slice_route_06` |
+| Slice clock and signal slew | at most 60 ps (clock, TT), 320 ps (signal) | 56.8 ps clock, 0 signal pins over | the base database | `mgu_slice_route_06` |
+| Slice outline | at most 16,900 um2 | 16,595.5 um2 | the base outline | `mgu_slice_route_06` |
+| Slice cells as placed | nearest 26,000 | 20,662 at depth 4 (28,425 with repair, taps aside) | no cell changed | `mgu_slice_route_06`; `mgu_top_eco_rev_01` |
+| Slice utilization | 52% | 53.5% | the base database | `make check-slice-physical` on `mgu_slice_route_06` |
+| Slice port registers' clock (own check) | at most 30 ps apart | 51.6 ps (253.6 to 305.3 ps at SS); sign-off's check from the mean passes at 28.0 ps | the base database | same |
+| SLVT share | at most 28% of cells | slice 10.0%; top 16.6% after synthesis | not measured | same; `mgu_top_place_06` |
+| Cells touched by the ECO | slice at most 3%, top at most 15% | | slice 0%; top 2.0% moved by the pin move alone, repair not finished | `mgu_top_eco_rev_01` |
+| Result pins | middle third of the south edge (base), eastern third (ECO) | in the middle third | 867 pins moved 538.9 um east on a scratch database; `res_tvalid`'s launch stays 274 um from its planned place | `result_pins.py`, `mgu_top_eco_rev_01` |
+| List-input budget | 40% (base), 50% (ECO) of the period | in the constraints | in the ECO constraints; not timed on a routed ECO top | `eco/mgu_top_eco_func.sdc` |
+| Top planned size | 80,000 cells, synthesis may hold 1.5 times | 80,029 cells synthesized, size check passes | same netlist | `signoff --only size` on trial `fp7`, 4d3a270 |
+| Top strip | about 6:1 | 1,616.6 x 270 um (6.0:1), channels 10 um | the base outline | `mgu_top_place_06` |
+| Top setup at SS after placement | no worse than -44 ps | +9.9 ps | | `mgu_top_route_09` trial `fp7`, 1ec1f36 |
+| Top setup and hold after the tree | at least 0 | -64.8 ps setup, -82.0 ps hold (placement parasitics, setup repair capped at 400 moves) | | `mgu_top_cts_09` trial `fp9`, d112d3d |
+| Top clock-gate leaf slew after the tree | at most 45 ps at SS (flow's aim) | 136 leaf nets over (fp7: 692) | | same |
+| Top port registers' clock after the tree | at most 44.4 ps from the mean | 44.8 ps from the port registers' mean at SS on placement parasitics | clock tree frozen | same |
+| Top global routing | no overflow | 0 overflow | | `mgu_top_route_09` trial `fp7`, 7c6b9ab |
+| Top detailed routing | no violation | 0 violations after 17 iterations (2 h 31 min, 42.0 GB at 12 threads) | not routed | `mgu_top_route_09` trial `fp7`, 3f51e24 |
+| Top setup and hold, routed (sign-off's timing checks) | at least 0 | -87.8 ps setup (SS), hold -100.9 ps (SS) and -89.2 ps (FF), 374 slew pins over | not routed | `--only timing,placement` on `mgu_top_route_09` trial `fp7`, 160806d |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, every miss pending | no run | `mgu_top_route_08`, 81aa4c4 |
+| Top static IR drop | at most 2% | sign-off 7.66% VDD, 7.31% VSS (tool row); own check 1.18% VDD, 1.17% VSS | not run | `mgu_top_route_08`; `mgu_top_ir_01`, 160806d |
+| Flat timing, both levels | at least 0 | func SS -281.8 ps setup, -290.9 ps hold (older top) | not run | `flow/checks/flat_timing.sh` on `mgu_top_route_07`, a60e50d |
+| Scan chains | every chain passes; longest core chain within 15% of their mean | routed trial `fp7`: 10 chains pass, longest 28,576 (228% over the mean); balanced stitch on a placed top: longest 8,708 (0.03% over), traced only | not run | `tests/scan/run.sh` on `mgu_top_route_09`, 160806d; `mgu_top_scan_01`, 2c87b3a |
+| Protocol models | pass, each old rule failing | pass (11.75 M and 1.28 M states) | same RTL | `make model`, 38369d8 |
 
 The SRAM timing rests on the kit's single fakeram Liberty view with a 10%
-derate, as `signoff` notes.
+derate, as `signoff` notes, so every SRAM path's figure is an estimate.
 
 ## Open
 
-- **Top timing and sign-off:** the routed trial `fp7` (run
-  `mgu_top_route_09`) misses setup by 87.8 ps at SS on the list tree's
-  root-to-branch hop, whose nets reach 1.27 ns of slew after detailed
-  routing (374 pins over 320 ps), and hold by 100.9 ps at SS and 89.2 ps
-  at FF: the list inputs into the list distributor's skid registers,
-  clocked about 80 ps after the port registers' mean through the clock
-  gate that loads them, against inputs held from 0 ps. Moving that gate's
-  clock input up the tree is the planned fix. 692 leaf nets under the
-  largest clock gate (ICGx5) were over 45 ps at SS after the tree, up to
-  197.1 ps. Sign-off's clock checks (port skew, clock slew) have not run
-  on this trial; in run `mgu_top_route_08` the port registers lay up to
-  105.0 ps from their mean against 44.4 ps and clock slew reached
-  121.5 ps at TT against 60 ps. Placement varies much from run to run
-  (-10.1 to -182.1 ps for one RTL across two floorplans).
-- **Top IR drop (tool row):** sign-off's analysis takes each slice's
-  current in at the slice's centre column (72.9 of 93 mA through the
-  centre's via stacks), a line load that the slice does not draw, and
-  reports 7.66%. The project's own check (`make check-top-ir`) spreads
-  each slice's current over its straps by the slice's power profile and
-  finds 1.18% against 2%; it stands in while the row is open. It has run
+- **Top timing** (`signoff/pending`, rows slack, clocks, electrical): on
+  the routed trial `fp7` the list tree's hop from the middle of the strip
+  to its west end misses setup by 87.8 ps at SS, because the global
+  router laid its 110 um repeater nets on M2; counting critical nets for
+  the resistance-aware layer assignment changed no layer (run
+  `mgu_top_cts_09`), so the post-route repair takes it. The list inputs
+  miss hold by 100.9 ps at SS: their skid registers are clocked 89 ps
+  after the reference register, and the 5% derates cost about 86 ps on
+  a port path. Three tries at clocking the late port registers earlier
+  missed (same run). Sign-off's clock checks have not run on a top with
+  the clock gates split by span.
+- **Top post-route repair** (`make top-repair`): its route ended its
+  first iteration with 26,303 violations at 36.3 GB (8 threads) and was
+  stopped; no repaired top is routed (run `mgu_top_eco_01`).
+- **ECO revision of the top**: the script moves the pins and repairs, then
+  stops with GRT-0703 in its incremental global route (run
+  `mgu_top_eco_rev_01`). The list inputs miss setup by up to 102.8 ps at
+  the 50% budget after the pin move alone, and `res_tready` by 3.1 ps.
+- **Top IR drop (tool row):** sign-off takes each slice's current in at
+  the slice's centre column and reports 7.66%; the project's own check
+  (`make check-top-ir`) spreads it and finds 1.18% against 2%. It has run
   on the top of run `mgu_top_route_08` only.
-- **Top post-route repair** (`make top-repair`): on the routed trial `fp7` its
-  repairs on the extracted parasitics took setup from -87.8 to -3.1 ps and
-  hold from -93.0 to -49.3 ps by the resizer's own count (156 slew
-  buffers, 115 hold buffers, 673 cells resized; run `mgu_top_eco_01`),
-  but its detailed route has not completed: in the repair session it
-  reached 45 GB and was stopped; in a session of its own (commit 5add256)
-  it stopped 23 minutes in with DRT-1231 (a flop's data pin without an
-  access point); the retry that now unroutes that cell's nets was
-  stopped in its first iteration, so its outcome is not known. No repaired
-  database has been timed yet.
-- **Final beat held back** (runs `final_hold` and `final_empty`, record `runs/bench_cases_02.rst`, outside sign-off's twelve bench runs): with `res_tready` low the unit takes every beat of the next query before the final beat is offered, against the interface's limit of two, and a next query with no row then loses its final beat (QUERY_COUNT 2, one final beat). The final-beat term of the lanes' next occupancy is now exercised, in the probed bench only and with a fill the interface forbids.
-- **Slice port-register clock skew** (own check): 51.6 ps against 30 ps
-  (max less min); sign-off's skew check, measured from the mean, passes.
-- The SRAMs stand unrotated (R0 and MY), not turned R90 and R270 as the
-  architecture plan places them, because turned they leave read-data bit 0
-  without pin access (review finding P1, run `mgu_slice_pinaccess_01`).
-- The top synthesizes to 2.4 times its planned size. The response-crossbar
-  slots and the result lane buffers, sized by review findings R5 and R4, hold
-  most of its flops, and the `size` check fails.
-- The scan chains of the top are unbalanced: chain 8 holds 28,543 flops and
-  sets the shift time.
-- Mutant survivors stay listed in `runs/bench_mutants_01.rst`, among them a
-  new one in the list input's held word that the bench's list data miss.
+- **Bench:** `final_hold` fails on the current RTL as a listed miss, since
+  no traffic now reaches the state it was written for (the final beat
+  pending while a lane holds a row), so the final-beat term of the lanes'
+  next occupancy is not exercised (`runs/bench_cases_02.rst`). The probed
+  runs are outside sign-off's twelve bench runs.
+- **Scan:** the top's shift simulation with the balanced chains has not
+  run (its Verilator model needs more than 6 GB); only the trace checked
+  the new chains.
+- **Slice port-register clock** (own check, `slice_port_skew`): 51.6 ps
+  against 30 ps; sign-off's check from the mean passes.
+- **SRAM orientation** (`macro_orientation`): the SRAMs stand portrait, not
+  landscape as the architecture plan places them, because turned they lose
+  pin access (review finding P1, run `mgu_slice_pinaccess_01`).
+- Mutant survivors stay listed in `runs/bench_mutants_01.rst`.
 
 ## Using the repository
 
@@ -162,6 +146,7 @@ with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator and Python 3.
 | `make top-timing`, `make top-paths` | Placed top's timing at SS, and its failing endpoints grouped by start and end register |
 | `make check-top-ir` | The top's static drop with each slice's current spread along its supply straps, on sign-off's exported top and both levels' sign-off power tables (own stand-in for the IR tool row; about 15 minutes a net) |
 | `make signoff` | Both levels from a clean checkout to GDS, whole sign-off runs with `--record`, the project's checks, the scan shift test and flat timing (not yet run through as a whole; flat timing and the scan test ran on the routed top of run `mgu_top_route_07`) |
+| `make eco-slice`, `make eco-top` | The ECO revision of each level, from its routed base database (`ECO_TOP_BASE` names the top's base results folder); `make signoff-eco` signs both off with `signoff/mgu_slice_eco.toml` and `signoff/mgu_top_eco.toml` |
 | `make views` | Hand-off views of both levels in one revision (`REVISION=base` or `eco`): GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, and a stand-alone SDC for each mode and corner, each view checked; `make views-slice` and `make views-top` build one level (`doc/integration.rst`) |
 
 Make `build/` a link to a folder outside the checkout before you start, since
