@@ -93,6 +93,9 @@ proc estimate_cell_nets {cells} {
   if {$missing} {
     error "top_eco: $missing nets of the changed cells not found by the timer"
   }
+
+  # A new estimate does not reach the timer's stored delays by itself.
+  sta::delays_invalid
   return [dict size $nets]
 }
 
@@ -111,8 +114,9 @@ report_port_slack "base with the ECO constraints"
 
 # Start the router's incremental mode before the edits
 # Started after them, the guides of the removed wires were missing (run
-# mgu_slice_eco_01); with -allow_congestion here, the incremental route of
-# a trial on run mgu_top_route_08 stopped with GRT-0703.
+# mgu_slice_eco_01). The router then holds the base's routes, read back from
+# the guides in the database, and lays again at the end only the nets whose
+# pins have changed since this point.
 if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
   source $::env(FASTROUTE_TCL)
 } else {
@@ -240,6 +244,13 @@ foreach bterm $result_terms {
   }
 }
 puts "top_eco: [llength $moved_cells] cells moved, $reflected of them repeaters reflected about their register"
+
+# Unroute the nets of the moved cells
+# Their wires no longer reach the pins. Once a net is unrouted, repair_timing
+# no longer takes the block as routed, so it keeps the placement parasitics
+# and Steiner trees instead of building its buffer trees on the router's
+# routes, which for these nets are still the base's.
+puts "top_eco: [eco_unroute $moved_cells] nets of the moved cells unrouted"
 puts "top_eco: [estimate_cell_nets $moved_cells] nets estimated again"
 report_port_slack "pins moved"
 
@@ -266,10 +277,15 @@ set held [eco_hold_outside $block $scope]
 puts "top_eco: [dict size $scope] cells open to repair, [llength [lindex $held 0]] cells and [llength [lindex $held 1]] nets held"
 
 # Repair slew, setup and hold on those paths
+# Setup repair keeps every buffer. When a buffer is removed in incremental
+# mode, the router joins the two nets' routes at the buffer's pins, and it
+# stops with GRT-0703 where a route read back from the base's guides ends
+# one grid cell away from the cell that it now finds the pin in, as for a
+# pin on a cell boundary.
 set setup_moves [expr {[info exists ::env(ECO_SETUP_ITERATIONS)] ? $::env(ECO_SETUP_ITERATIONS) : 300}]
 repair_design -slew_margin 10 -verbose
 report_port_slack "slew repaired"
-repair_timing -setup -max_iterations $setup_moves -verbose
+repair_timing -setup -skip_buffer_removal -max_iterations $setup_moves -verbose
 report_port_slack "setup repaired"
 repair_timing -hold -hold_margin 5 -verbose
 report_port_slack "hold repaired"
