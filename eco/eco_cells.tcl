@@ -68,7 +68,7 @@ proc eco_legalize {block changed displacement} {
 }
 
 # Count the change against the record, and stop above the allowed share or
-# on any changed register or clock cell.
+# on any new or changed register or clock cell.
 proc eco_count {label block before clock_cells limit} {
   set added 0
   set resized 0
@@ -81,6 +81,9 @@ proc eco_count {label block before clock_cells limit} {
     dict set present $name 1
     if {![dict exists $before $name]} {
       incr added
+      if {[eco_clock_cell $inst]} {
+        lappend clock_changed $name
+      }
       continue
     }
     lassign [dict get $before $name] master x y
@@ -106,7 +109,7 @@ proc eco_count {label block before clock_cells limit} {
   puts [format "%s: %d added, %d resized, %d moved, %d removed of %d standard cells: %.2f%% changed, limit %.0f%%" \
     $label $added $resized $moved $removed $total [expr {100.0 * $share}] [expr {100.0 * $limit}]]
   if {[llength $clock_changed]} {
-    error "$label: [llength $clock_changed] registers or clock cells changed, such as [lrange $clock_changed 0 4]"
+    error "$label: [llength $clock_changed] registers or clock cells new or changed, such as [lrange $clock_changed 0 4]"
   }
   if {$share > $limit} {
     error "$label: the ECO changes more than [format %.0f [expr {100.0 * $limit}]]% of the standard cells"

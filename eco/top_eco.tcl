@@ -287,6 +287,21 @@ repair_design -slew_margin 10 -verbose
 report_port_slack "slew repaired"
 repair_timing -setup -skip_buffer_removal -max_iterations $setup_moves -verbose
 report_port_slack "setup repaired"
+
+# Release the registers and clock gates for hold repair
+# Hold buffers go in front of register and clock gate pins, and
+# repair_timing -hold stops with RSZ-3009 (insert_buffer failed) when every
+# load that needs the delay is on a held cell. Every sequential master is
+# barred first, so that none of these cells can be resized.
+set_dont_use {*DFF* DHL* DLL* SDF* ICG*}
+set released 0
+foreach inst [lindex $held 0] {
+  if {[[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 0
+    incr released
+  }
+}
+puts "top_eco: $released registers and clock gates released for hold repair"
 repair_timing -hold -hold_margin 5 -verbose
 report_port_slack "hold repaired"
 
