@@ -122,3 +122,158 @@ in a constraints report. The whole top ECO runs as:
 
 which writes ``fp7_eco`` beside ``fp7``, and needs at least 16 GB free for
 its first session and about 42 GB for ``eco-top-route``.
+
+Top: incremental global route
+-----------------------------
+
+``make eco-top-grt ECO_TOP_BASE=fp7`` was later run three times beside
+another top run, first on cores 8 to 11 (4 threads), then on cores 8 to
+10 (3 threads). The first run, with the script of commit 57d46d0, moved
+the pins and the cells, repaired slew, and stopped in setup repair after
+183 iterations:
+
+.. code-block:: text
+
+   top_eco: 867 result pins moved 538.896 um east
+   top_eco: 2308 cells moved, 1441 of them repeaters reflected about their register
+   [INFO RSZ-0100] Repair move sequence: UnbufferMove VTSwapSpeed SizeUpMove SwapPinsMove BufferMove CloneMove SplitLoadMove
+        183* |       0 |      28 |        2 |      0 |     0 |    +0.0% | -345.293 |   -62938.1 |   -71599.2 |    826 | u_result/_6308_/ENA
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+   Error: top_eco.tcl, 272 GRT-0703
+
+The stop does not need a move. When a buffer is removed while the
+global router is in incremental mode, the router joins the routes of the
+buffer's two nets at the buffer's pins. In a session that starts from a
+routed database, those routes are read back from the base's guides, and
+a guide can end one grid cell away from the cell in which the router now
+finds the pin. This was seen in scratch sessions on the routed slice of
+the base (``mgu_slice/base``):
+
+- ``remove_buffers`` on five repeaters right after ``global_route
+  -start_incremental`` removed four and stopped with GRT-0703 on the
+  fifth, ``place3598``, whose output pin lies at x = 76.929 um, in the
+  grid cell that ends at 76.950 um, while its net's guide ends in the next
+  cell. The same five, each moved 20 um first, gave the same result.
+  Buffers inserted in the session were removed without error.
+- ``repair_timing -setup`` on that slice (clock at 700 ps), with five
+  repeaters moved and their nets unrouted, stopped with GRT-0703, and
+  went through with ``-skip_buffer_removal``.
+- Unrouting the nets (``odb::dbWire_destroy`` and ``clearGuides``) before
+  the incremental mode started did not help: the removal still stopped
+  with GRT-0703.
+
+A second effect came from the routed database. While every net has
+wires, ``repair_timing`` takes the block as routed, switches the
+parasitics source to ``detailed_routing`` and builds its buffer trees on
+the router's routes. On the slice this stopped with RSZ-0074 (a route
+that reached 1 of 9 pins) or with a crash in UnbufferMove. In the top's
+first run the slew buffers had left unrouted nets, so setup repair kept
+the placement parasitics there by chance.
+
+The script (commit 57268eb) now unroutes the nets of the moved cells
+right after the move, which keeps ``repair_timing`` on the placement
+parasitics, and runs setup repair with ``-skip_buffer_removal``. It also
+invalidates the timer's delays after each new estimate: in the first
+run the "pins moved" report still showed the base's slack.
+
+The second run got through setup repair and stopped in hold repair:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 395 endpoints with hold violations.
+   [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+   [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'hold66800/Y'.
+   Error: top_eco.tcl, 290 RSZ-3009
+
+``hold66800`` drives the D pin of ``u_list_dist/skid_beat[203]``, which
+the script held as do not touch, like every register. Hold repair then
+finds no load that it may buffer and stops. The same stop was seen on the
+slice with a hold input delay of -150 ps on its list inputs (``lin_*``)
+and every register held. There, with the registers released and every sequential master barred
+by ``set_dont_use``, hold repair inserted 761 buffers and no register
+changed. The script (commit 9a0e95c) does the same for hold repair
+alone, releasing the 29,834 held registers and clock gates, and
+``eco_count`` now also stops on a new register or clock cell. That stop
+was seen once on the slice, where a flop added by hand gave "1 registers
+or clock cells new or changed, such as spare_flop_check".
+
+The third run (commit 9a0e95c) wrote ``fp7_eco/6_eco_grt.odb`` and its
+``.sdc`` in 6 min 55 s, at a peak of 8.5 GiB. Its port slack at SS is
+given as setup / hold, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - List inputs
+     - ``list_tready``
+     - Result outputs
+     - ``res_tready``
+   * - Base with the ECO constraints
+     - -102.8 / -94.8
+     - 205.5 / 100.2
+     - -5.1 / 124.6
+     - -3.1 / -1.4
+   * - Pins moved
+     - -102.8 / -94.8
+     - 205.5 / 100.2
+     - -884.8 / 204.0
+     - -1,115.3 / 770.7
+   * - Slew repaired
+     - -102.8 / -94.8
+     - 205.5 / 100.2
+     - -328.2 / 203.4
+     - -443.8 / 296.5
+   * - Setup repaired
+     - -52.7 / -94.8
+     - 205.5 / 100.2
+     - -271.8 / 203.4
+     - -339.5 / 240.8
+   * - Hold repaired
+     - -198.9 / -29.7
+     - 205.5 / 100.2
+     - -271.8 / 203.4
+     - -339.5 / 240.8
+   * - Legalized
+     - -199.4 / -29.7
+     - 205.5 / 100.2
+     - -271.9 / 203.5
+     - -340.1 / 240.6
+
+The slices' own pins stayed at 26.1 / 27.0 ps (inputs) and 63.7 / 27.8 ps
+(outputs) throughout. The repairs and the count:
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 226 buffers in 171 nets.
+   [INFO RSZ-0040] Inserted 21 buffers.
+   [INFO RSZ-0051] Resized 583 instances: 134 up, 0 up match, 0 down, 449 VT
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+       final |       2 |      11 |            0 |    +0.0% | -29.669 | -1021.226 | u_list_dist/skid_cost[0]$_DFFE_PP_/D
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   top_eco: 325 added, 463 resized, 2214 moved, 0 removed of 115373 standard cells: 2.60% changed, limit 15%
+   worst slack max -340.1
+   worst slack min -29.7
+   tns max -56567.9
+   top_eco: 754 nets unrouted for rerouting
+
+Together with the 3,087 nets unrouted after the move, 4,177 signal nets
+are left for the detailed router. A read of the written database found
+guides on all 117,463 signal nets with two or more pins, and on each of
+the 867 result ports a guide within 5 um of the moved pin.
+
+Timing is not met at this point. Setup repair left 392 of 826 endpoints
+failing, the worst at a clock gate enable of the result bank
+(``u_result/_6304__split3/ENA``), and ``res_tready`` at -339.5 ps is the
+miss that the section above expected. Hold repair inserted only 11
+buffers, and in the same step the list inputs' setup went from -52.7 to
+-198.9 ps, although it ran without ``-allow_setup_violations``. That was
+not looked into.
+
+Not run or not checked: the detailed route (``make eco-top-route``, which
+needs more memory than was free), the final report, the GDS, the pin
+check on the routed result and sign-off. The guides of the 4,177
+unrouted nets were checked only as described above. The base revision's
+``flow/scripts/repair_top.tcl`` still allows buffer removal in
+incremental mode, and went through on ``fp7`` only because its setup
+repair removed no buffer.
