@@ -249,7 +249,7 @@ puts "top_eco: [llength $moved_cells] cells moved, $reflected of them repeaters 
 # Their wires no longer reach the pins. Once a net is unrouted, repair_timing
 # no longer takes the block as routed, so it keeps the placement parasitics
 # and Steiner trees instead of building its buffer trees on the router's
-# routes, which for these nets are still the base's.
+# routes, which are the base's guides read back.
 puts "top_eco: [eco_unroute $moved_cells] nets of the moved cells unrouted"
 puts "top_eco: [estimate_cell_nets $moved_cells] nets estimated again"
 report_port_slack "pins moved"
