@@ -22,7 +22,9 @@ export TOP_FIRST_PASS
 TOP_SETUP_MOVES ?=
 export TOP_SETUP_MOVES
 TOP_GRT_REPAIR ?= 1
-# TOP_GRT_REPAIR_MOVES caps each timing repair after global routing.
+# TOP_GRT_REPAIR_MOVES caps each timing repair after global routing. A cap
+# of 400 on trial fp9 ended setup repair at -197.9 ps from -70.9 ps, 61
+# buffers removed (run mgu_top_cts_09), so it is left empty.
 TOP_GRT_REPAIR_MOVES ?=
 export TOP_GRT_REPAIR_MOVES
 TOP_FIRST_PASS_ARGS = $(if $(filter 1,$(TOP_FIRST_PASS))$(filter 0,$(TOP_GRT_REPAIR)),SKIP_INCREMENTAL_REPAIR=1)

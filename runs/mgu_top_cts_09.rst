@@ -170,6 +170,35 @@ five levels, a balance chain and a clock gate). The registers' mean is
 about 0.1 x 750 = 75 ps less the common part that the timer credits. The
 specification's budget for both is given in its Clocks section.
 
+Global route of ``fp9``
+-----------------------
+
+The tree of ``fp9`` (route 09's port-register step) was routed globally
+at 8 threads, with the repair after global routing capped at 400 moves
+(``TOP_GRT_REPAIR_MOVES``, commit 57d46d0):
+
+.. code-block:: text
+
+   Took 360 seconds: pin_access
+   Took 1447 seconds: global_route ... (route 09: 2045 s)
+   M2   8280906  2113002  25.52%   0 / 0 / 0
+   Total 47253813 5824117 12.33%   0 / 0 / 0
+   [INFO GRT-0018] Total wirelength: 3589027 um     (route 09: 3719153 um)
+   Took 1613 seconds: repair_design -verbose
+   repair_timing ... -max_iterations 400
+       0* | ... |  -70.918 | -45803.8 | ... | u_list_dist/head_cost\[1\]$_DFFE_PP_/D
+    final |  61 removed, 9 inserted, 265 resized | -197.874 | -43556.3 | ... | u_lin_tree/g_branch\[3\].copy_data\[38\]$_DFF_P_/D
+   [INFO RSZ-0046] Found 1018 endpoints with hold violations.
+        0 | ... | -89.766 | -2757.499 | u_list_dist/skid_beat[7]$_DFFE_PP_/D
+
+No overflow and 3.5% less wire than route 09. The capped setup repair,
+though, ended 127 ps worse than it started: it removed 61 buffers, the
+list tree's among them, and stopped at the cap before putting any back.
+The cap is left unset from now on. The hold left for the repair (-89.8
+ps at the list inputs' skid registers, 1,018 endpoints) is the same miss
+as after the tree. The run was stopped in its hold repair to free the
+machine for the post-route repair's route (run ``mgu_top_eco_01``).
+
 What was not run
 ----------------
 
