@@ -40,9 +40,10 @@ does not change them unless a row names it.
   beat. No routed top has that RTL yet; trial `fp9` carries it through
   its clock tree (run `mgu_top_cts_09`).
 - The ECO revision's scripts (`make eco-slice`, `make eco-top`) and
-  sign-off configurations exist. The top's ECO moves the result pins and
-  repairs its paths, but stops in its incremental global route, so no
-  ECO top is routed (run `mgu_top_eco_rev_01`).
+  sign-off configurations exist. On trial `fp7` the top's ECO moves the
+  result pins, repairs and routes globally (2.60% of its cells touched),
+  but leaves the moved outputs 271.8 ps and `res_tready` 339.5 ps short
+  of setup; its detailed route has not run (run `mgu_top_eco_rev_01`).
 
 ## Targets
 
@@ -64,7 +65,7 @@ does not change them unless a row names it.
 | Slice utilization | 52% | 53.5% | the base database | `make check-slice-physical` on `mgu_slice_route_06` |
 | Slice port registers' clock (own check) | at most 30 ps apart | 51.6 ps (253.6 to 305.3 ps at SS); sign-off's check from the mean passes at 28.0 ps | the base database | same |
 | SLVT share | at most 28% of cells | slice 10.0%; top 16.6% after synthesis | not measured | same; `mgu_top_place_06` |
-| Cells touched by the ECO | slice at most 3%, top at most 15% | | slice 0%; top 2.0% moved by the pin move alone, repair not finished | `mgu_top_eco_rev_01` |
+| Cells touched by the ECO | slice at most 3%, top at most 15% | | slice 0%; top 2.60% (325 added, 463 resized, 2,214 moved) through global routing | `mgu_top_eco_rev_01`, 9a0e95c |
 | Result pins | middle third of the south edge (base), eastern third (ECO) | in the middle third | 867 pins moved 538.9 um east on a scratch database; `res_tvalid`'s launch stays 274 um from its planned place | `result_pins.py`, `mgu_top_eco_rev_01` |
 | List-input budget | 40% (base), 50% (ECO) of the period | in the constraints | in the ECO constraints; not timed on a routed ECO top | `eco/mgu_top_eco_func.sdc` |
 | Top planned size | 80,000 cells, synthesis may hold 1.5 times | 80,029 cells synthesized, size check passes | same netlist | `signoff --only size` on trial `fp7`, 4d3a270 |
@@ -73,7 +74,7 @@ does not change them unless a row names it.
 | Top setup and hold after the tree | at least 0 | -64.8 ps setup, -82.0 ps hold (placement parasitics, setup repair capped at 400 moves) | | `mgu_top_cts_09` trial `fp9`, d112d3d |
 | Top clock-gate leaf slew after the tree | at most 45 ps at SS (flow's aim) | 136 leaf nets over (fp7: 692) | | same |
 | Top port registers' clock after the tree | at most 44.4 ps from the mean | 44.8 ps from the port registers' mean at SS on placement parasitics | clock tree frozen | same |
-| Top global routing | no overflow | 0 overflow | | `mgu_top_route_09` trial `fp7`, 7c6b9ab |
+| Top global routing | no overflow | 0 overflow (trial `fp9`: 0, 3.5% less wire) | ECO on `fp7`: guides for every net | `mgu_top_route_09` trial `fp7`, 7c6b9ab; `mgu_top_cts_09` trial `fp9`, 57d46d0 |
 | Top detailed routing | no violation | 0 violations after 17 iterations (2 h 31 min, 42.0 GB at 12 threads) | not routed | `mgu_top_route_09` trial `fp7`, 3f51e24 |
 | Top setup and hold, routed (sign-off's timing checks) | at least 0 | -87.8 ps setup (SS), hold -100.9 ps (SS) and -89.2 ps (FF), 374 slew pins over | not routed | `--only timing,placement` on `mgu_top_route_09` trial `fp7`, 160806d |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, every miss pending | no run | `mgu_top_route_08`, 81aa4c4 |
@@ -101,10 +102,12 @@ derate, as `signoff` notes, so every SRAM path's figure is an estimate.
 - **Top post-route repair** (`make top-repair`): its route ended its
   first iteration with 26,303 violations at 36.3 GB (8 threads) and was
   stopped; no repaired top is routed (run `mgu_top_eco_01`).
-- **ECO revision of the top**: the script moves the pins and repairs, then
-  stops with GRT-0703 in its incremental global route (run
-  `mgu_top_eco_rev_01`). The list inputs miss setup by up to 102.8 ps at
-  the 50% budget after the pin move alone, and `res_tready` by 3.1 ps.
+- **ECO revision of the top**: on trial `fp7` the script moves the pins,
+  repairs within its scope and routes globally, but the result outputs
+  miss setup by 271.8 ps, `res_tready` by 339.5 ps and the list inputs by
+  199.4 ps at the 50% budget, with 2.60% of the cells touched against 15%
+  (run `mgu_top_eco_rev_01`). Its detailed route, sign-off, equivalence
+  and the result-pin check on a routed ECO top have not run.
 - **Top IR drop (tool row):** sign-off takes each slice's current in at
   the slice's centre column and reports 7.66%; the project's own check
   (`make check-top-ir`) spreads it and finds 1.18% against 2%. It has run
