@@ -6,7 +6,7 @@ requirements alone. Concrete cases were worked through it, its budgets were
 recomputed, and only the faults that a failing case could show were kept.
 The plan was then fixed. Faults R1 to R10 come from that review. Faults S1 to S5 come
 from a second review of the fixed plan, also made by reading it. Faults P1
-and later were found by the flow runs named in their rows.
+and later were found by the flow runs and bench runs named in their rows.
 
 Each fault is covered by a bench run (named by its ``+test`` plusarg), a
 protocol model or a flow run. The status column says whether the covering
@@ -223,6 +223,22 @@ covering test in its row has passed.
        (``mgu_slice_route_06``, dc779b6), and the top routes over the eight
        slices with 0 violations (``mgu_top_route_09``, 3f51e24). The macros
        are portrait, against the plan's landscape rows.
+   * - P2
+     - ``res_tready`` is held low through a query's end. The query ends
+       inside the unit and its final beat waits in the result bank. The
+       list distributor clears its ended flags 17 cycles later and takes
+       all 32 beats of the next query, against the interface's two. If
+       that query has no rows, it ends too, and its final-beat request
+       merges into the waiting one (QUERY_COUNT 2, one final beat).
+     - serious
+     - The query sequencer holds its drain, and with it the ended flags,
+       until the final beat has been taken (commit 53073a5). The interface
+       now says that ``list_tready`` stays low until then.
+     - ``final_empty`` and ``final_hold`` in the probed bench
+       (``tb/run_probes.sh``, ``runs/bench_cases_02.rst``)
+     - closed for ``final_empty``, which fails on the RTL before the fix and
+       passes after it; ``final_hold`` fails after the fix as a listed miss,
+       since its state is no longer reached
 
 The first review showed no fault in the ECO pin move, the 50% list-input
 budget, the merge loop (about 0.5 ns), the path from SRAM to response
