@@ -1,5 +1,5 @@
 Top clock tree 09: causes of route 09's misses, and trials fp8 and fp9
-=====================================================================
+======================================================================
 
 This record reads the misses of the routed trial ``fp7`` (run
 ``mgu_top_route_09``) back to their causes, and tries fixes on the clock
