@@ -155,6 +155,18 @@ with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator and Python 3.
 Make `build/` a link to a folder outside the checkout before you start, since
 the flow writes several gigabytes there.
 
+Run time, from the logs of the runs named: the slice takes about an hour
+from synthesis to GDS at 6 threads, 48 minutes of it in detailed routing
+(run `mgu_slice_route_06`), and its whole sign-off run about 30 minutes.
+The top takes about 4 h 40 min to GDS at 12 threads: 20 minutes to the
+placed database, 12 for the tree step, 1 h 40 min for global routing and
+its repair, 2 h 31 min for detailed routing (42.0 GB), and 6 minutes for
+the final database and GDS (run `mgu_top_route_09`). The top's whole
+sign-off run took over two hours in run `mgu_top_route_08`, most of it in
+the clock and constraint checks. `make signoff` therefore does not fit
+one six-hour session; each stage writes its database, so it resumes from
+the last one in the next.
+
 Where `signoff` does not measure a target (utilization, SLVT share, channel
 width, strip aspect, clock skew at the port registers, result pin positions,
 scan chains, flat timing), the project's own scripts in `flow/checks` and
