@@ -164,8 +164,10 @@ its repair, 2 h 31 min for detailed routing (42.0 GB), and 6 minutes for
 the final database and GDS (run `mgu_top_route_09`). The top's whole
 sign-off run took over two hours in run `mgu_top_route_08`, most of it in
 the clock and constraint checks. `make signoff` therefore does not fit
-one six-hour session; each stage writes its database, so it resumes from
-the last one in the next.
+one six-hour session. Each stage writes its database, and the stage
+targets (`make top-cts`, `make top-grt`, `make top-route` and so on) each
+start from the one before, so a build can go on stage by stage in the
+next session; `make signoff` itself starts from the beginning.
 
 Where `signoff` does not measure a target (utilization, SLVT share, channel
 width, strip aspect, clock skew at the port registers, result pin positions,
