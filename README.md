@@ -53,8 +53,8 @@ does not change them unless a row names it.
 | Gathered rows per kcycle, evenly banked | at least 8000 | 8000 | same RTL | same run |
 | Rows per kcycle, uniformly random banks | stated as a figure of `QUEUE_DEPTH` | 7753 at depth 4 | same RTL | same run |
 | Gather round trip, idle unit | at most 14 cycles | 13 in RTL simulation; 33 to 40 cycles from list beat to result beat | same RTL | bench `test=latency`, clean clone of 0596354 |
-| Bench mutants (top, slice) | at least 85% (all), 70% (control) | top 28 of 30 and 17 of 20 (survivors in `runs/bench_mutants_01.rst`); slice 27 of 30 and 17 of 20 | same RTL | `make bench` on the RTL of 582f0b1; `mgu_slice_route_06`, dc779b6 |
-| Line and branch coverage | at least 90% | 99.8% of lines, 99.5% of branches | same RTL | `make bench` on the RTL of 582f0b1 |
+| Bench mutants (top, slice) | at least 85% (all), 70% (control) | top 28 of 30 and 17 of 20 (survivors in `runs/bench_mutants_01.rst`); slice 27 of 30 and 17 of 20 | same RTL | `make bench` on the RTL of 53073a5; `mgu_slice_route_06`, dc779b6 |
+| Line and branch coverage | at least 90% | 99.8% of lines (956 of 958), 99.5% of branches (442 of 444) | same RTL | `make bench` on the RTL of 53073a5 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | frozen, placement and goals pass; no whole run | `mgu_slice_route_06`, dc779b6; `mgu_top_eco_rev_01` |
 | Slice setup and hold, every mode and corner | at least 0 | +37.1 ps setup (SS), +3.6 ps hold (FF) | the base database | `mgu_slice_route_06` |
 | Slice routing | no overflow, no DRC | 0 overflow, 0 violations, sign-off DRC passes | the base database | `mgu_slice_route_06` |
