@@ -123,3 +123,67 @@ peak of the first iteration at 8 threads, against 36.7 GB at 12 threads
 in the same iteration of the second try and 42.0 GB for the whole route
 at 12 threads. The thread count moves the peak little; the router's
 shapes for the whole top set it.
+
+Fourth try: routed, and timed by sign-off
+-----------------------------------------
+
+The route was run again from the same global route at 11 threads (cores 0
+to 10, ``make`` stage ``repair_route_top.tcl``, commit 1352232), with the
+flop's nets unrouted first. It ended with no violation, and the final
+report and the GDS followed:
+
+.. code-block:: text
+
+   violations after each iteration: 26303 1739 1212 118 29 20 20 ... 0
+   repair_route_top: 0 routing violations left
+   Elapsed (wall clock) time: 1:33:03     peak 37.3 GB (first iteration)
+
+.. image:: mgu_top_repair_01_routed.png
+
+Sign-off's timing checks on the repaired top (``signoff run
+signoff/mgu_top.toml -D results=.../fp7eco --only timing -j 8 --out
+build/signoff/mgu_top_repair01_timing``), against the same checks on the
+routed top before the repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Before (route 09)
+     - After the repair
+   * - setup, func, SS
+     - -87.8 ps, 144 endpoints, -3.66 ns
+     - -501.1 ps, 50 endpoints, -2.89 ns
+   * - output setup, func, SS
+     - -10.1 ps, 8 outputs
+     - -146.1 ps, 44 outputs
+   * - hold, func, SS
+     - -100.9 ps, 8 endpoints
+     - -36.2 ps, 4 endpoints
+   * - hold, func, FF
+     - -89.2 ps, 109 endpoints
+     - -48.7 ps, 64 endpoints
+   * - slew pins over, SS
+     - 374 (worst 1.268 ns)
+     - 156 (worst 0.751 ns)
+   * - clocks, sdc, constrained, exceptions
+     - not finished
+     - not finished (still running when the session ended)
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.50113 ns, u_lin_tree/root_data[57]$_DFF_P_/QN to u_lin_tree/g_branch[0].copy_data[57]$_DFF_P_/D; 50 of 62496 endpoints miss, by 2.89 ns in all
+   fail output_setup/func/SS: -0.14613 ns, u_result/res_tdata[500]$_DFFE_PP_/QN to res_tdata[500]; 44 of 894 endpoints miss
+   fail hold/func/FF: -0.048692 ns, list_tdata[180] to u_list_dist/skid_beat[194]$_DFFE_PP_/D; 64 of 62487 endpoints miss
+   fail slew/func/SS: 156 pins over; worst u_lin_tree/g_branch[3].copy_data[119]$_DFF_P_/D 0.7508 ns, wire80847/A 0.7356 ns
+
+Hold, slew and the number of failing setup endpoints improve. The clock
+and constraint checks of the same run had not ended when the session's
+last CI run had to start, so this top has no port-skew or clock-slew
+figure either. The worst setup paths
+grow: the repair judged its new and resized cells on placement estimates
+(EST-0027, since the changed nets had no extraction), and its buffers on
+the list tree's hops and the result outputs landed on wires that the
+router again laid low. The resizer's -3.1 ps is therefore not what the
+routed database gives. The next step is a second round of the repair on
+this database's own extraction, and layer limits for the long nets.

@@ -49,3 +49,4 @@ mgu_top_scan_01,mgu_top,"global placement of trial scan with the top's core scan
 bench_cases_02,mgu_top,"RTL bench: final_hold and final_empty runs and allocator probes; final beat lost and next query's beats taken early on the RTL before 53073a5, final_empty passes after it, final_hold a listed miss",,,,,,,,53073a5
 mgu_top_cts_08_fp8,mgu_top,"tree of trial fp8 (clock gates split by 20 registers and 40 um; port registers moved up the tree): 183 leaf nets over 45 ps at SS; setup and hold after repair on placement parasitics",-143.7,-6387.1,-63.1,,,,,107e654
 mgu_top_cts_09_fp9,mgu_top,"tree of trial fp9 (query fix, balanced scan stitch, gates split by 20 registers and 40 um, route 09's port-register step): 136 leaf nets over 45 ps at SS; port registers 44.8 ps from their mean; setup and hold after repair on placement parasitics",-64.8,-1775.9,-82.0,,,,,d112d3d
+mgu_top_repair_01,mgu_top,"post-route repair of trial fp7 routed (0 violations, 1 h 33 min at 11 threads, 37.3 GB); sign-off's timing checks only: SS setup, SS hold; 156 slew pins over",-501.1,-2890.0,-36.2,0,0,,,1352232
