@@ -31,9 +31,11 @@ does not change them unless a row names it.
   last whole sign-off run ended **SIGNOFF FAIL** with every miss pending
   (run `mgu_top_route_08`, 81aa4c4). The best routed trial, `fp7` (run
   `mgu_top_route_09`), misses setup by 87.8 ps and hold by 100.9 ps at SS
-  in sign-off's timing checks. Its post-route repair brings setup to
-  -3.1 ps by the resizer's count, but has not finished its detailed route
-  (run `mgu_top_eco_01`).
+  in sign-off's timing checks. Its post-route repair is now routed with
+  no violation; sign-off's timing checks on it give hold -36.2 ps (SS)
+  and -48.7 ps (FF) and 156 slew pins, but setup -501.1 ps on 50 list-tree
+  endpoints and -146.1 ps at 44 result outputs (run `mgu_top_eco_01`,
+  commit 1352232).
 - The RTL changed once after the last routed top: the query sequencer now
   holds the next query until the final result beat has been taken
   (commit 53073a5), since a next query with no rows could lose its final
@@ -76,7 +78,7 @@ does not change them unless a row names it.
 | Top port registers' clock after the tree | at most 44.4 ps from the mean | 44.8 ps from the port registers' mean at SS on placement parasitics | clock tree frozen | same |
 | Top global routing | no overflow | 0 overflow (trial `fp9`: 0, 3.5% less wire) | ECO on `fp7`: guides for every net | `mgu_top_route_09` trial `fp7`, 7c6b9ab; `mgu_top_cts_09` trial `fp9`, 57d46d0 |
 | Top detailed routing | no violation | 0 violations after 17 iterations (2 h 31 min, 42.0 GB at 12 threads) | not routed | `mgu_top_route_09` trial `fp7`, 3f51e24 |
-| Top setup and hold, routed (sign-off's timing checks) | at least 0 | -87.8 ps setup (SS), hold -100.9 ps (SS) and -89.2 ps (FF), 374 slew pins over | not routed | `--only timing,placement` on `mgu_top_route_09` trial `fp7`, 160806d |
+| Top setup and hold, routed (sign-off's timing checks) | at least 0 | -87.8 ps setup (SS), hold -100.9 ps (SS) and -89.2 ps (FF), 374 slew pins over; after the post-route repair -501.1 ps setup, -36.2 and -48.7 ps hold, 156 slew pins | not routed | `--only timing,placement` on `mgu_top_route_09` trial `fp7`, 160806d; `--only timing` on `mgu_top_eco_01`, 1352232 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, every miss pending | no run | `mgu_top_route_08`, 81aa4c4 |
 | Top static IR drop | at most 2% | sign-off 7.66% VDD, 7.31% VSS (tool row); own check 1.18% VDD, 1.17% VSS | not run | `mgu_top_route_08`; `mgu_top_ir_01`, 160806d |
 | Flat timing, both levels | at least 0 | func SS -281.8 ps setup, -290.9 ps hold (older top) | not run | `flow/checks/flat_timing.sh` on `mgu_top_route_07`, a60e50d |
@@ -99,9 +101,13 @@ derate, as `signoff` notes, so every SRAM path's figure is an estimate.
   a port path. Three tries at clocking the late port registers earlier
   missed (same run). Sign-off's clock checks have not run on a top with
   the clock gates split by span.
-- **Top post-route repair** (`make top-repair`): its route ended its
-  first iteration with 26,303 violations at 36.3 GB (8 threads) and was
-  stopped; no repaired top is routed (run `mgu_top_eco_01`).
+- **Top post-route repair** (`make top-repair`): on trial `fp7` it routes
+  with no violation in 1 h 33 min at 11 threads (37.3 GB), and improves
+  hold and slew, but its changes were judged on placement estimates, and
+  the routed result misses setup by 501.1 ps on the list tree and 146.1 ps
+  at the result outputs (run `mgu_top_eco_01`). A second round on the
+  routed database's own extraction has not run, nor have sign-off's clock
+  checks on it.
 - **ECO revision of the top**: on trial `fp7` the script moves the pins,
   repairs within its scope and routes globally, but the result outputs
   miss setup by 271.8 ps, `res_tready` by 339.5 ps and the list inputs by
