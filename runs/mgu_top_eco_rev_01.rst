@@ -277,3 +277,22 @@ unrouted nets were checked only as described above. The base revision's
 ``flow/scripts/repair_top.tcl`` still allows buffer removal in
 incremental mode, and went through on ``fp7`` only because its setup
 repair removed no buffer.
+
+Whole sign-off of the slice's ECO revision
+------------------------------------------
+
+``make eco-slice`` in the project's build (no edit, the base database
+kept) and ``signoff run signoff/mgu_slice_eco.toml -j 3 --record`` on commit
+1352232:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 81 s
+   PASS  equiv        6 of 6 items passed, 215 s
+   PASS  slack        36 of 36 items passed, 258 s
+   PASS  mutants      2 of 2 items passed, 1724 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS mgu_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+A first start of the same run beside the top's detailed route was stopped
+by a memory guard at 2.3 GB available, after its LVS had passed.

@@ -17,16 +17,18 @@ logic.
 
 ## Status
 
-The design is **not signed off**: the slice is, the top is not, and the
-ECO revision has been signed off at neither level. Figures below come
+The design is **not signed off**: the slice is, in both revisions, and
+the top is not, in either. Figures below come
 from the run and commit named in the last column; main's newest commit
 does not change them unless a row names it.
 
 - The slice `mgu_slice` is routed to GDS and its whole sign-off run ends
   **SIGNOFF PASS** (run `mgu_slice_route_06`, flow of dc779b6). Its ECO
   revision is the base database, since the ECO top leaves the slice's
-  port budgets unchanged; sign-off's frozen, placement and goals checks
-  pass on it (run `mgu_top_eco_rev_01`).
+  port budgets unchanged, and its whole sign-off run under the ECO
+  configuration ends **SIGNOFF PASS** (29 checks; `signoff run
+  signoff/mgu_slice_eco.toml --record`, commit 1352232, figures in
+  `runs/signoff.csv`).
 - The top `mgu_top` has routed databases but no passing sign-off. Its
   last whole sign-off run ended **SIGNOFF FAIL** with every miss pending
   (run `mgu_top_route_08`, 81aa4c4). The best routed trial, `fp7` (run
@@ -57,7 +59,7 @@ does not change them unless a row names it.
 | Gather round trip, idle unit | at most 14 cycles | 13 in RTL simulation; 33 to 40 cycles from list beat to result beat | same RTL | bench `test=latency`, clean clone of 0596354 |
 | Bench mutants (top, slice) | at least 85% (all), 70% (control) | top 28 of 30 and 17 of 20 (survivors in `runs/bench_mutants_01.rst`); slice 27 of 30 and 17 of 20 | same RTL | `make bench` on the RTL of 53073a5; `mgu_slice_route_06`, dc779b6 |
 | Line and branch coverage | at least 90% | 99.8% of lines (956 of 958), 99.5% of branches (442 of 444) | same RTL | `make bench` on the RTL of 53073a5 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | frozen, placement and goals pass; no whole run | `mgu_slice_route_06`, dc779b6; `mgu_top_eco_rev_01` |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 29 checks (frozen and goals among them) | `mgu_slice_route_06`, dc779b6; `signoff/mgu_slice_eco.toml --record`, 1352232 |
 | Slice setup and hold, every mode and corner | at least 0 | +37.1 ps setup (SS), +3.6 ps hold (FF) | the base database | `mgu_slice_route_06` |
 | Slice routing | no overflow, no DRC | 0 overflow, 0 violations, sign-off DRC passes | the base database | `mgu_slice_route_06` |
 | Slice static IR drop | at most 1% | 0.50% VDD, 0.48% VSS | the base database | `mgu_slice_route_06` |
