@@ -149,9 +149,19 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # counted (TOP_GRT_CRITICAL = 10), the global route of trial fp7's tree put
 # the list tree's west hops on M2 as before (113 um of M2 guides a net) and
 # used every layer exactly as without (run mgu_top_cts_09), so the share
-# stays 0 and the post-route repair takes those hops.
+# stays 0. Instead, the pre-route hook (upper_layers_top.tcl) types the long
+# point-to-point nets on paths short of setup as clock nets for the length
+# of each global route, so that they take the clock nets' layers, M4 to M7
+# (MIN_CLK_ROUTING_LAYER): nets of at least TOP_GRT_UPPER_LENGTH um (100)
+# whose driver has under TOP_GRT_UPPER_SLACK ps of setup slack (150), worst
+# first up to TOP_GRT_UPPER_BUDGET um of span (300,000). On trial fp9's
+# tree, 2,387 nets were so taken, and M2's demand fell by 5.8% and M6's
+# rose by 35% with no overflow (run mgu_top_route_10).
 export ENABLE_RESISTANCE_AWARE = 1
 export TOP_GRT_CRITICAL ?= 0
+export TOP_GRT_UPPER_LENGTH ?= 100
+export TOP_GRT_UPPER_SLACK ?= 150
+export TOP_GRT_UPPER_BUDGET ?= 300000
 # Antenna repair after global routing left the router with no routes for
 # the parasitics that follow (EST-0005, run mgu_top_route_04), so antennas
 # are repaired after detailed routing only.

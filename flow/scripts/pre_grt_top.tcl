@@ -3,6 +3,9 @@
 source [file join [file dirname [info script]] hold_cells.tcl]
 source [file join [file dirname [info script]] dpl_reach_top.tcl]
 source [file join [file dirname [info script]] slice_grid_top.tcl]
+source [file join [file dirname [info script]] upper_layers_top.tcl]
+set ::upper_layers_file $::env(RESULTS_DIR)/5_1_grt_upper_nets.txt
+upper_layers_select_placed $::upper_layers_file
 
 # Route over a routing view of the slices (slice_route_view_top.tcl), since
 # over the abstract M7 above the slices has no capacity and global routing
@@ -39,8 +42,20 @@ if {[info commands ::global_route_stock] eq ""} {
     if {"-end_incremental" in $args && "-congestion_iterations" ni $args} {
       lappend args -congestion_iterations 2
     }
+    # Long hops short of setup go on M4 to M7 (upper_layers_top.tcl), in
+    # the incremental calls too, since a buffer that repair removes joins
+    # two nets into a longer one.
+    if {"-start_incremental" in $args} {
+      set upper {}
+    } elseif {$incremental} {
+      set upper [upper_layers_mark]
+    } else {
+      set upper [upper_layers_mark_file $::upper_layers_file]
+    }
     if {$incremental || !$::slice_route_view} {
-      return [uplevel 1 [list ::global_route_stock {*}$args]]
+      catch {uplevel 1 [list ::global_route_stock {*}$args]} message options
+      upper_layers_restore $upper
+      return -options $options $message
     }
     # Swap to the routing view only here, after pin access, which on the
     # view took vias from M6 onto the slices' M5 pins under the top-level M6
@@ -48,6 +63,7 @@ if {[info commands ::global_route_stock] eq ""} {
     slice_route_view_enter
     catch {uplevel 1 [list ::global_route_stock {*}$args]} message options
     slice_route_view_leave
+    upper_layers_restore $upper
     return -options $options $message
   }
 }

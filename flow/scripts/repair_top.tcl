@@ -48,6 +48,19 @@ if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
 }
 global_route -start_incremental
 
+# Time the nets that the repair changes on their incremental global routes.
+# The unchanged nets keep the extracted parasitics read above; without a
+# source, the changed nets were timed with no wire at all (EST-0027), and on
+# trial fp7 (run mgu_top_eco_01) the repair's own -3.1 ps of setup came out
+# as -501.1 ps in sign-off's timing of the rerouted database.
+# TOP_REPAIR_PARASITICS = none keeps that behaviour for comparison.
+set parasitics_source [expr {[info exists ::env(TOP_REPAIR_PARASITICS)] ? $::env(TOP_REPAIR_PARASITICS) : "global_routing"}]
+if {$parasitics_source ne "none"} {
+  est::set_parasitics_src $parasitics_source
+  puts "repair_top: changed nets timed on $parasitics_source parasitics"
+}
+source [file join [file dirname [info script]] upper_layers_top.tcl]
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -violators -format end
@@ -81,7 +94,9 @@ foreach inst $kept {
 # Repair slew, then hold, then setup within a bound
 repair_design -slew_margin $slew_margin -verbose
 repair_timing -hold -hold_margin 0.005 -allow_setup_violations -verbose
-repair_timing -setup -max_iterations $setup_moves -verbose
+# Setup repair keeps every buffer: removed in incremental mode, a buffer
+# stopped the ECO revision's global route with GRT-0703 (eco/top_eco.tcl).
+repair_timing -setup -skip_buffer_removal -max_iterations $setup_moves -verbose
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
@@ -124,7 +139,10 @@ foreach inst $changed {
 }
 puts "repair_top: $rerouted nets unrouted for rerouting"
 
+# New long hops short of setup go on M4 to M7 (upper_layers_top.tcl).
+set upper [upper_layers_mark]
 global_route -end_incremental -allow_congestion -congestion_iterations 2
+upper_layers_restore $upper
 
 # The detailed route runs in a session of its own (repair_route_top.tcl),
 # since this one holds both corners' parasitics: on trial fp7 of run
