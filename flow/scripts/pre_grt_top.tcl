@@ -52,9 +52,14 @@ if {[info commands ::global_route_stock] eq ""} {
     } else {
       set upper [upper_layers_mark_file $::upper_layers_file]
     }
+    # The caught options are returned one level up, since as caught they
+    # return nowhere (-level 0), and the call went on into the slices'
+    # routing view with a second, incremental route, which crashed (signal
+    # 11 in GlobalRouter::endIncremental, trial fp9u).
     if {$incremental || !$::slice_route_view} {
       catch {uplevel 1 [list ::global_route_stock {*}$args]} message options
       upper_layers_restore $upper
+      dict incr options -level
       return -options $options $message
     }
     # Swap to the routing view only here, after pin access, which on the
@@ -64,7 +69,30 @@ if {[info commands ::global_route_stock] eq ""} {
     catch {uplevel 1 [list ::global_route_stock {*}$args]} message options
     slice_route_view_leave
     upper_layers_restore $upper
+    dict incr options -level
     return -options $options $message
+  }
+}
+
+# Hold repair after global routing, capped
+# The flow repairs setup and hold in one call here. In trial fp9's route
+# the hold part took TNS from -2,800 to -333 ps in its first 530 moves (40
+# minutes), then added buffers for over an hour with the worst endpoint
+# (a scan input in u_req_xbar) held at -30.5 ps; route 09's spent 53
+# minutes on 30 buffers. Setup is repaired in full, then hold with at most
+# TOP_GRT_HOLD_MOVES moves (500); the post-route repair (repair_top.tcl)
+# takes the rest on extracted parasitics. An empty value repairs both in
+# one call as the flow does.
+if {[info exists ::env(TOP_GRT_HOLD_MOVES)] && $::env(TOP_GRT_HOLD_MOVES) ne ""
+    && [info commands ::repair_timing_helper_flow] eq ""} {
+  rename ::repair_timing_helper ::repair_timing_helper_flow
+  proc ::repair_timing_helper {args} {
+    if {"-setup" in $args || "-hold" in $args} {
+      return [uplevel 1 [list ::repair_timing_helper_flow {*}$args]]
+    }
+    uplevel 1 [list ::repair_timing_helper_flow -setup {*}$args]
+    puts "pre_grt_top: hold repair capped at $::env(TOP_GRT_HOLD_MOVES) moves"
+    uplevel 1 [list ::repair_timing_helper_flow -hold -max_iterations $::env(TOP_GRT_HOLD_MOVES) {*}$args]
   }
 }
 
