@@ -160,13 +160,20 @@ top-paths:
 # It writes 6_1_fill.odb, and the final report (do-6_report, not do-finish,
 # which would fill the routed database again) and the GDS follow from it.
 # The database before the repair is kept as 6_final_pre_repair.odb.
-.PHONY: top-repair
-top-repair:
+# top-repair-grt runs the first session (the repair and its incremental
+# global route, 6_repair_grt.odb) and top-repair-route the second (detailed
+# route, final report and GDS), so that a session can end between them.
+.PHONY: top-repair top-repair-grt top-repair-route
+top-repair: top-repair-grt top-repair-route
+
+top-repair-grt:
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_repair_input.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_repair_input.sdc
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_repair_input.spef
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final_pre_repair.odb
 	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/repair_top.tcl RUN_LOG_NAME_STEM=6_repair run
+
+top-repair-route:
 	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/repair_route_top.tcl RUN_LOG_NAME_STEM=6_repair_route run
 	$(TOP_ORFS) $(TOP_FINAL_IR_ARGS) do-6_report
 	$(TOP_ORFS) do-gds
