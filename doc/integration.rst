@@ -742,6 +742,13 @@ report that cannot be parsed is a failure, never a pass.
      - both
      - Setup and hold WNS and TNS of the whole unit, by mode and corner
      - no negative slack, at most 10 loaded nets without parasitics
+   * - Slice pins, flat against hierarchical
+     - ``flat_timing.sh --hier-views``, ``slice_pins.tcl``,
+       ``slice_pin_compare.py``
+     - both
+     - Worst setup and hold slack through each slice pin, flat and with
+       the slices' timing views, by mode and corner
+     - at most 5 ps apart at every pin that both time
 
 The utilization band of 3 points is about 6% of the slice core, or 11 um
 of slice width. Beyond it the outline no longer fits its cells, and the
@@ -783,6 +790,21 @@ instance that does not link, and on more than 10 loaded nets without
 parasitics. Drivers without a load (spare ties, clock tree dummy loads)
 need none and are not counted.
 
+With ``--hier-views DIR`` (the default of ``make flat-timing``), each mode
+and corner is timed a second time with the slices as cells of their timing
+views from ``DIR``, as the top's flow and sign-off time them, and the worst
+setup and hold slack through every slice pin is compared. In the flat
+session a slice pin is hierarchical and has no timing node of its own, so
+its slack is read at the slice's side: at the loads of the net behind an
+input, which the pin alone drives, and at the driver behind an output
+where that driver has no other load, else by a search for the worst path
+through the pin. A pin that differs by more than 5 ps fails, and so does
+a pin in one table only. A slack that one session times and the other
+does not is listed but not failed: the timing views give the clock pins a
+data slack, and their scan arcs ignore the mode's case analysis. The
+difference points at the slice's timing view, the partition budgets or
+the clock arrival at the pin.
+
 Running the checks
 ~~~~~~~~~~~~~~~~~~
 
@@ -805,9 +827,10 @@ default. You can point them at any database of the level.
        ``TOP_CHECK_SPEF`` (``build/signoff/mgu_top/parasitics/SS.spef``),
        ``TOP_CHECK_SLICE_LIB`` (``build/mgu_top/slice_views/mgu_slice_slow.lib``)
    * - ``make flat-timing``
-     - flat timing
+     - flat timing, and the slice pins flat against hierarchical
      - ``FLAT_SLICE_OUT`` (``build/signoff/mgu_slice``), ``FLAT_TOP_OUT``
-       (``build/signoff/mgu_top``), ``FLAT_OPTIONS``
+       (``build/signoff/mgu_top``), ``FLAT_HIER_VIEWS``
+       (``build/mgu_top/slice_views``), ``FLAT_OPTIONS``
    * - ``make check-bad-inputs``
      - every check on a bad copy of its input, each of which must fail
      - ``BAD_SLICE_DB``, ``BAD_TOP_DB``, ``BAD_PLACED_TOP_DB``, ``BAD_HANDOFF`` (environment)

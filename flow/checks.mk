@@ -21,7 +21,10 @@ PORT_SKEW_LIMIT ?= 30
 # Flat timing reads the netlists and SPEF of each level's whole sign-off run.
 FLAT_SLICE_OUT ?= build/signoff/mgu_slice
 FLAT_TOP_OUT ?= build/signoff/mgu_top
-FLAT_OPTIONS ?=
+# The flat run also times the top with the slices' timing views and
+# compares the slack at every slice pin (at most 5 ps apart).
+FLAT_HIER_VIEWS ?= build/mgu_top/slice_views
+FLAT_OPTIONS ?= --hier-views $(FLAT_HIER_VIEWS)
 
 .PHONY: check-slice-physical check-top-physical check-top-ir flat-timing check-bad-inputs
 

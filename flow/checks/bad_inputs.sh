@@ -145,6 +145,14 @@ expect_fail views_sdc_no_reference env VIEW_DESIGN=mgu_slice VIEW_MODE=func VIEW
   VIEW_OUT_SDC="$work/views/no_reference_out.sdc" VIEW_SLACKS="$work/views/no_reference.slack" \
   $tcl_run flow/scripts/views_sdc.tcl
 
+# slice-pin comparison of flat and hierarchical timing: one slack moved by
+# 10 ps, and a table that is not there
+mkdir -p "$work/pins"
+printf 'u_slice_0 lin_data[0] input 120.0 30.0\nu_slice_0 ret_data[0] output 80.0 25.0\n' > "$work/pins/flat.txt"
+printf 'u_slice_0 lin_data[0] input 120.0 30.0\nu_slice_0 ret_data[0] output 90.0 25.0\n' > "$work/pins/moved.txt"
+expect_fail slice_pins_moved python3 "$checks/slice_pin_compare.py" --flat "$work/pins/flat.txt" --hier "$work/pins/moved.txt"
+expect_fail slice_pins_missing python3 "$checks/slice_pin_compare.py" --flat "$work/pins/flat.txt" --hier "$work/pins/missing.txt"
+
 if [ $misses -ne 0 ]; then
   echo "bad_inputs: FAIL $misses checks passed a bad input"
   exit 1

@@ -18,6 +18,10 @@ usage: flow/checks/flat_timing.sh [options]
   --ideal-clocks         keep clocks ideal, for netlists without a tree
   --max-unannotated N    nets allowed without parasitics (10)
   --reports DIR          reports (build/checks/flat_timing)
+  --hier-views DIR       also time the top with the slices' timing views from
+                         DIR (mgu_slice_slow.lib, _fast, _typical) and compare
+                         the slack at every slice pin with the flat figure
+  --pin-limit PS         largest difference allowed at a slice pin (5)
 EOF
   exit 2
 }
@@ -34,6 +38,8 @@ spef=1
 ideal=0
 max_unannotated=10
 reports=build/checks/flat_timing
+hier_views=
+pin_limit=5
 
 while [ $# -gt 0 ]; do
   case "$1" in
@@ -42,6 +48,8 @@ while [ $# -gt 0 ]; do
     --slice-netlist) slice_netlist=$2; shift 2 ;;
     --top-netlist) top_netlist=$2; shift 2 ;;
     --slice-spef) slice_spef=$2; shift 2 ;;
+    --hier-views) hier_views=$2; shift 2 ;;
+    --pin-limit) pin_limit=$2; shift 2 ;;
     --top-spef) top_spef=$2; shift 2 ;;
     --modes) modes=$2; shift 2 ;;
     --corners) corners=$2; shift 2 ;;
@@ -99,6 +107,35 @@ for mode in $modes; do
       fi
     else
       summary+=("$mode $corner PASS")
+    fi
+    # the same mode and corner with the slices' timing views, and the
+    # comparison at the slice pins
+    if [ -n "$hier_views" ]; then
+      case $corner in
+        SS) view=slow ;;
+        FF) view=fast ;;
+        TT) view=typical ;;
+        *) view=$corner ;;
+      esac
+      hier_log=$reports/${mode}_${corner}_hier.log
+      echo "flat_timing: $mode at $corner with the slices' timing views, log $hier_log"
+      FLAT_LEVEL=hier FLAT_SLICE_LIB=$hier_views/mgu_slice_$view.lib \
+        FLAT_MODE=$mode FLAT_CORNER=$corner \
+        FLAT_SDC=flow/sdc/mgu_top_$mode.sdc \
+        FLAT_TOP_NETLIST=$top_netlist FLAT_SLICE_NETLIST=$slice_netlist \
+        FLAT_TOP_SPEF=${top_spef//CORNER/$corner} \
+        FLAT_SPEF=$spef FLAT_IDEAL_CLOCKS=$ideal FLAT_MAX_UNANNOTATED=$max_unannotated \
+        FLAT_REPORTS=$reports \
+        sta -no_init -no_splash -exit "$script" > "$hier_log" 2>&1
+      grep "^hier_timing" "$hier_log"
+      if ! python3 "$(dirname "$0")/slice_pin_compare.py" --limit "$pin_limit" --label "slice pins $mode $corner" \
+          --flat "$reports/${mode}_${corner}_slice_pins_flat.txt" \
+          --hier "$reports/${mode}_${corner}_slice_pins_hier.txt"; then
+        status=1
+        summary+=("$mode $corner slice pins FAIL")
+      else
+        summary+=("$mode $corner slice pins PASS")
+      fi
     fi
   done
 done

@@ -2,7 +2,10 @@
 
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
-set label "flat_timing $mode $corner:"
+# FLAT_LEVEL = hier times the top with the slices as cells of their timing
+# views (FLAT_SLICE_LIB) instead, for the comparison at the slice pins.
+set hier [expr {[info exists ::env(FLAT_LEVEL)] && $::env(FLAT_LEVEL) eq "hier"}]
+set label [expr {$hier ? "hier_timing $mode $corner:" : "flat_timing $mode $corner:"}]
 set failures 0
 
 proc fail {message} {
@@ -29,13 +32,20 @@ set slice_netlist $::env(FLAT_SLICE_NETLIST)
 set sdc $::env(FLAT_SDC)
 set use_spef [expr {$::env(FLAT_SPEF) eq "1"}]
 need_file $top_netlist "top netlist"
-need_file $slice_netlist "slice netlist"
+if {$hier} {
+  set slice_lib $::env(FLAT_SLICE_LIB)
+  need_file $slice_lib "slice timing view"
+} else {
+  need_file $slice_netlist "slice netlist"
+}
 need_file $sdc "$mode constraints"
 if {$use_spef} {
   set top_spef $::env(FLAT_TOP_SPEF)
-  set slice_spef $::env(FLAT_SLICE_SPEF)
   need_file $top_spef "top SPEF"
-  need_file $slice_spef "slice SPEF"
+  if {!$hier} {
+    set slice_spef $::env(FLAT_SLICE_SPEF)
+    need_file $slice_spef "slice SPEF"
+  }
 }
 
 # read the cell and macro views of the corner
@@ -51,8 +61,13 @@ foreach library $libraries {
 }
 
 # link both levels
-puts "$label reading $slice_netlist"
-read_verilog $slice_netlist
+if {$hier} {
+  puts "$label reading $slice_lib"
+  read_liberty $slice_lib
+} else {
+  puts "$label reading $slice_netlist"
+  read_verilog $slice_netlist
+}
 puts "$label reading $top_netlist"
 read_verilog $top_netlist
 
@@ -73,8 +88,9 @@ foreach index {0 1 2 3 4 5 6 7} {
     fail "no instance u_slice_$index"
     continue
   }
-  if {![get_property $cell is_hierarchical] || [get_property $cell ref_name] ne "mgu_slice"} {
-    fail "u_slice_$index is not linked to the slice netlist"
+  if {[get_property $cell ref_name] ne "mgu_slice"
+      || [get_property $cell is_hierarchical] == $hier} {
+    fail "u_slice_$index is not linked to the slice [expr {$hier ? {timing view} : {netlist}}]"
     continue
   }
   incr slices
@@ -103,9 +119,11 @@ if {$use_spef} {
   # mgu_top_route_07: 412,439 loaded nets without parasitics).
   puts "$label reading $top_spef (divider [spef_divider $top_spef])"
   read_spef $top_spef
-  foreach index {0 1 2 3 4 5 6 7} {
-    puts "$label reading $slice_spef for u_slice_$index"
-    read_spef -path u_slice_$index $slice_spef
+  if {!$hier} {
+    foreach index {0 1 2 3 4 5 6 7} {
+      puts "$label reading $slice_spef for u_slice_$index"
+      read_spef -path u_slice_$index $slice_spef
+    }
   }
 } else {
   puts "$label note: no SPEF read, wires are timed as ideal"
@@ -164,11 +182,26 @@ foreach {side check} {max setup min hold} {
 # keep the worst paths
 set report_dir $::env(FLAT_REPORTS)
 file mkdir $report_dir
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/${mode}_${corner}_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $report_dir/${mode}_${corner}_hold.rpt
-set summary [open $report_dir/${mode}_${corner}.txt w]
+set level [expr {$hier ? "hier" : "flat"}]
+if {$hier} {
+  set summary_path $report_dir/${mode}_${corner}_hier.txt
+} else {
+  set summary_path $report_dir/${mode}_${corner}.txt
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/${mode}_${corner}_setup.rpt
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $report_dir/${mode}_${corner}_hold.rpt
+}
+set summary [open $summary_path w]
 puts $summary [join $results "\n"]
 close $summary
+
+# slack at each slice pin (slice_pins.tcl)
+source [file join [file dirname [info script]] slice_pins.tcl]
+set pins_path $report_dir/${mode}_${corner}_slice_pins_$level.txt
+set pin_count [slice_pin_slacks [expr {!$hier}] $pins_path]
+puts "$label slack at $pin_count slice pins in $pins_path"
+if {$pin_count == 0} {
+  fail "no slice pin found"
+}
 
 if {$failures} {
   puts "$label FAIL ($failures)"
