@@ -805,6 +805,15 @@ data slack, and their scan arcs ignore the mode's case analysis. The
 difference points at the slice's timing view, the partition budgets or
 the clock arrival at the pin.
 
+On the routed top ``fp9`` (run ``mgu_top_route_10``, func at SS) the
+comparison fails: 10,459 of 11,696 slacks differ by more than 5 ps, the
+flat figure lower, worst at ``u_slice_7/ret_data[45]`` (65.5 ps flat,
+233.3 ps hierarchical) and about 100 ps on the ``lin_data`` inputs. On a
+pin of the repaired ``fp7``, a search for the worst path through the pin
+in the flat session gave 558.3 ps against 568.0 ps hierarchical, so the
+flat reading at the slice's side has not yet been confirmed against path
+searches, and the cause of the differences is open.
+
 Running the checks
 ~~~~~~~~~~~~~~~~~~
 
