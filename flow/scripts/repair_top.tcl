@@ -48,13 +48,17 @@ if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
 }
 global_route -start_incremental
 
-# Time the nets that the repair changes on their incremental global routes.
-# The unchanged nets keep the extracted parasitics read above; without a
+# Time the nets that the repair changes on placement estimates. The
+# unchanged nets keep the extracted parasitics read above; without a
 # source, the changed nets were timed with no wire at all (EST-0027), and on
 # trial fp7 (run mgu_top_eco_01) the repair's own -3.1 ps of setup came out
 # as -501.1 ps in sign-off's timing of the rerouted database.
 # TOP_REPAIR_PARASITICS = none keeps that behaviour for comparison.
-set parasitics_source [expr {[info exists ::env(TOP_REPAIR_PARASITICS)] ? $::env(TOP_REPAIR_PARASITICS) : "global_routing"}]
+# The global router's incremental routes (global_routing) cannot serve:
+# read back from the routed database's guides, a 50-pin net's route reached
+# one pin, and repair_design stopped with RSZ-0074 (trial fp9, run
+# mgu_top_route_10). So the changed nets are timed on placement estimates.
+set parasitics_source [expr {[info exists ::env(TOP_REPAIR_PARASITICS)] ? $::env(TOP_REPAIR_PARASITICS) : "placement"}]
 if {$parasitics_source ne "none"} {
   est::set_parasitics_src $parasitics_source
   puts "repair_top: changed nets timed on $parasitics_source parasitics"
