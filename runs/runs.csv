@@ -50,3 +50,7 @@ bench_cases_02,mgu_top,"RTL bench: final_hold and final_empty runs and allocator
 mgu_top_cts_08_fp8,mgu_top,"tree of trial fp8 (clock gates split by 20 registers and 40 um; port registers moved up the tree): 183 leaf nets over 45 ps at SS; setup and hold after repair on placement parasitics",-143.7,-6387.1,-63.1,,,,,107e654
 mgu_top_cts_09_fp9,mgu_top,"tree of trial fp9 (query fix, balanced scan stitch, gates split by 20 registers and 40 um, route 09's port-register step): 136 leaf nets over 45 ps at SS; port registers 44.8 ps from their mean; setup and hold after repair on placement parasitics",-64.8,-1775.9,-82.0,,,,,d112d3d
 mgu_top_repair_01,mgu_top,"post-route repair of trial fp7 routed (0 violations, 1 h 33 min at 11 threads, 37.3 GB); sign-off's timing checks only: SS setup, SS hold; 156 slew pins over",-501.1,-2890.0,-36.2,0,0,,,1352232
+mgu_top_route_10_fp9_grt,mgu_top,"global route of trial fp9 with repair (setup and hold uncapped, 2 h 20 min, 10.3 GB): 519 slew nets, 688 buffers; setup +0.061 ps and hold +8.4 ps on global-route parasitics; 61 hold buffers after 40 minutes stuck at -30.5 ps",0.061,,8.4,0,,,,bfcab1b
+mgu_top_route_10_fp9u_grt,mgu_top,"global route of fp9's tree with 2,387 long hops short of setup typed as clock nets (M4 to M7): M2 demand -5.8%, M6 +35.5%, 493 slew nets; stopped by EST-0104 and by a wrapper fault (both fixed), then for fp9's detailed route; no timing after repair",,,,0,,,,761c3a2
+mgu_top_scan_02,mgu_top,"scan shift test of fp9's tree database: 10 chains pass, longest core chain 8,708 (0.03% above the mean), 52,249 cycles, 9 min 23 s, 6.3 GB",,,,,,,,bfcab1b
+mgu_top_ir_02,mgu_top,"sign-off 1.6d power and IR on the repaired fp7: 562.26 mW, drop 7.31% VSS and 7.66% VDD as before (tool row stands)",,,,,,,,bfcab1b

@@ -31,18 +31,18 @@ does not change them unless a row names it.
   `runs/signoff.csv`).
 - The top `mgu_top` has routed databases but no passing sign-off. Its
   last whole sign-off run ended **SIGNOFF FAIL** with every miss pending
-  (run `mgu_top_route_08`, 81aa4c4). The best routed trial, `fp7` (run
-  `mgu_top_route_09`), misses setup by 87.8 ps and hold by 100.9 ps at SS
-  in sign-off's timing checks. Its post-route repair is now routed with
-  no violation; sign-off's timing checks on it give hold -36.2 ps (SS)
-  and -48.7 ps (FF) and 156 slew pins, but setup -501.1 ps on 50 list-tree
-  endpoints and -146.1 ps at 44 result outputs (run `mgu_top_eco_01`,
-  commit 1352232).
-- The RTL changed once after the last routed top: the query sequencer now
-  holds the next query until the final result beat has been taken
-  (commit 53073a5), since a next query with no rows could lose its final
-  beat. No routed top has that RTL yet; trial `fp9` carries it through
-  its clock tree (run `mgu_top_cts_09`).
+  (run `mgu_top_route_08`, 81aa4c4). The best routed trial is now `fp9`
+  (run `mgu_top_route_10`), the first routed top with the frozen RTL: 0
+  routing violations, and in sign-off's timing checks setup -117.7 ps at
+  SS (the list tree's east hop, 306 endpoints), hold -19.1 ps at SS and
+  -39.4 ps at FF, 1,026 slew pins over at SS (commit 418ba92). Its
+  post-route repair has run its first session (worst setup -85.9 ps on
+  the resizer's count); the detailed route of that repair and a whole
+  sign-off run have not.
+- Route 09's trial `fp7` (old RTL) and its post-route repair stay on record
+  (runs `mgu_top_route_09`, `mgu_top_eco_01`); the repair's setup of
+  -501.1 ps came from changed nets timed with no wire, which the repair
+  now estimates from placement.
 - The ECO revision's scripts (`make eco-slice`, `make eco-top`) and
   sign-off configurations exist. On trial `fp7` the top's ECO moves the
   result pins, repairs and routes globally (2.60% of its cells touched),
@@ -77,14 +77,14 @@ does not change them unless a row names it.
 | Top setup at SS after placement | no worse than -44 ps | +9.9 ps | | `mgu_top_route_09` trial `fp7`, 1ec1f36 |
 | Top setup and hold after the tree | at least 0 | -64.8 ps setup, -82.0 ps hold (placement parasitics, setup repair capped at 400 moves) | | `mgu_top_cts_09` trial `fp9`, d112d3d |
 | Top clock-gate leaf slew after the tree | at most 45 ps at SS (flow's aim) | 136 leaf nets over (fp7: 692) | | same |
-| Top port registers' clock after the tree | at most 44.4 ps from the mean | 44.8 ps from the port registers' mean at SS on placement parasitics | clock tree frozen | same |
-| Top global routing | no overflow | 0 overflow (trial `fp9`: 0, 3.5% less wire) | ECO on `fp7`: guides for every net | `mgu_top_route_09` trial `fp7`, 7c6b9ab; `mgu_top_cts_09` trial `fp9`, 57d46d0 |
-| Top detailed routing | no violation | 0 violations after 17 iterations (2 h 31 min, 42.0 GB at 12 threads) | not routed | `mgu_top_route_09` trial `fp7`, 3f51e24 |
-| Top setup and hold, routed (sign-off's timing checks) | at least 0 | -87.8 ps setup (SS), hold -100.9 ps (SS) and -89.2 ps (FF), 374 slew pins over; after the post-route repair -501.1 ps setup, -36.2 and -48.7 ps hold, 156 slew pins | not routed | `--only timing,placement` on `mgu_top_route_09` trial `fp7`, 160806d; `--only timing` on `mgu_top_eco_01`, 1352232 |
+| Top port registers' clock | at most 44.4 ps from the mean | 44.8 ps after the tree (placement parasitics); routed `fp9`: 74.5 ps from the mean, 763.6 to 910.5 ps at SS (own check; sign-off's clock checks still running at the session's end) | clock tree frozen | `mgu_top_cts_09`; `make check-top-physical` on `mgu_top_route_10`, 418ba92 |
+| Top global routing | no overflow | 0 overflow on trial `fp9` (3,588,981 um; setup +0.061 ps and hold +8.4 ps on the router's parasitics after repair) | ECO on `fp7`: guides for every net | `mgu_top_route_10` trial `fp9`, bfcab1b; ECO: `mgu_top_eco_rev_01` |
+| Top detailed routing | no violation | 0 violations after 6 iterations (1 h 46 min, 41.5 GB at 14 threads) | not routed | `mgu_top_route_10` trial `fp9`, 761c3a2 |
+| Top setup and hold, routed (sign-off's timing checks) | at least 0 | `fp9`: -117.7 ps setup (SS), hold -19.1 ps (SS) and -39.4 ps (FF), 1,026 slew pins over at SS; its post-route repair is routed globally only | not routed | `--only parasitics,slack,electrical` on `mgu_top_route_10` trial `fp9`, 418ba92 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, every miss pending | no run | `mgu_top_route_08`, 81aa4c4 |
-| Top static IR drop | at most 2% | sign-off 7.66% VDD, 7.31% VSS (tool row); own check 1.18% VDD, 1.17% VSS | not run | `mgu_top_route_08`; `mgu_top_ir_01`, 160806d |
-| Flat timing, both levels | at least 0 | func SS -281.8 ps setup, -290.9 ps hold (older top) | not run | `flow/checks/flat_timing.sh` on `mgu_top_route_07`, a60e50d |
-| Scan chains | every chain passes; longest core chain within 15% of their mean | routed trial `fp7`: 10 chains pass, longest 28,576 (228% over the mean); balanced stitch on a placed top: longest 8,708 (0.03% over), traced only | not run | `tests/scan/run.sh` on `mgu_top_route_09`, 160806d; `mgu_top_scan_01`, 2c87b3a |
+| Top static IR drop | at most 2% | sign-off 7.66% VDD, 7.31% VSS (tool row; the same with sign-off 1.6d on the repaired `fp7`); own check 1.18% VDD, 1.17% VSS | not run | `mgu_top_route_08`; `mgu_top_ir_02`, bfcab1b; `mgu_top_ir_01`, 160806d |
+| Flat timing, both levels | at least 0 | `fp9` func SS: -117.7 ps setup, -31.6 ps hold (sign-off with the slices' views: -19.1 ps); repaired `fp7`: func SS -501.1/-39.6 ps, func FF hold -49.0 ps, shift FF hold -7.5 ps | not run | `make flat-timing` on `mgu_top_route_10`, 418ba92 |
+| Scan chains | every chain passes; longest core chain within 15% of their mean | 10 chains pass on `fp9`'s tree database, longest core chain 8,708 flops (0.03% above the mean of 8,706) | not run | `tests/scan/run.sh` on `mgu_top_route_10` (row `mgu_top_scan_02`), bfcab1b |
 | Protocol models | pass, each old rule failing | pass (11.75 M and 1.28 M states) | same RTL | `make model`, 38369d8 |
 
 The SRAM timing rests on the kit's single fakeram Liberty view with a 10%
@@ -93,23 +93,31 @@ derate, as `signoff` notes, so every SRAM path's figure is an estimate.
 ## Open
 
 - **Top timing** (`signoff/pending`, rows slack, clocks, electrical): on
-  the routed trial `fp7` the list tree's hop from the middle of the strip
-  to its west end misses setup by 87.8 ps at SS, because the global
-  router laid its 110 um repeater nets on M2; counting critical nets for
-  the resistance-aware layer assignment changed no layer (run
-  `mgu_top_cts_09`), so the post-route repair takes it. The list inputs
-  miss hold by 100.9 ps at SS: their skid registers are clocked 89 ps
-  after the reference register, and the 5% derates cost about 86 ps on
-  a port path. Three tries at clocking the late port registers earlier
-  missed (same run). Sign-off's clock checks have not run on a top with
-  the clock gates split by span.
-- **Top post-route repair** (`make top-repair`): on trial `fp7` it routes
-  with no violation in 1 h 33 min at 11 threads (37.3 GB), and improves
-  hold and slew, but its changes were judged on placement estimates, and
-  the routed result misses setup by 501.1 ps on the list tree and 146.1 ps
-  at the result outputs (run `mgu_top_eco_01`). A second round on the
-  routed database's own extraction has not run, nor have sign-off's clock
-  checks on it.
+  the routed trial `fp9` the list tree's east hop misses setup by 117.7 ps
+  at SS, because its small repeaters (BUFx2, BUFx3) each drive 24 to 42 fF
+  of routed wire; the global route's repair met setup on the platform's
+  wire table, and the routed extraction is heavier. Hold misses by 19.1 ps
+  at SS (list inputs into the skid registers) and 39.4 ps at FF, and
+  1,026 pins are over the slew limit at SS (run `mgu_top_route_10`). The
+  port registers lie 74.5 ps from their mean at SS by the project's own
+  check; sign-off's clock checks on `fp9` had not ended at the session's
+  end.
+- **Top post-route repair** (`make top-repair-grt`, `make top-repair-route`):
+  on `fp9` its first session sizes clock leaves, repairs slew (739
+  buffers), hold and 300 setup moves on the routed extraction and reaches
+  -85.9 ps by the resizer's count, with the changed nets estimated from
+  placement; its detailed route (about 1 h 30 min and 37 GB) has not run.
+  Timing the changed nets on the router's incremental routes stopped with
+  RSZ-0074 (run `mgu_top_route_10`).
+- **Long hops on M4 to M7**: the global route now types the long
+  point-to-point nets on paths short of setup as clock nets, so that they
+  take M4 to M7 (on `fp9`'s tree: M2's demand -5.8%, M6's +35.5%, no
+  overflow), but no trial with it has been through repair and a detailed
+  route (`fp9` was routed without it).
+- **Router memory**: the top's detailed route needs about 41 GB at 12 or 14
+  threads. Neither a cap on glibc's arenas (five times slower) nor jemalloc
+  (the same growth) lowered it, so the memory is the router's own data;
+  the route runs alone (run `mgu_top_route_10`).
 - **ECO revision of the top**: on trial `fp7` the script moves the pins,
   repairs within its scope and routes globally, but the result outputs
   miss setup by 271.8 ps, `res_tready` by 339.5 ps and the list inputs by
@@ -117,7 +125,8 @@ derate, as `signoff` notes, so every SRAM path's figure is an estimate.
   (run `mgu_top_eco_rev_01`). Its detailed route, sign-off, equivalence
   and the result-pin check on a routed ECO top have not run.
 - **Top IR drop (tool row):** sign-off takes each slice's current in at
-  the slice's centre column and reports 7.66%; the project's own check
+  the slice's centre column and reports 7.66%, and did so again with
+  sign-off 1.6d (run `mgu_top_ir_02`); the project's own check
   (`make check-top-ir`) spreads it and finds 1.18% against 2%. It has run
   on the top of run `mgu_top_route_08` only.
 - **Bench:** `final_hold` fails on the current RTL as a listed miss, since
@@ -125,9 +134,9 @@ derate, as `signoff` notes, so every SRAM path's figure is an estimate.
   pending while a lane holds a row), so the final-beat term of the lanes'
   next occupancy is not exercised (`runs/bench_cases_02.rst`). The probed
   runs are outside sign-off's twelve bench runs.
-- **Scan:** the top's shift simulation with the balanced chains has not
-  run (its Verilator model needs more than 6 GB); only the trace checked
-  the new chains.
+- **Scan:** the balanced chains pass the shift simulation on `fp9`'s tree
+  database (10 chains, longest 8,708 flops, 6.3 GB); on its routed
+  database the test had not ended at the session's end.
 - **Slice port-register clock** (own check, `slice_port_skew`): 51.6 ps
   against 30 ps; sign-off's check from the mean passes.
 - **SRAM orientation** (`macro_orientation`): the SRAMs stand portrait, not
