@@ -57,6 +57,7 @@ signoff:
 	$(MAKE) slice-place slice-late SLICE_CPUS=$(SIGNOFF_CPUS) NUM_CORES=$(SIGNOFF_THREADS)
 	$(MAKE) signoff-slice
 	$(MAKE) top-slice-views top-place top-late TOP_CPUS=$(SIGNOFF_CPUS) TOP_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) top-repair TOP_CPUS=$(SIGNOFF_CPUS) TOP_THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) signoff-top views
 	$(MAKE) eco-slice eco-top SLICE_CPUS=$(SIGNOFF_CPUS) TOP_CPUS=$(SIGNOFF_CPUS) TOP_THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) signoff-eco
