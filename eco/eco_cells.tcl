@@ -150,6 +150,18 @@ proc eco_hold_outside {block scope} {
         break
       }
     }
+    # A net into a clock gate is held too, since the gates are frozen with
+    # the clock tree and were do-not-touch already: on trial fp9 setup
+    # repair rebuffered the enable net of u_result/_6310__split1, one of the
+    # gates split by place, and stopped with ODB-0370 (run mgu_top_route_10).
+    if {$open} {
+      foreach iterm [$net getITerms] {
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+          set open 0
+          break
+        }
+      }
+    }
     if {!$open} {
       $net setDoNotTouch 1
       lappend nets $net

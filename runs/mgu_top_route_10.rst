@@ -158,6 +158,9 @@ slice), func at SS:
    flat_timing func SS: setup WNS -117.7 ps, TNS -9959.4 ps (the same list-tree path)
    flat_timing func SS: hold WNS -31.6 ps, TNS -150.7 ps, list_tdata[235] -> skid_beat[249]
    hier_timing func SS: setup WNS -117.7 ps; hold WNS -18.6 ps, the same path
+   flat_timing func FF: setup WNS +149.9 ps; hold WNS -43.6 ps, TNS -5502.4 ps (the same path)
+   flat_timing shift SS: setup +3298.3 ps; hold -18.1 ps (u_slices_done/flag_out -> u_query/end_ready)
+   flat_timing shift FF: setup +4037.5 ps; hold -39.4 ps, TNS -1777.2 ps (the same path)
 
 The hold path lies wholly in the top, yet reads 13 ps worse flat than
 with the slices' timing views (sign-off: -19.1 ps); its cause was not
@@ -303,3 +306,36 @@ hold at SS and -48.7 ps hold at FF, with the slices' timing views.
 The flat check now also times the top with the slices' timing views
 (``--hier-views``) and compares the slack at every slice pin
 (``slice_pins.tcl``, ``slice_pin_compare.py``, limit 5 ps).
+
+ECO revision on fp9
+-------------------
+
+``make eco-top-grt TOP_VARIANT=fp9`` (the ECO's first session on ``fp9``'s
+routed database, one thread). The first try stopped in setup repair:
+
+.. code-block:: text
+
+   [ERROR ODB-0370] Attempt to disconnect term ENA of dont_touch instance u_result/_6310__split1
+
+The ECO holds every cell and net outside its scope, but cells that were
+do-not-touch already (the clock tree's, among them the clock gates split by
+place in ``fp9``) were not counted, so their enable nets stayed open and the
+repair rebuffered one. Nets into a clock gate are now held as well
+(``eco/eco_cells.tcl``). The second try ran through in about 13 minutes:
+
+.. code-block:: text
+
+   base with the ECO constraints: list inputs setup -108.0 ps, result outputs -0.3 ps, res_tready -27.0 ps
+   867 result pins moved 538.9 um east; 3,034 cells moved (2,167 repeaters reflected)
+   setup repaired: list inputs -78.8 ps, result outputs -314.3 ps, res_tready -390.6 ps
+   253 added, 394 resized, 2,938 moved of 122,356 standard cells: 2.93% changed (limit 15%)
+   legalized: list inputs setup -202.9 ps, hold -26.2 ps; result outputs -314.3 ps;
+              res_tready -390.9 ps; list_tready +186.0 ps; slice pins +5.8 ps and -18.1 ps
+   647 nets unrouted for rerouting, incremental global route written (6_eco_grt.odb)
+
+On ``fp7`` the same script had left the outputs at -271.8 ps, ``res_tready`` at
+-339.5 ps and the list inputs at -199.4 ps. The list inputs lose about 124
+ps in legalization, from -78.8 to -202.9 ps, as the repair's cells move to
+legal places. The ECO's detailed route, sign-off and equivalence have not
+run on ``fp9``.
+
