@@ -44,10 +44,11 @@ does not change them unless a row names it.
   -501.1 ps came from changed nets timed with no wire, which the repair
   now estimates from placement.
 - The ECO revision's scripts (`make eco-slice`, `make eco-top`) and
-  sign-off configurations exist. On trial `fp7` the top's ECO moves the
-  result pins, repairs and routes globally (2.60% of its cells touched),
-  but leaves the moved outputs 271.8 ps and `res_tready` 339.5 ps short
-  of setup; its detailed route has not run (run `mgu_top_eco_rev_01`).
+  sign-off configurations exist. On the routed `fp9` the top's ECO moves
+  the result pins, repairs and routes globally (2.93% of its cells
+  touched), but leaves the moved outputs 314.3 ps, `res_tready` 390.9 ps
+  and the list inputs 202.9 ps short of setup; its detailed route has not
+  run (run `mgu_top_route_10`).
 
 ## Targets
 
@@ -69,9 +70,9 @@ does not change them unless a row names it.
 | Slice utilization | 52% | 53.5% | the base database | `make check-slice-physical` on `mgu_slice_route_06` |
 | Slice port registers' clock (own check) | at most 30 ps apart | 51.6 ps (253.6 to 305.3 ps at SS); sign-off's check from the mean passes at 28.0 ps | the base database | same |
 | SLVT share | at most 28% of cells | slice 10.0%; top 16.6% after synthesis | not measured | same; `mgu_top_place_06` |
-| Cells touched by the ECO | slice at most 3%, top at most 15% | | slice 0%; top 2.60% (325 added, 463 resized, 2,214 moved) through global routing | `mgu_top_eco_rev_01`, 9a0e95c |
+| Cells touched by the ECO | slice at most 3%, top at most 15% | | slice 0%; top 2.93% (253 added, 394 resized, 2,938 moved) through global routing on `fp9` | `mgu_top_route_10`, abf8c82 |
 | Result pins | middle third of the south edge (base), eastern third (ECO) | in the middle third | 867 pins moved 538.9 um east on a scratch database; `res_tvalid`'s launch stays 274 um from its planned place | `result_pins.py`, `mgu_top_eco_rev_01` |
-| List-input budget | 40% (base), 50% (ECO) of the period | in the constraints | in the ECO constraints; not timed on a routed ECO top | `eco/mgu_top_eco_func.sdc` |
+| List-input budget | 40% (base), 50% (ECO) of the period | in the constraints | in the ECO constraints; -202.9 ps setup on `fp9`'s ECO after global routing | `eco/mgu_top_eco_func.sdc`; `mgu_top_route_10` |
 | Top planned size | 80,000 cells, synthesis may hold 1.5 times | 80,029 cells synthesized, size check passes | same netlist | `signoff --only size` on trial `fp7`, 4d3a270 |
 | Top strip | about 6:1 | 1,616.6 x 270 um (6.0:1), channels 10 um | the base outline | `mgu_top_place_06` |
 | Top setup at SS after placement | no worse than -44 ps | +9.9 ps | | `mgu_top_route_09` trial `fp7`, 1ec1f36 |
@@ -83,8 +84,8 @@ does not change them unless a row names it.
 | Top setup and hold, routed (sign-off's timing checks) | at least 0 | `fp9`: -117.7 ps setup (SS), hold -19.1 ps (SS) and -39.4 ps (FF), 1,026 slew pins over at SS; its post-route repair is routed globally only | not routed | `--only parasitics,slack,electrical` on `mgu_top_route_10` trial `fp9`, 418ba92 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, every miss pending | no run | `mgu_top_route_08`, 81aa4c4 |
 | Top static IR drop | at most 2% | sign-off 7.66% VDD, 7.31% VSS (tool row; the same with sign-off 1.6d on the repaired `fp7`); own check 1.18% VDD, 1.17% VSS | not run | `mgu_top_route_08`; `mgu_top_ir_02`, bfcab1b; `mgu_top_ir_01`, 160806d |
-| Flat timing, both levels | at least 0 | `fp9` func SS: -117.7 ps setup, -31.6 ps hold (sign-off with the slices' views: -19.1 ps); repaired `fp7`: func SS -501.1/-39.6 ps, func FF hold -49.0 ps, shift FF hold -7.5 ps | not run | `make flat-timing` on `mgu_top_route_10`, 418ba92 |
-| Scan chains | every chain passes; longest core chain within 15% of their mean | 10 chains pass on `fp9`'s tree database, longest core chain 8,708 flops (0.03% above the mean of 8,706) | not run | `tests/scan/run.sh` on `mgu_top_route_10` (row `mgu_top_scan_02`), bfcab1b |
+| Flat timing, both levels | at least 0 | `fp9`: func SS -117.7 ps setup, -31.6 ps hold (-18.6 ps with the slices' views); func FF hold -43.6 ps; shift SS and FF hold -18.1 and -39.4 ps; slice pins flat against hierarchical fail (10,459 slacks over 5 ps, flat reading unconfirmed) | not run | `make flat-timing` on `mgu_top_route_10`, 418ba92 |
+| Scan chains | every chain passes; longest core chain within 15% of their mean | 10 chains pass on `fp9`'s routed database and on its tree database, longest core chain 8,708 flops (0.03% above the mean of 8,706) | not run | `tests/scan/run.sh` on `mgu_top_route_10`, 418ba92 |
 | Protocol models | pass, each old rule failing | pass (11.75 M and 1.28 M states) | same RTL | `make model`, 38369d8 |
 
 The SRAM timing rests on the kit's single fakeram Liberty view with a 10%
@@ -118,12 +119,13 @@ derate, as `signoff` notes, so every SRAM path's figure is an estimate.
   threads. Neither a cap on glibc's arenas (five times slower) nor jemalloc
   (the same growth) lowered it, so the memory is the router's own data;
   the route runs alone (run `mgu_top_route_10`).
-- **ECO revision of the top**: on trial `fp7` the script moves the pins,
-  repairs within its scope and routes globally, but the result outputs
-  miss setup by 271.8 ps, `res_tready` by 339.5 ps and the list inputs by
-  199.4 ps at the 50% budget, with 2.60% of the cells touched against 15%
-  (run `mgu_top_eco_rev_01`). Its detailed route, sign-off, equivalence
-  and the result-pin check on a routed ECO top have not run.
+- **ECO revision of the top**: on the routed `fp9` the script moves the
+  pins, repairs within its scope and routes globally, but the result
+  outputs miss setup by 314.3 ps, `res_tready` by 390.9 ps and the list
+  inputs by 202.9 ps at the 50% budget (-78.8 ps before legalization),
+  with 2.93% of the cells touched against 15% (run `mgu_top_route_10`).
+  Its detailed route, sign-off, equivalence and the result-pin check on
+  a routed ECO top have not run.
 - **Top IR drop (tool row):** sign-off takes each slice's current in at
   the slice's centre column and reports 7.66%, and did so again with
   sign-off 1.6d (run `mgu_top_ir_02`); the project's own check
