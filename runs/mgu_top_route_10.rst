@@ -127,10 +127,35 @@ estimates (``placement``), the session ran through:
    1,999 cells new or resized, 2,725 nets unrouted for rerouting;
    the new long hops short of setup: 2,491 nets typed for M4 to M7
 
-The default source is now ``placement``. Its database
+A second run of the same session with a cap of 1,000 setup moves
+(``TOP_REPAIR_SETUP_MOVES=1000``, variant ``fp9r`` on the same routed
+database, 18 minutes) reached -72.3 ps setup and -10.3 ps hold by the
+resizer's count, with 1,904 cells new or resized and 2,611 nets unrouted,
+against -85.9 ps with 300 moves. The default source is now ``placement``. Its database
 (``6_repair_grt.odb``) waits for the second session's detailed route
 (``make top-repair-route``, about 1 h 30 min and 37 GB on ``fp7``), which
 did not fit before the session's end.
+
+Sign-off's clock checks on fp9
+------------------------------
+
+``signoff run ... --only clocks -j 7`` on ``fp9`` (418ba92) ended after 54.5
+minutes, the first clock run to end on a top with clock gates split by
+place; 11 of 16 items pass:
+
+.. code-block:: text
+
+   fail port_skew/func/SS/clk_core: 0.083302 ns (at most 0.044445),
+        u_fill_dist/accept_count[7]/CLK at 0.9105, mean 0.8272; 518 of 1712 port registers over
+   fail port_skew/func/TT/clk_core: 0.066274 ns; 383 over
+   fail port_skew/func/FF/clk_core: 0.056158 ns; 295 over
+   fail slew/func/TT: 133.16 ps (at most 60), u_req_xbar/g_alloc[1].u_alloc/g_slot[1].entries[0][5]/CLK;
+        346 of 28648 pins over (the same in shift mode)
+
+Route 08 (``fp6``) had 105.0 ps from the mean and 2,276 clock pins over at
+TT; the split gates took the clock slew misses from 2,276 to 346 pins, and
+the post-route repair's leaf sizing (272 leaf nets over 55 ps at SS, 180
+drivers sized in its first session) has not yet been routed.
 
 The project's checks on fp9
 ---------------------------

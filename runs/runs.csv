@@ -54,3 +54,6 @@ mgu_top_route_10_fp9_grt,mgu_top,"global route of trial fp9 with repair (setup a
 mgu_top_route_10_fp9u_grt,mgu_top,"global route of fp9's tree with 2,387 long hops short of setup typed as clock nets (M4 to M7): M2 demand -5.8%, M6 +35.5%, 493 slew nets; stopped by EST-0104 and by a wrapper fault (both fixed), then for fp9's detailed route; no timing after repair",,,,0,,,,761c3a2
 mgu_top_scan_02,mgu_top,"scan shift test of fp9's tree database: 10 chains pass, longest core chain 8,708 (0.03% above the mean), 52,249 cycles, 9 min 23 s, 6.3 GB",,,,,,,,bfcab1b
 mgu_top_ir_02,mgu_top,"sign-off 1.6d power and IR on the repaired fp7: 562.26 mW, drop 7.31% VSS and 7.66% VDD as before (tool row stands)",,,,,,,,bfcab1b
+mgu_top_route_10,mgu_top,"trial fp9 (frozen RTL) routed: 0 violations after 6 iterations, 1 h 46 min and 41.5 GB at 14 threads; sign-off timing: setup SS, hold FF; 1,026 slew pins at SS; clocks: port registers 83.3 ps from the mean at SS, clock slew 133.2 ps at TT (346 pins)",-117.7,-9516.0,-39.4,0,0,,,418ba92
+mgu_top_repair_02,mgu_top,"post-route repair of fp9, first session only (repair and incremental global route, changed nets on placement estimates): 300 setup moves -117.7 to -85.9 ps, 1000 moves to -72.3 ps by the resizer's count; detailed route not run",-72.3,,-10.3,,,,,0503238
+mgu_top_eco_rev_02,mgu_top,"ECO revision on routed fp9 through global routing (nets into clock gates held after ODB-0370): 2.93% cells touched; result outputs -314.3 ps, res_tready -390.9 ps, list inputs -202.9 ps",-390.9,,-26.2,,,,,abf8c82

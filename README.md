@@ -77,8 +77,8 @@ does not change them unless a row names it.
 | Top strip | about 6:1 | 1,616.6 x 270 um (6.0:1), channels 10 um | the base outline | `mgu_top_place_06` |
 | Top setup at SS after placement | no worse than -44 ps | +9.9 ps | | `mgu_top_route_09` trial `fp7`, 1ec1f36 |
 | Top setup and hold after the tree | at least 0 | -64.8 ps setup, -82.0 ps hold (placement parasitics, setup repair capped at 400 moves) | | `mgu_top_cts_09` trial `fp9`, d112d3d |
-| Top clock-gate leaf slew after the tree | at most 45 ps at SS (flow's aim) | 136 leaf nets over (fp7: 692) | | same |
-| Top port registers' clock | at most 44.4 ps from the mean | 44.8 ps after the tree (placement parasitics); routed `fp9`: 74.5 ps from the mean, 763.6 to 910.5 ps at SS (own check; sign-off's clock checks still running at the session's end) | clock tree frozen | `mgu_top_cts_09`; `make check-top-physical` on `mgu_top_route_10`, 418ba92 |
+| Top clock slew | at most 60 ps at TT (sign-off); 45 ps at SS at the leaves (flow's aim) | after the tree 136 leaf nets over 45 ps at SS (fp7: 692); routed `fp9`: 133.2 ps at TT, 346 of 28,648 clock pins over (route 08: 2,276) | | `mgu_top_cts_09`; `--only clocks` on `mgu_top_route_10`, 418ba92 |
+| Top port registers' clock | at most 44.4 ps from the mean | 44.8 ps after the tree (placement parasitics); routed `fp9`: 83.3 ps at SS, 66.3 ps at TT, 56.2 ps at FF (sign-off's clock checks; own check 74.5 ps at SS) | clock tree frozen | `mgu_top_cts_09`; `--only clocks` on `mgu_top_route_10`, 418ba92 |
 | Top global routing | no overflow | 0 overflow on trial `fp9` (3,588,981 um; setup +0.061 ps and hold +8.4 ps on the router's parasitics after repair) | ECO on `fp7`: guides for every net | `mgu_top_route_10` trial `fp9`, bfcab1b; ECO: `mgu_top_eco_rev_01` |
 | Top detailed routing | no violation | 0 violations after 6 iterations (1 h 46 min, 41.5 GB at 14 threads) | not routed | `mgu_top_route_10` trial `fp9`, 761c3a2 |
 | Top setup and hold, routed (sign-off's timing checks) | at least 0 | `fp9`: -117.7 ps setup (SS), hold -19.1 ps (SS) and -39.4 ps (FF), 1,026 slew pins over at SS; its post-route repair is routed globally only | not routed | `--only parasitics,slack,electrical` on `mgu_top_route_10` trial `fp9`, 418ba92 |
@@ -100,14 +100,15 @@ derate, as `signoff` notes, so every SRAM path's figure is an estimate.
   wire table, and the routed extraction is heavier. Hold misses by 19.1 ps
   at SS (list inputs into the skid registers) and 39.4 ps at FF, and
   1,026 pins are over the slew limit at SS (run `mgu_top_route_10`). The
-  port registers lie 74.5 ps from their mean at SS by the project's own
-  check; sign-off's clock checks on `fp9` had not ended at the session's
-  end.
+  port registers lie 83.3 ps from their mean at SS in sign-off's clock
+  checks (44.4 ps allowed), and clock slew reaches 133.2 ps at TT on 346
+  pins (60 ps allowed), on `fp9` before its post-route repair.
 - **Top post-route repair** (`make top-repair-grt`, `make top-repair-route`):
   on `fp9` its first session sizes clock leaves, repairs slew (739
   buffers), hold and 300 setup moves on the routed extraction and reaches
-  -85.9 ps by the resizer's count, with the changed nets estimated from
-  placement; its detailed route (about 1 h 30 min and 37 GB) has not run.
+  -85.9 ps by the resizer's count (-72.3 ps with 1,000 moves), with the
+  changed nets estimated from placement; its detailed route (about 1 h 30
+  min and 37 GB) has not run.
   Timing the changed nets on the router's incremental routes stopped with
   RSZ-0074 (run `mgu_top_route_10`).
 - **Long hops on M4 to M7**: the global route now types the long
