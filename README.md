@@ -178,13 +178,17 @@ the flow writes several gigabytes there.
 Run time, from the logs of the runs named: the slice takes about an hour
 from synthesis to GDS at 6 threads, 48 minutes of it in detailed routing
 (run `mgu_slice_route_06`), and its whole sign-off run about 30 minutes.
-The top takes about 4 h 40 min to GDS at 12 threads: 20 minutes to the
-placed database, 12 for the tree step, 1 h 40 min for global routing and
-its repair, 2 h 31 min for detailed routing (42.0 GB), and 6 minutes for
-the final database and GDS (run `mgu_top_route_09`). The top's whole
-sign-off run took over two hours in run `mgu_top_route_08`, most of it in
-the clock and constraint checks. `make signoff` therefore does not fit
-one six-hour session. Each stage writes its database, and the stage
+The top takes about 4 h 40 min to GDS: in run `mgu_top_route_10`
+(trial `fp9`) global routing and its repair took 2 h 20 min (the hold
+part is now capped), detailed routing 1 h 46 min at 14 threads (41.5 GB,
+and it must run alone), and the final database and GDS 5 minutes; run
+`mgu_top_route_09` gives 20 minutes to the placed database and 12 for the
+tree step. The post-route repair's first session takes 5 to 18 minutes,
+and its detailed route about 1 h 30 min (37 GB, trial `fp7`). Sign-off's
+timing checks on the top take 24 minutes and its clock checks 55 minutes
+(`fp9`); the whole sign-off run took over two hours in run
+`mgu_top_route_08`, most of it in the clock and constraint checks.
+`make signoff` therefore does not fit one six-hour session. Each stage writes its database, and the stage
 targets (`make top-cts`, `make top-grt`, `make top-route` and so on) each
 start from the one before, so a build can go on stage by stage in the
 next session; `make signoff` itself starts from the beginning.
