@@ -35,10 +35,12 @@ does not change them unless a row names it.
   (run `mgu_top_route_10`), the first routed top with the frozen RTL: 0
   routing violations, and in sign-off's timing checks setup -117.7 ps at
   SS (the list tree's east hop, 306 endpoints), hold -19.1 ps at SS and
-  -39.4 ps at FF, 1,026 slew pins over at SS (commit 418ba92). Its
-  post-route repair has run its first session (worst setup -85.9 ps on
-  the resizer's count); the detailed route of that repair and a whole
-  sign-off run have not.
+  -39.4 ps at FF, 1,026 slew pins over at SS; in its clock checks the
+  port registers lie 83.3 ps from their mean and clock slew reaches
+  133.2 ps at TT (commit 418ba92). Its post-route repair has run its
+  first session (worst setup -72.3 ps by the resizer's count with 1,000
+  moves); the detailed route of that repair and a whole sign-off run
+  have not.
 - Route 09's trial `fp7` (old RTL) and its post-route repair stay on record
   (runs `mgu_top_route_09`, `mgu_top_eco_01`); the repair's setup of
   -501.1 ps came from changed nets timed with no wire, which the repair
