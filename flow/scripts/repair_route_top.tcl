@@ -55,15 +55,22 @@ while {1} {
   } message]
   set output [utl::teeStringEnd]
   if {!$failed} break
-  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} {
+  # The router names every such pin before it stops (three on trial fp9r,
+  # in the third iteration, 63 minutes in), so all of them are taken, since
+  # a retry starts again from the first iteration.
+  set pin_names [lsort -unique [regexp -all -inline -- {DRT-1231\] Pin \S+} $output]]
+  if {![llength $pin_names]} {
     error $message
   }
   incr attempt
   if {$attempt > $retries} {
-    error "repair_route_top: DRT-1231 again after $retries retries, at $pin_name"
+    error "repair_route_top: DRT-1231 again after $retries retries, at [llength $pin_names] pins"
   }
-  set unrouted [unroute_cell_nets $block $pin_name]
-  puts "repair_route_top: DRT-1231 at $pin_name; $unrouted nets of its cell unrouted, retry $attempt of $retries"
+  foreach match $pin_names {
+    set pin_name [lindex [split $match] end]
+    set unrouted [unroute_cell_nets $block $pin_name]
+    puts "repair_route_top: DRT-1231 at $pin_name; $unrouted nets of its cell unrouted, retry $attempt of $retries"
+  }
 }
 set violations [detailed_route_num_drvs]
 puts "repair_route_top: $violations routing violations left"
