@@ -320,10 +320,35 @@ report_tns -digits 1
 
 # Reroute the nets of every changed cell
 puts "top_eco: [eco_unroute $changed] nets unrouted for rerouting"
+# The result nets now cross about 540 um more of the core (run
+# mgu_top_eco_rev_02: -314.3 ps at the result outputs and -390.9 ps from
+# res_tready after repair on placement estimates, which know only the
+# platform's average wire). As in the base's global routes
+# (upper_layers_top.tcl), the long point-to-point nets short of setup are
+# typed as clock nets for this route, so that they take M4 to M7.
+# ECO_UPPER_LAYERS = 0 leaves this out.
+if {![info exists ::env(ECO_UPPER_LAYERS)] || $::env(ECO_UPPER_LAYERS) != 0} {
+  source [file join [file dirname [info script]] .. flow scripts upper_layers_top.tcl]
+  set upper [upper_layers_mark]
+} else {
+  set upper {}
+}
 global_route -end_incremental -allow_congestion -congestion_iterations 2
+upper_layers_restore $upper
 
 # The detailed route runs in a session of its own (top_eco_route.tcl),
 # without the parasitics, which held the router's first iteration at 45 GB
 # on trial fp7 of run mgu_top_route_09 against 42 GB alone.
 orfs_write_db $::env(RESULTS_DIR)/6_eco_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_eco_grt.sdc
+
+# Judge the interfaces on the global route's own wires
+# Placement estimates know only the platform's average wire, not the layers
+# that the router gave the long result nets (above). The global route's
+# parasitics do, so the interfaces are reported on them once the database
+# is written. These replace the extracted values on the nets that were not
+# rerouted as well, which then take the base's guides as their wires.
+estimate_parasitics -global_routing
+report_port_slack "global route"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1

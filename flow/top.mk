@@ -175,5 +175,6 @@ top-repair-grt:
 
 top-repair-route:
 	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/repair_route_top.tcl RUN_LOG_NAME_STEM=6_repair_route run
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc
 	$(TOP_ORFS) $(TOP_FINAL_IR_ARGS) do-6_report
 	$(TOP_ORFS) do-gds

@@ -15,8 +15,18 @@
 # buffers are named delaybuf_port_*, so that repair leaves them alone with
 # the rest of the tree (cts_top.tcl).
 # Needs the constraints read and parasitics estimated.
+# After routing (repair_top.tcl) the step runs again on the extracted
+# parasitics: ::port_skew_keep_parasitics then keeps them, so that only the
+# nets that the buffers change are estimated from placement (the session's
+# parasitics source), and ::port_skew_prefix names its buffers apart from
+# those added here after the tree.
 set block [ord::get_db_block]
 set window_ps [expr {[info exists ::env(TOP_PORT_WINDOW_PS)] ? $::env(TOP_PORT_WINDOW_PS) : 36.0}]
+if {[info exists ::port_skew_window_ps]} {
+  set window_ps $::port_skew_window_ps
+}
+set buffer_prefix [expr {[info exists ::port_skew_prefix] ? $::port_skew_prefix : "delaybuf_port_"}]
+set keep_parasitics [expr {[info exists ::port_skew_keep_parasitics] && $::port_skew_keep_parasitics}]
 set delay_cell BUFx4_ASAP7_75t_L
 
 # Trace each functional port to its registers' clock pins. The test ports
@@ -54,14 +64,25 @@ if {[dict size $port_pins] == 0} {
   error "port_skew_top: no port register found"
 }
 
+# With both corners loaded, arrival_min_rise is the fast corner's and
+# arrival_max_rise the slow one's, so their middle mixes the two. Sign-off's
+# check is worst at SS (run mgu_top_route_10: 83.3 ps at SS, 66.3 TT, 56.2
+# FF), so ::port_skew_arrival = max measures the slow corner alone; after
+# the tree the middle is kept, as the trials so far were built with it.
+set ::port_skew_use_max [expr {[info exists ::port_skew_arrival] && $::port_skew_arrival eq "max"}]
 proc ::port_arrival {name} {
   set pin [get_pins $name]
+  if {$::port_skew_use_max} {
+    return [get_property $pin arrival_max_rise]
+  }
   return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
 }
 
 set added 0
 for {set round 1} {$round <= 8} {incr round} {
-  estimate_parasitics -placement
+  if {!$keep_parasitics} {
+    estimate_parasitics -placement
+  }
 
   # arrivals per clock
   set arrivals [dict create]
@@ -105,7 +126,7 @@ for {set round 1} {$round <= 8} {incr round} {
     set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
     set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
     insert_buffer -net $net_name -buffer_cell $delay_cell -load_pins [get_pins $pins] \
-      -location [list $x $y] -buffer_name delaybuf_port_$added
+      -location [list $x $y] -buffer_name $buffer_prefix$added
     incr added
   }
 }

@@ -24,7 +24,9 @@ foreach corner $::env(CORNERS) {
 
 set block [ord::get_db_block]
 set slew_margin [expr {[info exists ::env(REPAIR_SLEW_MARGIN)] ? $::env(REPAIR_SLEW_MARGIN) : 10}]
-set setup_moves [expr {[info exists ::env(TOP_REPAIR_SETUP_MOVES)] ? $::env(TOP_REPAIR_SETUP_MOVES) : 300}]
+# Setup moves: on fp9, 300 moves reached -85.9 ps and 1,000 moves -72.3 ps
+# by the resizer's count, in 5 and 18 minutes (run mgu_top_repair_02).
+set setup_moves [expr {[info exists ::env(TOP_REPAIR_SETUP_MOVES)] ? $::env(TOP_REPAIR_SETUP_MOVES) : 1000}]
 
 # what each cell is before the repair
 set before [dict create]
@@ -91,8 +93,93 @@ proc ::clock_leaf_driver_wanted {inst} {
 }
 set ::env(SLICE_CLOCK_SLEW_PS) [expr {[info exists ::env(TOP_REPAIR_CLOCK_SLEW_PS)] ? $::env(TOP_REPAIR_CLOCK_SLEW_PS) : 55.0}]
 source [file join [file dirname [info script]] clock_leaf_size.tcl]
+
+# Buffer below the largest gates whose leaves stay slow
+# TOP_REPAIR_CLOCK_SPLIT = 0 leaves it out.
+if {![info exists ::env(TOP_REPAIR_CLOCK_SPLIT)] || $::env(TOP_REPAIR_CLOCK_SPLIT) != 0} {
+  source [file join [file dirname [info script]] clock_leaf_split.tcl]
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_split_* [$inst getName]]} {
+      lappend kept $inst
+    }
+  }
+}
+
+# Bring the port registers' clocks together again, on the routed wires
+# After the tree the port registers lay 44.8 ps from their mean on
+# placement parasitics (trial fp9), and 83.3 ps in sign-off's clock checks
+# of the routed top (run mgu_top_route_10; 518 of 1,712 over 44.4 ps: the
+# result bank up to 70 ps early, u_fill_dist and u_list_dist up to 72 ps
+# late by make check-top-physical). The alignment of the tree stage
+# (port_skew_top.tcl) runs again here on the extracted parasitics, at the
+# slow corner, with buffers of its own name that are kept from repair.
+# TOP_REPAIR_PORT_SKEW = 0 leaves it out.
+if {![info exists ::env(TOP_REPAIR_PORT_SKEW)] || $::env(TOP_REPAIR_PORT_SKEW) != 0} {
+  set ::port_skew_keep_parasitics 1
+  set ::port_skew_prefix delaybuf_portr_
+  set ::port_skew_arrival max
+  if {[info exists ::env(TOP_REPAIR_PORT_WINDOW_PS)]} {
+    set ::port_skew_window_ps $::env(TOP_REPAIR_PORT_WINDOW_PS)
+  }
+  source [file join [file dirname [info script]] port_skew_top.tcl]
+  foreach inst [$block getInsts] {
+    if {[string match delaybuf_portr_* [$inst getName]]} {
+      lappend kept $inst
+    }
+  }
+}
 foreach inst $kept {
   $inst setDoNotTouch 1
+}
+
+# Read the constraints again on the routed tree
+# The port budgets count from the register nearest the mean clock arrival
+# (at_mean_arrival), and the SDC that the flow writes freezes the register
+# chosen after the tree. On trial fp9r, sign-off chose another register and
+# found list_tdest[3] missing hold into u_list_dist/skid_select by 60.5 ps
+# at SS, where the repair had read -11.6 ps on the frozen one (run
+# mgu_top_repair_03). The port alignment above moves the mean again. So
+# the project's constraints are read again here, as sign-off reads them,
+# before slew, hold and setup are repaired.
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Size up the small repeaters of failing long hops
+# Sign-off's worst setup path on fp9r (-89.2 ps, run mgu_top_repair_03) is
+# the list tree's east hop, u_lin_tree root_data to g_branch[3].copy_data,
+# through BUFx3 repeaters each driving 23 to 31 fF of routed wire at 89 to
+# 143 ps a stage, while setup repair spent its moves on a clock-gate enable
+# that it could not mend. Every BUFx2, BUFx3 or BUFx4 whose output slew is
+# over TOP_REPAIR_HOP_SLEW_PS at SS and whose setup slack is negative is
+# replaced by a BUFx6f of the same threshold voltage, before the resizer
+# runs. TOP_REPAIR_HOP_SLEW_PS = 0 leaves it out.
+set hop_slew [expr {[info exists ::env(TOP_REPAIR_HOP_SLEW_PS)] ? $::env(TOP_REPAIR_HOP_SLEW_PS) : 60.0}]
+if {$hop_slew > 0} {
+  set hop_sized 0
+  set hop_candidates {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^BUFx[234]_ASAP7_75t_(L|R|SL)$} $master -> flavour]} continue
+    set pin [get_pins -quiet "[$inst getName]/Y"]
+    if {![llength $pin]} {
+      error "repair_top: no output pin on [$inst getName]"
+    }
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || $slack >= 0} continue
+    if {[get_property $pin slew_max] <= $hop_slew} continue
+    lappend hop_candidates [list [$inst getName] BUFx6f_ASAP7_75t_$flavour]
+  }
+  foreach candidate $hop_candidates {
+    lassign $candidate name larger
+    replace_cell $name $larger
+    incr hop_sized
+  }
+  puts "repair_top: $hop_sized repeaters on failing paths over $hop_slew ps of slew sized up to BUFx6f"
+  report_worst_slack -max -digits 1
 }
 
 # Repair slew, then hold, then setup within a bound
@@ -155,3 +242,17 @@ upper_layers_restore $upper
 # stay in the database.
 orfs_write_db $::env(RESULTS_DIR)/6_repair_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_repair_grt.sdc
+
+# Judge the repair on the global route's wires
+# The resizer's figures above time the changed nets on placement estimates.
+# Once the database is written, every net is estimated from the global
+# route (the unchanged ones from the guides kept in the database), which
+# knows the layers the router gave the long hops, as a second reading
+# before the detailed route. TOP_REPAIR_REPORT_GRT = 0 leaves it out.
+if {![info exists ::env(TOP_REPAIR_REPORT_GRT)] || $::env(TOP_REPAIR_REPORT_GRT) != 0} {
+  estimate_parasitics -global_routing
+  puts "repair_top: on global-route parasitics"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+}
