@@ -57,3 +57,4 @@ mgu_top_ir_02,mgu_top,"sign-off 1.6d power and IR on the repaired fp7: 562.26 mW
 mgu_top_route_10,mgu_top,"trial fp9 (frozen RTL) routed: 0 violations after 6 iterations, 1 h 46 min and 41.5 GB at 14 threads; sign-off timing: setup SS, hold FF; 1,026 slew pins at SS; clocks: port registers 83.3 ps from the mean at SS, clock slew 133.2 ps at TT (346 pins)",-117.7,-9516.0,-39.4,0,0,,,418ba92
 mgu_top_repair_02,mgu_top,"post-route repair of fp9, first session only (repair and incremental global route, changed nets on placement estimates): 300 setup moves -117.7 to -85.9 ps, 1000 moves to -72.3 ps by the resizer's count; detailed route not run",-72.3,,-10.3,,,,,0503238
 mgu_top_eco_rev_02,mgu_top,"ECO revision on routed fp9 through global routing (nets into clock gates held after ODB-0370): 2.93% cells touched; result outputs -314.3 ps, res_tready -390.9 ps, list inputs -202.9 ps",-390.9,,-26.2,,,,,abf8c82
+views_slice_01,mgu_slice,"hand-off views of the slice, base and ECO revisions (GDS, netlist, LEF, Liberty and SPEF at SS TT FF, stand-alone SDC per mode and corner): every view check passes; ECO database equals the base",37.1,,12.6,,,,,984eabd
