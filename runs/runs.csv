@@ -58,3 +58,6 @@ mgu_top_route_10,mgu_top,"trial fp9 (frozen RTL) routed: 0 violations after 6 it
 mgu_top_repair_02,mgu_top,"post-route repair of fp9, first session only (repair and incremental global route, changed nets on placement estimates): 300 setup moves -117.7 to -85.9 ps, 1000 moves to -72.3 ps by the resizer's count; detailed route not run",-72.3,,-10.3,,,,,0503238
 mgu_top_eco_rev_02,mgu_top,"ECO revision on routed fp9 through global routing (nets into clock gates held after ODB-0370): 2.93% cells touched; result outputs -314.3 ps, res_tready -390.9 ps, list inputs -202.9 ps",-390.9,,-26.2,,,,,abf8c82
 views_slice_01,mgu_slice,"hand-off views of the slice, base and ECO revisions (GDS, netlist, LEF, Liberty and SPEF at SS TT FF, stand-alone SDC per mode and corner): every view check passes; ECO database equals the base",37.1,,12.6,,,,,984eabd
+mgu_top_repair_03,mgu_top,"fp9r (fp9's post-route repair, 1,000 setup moves) routed: 0 violations, 1 h 09 min and 38.5 GB at 14 threads after one DRT-1231 stop; sign-off timing: setup SS -89.2 ps (175 endpoints, list tree east hop), hold -60.5 SS / -59.7 FF (list inputs, at-mean reference), 75 slew pins; own port-register check 75.3 ps from the mean",-89.2,-3303,-60.5,0,0,,,984eabd
+mgu_top_repair_03_fp9r2_grt,mgu_top,"second repair on routed fp9r, first session: clock split (54 buffers), port registers realigned (81.7 to 26.5 ps from the mean at SS), constraints read again (hold -97.3), 530 hop repeaters to BUFx6f; resizer's figures after repair",-31.7,-474.3,-28.2,,,,,e3c1fbb
+mgu_top_eco_rev_03,mgu_top,"ECO revision on routed fp9r with the long result nets on M4-M7: 2.82% cells touched; on global-route parasitics result outputs -169.5 ps, res_tready -173.9 ps, list inputs -233.7 ps (placement estimates: -313.0, -377.3, -206.1); not routed in detail",-233.7,,-33.7,,,,,e3c1fbb

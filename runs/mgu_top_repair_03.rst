@@ -1,0 +1,113 @@
+Top post-route repair 03: fp9r routed and timed, and the second repair fp9r2
+=============================================================================
+
+Trial ``fp9r`` is the post-route repair of the routed trial ``fp9`` (run
+``mgu_top_route_10``) with 1,000 setup moves (flow files of a6b066a,
+``TOP_REPAIR_SETUP_MOVES=1000``; first session recorded in run
+``mgu_top_repair_02``). This run routed it in detail, timed it with
+sign-off, and then ran a second repair, ``fp9r2``, on the routed ``fp9r``
+with the fixes that sign-off's paths called for (flow files of e3c1fbb).
+
+Detailed route of fp9r
+----------------------
+
+``make top-repair-route TOP_VARIANT=fp9r TOP_CPUS=0-13 TOP_THREADS=14``,
+alone on the machine.
+
+The first try stopped 63 minutes in, at 10% of the third iteration, with
+DRT-1231 on three pins of scan flops that the repair had not changed
+(``u_req_xbar/g_alloc[7].u_alloc/g_slot[0].entries[1][7]/SE``,
+``u_rsp_xbar/g_alloc[5].u_alloc/ret_data[30]/SE``,
+``u_rsp_xbar/g_alloc[5].u_alloc/g_slot[3].entries[1][43]/D``). The script
+retried after unrouting the first pin's cell only, and a retry starts again
+from the first iteration; it was stopped, ``repair_route_top.tcl`` now
+unroutes the cells of every pin that the router names (984eabd), and the
+route was started again with the three pins named in
+``REPAIR_ROUTE_UNROUTE``:
+
+.. code-block:: text
+
+   violations by iteration: 35474, 1439, 887, 10, 1, 1, 0
+   repair_route_top: 0 routing violations left
+   detailed route 1 h 09 min at 14 threads, 38.5 GB peak
+
+Sign-off's timing checks on fp9r
+--------------------------------
+
+``signoff run signoff/mgu_top.toml -D results=.../fp9r --only
+parasitics,slack,electrical -j 4`` (22 minutes):
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.089213 ns, u_lin_tree/root_data[111] to u_lin_tree/g_branch[3].copy_data[111]/D; 175 of 63491 endpoints miss, by 3.303 ns in all
+   fail hold/func/SS: -0.060549 ns, list_tdest[3] to u_list_dist/skid_select[12]/D; 26 endpoints miss
+   fail hold/func/TT: -0.060144 ns; 83 endpoints miss
+   fail hold/func/FF: -0.059712 ns, list_tdest[3] to u_list_dist/skid_select[8]/D; 258 endpoints miss
+   fail slew/func/SS: 75 pins over; worst u_rsp_xbar/g_alloc[3].u_alloc/g_slot[0].entries[0][50]/D 0.5881 ns (at most 0.32)
+   setup at TT +83.2 ps, at FF +144.6 ps; shift mode setup +3.28 ns at SS
+
+Against ``fp9`` before its repair (run ``mgu_top_route_10``): setup -117.7
+to -89.2 ps and 306 to 175 endpoints (-9.52 to -3.30 ns in all), slew pins
+1,026 to 75, but hold -19.1 to -60.5 ps at SS and -39.4 to -59.7 ps at FF.
+
+Reading the paths:
+
+* Setup: the list tree's east hop is still the worst. Its repeaters are
+  BUFx3 each driving 23 to 31 fF of routed wire at 89 to 143 ps a stage;
+  the repair's setup moves went to a clock-gate enable
+  (``u_result/_6299__split6/ENA`` from ``res_tready``, -72.3 ps by the
+  resizer's count) that they could not mend.
+* Hold: input delays count from the register nearest the mean clock
+  arrival (sign-off's ``at_mean_arrival``). Sign-off chose
+  ``u_rsp_xbar/g_alloc[6].u_alloc/ret_data[11]``, clocked early at 0.773 ns
+  through tap 9, while the capturing skid register is clocked at 0.956 ns
+  through tap 7, its clock gate and a leaf buffer driving 26.9 fF. The SDC
+  that the flow writes froze another reference register, chosen after the
+  tree, so the repair read -11.6 ps where sign-off reads -60.5 ps.
+* The own port-register check (``make check-top-physical`` on this SPEF):
+  1,719 registers 762.8 to 908.2 ps at SS, 75.3 ps from their mean (fp9:
+  74.5 ps); result pins fail on ``res_tvalid`` (-276.6 um, as before); slice
+  row, strip aspect and SLVT share pass.
+
+Second repair, fp9r2 (first session)
+------------------------------------
+
+``make top-repair-grt TOP_VARIANT=fp9r2`` on the routed ``fp9r`` (results
+linked into a variant of their own), 14 threads, 7 minutes. New in
+e3c1fbb, each from the readings above:
+
+* clock nets whose gate is already an ICGx5 and whose slowest sink is over
+  65 ps at SS get buffers below the gate, sinks split by place into groups
+  of at most 16 (``clock_leaf_split.tcl``; the worst, under
+  ``u_req_xbar/g_alloc[1].u_alloc``, at 149.8 ps);
+* the port registers are aligned again on the extracted parasitics, at the
+  slow corner, with buffers of their own name kept from repair;
+* the project's constraints are read again on the routed tree, so that the
+  reference register is chosen as sign-off chooses it;
+* BUFx2 to BUFx4 repeaters with negative setup slack and more than 60 ps of
+  output slew become BUFx6f before the resizer runs.
+
+.. code-block:: text
+
+   start (flow's extraction of fp9r): setup -89.2 ps, hold -30.9 ps
+   clock_leaf_split: 39 nets over 65.0 ps under ICGx5_ASAP7_75t_L, 54 buffers added
+   port_skew_top: round 1, worst 81.7 ps from the mean ... round 7, worst 26.5 ps; 325 delay buffers
+   constraints read again: setup -89.2 ps, hold -97.3 ps
+   repair_top: 530 repeaters on failing paths over 60.0 ps of slew sized up to BUFx6f -> setup -55.4 ps
+   hold repair: -97.342 (u_result/res_tdata[653]/D) ... final +0.007 ps
+   setup repair: -218.8 ps after the hold buffers ... final -31.7 ps (u_result/_6299__split6/ENA), 41 endpoints, -474.3 ps in all
+   after repair: setup -31.7 ps, hold -28.2 ps (resizer's figures, changed nets on placement estimates)
+   repair_top: 2810 cells new or resized; 2879 nets unrouted for rerouting
+   upper_layers: 2485 nets taken to M4-M7 (299,982 um of span)
+   on global-route parasitics: setup +20.2 ps, hold -108.0 ps
+
+The last line times every net, the unchanged ones too, on the guides kept
+in the database. It disagrees with the extracted reading in both
+directions and is not taken as a prediction; it is kept as a report only.
+Each of the four additions above was first tried in this session (the
+clock split in its first form found no pins, STA-0363, since a list of
+escaped names was handed to ``get_pins``; fixed before the try recorded
+here).
+
+The detailed route of ``fp9r2`` and its sign-off timing follow below when
+they have run.
