@@ -109,5 +109,57 @@ clock split in its first form found no pins, STA-0363, since a list of
 escaped names was handed to ``get_pins``; fixed before the try recorded
 here).
 
-The detailed route of ``fp9r2`` and its sign-off timing follow below when
-they have run.
+Detailed route and sign-off timing of fp9r2
+-------------------------------------------
+
+``make top-repair-route TOP_VARIANT=fp9r2 TOP_CPUS=0-13 TOP_THREADS=14``
+(e3c1fbb), alone, with no DRT-1231 stop:
+
+.. code-block:: text
+
+   violations by iteration: 15942, 522, 366, 6, 0
+   repair_route_top: 0 routing violations left
+   detailed route 53.7 min at 14 threads, 38.2 GB peak
+
+.. image:: mgu_top_repair_03_routed.png
+
+The routed ``fp9r2`` (``flow/scripts/image_top.py`` on its
+``6_final.def``): cells coloured by unit, the slices grey.
+
+``signoff run signoff/mgu_top.toml -D results=.../fp9r2 --only
+parasitics,slack,electrical -j 5`` (21 minutes):
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.047576 ns, u_slice_7/scan_out[0] to u_rsp_xbar/g_spine[3].u_first/data_out[61]/SI; 78 of 63491 endpoints miss, by 0.7993 ns in all
+   fail output_setup/func/SS: -0.005396 ns, u_result/res_tdata[419] to res_tdata[419]; 14 of 894 endpoints miss
+   fail hold/func/SS: -0.004079 ns, u_fill_dist/bus_data[7] to u_fill_dist/pin_data[52]/SI; 2 endpoints miss
+   fail hold/func/TT: -0.018751 ns, list_tdest[1] to u_list_dist/skid_beat[2]/D; 16 endpoints miss
+   fail hold/func/FF: -0.033497 ns, list_tdest[1] to u_list_dist/skid_beat[2]/D; 110 endpoints miss, by 0.7015 ns in all
+   fail slew/func/SS: 64 pins over; worst u_rsp_xbar/g_alloc[3].u_alloc/g_slot[0].entries[0][50]/D 0.5872 ns (at most 0.32)
+   setup at TT +86.4 ps, at FF +145.1 ps
+
+Against ``fp9r``: setup -89.2 to -47.6 ps at SS and 175 to 78 endpoints
+(-3.30 to -0.80 ns in all); hold -60.5 to -4.1 ps at SS and -59.7 to
+-33.5 ps at FF; slew pins 75 to 64. The list tree's east hop is no longer
+the worst path (its BUFx3 repeaters became BUFx6f). What is left:
+
+* setup: the scan hop from slice 7's ``scan_out[0]`` through nine BUFx12
+  repeaters (1.7 ns of wire and repeaters) to the first register of the
+  response crossbar's spine 3, timed at the SDFH's SI pin in the
+  functional mode; the list tree's remaining copies; ``res_tready`` into
+  the result lanes' clock-gate enables;
+* output setup: 14 result outputs by up to 5.4 ps, since the result
+  bank's registers now sit behind the port-alignment buffers;
+* hold at FF: the list inputs into ``u_list_dist/skid_beat``; the
+  repair's hold pass ran before its setup pass, which gave back hold
+  (-28.2 ps by the resizer's count at the end).
+
+The own port-register check on this extraction (``make check-top-physical``
+with sign-off's SS SPEF): 1,719 registers 789.8 to 909.3 ps, mean 881.3 ps;
+every group lies within -16.3 to +28.0 ps of the mean except one
+register, ``u_config_link/u_request_sync/meta``, 91.5 ps early, which the
+alignment step does not trace as a port register (it lists 1,749 from the
+constraints' ports; the check lists 1,719 by its own tracing). The check
+reports 91.5 ps from the mean and fails (fp9r: 75.3 ps). Result pins fail
+on ``res_tvalid`` as before; slice row, strip aspect and SLVT share pass.

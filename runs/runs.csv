@@ -61,3 +61,4 @@ views_slice_01,mgu_slice,"hand-off views of the slice, base and ECO revisions (G
 mgu_top_repair_03,mgu_top,"fp9r (fp9's post-route repair, 1,000 setup moves) routed: 0 violations, 1 h 09 min and 38.5 GB at 14 threads after one DRT-1231 stop; sign-off timing: setup SS -89.2 ps (175 endpoints, list tree east hop), hold -60.5 SS / -59.7 FF (list inputs, at-mean reference), 75 slew pins; own port-register check 75.3 ps from the mean",-89.2,-3303,-60.5,0,0,,,984eabd
 mgu_top_repair_03_fp9r2_grt,mgu_top,"second repair on routed fp9r, first session: clock split (54 buffers), port registers realigned (81.7 to 26.5 ps from the mean at SS), constraints read again (hold -97.3), 530 hop repeaters to BUFx6f; resizer's figures after repair",-31.7,-474.3,-28.2,,,,,e3c1fbb
 mgu_top_eco_rev_03,mgu_top,"ECO revision on routed fp9r with the long result nets on M4-M7: 2.82% cells touched; on global-route parasitics result outputs -169.5 ps, res_tready -173.9 ps, list inputs -233.7 ps (placement estimates: -313.0, -377.3, -206.1); not routed in detail",-233.7,,-33.7,,,,,e3c1fbb
+mgu_top_repair_03_fp9r2,mgu_top,"fp9r2 (second post-route repair) routed: 0 violations after 5 iterations, 53.7 min and 38.2 GB at 14 threads; sign-off timing: setup SS -47.6 ps (78 endpoints; scan hop out of slice 7 at an SI pin), 14 outputs by up to 5.4 ps, hold -4.1 SS / -18.8 TT / -33.5 FF (list inputs), 64 slew pins; own port check: groups within -16.3 to +28.0 ps of the mean but one synchronizer 91.5 ps early",-47.6,-799.3,-33.5,0,0,,,e3c1fbb

@@ -31,26 +31,29 @@ does not change them unless a row names it.
   `runs/signoff.csv`).
 - The top `mgu_top` has routed databases but no passing sign-off. Its
   last whole sign-off run ended **SIGNOFF FAIL** with every miss pending
-  (run `mgu_top_route_08`, 81aa4c4). The best routed trial is now `fp9`
-  (run `mgu_top_route_10`), the first routed top with the frozen RTL: 0
-  routing violations, and in sign-off's timing checks setup -117.7 ps at
-  SS (the list tree's east hop, 306 endpoints), hold -19.1 ps at SS and
-  -39.4 ps at FF, 1,026 slew pins over at SS; in its clock checks the
-  port registers lie 83.3 ps from their mean and clock slew reaches
-  133.2 ps at TT (commit 418ba92). Its post-route repair has run its
-  first session (worst setup -72.3 ps by the resizer's count with 1,000
-  moves); the detailed route of that repair and a whole sign-off run
-  have not.
+  (run `mgu_top_route_08`, 81aa4c4). The best routed top is now `fp9r2`
+  (run `mgu_top_repair_03`): the frozen RTL's routed trial `fp9` (run
+  `mgu_top_route_10`) after two post-route repairs, each routed in detail
+  with 0 violations. In sign-off's timing checks (commit e3c1fbb) it
+  misses setup by 47.6 ps at SS (78 endpoints; a scan hop out of slice 7
+  timed at an SI pin, and the list tree), 14 result outputs by up to
+  5.4 ps, hold by 4.1 ps at SS and 33.5 ps at FF (list inputs into the
+  skid registers), and has 64 pins over the slew limit at SS. `fp9` before
+  any repair missed setup by 117.7 ps and had 1,026 slew pins over.
+  Sign-off's clock checks and a whole sign-off run have not run on it.
 - Route 09's trial `fp7` (old RTL) and its post-route repair stay on record
   (runs `mgu_top_route_09`, `mgu_top_eco_01`); the repair's setup of
   -501.1 ps came from changed nets timed with no wire, which the repair
   now estimates from placement.
 - The ECO revision's scripts (`make eco-slice`, `make eco-top`) and
-  sign-off configurations exist. On the routed `fp9` the top's ECO moves
-  the result pins, repairs and routes globally (2.93% of its cells
-  touched), but leaves the moved outputs 314.3 ps, `res_tready` 390.9 ps
-  and the list inputs 202.9 ps short of setup; its detailed route has not
-  run (run `mgu_top_route_10`).
+  sign-off configurations exist. On the routed `fp9r` the top's ECO moves
+  the result pins, repairs and routes globally with the long result nets
+  on M4 to M7 (2.82% of its cells touched); on the global route's
+  parasitics the moved outputs still miss setup by 169.5 ps,
+  `res_tready` by 173.9 ps and the list inputs by 233.7 ps; its detailed
+  route has not run (run `mgu_top_eco_rev_03`).
+- Hand-off views of the slice, both revisions, are built and checked (run
+  `views_slice_01`); the top's are not.
 
 ## Targets
 
@@ -72,18 +75,18 @@ does not change them unless a row names it.
 | Slice utilization | 52% | 53.5% | the base database | `make check-slice-physical` on `mgu_slice_route_06` |
 | Slice port registers' clock (own check) | at most 30 ps apart | 51.6 ps (253.6 to 305.3 ps at SS); sign-off's check from the mean passes at 28.0 ps | the base database | same |
 | SLVT share | at most 28% of cells | slice 10.0%; top 16.6% after synthesis | not measured | same; `mgu_top_place_06` |
-| Cells touched by the ECO | slice at most 3%, top at most 15% | | slice 0%; top 2.93% (253 added, 394 resized, 2,938 moved) through global routing on `fp9` | `mgu_top_route_10`, abf8c82 |
+| Cells touched by the ECO | slice at most 3%, top at most 15% | | slice 0%; top 2.82% (236 added, 279 resized, 2,960 moved) through global routing on `fp9r` | `mgu_top_eco_rev_03`, e3c1fbb |
 | Result pins | middle third of the south edge (base), eastern third (ECO) | in the middle third | 867 pins moved 538.9 um east on a scratch database; `res_tvalid`'s launch stays 274 um from its planned place | `result_pins.py`, `mgu_top_eco_rev_01` |
-| List-input budget | 40% (base), 50% (ECO) of the period | in the constraints | in the ECO constraints; -202.9 ps setup on `fp9`'s ECO after global routing | `eco/mgu_top_eco_func.sdc`; `mgu_top_route_10` |
+| List-input budget | 40% (base), 50% (ECO) of the period | in the constraints | in the ECO constraints; -233.7 ps setup on `fp9r`'s ECO on global-route parasitics (-36.4 ps before hold repair, which costs SS twice what it mends at FF) | `eco/mgu_top_eco_func.sdc`; `mgu_top_eco_rev_03` |
 | Top planned size | 80,000 cells, synthesis may hold 1.5 times | 80,029 cells synthesized, size check passes | same netlist | `signoff --only size` on trial `fp7`, 4d3a270 |
 | Top strip | about 6:1 | 1,616.6 x 270 um (6.0:1), channels 10 um | the base outline | `mgu_top_place_06` |
 | Top setup at SS after placement | no worse than -44 ps | +9.9 ps | | `mgu_top_route_09` trial `fp7`, 1ec1f36 |
 | Top setup and hold after the tree | at least 0 | -64.8 ps setup, -82.0 ps hold (placement parasitics, setup repair capped at 400 moves) | | `mgu_top_cts_09` trial `fp9`, d112d3d |
-| Top clock slew | at most 60 ps at TT (sign-off); 45 ps at SS at the leaves (flow's aim) | after the tree 136 leaf nets over 45 ps at SS (fp7: 692); routed `fp9`: 133.2 ps at TT, 346 of 28,648 clock pins over (route 08: 2,276) | | `mgu_top_cts_09`; `--only clocks` on `mgu_top_route_10`, 418ba92 |
-| Top port registers' clock | at most 44.4 ps from the mean | 44.8 ps after the tree (placement parasitics); routed `fp9`: 83.3 ps at SS, 66.3 ps at TT, 56.2 ps at FF (sign-off's clock checks; own check 74.5 ps at SS) | clock tree frozen | `mgu_top_cts_09`; `--only clocks` on `mgu_top_route_10`, 418ba92 |
+| Top clock slew | at most 60 ps at TT (sign-off); 45 ps at SS at the leaves (flow's aim) | after the tree 136 leaf nets over 45 ps at SS (fp7: 692); routed `fp9`: 133.2 ps at TT, 346 of 28,648 clock pins over (route 08: 2,276); `fp9r2` buffers below 39 ICGx5 gates whose leaves were over 65 ps at SS (worst 149.8 ps) | | `mgu_top_cts_09`; `--only clocks` on `mgu_top_route_10`, 418ba92; `mgu_top_repair_03` |
+| Top port registers' clock | at most 44.4 ps from the mean | 44.8 ps after the tree (placement parasitics); routed `fp9`: 83.3 ps at SS, 66.3 ps at TT, 56.2 ps at FF (sign-off's clock checks; own check 74.5 ps at SS); `fp9r2` after alignment on the extracted wires: own check every group within -16.3 to +28.0 ps of the mean but one synchronizer register 91.5 ps early | clock tree frozen | `mgu_top_cts_09`; `--only clocks` on `mgu_top_route_10`, 418ba92; `make check-top-physical` on `mgu_top_repair_03`, e3c1fbb |
 | Top global routing | no overflow | 0 overflow on trial `fp9` (3,588,981 um; setup +0.061 ps and hold +8.4 ps on the router's parasitics after repair) | ECO on `fp7`: guides for every net | `mgu_top_route_10` trial `fp9`, bfcab1b; ECO: `mgu_top_eco_rev_01` |
-| Top detailed routing | no violation | 0 violations after 6 iterations (1 h 46 min, 41.5 GB at 14 threads) | not routed | `mgu_top_route_10` trial `fp9`, 761c3a2 |
-| Top setup and hold, routed (sign-off's timing checks) | at least 0 | `fp9`: -117.7 ps setup (SS), hold -19.1 ps (SS) and -39.4 ps (FF), 1,026 slew pins over at SS; its post-route repair is routed globally only | not routed | `--only parasitics,slack,electrical` on `mgu_top_route_10` trial `fp9`, 418ba92 |
+| Top detailed routing | no violation | 0 violations: `fp9` after 6 iterations (1 h 46 min, 41.5 GB at 14 threads); its repairs `fp9r` (1 h 09 min, 38.5 GB) and `fp9r2` (53.7 min, 38.2 GB) | not routed | `mgu_top_route_10`, 761c3a2; `mgu_top_repair_03`, 984eabd and e3c1fbb |
+| Top setup and hold, routed (sign-off's timing checks) | at least 0 | `fp9r2`: -47.6 ps setup (SS, 78 endpoints), 14 outputs by up to 5.4 ps, hold -4.1 ps (SS), -18.8 ps (TT), -33.5 ps (FF), 64 slew pins over at SS (`fp9`: -117.7 ps, 1,026 slew pins) | not routed | `--only parasitics,slack,electrical` on `mgu_top_repair_03` trial `fp9r2`, e3c1fbb; `mgu_top_route_10`, 418ba92 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, every miss pending | no run | `mgu_top_route_08`, 81aa4c4 |
 | Top static IR drop | at most 2% | sign-off 7.66% VDD, 7.31% VSS (tool row; the same with sign-off 1.6d on the repaired `fp7`); own check 1.18% VDD, 1.17% VSS | not run | `mgu_top_route_08`; `mgu_top_ir_02`, bfcab1b; `mgu_top_ir_01`, 160806d |
 | Flat timing, both levels | at least 0 | `fp9`: func SS -117.7 ps setup, -31.6 ps hold (-18.6 ps with the slices' views); func FF hold -43.6 ps; shift SS and FF hold -18.1 and -39.4 ps; slice pins flat against hierarchical fail (10,459 slacks over 5 ps, flat reading unconfirmed) | not run | `make flat-timing` on `mgu_top_route_10`, 418ba92 |
@@ -96,39 +99,47 @@ derate, as `signoff` notes, so every SRAM path's figure is an estimate.
 ## Open
 
 - **Top timing** (`signoff/pending`, rows slack, clocks, electrical): on
-  the routed trial `fp9` the list tree's east hop misses setup by 117.7 ps
-  at SS, because its small repeaters (BUFx2, BUFx3) each drive 24 to 42 fF
-  of routed wire; the global route's repair met setup on the platform's
-  wire table, and the routed extraction is heavier. Hold misses by 19.1 ps
-  at SS (list inputs into the skid registers) and 39.4 ps at FF, and
-  1,026 pins are over the slew limit at SS (run `mgu_top_route_10`). The
-  port registers lie 83.3 ps from their mean at SS in sign-off's clock
-  checks (44.4 ps allowed), and clock slew reaches 133.2 ps at TT on 346
-  pins (60 ps allowed), on `fp9` before its post-route repair.
+  the routed `fp9r2` setup misses by 47.6 ps at SS, worst on the scan hop
+  from slice 7's `scan_out[0]` to the response crossbar's spine 3 (1.7 ns
+  of repeated wire, timed at the SI pin in the functional mode), then the
+  list tree's remaining copies and `res_tready` into the result lanes'
+  clock-gate enables; 14 result outputs miss by up to 5.4 ps; hold misses
+  by 33.5 ps at FF on the list inputs into the skid registers (the
+  repair's setup pass gives back what its hold pass mended); 64 pins are
+  over the slew limit at SS (run `mgu_top_repair_03`).
+- **Top clocks**: sign-off's clock checks on `fp9` found the port
+  registers 83.3 ps from their mean at SS and clock slew 133.2 ps at TT.
+  The post-route repair now aligns the port registers on the extracted
+  wires and buffers below the slow ICGx5 gates; on `fp9r2` the own check
+  finds every port-register group within -16.3 to +28.0 ps of the mean
+  but one synchronizer register, `u_config_link/u_request_sync/meta`,
+  91.5 ps early, which the alignment does not trace.
 - **Top post-route repair** (`make top-repair-grt`, `make top-repair-route`):
-  on `fp9` its first session sizes clock leaves, repairs slew (739
-  buffers), hold and 300 setup moves on the routed extraction and reaches
-  -85.9 ps by the resizer's count (-72.3 ps with 1,000 moves), with the
-  changed nets estimated from placement; its detailed route (about 1 h 30
-  min and 37 GB) has not run.
-  Timing the changed nets on the router's incremental routes stopped with
-  RSZ-0074 (run `mgu_top_route_10`).
-- **Long hops on M4 to M7**: the global route now types the long
+  it re-reads the constraints on the routed tree, because the SDC that the
+  flow writes froze the reference register of the port budgets (on `fp9r`
+  the repair read -11.6 ps of hold where sign-off read -60.5 ps). A third
+  round has not been routed.
+- **Long hops on M4 to M7**: the global route types the long
   point-to-point nets on paths short of setup as clock nets, so that they
   take M4 to M7 (on `fp9`'s tree: M2's demand -5.8%, M6's +35.5%, no
-  overflow), but no trial with it has been through repair and a detailed
-  route (`fp9` was routed without it).
+  overflow). The post-route repairs of `fp9r` and `fp9r2` did so for the
+  nets they rerouted (about 2,500 each); no trial has been routed from the
+  tree with it (`fp9` was routed without it).
 - **Router memory**: the top's detailed route needs about 41 GB at 12 or 14
-  threads. Neither a cap on glibc's arenas (five times slower) nor jemalloc
-  (the same growth) lowered it, so the memory is the router's own data;
-  the route runs alone (run `mgu_top_route_10`).
-- **ECO revision of the top**: on the routed `fp9` the script moves the
-  pins, repairs within its scope and routes globally, but the result
-  outputs miss setup by 314.3 ps, `res_tready` by 390.9 ps and the list
-  inputs by 202.9 ps at the 50% budget (-78.8 ps before legalization),
-  with 2.93% of the cells touched against 15% (run `mgu_top_route_10`).
-  Its detailed route, sign-off, equivalence and the result-pin check on
-  a routed ECO top have not run.
+  threads, and the post-route repair's route 38 GB. Neither a cap on
+  glibc's arenas (five times slower) nor jemalloc (the same growth)
+  lowered it, so the memory is the router's own data; the route runs
+  alone (runs `mgu_top_route_10`, `mgu_top_repair_03`).
+- **ECO revision of the top**: on the routed `fp9r`, with the long
+  result nets on M4 to M7, the result outputs miss setup by 169.5 ps,
+  `res_tready` by 173.9 ps and the list inputs by 233.7 ps on the global
+  route's parasitics, with 2.82% of the cells touched against 15% (run
+  `mgu_top_eco_rev_03`; the first attempt, on placement estimates, read
+  -314.3 and -390.9 ps). `res_tready` feeds clock-gate enables clocked
+  about 300 ps before the port registers, and the frozen tree keeps them
+  in place. Its detailed route, sign-off, equivalence and the result-pin
+  check on a routed ECO top have not run, nor the derivation of the
+  slice's ECO budgets from flat timing of the ECO top.
 - **Top IR drop (tool row):** sign-off takes each slice's current in at
   the slice's centre column and reports 7.66%, and did so again with
   sign-off 1.6d (run `mgu_top_ir_02`); the project's own check
@@ -140,8 +151,10 @@ derate, as `signoff` notes, so every SRAM path's figure is an estimate.
   next occupancy is not exercised (`runs/bench_cases_02.rst`). The probed
   runs are outside sign-off's twelve bench runs.
 - **Scan:** the balanced chains pass the shift simulation on `fp9`'s tree
-  database (10 chains, longest 8,708 flops, 6.3 GB); on its routed
-  database the test had not ended at the session's end.
+  and routed databases (10 chains, longest 8,708 flops); it has not run on
+  `fp9r2`. The stitch by place joins slice 7's chain end to a top register
+  about 1.7 ns of repeated wire away, which sign-off times at the SI pin in
+  the functional mode.
 - **Slice port-register clock** (own check, `slice_port_skew`): 51.6 ps
   against 30 ps; sign-off's check from the mean passes.
 - **SRAM orientation** (`macro_orientation`): the SRAMs stand portrait, not
@@ -166,7 +179,7 @@ with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator and Python 3.
 | `make slice-repair` | Post-route repair of the slice: slow clock leaves sized up, slew repaired, changed nets rerouted, final report and GDS again (has not yet completed; the slice of run `mgu_slice_route_06` signs off without it) |
 | `make top-early` | Top synthesis and early sign-off on its netlist |
 | `make top-place`, `make top-late` | Top flow through placement, then to GDS (`TOP_FIRST_PASS=1` bounds repair for a first pass; `TOP_VARIANT` gives a trial its own results folder; `TOP_CLOCK_TRUNK=0` leaves the trunk out and `TOP_GRT_CUGR=1` tries the CUGR global router) |
-| `make top-repair` | Post-route repair of the top: clock leaves sized, slew, hold and bounded setup repaired on the extracted parasitics with changed nets estimated from placement, changed nets rerouted globally (`make top-repair-grt`), then routed in detail in a second session with the final report and GDS again (`make top-repair-route`; on `fp9` only the first session has run) |
+| `make top-repair` | Post-route repair of the top: clock leaves sized and the slowest split below their gates, port registers aligned, the constraints read again on the routed tree, small repeaters on failing hops sized up, then slew, hold and bounded setup repaired on the extracted parasitics with changed nets estimated from placement, changed nets rerouted globally (`make top-repair-grt`), then routed in detail in a second session with the final report and GDS again (`make top-repair-route`); it may run again on its own routed result (trials `fp9r`, `fp9r2` of run `mgu_top_repair_03`) |
 | `make top-congestion` | Global routing of the placed top, with the overflow summed by zone (spine, slices, channels) |
 | `make top-timing`, `make top-paths` | Placed top's timing at SS, and its failing endpoints grouped by start and end register |
 | `make check-top-ir` | The top's static drop with each slice's current spread along its supply straps, on sign-off's exported top and both levels' sign-off power tables (own stand-in for the IR tool row; about 15 minutes a net) |
@@ -185,8 +198,9 @@ The top takes about 4 h 40 min to GDS: in run `mgu_top_route_10`
 part is now capped), detailed routing 1 h 46 min at 14 threads (41.5 GB,
 and it must run alone), and the final database and GDS 5 minutes; run
 `mgu_top_route_09` gives 20 minutes to the placed database and 12 for the
-tree step. The post-route repair's first session takes 5 to 18 minutes,
-and its detailed route about 1 h 30 min (37 GB, trial `fp7`). Sign-off's
+tree step. The post-route repair's first session takes 7 to 18 minutes,
+and its detailed route 54 to 69 minutes at 14 threads (38.5 GB; run
+`mgu_top_repair_03`). Sign-off's
 timing checks on the top take 24 minutes and its clock checks 55 minutes
 (`fp9`); the whole sign-off run took over two hours in run
 `mgu_top_route_08`, most of it in the clock and constraint checks.
