@@ -191,6 +191,14 @@ repair_timing -setup -skip_buffer_removal -max_iterations $setup_moves -verbose
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+# Hold again, now without giving setup away
+# On fp9r2 the hold pass ended at +0.007 ps and the setup pass after it
+# left -28.2 ps, and sign-off found the list inputs 33.5 ps short of hold at
+# FF (run mgu_top_repair_03). A second hold pass that may not make setup
+# worse takes back what it can.
+repair_timing -hold -hold_margin 0.005 -verbose
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # Legalize only the new and resized cells
 set changed {}
