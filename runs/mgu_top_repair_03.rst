@@ -163,3 +163,67 @@ alignment step does not trace as a port register (it lists 1,749 from the
 constraints' ports; the check lists 1,719 by its own tracing). The check
 reports 91.5 ps from the mean and fails (fp9r: 75.3 ps). Result pins fail
 on ``res_tvalid`` as before; slice row, strip aspect and SLVT share pass.
+
+Sign-off's clock checks on fp9r2
+--------------------------------
+
+``signoff run signoff/mgu_top.toml -D results=.../fp9r2 --only clocks -j 9``
+(48 minutes), 12 of 17 items pass:
+
+.. code-block:: text
+
+   fail port_skew/func/SS/clk_core: 0.079822 ns (at most 0.044445), u_fill_dist/accept_count[7]/CLK at 0.9093, mean 0.8295; 1250 of 1712 port registers over
+   fail port_skew/func/TT/clk_core: 0.065979 ns, u_list_dist/head_beat[127]/CLK at 0.7231, mean 0.6571; 333 of 1712 over
+   fail port_skew/func/FF/clk_core: 0.061683 ns, u_list_dist/skid_select[12]/CLK at 0.6159, mean 0.5542; 158 of 1712 over
+   fail slew/func/TT: 92.202 ps (at most 60), u_lin_tree/g_branch[3].copy_data[250]/CLK; 35 of 28648 pins over
+   pass tree, port_skew of clk_fabric at every corner, port_skew in the shift mode
+
+Clock slew at TT: 133.2 ps on 346 pins (``fp9``) to 92.2 ps on 35 pins.
+The port-register figure did not improve (83.3 to 79.8 ps at SS) and more
+registers are over (518 to 1,250), although the registers' own arrivals
+agree with the project's check to 0.1 ps (``res_tdata[419]`` 885.8 ps,
+``accept_count[7]`` 909.3 ps in both). The difference is the set: the
+audit of the check (``timing/func/SS/audit.tsv``) lists 1,921 port clock
+pins, 197 of them the clock pins of clock gates whose enables come from
+ports (``u_result/_6299__split6/CLK`` and the other result-lane gates,
+enabled from ``res_tready``). The 1,724 register pins among them average
+881.3 ps; the gates, clocked about 300 ps earlier, pull sign-off's mean
+down to 829.5 ps. The alignment step traces registers only, and its
+buffers below the result lanes' gates moved those registers later while
+the gates stayed, which widened the gap that sign-off measures. Next
+step: trace the clock gates on the ports' fan-out as sign-off does, and
+delay a gate by a buffer ahead of its clock pin rather than below it.
+
+Flat timing on fp9r2
+--------------------
+
+``make flat-timing FLAT_TOP_OUT=build/signoff/mgu_top_fp9r2_timing
+FLAT_SLICE_OUT=build/signoff/mgu_slice_eco`` (one core, 18 min, 5.0 GB):
+
+.. code-block:: text
+
+   flat_timing func SS: setup WNS -69.3 ps, TNS -2253.6 ps, u_rsp_xbar/g_alloc[7].u_alloc/ret_data[1] -> u_slice_7/u_reorder/return_data[1]/D
+   flat_timing func SS: hold WNS -17.5 ps, res_tready -> u_result/out_valid_copy[5]/D
+   hier_timing func SS: setup WNS -47.6 ps; hold WNS -4.1 ps (as sign-off)
+   flat_timing func FF: setup +135.4 ps; hold WNS -42.4 ps, list_tdest[1] -> u_list_dist/skid_beat[2]/D (hier -33.5)
+   flat_timing shift SS: hold WNS -7.8 ps (hier +2.4 ps)
+   flat_timing shift FF: hold WNS -15.6 ps, fill_tvalid -> u_fill_dist/accept_count[5]/D
+   slice pins func SS: FAIL 10466 slacks differ by more than 5.0 ps (u_slice_2/ret_data[6] setup: flat 523.0, hierarchical 591.6 ps)
+   slice pins func FF: FAIL 9818 slacks differ by more than 5.0 ps
+
+Flat timing finds a setup miss that the slices' timing views hide: the
+response crossbar's return data into slice 7's reorder buffer, -69.3 ps
+flat, while the hierarchical run's worst is -47.6 ps elsewhere. The slice
+pins' flat and hierarchical slacks differ by about 68 ps on the
+``ret_data`` inputs; whether the slice's Liberty, its budgets or the clock
+arrival at its pin causes it has not been found.
+
+Third repair, fp9r3 (first session only)
+----------------------------------------
+
+``make top-repair-grt TOP_VARIANT=fp9r3`` on the routed ``fp9r2`` with a
+second hold pass after setup repair (fcf4ead; 5 threads, 12 minutes): start -34.1 ps setup and -38.2 ps hold with
+the constraints read again; 184 more repeaters sized up; after repair
+-47.9 ps setup, hold -21.1 ps, and after the second hold pass 0.0 ps. Its
+setup is worse than its start, since the first hold pass may spend setup.
+It carries the same port alignment as ``fp9r2``, so it was not routed.

@@ -62,3 +62,6 @@ mgu_top_repair_03,mgu_top,"fp9r (fp9's post-route repair, 1,000 setup moves) rou
 mgu_top_repair_03_fp9r2_grt,mgu_top,"second repair on routed fp9r, first session: clock split (54 buffers), port registers realigned (81.7 to 26.5 ps from the mean at SS), constraints read again (hold -97.3), 530 hop repeaters to BUFx6f; resizer's figures after repair",-31.7,-474.3,-28.2,,,,,e3c1fbb
 mgu_top_eco_rev_03,mgu_top,"ECO revision on routed fp9r with the long result nets on M4-M7: 2.82% cells touched; on global-route parasitics result outputs -169.5 ps, res_tready -173.9 ps, list inputs -233.7 ps (placement estimates: -313.0, -377.3, -206.1); not routed in detail",-233.7,,-33.7,,,,,e3c1fbb
 mgu_top_repair_03_fp9r2,mgu_top,"fp9r2 (second post-route repair) routed: 0 violations after 5 iterations, 53.7 min and 38.2 GB at 14 threads; sign-off timing: setup SS -47.6 ps (78 endpoints; scan hop out of slice 7 at an SI pin), 14 outputs by up to 5.4 ps, hold -4.1 SS / -18.8 TT / -33.5 FF (list inputs), 64 slew pins; own port check: groups within -16.3 to +28.0 ps of the mean but one synchronizer 91.5 ps early",-47.6,-799.3,-33.5,0,0,,,e3c1fbb
+mgu_top_repair_03_fp9r2_clocks,mgu_top,"sign-off clock checks on fp9r2 (48 min): port registers 79.8 ps from the mean at SS (1,250 of 1,712 over; sign-off counts 197 port-enabled clock gates' clock pins, clocked ~300 ps early), 66.0 TT, 61.7 FF; clock slew 92.2 ps at TT on 35 pins",,,,,,,,e3c1fbb
+mgu_top_repair_03_fp9r2_flat,mgu_top,"flat timing of fp9r2 with the slices (18 min, 5.0 GB): func SS setup -69.3 ps (u_rsp_xbar ret_data into slice 7's reorder buffer), hold -17.5; func FF hold -42.4; shift SS hold -7.8, FF -15.6; slice-pin comparison fails (10,466 slacks over 5 ps)",-69.3,-2253.6,-42.4,,,,,e3c1fbb
+mgu_top_repair_03_fp9r3_grt,mgu_top,"third repair on routed fp9r2, first session only (second hold pass after setup): resizer's figures; not routed",-47.9,,0.0,,,,,fcf4ead

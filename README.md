@@ -40,7 +40,10 @@ does not change them unless a row names it.
   5.4 ps, hold by 4.1 ps at SS and 33.5 ps at FF (list inputs into the
   skid registers), and has 64 pins over the slew limit at SS. `fp9` before
   any repair missed setup by 117.7 ps and had 1,026 slew pins over.
-  Sign-off's clock checks and a whole sign-off run have not run on it.
+  Sign-off's clock checks on it fail on the port clock pins (79.8 ps from
+  their mean at SS) and clock slew (92.2 ps at TT on 35 pins); flat timing
+  finds -69.3 ps of setup into slice 7. A whole sign-off run has not run
+  on it.
 - Route 09's trial `fp7` (old RTL) and its post-route repair stay on record
   (runs `mgu_top_route_09`, `mgu_top_eco_01`); the repair's setup of
   -501.1 ps came from changed nets timed with no wire, which the repair
@@ -82,14 +85,14 @@ does not change them unless a row names it.
 | Top strip | about 6:1 | 1,616.6 x 270 um (6.0:1), channels 10 um | the base outline | `mgu_top_place_06` |
 | Top setup at SS after placement | no worse than -44 ps | +9.9 ps | | `mgu_top_route_09` trial `fp7`, 1ec1f36 |
 | Top setup and hold after the tree | at least 0 | -64.8 ps setup, -82.0 ps hold (placement parasitics, setup repair capped at 400 moves) | | `mgu_top_cts_09` trial `fp9`, d112d3d |
-| Top clock slew | at most 60 ps at TT (sign-off); 45 ps at SS at the leaves (flow's aim) | after the tree 136 leaf nets over 45 ps at SS (fp7: 692); routed `fp9`: 133.2 ps at TT, 346 of 28,648 clock pins over (route 08: 2,276); `fp9r2` buffers below 39 ICGx5 gates whose leaves were over 65 ps at SS (worst 149.8 ps) | | `mgu_top_cts_09`; `--only clocks` on `mgu_top_route_10`, 418ba92; `mgu_top_repair_03` |
-| Top port registers' clock | at most 44.4 ps from the mean | 44.8 ps after the tree (placement parasitics); routed `fp9`: 83.3 ps at SS, 66.3 ps at TT, 56.2 ps at FF (sign-off's clock checks; own check 74.5 ps at SS); `fp9r2` after alignment on the extracted wires: own check every group within -16.3 to +28.0 ps of the mean but one synchronizer register 91.5 ps early | clock tree frozen | `mgu_top_cts_09`; `--only clocks` on `mgu_top_route_10`, 418ba92; `make check-top-physical` on `mgu_top_repair_03`, e3c1fbb |
+| Top clock slew | at most 60 ps at TT (sign-off); 45 ps at SS at the leaves (flow's aim) | after the tree 136 leaf nets over 45 ps at SS (fp7: 692); routed `fp9`: 133.2 ps at TT on 346 of 28,648 clock pins (route 08: 2,276); `fp9r2`: 92.2 ps on 35 pins | | `mgu_top_cts_09`; `--only clocks` on `mgu_top_route_10`, 418ba92, and on `mgu_top_repair_03`, e3c1fbb |
+| Top port registers' clock | at most 44.4 ps from the mean | 44.8 ps after the tree (placement parasitics); routed `fp9`: 83.3 ps at SS (518 of 1,712 over); `fp9r2`: 79.8 ps at SS, 66.0 TT, 61.7 FF (1,250 over at SS: sign-off counts 197 port-enabled clock gates' clock pins, about 300 ps early; its registers alone lie within -16.3 to +28.0 ps of their mean but one synchronizer at -91.5 ps) | clock tree frozen | `mgu_top_cts_09`; `--only clocks` on `mgu_top_route_10`, 418ba92, and on `mgu_top_repair_03` trial `fp9r2`, e3c1fbb |
 | Top global routing | no overflow | 0 overflow on trial `fp9` (3,588,981 um; setup +0.061 ps and hold +8.4 ps on the router's parasitics after repair) | ECO on `fp7`: guides for every net | `mgu_top_route_10` trial `fp9`, bfcab1b; ECO: `mgu_top_eco_rev_01` |
 | Top detailed routing | no violation | 0 violations: `fp9` after 6 iterations (1 h 46 min, 41.5 GB at 14 threads); its repairs `fp9r` (1 h 09 min, 38.5 GB) and `fp9r2` (53.7 min, 38.2 GB) | not routed | `mgu_top_route_10`, 761c3a2; `mgu_top_repair_03`, 984eabd and e3c1fbb |
 | Top setup and hold, routed (sign-off's timing checks) | at least 0 | `fp9r2`: -47.6 ps setup (SS, 78 endpoints), 14 outputs by up to 5.4 ps, hold -4.1 ps (SS), -18.8 ps (TT), -33.5 ps (FF), 64 slew pins over at SS (`fp9`: -117.7 ps, 1,026 slew pins) | not routed | `--only parasitics,slack,electrical` on `mgu_top_repair_03` trial `fp9r2`, e3c1fbb; `mgu_top_route_10`, 418ba92 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, every miss pending | no run | `mgu_top_route_08`, 81aa4c4 |
 | Top static IR drop | at most 2% | sign-off 7.66% VDD, 7.31% VSS (tool row; the same with sign-off 1.6d on the repaired `fp7`); own check 1.18% VDD, 1.17% VSS | not run | `mgu_top_route_08`; `mgu_top_ir_02`, bfcab1b; `mgu_top_ir_01`, 160806d |
-| Flat timing, both levels | at least 0 | `fp9`: func SS -117.7 ps setup, -31.6 ps hold (-18.6 ps with the slices' views); func FF hold -43.6 ps; shift SS and FF hold -18.1 and -39.4 ps; slice pins flat against hierarchical fail (10,459 slacks over 5 ps, flat reading unconfirmed) | not run | `make flat-timing` on `mgu_top_route_10`, 418ba92 |
+| Flat timing, both levels | at least 0 | `fp9r2`: func SS -69.3 ps setup (response crossbar into slice 7's reorder buffer; -47.6 ps with the slices' views), -17.5 ps hold; func FF hold -42.4 ps; shift SS and FF hold -7.8 and -15.6 ps; slice pins flat against hierarchical fail (10,466 slacks over 5 ps, up to about 68 ps on `ret_data`) | not run | `make flat-timing` on `mgu_top_repair_03`, e3c1fbb |
 | Scan chains | every chain passes; longest core chain within 15% of their mean | 10 chains pass on `fp9`'s routed database and on its tree database, longest core chain 8,708 flops (0.03% above the mean of 8,706) | not run | `tests/scan/run.sh` on `mgu_top_route_10`, 418ba92 |
 | Protocol models | pass, each old rule failing | pass (11.75 M and 1.28 M states) | same RTL | `make model`, 38369d8 |
 
@@ -107,13 +110,19 @@ derate, as `signoff` notes, so every SRAM path's figure is an estimate.
   by 33.5 ps at FF on the list inputs into the skid registers (the
   repair's setup pass gives back what its hold pass mended); 64 pins are
   over the slew limit at SS (run `mgu_top_repair_03`).
-- **Top clocks**: sign-off's clock checks on `fp9` found the port
-  registers 83.3 ps from their mean at SS and clock slew 133.2 ps at TT.
-  The post-route repair now aligns the port registers on the extracted
-  wires and buffers below the slow ICGx5 gates; on `fp9r2` the own check
-  finds every port-register group within -16.3 to +28.0 ps of the mean
-  but one synchronizer register, `u_config_link/u_request_sync/meta`,
-  91.5 ps early, which the alignment does not trace.
+- **Top clocks**: on `fp9r2` sign-off's clock checks find the port clock
+  pins 79.8 ps from their mean at SS (1,250 of 1,712 over) and clock slew
+  92.2 ps at TT on 35 pins (run `mgu_top_repair_03`). Sign-off counts the
+  clock pins of 197 clock gates whose enables come from ports (the result
+  lanes' gates, from `res_tready`), about 300 ps before the registers;
+  the post-route alignment traces registers only, and its buffers below
+  those gates widened the gap. One synchronizer register,
+  `u_config_link/u_request_sync/meta`, lies 91.5 ps early and is not
+  traced either.
+- **Flat timing**: on `fp9r2` the slices' timing views hide a setup miss
+  into slice 7's reorder buffer (-69.3 ps flat), and the slice pins' flat
+  and hierarchical slacks differ by up to about 68 ps on `ret_data`; the
+  cause is not found.
 - **Top post-route repair** (`make top-repair-grt`, `make top-repair-route`):
   it re-reads the constraints on the routed tree, because the SDC that the
   flow writes froze the reference register of the port budgets (on `fp9r`
