@@ -26,7 +26,7 @@ FLAT_TOP_OUT ?= build/signoff/mgu_top
 FLAT_HIER_VIEWS ?= build/mgu_top/slice_views
 FLAT_OPTIONS ?= --hier-views $(FLAT_HIER_VIEWS)
 
-.PHONY: check-slice-physical check-top-physical check-top-ir flat-timing check-bad-inputs
+.PHONY: check-slice-physical check-top-physical check-top-ir check-scan-si flat-timing check-bad-inputs
 
 # utilization, Vt mix and port clocks of the slice
 check-slice-physical:
@@ -53,6 +53,11 @@ check-top-physical:
 	  $(CHECK_TCL) $(CHECK_DIR)/port_clocks.tcl || status=1; \
 	if [ $$status -ne 0 ]; then echo "check-top-physical: FAIL"; exit 1; fi; \
 	echo "check-top-physical: PASS"
+
+# proof of the functional mode's false path through the slices' scan outputs
+check-scan-si:
+	$(CHECK_PYTHON) $(CHECK_DIR)/scan_si_func.py --odb $(TOP_FINAL_DB) --slice-odb $(SLICE_FINAL_DB) --sdc $(CURDIR)/flow/sdc/mgu_top_func.sdc \
+	  --liberty-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # The top's static drop with each slice's current spread along its supply
 # straps, on sign-off's exported top and both levels' sign-off power tables

@@ -5,6 +5,9 @@ set -u
 
 slice_db=${BAD_SLICE_DB:-build/mgu_slice/results/asap7/mgu_slice/base/6_final.odb}
 top_db=${BAD_TOP_DB:-build/mgu_top/results/asap7/mgu_top/base/6_final.odb}
+# a top on which the scan-output proof passes (the base trial's scan_out
+# gates fail it); each bad input below must then fail for its own reason
+si_top_db=${BAD_SI_TOP_DB:-$top_db}
 placed_top_db=${BAD_PLACED_TOP_DB:-build/mgu_top/results/asap7/mgu_top/base/3_4_place_resized.odb}
 slice_lib=${BAD_SLICE_LIB:-build/mgu_top/slice_views/mgu_slice_slow.lib}
 top_power=${BAD_TOP_POWER:-build/signoff/mgu_top/power/instances.tsv}
@@ -55,6 +58,17 @@ port_clocks() {
     CHECK_SKEW_LIMIT=${LIMIT:-30} CHECK_EXTRA_LIBS=$slice_lib "${@:2}" \
     $tcl_run "$checks/port_clocks.tcl"
 }
+
+# proof of the scan-output false path: constraints without the case
+# analysis, and a scan flop whose next state follows SI with SE at 0
+sed '/set_case_analysis 0 \[get_ports scan_en\]/d' flow/sdc/mgu_top_func.sdc > "$work/no_scan_case.sdc"
+expect_fail scan_si_no_case $python_run "$checks/scan_si_func.py" --odb "$si_top_db" --slice-odb "$slice_db" \
+  --sdc "$work/no_scan_case.sdc" --liberty-dir "$FLOW_HOME/platforms/asap7/lib/NLDM"
+mkdir -p "$work/si_lib"
+printf 'library (bad) {\n  cell (SDFHx1_ASAP7_75t_L) {\n    ff (IQN,IQNN) {\n      next_state : "(!D * !SE) + (!SI * !SE) + (SE * !SI)";\n    }\n  }\n}\n' \
+  > "$work/si_lib/asap7sc7p5t_SEQ_LVT_SS_nldm_000000.lib"
+expect_fail scan_si_bad_function $python_run "$checks/scan_si_func.py" --odb "$si_top_db" --slice-odb "$slice_db" \
+  --sdc flow/sdc/mgu_top_func.sdc --liberty-dir "$work/si_lib"
 
 # utilization
 expect_fail utilization_missing $python_run "$checks/utilization.py" --odb "$work/missing.odb"

@@ -77,11 +77,12 @@ report_check_types -max_slew -violators -format end
 # TT's, so the value is the sign-off limit at TT less a margin. As after
 # the tree (cts_top.tcl), only clock gates and leaf buffers are sized, so
 # that the trunk's balance holds.
+# Kept by name, since the port alignment below may remove some of them.
 set kept {}
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch]} {
     $inst setDoNotTouch 0
-    lappend kept $inst
+    lappend kept [$inst getName]
   }
 }
 set ::clock_leaf_drivers 1
@@ -100,21 +101,34 @@ if {![info exists ::env(TOP_REPAIR_CLOCK_SPLIT)] || $::env(TOP_REPAIR_CLOCK_SPLI
   source [file join [file dirname [info script]] clock_leaf_split.tcl]
   foreach inst [$block getInsts] {
     if {[string match clkbuf_split_* [$inst getName]]} {
-      lappend kept $inst
+      lappend kept [$inst getName]
     }
   }
 }
 
-# Bring the port registers' clocks together again, on the routed wires
-# After the tree the port registers lay 44.8 ps from their mean on
-# placement parasitics (trial fp9), and 83.3 ps in sign-off's clock checks
-# of the routed top (run mgu_top_route_10; 518 of 1,712 over 44.4 ps: the
-# result bank up to 70 ps early, u_fill_dist and u_list_dist up to 72 ps
-# late by make check-top-physical). The alignment of the tree stage
-# (port_skew_top.tcl) runs again here on the extracted parasitics, at the
-# slow corner, with buffers of its own name that are kept from repair.
-# TOP_REPAIR_PORT_SKEW = 0 leaves it out.
-if {![info exists ::env(TOP_REPAIR_PORT_SKEW)] || $::env(TOP_REPAIR_PORT_SKEW) != 0} {
+# Bring the port registers' clocks to the clock's mean, on the routed wires
+# Sign-off measures the port registers against the mean of all the clock's
+# registers, from which the port budgets count too. The alignment of the
+# tree stage and of the first two repairs (port_skew_top.tcl) delayed the
+# early port registers towards the latest ones, and left 1,250 of 1,712
+# port registers late of that mean by more than 44.4 ps on fp9r2 (run
+# mgu_top_repair_03). port_align_top.tcl aims them at the mean instead, as
+# sign-off measures it, by removing earlier delay buffers, hanging late
+# gates one level up the tree, copying mixed leaf cells, and delaying early
+# groups; on fp9r2 with the changed nets estimated from placement it left
+# the port registers within 29.9 ps of the mean (826.5 ps) at SS.
+# TOP_REPAIR_PORT_SKEW = latest runs the older alignment instead, and
+# TOP_REPAIR_PORT_SKEW = 0 neither.
+set ::port_align_dirty_nets {}
+set port_skew_mode [expr {[info exists ::env(TOP_REPAIR_PORT_SKEW)] ? $::env(TOP_REPAIR_PORT_SKEW) : "mean"}]
+if {$port_skew_mode eq "mean"} {
+  source [file join [file dirname [info script]] port_align_top.tcl]
+  foreach inst [$block getInsts] {
+    if {[string match delaybuf_porta_* [$inst getName]] || [string match clkcopy_porta_* [$inst getName]]} {
+      lappend kept [$inst getName]
+    }
+  }
+} elseif {$port_skew_mode eq "latest"} {
   set ::port_skew_keep_parasitics 1
   set ::port_skew_prefix delaybuf_portr_
   set ::port_skew_arrival max
@@ -124,13 +138,22 @@ if {![info exists ::env(TOP_REPAIR_PORT_SKEW)] || $::env(TOP_REPAIR_PORT_SKEW) !
   source [file join [file dirname [info script]] port_skew_top.tcl]
   foreach inst [$block getInsts] {
     if {[string match delaybuf_portr_* [$inst getName]]} {
-      lappend kept $inst
+      lappend kept [$inst getName]
     }
   }
+} elseif {$port_skew_mode ne "0"} {
+  error "repair_top: TOP_REPAIR_PORT_SKEW is mean, latest or 0, not $port_skew_mode"
 }
-foreach inst $kept {
+set gone 0
+foreach name $kept {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    incr gone
+    continue
+  }
   $inst setDoNotTouch 1
 }
+puts "repair_top: [expr {[llength $kept] - $gone}] clock and kept cells kept from repair, $gone of them removed by the alignment"
 
 # Read the constraints again on the routed tree
 # The port budgets count from the register nearest the mean clock arrival
@@ -180,6 +203,73 @@ if {$hop_slew > 0} {
   }
   puts "repair_top: $hop_sized repeaters on failing paths over $hop_slew ps of slew sized up to BUFx6f"
   report_worst_slack -max -digits 1
+}
+
+# Take back hold buffers that the aligned clocks no longer need
+# Hold repair put hold buffers on the list inputs while their capture
+# registers were clocked late of the reference (fp9r2: three HB4xp67 on
+# list_tdata[235], 259 ps at SS of a path with 8.7 ps of setup slack, run
+# mgu_top_repair_03). With the port registers at the mean, setup there
+# falls by the alignment's gain and hold rises by its fast-corner share,
+# and the timing repair below does not remove buffers. So every hold buffer
+# (the resizer's hold* cells) whose setup slack is under
+# TOP_REPAIR_HOLD_RECOVER_PS and whose hold slack exceeds its own slow-corner
+# delay by 5 ps is removed, at most one on a net in a round, in up to four
+# rounds that time again. The slow delay is the larger one, so the check is
+# safe at every corner. TOP_REPAIR_HOLD_RECOVER_PS = 0 leaves it out.
+source [file join [file dirname [info script]] buffer_remove_db.tcl]
+set recover_ps [expr {[info exists ::env(TOP_REPAIR_HOLD_RECOVER_PS)] ? $::env(TOP_REPAIR_HOLD_RECOVER_PS) : 10.0}]
+if {$recover_ps > 0} {
+  set recovered 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set candidates {}
+    foreach inst [$block getInsts] {
+      if {[$inst isDoNotTouch]} continue
+      if {![regexp {(^|/)hold[0-9]+$} [$inst getName]]} continue
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+      set in_pin ""
+      set out_pin ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set out_pin $iterm
+        } elseif {[$iterm isInputSignal]} {
+          set in_pin $iterm
+        }
+      }
+      if {$in_pin eq "" || $out_pin eq "" || [$in_pin getNet] eq "NULL" || [$out_pin getNet] eq "NULL"} continue
+      set y [get_pins "[$inst getName]/[[$out_pin getMTerm] getName]"]
+      set a [get_pins "[$inst getName]/[[$in_pin getMTerm] getName]"]
+      set setup [get_property $y slack_max]
+      set hold [get_property $y slack_min]
+      if {![string is double -strict $setup] || ![string is double -strict $hold]} continue
+      if {$setup >= $recover_ps} continue
+      set delay [expr {max([get_property $y arrival_max_rise] - [get_property $a arrival_max_rise], \
+        [get_property $y arrival_max_fall] - [get_property $a arrival_max_fall])}]
+      if {$hold - $delay <= 5.0} continue
+      lappend candidates [list $setup [$inst getName] [[$in_pin getNet] getName] [[$out_pin getNet] getName]]
+    }
+    set chosen {}
+    set touched [dict create]
+    foreach candidate [lsort -real -index 0 $candidates] {
+      lassign $candidate setup name in_net out_net
+      if {[dict exists $touched $in_net] || [dict exists $touched $out_net]} continue
+      dict set touched $in_net 1
+      dict set touched $out_net 1
+      lappend chosen $name
+    }
+    puts "repair_top: hold buffer recovery round $round, [llength $candidates] candidates, [llength $chosen] removed"
+    if {[llength $chosen] == 0} break
+    foreach name $chosen {
+      set survivor [::buffer_remove_db [$block findInst $name]]
+      if {$survivor ne ""} {
+        lappend ::port_align_dirty_nets $survivor
+      }
+    }
+    incr recovered [llength $chosen]
+  }
+  puts "repair_top: $recovered hold buffers removed"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
 }
 
 # Repair slew, then hold, then setup within a bound
@@ -234,6 +324,16 @@ foreach inst $changed {
       odb::dbWire_destroy $wire
       incr rerouted
     }
+  }
+}
+# and the clock nets whose pins the alignment changed
+foreach name $::port_align_dirty_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
 puts "repair_top: $rerouted nets unrouted for rerouting"

@@ -32,6 +32,21 @@ if {!$scan_free} {
   set_case_analysis 0 [get_ports scan_en]
 }
 set_case_analysis 0 [get_ports test_mode]
+if {!$scan_free} {
+  # The slices' scan outputs feed only scan inputs (SI) and the scan_out
+  # ports, and with scan_en held at 0 no scan flop captures SI: the next
+  # state of SDFHx* is a function of D alone when SE is 0. The cells' Liberty
+  # views keep an unconditional setup arc on SI, so without this exception
+  # the functional mode timed the chain link from u_slice_7/scan_out[0] to a
+  # response-crossbar spine flop (640 ps of repeated wire after the slice's
+  # 520 ps clock-to-output) against the core period, -47.6 ps at SS on
+  # fp9r2 (run mgu_top_repair_03). The shift mode times these paths in full
+  # at its own clock. Proof: flow/checks/scan_si_func.py (make
+  # check-scan-si) on the final database, the cells' Liberty views and this
+  # file. With scan_en free (the flow), the setup exceptions below cover
+  # every SI pin instead.
+  set_false_path -setup -through [get_pins u_slice_*/scan_out*]
+}
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
