@@ -62,7 +62,7 @@ signoff:
 	$(MAKE) eco-slice eco-top SLICE_CPUS=$(SIGNOFF_CPUS) TOP_CPUS=$(SIGNOFF_CPUS) TOP_THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) signoff-eco
 	$(MAKE) views REVISION=eco
-	$(MAKE) -k check-slice-physical check-top-physical check-top-ir scan-test flat-timing \
+	$(MAKE) -k check-slice-physical check-top-physical check-top-ir check-scan-si scan-test flat-timing \
 	  CHECK_CPUS=$(SIGNOFF_CPUS)
 	$(MAKE) signoff-verdicts
 

@@ -244,6 +244,15 @@ bypasses them. Every SDFH flop shifts through its inverting output, so a
 chain's parity follows its length; take the final lengths and parities
 from the scan shift test's trace of the final netlist.
 
+In mode ``func`` the SDC holds ``scan_en`` at 0 and declares setup paths
+through the slices' scan outputs (``u_slice_*/scan_out*``) false: with SE
+at 0 no scan flop captures SI, and those outputs reach only SI pins and
+scan inputs of the next slice. ``make check-scan-si`` proves it on the
+final database (structure and the scan flop's Liberty next state). Mode
+``shift`` times the same links at its own clock. A chip-level functional
+SDC needs the same exception, or it times the chain link from slice 7 to
+the top's registers (about 1.2 ns of path) against the core period.
+
 .. list-table::
    :header-rows: 1
 

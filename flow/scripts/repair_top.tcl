@@ -95,12 +95,12 @@ proc ::clock_leaf_driver_wanted {inst} {
 set ::env(SLICE_CLOCK_SLEW_PS) [expr {[info exists ::env(TOP_REPAIR_CLOCK_SLEW_PS)] ? $::env(TOP_REPAIR_CLOCK_SLEW_PS) : 55.0}]
 source [file join [file dirname [info script]] clock_leaf_size.tcl]
 
-# Buffer below the largest gates whose leaves stay slow
+# Split the clock leaves that stay slow (clock_leaf_split.tcl)
 # TOP_REPAIR_CLOCK_SPLIT = 0 leaves it out.
 if {![info exists ::env(TOP_REPAIR_CLOCK_SPLIT)] || $::env(TOP_REPAIR_CLOCK_SPLIT) != 0} {
   source [file join [file dirname [info script]] clock_leaf_split.tcl]
   foreach inst [$block getInsts] {
-    if {[string match clkbuf_split_* [$inst getName]]} {
+    if {[string match clkbuf_split_* [$inst getName]] || [string match clkcopy_split_* [$inst getName]]} {
       lappend kept [$inst getName]
     }
   }
@@ -123,9 +123,15 @@ set ::port_align_dirty_nets {}
 set port_skew_mode [expr {[info exists ::env(TOP_REPAIR_PORT_SKEW)] ? $::env(TOP_REPAIR_PORT_SKEW) : "mean"}]
 if {$port_skew_mode eq "mean"} {
   source [file join [file dirname [info script]] port_align_top.tcl]
+  # Gates whose enables miss setup take a delay buffer from below to above
+  # (gate_clock_shift.tcl); TOP_REPAIR_GATE_SHIFT = 0 leaves it out.
+  if {![info exists ::env(TOP_REPAIR_GATE_SHIFT)] || $::env(TOP_REPAIR_GATE_SHIFT) != 0} {
+    source [file join [file dirname [info script]] gate_clock_shift.tcl]
+  }
   foreach inst [$block getInsts] {
-    if {[string match delaybuf_porta_* [$inst getName]] || [string match clkcopy_porta_* [$inst getName]]} {
-      lappend kept [$inst getName]
+    set name [$inst getName]
+    if {[string match delaybuf_porta_* $name] || [string match clkcopy_porta_* $name] || [string match delaybuf_gate_* $name]} {
+      lappend kept $name
     }
   }
 } elseif {$port_skew_mode eq "latest"} {
@@ -143,6 +149,16 @@ if {$port_skew_mode eq "mean"} {
   }
 } elseif {$port_skew_mode ne "0"} {
   error "repair_top: TOP_REPAIR_PORT_SKEW is mean, latest or 0, not $port_skew_mode"
+}
+# Capture registers of failing paths whose clocks come early take a delay
+# buffer (useful_skew_top.tcl); TOP_REPAIR_USEFUL_SKEW = 0 leaves it out.
+if {![info exists ::env(TOP_REPAIR_USEFUL_SKEW)] || $::env(TOP_REPAIR_USEFUL_SKEW) != 0} {
+  source [file join [file dirname [info script]] useful_skew_top.tcl]
+  foreach inst [$block getInsts] {
+    if {[string match delaybuf_skew_* [$inst getName]]} {
+      lappend kept [$inst getName]
+    }
+  }
 }
 set gone 0
 foreach name $kept {
@@ -164,9 +180,42 @@ puts "repair_top: [expr {[llength $kept] - $gone}] clock and kept cells kept fro
 # mgu_top_repair_03). The port alignment above moves the mean again. So
 # the project's constraints are read again here, as sign-off reads them,
 # before slew, hold and setup are repaired.
-set ::clock_tree_built 1
-source $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
+# After the alignment to the mean (port_align_top.tcl), this second reading
+# stopped the session (fp9r4): OpenSTA aborted with ORD-2018 while seeding
+# the input delays that count from a reference pin, once the constraints'
+# earlier input delays with reference pins had been replaced, the use after
+# free that sign-off's arrival script warns of. That alignment leaves the
+# registers that are not port registers where they were, so the reference
+# of the written constraints (a register near the mean) stays near it; the
+# step then only reports where sign-off's choice and the kept reference lie.
+# TOP_REPAIR_READ_SDC = 1 reads the constraints again all the same.
+set read_again [expr {[info exists ::env(TOP_REPAIR_READ_SDC)] ? $::env(TOP_REPAIR_READ_SDC) : ($port_skew_mode ne "mean")}]
+if {$read_again} {
+  set ::clock_tree_built 1
+  source $::env(TOP_SDC)
+  set_propagated_clock [all_clocks]
+} else {
+  set chosen [at_mean_arrival clk_core]
+  set chosen_pin [lindex $chosen end]
+  set mean_slow [mean_clock_arrival clk_core slow]
+  set mean_fast [mean_clock_arrival clk_core fast]
+  puts [format "repair_top: mean clock arrival %.1f ps slow, %.1f ps fast; sign-off's reference would be %s" \
+    $mean_slow $mean_fast [get_full_name $chosen_pin]]
+  set written [open $::env(RESULTS_DIR)/6_repair_input.sdc]
+  set text [read $written]
+  close $written
+  set pins [list chosen $chosen_pin]
+  if {[regexp {clk_core\}\] -max -add_delay -reference_pin \[get_pins \{([^\}]*)\}} $text -> kept_name]} {
+    lappend pins "kept ($kept_name)" [get_pins $kept_name]
+  } else {
+    puts "repair_top: the written constraints name no reference pin for clk_core"
+  }
+  foreach {label pin} $pins {
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    puts [format "repair_top: %s reference at %.1f ps slow, %.1f ps fast" $label \
+      [expr {[dict get $arrivals clk_core slow] * 1e12}] [expr {[dict get $arrivals clk_core fast] * 1e12}]]
+  }
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -326,8 +375,11 @@ foreach inst $changed {
     }
   }
 }
-# and the clock nets whose pins the alignment changed
-foreach name $::port_align_dirty_nets {
+# and the clock nets whose pins the leaf split and the alignment changed
+if {![info exists ::clock_split_dirty_nets]} {
+  set ::clock_split_dirty_nets {}
+}
+foreach name [concat $::clock_split_dirty_nets $::port_align_dirty_nets] {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue
   set wire [$net getWire]

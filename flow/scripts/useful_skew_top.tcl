@@ -1,0 +1,101 @@
+# Delay the clocks of capture registers on failing setup paths
+#
+# Sign-off's second-worst setup miss on fp9r2 was the list tree's east hop,
+# u_lin_tree/root_data[70] to g_branch[3].copy_data[70] (-34.1 ps at SS,
+# run mgu_top_repair_03): 585 ps of repeated wire, launched under tap 7 at
+# 953 ps (late) and captured under tap 13 at 747 ps (late), so the capture
+# clock came about 120 ps before the launch clock at nominal. Sizing had
+# nothing left to give there. For each endpoint that misses setup by more
+# than TOP_SKEW_MIN_PS, at a register that is not a port register (the port
+# alignment keeps those), not a clock gate and not in a slice, the register
+# is delayed by a buffer on its leaf net if every path that it launches has
+# setup slack over twice the buffer's delay and its own data pin has hold
+# slack over the buffer's delay plus 5 ps. Registers on one leaf net share
+# a buffer. Up to TOP_SKEW_ROUNDS rounds, each timed again. Needs timing
+# with parasitics; adds buffers named delaybuf_skew_* and appends the nets
+# it changes to ::port_align_dirty_nets. ::port_align::pin_of, when the
+# port alignment ran, names the port registers.
+
+namespace eval ::useful_skew {
+  variable block [ord::get_db_block]
+  variable rounds [expr {[info exists ::env(TOP_SKEW_ROUNDS)] ? $::env(TOP_SKEW_ROUNDS) : 3}]
+  variable min_ps [expr {[info exists ::env(TOP_SKEW_MIN_PS)] ? $::env(TOP_SKEW_MIN_PS) : 5.0}]
+  variable delay_cell BUFx4_ASAP7_75t_L
+  variable added 0
+
+  proc run {} {
+    variable block
+    variable rounds
+    variable min_ps
+    variable delay_cell
+    variable added
+    set dbu [$block getDbUnitsPerMicron]
+    for {set round 1} {$round <= $rounds} {incr round} {
+      # the failing endpoints, worst first
+      # The path objects are freed by the next timing query, so their
+      # endpoints are taken out first.
+      set ends [lmap path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+        -slack_max [expr {-$min_ps}]] {get_property $path endpoint}]
+      set groups [dict create]
+      set looked 0
+      set delay_est 25.0
+      foreach end $ends {
+        set iterm [sta::sta_to_db_pin $end]
+        if {$iterm eq "NULL"} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+        incr looked
+        # its clock pin and leaf net
+        set clock_iterm NULL
+        foreach candidate [$inst getITerms] {
+          if {[[$candidate getMTerm] getName] eq "CLK"} {
+            set clock_iterm $candidate
+          }
+        }
+        if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} continue
+        set clock_name "[$inst getName]/CLK"
+        if {[info exists ::port_align::pin_of($clock_name)]} continue
+        # launches: every output pin's setup slack
+        set ok 1
+        foreach candidate [$inst getITerms] {
+          if {![$candidate isOutputSignal] || [$candidate getNet] eq "NULL"} continue
+          set out [get_pins "[$inst getName]/[[$candidate getMTerm] getName]"]
+          set slack [get_property $out slack_max]
+          if {[string is double -strict $slack] && $slack < 2 * $delay_est} {
+            set ok 0
+          }
+        }
+        if {!$ok} continue
+        set hold [get_property $end slack_min]
+        if {[string is double -strict $hold] && $hold < $delay_est + 5.0} continue
+        dict lappend groups [[$clock_iterm getNet] getName] $clock_name
+      }
+      puts "useful_skew: round $round, [llength $ends] failing endpoints, $looked at registers, [dict size $groups] leaf groups to delay"
+      if {[dict size $groups] == 0} break
+      dict for {net_name names} $groups {
+        set names [lsort -unique $names]
+        set xs {}
+        set ys {}
+        set pins {}
+        foreach name $names {
+          set pin [get_pins $name]
+          lappend pins $pin
+          lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+          lappend xs $x
+          lappend ys $y
+        }
+        set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+        insert_buffer -net $net_name -buffer_cell $delay_cell -load_pins $pins \
+          -location [list $x $y] -buffer_name delaybuf_skew_$added
+        lappend ::port_align_dirty_nets $net_name
+        incr added
+      }
+      report_worst_slack -max -digits 1
+    }
+    puts "useful_skew: $added delay buffers added"
+  }
+}
+
+::useful_skew::run

@@ -188,9 +188,10 @@ with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator and Python 3.
 | `make slice-repair` | Post-route repair of the slice: slow clock leaves sized up, slew repaired, changed nets rerouted, final report and GDS again (has not yet completed; the slice of run `mgu_slice_route_06` signs off without it) |
 | `make top-early` | Top synthesis and early sign-off on its netlist |
 | `make top-place`, `make top-late` | Top flow through placement, then to GDS (`TOP_FIRST_PASS=1` bounds repair for a first pass; `TOP_VARIANT` gives a trial its own results folder; `TOP_CLOCK_TRUNK=0` leaves the trunk out and `TOP_GRT_CUGR=1` tries the CUGR global router) |
-| `make top-repair` | Post-route repair of the top: clock leaves sized and the slowest split below their gates, port registers aligned, the constraints read again on the routed tree, small repeaters on failing hops sized up, then slew, hold and bounded setup repaired on the extracted parasitics with changed nets estimated from placement, changed nets rerouted globally (`make top-repair-grt`), then routed in detail in a second session with the final report and GDS again (`make top-repair-route`); it may run again on its own routed result (trials `fp9r`, `fp9r2` of run `mgu_top_repair_03`) |
+| `make top-repair` | Post-route repair of the top: clock leaves sized, slow leaves split into copies of their driver by place, port registers aimed at the clock's mean as sign-off measures it, delay moved from below to above clock gates whose enables miss setup, early capture clocks of failing paths delayed, hold buffers with slack to spare taken back, small repeaters on failing hops sized up, then slew, hold and bounded setup repaired on the extracted parasitics with changed nets estimated from placement, changed nets rerouted globally (`make top-repair-grt`), then routed in detail in a second session with the final report and GDS again (`make top-repair-route`); it may run again on its own routed result (trials `fp9r`, `fp9r2` of run `mgu_top_repair_03`, `fp9r4` of run `mgu_top_repair_04`) |
 | `make top-congestion` | Global routing of the placed top, with the overflow summed by zone (spine, slices, channels) |
 | `make top-timing`, `make top-paths` | Placed top's timing at SS, and its failing endpoints grouped by start and end register |
+| `make check-scan-si` | Proof of the functional mode's setup false path through the slices' scan outputs: the constraints hold `scan_en` at 0, those outputs reach only scan inputs enabled from `scan_en`, and the scan flop's Liberty next state ignores SI with SE at 0 |
 | `make check-top-ir` | The top's static drop with each slice's current spread along its supply straps, on sign-off's exported top and both levels' sign-off power tables (own stand-in for the IR tool row; about 15 minutes a net) |
 | `make signoff` | Both levels from a clean checkout to GDS, the top's post-route repair, whole sign-off runs with `--record`, the project's checks, the scan shift test and flat timing (not yet run through as a whole; flat timing, the scan test and the top's checks ran on the routed top of run `mgu_top_route_10`) |
 | `make eco-slice`, `make eco-top` | The ECO revision of each level, from its routed base database (`ECO_TOP_BASE` names the top's base results folder); `make signoff-eco` signs both off with `signoff/mgu_slice_eco.toml` and `signoff/mgu_top_eco.toml` |
