@@ -115,13 +115,13 @@ covering test in its row has passed.
        and the 15% ECO allowance is taken from the placed count.
      - Trial synthesis of ``mgu_top``, with counts by unit in its run
        record, and sign-off's ``size`` check
-     - open: sign-off's ``size`` check fails on the routed top with 75,792
-       cells (buffers and ties aside) against 48,000 allowed for 32,000
-       planned (``mgu_top_route_08``, 81aa4c4). The limits in
-       ``signoff/mgu_top.limits.toml`` now plan 80,000 cells from the frozen
-       RTL's synthesis (79,891 cells in the same run), but no sign-off run
-       has checked them yet. The 15% allowance has not yet been worked out
-       from a placed count.
+     - closed for size: sign-off's ``size`` check failed on the routed top
+       of ``mgu_top_route_08`` (81aa4c4) with 75,792 cells against 48,000
+       allowed for 32,000 planned. The locked limits now plan 80,000 cells
+       from the frozen RTL's synthesis, and the check passes with 80,029
+       cells synthesized (``signoff --only size`` on trial ``fp7``,
+       4d3a270). The ECO revision counts its 15% allowance against the
+       routed base's own standard cells (sign-off's ``frozen`` figures).
    * - R8
      - An outline of 180 by 85 um holds 7,956 um2 at 52%. The macros take
        3,979 um2, which leaves 0.153 um2 a cell for 26,000 cells, while the

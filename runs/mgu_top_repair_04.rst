@@ -104,4 +104,86 @@ leaf split by copies):
    on global-route parasitics: worst slack max +45.4, min -138.2 (a report only; on fp9r2 it read +20 / -108 against sign-off's -47.6 / -33.5)
 
 The changed nets are timed on placement estimates in this session, so
-these figures are the resizer's, not sign-off's.
+these figures are the resizer's, not sign-off's. This session ran before
+``gate_clock_shift.tcl`` and ``useful_skew_top.tcl`` existed, so ``fp9r4``
+is the flow of 09dfee9 with ``TOP_REPAIR_GATE_SHIFT=0
+TOP_REPAIR_USEFUL_SKEW=0``.
+
+Detailed route of fp9r4: stopped
+--------------------------------
+
+``make top-repair-route TOP_VARIANT=fp9r4 TOP_CPUS=0-13 TOP_THREADS=14``,
+alone on the machine (37.5 GB peak):
+
+.. code-block:: text
+
+   violations by iteration: 13227, 1065, then at the start of the third:
+   [ERROR DRT-1231] Pin u_rsp_xbar/g_alloc[2].u_alloc/g_slot[4].entries[1][49]/SE does not have access point
+   repair_route_top: ... 4 nets of its cell unrouted, retry 1 of 4
+   violations by iteration: 14276, 2061, then at the start of the third:
+   [ERROR DRT-1231] Pin u_rsp_xbar/g_alloc[2].u_alloc/g_slot[1].entries[0][2]/SE does not have access point
+   repair_route_top: ... 5 nets of its cell unrouted, retry 2 of 4
+
+Each retry starts again from the first iteration (about 50 minutes to the
+third), so the route was stopped after 2 h 0 min. Both pins are SE pins of
+response-crossbar slot flops of allocator 2 whose SE nets kept their wires;
+the first flop's clock pin hangs on a net of a new copy of its gate
+(``clkcopy_split_123``, ICGx5), the second's nets all kept their wires.
+fp9r2's route, without copies, met no DRT-1231; fp9r's met it three times
+on such slot flops (run ``mgu_top_repair_03``). The cause is not found;
+the copies that the leaf split places among the slot flops are the first
+suspect. ``6_repair_grt.odb`` of ``fp9r4`` stays for a later route.
+
+Probe: derates in the slice's timing views
+------------------------------------------
+
+Flat timing of ``fp9r2`` (run ``mgu_top_repair_03``) gave the slices' input
+pins less setup slack than the hierarchical timing with the slices'
+views (``u_slice_0/ret_data[1]`` at SS: 116.0 ps flat, 172.1 ps with the
+views) and their outputs more (``u_slice_0/lane_valid``: 309.9 ps flat,
+207.3 ps with the views). The slow view was written again here from the
+routed slice (``6_final.odb`` and ``6_final.spef`` of the base slice, the
+views' own constraints), once with the constraints' 5% derates and once
+with every derate set to 1.0, in one OpenSTA session on one thread. The
+two models are the same to the last digit (1,244 arcs; for example
+``ret_data[1]`` setup -113.41 ps, hold 145.66 ps, ``lane_valid`` from the
+clock 491.79 ps at the first table point). So ``write_timing_model``
+leaves the derates out: the views carry nominal internal delays. At the
+top, the macro's clock-to-output arcs are cell delays and take the 5%
+late derate as in flat timing, but its setup and hold arcs are checks and
+take none, so the slice's internal clock and data paths miss the 5% OCV
+that flat timing gives them: about 0.05 x (280 ps of internal clock plus
+about 150 ps of internal data) = 21 ps at ``ret_data[1]``, for setup and
+for hold alike, in the views' favour. That is part of the 56 ps found at
+that pin; the rest, and the outputs' gap in the other direction, are not
+explained by this probe. No view was changed. (Session script and logs
+outside the repository; the two models were compared arc by arc with a
+short script.)
+
+fp9r2 under the functional constraints with the scan-output exception
+---------------------------------------------------------------------
+
+``signoff run signoff/mgu_top.toml -D results=.../fp9r2 --only
+parasitics,slack,electrical -j 5`` with the constraints of 1946333 (21
+minutes):
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.034084 ns, u_lin_tree/root_data[70]/QN to u_lin_tree/g_branch[3].copy_data[70]/D; 76 of 63427 endpoints miss, by 0.7451 ns in all
+   fail output_setup/func/SS: -0.005396 ns, u_result/res_tdata[419] to res_tdata[419]; 14 of 894 endpoints miss
+   fail hold/func/SS: -0.004079 ns; 2 endpoints.  hold/func/TT: -0.018751 ns; 16.  hold/func/FF: -0.033497 ns, list_tdest[1] to u_list_dist/skid_beat[2]/D; 110
+   fail slew/func/SS: 64 pins over; worst u_rsp_xbar/g_alloc[3].u_alloc/g_slot[0].entries[0][50]/D 0.5872 ns
+
+Against the same database under the earlier constraints (run
+``mgu_top_repair_03``): setup -47.6 to -34.1 ps at SS and 78 to 76
+endpoints (-0.80 to -0.75 ns in all); the slice 7 scan hop is no longer
+timed at its SI pin in the functional mode. Hold and slew are unchanged.
+The list tree hop left is the one that ``useful_skew_top.tcl`` moved to
+-24.4 ps on fp9r2's own parasitics.
+
+Scan shift test on fp9r2
+------------------------
+
+``make scan-test TOP_VARIANT=fp9r2 SIGNOFF_CPUS=11-14``: 10 chains, 78,406
+flops, every chain passes (``scan: PASS``; 52,249 cycles simulated in
+7.6 s); the core chains through the top hold 8,708 flops each.

@@ -34,9 +34,10 @@ does not change them unless a row names it.
   (run `mgu_top_route_08`, 81aa4c4). The best routed top is now `fp9r2`
   (run `mgu_top_repair_03`): the frozen RTL's routed trial `fp9` (run
   `mgu_top_route_10`) after two post-route repairs, each routed in detail
-  with 0 violations. In sign-off's timing checks (commit e3c1fbb) it
-  misses setup by 47.6 ps at SS (78 endpoints; a scan hop out of slice 7
-  timed at an SI pin, and the list tree), 14 result outputs by up to
+  with 0 violations. In sign-off's timing checks (constraints of 1946333)
+  it misses setup by 34.1 ps at SS (76 endpoints, the list tree's east
+  hop; -47.6 ps before the functional mode declared setup through the
+  slices' scan outputs false, with the proof `make check-scan-si`), 14 result outputs by up to
   5.4 ps, hold by 4.1 ps at SS and 33.5 ps at FF (list inputs into the
   skid registers), and has 64 pins over the slew limit at SS. `fp9` before
   any repair missed setup by 117.7 ps and had 1,026 slew pins over.
@@ -56,7 +57,14 @@ does not change them unless a row names it.
   `res_tready` by 173.9 ps and the list inputs by 233.7 ps; its detailed
   route has not run (run `mgu_top_eco_rev_03`).
 - Hand-off views of the slice, both revisions, are built and checked (run
-  `views_slice_01`); the top's are not.
+  `views_slice_01`). The top's base views, from `fp9r2` (not signed
+  off), are built: LEF, Liberty and the functional SDCs pass their checks,
+  and the shift-mode stand-alone SDCs fail theirs (inputs' setup 26 to
+  70 ps apart from the project's constraints; run `views_top_01`).
+- A third post-route repair, `fp9r4` (run `mgu_top_repair_04`), aims the
+  port registers at the clock's mean as sign-off measures it and splits
+  slow clock leaves into copies of their driver; its detailed route
+  stopped twice on DRT-1231.
 
 ## Targets
 
@@ -86,14 +94,14 @@ does not change them unless a row names it.
 | Top setup at SS after placement | no worse than -44 ps | +9.9 ps | | `mgu_top_route_09` trial `fp7`, 1ec1f36 |
 | Top setup and hold after the tree | at least 0 | -64.8 ps setup, -82.0 ps hold (placement parasitics, setup repair capped at 400 moves) | | `mgu_top_cts_09` trial `fp9`, d112d3d |
 | Top clock slew | at most 60 ps at TT (sign-off); 45 ps at SS at the leaves (flow's aim) | after the tree 136 leaf nets over 45 ps at SS (fp7: 692); routed `fp9`: 133.2 ps at TT on 346 of 28,648 clock pins (route 08: 2,276); `fp9r2`: 92.2 ps on 35 pins | | `mgu_top_cts_09`; `--only clocks` on `mgu_top_route_10`, 418ba92, and on `mgu_top_repair_03`, e3c1fbb |
-| Top port registers' clock | at most 44.4 ps from the mean | 44.8 ps after the tree (placement parasitics); routed `fp9`: 83.3 ps at SS (518 of 1,712 over); `fp9r2`: 79.8 ps at SS, 66.0 TT, 61.7 FF (1,250 over at SS: sign-off counts 197 port-enabled clock gates' clock pins, about 300 ps early; its registers alone lie within -16.3 to +28.0 ps of their mean but one synchronizer at -91.5 ps) | clock tree frozen | `mgu_top_cts_09`; `--only clocks` on `mgu_top_route_10`, 418ba92, and on `mgu_top_repair_03` trial `fp9r2`, e3c1fbb |
+| Top port registers' clock | at most 44.4 ps from the mean | 44.8 ps after the tree (placement parasitics); routed `fp9`: 83.3 ps at SS (518 of 1,712 over); `fp9r2`: 79.8 ps at SS, 66.0 TT, 61.7 FF (1,250 over at SS). The mean is that of all 28,656 register clock pins (829.5 ps at SS), and the port registers lay 789.8 to 909.3 ps, as a group about 52 ps late of it, because the earlier alignment aimed them at their own latest; the repair of `fp9r4` aims them at the mean and left them within 29.2 ps on placement estimates (not routed) | clock tree frozen | `mgu_top_cts_09`; `--only clocks` on `mgu_top_route_10`, 418ba92, and on `mgu_top_repair_03` trial `fp9r2`, e3c1fbb; own reading and `mgu_top_repair_04`, 09dfee9 |
 | Top global routing | no overflow | 0 overflow on trial `fp9` (3,588,981 um; setup +0.061 ps and hold +8.4 ps on the router's parasitics after repair) | ECO on `fp7`: guides for every net | `mgu_top_route_10` trial `fp9`, bfcab1b; ECO: `mgu_top_eco_rev_01` |
 | Top detailed routing | no violation | 0 violations: `fp9` after 6 iterations (1 h 46 min, 41.5 GB at 14 threads); its repairs `fp9r` (1 h 09 min, 38.5 GB) and `fp9r2` (53.7 min, 38.2 GB) | not routed | `mgu_top_route_10`, 761c3a2; `mgu_top_repair_03`, 984eabd and e3c1fbb |
-| Top setup and hold, routed (sign-off's timing checks) | at least 0 | `fp9r2`: -47.6 ps setup (SS, 78 endpoints), 14 outputs by up to 5.4 ps, hold -4.1 ps (SS), -18.8 ps (TT), -33.5 ps (FF), 64 slew pins over at SS (`fp9`: -117.7 ps, 1,026 slew pins) | not routed | `--only parasitics,slack,electrical` on `mgu_top_repair_03` trial `fp9r2`, e3c1fbb; `mgu_top_route_10`, 418ba92 |
+| Top setup and hold, routed (sign-off's timing checks) | at least 0 | `fp9r2`: -34.1 ps setup (SS, 76 endpoints, the list tree's hop; -47.6 ps on 78 before the functional constraints declared setup through the slices' scan outputs false), 14 outputs by up to 5.4 ps, hold -4.1 ps (SS), -18.8 ps (TT), -33.5 ps (FF), 64 slew pins over at SS (`fp9`: -117.7 ps, 1,026 slew pins) | not routed | `--only parasitics,slack,electrical` on `fp9r2`: `mgu_top_repair_04`, 1946333 (before: `mgu_top_repair_03`, e3c1fbb); `mgu_top_route_10`, 418ba92 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, every miss pending | no run | `mgu_top_route_08`, 81aa4c4 |
 | Top static IR drop | at most 2% | sign-off 7.66% VDD, 7.31% VSS (tool row; the same with sign-off 1.6d on the repaired `fp7`); own check 1.18% VDD, 1.17% VSS | not run | `mgu_top_route_08`; `mgu_top_ir_02`, bfcab1b; `mgu_top_ir_01`, 160806d |
 | Flat timing, both levels | at least 0 | `fp9r2`: func SS -69.3 ps setup (response crossbar into slice 7's reorder buffer; -47.6 ps with the slices' views), -17.5 ps hold; func FF hold -42.4 ps; shift SS and FF hold -7.8 and -15.6 ps; slice pins flat against hierarchical fail (10,466 slacks over 5 ps, up to about 68 ps on `ret_data`) | not run | `make flat-timing` on `mgu_top_repair_03`, e3c1fbb |
-| Scan chains | every chain passes; longest core chain within 15% of their mean | 10 chains pass on `fp9`'s routed database and on its tree database, longest core chain 8,708 flops (0.03% above the mean of 8,706) | not run | `tests/scan/run.sh` on `mgu_top_route_10`, 418ba92 |
+| Scan chains | every chain passes; longest core chain within 15% of their mean | 10 chains pass on `fp9`'s routed database and its tree database, and on `fp9r2` (78,406 flops); longest core chain 8,708 flops (0.03% above the mean of 8,706) | not run | `tests/scan/run.sh` on `mgu_top_route_10`, 418ba92; `make scan-test` on `fp9r2`, `mgu_top_repair_04`, 09dfee9 |
 | Protocol models | pass, each old rule failing | pass (11.75 M and 1.28 M states) | same RTL | `make model`, 38369d8 |
 
 The SRAM timing rests on the kit's single fakeram Liberty view with a 10%
@@ -102,32 +110,44 @@ derate, as `signoff` notes, so every SRAM path's figure is an estimate.
 ## Open
 
 - **Top timing** (`signoff/pending`, rows slack, clocks, electrical): on
-  the routed `fp9r2` setup misses by 47.6 ps at SS, worst on the scan hop
-  from slice 7's `scan_out[0]` to the response crossbar's spine 3 (1.7 ns
-  of repeated wire, timed at the SI pin in the functional mode), then the
-  list tree's remaining copies and `res_tready` into the result lanes'
-  clock-gate enables; 14 result outputs miss by up to 5.4 ps; hold misses
-  by 33.5 ps at FF on the list inputs into the skid registers (the
-  repair's setup pass gives back what its hold pass mended); 64 pins are
-  over the slew limit at SS (run `mgu_top_repair_03`).
+  the routed `fp9r2` setup misses by 34.1 ps at SS, worst on the list
+  tree's east hop (launched under tap 7 about 120 ps after its capture
+  under tap 13), then `res_tready` into the result lanes' clock-gate
+  enables, whose gates take their clock about 110 ps before the mean;
+  14 result outputs miss by up to 5.4 ps; hold misses by 33.5 ps at FF on
+  the list inputs into the skid registers, clocked late of the reference
+  that their budgets count from; 64 pins are over the slew limit at SS
+  (runs `mgu_top_repair_03`, `mgu_top_repair_04`). The repair now moves
+  delay above such gates and delays early capture clocks of failing paths
+  (tried on `fp9r2` in a session of its own, not routed).
 - **Top clocks**: on `fp9r2` sign-off's clock checks find the port clock
   pins 79.8 ps from their mean at SS (1,250 of 1,712 over) and clock slew
-  92.2 ps at TT on 35 pins (run `mgu_top_repair_03`). Sign-off counts the
-  clock pins of 197 clock gates whose enables come from ports (the result
-  lanes' gates, from `res_tready`), about 300 ps before the registers;
-  the post-route alignment traces registers only, and its buffers below
-  those gates widened the gap. One synchronizer register,
-  `u_config_link/u_request_sync/meta`, lies 91.5 ps early and is not
-  traced either.
+  92.2 ps at TT on 35 pins (run `mgu_top_repair_03`). That run's reading
+  (clock gates counted among the port registers) was wrong: sign-off
+  measures the 1,712 port registers against the mean of all the clock's
+  registers, 829.5 ps, and the earlier alignment had delayed them towards
+  their own latest, about 52 ps late of it (run `mgu_top_repair_04`). The
+  repair now aims them at that mean, and splits slow leaves into copies of
+  their driver; the clock slew miss lay under a leaf buffer 93 um from its
+  registers. Neither has a routed result yet (`fp9r4`).
 - **Flat timing**: on `fp9r2` the slices' timing views hide a setup miss
   into slice 7's reorder buffer (-69.3 ps flat), and the slice pins' flat
-  and hierarchical slacks differ by up to about 68 ps on `ret_data`; the
-  cause is not found.
+  and hierarchical slacks differ by up to about 68 ps on `ret_data`. Part
+  of the cause is found: `write_timing_model` leaves the derates out (the
+  slow view written with and without them is the same to the last digit),
+  so at the top the slices' setup and hold arcs carry no OCV for their
+  internal clock and data paths, about 21 ps at `ret_data[1]` in the
+  views' favour; the rest is not explained (run `mgu_top_repair_04`).
 - **Top post-route repair** (`make top-repair-grt`, `make top-repair-route`):
-  it re-reads the constraints on the routed tree, because the SDC that the
-  flow writes froze the reference register of the port budgets (on `fp9r`
-  the repair read -11.6 ps of hold where sign-off read -60.5 ps). A third
-  round has not been routed.
+  with the older alignment it re-reads the constraints on the routed tree,
+  because the SDC that the flow writes froze the reference register of the
+  port budgets (on `fp9r` the repair read -11.6 ps of hold where sign-off
+  read -60.5 ps); after the alignment to the mean that second reading
+  aborted OpenSTA (ORD-2018), so the repair keeps the written reference,
+  which lay 4.2 ps from the new mean on `fp9r4`. The third round `fp9r4`
+  has not been routed (DRT-1231, above); its gate shift and useful-skew
+  steps ran on `fp9r2` only in a session of their own (-34.1 to -24.4 ps
+  there).
 - **Long hops on M4 to M7**: the global route types the long
   point-to-point nets on paths short of setup as clock nets, so that they
   take M4 to M7 (on `fp9`'s tree: M2's demand -5.8%, M6's +35.5%, no
@@ -139,6 +159,11 @@ derate, as `signoff` notes, so every SRAM path's figure is an estimate.
   glibc's arenas (five times slower) nor jemalloc (the same growth)
   lowered it, so the memory is the router's own data; the route runs
   alone (runs `mgu_top_route_10`, `mgu_top_repair_03`).
+  The repair's route of `fp9r4` stopped twice at the start of its third
+  iteration with DRT-1231 on SE pins of response-crossbar slot flops that
+  kept their wires; each retry starts from the first iteration, and the
+  route was stopped after 2 h (run `mgu_top_repair_04`). fp9r2's route met
+  no such stop.
 - **ECO revision of the top**: on the routed `fp9r`, with the long
   result nets on M4 to M7, the result outputs miss setup by 169.5 ps,
   `res_tready` by 173.9 ps and the list inputs by 233.7 ps on the global
@@ -160,10 +185,11 @@ derate, as `signoff` notes, so every SRAM path's figure is an estimate.
   next occupancy is not exercised (`runs/bench_cases_02.rst`). The probed
   runs are outside sign-off's twelve bench runs.
 - **Scan:** the balanced chains pass the shift simulation on `fp9`'s tree
-  and routed databases (10 chains, longest 8,708 flops); it has not run on
-  `fp9r2`. The stitch by place joins slice 7's chain end to a top register
-  about 1.7 ns of repeated wire away, which sign-off times at the SI pin in
-  the functional mode.
+  and routed databases and on `fp9r2` (10 chains, longest 8,708 flops).
+  The stitch by place joins slice 7's chain end to a top register about
+  1.2 ns of path away; the functional mode declares setup through the
+  slices' scan outputs false (proved by `make check-scan-si`), and the
+  shift mode times those links at its own clock.
 - **Slice port-register clock** (own check, `slice_port_skew`): 51.6 ps
   against 30 ps; sign-off's check from the mean passes.
 - **SRAM orientation** (`macro_orientation`): the SRAMs stand portrait, not
