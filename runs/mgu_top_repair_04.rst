@@ -134,6 +134,23 @@ on such slot flops (run ``mgu_top_repair_03``). The cause is not found;
 the copies that the leaf split places among the slot flops are the first
 suspect. ``6_repair_grt.odb`` of ``fp9r4`` stays for a later route.
 
+A second try (``REPAIR_ROUTE_RETRIES=0``, the two pins' cells unrouted
+before the first pass through ``REPAIR_ROUTE_UNROUTE``) stopped the same
+way, 1 h 5 min in:
+
+.. code-block:: text
+
+   violations by iteration: 13329, 1083, then at the start of the third:
+   [ERROR DRT-1231] Pin u_rsp_xbar/g_alloc[6].u_alloc/g_slot[2].entries[1][26]/D does not have access point
+
+A reading of the repair's input and output databases found no new, moved
+or resized cell within 1.5 um and one row of any of the three flops, so
+the copies are not next to them. The router's pin access step covers
+about 3,680 unique pins in 100 unique instance patterns in fp9r, fp9r2
+and fp9r4 alike. All the stops (three here, three on fp9r) fell at the
+start of the third iteration, on slot flops of the crossbars' allocators
+whose own nets kept their wires. The cause stays open.
+
 Probe: derates in the slice's timing views
 ------------------------------------------
 
@@ -187,3 +204,20 @@ Scan shift test on fp9r2
 ``make scan-test TOP_VARIANT=fp9r2 SIGNOFF_CPUS=11-14``: 10 chains, 78,406
 flops, every chain passes (``scan: PASS``; 52,249 cycles simulated in
 7.6 s); the core chains through the top hold 8,708 flops each.
+
+Sign-off's constraint checks on the new exception
+-------------------------------------------------
+
+``signoff run signoff/mgu_top.toml -D results=.../fp9r2 --only
+sdc,exceptions -j 1`` (constraints of 1946333, about 1 h on one core):
+both pass (``exceptions=21 excepted_endpoints=596``), so the scan-output
+false path carries its comment and matches paths in the functional mode.
+
+Next
+----
+
+Route ``fp9r4`` (or a repair from ``fp9r2`` with the same steps) past the
+router's stop: the retry must not start from the first iteration again,
+or the cells around the crossbars' slot flops must be unrouted before the
+first pass. Then sign-off's timing and clock checks, flat timing and the
+scan test on it.

@@ -65,6 +65,7 @@ mgu_top_repair_03_fp9r2,mgu_top,"fp9r2 (second post-route repair) routed: 0 viol
 mgu_top_repair_03_fp9r2_clocks,mgu_top,"sign-off clock checks on fp9r2 (48 min): port registers 79.8 ps from the mean at SS (1,250 of 1,712 over; sign-off counts 197 port-enabled clock gates' clock pins, clocked ~300 ps early), 66.0 TT, 61.7 FF; clock slew 92.2 ps at TT on 35 pins",,,,,,,,e3c1fbb
 mgu_top_repair_03_fp9r2_flat,mgu_top,"flat timing of fp9r2 with the slices (18 min, 5.0 GB): func SS setup -69.3 ps (u_rsp_xbar ret_data into slice 7's reorder buffer), hold -17.5; func FF hold -42.4; shift SS hold -7.8, FF -15.6; slice-pin comparison fails (10,466 slacks over 5 ps)",-69.3,-2253.6,-42.4,,,,,e3c1fbb
 mgu_top_repair_03_fp9r3_grt,mgu_top,"third repair on routed fp9r2, first session only (second hold pass after setup): resizer's figures; not routed",-47.9,,0.0,,,,,fcf4ead
-mgu_top_repair_04_fp9r4_grt,mgu_top,"third repair on routed fp9r2 (1946333 plus the leaf split by copies; no gate shift or useful skew): 109 slow leaves split into 196 copies; port registers aimed at the clock mean (829.5 to 825.2 ps), within 29.2 ps on placement estimates; 215 alignment buffers removed, 177 hold buffers taken back; resizer setup -28.4 ps (res_tready into a result-lane gate), hold 0.0; route stopped twice by DRT-1231 at the start of the third iteration",-28.4,,0.0,,,,,09dfee9
+mgu_top_repair_04_fp9r4_grt,mgu_top,"third repair on routed fp9r2 (1946333 plus the leaf split by copies; no gate shift or useful skew): 109 slow leaves split into 196 copies; port registers aimed at the clock mean (829.5 to 825.2 ps), within 29.2 ps on placement estimates; 215 alignment buffers removed, 177 hold buffers taken back; resizer setup -28.4 ps (res_tready into a result-lane gate), hold 0.0; route stopped three times by DRT-1231 at the start of the third iteration (two tries, 3 h 5 min)",-28.4,,0.0,,,,,09dfee9
 mgu_top_repair_04_fp9r2_sdc,mgu_top,"sign-off timing of fp9r2 under the functional constraints with the slices' scan outputs false for setup (proved by check-scan-si): setup SS -34.1 ps (list tree hop, 76 endpoints), outputs -5.4 ps, hold -4.1 SS / -18.8 TT / -33.5 FF, 64 slew pins; scan shift test passes on 10 chains",-34.1,-745.1,-33.5,,,,,1946333
 views_top_01,mgu_top,"top hand-off views, base revision, from fp9r2: LEF, Liberty SS/TT/FF and func SDCs pass their checks; the shift-mode stand-alone SDCs fail (inputs' setup 26 to 70 ps apart from the project constraints)",,,,,,,,09dfee9
+mgu_top_repair_04_fp9r2_exceptions,mgu_top,"sign-off --only sdc,exceptions on fp9r2 with the scan-output false path: both pass (21 exceptions, 596 excepted endpoints)",,,,,,,,1946333

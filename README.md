@@ -64,7 +64,7 @@ does not change them unless a row names it.
 - A third post-route repair, `fp9r4` (run `mgu_top_repair_04`), aims the
   port registers at the clock's mean as sign-off measures it and splits
   slow clock leaves into copies of their driver; its detailed route
-  stopped twice on DRT-1231.
+  stopped three times, in two tries, on DRT-1231.
 
 ## Targets
 
@@ -161,9 +161,10 @@ derate, as `signoff` notes, so every SRAM path's figure is an estimate.
   alone (runs `mgu_top_route_10`, `mgu_top_repair_03`).
   The repair's route of `fp9r4` stopped twice at the start of its third
   iteration with DRT-1231 on SE pins of response-crossbar slot flops that
-  kept their wires; each retry starts from the first iteration, and the
-  route was stopped after 2 h (run `mgu_top_repair_04`). fp9r2's route met
-  no such stop.
+  kept their wires; each retry starts from the first iteration, and a
+  second try with those cells unrouted first stopped the same way at a
+  third pin, with no new or changed cell beside any of them (run
+  `mgu_top_repair_04`). fp9r2's route met no such stop.
 - **ECO revision of the top**: on the routed `fp9r`, with the long
   result nets on M4 to M7, the result outputs miss setup by 169.5 ps,
   `res_tready` by 173.9 ps and the list inputs by 233.7 ps on the global
