@@ -46,6 +46,43 @@ if {[info exists ::env(REPAIR_ROUTE_UNROUTE)]} {
     puts "repair_route_top: $n nets of the cell of $pin_name unrouted before the first pass"
   }
 }
+# The stops fall in the third iteration, the first whose workers rip up nets
+# that kept their wires from the earlier route, and all seven so far (fp9r
+# three, fp9r4 three, fp7's ECO revision one) were on SE or D pins of scan
+# flops in the crossbars' allocators, whose nets kept their wires; a pin
+# whose cell's nets were unrouted first never stopped it again. Each retry
+# restarts the route (about 50 minutes to the third iteration on fp9r4), so
+# the nets of the whole class are unrouted before the first pass: every
+# signal net, clock nets aside, on a cell whose name matches
+# REPAIR_ROUTE_UNROUTE_CELLS (a regular expression; default the crossbars'
+# allocators) and whose master matches REPAIR_ROUTE_UNROUTE_MASTERS (a
+# pattern; default SDFH*, the scan flops). On fp9r4 that is 13,080 flops
+# and 25,334 nets of 127,225, the first iteration routing them anew.
+# REPAIR_ROUTE_UNROUTE_CELLS = none leaves it out.
+set class_cells [expr {[info exists ::env(REPAIR_ROUTE_UNROUTE_CELLS)] ? $::env(REPAIR_ROUTE_UNROUTE_CELLS) : {^u_(req|rsp)_xbar/g_alloc}}]
+set class_masters [expr {[info exists ::env(REPAIR_ROUTE_UNROUTE_MASTERS)] ? $::env(REPAIR_ROUTE_UNROUTE_MASTERS) : "SDFH*"}]
+if {$class_cells ne "none"} {
+  set class_count 0
+  set class_nets 0
+  foreach inst [$block getInsts] {
+    if {![regexp -- $class_cells [$inst getName]]} continue
+    if {![string match $class_masters [[$inst getMaster] getName]]} continue
+    incr class_count
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr class_nets
+      }
+    }
+  }
+  if {$class_count == 0} {
+    error "repair_route_top: no cell matches $class_cells with a master $class_masters"
+  }
+  puts "repair_route_top: $class_nets nets of $class_count cells matching $class_cells ($class_masters) unrouted before the first pass"
+}
 set retries [expr {[info exists ::env(REPAIR_ROUTE_RETRIES)] ? $::env(REPAIR_ROUTE_RETRIES) : 4}]
 set attempt 0
 while {1} {
