@@ -50,3 +50,22 @@ proc ::buffer_remove_db {inst} {
   odb::dbNet_destroy $out_net
   return [$in_net getName]
 }
+
+# A name for a new cell that no cell or net of the block has yet: prefix and
+# the next free number. A repair run on a repaired database (fp9r6 on fp9r5)
+# stopped when a leaf copy was given the name of an earlier one, since
+# odb::dbInst_create returns NULL for a name in use.
+proc ::fresh_name {prefix} {
+  set block [ord::get_db_block]
+  if {![info exists ::fresh_name_next($prefix)]} {
+    set ::fresh_name_next($prefix) 0
+  }
+  while {1} {
+    set name "$prefix$::fresh_name_next($prefix)"
+    incr ::fresh_name_next($prefix)
+    if {[$block findInst $name] eq "NULL" && [$block findNet $name] eq "NULL" \
+          && [$block findNet "${name}_out"] eq "NULL"} {
+      return $name
+    }
+  }
+}

@@ -123,7 +123,7 @@ foreach item $chosen {
     set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
     set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
     if {$split_mode eq "copy"} {
-      set copy_net [::clock_split_copy $driver clkcopy_split_$added [expr {int($x)}] [expr {int($y)}]]
+      set copy_net [::clock_split_copy $driver [::fresh_name clkcopy_split_] [expr {int($x)}] [expr {int($y)}]]
       foreach sink $group {
         set name [lindex $sink 0]
         set slash [string last / $name]
@@ -145,7 +145,7 @@ foreach item $chosen {
         lappend pins $pin
       }
       insert_buffer -net $net_name -buffer_cell $split_cell -load_pins $pins \
-        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name clkbuf_split_$added
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name [::fresh_name clkbuf_split_]
     }
     incr added
   }

@@ -80,7 +80,7 @@ namespace eval ::gate_shift {
         lassign [$inst getLocation] x y
         set dbu [$block getDbUnitsPerMicron]
         insert_buffer -net $clk_net -buffer_cell $delay_cell -load_pins [get_pins "[$inst getName]/CLK"] \
-          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name delaybuf_gate_$added
+          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name [::fresh_name delaybuf_gate_]
         lappend ::port_align_dirty_nets $clk_net
         incr added
         incr moved

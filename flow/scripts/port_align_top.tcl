@@ -218,7 +218,7 @@ namespace eval ::port_align {
     variable block
     variable copied
     set dbu [$block getDbUnitsPerMicron]
-    set copy_name "clkcopy_porta_$copied"
+    set copy_name [::fresh_name clkcopy_porta_]
     incr copied
     set inst [odb::dbInst_create $block [$driver getMaster] $copy_name]
     set net [odb::dbNet_create $block "${copy_name}_out"]
@@ -448,7 +448,7 @@ namespace eval ::port_align {
           set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
           set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
           insert_buffer -net $net_name -buffer_cell $delay_cell -load_pins [lmap name $pins {set ::port_align::pin_of($name)}] \
-            -location [list $x $y] -buffer_name $prefix$added
+            -location [list $x $y] -buffer_name [::fresh_name $prefix]
           incr added
           incr changes
         }

@@ -36,6 +36,7 @@ foreach inst [$block getInsts] {
 set_dont_use $::env(DONT_USE_CELLS)
 source [file join [file dirname [info script]] hold_cells.tcl]
 source [file join [file dirname [info script]] dpl_reach_top.tcl]
+source [file join [file dirname [info script]] buffer_remove_db.tcl]
 remove_fillers
 
 # Start the router's incremental mode before the edits, so that it gives
@@ -66,6 +67,12 @@ if {$parasitics_source ne "none"} {
   puts "repair_top: changed nets timed on $parasitics_source parasitics"
 }
 source [file join [file dirname [info script]] upper_layers_top.tcl]
+# Changed clock nets are estimated on M6, where the tree's router laid
+# them: on fp9r2 a leaf net of tap 13 had 27 of its 29 um on M6 and M7, and
+# the branch net clknet_3_1__leaf_clk_trunk_tap_7_out 185 of 190 um. The
+# platform's clock estimate is the M1-heavy average (51 ohm/um against
+# 11.9 on M6).
+set_wire_rc -clock -layer M6
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -104,6 +111,48 @@ if {![info exists ::env(TOP_REPAIR_CLOCK_SPLIT)] || $::env(TOP_REPAIR_CLOCK_SPLI
       lappend kept [$inst getName]
     }
   }
+}
+
+# Route slow clock nets again
+# On fp9r5 the branch net clknet_3_1__leaf_clk_trunk_tap_7_out, which the
+# port alignment had made dirty by hanging three list-input gates on it,
+# came back from the repair's incremental route with 174 um on M4 and
+# 153 um on M5 and a detour 76 um east, where the tree's route had laid
+# 151 um on M7 and 34 um on M6: 538.8 ps of slew at its far sinks (the
+# flow's SS parasitics), against under 60 ps before. A clock net whose
+# slowest sink is over TOP_REPAIR_CLOCK_REROUTE_PS (100 ps) at SS, and
+# whose driver is a clock buffer or gate, is made dirty for the router
+# (one load taken off and put back) and unrouted, and is estimated on M6
+# until it is routed again. TOP_REPAIR_CLOCK_REROUTE_PS = 0 leaves it out.
+set reroute_ps [expr {[info exists ::env(TOP_REPAIR_CLOCK_REROUTE_PS)] ? $::env(TOP_REPAIR_CLOCK_REROUTE_PS) : 100.0}]
+set ::clock_reroute_nets {}
+if {$reroute_ps > 0} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    if {![regexp {^(ICG|BUF)} [[[$driver getInst] getMaster] getName]]} continue
+    set worst 0.0
+    set load ""
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || [$iterm isOutputSignal]} continue
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {![llength $pin]} continue
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew] && $slew > $worst} {
+        set worst $slew
+      }
+      set load $iterm
+    }
+    if {$worst <= $reroute_ps || $load eq ""} continue
+    $load disconnect
+    $load connect $net
+    lappend ::clock_reroute_nets [$net getName]
+    puts [format "repair_top: clock net %s at %.1f ps, routed again" [$net getName] $worst]
+  }
+  puts "repair_top: [llength $::clock_reroute_nets] clock nets over $reroute_ps ps to route again"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
 }
 
 # Bring the port registers' clocks to the clock's mean, on the routed wires
@@ -322,7 +371,35 @@ if {$recover_ps > 0} {
 }
 
 # Repair slew, then hold, then setup within a bound
-repair_design -slew_margin $slew_margin -verbose
+# On fp9r6 repair_design stopped with RSZ-3006 on nets whose loads include
+# the enable or test-enable pin of a kept clock gate (ODB-1211: a buffer
+# cannot go before a do-not-touch load), five such nets in five tries. The
+# gates are released for this step alone: no clock-gate cell may be used
+# (DONT_USE_CELLS), so the resizer cannot size them, and it leaves clock
+# nets alone. Any other net on which it stops so is kept from the repair
+# (set_dont_touch) and named, and the repair runs again, at most five times.
+set released {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] && [string match ICG* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 0
+    lappend released $inst
+  }
+}
+puts "repair_top: [llength $released] kept clock gates released for the slew repair"
+for {set tries 0} {1} {incr tries} {
+  utl::teeStringBegin
+  set failed [catch {repair_design -slew_margin $slew_margin -verbose} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  if {$tries >= 5 || ![regexp {RSZ-3006\] Failed to insert buffer before loads for net (\S+)} $output -> bad_net]} {
+    error $message
+  }
+  set_dont_touch [get_nets $bad_net]
+  puts "repair_top: repair_design stopped on $bad_net (a do-not-touch load); net kept from the repair, run again"
+}
+foreach inst $released {
+  $inst setDoNotTouch 1
+}
 repair_timing -hold -hold_margin 0.005 -allow_setup_violations -verbose
 # Setup repair keeps every buffer: removed in incremental mode, a buffer
 # stopped the ECO revision's global route with GRT-0703 (eco/top_eco.tcl).
@@ -379,7 +456,7 @@ foreach inst $changed {
 if {![info exists ::clock_split_dirty_nets]} {
   set ::clock_split_dirty_nets {}
 }
-foreach name [concat $::clock_split_dirty_nets $::port_align_dirty_nets] {
+foreach name [concat $::clock_split_dirty_nets $::port_align_dirty_nets $::clock_reroute_nets] {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue
   set wire [$net getWire]
@@ -392,7 +469,20 @@ puts "repair_top: $rerouted nets unrouted for rerouting"
 
 # New long hops short of setup go on M4 to M7 (upper_layers_top.tcl).
 set upper [upper_layers_mark]
-global_route -end_incremental -allow_congestion -congestion_iterations 2
+# Resistance-aware as in the flow's global route (ENABLE_RESISTANCE_AWARE),
+# which the repair's route had left out: the tree's route laid the clock
+# nets on M6 and M7, the repair's on M4 and M5 (above).
+set grt_args {-end_incremental -allow_congestion -congestion_iterations 2}
+if {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE) == 1} {
+  lappend grt_args -resistance_aware
+}
+if {[catch {global_route {*}$grt_args} message]} {
+  if {"-resistance_aware" ni $grt_args} {
+    error $message
+  }
+  puts "repair_top: global_route with -resistance_aware stopped ($message); routing without it"
+  global_route {*}[lrange $grt_args 0 end-1]
+}
 upper_layers_restore $upper
 
 # The detailed route runs in a session of its own (repair_route_top.tcl),

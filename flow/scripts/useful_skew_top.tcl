@@ -7,11 +7,13 @@
 # clock came about 120 ps before the launch clock at nominal. Sizing had
 # nothing left to give there. For each endpoint that misses setup by more
 # than TOP_SKEW_MIN_PS, at a register that is not a port register (the port
-# alignment keeps those), not a clock gate and not in a slice, the register
+# alignment keeps those) and not in a slice, the register
 # is delayed by a buffer on its leaf net if every path that it launches has
 # setup slack over twice the buffer's delay and its own data pin has hold
 # slack over the buffer's delay plus 5 ps. Registers on one leaf net share
-# a buffer. Up to TOP_SKEW_ROUNDS rounds, each timed again. Needs timing
+# a buffer. A clock gate whose enable misses setup is delayed the same way,
+# with every register below it, under the conditions of gate_wanted below.
+# Up to TOP_SKEW_ROUNDS rounds, each timed again. Needs timing
 # with parasitics; adds buffers named delaybuf_skew_* and appends the nets
 # it changes to ::port_align_dirty_nets. ::port_align::pin_of, when the
 # port alignment ran, names the port registers.
@@ -22,6 +24,87 @@ namespace eval ::useful_skew {
   variable min_ps [expr {[info exists ::env(TOP_SKEW_MIN_PS)] ? $::env(TOP_SKEW_MIN_PS) : 5.0}]
   variable delay_cell BUFx4_ASAP7_75t_L
   variable added 0
+
+  proc iterm_named {inst name} {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] eq $name} {
+        return $iterm
+      }
+    }
+    return NULL
+  }
+
+  # the registers' instances under a gate's output, through buffers and
+  # further gates, or "" if a port register, a slice or a macro is among them
+  proc gate_registers {inst} {
+    set found {}
+    set nets [list [[iterm_named $inst GCLK] getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        set master [$load getMaster]
+        if {[$master isBlock]} {
+          return ""
+        }
+        set mname [$master getName]
+        if {[string match BUF* $mname] || [string match ICG* $mname]} {
+          set out [iterm_named $load [expr {[string match ICG* $mname] ? "GCLK" : "Y"}]]
+          if {$out ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+          continue
+        }
+        set clock_name "[$load getName]/[[$iterm getMTerm] getName]"
+        if {[info exists ::port_align::pin_of($clock_name)]} {
+          return ""
+        }
+        lappend found $load
+      }
+    }
+    return $found
+  }
+
+  # A gate whose enable misses setup is delayed with its registers (the
+  # result lanes' gates on fp9r5 took res_tready, whose budget counts from
+  # the mean register, about 166 ps before that register, and missed the
+  # enable's setup by 33.9 ps on the resizer's estimates) if none of its
+  # registers is a port register, every path that they launch has setup
+  # slack over twice the delay, their inputs and the enable have hold slack
+  # over the delay plus 5 ps.
+  proc gate_wanted {inst ena delay_est} {
+    set hold [get_property $ena slack_min]
+    if {[string is double -strict $hold] && $hold < $delay_est + 5.0} {
+      return 0
+    }
+    set registers [gate_registers $inst]
+    if {![llength $registers]} {
+      return 0
+    }
+    foreach reg $registers {
+      foreach candidate [$reg getITerms] {
+        if {[$candidate getNet] eq "NULL" || [[$candidate getNet] isSpecial]} continue
+        set mterm [[$candidate getMTerm] getName]
+        if {$mterm eq "CLK"} continue
+        set pin [get_pins "[$reg getName]/$mterm"]
+        if {[$candidate isOutputSignal]} {
+          set slack [get_property $pin slack_max]
+          if {[string is double -strict $slack] && $slack < 2 * $delay_est} {
+            return 0
+          }
+        } elseif {[$candidate isInputSignal]} {
+          set slack [get_property $pin slack_min]
+          if {[string is double -strict $slack] && $slack < $delay_est + 5.0} {
+            return 0
+          }
+        }
+      }
+    }
+    return 1
+  }
 
   proc run {} {
     variable block
@@ -38,13 +121,24 @@ namespace eval ::useful_skew {
         -slack_max [expr {-$min_ps}]] {get_property $path endpoint}]
       set groups [dict create]
       set looked 0
+      set gates 0
       set delay_est 25.0
       foreach end $ends {
         set iterm [sta::sta_to_db_pin $end]
         if {$iterm eq "NULL"} continue
         set inst [$iterm getInst]
         set master [$inst getMaster]
-        if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+        if {[$master isBlock]} continue
+        if {[string match ICG* [$master getName]]} {
+          if {[gate_wanted $inst $end $delay_est]} {
+            set clock_iterm [iterm_named $inst CLK]
+            if {$clock_iterm ne "NULL" && [$clock_iterm getNet] ne "NULL"} {
+              dict lappend groups [[$clock_iterm getNet] getName] "[$inst getName]/CLK"
+              incr gates
+            }
+          }
+          continue
+        }
         incr looked
         # its clock pin and leaf net
         set clock_iterm NULL
@@ -71,7 +165,7 @@ namespace eval ::useful_skew {
         if {[string is double -strict $hold] && $hold < $delay_est + 5.0} continue
         dict lappend groups [[$clock_iterm getNet] getName] $clock_name
       }
-      puts "useful_skew: round $round, [llength $ends] failing endpoints, $looked at registers, [dict size $groups] leaf groups to delay"
+      puts "useful_skew: round $round, [llength $ends] failing endpoints, $looked at registers, $gates clock gates, [dict size $groups] leaf groups to delay"
       if {[dict size $groups] == 0} break
       dict for {net_name names} $groups {
         set names [lsort -unique $names]
@@ -88,7 +182,7 @@ namespace eval ::useful_skew {
         set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
         set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
         insert_buffer -net $net_name -buffer_cell $delay_cell -load_pins $pins \
-          -location [list $x $y] -buffer_name delaybuf_skew_$added
+          -location [list $x $y] -buffer_name [::fresh_name delaybuf_skew_]
         lappend ::port_align_dirty_nets $net_name
         incr added
       }
