@@ -53,11 +53,22 @@ ci-slice:
 SIGNOFF_CPUS ?= 0-7
 SIGNOFF_THREADS ?= 8
 
+# The top's post-route repair runs TOP_REPAIR_PASSES times, each pass on
+# the routed database of the one before: the best routed top (trial fp9r6)
+# is the fourth repair of its routed trial fp9, each made with the flow of
+# its own commit (runs mgu_top_repair_03 to mgu_top_repair_05); four passes
+# of one commit's flow have not been run in a row. A pass took 1 h 25 min
+# at 14 threads on fp9r5 (6 min, then 1 h 19 min for the detailed route,
+# the report and the GDS); at the pinned thread count it is not timed.
+TOP_REPAIR_PASSES ?= 4
+
 signoff:
 	$(MAKE) slice-place slice-late SLICE_CPUS=$(SIGNOFF_CPUS) NUM_CORES=$(SIGNOFF_THREADS)
 	$(MAKE) signoff-slice
 	$(MAKE) top-slice-views top-place top-late TOP_CPUS=$(SIGNOFF_CPUS) TOP_THREADS=$(SIGNOFF_THREADS)
-	$(MAKE) top-repair TOP_CPUS=$(SIGNOFF_CPUS) TOP_THREADS=$(SIGNOFF_THREADS)
+	for pass in $$(seq $(TOP_REPAIR_PASSES)); do \
+	  $(MAKE) top-repair TOP_CPUS=$(SIGNOFF_CPUS) TOP_THREADS=$(SIGNOFF_THREADS) || exit 1; \
+	done
 	$(MAKE) signoff-top views
 	$(MAKE) eco-slice eco-top SLICE_CPUS=$(SIGNOFF_CPUS) TOP_CPUS=$(SIGNOFF_CPUS) TOP_THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) signoff-eco

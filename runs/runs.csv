@@ -69,3 +69,5 @@ mgu_top_repair_04_fp9r4_grt,mgu_top,"third repair on routed fp9r2 (1946333 plus 
 mgu_top_repair_04_fp9r2_sdc,mgu_top,"sign-off timing of fp9r2 under the functional constraints with the slices' scan outputs false for setup (proved by check-scan-si): setup SS -34.1 ps (list tree hop, 76 endpoints), outputs -5.4 ps, hold -4.1 SS / -18.8 TT / -33.5 FF, 64 slew pins; scan shift test passes on 10 chains",-34.1,-745.1,-33.5,,,,,1946333
 views_top_01,mgu_top,"top hand-off views, base revision, from fp9r2: LEF, Liberty SS/TT/FF and func SDCs pass their checks; the shift-mode stand-alone SDCs fail (inputs' setup 26 to 70 ps apart from the project constraints)",,,,,,,,09dfee9
 mgu_top_repair_04_fp9r2_exceptions,mgu_top,"sign-off --only sdc,exceptions on fp9r2 with the scan-output false path: both pass (21 exceptions, 596 excepted endpoints)",,,,,,,,1946333
+mgu_top_repair_05_fp9r5,mgu_top,"repair of routed fp9r2, third in fp9's line (flow 1192c29 with gate shift and useful skew; route of 147fb6a with the crossbar allocators' scan-flop nets unrouted first): routed with 0 violations and no DRT-1231 (1 h 10 min at 14 threads, 38.4 GB); sign-off timing: setup -44.6 ps SS (82 endpoints), hold -153.5 SS / -149.0 TT / -162.4 FF, 148 slew pins, all slack misses under two branch nets of tap 7 rerouted on M4/M5 with a detour (538.8 ps of clock slew)",-44.6,-1227,-162.4,,0,,,147fb6a
+mgu_top_repair_05_fp9r6_grt,mgu_top,"repair of routed fp9r5, fourth in fp9's line (ef42468): 32 slow clock nets routed again resistance-aware, port registers within 33.6 ps of the mean on estimates, 206 slew violations repaired, 147 hold buffers; resizer setup -34.3 ps (res_tready into a result-lane gate), hold 0.0",-34.3,-433.1,0.0,,,,,ef42468
