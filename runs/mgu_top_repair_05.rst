@@ -157,3 +157,115 @@ changes come from the reading above:
 The result lanes' gate ``u_result/_6299__split6`` was not delayed: the
 useful-skew step took no clock gate, because at least one of its
 conditions failed (the step does not say which).
+
+fp9r6, detailed route
+---------------------
+
+``make top-repair-route TOP_VARIANT=fp9r6 TOP_CPUS=0-13 TOP_THREADS=14``
+with ``REPAIR_ROUTE_RETRIES=1``, alone on the machine (flow of ef42468):
+
+.. code-block:: text
+
+   repair_route_top: 25176 nets of 13080 cells matching ^u_(req|rsp)_xbar/g_alloc (SDFH*) unrouted before the first pass
+   violations by iteration: 51557, 2844, 1471, 27, 4, 3, 3, 0
+   repair_route_top: 0 routing violations left
+   detailed route 1 h 12 min 1 s at 14 threads, 38.8 GB peak; with the report and GDS 1 h 20 min 40 s (39.7 GB)
+
+No DRT-1231 stop, the second route in a row with the class unrouted first.
+Sign-off's first timing and clock runs on it stopped when the build disk
+filled (OSError 28); old trials' databases and sign-off folders were
+deleted and both were run again.
+
+.. image:: mgu_top_repair_05_routed.png
+
+The routed ``fp9r6`` (``flow/scripts/image_top.py`` on its final DEF):
+the eight slices in a row, the list distributor along the north edge, the
+crossbars in the middle and the result bank's lanes along the south edge.
+
+fp9r6, sign-off's timing checks
+-------------------------------
+
+``signoff run signoff/mgu_top.toml -D results=.../fp9r6 --only
+parasitics,slack,electrical -j 5`` (25 min; commit ef42468):
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed
+   OPEN  slack        29 of 36 items passed
+         fail setup/func/SS: -0.044283 ns, u_lin_tree/root_data[239]/QN to u_lin_tree/g_branch[3].copy_data[239]/D; 69 of 63512 endpoints miss, by 1.067 ns in all
+         fail hold/func/SS: -0.079134 ns, u_list_dist/credit[66]/QN to u_list_dist/lin_data[0]/SI; 96 endpoints
+         fail hold/func/TT: -0.081491 ns, list_tdata[69] to u_list_dist/skid_beat[83]/D; 259 endpoints
+         fail hold/func/FF: -0.09449 ns, list_tdata[33] to u_list_dist/skid_beat[47]/D; 467 endpoints
+         (shift mode: the same hold figures; its setup passes)
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 58 pins over; worst place48686/A 0.5576 ns (at most 0.32)
+   next setup paths at SS: u_lin_tree root_data[67] to g_branch[3] -44.0 ps, root_data[100] to g_branch[0] -36.2 ps,
+                           res_tready to a result-lane gate -28.7 ps
+
+Compared with ``fp9r5`` the hold misses halved (-162.4 to -94.5 ps at FF)
+and the slew pins fell from 148 to 58, but ``fp9r2`` (setup -34.1 ps,
+hold -33.5 ps at FF, 64 slew pins) stays the best in slack. Every miss
+comes back to tap 7's subtree. The list tree's east hop launches at
+``u_lin_tree/root_data[239]/CLK`` at 972.6 ps (SS, late) and captures under
+tap 13 at 738.8 ps; on ``fp9r2`` the launch was at 953 ps. The worst hold
+path's capture register, ``u_list_dist/lin_data[0]``, takes its clock
+through ``clkbuf_3_3__f_clk_trunk_tap_7_out`` (BUFx12, 74.0 fF on 9 sinks)
+and ``clkbuf_leaf_15_clk_trunk_tap_7_out``, whose delay is 169.2 ps for a
+3.0 fF load, that is its input slew off the long branch net; routed again
+resistance-aware it is better than on ``fp9r5`` (259.6 ps) but the net still
+carries the gates that the alignment hung on it. The next fix is in the
+tree under tap 7: refuse hang-ups that put a gate more than a few tens of
+um from its new driver, and buffer the list distributor's gates near them.
+
+Project checks on fp9r6
+-----------------------
+
+* ``make scan-test TOP_VARIANT=fp9r6``: 78,406 flops on 10 chains, all
+  pass (longest core chain 8,708 flops).
+* ``make check-scan-si TOP_FINAL_DB=.../fp9r6/6_final.odb``: passes (64
+  slice scan outputs reach only SI pins of SDFHx1_ASAP7_75t_L flops).
+* ``make check-top-physical`` on fp9r6 with its sign-off SS parasitics:
+  slice row, strip aspect and SLVT share pass; the result pins fail as
+  before (``res_tvalid``'s launch 276.6 um from the pins' midpoint); the
+  project's port-clock check fails: 1,719 port registers at 812.2 to
+  1,007.9 ps at SS, 195.7 ps apart, the late end under tap 7.
+* ``make flat-timing`` on fp9r6's sign-off outputs with the slice's ECO
+  sign-off outputs (18 min on 5 cores), failing as on ``fp9r2``:
+
+  .. code-block:: text
+
+     flat_timing func SS: setup WNS -69.4 ps, worst u_rsp_xbar/g_alloc[7].u_alloc/ret_data[1]/QN -> u_slice_7/u_reorder/return_data[1]/D
+     flat_timing func SS: hold WNS -79.1 ps (u_list_dist/credit[66] -> lin_data[0]/SI)
+     hier_timing func SS: setup WNS -44.3 ps, hold WNS -79.1 ps
+     slice pins func SS: FAIL 10350 slacks differ by more than 5.0 ps
+     flat_timing func FF: setup WNS 154.7 ps, hold WNS -104.2 ps (list_tdata[33] -> u_list_dist/skid_beat[47]/D)
+     flat_timing shift SS: setup WNS 3272.2 ps, hold WNS -1.3 ps (g_slice_inputs[2].u_fill_tree root_data -> data_out)
+     flat_timing shift FF: setup WNS 4018.0 ps, hold WNS -35.1 ps (list_tvalid -> u_list_dist/_8971__split1/ENA)
+
+  The shift mode's hold figure here (-1.3 ps at SS) differs from
+  sign-off's (-79.1 ps, equal to its functional one). The project's shift
+  constraints hold test_mode high, and the view check notes that OpenSTA
+  then passes no clock through a gate whose test enable is high, which
+  would leave the list distributor's gated registers untimed here; the
+  difference was not looked into further.
+
+fp9r6, sign-off's clock checks
+------------------------------
+
+``signoff run signoff/mgu_top.toml -D results=.../fp9r6 --only clocks
+-j 9`` (57 min; commit ef42468):
+
+.. code-block:: text
+
+   OPEN  clocks       11 of 16 items passed
+         fail port_skew/func/SS/clk_core: 0.17411 ns (at most 0.044445), u_list_dist/head_beat[15]/CLK at 1.008, mean 0.8338; 193 of 1712 port registers over
+         fail port_skew/func/TT/clk_core: 0.15604 ns; 193 of 1712 over
+         fail port_skew/func/FF/clk_core: 0.14384 ns; 193 of 1712 over
+         fail slew/func/TT: 81.755 ps (at most 60), u_lin_tree/g_branch[1].copy_data[19]/CLK; 1 of 28648 pins over
+         (shift mode: the same slew figure)
+
+Against ``fp9r2`` (1,250 port registers over, 79.8 ps at SS; clock slew
+92.2 ps on 35 pins) the alignment to the mean brought most port registers
+within the window and the leaf copies mended the clock slew but for one
+pin. The 193 left are all late, in the list distributor under tap 7, the
+same subtree as the slack misses above.

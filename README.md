@@ -61,10 +61,30 @@ does not change them unless a row names it.
   off), are built: LEF, Liberty and the functional SDCs pass their checks,
   and the shift-mode stand-alone SDCs fail theirs (inputs' setup 26 to
   70 ps apart from the project's constraints; run `views_top_01`).
-- A third post-route repair, `fp9r4` (run `mgu_top_repair_04`), aims the
-  port registers at the clock's mean as sign-off measures it and splits
-  slow clock leaves into copies of their driver; its detailed route
-  stopped three times, in two tries, on DRT-1231.
+- Two more post-route repairs in `fp9`'s line were routed in detail with
+  0 violations (run `mgu_top_repair_05`): `fp9r5` (from `fp9r2`) and
+  `fp9r6` (from `fp9r5`). They aim the port registers at the clock's mean
+  as sign-off measures it, split slow clock leaves into copies of their
+  driver, and move or add clock delay for failing gates and capture
+  registers. The route now unroutes the crossbar allocators' scan-flop
+  nets before its first pass, after which neither route met DRT-1231
+  (1 h 10 min and 1 h 12 min at 14 threads, 38.4 and 38.8 GB). In
+  sign-off's timing checks they are worse than `fp9r2`: `fp9r6` misses
+  setup by 44.3 ps at SS (69 endpoints, the list tree's east hop, launched
+  under tap 7 at 972.6 ps against a capture at 738.8 ps), hold by 79.1 ps
+  at SS, 81.5 ps at TT and 94.5 ps at FF (list inputs and scan hops into
+  the list distributor's registers under tap 7), and has 58 slew pins at
+  SS; `fp9r5` missed setup by 44.6 ps and hold by 162.4 ps at FF. The
+  cause is tap 7's tree: the alignment hung list-input clock gates from
+  their leaf buffers onto branch nets, whose new routes ran on M4 and M5
+  with a detour (538.8 ps of clock slew on `fp9r5`); `fp9r6` routed 32
+  such nets again, resistance-aware, and halved the hold miss, but a leaf
+  buffer there still takes 169 ps. Sign-off's clock checks on `fp9r6`:
+  193 of 1,712 port registers over 44.4 ps from the mean (1,250 on
+  `fp9r2`), the worst 174.1 ps late at SS (`u_list_dist/head_beat[15]`,
+  under tap 7), and clock slew 81.8 ps at TT on 1 pin (35 on `fp9r2`).
+  The scan shift test passes
+  on `fp9r6` (10 chains), and `make check-scan-si` passes on it.
 
 ## Targets
 
@@ -96,12 +116,12 @@ does not change them unless a row names it.
 | Top clock slew | at most 60 ps at TT (sign-off); 45 ps at SS at the leaves (flow's aim) | after the tree 136 leaf nets over 45 ps at SS (fp7: 692); routed `fp9`: 133.2 ps at TT on 346 of 28,648 clock pins (route 08: 2,276); `fp9r2`: 92.2 ps on 35 pins | | `mgu_top_cts_09`; `--only clocks` on `mgu_top_route_10`, 418ba92, and on `mgu_top_repair_03`, e3c1fbb |
 | Top port registers' clock | at most 44.4 ps from the mean | 44.8 ps after the tree (placement parasitics); routed `fp9`: 83.3 ps at SS (518 of 1,712 over); `fp9r2`: 79.8 ps at SS, 66.0 TT, 61.7 FF (1,250 over at SS). The mean is that of all 28,656 register clock pins (829.5 ps at SS), and the port registers lay 789.8 to 909.3 ps, as a group about 52 ps late of it, because the earlier alignment aimed them at their own latest; the repair of `fp9r4` aims them at the mean and left them within 29.2 ps on placement estimates (not routed) | clock tree frozen | `mgu_top_cts_09`; `--only clocks` on `mgu_top_route_10`, 418ba92, and on `mgu_top_repair_03` trial `fp9r2`, e3c1fbb; own reading and `mgu_top_repair_04`, 09dfee9 |
 | Top global routing | no overflow | 0 overflow on trial `fp9` (3,588,981 um; setup +0.061 ps and hold +8.4 ps on the router's parasitics after repair) | ECO on `fp7`: guides for every net | `mgu_top_route_10` trial `fp9`, bfcab1b; ECO: `mgu_top_eco_rev_01` |
-| Top detailed routing | no violation | 0 violations: `fp9` after 6 iterations (1 h 46 min, 41.5 GB at 14 threads); its repairs `fp9r` (1 h 09 min, 38.5 GB) and `fp9r2` (53.7 min, 38.2 GB) | not routed | `mgu_top_route_10`, 761c3a2; `mgu_top_repair_03`, 984eabd and e3c1fbb |
-| Top setup and hold, routed (sign-off's timing checks) | at least 0 | `fp9r2`: -34.1 ps setup (SS, 76 endpoints, the list tree's hop; -47.6 ps on 78 before the functional constraints declared setup through the slices' scan outputs false), 14 outputs by up to 5.4 ps, hold -4.1 ps (SS), -18.8 ps (TT), -33.5 ps (FF), 64 slew pins over at SS (`fp9`: -117.7 ps, 1,026 slew pins) | not routed | `--only parasitics,slack,electrical` on `fp9r2`: `mgu_top_repair_04`, 1946333 (before: `mgu_top_repair_03`, e3c1fbb); `mgu_top_route_10`, 418ba92 |
+| Top detailed routing | no violation | 0 violations: `fp9` after 6 iterations (1 h 46 min, 41.5 GB at 14 threads); its repairs `fp9r` (1 h 09 min, 38.5 GB), `fp9r2` (53.7 min, 38.2 GB), `fp9r5` (1 h 10 min, 38.4 GB) and `fp9r6` (1 h 12 min, 38.8 GB), the last two with the allocators' scan-flop nets unrouted first | not routed | `mgu_top_route_10`, 761c3a2; `mgu_top_repair_03`, 984eabd and e3c1fbb; `mgu_top_repair_05`, 147fb6a and ef42468 |
+| Top setup and hold, routed (sign-off's timing checks) | at least 0 | `fp9r2` (best): -34.1 ps setup (SS, 76 endpoints, the list tree's hop; -47.6 ps on 78 before the functional constraints declared setup through the slices' scan outputs false), 14 outputs by up to 5.4 ps, hold -4.1 ps (SS), -18.8 ps (TT), -33.5 ps (FF), 64 slew pins over at SS; `fp9r6`: -44.3 ps setup (69 endpoints), hold -79.1 / -81.5 / -94.5 ps, 58 slew pins (`fp9r5`: -44.6 ps, hold to -162.4 ps, 148); `fp9` before repair: -117.7 ps, 1,026 slew pins | not routed | `--only parasitics,slack,electrical`: `fp9r2` in `mgu_top_repair_04`, 1946333; `fp9r5`, `fp9r6` in `mgu_top_repair_05`, 147fb6a and ef42468; `mgu_top_route_10`, 418ba92 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, every miss pending | no run | `mgu_top_route_08`, 81aa4c4 |
 | Top static IR drop | at most 2% | sign-off 7.66% VDD, 7.31% VSS (tool row; the same with sign-off 1.6d on the repaired `fp7`); own check 1.18% VDD, 1.17% VSS | not run | `mgu_top_route_08`; `mgu_top_ir_02`, bfcab1b; `mgu_top_ir_01`, 160806d |
-| Flat timing, both levels | at least 0 | `fp9r2`: func SS -69.3 ps setup (response crossbar into slice 7's reorder buffer; -47.6 ps with the slices' views), -17.5 ps hold; func FF hold -42.4 ps; shift SS and FF hold -7.8 and -15.6 ps; slice pins flat against hierarchical fail (10,466 slacks over 5 ps, up to about 68 ps on `ret_data`) | not run | `make flat-timing` on `mgu_top_repair_03`, e3c1fbb |
-| Scan chains | every chain passes; longest core chain within 15% of their mean | 10 chains pass on `fp9`'s routed database and its tree database, and on `fp9r2` (78,406 flops); longest core chain 8,708 flops (0.03% above the mean of 8,706) | not run | `tests/scan/run.sh` on `mgu_top_route_10`, 418ba92; `make scan-test` on `fp9r2`, `mgu_top_repair_04`, 09dfee9 |
+| Flat timing, both levels | at least 0 | `fp9r2`: func SS -69.3 ps setup (response crossbar into slice 7's reorder buffer; -47.6 ps with the slices' views), -17.5 ps hold; func FF hold -42.4 ps; shift SS and FF hold -7.8 and -15.6 ps; slice pins flat against hierarchical fail (10,466 slacks over 5 ps, up to about 68 ps on `ret_data`); `fp9r6`: func SS -69.4 ps setup (the same path), -79.1 ps hold; func FF hold -104.2 ps; shift SS and FF hold -1.3 and -35.1 ps; slice pins flat against hierarchical fail (10,350 slacks over 5 ps at func SS) | not run | `make flat-timing` on `mgu_top_repair_03`, e3c1fbb; on `fp9r6`, `mgu_top_repair_05`, ef42468 |
+| Scan chains | every chain passes; longest core chain within 15% of their mean | 10 chains pass on `fp9`'s routed database and its tree database, on `fp9r2` and on `fp9r6` (78,406 flops); longest core chain 8,708 flops (0.03% above the mean of 8,706) | not run | `tests/scan/run.sh` on `mgu_top_route_10`, 418ba92; `make scan-test` on `fp9r2`, `mgu_top_repair_04`, 09dfee9, and on `fp9r6`, `mgu_top_repair_05`, ef42468 |
 | Protocol models | pass, each old rule failing | pass (11.75 M and 1.28 M states) | same RTL | `make model`, 38369d8 |
 
 The SRAM timing rests on the kit's single fakeram Liberty view with a 10%
@@ -109,27 +129,32 @@ derate, as `signoff` notes, so every SRAM path's figure is an estimate.
 
 ## Open
 
-- **Top timing** (`signoff/pending`, rows slack, clocks, electrical): on
-  the routed `fp9r2` setup misses by 34.1 ps at SS, worst on the list
-  tree's east hop (launched under tap 7 about 120 ps after its capture
-  under tap 13), then `res_tready` into the result lanes' clock-gate
-  enables, whose gates take their clock about 110 ps before the mean;
-  14 result outputs miss by up to 5.4 ps; hold misses by 33.5 ps at FF on
-  the list inputs into the skid registers, clocked late of the reference
-  that their budgets count from; 64 pins are over the slew limit at SS
-  (runs `mgu_top_repair_03`, `mgu_top_repair_04`). The repair now moves
-  delay above such gates and delays early capture clocks of failing paths
-  (tried on `fp9r2` in a session of its own, not routed).
+- **Top timing** (`signoff/pending`, rows slack, clocks, electrical): the
+  routed `fp9r2` is still the best in slack: setup misses by 34.1 ps at
+  SS, worst on the list tree's east hop (launched under tap 7 about 120 ps
+  after its capture under tap 13), then `res_tready` into the result
+  lanes' clock-gate enables, whose gates take their clock about 110 ps
+  before the mean; 14 result outputs miss by up to 5.4 ps; hold misses by
+  33.5 ps at FF on the list inputs into the skid registers; 64 pins are
+  over the slew limit at SS (runs `mgu_top_repair_03`,
+  `mgu_top_repair_04`). Its later repairs `fp9r5` and `fp9r6` lost slack
+  under tap 7 (run `mgu_top_repair_05`): on `fp9r6` setup -44.3 ps (the
+  same hop, its launch now at 972.6 ps), `res_tready` -28.7 ps, hold
+  -79.1 ps at SS and -94.5 ps at FF in the list distributor, 58 slew pins
+  (`place48686` and slot entries of the response crossbar, 0.558 ns). Tap
+  7's subtree is the next fix: its clocks come about 140 ps after the
+  mean, and the alignment's hang-ups lengthened its branch nets.
 - **Top clocks**: on `fp9r2` sign-off's clock checks find the port clock
   pins 79.8 ps from their mean at SS (1,250 of 1,712 over) and clock slew
-  92.2 ps at TT on 35 pins (run `mgu_top_repair_03`). That run's reading
-  (clock gates counted among the port registers) was wrong: sign-off
-  measures the 1,712 port registers against the mean of all the clock's
-  registers, 829.5 ps, and the earlier alignment had delayed them towards
-  their own latest, about 52 ps late of it (run `mgu_top_repair_04`). The
-  repair now aims them at that mean, and splits slow leaves into copies of
-  their driver; the clock slew miss lay under a leaf buffer 93 um from its
-  registers. Neither has a routed result yet (`fp9r4`).
+  92.2 ps at TT on 35 pins (run `mgu_top_repair_03`). Sign-off measures
+  the 1,712 port registers against the mean of all the clock's registers
+  (829.5 ps on `fp9r2`), and the earlier alignment had delayed them
+  towards their own latest, about 52 ps late of it (run
+  `mgu_top_repair_04`). The repair now aims them at that mean and splits
+  slow leaves into copies of their driver. On `fp9r6` (run
+  `mgu_top_repair_05`) 193 port registers stay over (174.1 ps at SS,
+  156.0 ps at TT, 143.8 ps at FF, all late, in the list distributor under
+  tap 7) and one clock pin is over the slew limit (81.8 ps at TT).
 - **Flat timing**: on `fp9r2` the slices' timing views hide a setup miss
   into slice 7's reorder buffer (-69.3 ps flat), and the slice pins' flat
   and hierarchical slacks differ by up to about 68 ps on `ret_data`. Part
@@ -139,15 +164,17 @@ derate, as `signoff` notes, so every SRAM path's figure is an estimate.
   internal clock and data paths, about 21 ps at `ret_data[1]` in the
   views' favour; the rest is not explained (run `mgu_top_repair_04`).
 - **Top post-route repair** (`make top-repair-grt`, `make top-repair-route`):
-  with the older alignment it re-reads the constraints on the routed tree,
-  because the SDC that the flow writes froze the reference register of the
-  port budgets (on `fp9r` the repair read -11.6 ps of hold where sign-off
-  read -60.5 ps); after the alignment to the mean that second reading
-  aborted OpenSTA (ORD-2018), so the repair keeps the written reference,
-  which lay 4.2 ps from the new mean on `fp9r4`. The third round `fp9r4`
-  has not been routed (DRT-1231, above); its gate shift and useful-skew
-  steps ran on `fp9r2` only in a session of their own (-34.1 to -24.4 ps
-  there).
+  after the alignment to the mean, a second reading of the constraints
+  aborted OpenSTA (ORD-2018), so the repair keeps the written reference
+  of the port budgets (2.0 ps from sign-off's choice on `fp9r6`). Its
+  alignment hangs late gates one level up the tree, which on `fp9r5` put
+  list-input gates 130 um from their new driver; the repair now routes
+  slow clock nets again, resistance-aware and estimated on M6, but a hang
+  that lengthens a branch net is not yet refused. The useful-skew step
+  took no clock gate on `fp9r6` (the result lanes' gate stayed at
+  -34.3 ps on the resizer's estimates), and the step does not report which
+  condition failed. `make signoff` runs the repair four times, as `fp9r6`
+  was made, but with one commit's flow; that sequence has not been run.
 - **Long hops on M4 to M7**: the global route types the long
   point-to-point nets on paths short of setup as clock nets, so that they
   take M4 to M7 (on `fp9`'s tree: M2's demand -5.8%, M6's +35.5%, no
@@ -159,12 +186,12 @@ derate, as `signoff` notes, so every SRAM path's figure is an estimate.
   glibc's arenas (five times slower) nor jemalloc (the same growth)
   lowered it, so the memory is the router's own data; the route runs
   alone (runs `mgu_top_route_10`, `mgu_top_repair_03`).
-  The repair's route of `fp9r4` stopped twice at the start of its third
-  iteration with DRT-1231 on SE pins of response-crossbar slot flops that
-  kept their wires; each retry starts from the first iteration, and a
-  second try with those cells unrouted first stopped the same way at a
-  third pin, with no new or changed cell beside any of them (run
-  `mgu_top_repair_04`). fp9r2's route met no such stop.
+  The repair's routes of `fp9r` and `fp9r4` stopped with DRT-1231 on SE
+  and D pins of the crossbar allocators' scan flops whose nets had kept
+  their wires; each retry starts from the first iteration. The route now
+  unroutes every signal net of those 13,080 flops before its first pass
+  (about 25,000 nets), and `fp9r5` and `fp9r6` routed without a stop (run
+  `mgu_top_repair_05`). The router's cause is not known.
 - **ECO revision of the top**: on the routed `fp9r`, with the long
   result nets on M4 to M7, the result outputs miss setup by 169.5 ps,
   `res_tready` by 173.9 ps and the list inputs by 233.7 ps on the global
