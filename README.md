@@ -113,8 +113,8 @@ does not change them unless a row names it.
 | Top strip | about 6:1 | 1,616.6 x 270 um (6.0:1), channels 10 um | the base outline | `mgu_top_place_06` |
 | Top setup at SS after placement | no worse than -44 ps | +9.9 ps | | `mgu_top_route_09` trial `fp7`, 1ec1f36 |
 | Top setup and hold after the tree | at least 0 | -64.8 ps setup, -82.0 ps hold (placement parasitics, setup repair capped at 400 moves) | | `mgu_top_cts_09` trial `fp9`, d112d3d |
-| Top clock slew | at most 60 ps at TT (sign-off); 45 ps at SS at the leaves (flow's aim) | after the tree 136 leaf nets over 45 ps at SS (fp7: 692); routed `fp9`: 133.2 ps at TT on 346 of 28,648 clock pins (route 08: 2,276); `fp9r2`: 92.2 ps on 35 pins | | `mgu_top_cts_09`; `--only clocks` on `mgu_top_route_10`, 418ba92, and on `mgu_top_repair_03`, e3c1fbb |
-| Top port registers' clock | at most 44.4 ps from the mean | 44.8 ps after the tree (placement parasitics); routed `fp9`: 83.3 ps at SS (518 of 1,712 over); `fp9r2`: 79.8 ps at SS, 66.0 TT, 61.7 FF (1,250 over at SS). The mean is that of all 28,656 register clock pins (829.5 ps at SS), and the port registers lay 789.8 to 909.3 ps, as a group about 52 ps late of it, because the earlier alignment aimed them at their own latest; the repair of `fp9r4` aims them at the mean and left them within 29.2 ps on placement estimates (not routed) | clock tree frozen | `mgu_top_cts_09`; `--only clocks` on `mgu_top_route_10`, 418ba92, and on `mgu_top_repair_03` trial `fp9r2`, e3c1fbb; own reading and `mgu_top_repair_04`, 09dfee9 |
+| Top clock slew | at most 60 ps at TT (sign-off); 45 ps at SS at the leaves (flow's aim) | after the tree 136 leaf nets over 45 ps at SS (fp7: 692); routed `fp9`: 133.2 ps at TT on 346 of 28,648 clock pins (route 08: 2,276); `fp9r2`: 92.2 ps on 35 pins; `fp9r6`: 81.8 ps on 1 pin | | `mgu_top_cts_09`; `--only clocks` on `mgu_top_route_10`, 418ba92, and on `mgu_top_repair_03`, e3c1fbb; `--only clocks` on `fp9r6`, `mgu_top_repair_05`, ef42468 |
+| Top port registers' clock | at most 44.4 ps from the mean | 44.8 ps after the tree (placement parasitics); routed `fp9`: 83.3 ps at SS (518 of 1,712 over); `fp9r2`: 79.8 ps at SS, 66.0 TT, 61.7 FF (1,250 over at SS). The mean is that of all 28,656 register clock pins (829.5 ps at SS), and the port registers lay 789.8 to 909.3 ps, as a group about 52 ps late of it, because the earlier alignment aimed them at their own latest; the repair of `fp9r4` aims them at the mean and left them within 29.2 ps on placement estimates (not routed); routed `fp9r6`: 193 of 1,712 over, 174.1 ps at SS, 156.0 TT, 143.8 FF, all late under tap 7 | clock tree frozen | `mgu_top_cts_09`; `--only clocks` on `mgu_top_route_10`, 418ba92, and on `mgu_top_repair_03` trial `fp9r2`, e3c1fbb; own reading and `mgu_top_repair_04`, 09dfee9; `--only clocks` on `fp9r6`, `mgu_top_repair_05`, ef42468 |
 | Top global routing | no overflow | 0 overflow on trial `fp9` (3,588,981 um; setup +0.061 ps and hold +8.4 ps on the router's parasitics after repair) | ECO on `fp7`: guides for every net | `mgu_top_route_10` trial `fp9`, bfcab1b; ECO: `mgu_top_eco_rev_01` |
 | Top detailed routing | no violation | 0 violations: `fp9` after 6 iterations (1 h 46 min, 41.5 GB at 14 threads); its repairs `fp9r` (1 h 09 min, 38.5 GB), `fp9r2` (53.7 min, 38.2 GB), `fp9r5` (1 h 10 min, 38.4 GB) and `fp9r6` (1 h 12 min, 38.8 GB), the last two with the allocators' scan-flop nets unrouted first | not routed | `mgu_top_route_10`, 761c3a2; `mgu_top_repair_03`, 984eabd and e3c1fbb; `mgu_top_repair_05`, 147fb6a and ef42468 |
 | Top setup and hold, routed (sign-off's timing checks) | at least 0 | `fp9r2` (best): -34.1 ps setup (SS, 76 endpoints, the list tree's hop; -47.6 ps on 78 before the functional constraints declared setup through the slices' scan outputs false), 14 outputs by up to 5.4 ps, hold -4.1 ps (SS), -18.8 ps (TT), -33.5 ps (FF), 64 slew pins over at SS; `fp9r6`: -44.3 ps setup (69 endpoints), hold -79.1 / -81.5 / -94.5 ps, 58 slew pins (`fp9r5`: -44.6 ps, hold to -162.4 ps, 148); `fp9` before repair: -117.7 ps, 1,026 slew pins | not routed | `--only parasitics,slack,electrical`: `fp9r2` in `mgu_top_repair_04`, 1946333; `fp9r5`, `fp9r6` in `mgu_top_repair_05`, 147fb6a and ef42468; `mgu_top_route_10`, 418ba92 |
