@@ -24,7 +24,8 @@
 #     delay is gone;
 #   - hangs a late clock gate or leaf buffer, all of whose sinks are late
 #     port registers, one level up the tree, on the input net of the buffer
-#     that drives it, under the same condition;
+#     that drives it, under the same condition, and only where the cell
+#     stands within TOP_PORT_ALIGN_HANG_UM (20 um) of a pin of that net;
 #   - delays early port registers by a buffer ahead of their group on their
 #     leaf net, as port_skew_top.tcl does.
 # The band depends on what the register serves. A register that captures
@@ -59,6 +60,28 @@ namespace eval ::port_align {
   variable removed 0
   variable hoisted 0
   variable copied 0
+  # farthest a hung cell may stand from the nearest pin of its new net, um
+  variable hang_limit_um [expr {[info exists ::env(TOP_PORT_ALIGN_HANG_UM)] ? $::env(TOP_PORT_ALIGN_HANG_UM) : 20.0}]
+  variable refused 0
+
+  # Manhattan distance in um from a cell to the nearest pin (instance
+  # location, or block pin) of a net other than the cell's own
+  proc hang_reach {inst net} {
+    variable block
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [$inst getLocation] x y
+    set best 1e12
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      lassign [[$iterm getInst] getLocation] px py
+      set best [expr {min($best, abs($px - $x) + abs($py - $y))}]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      set best [expr {min($best, abs([$box xMin] - $x) + abs([$box yMin] - $y))}]
+    }
+    return [expr {$best / double($dbu)}]
+  }
 
   # clock arrival of a register clock pin at the corner, midway between
   # early and late, in ps, as sign-off measures it
@@ -370,6 +393,19 @@ namespace eval ::port_align {
             if {$parent eq "" || ![is_clock_cell $parent] || [string match ICG* [[$parent getMaster] getName]]} break
             set parent_in [input_iterm $parent]
             if {$parent_in eq "NULL" || [$parent_in getNet] eq "NULL"} break
+            # Refuse a hang-up that would leave the cell far from every pin
+            # of its new net: on fp9r5 three list-input gates hung 130 um
+            # from their new branch net's pins, whose reroute then took
+            # 538.8 ps of clock slew (run mgu_top_repair_05).
+            set reach [hang_reach $driver [$parent_in getNet]]
+            if {$reach > $::port_align::hang_limit_um} {
+              incr ::port_align::refused
+              if {$::port_align::refused <= 10} {
+                puts [format "port_align: %s not hung on %s, %.1f um from its nearest pin (limit %.1f um)" \
+                  $driver_name [[$parent_in getNet] getName] $reach $::port_align::hang_limit_um]
+              }
+              break
+            }
             set gain [stage_delay $parent]
             set action hoist
           }
@@ -473,7 +509,7 @@ namespace eval ::port_align {
       puts [format "port_align:   %+.1f ps %s" {*}$entry]
     }
     set dirty [lsort -unique $dirty]
-    puts "port_align: $removed delay buffers removed, $hoisted clock cells hung one level up, $copied copied, $added delay buffers added, [llength $dirty] clock nets to reroute"
+    puts "port_align: $removed delay buffers removed, $hoisted clock cells hung one level up ($::port_align::refused hang-ups refused as over $::port_align::hang_limit_um um from their new net), $copied copied, $added delay buffers added, [llength $dirty] clock nets to reroute"
   }
 }
 

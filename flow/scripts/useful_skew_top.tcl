@@ -24,6 +24,9 @@ namespace eval ::useful_skew {
   variable min_ps [expr {[info exists ::env(TOP_SKEW_MIN_PS)] ? $::env(TOP_SKEW_MIN_PS) : 5.0}]
   variable delay_cell BUFx4_ASAP7_75t_L
   variable added 0
+  # why the last gate or register was not taken, and counts by reason
+  variable why ""
+  variable refused [dict create]
 
   proc iterm_named {inst name} {
     foreach iterm [$inst getITerms] {
@@ -76,12 +79,15 @@ namespace eval ::useful_skew {
   # slack over twice the delay, their inputs and the enable have hold slack
   # over the delay plus 5 ps.
   proc gate_wanted {inst ena delay_est} {
+    variable why
     set hold [get_property $ena slack_min]
     if {[string is double -strict $hold] && $hold < $delay_est + 5.0} {
+      set why [format "enable hold slack %.1f ps" $hold]
       return 0
     }
     set registers [gate_registers $inst]
     if {![llength $registers]} {
+      set why "a port register, slice or macro below it"
       return 0
     }
     foreach reg $registers {
@@ -93,11 +99,13 @@ namespace eval ::useful_skew {
         if {[$candidate isOutputSignal]} {
           set slack [get_property $pin slack_max]
           if {[string is double -strict $slack] && $slack < 2 * $delay_est} {
+            set why [format "launch setup slack %.1f ps at %s" $slack [get_full_name $pin]]
             return 0
           }
         } elseif {[$candidate isInputSignal]} {
           set slack [get_property $pin slack_min]
           if {[string is double -strict $slack] && $slack < $delay_est + 5.0} {
+            set why [format "input hold slack %.1f ps at %s" $slack [get_full_name $pin]]
             return 0
           }
         }
@@ -136,6 +144,9 @@ namespace eval ::useful_skew {
               dict lappend groups [[$clock_iterm getNet] getName] "[$inst getName]/CLK"
               incr gates
             }
+          } else {
+            puts [format "useful_skew: gate %s (enable slack %.1f ps) not delayed: %s" \
+              [$inst getName] [get_property $end slack_max] $::useful_skew::why]
           }
           continue
         }
@@ -149,7 +160,10 @@ namespace eval ::useful_skew {
         }
         if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} continue
         set clock_name "[$inst getName]/CLK"
-        if {[info exists ::port_align::pin_of($clock_name)]} continue
+        if {[info exists ::port_align::pin_of($clock_name)]} {
+          dict incr ::useful_skew::refused "port register"
+          continue
+        }
         # launches: every output pin's setup slack
         set ok 1
         foreach candidate [$inst getITerms] {
@@ -160,9 +174,15 @@ namespace eval ::useful_skew {
             set ok 0
           }
         }
-        if {!$ok} continue
+        if {!$ok} {
+          dict incr ::useful_skew::refused "launch setup slack under twice the delay"
+          continue
+        }
         set hold [get_property $end slack_min]
-        if {[string is double -strict $hold] && $hold < $delay_est + 5.0} continue
+        if {[string is double -strict $hold] && $hold < $delay_est + 5.0} {
+          dict incr ::useful_skew::refused "data hold slack under the delay and 5 ps"
+          continue
+        }
         dict lappend groups [[$clock_iterm getNet] getName] $clock_name
       }
       puts "useful_skew: round $round, [llength $ends] failing endpoints, $looked at registers, $gates clock gates, [dict size $groups] leaf groups to delay"
@@ -188,7 +208,7 @@ namespace eval ::useful_skew {
       }
       report_worst_slack -max -digits 1
     }
-    puts "useful_skew: $added delay buffers added"
+    puts "useful_skew: $added delay buffers added; registers not delayed, by reason (every round): $::useful_skew::refused"
   }
 }
 
