@@ -76,8 +76,8 @@ namespace eval ::useful_skew {
   # the mean register, about 166 ps before that register, and missed the
   # enable's setup by 33.9 ps on the resizer's estimates) if none of its
   # registers is a port register, every path that they launch has setup
-  # slack over twice the delay, their inputs and the enable have hold slack
-  # over the delay plus 5 ps.
+  # slack over twice the delay, their inputs (scan inputs aside) and the
+  # enable have hold slack over the delay plus 5 ps.
   proc gate_wanted {inst ena delay_est} {
     variable why
     set hold [get_property $ena slack_min]
@@ -103,6 +103,11 @@ namespace eval ::useful_skew {
             return 0
           }
         } elseif {[$candidate isInputSignal]} {
+          # A scan input's hold is left to the hold repair that follows:
+          # its buffers cost only the shift mode's setup, at a 10 ns clock.
+          # On fp9r7 every result-lane gate was refused on SI hold slack of
+          # 14.7 to 16.8 ps alone.
+          if {$mterm eq "SI"} continue
           set slack [get_property $pin slack_min]
           if {[string is double -strict $slack] && $slack < $delay_est + 5.0} {
             set why [format "input hold slack %.1f ps at %s" $slack [get_full_name $pin]]

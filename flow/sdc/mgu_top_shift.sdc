@@ -65,6 +65,8 @@ set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay -ignore_clock_latency $shift_period -from [get_ports rst_fabric_n]
 # Drop hold on rst_fabric_n, because its synchronizers take its edges at any phase.
 set_false_path -hold -from [get_ports rst_fabric_n]
+# Drop the resets' combinational paths to the outputs, because the tester holds both resets steady through a shift and strobes only scan_out; the outputs' ready and valid gates that a reset forces carry no shift data.
+set_false_path -from [get_ports {rst_core_n rst_fabric_n}] -to [all_outputs]
 
 # clock crossings
 # Bound fabric-to-core paths to one shift period, because every chain stays in one domain and these paths carry no shift data.
