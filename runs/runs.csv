@@ -72,4 +72,4 @@ mgu_top_repair_04_fp9r2_exceptions,mgu_top,"sign-off --only sdc,exceptions on fp
 mgu_top_repair_05_fp9r5,mgu_top,"repair of routed fp9r2, third in fp9's line (flow 1192c29 with gate shift and useful skew; route of 147fb6a with the crossbar allocators' scan-flop nets unrouted first): routed with 0 violations and no DRT-1231 (1 h 10 min at 14 threads, 38.4 GB); sign-off timing: setup -44.6 ps SS (82 endpoints), hold -153.5 SS / -149.0 TT / -162.4 FF, 148 slew pins, all slack misses under two branch nets of tap 7 rerouted on M4/M5 with a detour (538.8 ps of clock slew)",-44.6,-1227,-162.4,,0,,,147fb6a
 mgu_top_repair_05_fp9r6_grt,mgu_top,"repair of routed fp9r5, fourth in fp9's line (ef42468): 32 slow clock nets routed again resistance-aware, port registers within 33.6 ps of the mean on estimates, 206 slew violations repaired, 147 hold buffers; resizer setup -34.3 ps (res_tready into a result-lane gate), hold 0.0",-34.3,-433.1,0.0,,,,,ef42468
 mgu_top_repair_05_fp9r6,mgu_top,"fp9r6 routed (0 violations, no DRT-1231; 1 h 12 min at 14 threads, 38.8 GB); sign-off timing: setup -44.3 ps SS (69 endpoints, list tree hop launched under tap 7), hold -79.1 SS / -81.5 TT / -94.5 FF, 58 slew pins; clocks: 193 of 1,712 port registers over 44.4 ps (174.1 ps at SS, list distributor under tap 7), clock slew 81.8 ps at TT on 1 pin; scan test 10 chains pass; flat timing func SS -69.4 ps setup",-44.3,-1067,-94.5,,0,,,ef42468
-views_top_02,mgu_top,"shift-mode stand-alone SDCs of fp9r2 built and checked again after the resets' combinational paths to the outputs were declared false in shift mode: SS, TT and FF pass (input setup 5164.4 ps at SS in both readings)",,,,,,,,this commit
+views_top_02,mgu_top,"shift-mode stand-alone SDCs of fp9r2 built and checked again after the resets' combinational paths to the outputs were declared false in shift mode: SS, TT and FF pass (input setup 5164.4 ps at SS in both readings)",,,,,,,,74e1a0e

@@ -58,9 +58,11 @@ does not change them unless a row names it.
   route has not run (run `mgu_top_eco_rev_03`).
 - Hand-off views of the slice, both revisions, are built and checked (run
   `views_slice_01`). The top's base views, from `fp9r2` (not signed
-  off), are built: LEF, Liberty and the functional SDCs pass their checks,
-  and the shift-mode stand-alone SDCs fail theirs (inputs' setup 26 to
-  70 ps apart from the project's constraints; run `views_top_01`).
+  off), are built: LEF, Liberty and the functional SDCs pass their checks
+  (run `views_top_01`), and so do the shift-mode stand-alone SDCs since the
+  shift constraints declare the resets' combinational paths to the outputs
+  false (they were 26 to 70 ps apart from the project's constraints, which
+  `-ignore_clock_latency` read differently; run `views_top_02`, 74e1a0e).
 - Two more post-route repairs in `fp9`'s line were routed in detail with
   0 violations (run `mgu_top_repair_05`): `fp9r5` (from `fp9r2`) and
   `fp9r6` (from `fp9r5`). They aim the port registers at the clock's mean
