@@ -209,6 +209,12 @@ if {![info exists ::env(TOP_REPAIR_USEFUL_SKEW)] || $::env(TOP_REPAIR_USEFUL_SKE
     }
   }
 }
+# Result outputs' launching cells at their midpoint (result_launch_top.tcl);
+# TOP_REPAIR_RESULT_PLACE = 0 leaves it out.
+set ::repair_moved_cells {}
+if {![info exists ::env(TOP_REPAIR_RESULT_PLACE)] || $::env(TOP_REPAIR_RESULT_PLACE) != 0} {
+  source [file join [file dirname [info script]] result_launch_top.tcl]
+}
 set gone 0
 foreach name $kept {
   set inst [$block findInst $name]
@@ -416,15 +422,16 @@ repair_timing -hold -hold_margin 0.005 -verbose
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Legalize only the new and resized cells
+# Legalize only the new, resized and moved cells
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]
+      || [lsearch -exact $::repair_moved_cells $name] >= 0} {
     lappend changed $inst
   }
 }
-puts "repair_top: [llength $changed] cells new or resized"
+puts "repair_top: [llength $changed] cells new, resized or moved"
 set locked {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $changed $inst] >= 0} continue
