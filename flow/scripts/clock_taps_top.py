@@ -17,7 +17,11 @@ shifts (input and output ports move with the mean, from which the port
 budgets count). The what-if ignores derates and wire changes; it shows
 which paths use the skew between taps, not the slack a run would reach.
 
-  clock_taps_top.py SIGNOFF_DIR [--corner SS] [--shift t7=-2 t13=+1 ...]
+With --search, it also looks for the chain moves (within -4 and +6
+buffers a tap) that most raise the worst of the three readings, one buffer
+at a time while any move helps, and prints them with their readings.
+
+  clock_taps_top.py SIGNOFF_DIR [--corner SS] [--shift t7=-2 t13=+1 ...] [--search]
 """
 import argparse
 import collections
@@ -131,6 +135,7 @@ def main():
     ap.add_argument('signoff_dir')
     ap.add_argument('--corner', default='SS')
     ap.add_argument('--shift', nargs='*', default=[])
+    ap.add_argument('--search', action='store_true')
     args = ap.parse_args()
     d = args.signoff_dir
     place, pin_net, driver, units = read_def(os.path.join(d, 'layout', 'final.def'))
@@ -155,7 +160,7 @@ def main():
         ts = [a for a, _ in v]
         xs = [x for _, x in v]
         print(f'{tap:>5} {len(v):9d} {statistics.mean(ts):7.1f} {min(ts):7.1f} {max(ts):7.1f}   {min(xs):.0f} to {max(xs):.0f}')
-    if not args.shift:
+    if not args.shift and not args.search:
         return
     shift = {}
     for item in args.shift:
@@ -172,28 +177,57 @@ def main():
         inst = pin.rsplit('/', 1)[0]
         return tap_of(inst, pin_net, driver, memo) or 'other'
 
+    readings = []
     for corner, kinds in (('SS', ('max', 'min')), ('FF', ('min',))):
         path = os.path.join(d, 'timing', 'func', corner, 'sta.tsv')
         _, slacks = read_tsv(path)
         if not slacks:
             fail(f'{path}: no slack rows')
-        ps = {t: k * STAGE_PS[corner] for t, k in shift.items()}
-        ps['port'] = sum(ps.get(t, 0.0) * n for t, n in counts.items()) / total
         for kind in kinds:
-            rows = sorted((s, end, start) for k, s, end, start in slacks if k == kind)
-            before = rows[0][0]
-            after = []
-            for s, end, start in rows[:6000]:
-                cap = ps.get(domain(end), 0.0)
-                lau = ps.get(domain(start), 0.0)
-                after.append(((s + cap - lau) if kind == 'max' else (s - cap + lau), domain(start), domain(end)))
-            after.sort()
+            rows = sorted((s, domain(start), domain(end)) for k, s, end, start in slacks if k == kind)
+            readings.append((corner, kind, rows[:6000]))
+
+    def shifted(moves):
+        out = []
+        for corner, kind, rows in readings:
+            ps = {t: k * STAGE_PS[corner] for t, k in moves.items()}
+            ps['port'] = sum(ps.get(t, 0.0) * n for t, n in counts.items()) / total
+            after = sorted(((s + ps.get(cap, 0.0) - ps.get(lau, 0.0)) if kind == 'max'
+                            else (s - ps.get(cap, 0.0) + ps.get(lau, 0.0)), lau, cap)
+                           for s, lau, cap in rows)
+            out.append((corner, kind, rows[0][0], after))
+        return out
+
+    def show(moves, title):
+        print(title)
+        for corner, kind, before, after in shifted(moves):
             worst = after[0]
             misses = collections.Counter((a, b) for s, a, b in after if s < 0).most_common(5)
             label = 'setup' if kind == 'max' else 'hold'
             print(f'{corner} {label}: worst {before:.1f} ps now, {worst[0]:.1f} ps shifted '
                   f'(launch {worst[1]}, capture {worst[2]}); misses by launch and capture tap: {misses}')
 
+    if args.shift:
+        show(shift, 'shift ' + ' '.join(args.shift))
+    if args.search:
+        def score(moves):
+            return min(after[0][0] for _, _, _, after in shifted(moves))
+        moves = {}
+        best = score(moves)
+        better = True
+        while better:
+            better = False
+            for tap in sorted(counts, key=lambda k: int(k[1:])):
+                for step in (-1, 1):
+                    trial = dict(moves)
+                    trial[tap] = trial.get(tap, 0) + step
+                    if not -4 <= trial[tap] <= 6:
+                        continue
+                    value = score(trial)
+                    if value > best + 0.01:
+                        best, moves, better = value, trial, True
+        found = ' '.join(f'{t}={k:+d}' for t, k in sorted(moves.items(), key=lambda i: int(i[0][1:])) if k)
+        show(moves, f'search: best moves {found or "none"}, worst reading {best:.1f} ps')
 
 if __name__ == '__main__':
     main()
