@@ -155,6 +155,55 @@ if {$reroute_ps > 0} {
   report_worst_slack -min -digits 1
 }
 
+# Route slow signal nets again on M4 to M7
+# Sign-off's slew misses on fp9r2 and fp9r6 (64 and 58 pins at SS, run
+# mgu_top_repair_05) are the same nets in every repair, such as net85993
+# (wire86089, a BUFx8, to place48686 and six response-crossbar slot
+# entries: 46 fF and 587 ps at SS). repair_design reads them over the limit
+# (RSZ-0034) and leaves them: it buffers on a Steiner estimate, on which
+# they are short, while the routed wire runs long on the lower layers. A
+# signal net whose pins span TOP_REPAIR_SIGNAL_REROUTE_UM (50 um) or more
+# and whose slowest load is over TOP_REPAIR_SIGNAL_REROUTE_PS (270 ps, the
+# 320 ps limit less a margin) at SS is made dirty and unrouted, timed on
+# placement estimates like the other changed nets, and typed as a clock
+# net for the repair's global route, which gives it M4 to M7 as
+# upper_layers_top.tcl does for long hops. TOP_REPAIR_SIGNAL_REROUTE_PS = 0
+# leaves it out.
+set signal_reroute_ps [expr {[info exists ::env(TOP_REPAIR_SIGNAL_REROUTE_PS)] ? $::env(TOP_REPAIR_SIGNAL_REROUTE_PS) : 270.0}]
+set signal_reroute_um [expr {[info exists ::env(TOP_REPAIR_SIGNAL_REROUTE_UM)] ? $::env(TOP_REPAIR_SIGNAL_REROUTE_UM) : 50.0}]
+set ::signal_reroute_nets {}
+if {$signal_reroute_ps > 0} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set box [$net getTermBBox]
+    if {$box eq "NULL"} continue
+    if {double([$box dx] + [$box dy]) / $dbu < $signal_reroute_um} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set worst 0.0
+    set load ""
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || [$iterm isOutputSignal]} continue
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {![llength $pin]} continue
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew] && $slew > $worst} {
+        set worst $slew
+      }
+      set load $iterm
+    }
+    if {$worst <= $signal_reroute_ps || $load eq ""} continue
+    $load disconnect
+    $load connect $net
+    lappend ::signal_reroute_nets [$net getName]
+    if {[llength $::signal_reroute_nets] <= 20} {
+      puts [format "repair_top: signal net %s at %.1f ps, routed again on M4 to M7" [$net getName] $worst]
+    }
+  }
+  puts "repair_top: [llength $::signal_reroute_nets] signal nets over $signal_reroute_ps ps to route again on M4 to M7"
+}
+
 # Bring the port registers' clocks to the clock's mean, on the routed wires
 # Sign-off measures the port registers against the mean of all the clock's
 # registers, from which the port budgets count too. The alignment of the
@@ -463,7 +512,7 @@ foreach inst $changed {
 if {![info exists ::clock_split_dirty_nets]} {
   set ::clock_split_dirty_nets {}
 }
-foreach name [concat $::clock_split_dirty_nets $::port_align_dirty_nets $::clock_reroute_nets] {
+foreach name [concat $::clock_split_dirty_nets $::port_align_dirty_nets $::clock_reroute_nets $::signal_reroute_nets] {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue
   set wire [$net getWire]
@@ -476,6 +525,13 @@ puts "repair_top: $rerouted nets unrouted for rerouting"
 
 # New long hops short of setup go on M4 to M7 (upper_layers_top.tcl).
 set upper [upper_layers_mark]
+# and the slow signal nets found above
+foreach name $::signal_reroute_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  $net setSigType CLOCK
+  lappend upper $net
+}
 # Resistance-aware as in the flow's global route (ENABLE_RESISTANCE_AWARE),
 # which the repair's route had left out: the tree's route laid the clock
 # nets on M6 and M7, the repair's on M4 and M5 (above).
