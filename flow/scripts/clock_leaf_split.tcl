@@ -55,11 +55,22 @@ proc ::split_groups {sinks limit} {
     [::split_groups [lrange $sorted $half end] $limit]]
 }
 
+# Branch nets of the tree too (CLOCK_SPLIT_BRANCH = 1, the default): on the
+# routed fp9r7 the branch net of tap 7 under clkbuf_3_1__f (BUFx12, 17
+# loads, 92 fF) reached the list distributor's gate u_list_dist/_8972_ so
+# slowly that the gate took 219.8 ps at SS, and its 19 port registers were
+# 165 ps late of the mean (the repair's first reading on fp9r7, run
+# mgu_top_repair_06). A net typed CLOCK whose loads are register clock pins
+# or the clock inputs of clock buffers and gates is split the same way; the
+# trunk (clk_trunk_*) is left alone.
+set split_branch [expr {[info exists ::env(CLOCK_SPLIT_BRANCH)] ? $::env(CLOCK_SPLIT_BRANCH) : 1}]
+
 # the nets to split, chosen before any is changed
 set chosen {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   if {[llength [$net getBTerms]]} continue
+  set branch_ok [expr {$split_branch && [$net getSigType] eq "CLOCK"}]
   set driver ""
   set sinks {}
   set worst 0.0
@@ -73,7 +84,9 @@ foreach net [$block getNets] {
     if {[$iterm getSigType] in {POWER GROUND}} continue
     set name "[$inst getName]/[[$iterm getMTerm] getName]"
     set pin [get_pins -quiet $name]
-    if {![llength $pin] || ![get_property $pin is_register_clock]} {
+    set clock_input [expr {$branch_ok && [[$iterm getMTerm] getName] in {A CLK}
+      && [regexp {^(BUF|ICG)} [[$inst getMaster] getName]]}]
+    if {![llength $pin] || !([get_property $pin is_register_clock] || $clock_input)} {
       set leaf 0
       break
     }
@@ -84,6 +97,7 @@ foreach net [$block getNets] {
   }
   if {!$leaf || $driver eq "" || $worst <= $split_slew} continue
   if {[llength $sinks] < 2} continue
+  if {[string match clk_trunk_* [$driver getName]]} continue
   set master [[$driver getMaster] getName]
   if {$split_mode eq "buffer"} {
     if {$master ne $largest_gate} continue
