@@ -129,8 +129,22 @@ proc ::clock_split_copy {driver name x y} {
 set added 0
 foreach item $chosen {
   lassign $item net_name driver_name worst sinks
-  set groups [::split_groups $sinks $split_sinks]
+  # Take the sinks again from the net: a chosen load buffer whose own net was
+  # split before this one is gone, and its copies hang on this net.
+  set net [$block findNet $net_name]
   set driver [$block findInst $driver_name]
+  if {$net eq "NULL" || $driver eq "NULL"} {
+    error "clock_leaf_split: $net_name or its driver $driver_name is gone"
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getSigType] in {POWER GROUND}} continue
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    lappend sinks [list "[$inst getName]/[[$iterm getMTerm] getName]" $x $y]
+  }
+  if {[llength $sinks] < 2} continue
+  set groups [::split_groups $sinks $split_sinks]
   foreach group $groups {
     set xs [lmap sink $group {lindex $sink 1}]
     set ys [lmap sink $group {lindex $sink 2}]
