@@ -45,6 +45,8 @@ def main():
     parser.add_argument("--hier", required=True)
     parser.add_argument("--limit", type=float, default=5.0, help="ps")
     parser.add_argument("--label", default="slice pins")
+    parser.add_argument("--buses", action="store_true",
+                        help="also print flat less hierarchical slack by bus and check (mean, lowest, highest)")
     args = parser.parse_args()
     try:
         flat = read_table(args.flat)
@@ -57,6 +59,7 @@ def main():
     differences = []
     one_sided = []
     compared = {"setup": 0, "hold": 0}
+    by_bus = {}
     for key in sorted(set(flat) & set(hier)):
         for index, check in ((1, "setup"), (2, "hold")):
             a = flat[key][index]
@@ -68,6 +71,8 @@ def main():
                 continue
             compared[check] += 1
             difference = a - b
+            bus = (check, flat[key][0], key[1].split("[")[0])
+            by_bus.setdefault(bus, []).append(difference)
             if abs(difference) > args.limit:
                 differences.append((abs(difference), key, check, a, b, flat[key][0]))
 
@@ -91,6 +96,12 @@ def main():
         print(f"{args.label}: FAIL {len(differences)} slacks differ by more than {args.limit} ps; worst:")
         for size, key, check, a, b, direction in differences[:10]:
             print(f"  {key[0]}/{key[1]} ({direction}) {check}: flat {a:.1f}, hierarchical {b:.1f} ps")
+    if args.buses:
+        print(f"{args.label}: flat less hierarchical slack by check, direction and bus (ps):")
+        for bus in sorted(by_bus, key=lambda b: sum(by_bus[b]) / len(by_bus[b])):
+            values = by_bus[bus]
+            print(f"  {bus[0]:5s} {bus[1]:6s} {bus[2]:16s} {len(values):5d} pins, mean {sum(values) / len(values):+7.1f}, "
+                  f"lowest {min(values):+7.1f}, highest {max(values):+7.1f}")
     if status == 0:
         print(f"{args.label}: PASS")
     return status
