@@ -87,6 +87,17 @@ does not change them unless a row names it.
   under tap 7), and clock slew 81.8 ps at TT on 1 pin (35 on `fp9r2`).
   The scan shift test passes
   on `fp9r6` (10 chains), and `make check-scan-si` passes on it.
+- `fp9r7` (run `mgu_top_repair_06`) repeats `fp9r5`'s repair of `fp9r2`
+  with hang-ups refused beyond 20 um of the new net; routed with 0
+  violations (1 h 25 min at 14 threads, 39.8 GB). In sign-off's timing
+  checks it has the best setup so far, -23.1 ps at SS on 33 endpoints
+  (25 of them `res_tready` into the result lanes' gate enables; the list
+  tree's east hop no longer misses), but misses hold by 135.3 ps at SS,
+  129.4 at TT and 127.4 at FF in the list distributor, whose clocks pass
+  tap 7's branch net under `clkbuf_3_1__f` (17 loads, 92 fF; a leaf buffer
+  at its far end takes 223.1 ps), and has 154 slew pins at SS. Sign-off's
+  `sdc` and `exceptions` checks pass on it with the changed shift
+  constraints (21 and 3 items).
 
 ## Targets
 
@@ -244,7 +255,7 @@ with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator and Python 3.
 | `make slice-repair` | Post-route repair of the slice: slow clock leaves sized up, slew repaired, changed nets rerouted, final report and GDS again (has not yet completed; the slice of run `mgu_slice_route_06` signs off without it) |
 | `make top-early` | Top synthesis and early sign-off on its netlist |
 | `make top-place`, `make top-late` | Top flow through placement, then to GDS (`TOP_FIRST_PASS=1` bounds repair for a first pass; `TOP_VARIANT` gives a trial its own results folder; `TOP_CLOCK_TRUNK=0` leaves the trunk out and `TOP_GRT_CUGR=1` tries the CUGR global router) |
-| `make top-repair` | Post-route repair of the top: clock leaves sized, slow leaves split into copies of their driver by place, port registers aimed at the clock's mean as sign-off measures it, delay moved from below to above clock gates whose enables miss setup, early capture clocks of failing paths delayed, hold buffers with slack to spare taken back, small repeaters on failing hops sized up, then slew, hold and bounded setup repaired on the extracted parasitics with changed nets estimated from placement, changed nets rerouted globally (`make top-repair-grt`), then routed in detail in a second session with the final report and GDS again (`make top-repair-route`); it may run again on its own routed result (trials `fp9r`, `fp9r2` of run `mgu_top_repair_03`, `fp9r4` of run `mgu_top_repair_04`) |
+| `make top-repair` | Post-route repair of the top: clock leaves sized, slow leaves split into copies of their driver by place, slow clock nets and slow long signal nets routed again (the signal nets on M4 to M7), port registers aimed at the clock's mean as sign-off measures it (a clock cell is hung one level up only within 20 um of its new net), delay moved from below to above clock gates whose enables miss setup, early capture clocks of failing paths delayed, the result outputs' launching cells placed at their midpoint, hold buffers with slack to spare taken back, small repeaters on failing hops sized up, then slew, hold and bounded setup repaired on the extracted parasitics with changed nets estimated from placement, changed nets rerouted globally (`make top-repair-grt`), then routed in detail in a second session with the final report and GDS again (`make top-repair-route`); it may run again on its own routed result (trials `fp9r`, `fp9r2` of run `mgu_top_repair_03`, `fp9r4` of run `mgu_top_repair_04`) |
 | `make top-congestion` | Global routing of the placed top, with the overflow summed by zone (spine, slices, channels) |
 | `make top-timing`, `make top-paths` | Placed top's timing at SS, and its failing endpoints grouped by start and end register |
 | `make check-scan-si` | Proof of the functional mode's setup false path through the slices' scan outputs: the constraints hold `scan_en` at 0, those outputs reach only scan inputs enabled from `scan_en`, and the scan flop's Liberty next state ignores SI with SE at 0 |
