@@ -237,3 +237,55 @@ accounts for the outputs' side of the gap (view pessimistic in setup,
 optimistic in hold). The inputs' side (view optimistic by 25 to 50 ps in
 setup) is the missing derates (about 21 ps, run ``mgu_top_repair_04``)
 and a remainder not followed here. The views were not changed.
+
+fp9r8 routed, and sign-off's timing checks
+------------------------------------------
+
+Detailed route: ``make top-repair-route TOP_VARIANT=fp9r8 TOP_CPUS=0-13
+TOP_THREADS=14``, alone; 24,993 nets of the allocators' 13,080 scan
+flops unrouted first; 0 violations, no DRT-1231; 1 h 26 min 31 s,
+39.8 GB peak. ``result_pins.py`` on its ``6_final.odb`` passes for the
+first time (866 output bits launched by 865 registers and 1 gate, worst
++11.6 um from the midpoint against 67.4 um allowed).
+
+Sign-off's timing checks (``--only parasitics,slack,electrical``, constraints
+of 74e1a0e):
+
+.. code-block:: text
+
+   OPEN  slack        26 of 36 items passed
+         fail setup/func/SS: -0.034763 ns, u_list_dist/head_cost[1]$_DFFE_PP_/QN to u_list_dist/_8971__split5/ENA; 82 of 63518 endpoints miss
+         fail output_setup/func/SS: -0.21783 ns, u_result/res_tvalid$_SDFFE_PN0P_/QN to res_tvalid; 1 of 894 endpoints miss
+         fail hold/func/SS: -0.21109 ns, u_rsp_xbar/g_alloc[3].u_alloc/g_slot[0].entries[1][5]/QN to .../g_slot[1].entries[0][61]/SI; 476 of 63573 endpoints miss
+         fail hold/func/TT: -0.19948 ns; 724 endpoints miss
+         fail hold/func/FF: -0.19682 ns, u_req_xbar/spine_addr[42]/QN to u_req_xbar/g_alloc[5].u_alloc/g_slot[4].entries[0][8]/D; 1067 of 63573 endpoints miss
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 115 pins over; worst place48686/A 0.5376 ns (at most 0.32)
+
+``fp9r8`` is worse than ``fp9r7`` in every slack class but slew, and two of
+its four changes are the cause:
+
+- The branch split. The worst hold path's capture clock passes
+  ``clkbuf_2_1_0_clk_trunk_tap_7_out`` (BUFx8, now 49.9 fF) and the copy
+  ``clkcopy_split_232`` (BUFx12, 14 loads, 78.3 fF), after which a leaf
+  buffer takes 174.9 ps: a copy takes up to 16 loads at their centre, so a
+  spread branch net keeps most of its wire, and its parent net gains the
+  stubs to the copies. 417 of the 1,067 hold misses at FF are inside the
+  two crossbars (the worst traced to such a copy, the others not one by
+  one). The step is now off by default
+  (``CLOCK_SPLIT_BRANCH = 1`` runs it).
+- The result launch. ``res_tvalid``'s register sits under tap 10, near its
+  midpoint, and its AND sat by the reset synchronizer near the base pin;
+  moved alone, the AND drives a 277 um net back to the output buffer at
+  the pin (131.6 ps and 169.8 ps at SS), which the repair did not buffer,
+  and the output misses setup by 217.8 ps. The step is now off by default
+  (``TOP_REPAIR_RESULT_PLACE = 1`` runs it); it needs the net from the
+  moved cell to its pin buffered as the data bits' nets are.
+
+The slow signal nets routed again on M4 to M7 took the slew pins at SS
+from 154 to 115, but not the worst net: ``net85993`` still reads 0.538 ns
+at ``place48686/A``. The worst setup miss at the registers is the list
+distributor's gate enable ``_8971__split5`` (-34.8 ps); ``res_tready``
+into the result lanes' gates still misses at 27 enables, by up to 32.3 ps
+(``u_result/_6304__split7/ENA``); the useful-skew step delayed two clock
+gates in ``fp9r8``'s first session, which ones was not looked at.

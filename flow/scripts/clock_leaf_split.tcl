@@ -55,7 +55,7 @@ proc ::split_groups {sinks limit} {
     [::split_groups [lrange $sorted $half end] $limit]]
 }
 
-# Branch nets of the tree too (CLOCK_SPLIT_BRANCH = 1, the default): on the
+# Branch nets of the tree too (CLOCK_SPLIT_BRANCH = 1): on the
 # routed fp9r7 the branch net of tap 7 under clkbuf_3_1__f (BUFx12, 17
 # loads, 92 fF) reached the list distributor's gate u_list_dist/_8972_ so
 # slowly that the gate took 219.8 ps at SS, and its 19 port registers were
@@ -63,7 +63,11 @@ proc ::split_groups {sinks limit} {
 # mgu_top_repair_06). A net typed CLOCK whose loads are register clock pins
 # or the clock inputs of clock buffers and gates is split the same way; the
 # trunk (clk_trunk_*) is left alone.
-set split_branch [expr {[info exists ::env(CLOCK_SPLIT_BRANCH)] ? $::env(CLOCK_SPLIT_BRANCH) : 1}]
+# Off by default since fp9r8: split in groups of up to CLOCK_SPLIT_SINKS
+# loads, the branch nets' copies kept most of the wire (clkcopy_split_232,
+# 14 loads and 78 fF), and sign-off found hold misses of up to 211.1 ps at
+# SS in the crossbars' allocators under them (run mgu_top_repair_06).
+set split_branch [expr {[info exists ::env(CLOCK_SPLIT_BRANCH)] ? $::env(CLOCK_SPLIT_BRANCH) : 0}]
 
 # the nets to split, chosen before any is changed
 set chosen {}

@@ -259,9 +259,13 @@ if {![info exists ::env(TOP_REPAIR_USEFUL_SKEW)] || $::env(TOP_REPAIR_USEFUL_SKE
   }
 }
 # Result outputs' launching cells at their midpoint (result_launch_top.tcl);
-# TOP_REPAIR_RESULT_PLACE = 0 leaves it out.
+# TOP_REPAIR_RESULT_PLACE = 1 runs it. Off by default since fp9r8: moved
+# alone, res_tvalid's AND left a 277 um net to the output buffer at the
+# pin that the repair did not buffer, and sign-off found res_tvalid 217.8 ps
+# short of setup at SS (run mgu_top_repair_06), though result_pins.py
+# passed.
 set ::repair_moved_cells {}
-if {![info exists ::env(TOP_REPAIR_RESULT_PLACE)] || $::env(TOP_REPAIR_RESULT_PLACE) != 0} {
+if {[info exists ::env(TOP_REPAIR_RESULT_PLACE)] && $::env(TOP_REPAIR_RESULT_PLACE) == 1} {
   source [file join [file dirname [info script]] result_launch_top.tcl]
 }
 set gone 0

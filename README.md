@@ -98,6 +98,15 @@ does not change them unless a row names it.
   at its far end takes 223.1 ps), and has 154 slew pins at SS. Sign-off's
   `sdc` and `exceptions` checks pass on it with the changed shift
   constraints (21 and 3 items).
+- `fp9r8` (run `mgu_top_repair_06`), a repair of `fp9r7` that also split
+  slow branch nets of the tree, routed slow long signal nets again on M4 to
+  M7 and moved `res_tvalid`'s launching AND to its midpoint, routed with
+  0 violations (1 h 27 min, 39.8 GB) and passes `result_pins.py` for the
+  first time, but is worse in sign-off's timing: setup -34.8 ps at SS,
+  `res_tvalid` -217.8 ps (the moved AND's 277 um net to its pin buffer
+  was left unbuffered), hold -211.1 ps at SS and -196.8 ps at FF in the
+  crossbars under the branch nets' copies, 115 slew pins at SS (154 on
+  `fp9r7`). The branch split and the result move are now off by default.
 
 ## Targets
 
@@ -120,7 +129,7 @@ does not change them unless a row names it.
 | Slice port registers' clock (own check) | at most 30 ps apart | 51.6 ps (253.6 to 305.3 ps at SS); sign-off's check from the mean passes at 28.0 ps | the base database | same |
 | SLVT share | at most 28% of cells | slice 10.0%; top 16.6% after synthesis | not measured | same; `mgu_top_place_06` |
 | Cells touched by the ECO | slice at most 3%, top at most 15% | | slice 0%; top 2.82% (236 added, 279 resized, 2,960 moved) through global routing on `fp9r` | `mgu_top_eco_rev_03`, e3c1fbb |
-| Result pins | middle third of the south edge (base), eastern third (ECO) | in the middle third | 867 pins moved 538.9 um east on a scratch database; `res_tvalid`'s launch stays 274 um from its planned place | `result_pins.py`, `mgu_top_eco_rev_01` |
+| Result pins | middle third of the south edge (base), eastern third (ECO) | in the middle third; bank at the pins' midpoints passes on `fp9r8` (worst bit +11.6 um), where `res_tvalid`'s AND was moved, at a cost of 217.8 ps of setup on that output; fails on the others (`res_tvalid` 276.6 um) | 867 pins moved 538.9 um east on a scratch database; `res_tvalid`'s launch stays 274 um from its planned place | `result_pins.py`, `mgu_top_eco_rev_01`; on `fp9r8`, `mgu_top_repair_06` |
 | List-input budget | 40% (base), 50% (ECO) of the period | in the constraints | in the ECO constraints; -233.7 ps setup on `fp9r`'s ECO on global-route parasitics (-36.4 ps before hold repair, which costs SS twice what it mends at FF) | `eco/mgu_top_eco_func.sdc`; `mgu_top_eco_rev_03` |
 | Top planned size | 80,000 cells, synthesis may hold 1.5 times | 80,029 cells synthesized, size check passes | same netlist | `signoff --only size` on trial `fp7`, 4d3a270 |
 | Top strip | about 6:1 | 1,616.6 x 270 um (6.0:1), channels 10 um | the base outline | `mgu_top_place_06` |
@@ -130,7 +139,7 @@ does not change them unless a row names it.
 | Top port registers' clock | at most 44.4 ps from the mean | 44.8 ps after the tree (placement parasitics); routed `fp9`: 83.3 ps at SS (518 of 1,712 over); `fp9r2`: 79.8 ps at SS, 66.0 TT, 61.7 FF (1,250 over at SS). The mean is that of all 28,656 register clock pins (829.5 ps at SS), and the port registers lay 789.8 to 909.3 ps, as a group about 52 ps late of it, because the earlier alignment aimed them at their own latest; the repair of `fp9r4` aims them at the mean and left them within 29.2 ps on placement estimates (not routed); routed `fp9r6`: 193 of 1,712 over, 174.1 ps at SS, 156.0 TT, 143.8 FF, all late under tap 7 | clock tree frozen | `mgu_top_cts_09`; `--only clocks` on `mgu_top_route_10`, 418ba92, and on `mgu_top_repair_03` trial `fp9r2`, e3c1fbb; own reading and `mgu_top_repair_04`, 09dfee9; `--only clocks` on `fp9r6`, `mgu_top_repair_05`, ef42468 |
 | Top global routing | no overflow | 0 overflow on trial `fp9` (3,588,981 um; setup +0.061 ps and hold +8.4 ps on the router's parasitics after repair) | ECO on `fp7`: guides for every net | `mgu_top_route_10` trial `fp9`, bfcab1b; ECO: `mgu_top_eco_rev_01` |
 | Top detailed routing | no violation | 0 violations: `fp9` after 6 iterations (1 h 46 min, 41.5 GB at 14 threads); its repairs `fp9r` (1 h 09 min, 38.5 GB), `fp9r2` (53.7 min, 38.2 GB), `fp9r5` (1 h 10 min, 38.4 GB) and `fp9r6` (1 h 12 min, 38.8 GB), the last two with the allocators' scan-flop nets unrouted first | not routed | `mgu_top_route_10`, 761c3a2; `mgu_top_repair_03`, 984eabd and e3c1fbb; `mgu_top_repair_05`, 147fb6a and ef42468 |
-| Top setup and hold, routed (sign-off's timing checks) | at least 0 | `fp9r2` (best): -34.1 ps setup (SS, 76 endpoints, the list tree's hop; -47.6 ps on 78 before the functional constraints declared setup through the slices' scan outputs false), 14 outputs by up to 5.4 ps, hold -4.1 ps (SS), -18.8 ps (TT), -33.5 ps (FF), 64 slew pins over at SS; `fp9r6`: -44.3 ps setup (69 endpoints), hold -79.1 / -81.5 / -94.5 ps, 58 slew pins (`fp9r5`: -44.6 ps, hold to -162.4 ps, 148); `fp9` before repair: -117.7 ps, 1,026 slew pins | not routed | `--only parasitics,slack,electrical`: `fp9r2` in `mgu_top_repair_04`, 1946333; `fp9r5`, `fp9r6` in `mgu_top_repair_05`, 147fb6a and ef42468; `mgu_top_route_10`, 418ba92 |
+| Top setup and hold, routed (sign-off's timing checks) | at least 0 | `fp9r2` (best): -34.1 ps setup (SS, 76 endpoints, the list tree's hop; -47.6 ps on 78 before the functional constraints declared setup through the slices' scan outputs false), 14 outputs by up to 5.4 ps, hold -4.1 ps (SS), -18.8 ps (TT), -33.5 ps (FF), 64 slew pins over at SS; `fp9r6`: -44.3 ps setup (69 endpoints), hold -79.1 / -81.5 / -94.5 ps, 58 slew pins (`fp9r5`: -44.6 ps, hold to -162.4 ps, 148); `fp9r7`: -23.1 ps setup (33 endpoints, best so far), hold -135.3 / -129.4 / -127.4 ps, 154 slew pins; `fp9r8`: -34.8 ps setup, `res_tvalid` -217.8 ps, hold -211.1 / -199.5 / -196.8 ps, 115 slew pins; `fp9` before repair: -117.7 ps, 1,026 slew pins | not routed | `--only parasitics,slack,electrical`: `fp9r2` in `mgu_top_repair_04`, 1946333; `fp9r5`, `fp9r6` in `mgu_top_repair_05`, 147fb6a and ef42468; `fp9r7`, `fp9r8` in `mgu_top_repair_06`, f25aae2 and a34d2dc; `mgu_top_route_10`, 418ba92 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, every miss pending | no run | `mgu_top_route_08`, 81aa4c4 |
 | Top static IR drop | at most 2% | sign-off 7.66% VDD, 7.31% VSS (tool row; the same with sign-off 1.6d on the repaired `fp7`); own check 1.18% VDD, 1.17% VSS | not run | `mgu_top_route_08`; `mgu_top_ir_02`, bfcab1b; `mgu_top_ir_01`, 160806d |
 | Flat timing, both levels | at least 0 | `fp9r2`: func SS -69.3 ps setup (response crossbar into slice 7's reorder buffer; -47.6 ps with the slices' views), -17.5 ps hold; func FF hold -42.4 ps; shift SS and FF hold -7.8 and -15.6 ps; slice pins flat against hierarchical fail (10,466 slacks over 5 ps, up to about 68 ps on `ret_data`); `fp9r6`: func SS -69.4 ps setup (the same path), -79.1 ps hold; func FF hold -104.2 ps; shift SS and FF hold -1.3 and -35.1 ps; slice pins flat against hierarchical fail (10,350 slacks over 5 ps at func SS) | not run | `make flat-timing` on `mgu_top_repair_03`, e3c1fbb; on `fp9r6`, `mgu_top_repair_05`, ef42468 |
@@ -154,9 +163,17 @@ derate, as `signoff` notes, so every SRAM path's figure is an estimate.
   under tap 7 (run `mgu_top_repair_05`): on `fp9r6` setup -44.3 ps (the
   same hop, its launch now at 972.6 ps), `res_tready` -28.7 ps, hold
   -79.1 ps at SS and -94.5 ps at FF in the list distributor, 58 slew pins
-  (`place48686` and slot entries of the response crossbar, 0.558 ns). Tap
-  7's subtree is the next fix: its clocks come about 140 ps after the
-  mean, and the alignment's hang-ups lengthened its branch nets.
+  (`place48686` and slot entries of the response crossbar, 0.558 ns).
+  `fp9r7` (run `mgu_top_repair_06`, hang-ups refused beyond 20 um) has the
+  best setup, -23.1 ps, but misses hold by 135.3 ps in the list
+  distributor behind a slow branch net of tap 7 (`clkbuf_3_1__f`, 92 fF);
+  splitting branch nets in `fp9r8` made hold worse (-211.1 ps in the
+  crossbars). The tap means themselves lie 747 to 869 ps at SS on `fp9r2`
+  (the trunk's second level out of balance after routing), and moving the
+  taps' delay chains would gain about 10 ps on a what-if reading, since
+  the skew between taps is used in both directions; the misses between
+  far taps come from about 830 ps of insertion under 5% derates, which a
+  faster trunk would shorten.
 - **Top clocks**: on `fp9r2` sign-off's clock checks find the port clock
   pins 79.8 ps from their mean at SS (1,250 of 1,712 over) and clock slew
   92.2 ps at TT on 35 pins (run `mgu_top_repair_03`). Sign-off measures
@@ -175,18 +192,28 @@ derate, as `signoff` notes, so every SRAM path's figure is an estimate.
   slow view written with and without them is the same to the last digit),
   so at the top the slices' setup and hold arcs carry no OCV for their
   internal clock and data paths, about 21 ps at `ret_data[1]` in the
-  views' favour; the rest is not explained (run `mgu_top_repair_04`).
+  views' favour (run `mgu_top_repair_04`). The gap goes by direction
+  (inputs 25 to 50 ps less setup slack flat, outputs 22 to 34 ps more
+  setup and 28 to 36 ps less hold slack flat, on `fp9r6`), and on the
+  outputs' side the views' clock-to-output tables rise about 2.7 times as
+  steeply with the load as the slice's own timing does behind its output
+  wire (44 ps against 16 ps from 1.4 to 18 fF at `u_slice_7/lane_data[0]`,
+  run `mgu_top_repair_06`); the inputs' remainder is not explained.
 - **Top post-route repair** (`make top-repair-grt`, `make top-repair-route`):
   after the alignment to the mean, a second reading of the constraints
   aborted OpenSTA (ORD-2018), so the repair keeps the written reference
   of the port budgets (2.0 ps from sign-off's choice on `fp9r6`). Its
   alignment hangs late gates one level up the tree, which on `fp9r5` put
   list-input gates 130 um from their new driver; the repair now routes
-  slow clock nets again, resistance-aware and estimated on M6, but a hang
-  that lengthens a branch net is not yet refused. The useful-skew step
-  took no clock gate on `fp9r6` (the result lanes' gate stayed at
-  -34.3 ps on the resizer's estimates), and the step does not report which
-  condition failed. `make signoff` runs the repair four times, as `fp9r6`
+  slow clock nets again, resistance-aware and estimated on M6, and refuses
+  a hang that puts a cell more than 20 um from its new net (101 refused on
+  `fp9r7`, which then leaves late port registers late). The repair's
+  estimate of the port registers does not survive the route: on `fp9r7`
+  it left 17 over 44.4 ps, and the routed database had 382 over (worst
+  165.4 ps, the list distributor behind tap 7's slow branch net). The
+  useful-skew step now says why it leaves a gate (the result lanes' gates
+  were refused on their scan inputs' hold alone, which it now leaves to
+  the hold repair). `make signoff` runs the repair four times, as `fp9r6`
   was made, but with one commit's flow; that sequence has not been run.
 - **Long hops on M4 to M7**: the global route types the long
   point-to-point nets on paths short of setup as clock nets, so that they
@@ -255,7 +282,7 @@ with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator and Python 3.
 | `make slice-repair` | Post-route repair of the slice: slow clock leaves sized up, slew repaired, changed nets rerouted, final report and GDS again (has not yet completed; the slice of run `mgu_slice_route_06` signs off without it) |
 | `make top-early` | Top synthesis and early sign-off on its netlist |
 | `make top-place`, `make top-late` | Top flow through placement, then to GDS (`TOP_FIRST_PASS=1` bounds repair for a first pass; `TOP_VARIANT` gives a trial its own results folder; `TOP_CLOCK_TRUNK=0` leaves the trunk out and `TOP_GRT_CUGR=1` tries the CUGR global router) |
-| `make top-repair` | Post-route repair of the top: clock leaves sized, slow leaves split into copies of their driver by place, slow clock nets and slow long signal nets routed again (the signal nets on M4 to M7), port registers aimed at the clock's mean as sign-off measures it (a clock cell is hung one level up only within 20 um of its new net), delay moved from below to above clock gates whose enables miss setup, early capture clocks of failing paths delayed, the result outputs' launching cells placed at their midpoint, hold buffers with slack to spare taken back, small repeaters on failing hops sized up, then slew, hold and bounded setup repaired on the extracted parasitics with changed nets estimated from placement, changed nets rerouted globally (`make top-repair-grt`), then routed in detail in a second session with the final report and GDS again (`make top-repair-route`); it may run again on its own routed result (trials `fp9r`, `fp9r2` of run `mgu_top_repair_03`, `fp9r4` of run `mgu_top_repair_04`) |
+| `make top-repair` | Post-route repair of the top: clock leaves sized, slow leaves split into copies of their driver by place, slow clock nets and slow long signal nets routed again (the signal nets on M4 to M7), port registers aimed at the clock's mean as sign-off measures it (a clock cell is hung one level up only within 20 um of its new net), delay moved from below to above clock gates whose enables miss setup, early capture clocks of failing paths delayed (optionally the result outputs' launching cells placed at their midpoint, TOP_REPAIR_RESULT_PLACE = 1), hold buffers with slack to spare taken back, small repeaters on failing hops sized up, then slew, hold and bounded setup repaired on the extracted parasitics with changed nets estimated from placement, changed nets rerouted globally (`make top-repair-grt`), then routed in detail in a second session with the final report and GDS again (`make top-repair-route`); it may run again on its own routed result (trials `fp9r`, `fp9r2` of run `mgu_top_repair_03`, `fp9r4` of run `mgu_top_repair_04`) |
 | `make top-congestion` | Global routing of the placed top, with the overflow summed by zone (spine, slices, channels) |
 | `make top-timing`, `make top-paths` | Placed top's timing at SS, and its failing endpoints grouped by start and end register |
 | `make check-scan-si` | Proof of the functional mode's setup false path through the slices' scan outputs: the constraints hold `scan_en` at 0, those outputs reach only scan inputs enabled from `scan_en`, and the scan flop's Liberty next state ignores SI with SE at 0 |
