@@ -289,3 +289,7 @@ distributor's gate enable ``_8971__split5`` (-34.8 ps); ``res_tready``
 into the result lanes' gates still misses at 27 enables, by up to 32.3 ps
 (``u_result/_6304__split7/ENA``); the useful-skew step delayed two clock
 gates in ``fp9r8``'s first session, which ones was not looked at.
+
+The scan shift test passes on ``fp9r8`` (``tests/scan/run.sh`` with the
+base slice's and ``fp9r8``'s ``6_final.odb``: ``scan: 10 passed, 0 failed``,
+52,249 cycles in 7.6 s of simulation).
