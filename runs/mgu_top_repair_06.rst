@@ -293,3 +293,18 @@ gates in ``fp9r8``'s first session, which ones was not looked at.
 The scan shift test passes on ``fp9r8`` (``tests/scan/run.sh`` with the
 base slice's and ``fp9r8``'s ``6_final.odb``: ``scan: 10 passed, 0 failed``,
 52,249 cycles in 7.6 s of simulation).
+
+Sign-off's clock checks on ``fp9r8`` (``--only clocks -j 9``, 57 min):
+
+.. code-block:: text
+
+   OPEN  clocks       11 of 16 items passed
+         fail port_skew/func/SS/clk_core: 0.16929 ns (at most 0.044445), u_list_dist/head_beat[43]/CLK at 1.005, mean 0.8355; 618 of 1712 port registers over
+         fail port_skew/func/TT/clk_core: 0.16176 ns; 573 of 1712 over
+         fail port_skew/func/FF/clk_core: 0.15782 ns; 563 of 1712 over
+         fail slew/func/TT: 73.072 ps (at most 60), u_lin_tree/g_branch[1].copy_data[19]$_DFF_P_/CLK; 1 of 28648 pins over
+
+Against ``fp9r6`` (193 over, 174.1 ps at SS): more port registers over,
+the worst the same list-distributor head register; clock slew 73.1 ps on
+one pin (81.8 ps on ``fp9r6``). The repair's own estimate had left 142
+port registers over on ``fp9r8`` before its route.

@@ -106,7 +106,11 @@ does not change them unless a row names it.
   `res_tvalid` -217.8 ps (the moved AND's 277 um net to its pin buffer
   was left unbuffered), hold -211.1 ps at SS and -196.8 ps at FF in the
   crossbars under the branch nets' copies, 115 slew pins at SS (154 on
-  `fp9r7`). The branch split and the result move are now off by default.
+  `fp9r7`). Sign-off's clock checks on it: 618 of 1,712 port registers
+  over 44.4 ps from the mean (169.3 ps at SS, `u_list_dist/head_beat[43]`),
+  clock slew 73.1 ps at TT on 1 pin. The scan shift test passes on it
+  (10 chains). The branch split and the result move are now off by
+  default.
 
 ## Targets
 
