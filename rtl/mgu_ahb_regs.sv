@@ -57,7 +57,10 @@ module mgu_ahb_regs (
   // A read in the data phase of a QUERY_OP write returns the new value.
   assign op_forward = op_write_pending && word == WORD_QUERY_OP;
 
-  assign config_current = !core_in_reset && !config_pending && !config_busy && status_op == query_op;
+  // A write clears the bit at once, since query_op and config_pending take
+  // it one edge after its data phase, where a read of STATUS can lie.
+  assign config_current = !core_in_reset && !op_write_pending && !config_pending && !config_busy
+                          && status_op == query_op;
 
   always_comb begin
     case (word)

@@ -27,6 +27,8 @@ module mgu_list_dist
 
   // query control
   input  logic                   ended_clear,
+  output logic                   port_taken,
+  output logic                   beat_held,
   output logic                   beat_taken,
   output logic                   lists_ended
 );
@@ -140,6 +142,17 @@ module mgu_list_dist
       skid_select <= pin_select;
     end
   end
+
+  // handshake at the pins and a beat waiting, for the query sequencer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_taken <= 1'b0;
+    end else begin
+      port_taken <= accept;
+    end
+  end
+
+  assign beat_held = head_valid;
 
   // decode the head
   assign head_data = head_beat[269:14];

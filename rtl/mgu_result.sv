@@ -284,7 +284,7 @@ module mgu_result
     end else begin
       freed <= pop;
       final_taken <= take && res_tlast;
-      lanes_idle <= staged_valid == '0 && head_valid == '0;
+      lanes_idle <= staged_valid == '0 && head_valid == '0 && !res_tvalid && !skid_valid;
     end
   end
 

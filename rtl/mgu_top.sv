@@ -61,7 +61,9 @@ module mgu_top
 
   // fabric resets and the link between the domains
   logic                           fabric_rst_n;
-  logic                           core_seen_n;
+  logic                           core_in_reset;
+  logic                           fabric_link_async_n;
+  logic                           core_link_async_n;
   logic                           fabric_link_rst_n;
   logic                           core_link_rst_n;
 
@@ -74,6 +76,8 @@ module mgu_top
   logic                           lin_last;
   logic [255:0]                   lin_data;
   logic [SLICES-1:0][3:0]         lcr_word;
+  logic                           port_taken;
+  logic                           beat_held;
   logic                           beat_taken;
   logic                           lists_ended;
   logic                           ended_clear;
@@ -199,12 +203,13 @@ module mgu_top
     .rst_out_n (fabric_rst_n)
   );
 
-  // core reset as seen by the register file
-  mgu_reset_sync u_core_seen (
-    .clk       (clk_fabric),
-    .rst_in_n  (rst_core_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_seen_n)
+  // The register file reads the core reset as data, through a plain
+  // synchronizer, so that every register behind it sees one value.
+  mgu_sync u_core_seen (
+    .clk      (clk_fabric),
+    .rst_n    (fabric_rst_n),
+    .async_in (!rst_core_n),
+    .sync_out (core_in_reset)
   );
 
   // The fabric end of the link is held by either reset. The core end is
@@ -214,15 +219,26 @@ module mgu_top
     .clk       (clk_fabric),
     .rst_in_n  (rst_fabric_n & rst_core_n),
     .test_mode (test_mode),
-    .rst_out_n (fabric_link_rst_n)
+    .rst_out_n (fabric_link_async_n)
   );
 
   mgu_reset_sync u_core_link_reset (
     .clk       (clk_core),
-    .rst_in_n  (rst_core_n & fabric_link_rst_n),
+    .rst_in_n  (rst_core_n & fabric_link_async_n),
     .test_mode (test_mode),
-    .rst_out_n (core_link_rst_n)
+    .rst_out_n (core_link_async_n)
   );
+
+  // Sample each link reset once in its own domain before it resets the
+  // link, whose words (op_copy and the status fields) would otherwise take
+  // an assertion that falls within the cycle bit by bit.
+  always_ff @(posedge clk_fabric) begin
+    fabric_link_rst_n <= fabric_link_async_n;
+  end
+
+  always_ff @(posedge clk_core) begin
+    core_link_rst_n <= core_link_async_n;
+  end
 
   // list distributor
   mgu_list_dist u_list_dist (
@@ -242,6 +258,8 @@ module mgu_top
     .lin_data    (lin_data),
     .lcr_word    (lcr_word),
     .ended_clear (ended_clear),
+    .port_taken  (port_taken),
+    .beat_held   (beat_held),
     .beat_taken  (beat_taken),
     .lists_ended (lists_ended)
   );
@@ -387,6 +405,8 @@ module mgu_top
   mgu_top_query u_query (
     .clk           (clk_core),
     .rst_n         (query_rst_n),
+    .port_taken    (port_taken),
+    .beat_held     (beat_held),
     .beat_taken    (beat_taken),
     .lists_ended   (lists_ended),
     .slices_done   (slices_done),
@@ -433,7 +453,7 @@ module mgu_top
     .clk                (clk_fabric),
     .rst_n              (fabric_rst_n),
     .link_rst_n         (fabric_link_rst_n),
-    .core_in_reset      (!core_seen_n),
+    .core_in_reset      (core_in_reset),
     .ahb_hsel           (ahb_hsel),
     .ahb_haddr          (ahb_haddr),
     .ahb_htrans         (ahb_htrans),

@@ -7,6 +7,8 @@ module mgu_top_query
   input  logic              rst_n,
 
   // progress inputs
+  input  logic              port_taken,
+  input  logic              beat_held,
   input  logic              beat_taken,
   input  logic              lists_ended,
   input  logic              slices_done,
@@ -41,6 +43,8 @@ module mgu_top_query
   logic [4:0]   drain_count;
   logic         end_ready;
   logic         final_outstanding;
+  logic         op_open;
+  logic [2:0]   op_held;
 
   // end condition
   always_ff @(posedge clk) begin
@@ -101,11 +105,31 @@ module mgu_top_query
     end
   end
 
-  // operations, frozen while a query runs
+  // The operations follow the core's copy while the unit is idle and are
+  // fixed at the handshake of the query's first beat at the pins. A beat
+  // taken before the previous query's final beat starts its query at that
+  // final beat, which then takes the copy held at its handshake. The head
+  // register holds such a beat until the ended flags clear.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_open <= 1'b1;
+    end else if (final_taken) begin
+      op_open <= !beat_held;
+    end else if (port_taken) begin
+      op_open <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    op_held <= op_copy;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_op <= 3'b111;
-    end else if (state == QUERY_IDLE && !beat_taken) begin
+    end else if (final_taken && beat_held) begin
+      cfg_op <= op_held;
+    end else if (final_taken || (op_open && !port_taken)) begin
       cfg_op <= op_copy;
     end
   end

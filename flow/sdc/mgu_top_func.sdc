@@ -118,7 +118,7 @@ set_output_delay {*}$fabric_outside -max 1000.0 [get_ports {scan_out[9]}]
 set_output_delay {*}$fabric_outside -min 0.0 [get_ports {scan_out[9]}]
 
 # resets
-# Bound rst_core_n to one core period instead of timing it, because it only clears reset synchronizers, which release on their own clock.
+# Bound rst_core_n to one core period instead of timing it, because it only clears reset synchronizers, which release on their own clock, and enters the register file through a two-flop synchronizer.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_core_n]
 # Drop hold on rst_core_n, because the synchronizers take its edges at any phase.
 set_false_path -hold -from [get_ports rst_core_n]

@@ -57,7 +57,7 @@ set_output_delay {*}$fabric_outside -max $port_delay $ahb_outputs
 set_output_delay {*}$fabric_outside -min 0.0 $ahb_outputs
 
 # resets
-# Bound rst_core_n to one shift period, because the tester holds it steady through a shift and it only clears the synchronizers.
+# Bound rst_core_n to one shift period, because the tester holds it steady through a shift and it only reaches the synchronizers.
 set_max_delay -ignore_clock_latency $shift_period -from [get_ports rst_core_n]
 # Drop hold on rst_core_n, because the synchronizers take its edges at any phase.
 set_false_path -hold -from [get_ports rst_core_n]
