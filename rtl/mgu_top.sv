@@ -205,7 +205,7 @@ module mgu_top
 
   // The register file reads the core reset as data, through a plain
   // synchronizer, so that every register behind it sees one value.
-  mgu_sync u_core_seen (
+  mgu_sync u_core_state_sync (
     .clk      (clk_fabric),
     .rst_n    (fabric_rst_n),
     .async_in (!rst_core_n),

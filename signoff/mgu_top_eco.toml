@@ -87,7 +87,7 @@ reason = "outside pins, asserted asynchronously, that clear only the stages of t
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_core_n"]
-to = ["u_core_seen.meta"]
+to = ["u_core_state_sync.meta"]
 modes = ["func"]
 reason = "the register file reads the core reset as data (CORE_RESET, and the ERROR answer to a QUERY_OP write in reset) through a plain two-flop synchronizer on clk_fabric"
 
