@@ -284,10 +284,9 @@ for at least one period of its own clock (888.9 ps for ``rst_core_n``,
 While ``rst_core_n`` is low, ``list_tready``, ``fill_tready`` and
 ``res_tvalid`` read 0, even with the clock stopped. After ``rst_core_n``
 rises, ``list_tready`` and ``fill_tready`` can rise from the fifth
-``clk_core`` edge. After ``rst_fabric_n`` rises, the register file takes
-transfers whose address phase falls on the third ``clk_fabric`` edge or
-later, so hold the AHB master off until then. What each reset clears
-alone is given in the interface document, section Resets.
+``clk_core`` edge. The first ``clk_fabric`` edge on which the register file
+takes a transfer after ``rst_fabric_n`` rises, and what each reset clears
+alone, are given in the interface document, section Resets.
 
 Hand-off views
 --------------

@@ -97,6 +97,8 @@ Beat order
 
 The producer must send the beats in this order, or the unit can hang:
 
+#. Every beat of a query is sent before the first beat of the next
+   query.
 #. Within a slice, the first beat of each of its four lists comes before
    any second beat of that slice.
 #. After that, within a slice, beats are sent in ascending order of the
@@ -110,10 +112,12 @@ The producer must send the beats in this order, or the unit can hang:
    beat, not to the positions in the new beat, so a sparse list whose
    next position lies several segments ahead can always be sent.
 
-The unit takes a beat for a given list at most once every four
-``clk_core`` cycles, so the full rate of eight positions a cycle needs
-beats spread over at least four lists. Apart from that and the list
-buffer (128 positions a list), ``list_tready`` is high.
+The unit passes a beat of a given list to its slice at most once every
+four ``clk_core`` cycles, so the full rate of eight positions a cycle
+needs beats spread over at least four lists. The input registers take up
+to two more beats of a list at once, so a list sent alone shows three
+beats in three cycles at the port and then one every four. Apart from
+that and the list buffer (128 positions a list), ``list_tready`` is high.
 
 Page fill (``fill_``, south edge)
 ----------------------------------
@@ -143,13 +147,16 @@ counts beats itself. A ``fill_tlast`` that does not fall on beat 1023, or
 a missing one, sets the sticky ``FILL_ERROR`` status bit, and the
 segment still ends after beat 1023.
 
-The unit takes the first beat of a segment into its input register, and
-then holds ``fill_tready`` low until the half ``S[0]`` of segment ``S`` is
-free: every slice has passed the segment that the half held, the half's
-valid bit has been cleared, and every slice has acknowledged the cleared
-bit with nothing in flight for that half. After the last beat is written
-the half becomes valid with segment ``S``. Once it is free a segment takes
-1,024 cycles at full rate.
+The unit reads the segment number ``S`` from ``fill_tuser`` of the offered
+first beat and holds ``fill_tready`` low until half ``S[0]`` is free, so the
+first beat is taken only then. A half is free when every slice has passed
+the segment that the half held, the half's valid bit has been cleared,
+and every slice has acknowledged the cleared bit with nothing in flight
+for that half. After the last beat is written the half becomes valid with
+segment ``S``. Once it is free a segment takes 1,024 cycles at full rate.
+For a segment that is waiting, ``fill_tready`` rises at most 17
+``clk_core`` cycles after the handshake of a query's final result beat,
+and on the 23rd ``clk_core`` edge after ``rst_core_n`` rises.
 
 Fill the segments that the query's rows need, in ascending order. A
 segment whose first beat is taken before the query's final result beat
@@ -228,31 +235,40 @@ addresses, with ``ahb_haddr[1:0]`` ignored.
      - 0x0
      - ``[15:0]`` queries ended since the core reset
 
+Bits outside the listed fields read 0, and writes to them are ignored.
 ``QUERY_OP`` is sent to the core domain through a toggle handshake with
-held data. The core uses its copy when the next query starts (at the
-first list beat after the previous query ended). CFG_CURRENT is high when
-the core's copy equals ``QUERY_OP``, at most 12 ``clk_fabric`` cycles after
-a write or after the end of a core reset. CORE_RESET is high while the fabric
-domain sees the core in reset. BUSY is high from the first list beat of a
-query to its final result beat. FILL_ERROR is cleared by a core reset.
+held data. The core uses its copy when the next query starts (see
+`Query sequence`_). CFG_CURRENT is 0 from a write to ``QUERY_OP``, of any
+value, until the core's copy holds the written value, and is 1 while that
+copy equals ``QUERY_OP``, at most 12 ``clk_fabric`` cycles after the write.
+CORE_RESET is high while the fabric domain sees the core in reset. It
+rises at most 3 ``clk_fabric`` cycles after ``rst_core_n`` falls and falls
+at most 3 cycles after it rises. A write to ``QUERY_OP`` inside either
+bound answers either ERROR, with the register unchanged, or OKAY, with
+the value kept and sent again after the reset. CFG_CURRENT is 1 again at
+most 12 ``clk_fabric`` cycles after ``rst_core_n`` rises. BUSY is
+high from the handshake of the first list beat of a query to the handshake
+of its final result beat. FILL_ERROR is cleared by a core reset.
 BUSY, FILL_ERROR and ``QUERY_COUNT`` reach the register file at most 12
 ``clk_fabric`` cycles after they change in the core.
 
 Responses: reads and writes of the registers above answer OKAY. A write
 to ``QUERY_OP`` while CORE_RESET is high answers ERROR and leaves the
 register unchanged. A transfer with ``ahb_hsize`` other than 2 answers
-ERROR and changes nothing. Writes to read-only registers are ignored. An
-unmapped address reads 0 and ignores writes, with OKAY. ERROR takes the
-usual two cycles (``ahb_hreadyout`` low, then high, with ``ahb_hresp``
-high in both).
+ERROR and changes nothing, at every address, reads included. Writes to
+read-only registers are ignored. An unmapped address reads 0 and ignores
+writes, with OKAY. ERROR takes the usual two cycles (``ahb_hreadyout``
+low, then high, with ``ahb_hresp`` high in both).
 
 Query sequence
 --------------
 
 A query starts with the first list beat taken after the unit is idle (after
-a core reset or after the previous query's final result beat). The core
-then fixes the merge operations from its copy of ``QUERY_OP``. A typical
-query is:
+a core reset or after the previous query's final result beat). A query
+whose first beat is taken before the previous query's final result beat
+starts at that final beat's handshake, and takes the core's copy of
+``QUERY_OP`` there. The core then fixes the merge operations from its
+copy of ``QUERY_OP``. A typical query is:
 
 #. Fill segments 0 and 1 (two halves), then further segments as halves
    become free.
@@ -328,12 +344,15 @@ reset value) and both ends of the configuration and status handshakes.
 The core's copy of the configuration returns to the reset value, but a
 running query keeps the operations that it started with. Core traffic
 continues. During the reset ``ahb_hreadyout`` reads high and
-``ahb_hresp`` low, and no transfer is taken.
+``ahb_hresp`` low, and no transfer is taken. BUSY, FILL_ERROR and
+``QUERY_COUNT`` show the core's values again at most 12 ``clk_fabric``
+cycles after ``rst_fabric_n`` rises. The core runs without ``clk_fabric``,
+on the copy of ``QUERY_OP`` that it holds.
 
 Each domain leaves reset through its synchronizer. ``list_tready`` and
 ``fill_tready`` can rise from the fifth ``clk_core`` edge after
 ``rst_core_n`` rises, and the register file takes transfers whose address
-phase falls on the third ``clk_fabric`` edge after ``rst_fabric_n`` rises
+phase falls on the fourth ``clk_fabric`` edge after ``rst_fabric_n`` rises
 or later. Hold the AHB master off the unit until then, since an earlier
 transfer is not taken and still reads OKAY. After the end of a query the next query's
 beats pass to the slices 17 ``clk_core`` cycles later, while the restart

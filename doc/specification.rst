@@ -439,8 +439,8 @@ path and of the result path. The list path takes 3 cycles from the
 handshake to the slice's ``lin_`` register, through the broadcast tree, and
 13 more to the ``req_`` register in an idle slice. The gather round trip
 takes 13 to the reorder-buffer write, and the result path 3 from ``lane_``
-to ``res_tvalid``. The ``latency`` run measured 33 cycles end to end for the
-first position of a beat and 40 for the eighth, against its bound of 40.
+to ``res_tvalid``. The bound for position i (0 to 7) of a beat is 33 + i
+cycles end to end, which the unit meets in the ``latency`` run.
 
 Throughput
 ----------
@@ -452,8 +452,10 @@ cycle. Page fill brings 256 bits, or 4 rows, a cycle, and a segment takes
 1,024 cycles to fill. Over many segments fill bounds the rate. A query
 that gathers g rows from each segment runs at no more than g/1,024 rows a
 cycle once it has used the two segments filled before it, which is 4 rows
-a cycle for a dense query. When banks are hit at random, requests wait in
-the virtual output queues, and the rate follows from ``QUEUE_DEPTH``.
+a cycle for a dense query. When banks are hit at random, the requests of
+several slices meet at one bank, which serves one a cycle, and the others
+wait in the virtual output queues. The rate then follows from these
+conflicts, and a deeper queue does not raise it.
 
 .. list-table::
    :header-rows: 1
@@ -465,9 +467,16 @@ the virtual output queues, and the rate follows from ``QUEUE_DEPTH``.
      - 8,000 positions in and 8,000 rows out
      - ``workload`` (``input_positions_per_kcycle``,
        ``gathered_rows_per_kcycle``)
-   * - Random banks, ``QUEUE_DEPTH`` = 4
-     - 7,753 rows (7,747 at ``QUEUE_DEPTH`` = 8)
-     - ``random_banks`` (``random_banks_rows_per_kcycle``)
+   * - Random banks, lists streamed: about 1,815 rows a query, 22% of the
+       rows of segments 0 and 1 (steps of 1 to 8 rows, so each row's bank
+       is independent and uniform), both segments resident
+     - 6,974 rows at ``QUEUE_DEPTH`` = 4, 6,865 at 16
+     - ``bench_throughput_01``
+   * - Random banks, lists buffered: the same rows, every position taken
+       into the list buffers before the fill, rate taken once both
+       segments are resident
+     - 6,791 rows at ``QUEUE_DEPTH`` = 4, 6,702 at 16
+     - ``bench_throughput_01``
    * - Dense query over many segments
      - at most 4,000 rows (fill bound)
      - none

@@ -118,7 +118,7 @@ does not change them unless a row names it.
 |---|---|---|---|---|
 | Input positions per kcycle, evenly banked | at least 8000 | 8000 | same RTL | sign-off `--only bench` on the RTL of 53073a5 |
 | Gathered rows per kcycle, evenly banked | at least 8000 | 8000 | same RTL | same run |
-| Rows per kcycle, uniformly random banks | stated as a figure of `QUEUE_DEPTH` | 7753 at depth 4 | same RTL | same run |
+| Rows per kcycle, uniformly random banks (about 1,815 rows a query in steps of 1 to 8 rows over segments 0 and 1, both resident, lists streamed) | stated as a figure of `QUEUE_DEPTH` | 6974 at depth 4, 6865 at depth 16 | same RTL | `bench_throughput_01` on the RTL of 603d68f |
 | Gather round trip, idle unit | at most 14 cycles | 13 in RTL simulation; 33 to 40 cycles from list beat to result beat | same RTL | bench `test=latency`, clean clone of 0596354 |
 | Bench mutants (top, slice) | at least 85% (all), 70% (control) | top 28 of 30 and 17 of 20 (survivors in `runs/bench_mutants_01.rst`); slice 27 of 30 and 17 of 20 | same RTL | `make bench` on the RTL of 53073a5; `mgu_slice_route_06`, dc779b6 |
 | Line and branch coverage | at least 90% | 99.8% of lines (956 of 958), 99.5% of branches (442 of 444) | same RTL | `make bench` on the RTL of 53073a5 |
