@@ -1,5 +1,5 @@
 name,figure,value
-mgu_slice,bench_cycles,3253
+mgu_slice,bench_cycles,3254
 mgu_slice,bench_gathered_rows_per_kcycle,8000
 mgu_slice,bench_idle_latency_max_cycles,40
 mgu_slice,bench_input_positions_per_kcycle,8000
@@ -12,7 +12,7 @@ mgu_slice,excepted_endpoints,0
 mgu_slice,exceptions,4
 mgu_slice,hold_slack_ns,0.003617
 mgu_slice,period_ns,0.8889
-mgu_slice,power_mw,65.1248
+mgu_slice,power_mw,65.1242
 mgu_slice,setup_slack_ns,0.037109
 mgu_slice,synth_cells,22027
 mgu_slice,timed_endpoints,27022
