@@ -355,6 +355,67 @@ def case_final_hold():
     return entries
 
 
+# Case query_count
+
+def case_query_count():
+    entries = []
+
+    def add(rows):
+        lists = new_lists()
+        for slice_index, positions in rows.items():
+            lists[slice_index][0] = positions
+        entries.append((Query(len(entries), 0x7, lists), model.RoundRobin()))
+
+    def row(slice_index, offset):
+        return model.slice_range(slice_index, 0).start + offset
+
+    # one row in lane k, a different bank each
+    for slice_index in range(SLICES):
+        add({slice_index: [row(slice_index, 8 * (slice_index + 1) + slice_index)]})
+
+    # rows that the result register and its skid can hold together
+    add({2: [row(2, 0x41)], 5: [row(5, 0x1C6)]})
+    add({slice_index: [row(slice_index, 0x100 + 9 * slice_index)] for slice_index in range(SLICES)})
+    add({6: [row(6, 0x33), row(6, 0x34)]})
+    add({slice_index: [row(slice_index, 0x20 + slice_index), row(slice_index, 0x1F0 - slice_index)]
+         for slice_index in range(SLICES)})
+
+    # more rows in one lane than those two registers hold
+    add({1: [row(1, 3 + 50 * k) for k in range(9)]})
+    return entries
+
+
+# Case query_ops
+
+def case_query_ops():
+    rng = random.Random(12)
+    entries = []
+
+    # one row under every operation, the same position in all four lists
+    lists = new_lists()
+    single = model.slice_range(5, 0).start + 0x6B
+    for list_index in range(LISTS):
+        lists[5][list_index] = [single]
+    entries.append((Query(0, 0x7, lists), model.RoundRobin()))
+
+    # Give every slice one position common to its four lists and draw the rest from a
+    # small pool, so that the eight operations give eight different row sets.
+    while True:
+        lists = new_lists()
+        for slice_index in range(SLICES):
+            pool = rng.sample(slice_rows_in(slice_index, (0,)), 14)
+            for list_index in range(LISTS):
+                lists[slice_index][list_index] = sorted(set(rng.sample(pool[1:], 6)) | {pool[0]})
+        row_sets = {tuple(map(tuple, model.query_rows(Query(0, op, lists)))) for op in range(8)}
+        if len(row_sets) == 8:
+            break
+
+    # the same lists under QUERY_OP 0 to 7, as queries 1 to 8
+    for op in range(8):
+        entries.append((Query(1 + op, op, lists), model.RoundRobin()))
+    return entries
+
+
 CASES = {
     "workload": case_workload,
     "random_banks": case_random_banks,
@@ -367,6 +428,8 @@ CASES = {
     "reset": case_reset,
     "review": case_review,
     "final_hold": case_final_hold,
+    "query_count": case_query_count,
+    "query_ops": case_query_ops,
 }
 
 

@@ -156,6 +156,7 @@ module mgu_tb;
 
   // run settings
   string test_name = "workload";
+  string part_name = "workload";
   string case_dir = "";
   int seed = 1;
   real period_ns = 0.8889;
@@ -184,6 +185,8 @@ module mgu_tb;
   longint cycle = 0;
   longint last_progress = 0;
   int errors = 0;
+  int part_errors = 0;
+  string part_results = "";
   string fail_reason = "";
   bit completed = 1'b0;
   int core_resets = 0;
@@ -222,16 +225,23 @@ module mgu_tb;
   int latency_count [LANES][LANES];
   int latency_max = 0;
 
-  // report an error and stop once there are too many
+  // Report an error. The limit is counted by part, so a test that a run carries after its
+  // own sequence is not cut short by the errors of that sequence.
   function automatic void error_at(string text);
     errors++;
-    if (errors <= MAX_ERRORS) begin
+    part_errors++;
+    if (part_errors <= MAX_ERRORS) begin
       $display("ERROR cycle %0d: %s", cycle, text);
     end
-    if (errors == MAX_ERRORS) begin
-      stop_run($sformatf("%0d errors, stopping", errors));
-    end
   endfunction
+
+  // Stop once a part has too many errors. The stop is kept out of error_at, which the
+  // simulator inlines at each of its thousands of calls.
+  always @(part_errors) begin
+    if (part_errors >= MAX_ERRORS) begin
+      stop_run($sformatf("%0d errors in %s, stopping", part_errors, part_name));
+    end
+  end
 
   // End the run. The verdict is printed by the final block, after every process has
   // seen the last time step, so nothing can follow it.
@@ -248,7 +258,7 @@ module mgu_tb;
     end else if (fail_reason != "") begin
       $display("BENCH FAIL: %s", fail_reason);
     end else begin
-      $display("BENCH FAIL: %0d errors", errors);
+      $display("BENCH FAIL: %0d errors (%s)", errors, part_results);
     end
   end
 
@@ -586,6 +596,23 @@ module mgu_tb;
   logic [95:0] res_saved_keep;
   logic res_saved_last;
 
+  // Sweeps of many short queries keep each query's rows and count the wrong ones, so
+  // that a query is reported once, with the operations that its rows belong to.
+  bit rows_kept = 1'b0;
+  int row_faults = 0;
+  logic [31:0] kept_rows [LANES][$];
+
+  // report the wrong rows of the query before, and clear the kept rows
+  function automatic void clear_kept_rows();
+    if (row_faults > 0) begin
+      error_at($sformatf("query %0d: %0d rows wrong or missing", current_query, row_faults));
+    end
+    row_faults = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      kept_rows[lane].delete();
+    end
+  endfunction
+
   // check one row against its lane's next expected row
   function automatic void check_row(int lane, logic [31:0] position, logic [63:0] data);
     int key;
@@ -593,8 +620,15 @@ module mgu_tb;
     int slice;
     int bank;
     key = current_query * LANES + lane;
+    if (rows_kept) begin
+      kept_rows[lane].push_back(position);
+    end
     if (lane_next[lane] >= lane_rows[key].size()) begin
-      error_at($sformatf("query %0d lane %0d: extra row %08h", current_query, lane, position));
+      if (rows_kept) begin
+        row_faults++;
+      end else begin
+        error_at($sformatf("query %0d lane %0d: extra row %08h", current_query, lane, position));
+      end
       return;
     end
     expected = lane_rows[key][lane_next[lane]];
@@ -603,8 +637,12 @@ module mgu_tb;
       window_close = 1'b1;
     end
     if (position != expected) begin
-      error_at($sformatf("query %0d lane %0d row %0d: position %08h, expected %08h",
-                         current_query, lane, lane_next[lane] - 1, position, expected));
+      if (rows_kept) begin
+        row_faults++;
+      end else begin
+        error_at($sformatf("query %0d lane %0d row %0d: position %08h, expected %08h",
+                           current_query, lane, lane_next[lane] - 1, position, expected));
+      end
       return;
     end
     if (data != payload(position)) begin
@@ -647,7 +685,9 @@ module mgu_tb;
       end
       for (int lane = 0; lane < LANES; lane++) begin
         key = current_query * LANES + lane;
-        if (lane_next[lane] != lane_rows[key].size()) begin
+        if (lane_next[lane] != lane_rows[key].size() && rows_kept) begin
+          row_faults++;
+        end else if (lane_next[lane] != lane_rows[key].size()) begin
           error_at($sformatf("query %0d lane %0d: final beat after %0d of %0d rows",
                              current_query, lane, lane_next[lane], lane_rows[key].size()));
         end
@@ -1051,13 +1091,16 @@ module mgu_tb;
     int query;
     int previous;
     int lane;
+    int errors_before;
     string path;
+    errors_before = errors;
 
     // read the four files
     foreach (beat_mem[i]) beat_mem[i] = '0;
     foreach (fill_mem[i]) fill_mem[i] = '0;
     foreach (op_mem[i]) op_mem[i] = '0;
     foreach (expect_mem[i]) expect_mem[i] = '0;
+    foreach (lane_rows[i]) lane_rows[i].delete();
     foreach (case_files[i]) begin
       path = {case_dir, "/", case_files[i]};
       if (!readable(path)) begin
@@ -1159,7 +1202,7 @@ module mgu_tb;
         error_at($sformatf("expect.hex: query %0d has %0d final-beat lines", q, final_marks[q]));
       end
     end
-    if (errors > 0) begin
+    if (errors > errors_before) begin
       stop_run($sformatf("case files in %s are malformed", case_dir));
     end
     $display("cases %s: %0d queries, %0d beats, %0d segment fills, %0d rows",
@@ -1178,6 +1221,7 @@ module mgu_tb;
 
   // clear the checker for a query and arm the streams
   task automatic begin_query(int query, bit fills_first);
+    clear_kept_rows();
     current_query = query;
     for (int lane = 0; lane < LANES; lane++) begin
       lane_next[lane] = 0;
@@ -1293,7 +1337,7 @@ module mgu_tb;
     rst_fabric_n = 1'b1;
   endtask
 
-  // first reset of the run
+  // reset both domains, as at power-on
   task automatic power_on_reset();
     #0.2;
     rst_core_n = 1'b0;
@@ -1799,6 +1843,7 @@ module mgu_tb;
 
   // checker state for a query whose streams the caller starts
   function automatic void begin_query_checks(int query);
+    clear_kept_rows();
     current_query = query;
     for (int lane = 0; lane < LANES; lane++) begin
       lane_next[lane] = 0;
@@ -2029,6 +2074,458 @@ module mgu_tb;
     end
   endtask
 
+  // QUERY_COUNT while rows wait
+
+  // Hold res_tready low through each query, so that its rows wait in the result register
+  // and its skid once the lists and fills are in. The query has not ended until they are
+  // taken, so QUERY_COUNT must still read the queries before it, with BUSY high.
+  task automatic run_query_count();
+    logic [31:0] status;
+    logic [31:0] count;
+    logic [7:0] lanes;
+    for (int query = 0; query < query_total; query++) begin
+      set_op(query);
+      ready_mode = READY_LOW;
+      core_cycles(2);
+      begin_query(query, 1'b0);
+      core_cycles(2);
+
+      // wait for the last list beat and the last fill beat
+      while (list_index < beats_to[query] || fill_index < fill_end || fill_beat != 0) begin
+        @(posedge clk_core);
+      end
+      core_cycles(400);
+
+      // read the status with the rows still waiting
+      for (int lane = 0; lane < LANES; lane++) begin
+        lanes[lane] = res_tkeep[12 * lane];
+      end
+      if (!res_tvalid || res_tlast || lanes == '0) begin
+        error_at($sformatf("query %0d: no row waits at res_ (res_tvalid %0d, res_tlast %0d, lanes %08b)",
+                           query, res_tvalid, res_tlast, lanes));
+      end
+      ahb_read(REG_STATUS, status);
+      ahb_read(REG_QUERY_COUNT, count);
+      $display("cycle %0d: query %0d holds rows in lanes %08b, STATUS %08h, QUERY_COUNT %0d, %0d queries taken",
+               cycle, query, lanes, status, count, queries_ended);
+      if (count != {16'h0, queries_ended[15:0]}) begin
+        error_at($sformatf("query %0d: QUERY_COUNT %0d while its rows wait in lanes %08b, expected %0d",
+                           query, count, lanes, queries_ended));
+      end
+      if (!status[BUSY]) begin
+        error_at($sformatf("query %0d: BUSY low while its rows wait (STATUS %08h)", query, status));
+      end
+
+      // take the rows and the final beat
+      ready_mode = READY_HIGH;
+      wait_query();
+      check_query_count($sformatf("QUERY_COUNT after query %0d", query));
+    end
+  endtask
+
+  // CFG_CURRENT after a QUERY_OP write
+
+  // announce a query whose checks the caller has begun
+  function automatic void show_query(int query);
+    $display("cycle %0d: query %0d, op %0d, %0d beats, %0d segments, %0d rows expected", cycle, query,
+             op_mem[query][2:0], beats_to[query] - beats_from[query], fills_to[query] - fills_from[query],
+             row_count(query));
+  endfunction
+
+  // Write QUERY_OP and wait until the core has the value. A value already in place is
+  // not written again.
+  task automatic set_op_value(input logic [2:0] value);
+    logic [31:0] current;
+    ahb_read(REG_QUERY_OP, current);
+    if (current != {29'h0, value}) begin
+      ahb_write(REG_QUERY_OP, {29'h0, value});
+      wait_cfg_current($sformatf("QUERY_OP %0d", value));
+    end else begin
+      wait_cfg_current($sformatf("QUERY_OP %0d", value), 1'b0);
+    end
+  endtask
+
+  // fill a query's segments ahead of its first list beat
+  task automatic fill_ahead(int query);
+    start_fill(fills_from[query], fills_to[query]);
+    core_cycles(2);
+    while (fill_index < fill_end || fill_beat != 0) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  // STATUS reads after each write
+  localparam int STATUS_READS = STATUS_LAG + 4;
+
+  // Write QUERY_OP with the next address phase a STATUS read, and keep reading STATUS
+  // back to back. The query with the new value starts at the first read that shows
+  // CFG_CURRENT, as software would start it, and its rows must be those of that value.
+  task automatic run_cfg_current();
+    logic [2:0] old_op;
+    logic [2:0] new_op;
+    logic [STATUS_READS-1:0] current;
+    string pattern;
+    int query;
+    int first_high;
+    rows_kept = 1'b1;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      new_op = 3'(attempt);
+      old_op = 3'((3 * attempt + 5) % 8);
+      query = ops_query(new_op);
+      set_op_value(old_op);
+      fill_ahead(query);
+      wait_cfg_current("before the write");
+
+      // write, then read STATUS in the write's data phase and every cycle after it
+      @(posedge clk_fabric);
+      #(HOLD_NS);
+      ahb_hsel = 1'b1;
+      ahb_htrans = HTRANS_NONSEQ;
+      ahb_haddr = REG_QUERY_OP;
+      ahb_hwrite = 1'b1;
+      ahb_hsize = 3'd2;
+      @(posedge clk_fabric);
+      #(HOLD_NS);
+      ahb_hwdata = {29'h0, new_op};
+      ahb_haddr = REG_STATUS;
+      ahb_hwrite = 1'b0;
+      @(posedge clk_fabric);
+      if (!ahb_hreadyout || ahb_hresp) begin
+        error_at($sformatf("QUERY_OP write of %0d before a STATUS read did not answer OKAY", new_op));
+      end
+      first_high = -1;
+      for (int read = 0; read < STATUS_READS; read++) begin
+        #(HOLD_NS);
+        ahb_hwdata = 32'h0;
+        if (read == STATUS_READS - 1) begin
+          ahb_hsel = 1'b0;
+          ahb_htrans = HTRANS_IDLE;
+        end
+        @(posedge clk_fabric);
+        if (!ahb_hreadyout || ahb_hresp) begin
+          error_at($sformatf("STATUS read %0d after a QUERY_OP write did not answer OKAY", read));
+        end
+        current[read] = ahb_hrdata[CFG_CURRENT];
+        if (current[read] && first_high < 0) begin
+          first_high = read;
+          begin_query_checks(query);
+          show_query(query);
+          start_list(beats_from[query], beats_to[query]);
+        end
+      end
+
+      // check the reads, first one in the write's data phase
+      pattern = "";
+      for (int read = 0; read < STATUS_READS; read++) begin
+        pattern = {pattern, current[read] ? "1" : "0"};
+      end
+      $display("cycle %0d: QUERY_OP %0d over %0d, CFG_CURRENT in back-to-back STATUS reads from the data phase: %s",
+               cycle, new_op, old_op, pattern);
+      if (current[0]) begin
+        error_at($sformatf("STATUS read in the data phase of a QUERY_OP write of %0d over %0d: CFG_CURRENT 1",
+                           new_op, old_op));
+      end
+      if (first_high < 0) begin
+        error_at($sformatf("CFG_CURRENT low in %0d STATUS reads after a QUERY_OP write of %0d", STATUS_READS, new_op));
+        begin_query_checks(query);
+        show_query(query);
+        start_list(beats_from[query], beats_to[query]);
+      end else begin
+        if (first_high > STATUS_LAG + 2) begin
+          error_at($sformatf("CFG_CURRENT rose %0d fabric cycles after a QUERY_OP write", first_high));
+        end
+        for (int read = first_high; read < STATUS_READS; read++) begin
+          if (!current[read]) begin
+            error_at($sformatf("CFG_CURRENT fell in read %0d after rising in read %0d", read, first_high));
+            break;
+          end
+        end
+      end
+      wait_query();
+      check_kept_op(query, new_op, "started at the first STATUS read with CFG_CURRENT high");
+    end
+    check_query_count("QUERY_COUNT after the writes");
+  endtask
+
+  // QUERY_OP at the start of a query
+
+  // query with one row, whose final beat is held before the next query starts
+  localparam int HELD_QUERY = 0;
+
+  // kinds of disturbance after the next query has started
+  localparam int AFTER_WRITE = 0;
+  localparam int AFTER_RESET = 1;
+
+  // cycles to wait for a beat of the next query while a final beat is held
+  localparam int EARLY_LIMIT = 3000;
+
+  // the query of the case that merges the common lists with a given QUERY_OP
+  function automatic int ops_query(logic [2:0] op);
+    return 1 + int'(op);
+  endfunction
+
+  // the QUERY_OP whose rows the kept rows are, or -1
+  function automatic int kept_op();
+    bit same;
+    for (int op = 0; op < 8; op++) begin
+      same = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (kept_rows[lane] != lane_rows[ops_query(3'(op)) * LANES + lane]) begin
+          same = 1'b0;
+        end
+      end
+      if (same) begin
+        return op;
+      end
+    end
+    return -1;
+  endfunction
+
+  // report a query of the case that ran with other operations
+  function automatic void check_kept_op(int query, logic [2:0] op, string what);
+    int found;
+    if (row_faults > 0) begin
+      found = kept_op();
+      if (found >= 0) begin
+        error_at($sformatf("query %0d (%s): rows of QUERY_OP %0d, expected those of %0d", query, what, found, op));
+      end else begin
+        error_at($sformatf("query %0d (%s): %0d rows wrong or missing for QUERY_OP %0d", query, what, row_faults, op));
+      end
+      row_faults = 0;
+    end
+  endfunction
+
+  // Write QUERY_OP from between two edges, or pulse the fabric reset, and give the time
+  // at which the write completes or the reset starts.
+  task automatic disturb(input int kind, input logic [2:0] value, output realtime at);
+    logic [31:0] rdata;
+    int response;
+    if (kind == AFTER_WRITE) begin
+      ahb_access(1'b1, REG_QUERY_OP, {29'h0, value}, 3'd2, 1'b1, rdata, response);
+      at = $realtime;
+      if (response != AHB_OKAY) begin
+        error_at($sformatf("QUERY_OP write of %0d in a starting query: response %0d", value, response));
+      end
+    end else begin
+      off_edge();
+      at = $realtime;
+      fabric_reset_pulse(2.5);
+
+      // hold the master off until the register file takes transfers
+      fabric_cycles(3);
+    end
+  endtask
+
+  // name a disturbance for the log
+  function automatic string disturbance(int kind, logic [2:0] value);
+    if (kind == AFTER_WRITE) begin
+      return $sformatf("write of %0d completes", value);
+    end
+    return "fabric reset starts";
+  endfunction
+
+  // run the held query up to its final beat, offered and held
+  task automatic hold_query_end();
+    #(HOLD_NS);
+    hold_final = 1'b1;
+    begin_query(HELD_QUERY, 1'b0);
+    while (!(res_tvalid && res_tlast)) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  // check the query's rows and the unit's QUERY_OP, and clear the early-beat marks
+  task automatic finish_start_try(int kind, int query, logic [2:0] op, string what);
+    wait_query();
+    check_kept_op(query, op, what);
+    if (kind == AFTER_RESET) begin
+      ahb_expect(REG_QUERY_OP, QUERY_OP_RESET, "QUERY_OP after a fabric reset");
+    end
+    early_query = -1;
+    early_beats = 0;
+  endtask
+
+  // Let the next query's first beat be taken a given number of core cycles after the
+  // held final beat, then write QUERY_OP or reset the fabric a given number of cycles
+  // after that beat. The query must run with the operations held at its first beat.
+  task automatic late_start_try(int kind, int taken, int delay, logic [2:0] old_op, logic [2:0] new_op);
+    int query;
+    int release_step;
+    int list_step;
+    int last_step;
+    longint final_cycle;
+    longint beat_cycle;
+    realtime beat_time;
+    realtime disturb_time;
+    string what;
+    query = ops_query(old_op);
+    set_op_value(old_op);
+    hold_query_end();
+
+    // release the final beat and offer the first beat so that it is taken at the planned edge
+    chained_query = query;
+    early_query = query;
+    early_taken = -1;
+    release_step = taken < 2 ? 2 - taken : 0;
+    list_step = release_step + taken - 2;
+    last_step = release_step > list_step ? release_step : list_step;
+    @(posedge clk_core);
+    for (int step = 0; step <= last_step; step++) begin
+      #(HOLD_NS);
+      if (step == release_step) begin
+        hold_final = 1'b0;
+      end
+      if (step == list_step) begin
+        start_list(beats_from[query], beats_to[query]);
+      end
+      if (step < last_step) begin
+        @(posedge clk_core);
+      end
+    end
+    repeat (list_step + 3 - last_step) @(posedge clk_core);
+    beat_time = $realtime;
+    beat_cycle = cycle;
+
+    // disturb the started query, then fill its segments
+    repeat (delay) @(posedge clk_core);
+    #(HOLD_NS);
+    final_cycle = final_beat_cycle;
+    disturb(kind, new_op, disturb_time);
+    what = $sformatf("first beat at T+%0d, %s %0.1f cycles after it", early_taken - final_cycle,
+                     disturbance(kind, new_op), (disturb_time - beat_time) / period_ns);
+    $display("cycle %0d: query %0d %s, op %0d expected", cycle, query, what, old_op);
+    if (early_taken != beat_cycle || early_taken - final_cycle != taken) begin
+      error_at($sformatf("query %0d: first beat taken at T+%0d, planned T+%0d", query, early_taken - final_cycle,
+                         taken));
+    end
+    show_query(query);
+    start_fill(fills_from[query], fills_to[query]);
+    finish_start_try(kind, query, old_op, what);
+  endtask
+
+  // Take the next query's first beat while the final beat is held, so that the next
+  // query starts at the final beat's handshake. A write that settles before that
+  // handshake gives the query the new value. A write or fabric reset after it must not.
+  task automatic early_start_try(int kind, bit settle, int hold, int delay, logic [2:0] old_op, logic [2:0] new_op);
+    int query;
+    longint started;
+    longint release_cycle;
+    realtime final_time;
+    realtime disturb_time;
+    string what;
+    query = ops_query(settle ? new_op : old_op);
+    set_op_value(old_op);
+    hold_query_end();
+
+    // offer the first beat of the next query while the final beat waits
+    early_query = query;
+    early_taken = -1;
+    start_list(beats_from[query], beats_to[query]);
+    started = cycle;
+    while (early_taken < 0 && cycle - started < EARLY_LIMIT) begin
+      @(posedge clk_core);
+    end
+    if (early_taken < 0) begin
+      error_at($sformatf("query %0d: first beat not taken while the final beat is held", query));
+    end
+    core_cycles(hold);
+    if (settle) begin
+      ahb_write(REG_QUERY_OP, {29'h0, new_op});
+      wait_cfg_current("QUERY_OP written while the final beat is held");
+    end
+
+    // release the final beat, then disturb the query that started with it
+    chained_query = query;
+    @(posedge clk_core);
+    #(HOLD_NS);
+    hold_final = 1'b0;
+    @(posedge clk_core);
+    final_time = $realtime;
+    release_cycle = cycle;
+    if (settle) begin
+      what = $sformatf("first beat at T-%0d, QUERY_OP settled before T", release_cycle - early_taken);
+      $display("cycle %0d: query %0d %s, op %0d expected", cycle, query, what, new_op);
+    end else begin
+      repeat (delay) @(posedge clk_core);
+      #(HOLD_NS);
+      disturb(kind, new_op, disturb_time);
+      what = $sformatf("first beat at T-%0d, %s %0.1f cycles after T", release_cycle - early_taken,
+                       disturbance(kind, new_op), (disturb_time - final_time) / period_ns);
+      $display("cycle %0d: query %0d %s, op %0d expected", cycle, query, what, old_op);
+    end
+    #(HOLD_NS);
+    if (final_beat_cycle != release_cycle || early_taken >= final_beat_cycle) begin
+      error_at($sformatf("query %0d: final beat at cycle %0d, planned %0d, first beat at cycle %0d", query,
+                         final_beat_cycle, release_cycle, early_taken));
+    end
+    show_query(query);
+    start_fill(fills_from[query], fills_to[query]);
+    finish_start_try(kind, query, settle ? new_op : old_op, what);
+  endtask
+
+  // Choose the operations held before the next query and the value written after its
+  // start. The held value is never the reset value when the fabric is reset.
+  function automatic logic [2:0] held_op(int kind, int attempt);
+    return 3'(kind == AFTER_WRITE ? attempt % 8 : attempt % 7);
+  endfunction
+
+  function automatic logic [2:0] written_op(logic [2:0] old_op, int attempt);
+    return 3'((int'(old_op) + 1 + attempt % 6) % 8);
+  endfunction
+
+  // Sweep the first beat over the cycles after the final beat, and the write or the
+  // fabric reset over the cycles after the query's start. Fabric resets start a cycle or
+  // more after it, because an assertion inside the start cycle is a reset crossing,
+  // which simulation cannot judge.
+  task automatic run_query_start(int kind);
+    logic [2:0] old_op;
+    int attempt;
+    int takens [$];
+    int delays [$];
+    int final_delays [$];
+    if (kind == AFTER_WRITE) begin
+      takens = '{1, 2, 3, 4, 6};
+      delays = '{0, 1, 2, 3, 4, 5};
+      final_delays = '{0, 1, 2, 3, 4, 5, 6, 7};
+    end else begin
+      takens = '{2, 3, 4};
+      delays = '{3, 5, 7, 9, 11};
+      final_delays = '{1, 3, 5, 7};
+    end
+    rows_kept = 1'b1;
+    attempt = 0;
+
+    // first beat after the final beat
+    $display("%s: T is the core edge of the held final beat's handshake, offsets in core cycles", part_name);
+    $display("%s: first beat after T, disturbed after the first beat", part_name);
+    foreach (takens[i]) begin
+      foreach (delays[j]) begin
+        old_op = held_op(kind, attempt);
+        late_start_try(kind, takens[i], delays[j], old_op, written_op(old_op, attempt));
+        attempt++;
+      end
+    end
+
+    // first beat before the final beat
+    $display("%s: first beat before T, disturbed after T", part_name);
+    foreach (final_delays[i]) begin
+      old_op = held_op(kind, attempt);
+      early_start_try(kind, 1'b0, 9 * (i % 3), final_delays[i], old_op, written_op(old_op, attempt));
+      attempt++;
+    end
+
+    // new value settled while the final beat is held
+    if (kind == AFTER_WRITE) begin
+      $display("%s: first beat before T, QUERY_OP settled before T", part_name);
+      for (int settled = 0; settled < 2; settled++) begin
+        old_op = held_op(kind, attempt);
+        early_start_try(kind, 1'b1, 0, 0, old_op, written_op(old_op, attempt));
+        attempt++;
+      end
+    end
+    check_query_count("QUERY_COUNT after the started queries");
+  endtask
+
   // figures
   task automatic print_figures();
     if (test_name == "workload" || test_name == "random_banks" || test_name == "stalls") begin
@@ -2065,19 +2562,90 @@ module mgu_tb;
       end
       $display("FIGURE idle_latency_max_cycles %0d", latency_max);
     end
-    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // tests by name
+
+  // case folder of a test, empty for an unknown one
+  function automatic string cases_of(string name);
+    case (name)
+      "workload", "random_banks", "mix", "edges", "pages", "stalls", "latency", "ahb", "review", "final_hold":
+        return {"tests/cases/", name};
+      "final_empty": return "tests/cases/final_hold";
+      "reset_core", "reset_fabric", "reset_both": return "tests/cases/reset";
+      "query_count": return "tests/cases/query_count";
+      "cfg_current", "query_start", "query_start_reset": return "tests/cases/query_ops";
+      default: return "";
+    endcase
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "ahb": run_ahb();
+      "reset_core": run_reset_core();
+      "reset_fabric": run_reset_fabric();
+      "reset_both": run_reset_both();
+      "final_hold": run_final_hold();
+      "final_empty": hold_final_beat(2);
+      "query_count": run_query_count();
+      "cfg_current": run_cfg_current();
+      "query_start": run_query_start(AFTER_WRITE);
+      "query_start_reset": run_query_start(AFTER_RESET);
+      default: run_all();
+    endcase
+  endtask
+
+  // tests carried after a run's own sequence
+
+  // report the errors of the part that has ended
+  function automatic void end_part();
+    $display("cycle %0d: %s ended with %0d errors", cycle, part_name, part_errors);
+    if (part_results != "") begin
+      part_results = {part_results, ", "};
+    end
+    part_results = {part_results, $sformatf("%s %0d", part_name, part_errors)};
+  endfunction
+
+  // End a part of the run, stop the streams and return the stream and checker settings
+  // to their defaults, so that the next test starts as in a run of its own.
+  task automatic stop_part();
+    clear_kept_rows();
+    end_part();
+    part_errors = 0;
+    abort_query();
+    core_cycles(2);
+    ready_mode = READY_HIGH;
+    ready_low_left = 0;
+    hold_final = 1'b0;
+    list_gap_percent = 0;
+    fill_gap_percent = 0;
+    list_idle_gap = 0;
+    window_measure = 1'b0;
+    window_by_lanes = 1'b0;
+    window_on = 1'b0;
+    window_start = -1;
+    rows_kept = 1'b0;
+    early_query = -1;
+    early_beats = 0;
+    chained_query = -1;
+    fill_at_final = 1'b0;
+    fill_bad_last = -1;
+    positions_in = 0;
+    rows_out = 0;
+    first_beat_cycle = -1;
+    current_query = -1;
   endtask
 
   // main sequence
   initial begin
     int period_ps;
+    string parts [$];
 
     // read the run settings
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
-    void'($urandom(seed));
     period_ps = int'(period_ns * 1000.0);
     core_high_ns = (period_ps / 2) / 1000.0;
     core_low_ns = (period_ps - period_ps / 2) / 1000.0;
@@ -2086,60 +2654,72 @@ module mgu_tb;
       latency_count[slice][bank] = 0;
     end
 
-    // choose the case directory
+    // Choose the run's own test and the tests that it carries after it. Each test loads
+    // its own cases and starts from a reset of both domains, with the random draws of a
+    // run of its own with the same seed.
+    parts.push_back(test_name);
     case (test_name)
-      "workload", "random_banks", "mix", "edges", "pages", "stalls", "latency", "ahb", "review", "final_hold": begin
-        case_dir = {"tests/cases/", test_name};
+      "stalls": parts.push_back("query_count");
+      "ahb": begin
+        parts.push_back("cfg_current");
+        parts.push_back("query_start");
       end
-      "final_empty": begin
-        case_dir = "tests/cases/final_hold";
+      "reset_fabric": parts.push_back("query_start_reset");
+      default: ;
+    endcase
+    $display("run %s, seed %0d, clk_core %0d ps, clk_fabric 2500 ps", test_name, seed, period_ps);
+
+    // Every test is called from this loop alone, because Verilator inlines a task at each
+    // call and each further copy of the tests slows the C++ build by minutes.
+    foreach (parts[index]) begin
+      if (index > 0) begin
+        stop_part();
+        $display("cycle %0d: run %s continues with %s", cycle, test_name, parts[index]);
       end
-      "reset_core", "reset_fabric", "reset_both": begin
-        case_dir = "tests/cases/reset";
-      end
-      default: begin
-        $display("ERROR: unknown test %s", test_name);
+      part_name = parts[index];
+
+      // choose the case directory
+      case_dir = cases_of(part_name);
+      if (case_dir == "") begin
+        $display("ERROR: unknown test %s", part_name);
         stop_run("unknown test");
       end
-    endcase
-    void'($value$plusargs("cases=%s", case_dir));
-    $display("run %s, seed %0d, clk_core %0d ps, clk_fabric 2500 ps", test_name, seed, period_ps);
-    load_cases();
+      if (index == 0) begin
+        void'($value$plusargs("cases=%s", case_dir));
+      end
+      void'($urandom(seed));
+      load_cases();
 
-    // stream behaviour by run
-    if (test_name == "mix") begin
-      list_gap_percent = 20;
-      fill_gap_percent = 10;
-      ready_mode = READY_RANDOM;
-    end
-    if (test_name == "pages") begin
-      list_gap_percent = 5;
-    end
-    if (test_name == "latency") begin
-      list_idle_gap = 30;
-    end
-    if (test_name == "workload" || test_name == "random_banks") begin
-      window_measure = 1'b1;
-    end
-    if (test_name == "random_banks") begin
-      window_by_lanes = 1'b1;
-    end
+      // stream behaviour by test
+      if (part_name == "mix") begin
+        list_gap_percent = 20;
+        fill_gap_percent = 10;
+        ready_mode = READY_RANDOM;
+      end
+      if (part_name == "pages") begin
+        list_gap_percent = 5;
+      end
+      if (part_name == "latency") begin
+        list_idle_gap = 30;
+      end
+      if (part_name == "workload" || part_name == "random_banks") begin
+        window_measure = 1'b1;
+      end
+      if (part_name == "random_banks") begin
+        window_by_lanes = 1'b1;
+      end
 
-    power_on_reset();
-    $display("cycle %0d: resets released", cycle);
-
-    case (test_name)
-      "ahb": run_ahb();
-      "reset_core": run_reset_core();
-      "reset_fabric": run_reset_fabric();
-      "reset_both": run_reset_both();
-      "final_hold": run_final_hold();
-      "final_empty": hold_final_beat(2);
-      default: run_all();
-    endcase
+      power_on_reset();
+      $display("cycle %0d: resets released", cycle);
+      run_test(part_name);
+      if (index == 0) begin
+        print_figures();
+      end
+    end
 
     // finish
-    print_figures();
+    end_part();
+    $display("FIGURE cycles %0d", cycle);
     completed = 1'b1;
     $finish;
   end
