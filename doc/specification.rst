@@ -1121,6 +1121,34 @@ reason and the commit that makes it.
        beats of the next query, against the interface's two, and a next
        query with no rows merged its final beat into the waiting one
        (QUERY_COUNT 2, one final beat)
+   * - c38d707
+     - ``mgu_result``: the lanes count as idle only once the result
+       register bank and its skid register are empty, so a query ends, is
+       counted and sends its final beat after its last rows are taken.
+     - bench test ``query_count`` (run ``stalls``, record
+       ``mgu_top_rtl_01``): QUERY_COUNT counted a query whose rows still
+       waited behind ``res_tready``
+   * - c38d707
+     - ``mgu_ahb_regs``: CFG_CURRENT is low while a QUERY_OP write is
+       pending.
+     - bench test ``cfg_current`` (run ``ahb``): a STATUS read in the slot
+       after the write read CFG_CURRENT 1 with the old operations
+   * - c38d707
+     - ``mgu_top_query`` and ``mgu_list_dist``: the operations follow the
+       core's copy while the unit is idle and are fixed at the registered
+       handshake of the query's first beat at the pins, or at the previous
+       query's final beat for a beat held until then.
+     - bench tests ``query_start`` (run ``ahb``) and ``query_start_reset``
+       (run ``reset_fabric``): a query took a QUERY_OP write, or a fabric
+       reset's 0x7, from up to 17 cycles after its first beat
+   * - c38d707, 13196e9
+     - ``mgu_top``: the register file reads ``rst_core_n`` through a plain
+       two-flop synchronizer (``u_core_state_sync``), and each link reset is
+       sampled once in its own domain before it resets the link.
+     - sign-off's crossing check with its reset entries narrowed to the
+       reset synchronizers (record ``mgu_top_rtl_01``): the core reset's
+       asynchronously cleared synchronizer fed the register file's
+       response, read data and QUERY_OP write in one cycle
 
 ECO revision
 ------------

@@ -33,5 +33,9 @@ workload now takes one more cycle, because the top's query ends only once
 its result registers are empty (13196e9), and the power figure, which
 comes from that workload's activity, moved by 0.6 uW.
 
-Not run here: the slice's ECO configuration (``signoff/mgu_slice_eco.toml``)
-and the hand-off views (``make views``).
+The ECO revision of the slice was made again from this database (``make
+eco-slice SLICE_CPUS=0-4 NUM_CORES=5``) and its whole sign-off run
+(``signoff run signoff/mgu_slice_eco.toml -j 7 --record``, 17 minutes)
+ends ``SIGNOFF PASS mgu_slice_eco: 29 passed``.
+
+Not run here: the hand-off views (``make views``).

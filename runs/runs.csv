@@ -78,3 +78,4 @@ mgu_top_repair_06_fp9r8_grt,mgu_top,"repair of routed fp9r7 (a34d2dc): branch ne
 mgu_top_repair_06_fp9r8,mgu_top,"fp9r8 routed (0 violations, no DRT-1231; 1 h 27 min at 14 threads, 39.8 GB); result_pins.py passes; sign-off timing: setup -34.8 ps SS (82 endpoints), res_tvalid output -217.8 ps (the moved AND's 277 um net unbuffered), hold -211.1 SS / -199.5 TT / -196.8 FF (crossbars under the branch nets' copies), 115 slew pins; branch split and result move now off by default",-34.8,-1177,-211.1,,0,,,a34d2dc
 mgu_top_repair_06_fp9r8_clocks,mgu_top,"sign-off clock checks on fp9r8 (57 min): 618 of 1712 port registers over 44.4 ps (169.3 ps at SS, list distributor), clock slew 73.1 ps at TT on 1 pin; scan shift test 10 chains pass",,,,,,,,a34d2dc
 mgu_slice_rebuild_01,mgu_slice,"slice rebuilt from the committed flow (603d68f) at route 06's thread counts: identical tree, route (0 violations) and final report; whole sign-off SIGNOFF PASS, 28 checks",37.1,0,3.6,0,0,4489,28299,13196e9
+mgu_top_route_11_fp10,mgu_top,"trial fp10 (RTL of 13196e9) through global route with repair, 8 threads: placement -100.1 ps setup (4 endpoints), tree -86.6/-74.8 ps, global route 0 overflow, setup +0.1 ps and hold -30.2 ps on its parasitics (hold cap did not bind: 483 buffers, 70 min); not routed in detail",0.1,0,-30.2,0,,,79892,13196e9

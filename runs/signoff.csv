@@ -17,7 +17,7 @@ mgu_slice,setup_slack_ns,0.037109
 mgu_slice,synth_cells,22027
 mgu_slice,timed_endpoints,27022
 mgu_slice,wire_length_um,202427
-mgu_slice_eco,bench_cycles,3253
+mgu_slice_eco,bench_cycles,3254
 mgu_slice_eco,bench_gathered_rows_per_kcycle,8000
 mgu_slice_eco,bench_idle_latency_max_cycles,40
 mgu_slice_eco,bench_input_positions_per_kcycle,8000
@@ -31,7 +31,7 @@ mgu_slice_eco,excepted_endpoints,0
 mgu_slice_eco,exceptions,4
 mgu_slice_eco,hold_slack_ns,0.003617
 mgu_slice_eco,period_ns,0.8889
-mgu_slice_eco,power_mw,65.1248
+mgu_slice_eco,power_mw,65.1242
 mgu_slice_eco,setup_slack_ns,0.037109
 mgu_slice_eco,synth_cells,22027
 mgu_slice_eco,timed_endpoints,27022

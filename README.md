@@ -23,12 +23,25 @@ from the run and commit named in the last column; main's newest commit
 does not change them unless a row names it.
 
 - The slice `mgu_slice` is routed to GDS and its whole sign-off run ends
-  **SIGNOFF PASS** (run `mgu_slice_route_06`, flow of dc779b6). Its ECO
+  **SIGNOFF PASS** (run `mgu_slice_route_06`, flow of dc779b6; built
+  again from the committed flow with the same result and passing its
+  whole sign-off again, 28 checks, run `mgu_slice_rebuild_01`, 13196e9). Its ECO
   revision is the base database, since the ECO top leaves the slice's
   port budgets unchanged, and its whole sign-off run under the ECO
   configuration ends **SIGNOFF PASS** (29 checks; `signoff run
   signoff/mgu_slice_eco.toml --record`, commit 1352232, figures in
-  `runs/signoff.csv`).
+  `runs/signoff.csv`; again on the rebuilt slice, run
+  `mgu_slice_rebuild_01`).
+- The top's RTL changed at 13196e9: a query ends only once its result
+  registers are empty, CFG_CURRENT falls with a QUERY_OP write, the merge
+  operations are fixed at the handshake of a query's first list beat (or
+  of the previous query's final beat, for a beat held until then), and
+  the register file reads the core reset through a plain synchronizer
+  (run `mgu_top_rtl_01`). The top is being built again from synthesis as
+  trial `fp10` (run `mgu_top_route_11`): placed, clocked and routed
+  globally with 0 overflow, setup met (+0.1 ps) and hold -30.2 ps on the
+  global route's parasitics, not yet routed in detail. Every top figure
+  below that names an earlier trial comes from the RTL before 13196e9.
 - The top `mgu_top` has routed databases but no passing sign-off. Its
   last whole sign-off run ended **SIGNOFF FAIL** with every miss pending
   (run `mgu_top_route_08`, 81aa4c4). The best routed top is now `fp9r2`
@@ -116,12 +129,12 @@ does not change them unless a row names it.
 
 | Target | Specification | Base revision | ECO revision | Run, commit |
 |---|---|---|---|---|
-| Input positions per kcycle, evenly banked | at least 8000 | 8000 | same RTL | sign-off `--only bench` on the RTL of 53073a5 |
+| Input positions per kcycle, evenly banked | at least 8000 | 8000 | same RTL | sign-off `--only bench` in `.ci/run` on a clean clone of 922f46c |
 | Gathered rows per kcycle, evenly banked | at least 8000 | 8000 | same RTL | same run |
 | Rows per kcycle, uniformly random banks (about 1,815 rows a query in steps of 1 to 8 rows over segments 0 and 1, both resident, lists streamed) | stated as a figure of `QUEUE_DEPTH` | 6974 at depth 4, 6865 at depth 16 | same RTL | `bench_throughput_01` on the RTL of 603d68f |
 | Gather round trip, idle unit | at most 14 cycles | 13 in RTL simulation; 33 to 40 cycles from list beat to result beat | same RTL | bench `test=latency`, clean clone of 0596354 |
-| Bench mutants (top, slice) | at least 85% (all), 70% (control) | top 28 of 30 and 17 of 20 (survivors in `runs/bench_mutants_01.rst`); slice 27 of 30 and 17 of 20 | same RTL | `make bench` on the RTL of 53073a5; `mgu_slice_route_06`, dc779b6 |
-| Line and branch coverage | at least 90% | 99.8% of lines (956 of 958), 99.5% of branches (442 of 444) | same RTL | `make bench` on the RTL of 53073a5 |
+| Bench mutants (top, slice) | at least 85% (all), 70% (control) | top 28 of 30 and 17 of 20 (survivors printed by sign-off; earlier ones in `runs/bench_mutants_01.rst`); slice 27 of 30 and 17 of 20 | same RTL | `.ci/run` on a clean clone of 922f46c; `mgu_slice_route_06`, dc779b6 |
+| Line and branch coverage | at least 90% | 99.8% of lines (976 of 978), 99.6% of branches (449 of 451) | same RTL | `.ci/run` on a clean clone of 922f46c |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 29 checks (frozen and goals among them) | `mgu_slice_route_06`, dc779b6; `signoff/mgu_slice_eco.toml --record`, 1352232 |
 | Slice setup and hold, every mode and corner | at least 0 | +37.1 ps setup (SS), +3.6 ps hold (FF) | the base database | `mgu_slice_route_06` |
 | Slice routing | no overflow, no DRC | 0 overflow, 0 violations, sign-off DRC passes | the base database | `mgu_slice_route_06` |
@@ -137,7 +150,7 @@ does not change them unless a row names it.
 | List-input budget | 40% (base), 50% (ECO) of the period | in the constraints | in the ECO constraints; -233.7 ps setup on `fp9r`'s ECO on global-route parasitics (-36.4 ps before hold repair, which costs SS twice what it mends at FF) | `eco/mgu_top_eco_func.sdc`; `mgu_top_eco_rev_03` |
 | Top planned size | 80,000 cells, synthesis may hold 1.5 times | 80,029 cells synthesized, size check passes | same netlist | `signoff --only size` on trial `fp7`, 4d3a270 |
 | Top strip | about 6:1 | 1,616.6 x 270 um (6.0:1), channels 10 um | the base outline | `mgu_top_place_06` |
-| Top setup at SS after placement | no worse than -44 ps | +9.9 ps | | `mgu_top_route_09` trial `fp7`, 1ec1f36 |
+| Top setup at SS after placement | no worse than -44 ps | -100.1 ps on trial `fp10` (4 endpoints, the list tree's west hop); +9.9 ps on `fp7` with the RTL before 13196e9 | | `mgu_top_route_11`, 13196e9; `mgu_top_route_09`, 1ec1f36 |
 | Top setup and hold after the tree | at least 0 | -64.8 ps setup, -82.0 ps hold (placement parasitics, setup repair capped at 400 moves) | | `mgu_top_cts_09` trial `fp9`, d112d3d |
 | Top clock slew | at most 60 ps at TT (sign-off); 45 ps at SS at the leaves (flow's aim) | after the tree 136 leaf nets over 45 ps at SS (fp7: 692); routed `fp9`: 133.2 ps at TT on 346 of 28,648 clock pins (route 08: 2,276); `fp9r2`: 92.2 ps on 35 pins; `fp9r6`: 81.8 ps on 1 pin | | `mgu_top_cts_09`; `--only clocks` on `mgu_top_route_10`, 418ba92, and on `mgu_top_repair_03`, e3c1fbb; `--only clocks` on `fp9r6`, `mgu_top_repair_05`, ef42468 |
 | Top port registers' clock | at most 44.4 ps from the mean | 44.8 ps after the tree (placement parasitics); routed `fp9`: 83.3 ps at SS (518 of 1,712 over); `fp9r2`: 79.8 ps at SS, 66.0 TT, 61.7 FF (1,250 over at SS). The mean is that of all 28,656 register clock pins (829.5 ps at SS), and the port registers lay 789.8 to 909.3 ps, as a group about 52 ps late of it, because the earlier alignment aimed them at their own latest; the repair of `fp9r4` aims them at the mean and left them within 29.2 ps on placement estimates (not routed); routed `fp9r6`: 193 of 1,712 over, 174.1 ps at SS, 156.0 TT, 143.8 FF, all late under tap 7 | clock tree frozen | `mgu_top_cts_09`; `--only clocks` on `mgu_top_route_10`, 418ba92, and on `mgu_top_repair_03` trial `fp9r2`, e3c1fbb; own reading and `mgu_top_repair_04`, 09dfee9; `--only clocks` on `fp9r6`, `mgu_top_repair_05`, ef42468 |
@@ -155,6 +168,11 @@ derate, as `signoff` notes, so every SRAM path's figure is an estimate.
 
 ## Open
 
+- **Top rebuild on the mended RTL** (trial `fp10`, run `mgu_top_route_11`):
+  its detailed route, sign-off and post-route repairs have not run. The
+  hold repair at global route is meant to stop after 500 moves, but the
+  resizer's `-max_iterations` does not bind its hold loop, which spent
+  70 minutes and 483 buffers with its worst endpoint held at -30.2 ps.
 - **Top timing** (`signoff/pending`, rows slack, clocks, electrical): the
   routed `fp9r2` is still the best in slack: setup misses by 34.1 ps at
   SS, worst on the list tree's east hop (launched under tap 7 about 120 ps
@@ -254,7 +272,14 @@ derate, as `signoff` notes, so every SRAM path's figure is an estimate.
 - **Bench:** `final_hold` fails on the current RTL as a listed miss, since
   no traffic now reaches the state it was written for (the final beat
   pending while a lane holds a row), so the final-beat term of the lanes'
-  next occupancy is not exercised (`runs/bench_cases_02.rst`). The probed
+  next occupancy is not exercised (`runs/bench_cases_02.rst`). Since
+  13196e9 it fails with no final beat for its query 1: query 0 ends only
+  once its rows are taken, so query 1's segment, offered before that end
+  against the fill rule, goes to query 0 (run `mgu_top_rtl_01`). The
+  latency run holds every position to 40 cycles, not to the bound of
+  33 + i cycles for position i that the specification now gives, and the
+  weaknesses of the four tests added at 13196e9 are listed in that run's
+  record. The probed
   runs are outside sign-off's twelve bench runs.
 - **Scan:** the balanced chains pass the shift simulation on `fp9`'s tree
   and routed databases and on `fp9r2` (10 chains, longest 8,708 flops).
