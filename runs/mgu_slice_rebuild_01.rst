@@ -38,4 +38,8 @@ eco-slice SLICE_CPUS=0-4 NUM_CORES=5``) and its whole sign-off run
 (``signoff run signoff/mgu_slice_eco.toml -j 7 --record``, 17 minutes)
 ends ``SIGNOFF PASS mgu_slice_eco: 29 passed``.
 
-Not run here: the hand-off views (``make views``).
+The slice's hand-off views of both revisions were built again from these
+databases (``make -j4 views-slice VIEWS_CPUS=0-7``, and the same with
+``REVISION=eco``, 2 minutes each). Every view check passes in each
+revision: the LEF, Liberty at SS, TT and FF, and the stand-alone SDCs of
+both modes at each corner (10 of 10).
