@@ -70,7 +70,8 @@ does not change them unless a row names it.
   `res_tready` by 173.9 ps and the list inputs by 233.7 ps; its detailed
   route has not run (run `mgu_top_eco_rev_03`).
 - Hand-off views of the slice, both revisions, are built and checked (run
-  `views_slice_01`). The top's base views, from `fp9r2` (not signed
+  `views_slice_01`, and again on the rebuilt slice, run
+  `mgu_slice_rebuild_01`). The top's base views, from `fp9r2` (not signed
   off), are built: LEF, Liberty and the functional SDCs pass their checks
   (run `views_top_01`), and so do the shift-mode stand-alone SDCs since the
   shift constraints declare the resets' combinational paths to the outputs
