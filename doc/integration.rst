@@ -283,8 +283,8 @@ for at least one period of its own clock (888.9 ps for ``rst_core_n``,
 2.5 ns for ``rst_fabric_n``), and released only with its clock running.
 While ``rst_core_n`` is low, ``list_tready``, ``fill_tready`` and
 ``res_tvalid`` read 0, even with the clock stopped. After ``rst_core_n``
-rises, ``list_tready`` and ``fill_tready`` can rise from the fifth
-``clk_core`` edge. The first ``clk_fabric`` edge on which the register file
+rises, ``list_tready`` can rise from the fifth ``clk_core`` edge and
+``fill_tready`` on the 23rd. The first ``clk_fabric`` edge on which the register file
 takes a transfer after ``rst_fabric_n`` rises, and what each reset clears
 alone, are given in the interface document, section Resets.
 

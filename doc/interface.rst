@@ -349,9 +349,9 @@ continues. During the reset ``ahb_hreadyout`` reads high and
 cycles after ``rst_fabric_n`` rises. The core runs without ``clk_fabric``,
 on the copy of ``QUERY_OP`` that it holds.
 
-Each domain leaves reset through its synchronizer. ``list_tready`` and
-``fill_tready`` can rise from the fifth ``clk_core`` edge after
-``rst_core_n`` rises, and the register file takes transfers whose address
+Each domain leaves reset through its synchronizer. ``list_tready`` can
+rise from the fifth ``clk_core`` edge after ``rst_core_n`` rises and
+``fill_tready`` on the 23rd (section Page fill), and the register file takes transfers whose address
 phase falls on the fourth ``clk_fabric`` edge after ``rst_fabric_n`` rises
 or later. Hold the AHB master off the unit until then, since an earlier
 transfer is not taken and still reads OKAY. After the end of a query the next query's

@@ -332,7 +332,7 @@ def check_order(beats, limit=20):
     state = None
     for index, beat in enumerate(beats):
 
-        # query sequence
+        # query sequence (the interface's beat-order rule 1; rules 2 to 4 follow)
         if beat.query != query_index:
             if query_index is not None:
                 finish(query_index, state, index)
@@ -365,10 +365,10 @@ def check_order(beats, limit=20):
         if key in state["started"]:
             waiting = [other for other in range(LISTS) if (beat.slice, other) not in state["started"]]
             if waiting:
-                report(index, f"rule 1: second beat of list {key[0]}.{key[1]} before the first beat of list {beat.slice}.{waiting[0]}")
+                report(index, f"rule 2: second beat of list {key[0]}.{key[1]} before the first beat of list {beat.slice}.{waiting[0]}")
             order_key = state["previous"].get(key, -1)
             if order_key < state["slice_key"].get(beat.slice, -1):
-                report(index, f"rule 2: slice {beat.slice} key {order_key:#x} below earlier key {state['slice_key'][beat.slice]:#x}")
+                report(index, f"rule 3: slice {beat.slice} key {order_key:#x} below earlier key {state['slice_key'][beat.slice]:#x}")
             state["slice_key"][beat.slice] = max(order_key, state["slice_key"].get(beat.slice, -1))
             key_segment = segment_of(order_key)
         else:
@@ -386,7 +386,7 @@ def check_order(beats, limit=20):
                 previous = state["previous"].get(other_key)
                 segments.append(0 if previous is None else segment_of(previous))
             if segments and key_segment > min(segments) + 1:
-                report(index, f"rule 3: slice {beat.slice} at segment {key_segment} while slice {other} is at {min(segments)}")
+                report(index, f"rule 4: slice {beat.slice} at segment {key_segment} while slice {other} is at {min(segments)}")
 
         # list state
         state["started"].add(key)

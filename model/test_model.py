@@ -195,14 +195,14 @@ def test_order_bad():
     beats = list(legal)
     second = beats.pop(position(beats, 0, 0, 1))
     beats.insert(position(beats, 0, 3, 0), second)
-    check("bad order: rule 1 flagged", rule_flagged(beats, "rule 1"))
+    check("bad order: rule 2 flagged", rule_flagged(beats, "rule 2"))
 
     # list 0.1 (key 11) sent after list 0.0 (key 15)
     beats = list(legal)
     first = position(beats, 0, 0, 2)
     moved = beats.pop(position(beats, 0, 1, 1))
     beats.insert(first + 1, moved)
-    check("bad order: rule 2 flagged", rule_flagged(beats, "rule 2"))
+    check("bad order: rule 3 flagged", rule_flagged(beats, "rule 3"))
 
     # slice 1 jumps to segment 3 before slice 2 leaves segment 0
     lists_far = new_lists()
@@ -213,7 +213,7 @@ def test_order_bad():
     check("bad order: held slice reference is legal", model.check_order(beats))
     third = beats.pop(position(beats, 1, 0, 2))
     beats.insert(position(beats, 1, 0, 1) + 1, third)
-    check("bad order: rule 3 flagged", rule_flagged(beats, "rule 3"))
+    check("bad order: rule 4 flagged", rule_flagged(beats, "rule 4"))
 
     # whole lists one after the other (the list-stream deadlock)
     lists_whole = new_lists()
@@ -223,7 +223,7 @@ def test_order_bad():
     for slice_index in range(SLICES):
         for list_index in range(LISTS):
             whole += model.split_list(0, slice_index, list_index, lists_whole[slice_index][list_index])
-    check("bad order: whole-list order flagged", rule_flagged(whole, "rule 1"))
+    check("bad order: whole-list order flagged", rule_flagged(whole, "rule 2"))
 
     # malformed beats
     beats = list(legal)
