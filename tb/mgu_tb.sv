@@ -15,8 +15,11 @@ module mgu_tb;
   localparam int SEGMENT_BEATS = 1024;
 
   // Idle latency bound in core cycles, from a list beat's handshake to the handshake of the
-  // result beat that carries one of its rows.
-  localparam int LATENCY_BOUND = 40;
+  // result beat that carries one of its rows: 33 + i for position i of the beat
+  // (specification, section Latency), so 40 for the last position. +latency_base=N
+  // replaces the 33, to see the check fail.
+  localparam int LATENCY_BASE = 33;
+  localparam int LATENCY_BOUND = LATENCY_BASE + 7;
 
   // CFG_CURRENT must be high this many fabric cycles after a write or the end of a core
   // reset. Other status bits lag by a few cycles, so the bench waits as long for them.
@@ -202,6 +205,7 @@ module mgu_tb;
   int lane_next [LANES];
   bit expected_now [logic [31:0]];
   longint waiting_rows [logic [31:0]];
+  int waiting_slot [logic [31:0]];
   longint queries_ended = 0;
 
   // throughput window
@@ -224,6 +228,11 @@ module mgu_tb;
   int latency_worst [LANES][LANES];
   int latency_count [LANES][LANES];
   int latency_max = 0;
+  // by position within the beat: worst latency, rows over 33 + i, and the first of them
+  int latency_base = LATENCY_BASE;
+  int latency_slot_worst [LANES];
+  int latency_over = 0;
+  string latency_first_over = "";
 
   // Report an error. The limit is counted by part, so a test that a run carries after its
   // own sequence is not cut short by the errors of that sequence.
@@ -378,6 +387,7 @@ module mgu_tb;
       position = beat_position(index, slot);
       if (expected_now.exists(position)) begin
         waiting_rows[position] = cycle;
+        waiting_slot[position] = slot;
       end
     end
 
@@ -658,7 +668,19 @@ module mgu_tb;
       if (int'(cycle - waiting_rows[position]) > latency_worst[slice][bank]) begin
         latency_worst[slice][bank] = int'(cycle - waiting_rows[position]);
       end
+      if (int'(cycle - waiting_rows[position]) > latency_slot_worst[waiting_slot[position]]) begin
+        latency_slot_worst[waiting_slot[position]] = int'(cycle - waiting_rows[position]);
+      end
+      if (int'(cycle - waiting_rows[position]) > latency_base + waiting_slot[position]) begin
+        if (latency_over == 0) begin
+          latency_first_over = $sformatf("position %08h, beat position %0d: %0d cycles, bound %0d",
+                                         position, waiting_slot[position], int'(cycle - waiting_rows[position]),
+                                         latency_base + waiting_slot[position]);
+        end
+        latency_over++;
+      end
       waiting_rows.delete(position);
+      waiting_slot.delete(position);
     end
   endfunction
 
@@ -1228,6 +1250,7 @@ module mgu_tb;
     end
     expected_now.delete();
     waiting_rows.delete();
+    waiting_slot.delete();
     for (int lane = 0; lane < LANES; lane++) begin
       for (int i = 0; i < lane_rows[query * LANES + lane].size(); i++) begin
         expected_now[lane_rows[query * LANES + lane][i]] = 1'b1;
@@ -1316,6 +1339,7 @@ module mgu_tb;
     query_active = 1'b0;
     query_done = 1'b0;
     waiting_rows.delete();
+    waiting_slot.delete();
   endtask
 
   // resets
@@ -1850,6 +1874,7 @@ module mgu_tb;
     end
     expected_now.delete();
     waiting_rows.delete();
+    waiting_slot.delete();
     first_row_cycle = -1;
     window_start = -1;
     query_done = 1'b0;
@@ -2560,6 +2585,19 @@ module mgu_tb;
           end
         end
       end
+      $display("latency by beat position 0-7: %3d %3d %3d %3d %3d %3d %3d %3d, bound %0d + i",
+               latency_slot_worst[0], latency_slot_worst[1], latency_slot_worst[2], latency_slot_worst[3],
+               latency_slot_worst[4], latency_slot_worst[5], latency_slot_worst[6], latency_slot_worst[7],
+               latency_base);
+      for (int slot = 0; slot < LANES; slot++) begin
+        if (latency_slot_worst[slot] == 0) begin
+          error_at($sformatf("latency: no row measured at beat position %0d", slot));
+        end
+      end
+      if (latency_over > 0) begin
+        error_at($sformatf("latency: %0d rows over their bound of %0d + i; first %s",
+                           latency_over, latency_base, latency_first_over));
+      end
       $display("FIGURE idle_latency_max_cycles %0d", latency_max);
     end
   endtask
@@ -2646,12 +2684,16 @@ module mgu_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    void'($value$plusargs("latency_base=%d", latency_base));
     period_ps = int'(period_ns * 1000.0);
     core_high_ns = (period_ps / 2) / 1000.0;
     core_low_ns = (period_ps - period_ps / 2) / 1000.0;
     foreach (latency_worst[slice, bank]) begin
       latency_worst[slice][bank] = 0;
       latency_count[slice][bank] = 0;
+    end
+    foreach (latency_slot_worst[slot]) begin
+      latency_slot_worst[slot] = 0;
     end
 
     // Choose the run's own test and the tests that it carries after it. Each test loads

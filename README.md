@@ -133,7 +133,7 @@ does not change them unless a row names it.
 | Input positions per kcycle, evenly banked | at least 8000 | 8000 | same RTL | sign-off `--only bench` in `.ci/run` on a clean clone of 922f46c |
 | Gathered rows per kcycle, evenly banked | at least 8000 | 8000 | same RTL | same run |
 | Rows per kcycle, uniformly random banks (about 1,815 rows a query in steps of 1 to 8 rows over segments 0 and 1, both resident, lists streamed) | stated as a figure of `QUEUE_DEPTH` | 6974 at depth 4, 6865 at depth 16 | same RTL | `bench_throughput_01` on the RTL of 603d68f |
-| Gather round trip, idle unit | at most 14 cycles | 13 in RTL simulation; 33 to 40 cycles from list beat to result beat | same RTL | bench `test=latency`, clean clone of 0596354 |
+| Gather round trip, idle unit | at most 14 cycles | 13 in RTL simulation; 33 + i cycles from list beat to result beat for position i of the beat, each position at its bound (the bench fails every row with the bound lowered by one, `+latency_base=32`) | same RTL | bench `test=latency`, clean clone of 0596354; the per-position bound from `signoff run --only bench` at ceeb177 with the bench of the next commit |
 | Bench mutants (top, slice) | at least 85% (all), 70% (control) | top 28 of 30 and 17 of 20 (survivors printed by sign-off; earlier ones in `runs/bench_mutants_01.rst`); slice 27 of 30 and 17 of 20 | same RTL | `.ci/run` on a clean clone of 922f46c; `mgu_slice_route_06`, dc779b6 |
 | Line and branch coverage | at least 90% | 99.8% of lines (976 of 978), 99.6% of branches (449 of 451) | same RTL | `.ci/run` on a clean clone of 922f46c |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 29 checks (frozen and goals among them) | `mgu_slice_route_06`, dc779b6; `signoff/mgu_slice_eco.toml --record`, 1352232 |
@@ -277,8 +277,6 @@ derate, as `signoff` notes, so every SRAM path's figure is an estimate.
   13196e9 it fails with no final beat for its query 1: query 0 ends only
   once its rows are taken, so query 1's segment, offered before that end
   against the fill rule, goes to query 0 (run `mgu_top_rtl_01`). The
-  latency run holds every position to 40 cycles, not to the bound of
-  33 + i cycles for position i that the specification now gives, and the
   weaknesses of the four tests added at 13196e9 are listed in that run's
   record. The probed
   runs are outside sign-off's twelve bench runs.
