@@ -26,6 +26,8 @@ if {![info exists ::env(TOP_CLOCK_TRUNK)] || $::env(TOP_CLOCK_TRUNK) != 0} {
   source [file join [file dirname [info script]] clock_balance_top.tcl]
 }
 source [file join [file dirname [info script]] slice_clock_hang_top.tcl]
+# clock pins that the tree builder left on no net (clock_sink_check.tcl)
+source [file join [file dirname [info script]] clock_sink_check.tcl]
 
 # Bring the port registers' clocks together
 source [file join [file dirname [info script]] port_skew_top.tcl]

@@ -78,6 +78,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -violators -format end
 
+# Join clock pins left on no net to the nearest leaf net (clock_sink_check.tcl)
+source [file join [file dirname [info script]] clock_sink_check.tcl]
+
 # Size up the slow clock leaves
 # The tree's cells are kept from repair by do-not-touch, which also stops
 # replace_cell, so it is lifted for this step alone. SS slews lie above
@@ -512,11 +515,11 @@ foreach inst $changed {
     }
   }
 }
-# and the clock nets whose pins the leaf split and the alignment changed
+# and the clock nets whose pins the sink check, the leaf split and the alignment changed
 if {![info exists ::clock_split_dirty_nets]} {
   set ::clock_split_dirty_nets {}
 }
-foreach name [concat $::clock_split_dirty_nets $::port_align_dirty_nets $::clock_reroute_nets $::signal_reroute_nets] {
+foreach name [concat $::clock_sink_fixed_nets $::clock_split_dirty_nets $::port_align_dirty_nets $::clock_reroute_nets $::signal_reroute_nets] {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue
   set wire [$net getWire]
