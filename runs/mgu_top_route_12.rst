@@ -56,6 +56,26 @@ before its repairs (-117.7 ps there). The hold misses are the crossbar
 allocators' scan hops, the one that the global route's hold repair left at
 -30.2 ps on its own parasitics.
 
+Sign-off's clock checks
+-----------------------
+
+``signoff run signoff/mgu_top.toml --only clocks -j9`` on cores 5 to 13
+(1 h 26 min; its last 40 minutes were one single-threaded audit, moved to
+core 14 once the other jobs had ended):
+
+.. code-block:: text
+
+   OPEN  clocks       11 of 16 items passed
+     fail port_skew/func/SS/clk_core: 0.085032 ns (at most 0.044445), u_list_dist/port_taken/CLK at 0.911, mean 0.826; 552 of 1713 port registers over
+     fail port_skew/func/TT/clk_core: 0.07799 ns; 499 of 1713 over
+     fail port_skew/func/FF/clk_core: 0.074068 ns; 300 of 1713 over
+     fail slew/func/TT: 110.38 ps (at most 60), u_req_xbar/g_alloc[5].u_alloc/g_slot[1].entries[0][15]/CLK; 179 of 28646 pins over
+     fail slew/shift/TT: the same
+
+The tree step had left the port registers within 27.0 ps of the mean on
+placement parasitics (record ``mgu_top_route_11``); routed, the list
+distributor's lie late by up to 85 ps.
+
 The tree builder's lost clock pin
 ---------------------------------
 
