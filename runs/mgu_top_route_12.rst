@@ -131,3 +131,42 @@ Project checks
    result_pins: worst -274.0 um (res_tvalid from u_result_gate/_0_), 1 of 866 beyond 67.4 um   FAIL
    slvt_share: SLVT 9966 of 122245 cells, 8.2% (limit 28.0%)    PASS
    port_clocks: clk_core at SS: 1720 registers, insertion 764.8 to 911.0 ps, mean 836.0 ps, skew 146.2 ps   FAIL
+
+Post-route repair fp10r, first session; its route stopped
+---------------------------------------------------------
+
+``fp10r`` is a copy of ``fp10``'s results folder, repaired by the flow of
+commit 0cc5acb (its first session ran with the sink check that that
+commit adds):
+
+.. code-block:: text
+
+   make top-repair-grt TOP_VARIANT=fp10r TOP_CPUS=0-4 TOP_THREADS=5       (12 min)
+   REPAIR_ROUTE_RETRIES=1 make top-repair-route TOP_VARIANT=fp10r TOP_CPUS=0-13 TOP_THREADS=14
+
+The first session, on the flow's own extraction of ``fp10``:
+
+.. code-block:: text
+
+   worst slack max -129.4, min -85.9 (at the start)
+   clock_sink_check: u_rsp_xbar/g_alloc\[6\].u_alloc/_5198__split18/CLK was on no net, joined to clknet_leaf_49_clk_trunk_tap_9_out (driver 2.9 um away)
+   clock_leaf_split: 119 leaf nets over 57.0 ps at SS, 196 copies added
+   17 clock nets over 100.0 ps and 1338 signal nets over 270.0 ps to route again (the signal nets on M4 to M7)
+   port_align: round 1, mean 824.1 ps, worst 87.0 ps from it, 557 over 44.4 ps
+   port_align: round 6, mean 823.6 ps, worst 81.1 ps from it, 24 over 44.4 ps, 26 late and 0 early of their band
+   useful_skew: 129 delay buffers added
+   repair_design: 615 slew violations, 466 buffers in 509 nets, 118 resized
+   repair_timing -hold: 924 endpoints, 203 hold buffers; setup: 97 endpoints, 3 buffers, 90 resized
+   worst slack max 0.0, min -6.4 (changed nets on placement estimates)
+   2313 cells new, resized or moved; 3451 nets unrouted for rerouting
+
+The 24 port registers left over 44.4 ps are late ones whose leaf buffers
+the alignment would not hang more than 20 um from their new net (ten such
+refusals in tap 4, 5 and 7).
+
+The detailed route unrouted the crossbar allocators' scan-flop nets as
+well (24,451 nets of 13,080 cells), took 51 min 29 s for its first
+iteration (59,058 violations, 39.0 GB peak), and was stopped 8 minutes
+into the second, since it could not end within the session; the repair
+routes of ``fp9r5`` and ``fp9r6`` took 1 h 10 min whole. ``6_repair_grt.odb``
+is kept for it.
