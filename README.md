@@ -57,7 +57,7 @@ does not change them unless a row names it.
   (the lost clock pin joined, slew, hold and setup repaired on
   estimates), but its detailed route was stopped in its second iteration
   (run `mgu_top_route_12`).
-- The trials before 13196e9 (`fp6` to `fp9r8`) were built from the RTL
+- The trials before 13196e9 (up to `fp9r8`) were built from the RTL
   before the mends and stay in their records (runs `mgu_top_route_08` to
   `mgu_top_route_10`, `mgu_top_repair_03` to `mgu_top_repair_06`,
   `mgu_top_eco_01`, `mgu_top_eco_rev_01` and `mgu_top_eco_rev_03`). The
@@ -127,8 +127,9 @@ derate, as `signoff` notes, so every SRAM path's figure is an estimate.
   0.0 ps and hold -6.4 ps with the changed nets on placement estimates);
   its detailed route took 51 minutes for the first iteration (59,058
   violations, 39.0 GB) and was stopped in the second, since it could not
-  end within the session; `6_repair_grt.odb` is kept. The earlier trials' repairs (runs `mgu_top_repair_03` to
-  `mgu_top_repair_06`, RTL before 13196e9) reached -23.1 ps of setup at
+  end within the session; `6_repair_grt.odb` is kept. The earlier
+  trials' repairs (runs `mgu_top_repair_03` to `mgu_top_repair_06`, RTL
+  before 13196e9) reached -23.1 ps of setup at
   best, but their port alignment and leaf splits under tap 7 cost hold
   (to -211.1 ps); the skew between far taps comes from about 830 ps of
   insertion under 5% derates, which a faster trunk would shorten.
