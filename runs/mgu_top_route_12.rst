@@ -106,6 +106,23 @@ crossings,structure`` on ``fp10``, 6 minutes on one core):
    FAIL  crossings    7 of 8 items passed
      fail clocked/func: 9 registers whose clock pin can switch and takes no clock of the SDC: u_rsp_xbar.g_alloc[6].u_alloc.g_slot[0].entries[1][36], ... and 4 more
 
+The same nine registers are the only miss of the equivalence checks
+(``signoff run --only equiv,rtl,...`` on ``fp10`` on cores 0 to 11):
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed
+     fail clocks: 9 of 28655 registers' clocks and edges differ from the synthesised netlist: u_rsp_xbar.g_alloc[6].u_alloc.g_slot[0].entries[1][36], ... and 4 more
+   FAIL  rtl          5 of 6 items passed
+     fail clocks: 9 of 28668 registers' clocks and edges differ from the RTL: the same registers
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+
+That run's routing, macros, sdc, constrained, exceptions and corners
+checks had not ended after 28 minutes and were stopped, to leave the
+machine to the project's CI run; drc, lvs, power, ir, gatesim and flat
+timing were not run on ``fp10``.
+
 The other crossing items pass on the final netlist, the reset entries
 narrowed at 13196e9 among them, and ``signoff run --only size`` passes
 (79,884 synthesized cells by its count).
