@@ -52,8 +52,10 @@ does not change them unless a row names it.
   net, left so by the tree builder, so its nine registers have no clock
   and scan chain 4 does not shift (the other nine chains pass); the flow
   now joins any such pin to the nearest leaf net after the tree and in
-  the post-route repair (0cc5acb). No whole sign-off run has been made on
-  `fp10`. Its post-route repair `fp10r` has run its first session
+  the post-route repair (0cc5acb). Sign-off's structure, crossings,
+  equiv and rtl checks fail on `fp10` only on that pin and those nine
+  registers; its size, placement and grid checks pass. No whole sign-off
+  run has been made on `fp10`. Its post-route repair `fp10r` has run its first session
   (the lost clock pin joined, slew, hold and setup repaired on
   estimates), but its detailed route was stopped in its second iteration
   (run `mgu_top_route_12`).
