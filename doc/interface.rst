@@ -354,7 +354,7 @@ rise from the fifth ``clk_core`` edge after ``rst_core_n`` rises and
 ``fill_tready`` on the 23rd (section Page fill), and the register file takes transfers whose address
 phase falls on the fourth ``clk_fabric`` edge after ``rst_fabric_n`` rises
 or later. Hold the AHB master off the unit until then, since an earlier
-transfer is not taken and still reads OKAY. After the end of a query the next query's
+transfer may not be taken, and reads OKAY. After the end of a query the next query's
 beats pass to the slices 17 ``clk_core`` cycles later, while the restart
 reaches every slice.
 
