@@ -61,6 +61,7 @@ module mgu_top
 
   // fabric resets and the link between the domains
   logic                           fabric_rst_n;
+  logic                           core_seen_n;
   logic                           core_in_reset;
   logic                           fabric_link_async_n;
   logic                           core_link_async_n;
@@ -203,14 +204,20 @@ module mgu_top
     .rst_out_n (fabric_rst_n)
   );
 
-  // The register file reads the core reset as data, through a plain
-  // synchronizer, so that every register behind it sees one value.
-  mgu_sync u_core_state_sync (
-    .clk      (clk_fabric),
-    .rst_n    (fabric_rst_n),
-    .async_in (!rst_core_n),
-    .sync_out (core_in_reset)
+  // The register file reads the core reset as data. The reset synchronizer
+  // asserts at once with rst_core_n alone, and one register on clk_fabric,
+  // which no reset clears, samples its output, so that every register of
+  // the register file sees one value, also right after a fabric reset.
+  mgu_reset_sync u_core_seen (
+    .clk       (clk_fabric),
+    .rst_in_n  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_seen_n)
   );
+
+  always_ff @(posedge clk_fabric) begin
+    core_in_reset <= !core_seen_n;
+  end
 
   // The fabric end of the link is held by either reset. The core end is
   // also held until the fabric end has been released, so both ends are in

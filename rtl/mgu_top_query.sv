@@ -134,7 +134,9 @@ module mgu_top_query
     end
   end
 
-  // busy until the final beat has left
+  // Busy from the registered handshake of a query's first beat, while it
+  // waits in the head register and while its move to the slices is taken
+  // into the state, until the final beat has left
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       final_outstanding <= 1'b0;
@@ -145,7 +147,7 @@ module mgu_top_query
       end else if (final_taken) begin
         final_outstanding <= 1'b0;
       end
-      busy <= state != QUERY_IDLE || final_outstanding;
+      busy <= state != QUERY_IDLE || final_outstanding || beat_held || beat_taken;
     end
   end
 

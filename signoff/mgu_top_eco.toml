@@ -80,16 +80,9 @@ reason = "read data bits 31:16 come only from the ID register (0x4D47_5501), and
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_fabric_n"]
-to = ["u_core_reset.u_sync.stages", "u_fabric_reset.stages", "u_fabric_link_reset.stages", "u_core_link_reset.stages", "u_list_gate.u_sync.stages", "u_fill_gate.u_sync.stages", "u_result_gate.u_sync.stages", "u_ahb_gate.u_sync.stages"]
+to = ["u_core_reset.u_sync.stages", "u_fabric_reset.stages", "u_core_seen.stages", "u_fabric_link_reset.stages", "u_core_link_reset.stages", "u_list_gate.u_sync.stages", "u_fill_gate.u_sync.stages", "u_result_gate.u_sync.stages", "u_ahb_gate.u_sync.stages"]
 modes = ["func"]
-reason = "outside pins, asserted asynchronously, that clear only the stages of these reset synchronizers; each is released after two edges of its own clock, and its output serves only as a reset: the core tree and both link ends sample it once more before it resets a register, the register file takes it as its synchronous reset, and the port gates close their handshakes with it"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["rst_core_n"]
-to = ["u_core_state_sync.meta"]
-modes = ["func"]
-reason = "the register file reads the core reset as data (CORE_RESET, and the ERROR answer to a QUERY_OP write in reset) through a plain two-flop synchronizer on clk_fabric"
+reason = "outside pins, asserted asynchronously, that clear only the stages of these reset synchronizers; each is released after two edges of its own clock, and its output serves only as a reset: the core tree and both link ends sample it once more before it resets a register, the register file takes it as its synchronous reset and reads the core reset from one register on clk_fabric that samples u_core_seen, and the port gates close their handshakes with it"
 
 [[crossing]]
 scheme = "other"

@@ -235,8 +235,8 @@ south_box = (spine_top - spine_band, spine_top - to_dbu(2))
 
 # register file and its crossings at the west end of the spine
 make_region("register_file",
-            cells_matching(r"^(u_(ahb_regs|ahb_gate|config_link|status_link|fabric_reset|core_state_sync|fabric_link_reset|core_link_reset)[./]"
-                           r"|(core|fabric)_link_rst_n\$)"),
+            cells_matching(r"^(u_(ahb_regs|ahb_gate|config_link|status_link|fabric_reset|core_seen|fabric_link_reset|core_link_reset)[./]"
+                           r"|(core|fabric)_link_rst_n\$|core_in_reset\$)"),
             (core.xMin(), core.yMin(), core.xMin() + to_dbu(80), south_box[0] - to_dbu(2)))
 
 # list distributor in the north channel, above the broadcast band

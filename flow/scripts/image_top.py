@@ -18,7 +18,7 @@ UNITS = [
     ("fill distributor", r"u_(fill_dist|fill_gate)/", 0x9467BD),
     ("page owner and query", r"u_(page_owner|query)/|g_status", 0x8C564B),
     ("register file and crossings",
-     r"u_(ahb_regs|ahb_gate|config_link|status_link|fabric_reset|core_reset|core_state_sync|fabric_link_reset|core_link_reset)/",
+     r"u_(ahb_regs|ahb_gate|config_link|status_link|fabric_reset|core_reset|core_seen|fabric_link_reset|core_link_reset)/",
      0x000000),
 ]
 OTHER_COLOUR = 0xA0A0A0
