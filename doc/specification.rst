@@ -1141,14 +1141,27 @@ reason and the commit that makes it.
      - bench tests ``query_start`` (run ``ahb``) and ``query_start_reset``
        (run ``reset_fabric``): a query took a QUERY_OP write, or a fabric
        reset's 0x7, from up to 17 cycles after its first beat
-   * - c38d707, 13196e9
-     - ``mgu_top``: the register file reads ``rst_core_n`` through a plain
-       two-flop synchronizer (``u_core_state_sync``), and each link reset is
-       sampled once in its own domain before it resets the link.
+   * - c38d707, NEXT
+     - ``mgu_top``: the register file reads the core reset from one
+       register on ``clk_fabric``, with no reset of its own, behind the
+       reset synchronizer ``u_core_seen`` on ``rst_core_n`` alone, and each
+       link reset is sampled once in its own domain before it resets the
+       link.
      - sign-off's crossing check with its reset entries narrowed to the
        reset synchronizers (record ``mgu_top_rtl_01``): the core reset's
        asynchronously cleared synchronizer fed the register file's
-       response, read data and QUERY_OP write in one cycle
+       response, read data and QUERY_OP write in one cycle. Bench test
+       ``core_reset_fabric`` (run ``reset_fabric``, record
+       ``mgu_top_rtl_02``): after a fabric reset with the core held in
+       reset, the first transfer read CORE_RESET 0 and a QUERY_OP write
+       answered OKAY
+   * - NEXT
+     - ``mgu_top_query``: BUSY is also high while a query's first beat
+       waits in the list distributor's head register and while its move to
+       the slices is taken into the sequencer's state.
+     - bench test ``busy_held`` (run ``stalls``, record ``mgu_top_rtl_02``):
+       BUSY read 0 between a query's final beat and a next query whose
+       first beat had been taken and held
 
 ECO revision
 ------------

@@ -27,10 +27,11 @@ TOP_GRT_REPAIR ?= 1
 # buffers removed (run mgu_top_cts_09), so it is left empty.
 TOP_GRT_REPAIR_MOVES ?=
 export TOP_GRT_REPAIR_MOVES
-# TOP_GRT_HOLD_MOVES caps the hold part of that repair alone, after setup
-# is repaired in full (pre_grt_top.tcl); empty repairs both in one call.
-TOP_GRT_HOLD_MOVES ?= 500
-export TOP_GRT_HOLD_MOVES
+# TOP_GRT_HOLD_MARGIN is the hold margin, in ps, of that repair's hold part
+# alone, after setup is repaired in full (pre_grt_top.tcl); empty repairs
+# both in one call to the flow's margin.
+TOP_GRT_HOLD_MARGIN ?= 0
+export TOP_GRT_HOLD_MARGIN
 TOP_FIRST_PASS_ARGS = $(if $(filter 1,$(TOP_FIRST_PASS))$(filter 0,$(TOP_GRT_REPAIR)),SKIP_INCREMENTAL_REPAIR=1)
 
 # The test inputs stay free in the flow, so that the shift paths get hold

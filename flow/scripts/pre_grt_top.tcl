@@ -74,16 +74,16 @@ if {[info commands ::global_route_stock] eq ""} {
   }
 }
 
-# Hold repair after global routing, capped
-# The flow repairs setup and hold in one call here. In trial fp9's route
-# the hold part took TNS from -2,800 to -333 ps in its first 530 moves (40
-# minutes), then added buffers for over an hour with the worst endpoint
-# (a scan input in u_req_xbar) held at -30.5 ps; route 09's spent 53
-# minutes on 30 buffers. Setup is repaired in full, then hold with at most
-# TOP_GRT_HOLD_MOVES moves (500); the post-route repair (repair_top.tcl)
-# takes the rest on extracted parasitics. An empty value repairs both in
-# one call as the flow does.
-if {[info exists ::env(TOP_GRT_HOLD_MOVES)] && $::env(TOP_GRT_HOLD_MOVES) ne ""
+# Hold repair after global routing, to no margin
+# The flow repairs setup and hold in one call here, to the flow's 10 ps
+# hold margin. In trial fp10's route the hold part took TNS from -4,017 to
+# -240 ps in its first 330 endpoints, then spent 46 more minutes on 660 more
+# endpoints with TNS unchanged, so on slack between 0 and the margin; the
+# repair's -max_iterations does not bind on hold. Setup is repaired in full,
+# then hold to TOP_GRT_HOLD_MARGIN ps (0), and the post-route repair
+# (repair_top.tcl) takes hold again on the extracted parasitics. An empty
+# value repairs both in one call as the flow does.
+if {[info exists ::env(TOP_GRT_HOLD_MARGIN)] && $::env(TOP_GRT_HOLD_MARGIN) ne ""
     && [info commands ::repair_timing_helper_flow] eq ""} {
   rename ::repair_timing_helper ::repair_timing_helper_flow
   proc ::repair_timing_helper {args} {
@@ -91,8 +91,11 @@ if {[info exists ::env(TOP_GRT_HOLD_MOVES)] && $::env(TOP_GRT_HOLD_MOVES) ne ""
       return [uplevel 1 [list ::repair_timing_helper_flow {*}$args]]
     }
     uplevel 1 [list ::repair_timing_helper_flow -setup {*}$args]
-    puts "pre_grt_top: hold repair capped at $::env(TOP_GRT_HOLD_MOVES) moves"
-    uplevel 1 [list ::repair_timing_helper_flow -hold -max_iterations $::env(TOP_GRT_HOLD_MOVES) {*}$args]
+    set flow_margin $::env(HOLD_SLACK_MARGIN)
+    set ::env(HOLD_SLACK_MARGIN) $::env(TOP_GRT_HOLD_MARGIN)
+    puts "pre_grt_top: hold repaired to $::env(TOP_GRT_HOLD_MARGIN) ps"
+    uplevel 1 [list ::repair_timing_helper_flow -hold {*}$args]
+    set ::env(HOLD_SLACK_MARGIN) $flow_margin
   }
 }
 
