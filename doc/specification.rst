@@ -1141,7 +1141,7 @@ reason and the commit that makes it.
      - bench tests ``query_start`` (run ``ahb``) and ``query_start_reset``
        (run ``reset_fabric``): a query took a QUERY_OP write, or a fabric
        reset's 0x7, from up to 17 cycles after its first beat
-   * - c38d707, NEXT
+   * - c38d707, 58d0e83
      - ``mgu_top``: the register file reads the core reset from one
        register on ``clk_fabric``, with no reset of its own, behind the
        reset synchronizer ``u_core_seen`` on ``rst_core_n`` alone, and each
@@ -1155,13 +1155,13 @@ reason and the commit that makes it.
        ``mgu_top_rtl_02``): after a fabric reset with the core held in
        reset, the first transfer read CORE_RESET 0 and a QUERY_OP write
        answered OKAY
-   * - NEXT
+   * - 58d0e83
      - ``mgu_top_query``: BUSY is also high while a query's first beat
        waits in the list distributor's head register and while its move to
        the slices is taken into the sequencer's state.
-     - bench test ``busy_held`` (run ``stalls``, record ``mgu_top_rtl_02``):
-       BUSY read 0 between a query's final beat and a next query whose
-       first beat had been taken and held
+     - bench tests ``busy_held`` and ``busy_start`` (run ``stalls``,
+       record ``mgu_top_rtl_02``): BUSY read 0 between a query's final beat
+       and a next query whose first beat had been taken and held
 
 ECO revision
 ------------

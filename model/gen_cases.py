@@ -416,6 +416,26 @@ def case_query_ops():
     return entries
 
 
+# Case busy_held
+
+def case_busy_held():
+    rng = random.Random(13)
+    entries = []
+
+    # Twenty queries of one position in one list, every other list empty, so that each
+    # needs segment 0 alone, then forty with every list empty and five more of one
+    # position. The first position is 0x0005 in list 0 of slice 0, the others are drawn.
+    for index in range(65):
+        lists = new_lists()
+        if index == 0:
+            lists[0][0] = [0x0005]
+        elif index < 20 or index >= 60:
+            slice_index = rng.randrange(SLICES)
+            lists[slice_index][rng.randrange(LISTS)] = [rng.choice(model.slice_range(slice_index, 0))]
+        entries.append((Query(index, 0x7, lists), model.RandomChoice(rng)))
+    return entries
+
+
 CASES = {
     "workload": case_workload,
     "random_banks": case_random_banks,
@@ -430,6 +450,7 @@ CASES = {
     "final_hold": case_final_hold,
     "query_count": case_query_count,
     "query_ops": case_query_ops,
+    "busy_held": case_busy_held,
 }
 
 

@@ -13,7 +13,7 @@ import mgu_model as model
 from mgu_model import LISTS, SLICES, Beat, Query
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-CASE_NAMES = ["workload", "random_banks", "mix", "edges", "pages", "stalls", "latency", "ahb", "reset", "review", "query_count", "query_ops"]
+CASE_NAMES = ["workload", "random_banks", "mix", "edges", "pages", "stalls", "latency", "ahb", "reset", "review", "query_count", "query_ops", "busy_held"]
 
 failures = []
 passes = 0

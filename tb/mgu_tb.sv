@@ -352,6 +352,8 @@ module mgu_tb;
   int early_query = -1;
   longint early_taken = -1;
   longint final_beat_cycle = -1;
+  realtime early_taken_at = 0.0;
+  realtime final_beat_at = 0.0;
   int early_beats = 0;
   bit final_offered = 1'b0;
   localparam int EARLY_BEATS_MAX = 2;
@@ -402,6 +404,7 @@ module mgu_tb;
     end
     if (early_query >= 0 && beat_query(index) == early_query && early_taken < 0) begin
       early_taken = cycle;
+      early_taken_at = $realtime;
     end
 
     // close the throughput window at the query's last beat
@@ -718,6 +721,7 @@ module mgu_tb;
       query_done = 1'b1;
       queries_ended++;
       final_beat_cycle = cycle;
+      final_beat_at = $realtime;
 
       // Rows that wait behind the final beat can follow it in the next cycle, so
       // the next query's checks start at the handshake itself.
@@ -2551,6 +2555,548 @@ module mgu_tb;
     check_query_count("QUERY_COUNT after the started queries");
   endtask
 
+  // CORE_RESET through a fabric reset
+
+  // wait a random time between two fabric edges, clear of both
+  task automatic off_fabric_edge();
+    #(0.2 + 2.1 * ($urandom_range(1000) / 1000.0));
+  endtask
+
+  // Hold the core in reset, pulse the fabric reset delay fabric edges later for
+  // 1 to 4 fabric periods, and put the first transfer's address phase on the fourth
+  // fabric edge after the pulse. From that transfer on the register file must see the
+  // core in reset: STATUS reads CORE_RESET, and a QUERY_OP write answers ERROR.
+  task automatic core_reset_fabric_try(int delay, bit write_first, logic [2:0] value);
+    logic [31:0] status;
+    int response;
+    int periods;
+    real fall_offset;
+    real rise_offset;
+    realtime fall_at;
+    realtime rise_at;
+    string first;
+    string what;
+
+    // hold the core in reset
+    @(posedge clk_fabric);
+    off_fabric_edge();
+    rst_core_n = 1'b0;
+
+    // Read STATUS on the fourth fabric edge, past CORE_RESET's bound, when the read ends
+    // before the fabric reset.
+    if (delay >= 6) begin
+      fabric_cycles(3);
+      #(HOLD_NS);
+      ahb_access(1'b0, REG_STATUS, 32'h0, 3'd2, 1'b1, status, response);
+      if (response != AHB_OKAY || !status[CORE_RESET]) begin
+        error_at($sformatf("core_reset_fabric: STATUS read on the fourth fabric edge after rst_core_n fell: response %0d, STATUS %08h",
+                           response, status));
+      end
+      fabric_cycles(delay - 5);
+    end else begin
+      fabric_cycles(delay);
+    end
+
+    // Pulse the fabric reset with both edges clear of the clock, 2.5 to 10 ns long.
+    periods = $urandom_range(4, 1);
+    fall_offset = 0.2 + 2.1 * ($urandom_range(1000) / 1000.0);
+    rise_offset = 0.2 + 2.1 * ($urandom_range(1000) / 1000.0);
+    if (periods == 1 && rise_offset < fall_offset) begin
+      periods = 2;
+    end
+    if (periods == 4 && rise_offset > fall_offset) begin
+      periods = 3;
+    end
+    #(fall_offset);
+    fall_at = $realtime;
+    rst_fabric_n = 1'b0;
+    fabric_cycles(periods);
+    #(rise_offset);
+    rst_fabric_n = 1'b1;
+    rise_at = $realtime;
+    first = write_first ? "QUERY_OP write" : "STATUS read";
+    what = $sformatf("fabric reset %0d fabric cycles into the core reset, %0.2f ns long, first transfer a %s",
+                     delay, rise_at - fall_at, first);
+    $display("cycle %0d: core_reset_fabric: %s", cycle, what);
+
+    // Start the script after edge 2, so that its first address phase falls on edge 4.
+    fabric_cycles(2);
+    if (!write_first) begin
+      ahb_add(1'b1, HTRANS_NONSEQ, 1'b0, REG_STATUS, 32'h0, 1'b1, 32'h1 << CORE_RESET);
+    end
+    ahb_add(1'b1, HTRANS_NONSEQ, 1'b1, REG_QUERY_OP, {29'h0, value}, 1'b0, 32'h0, 3'd2, 1'b1);
+    ahb_add(1'b1, HTRANS_NONSEQ, 1'b0, REG_QUERY_OP, 32'h0, 1'b1, QUERY_OP_RESET);
+    ahb_add(1'b1, HTRANS_NONSEQ, 1'b0, REG_STATUS, 32'h0, 1'b1, 32'h1 << CORE_RESET);
+    ahb_run_script({"core_reset_fabric, ", what});
+
+    // release the core, then read STATUS on the fourth fabric edge
+    @(posedge clk_fabric);
+    off_fabric_edge();
+    rst_core_n = 1'b1;
+    fabric_cycles(3);
+    #(HOLD_NS);
+    ahb_access(1'b0, REG_STATUS, 32'h0, 3'd2, 1'b1, status, response);
+    if (response != AHB_OKAY || status[CORE_RESET]) begin
+      error_at($sformatf("core_reset_fabric: STATUS read on the fourth fabric edge after rst_core_n rose: response %0d, STATUS %08h",
+                         response, status));
+    end
+    wait_cfg_current("core_reset_fabric: after the core reset");
+  endtask
+
+  // Sweep the fabric reset over 4 to 8 fabric cycles into the core reset, each with a
+  // STATUS read and a QUERY_OP write first, then run a query.
+  task automatic run_core_reset_fabric();
+    logic [2:0] value;
+    for (int attempt = 0; attempt < 10; attempt++) begin
+      // draw a value other than the reset value
+      value = 3'($urandom_range(6));
+      core_reset_fabric_try(4 + attempt / 2, attempt % 2 == 1, value);
+    end
+    run_query(query_total - 1);
+    check_query_count("QUERY_COUNT after the core resets");
+  endtask
+
+  // BUSY across the end of a query
+
+  localparam real FABRIC_NS = 2.5;
+
+  // The held tries take the next query's first beat while the query's end waits at
+  // res_. The last BUSY_IDLE_TRIES offer it after the final beat instead, BUSY_IDLE_STEP
+  // core cycles later each time.
+  localparam int BUSY_IDLE_TRIES = 4;
+  localparam int BUSY_IDLE_STEP = 4;
+
+  // STATUS reads after the final beat, and the bounds of each try
+  localparam int BUSY_READS_AFTER = 40;
+  localparam int BUSY_READS_MAX = 400;
+  localparam int BUSY_WAIT_LIMIT = 5000;
+
+  // Hold the query's row at res_, or its final beat when it has no row, with its lists
+  // ended and the next query's first beat taken (idle_delay below 0) or not yet
+  // offered. Then read STATUS back to back, raise res_tready and go on reading until
+  // BUSY_READS_AFTER fabric cycles after the final beat. Every read from STATUS_LAG
+  // fabric cycles after a query's first beat to that query's final beat must show BUSY.
+  task automatic busy_try(input int query, input int idle_delay, input realtime first_at,
+                          output realtime next_first_at);
+    int next;
+    longint started;
+    longint ended_before;
+    realtime address_at [$];
+    bit busy [$];
+    bit last;
+    bit stop;
+    bit must;
+    int checked;
+    int low;
+    int first_low;
+    string pattern;
+    string what;
+    next = query + 1;
+
+    // offer the next query right after this one's beats, or hold it back
+    started = cycle;
+    while (list_index < beats_to[query] && cycle - started < BUSY_WAIT_LIMIT) begin
+      @(posedge clk_core);
+    end
+    early_query = next;
+    early_taken = -1;
+    if (idle_delay < 0) begin
+      start_list(beats_from[next], beats_to[next]);
+    end
+
+    // wait for the row or final beat at res_ and, in a held try, the next query's first beat
+    last = row_count(query) == 0;
+    while (!(res_tvalid && res_tlast == last && (idle_delay >= 0 || early_taken >= 0)) && cycle - started < BUSY_WAIT_LIMIT) begin
+      @(posedge clk_core);
+    end
+    if (!res_tvalid || res_tlast != last || (idle_delay < 0 && early_taken < 0)) begin
+      error_at($sformatf("busy_held: query %0d: end not waiting at res_ (res_tvalid %0d, res_tlast %0d) or first beat of query %0d not taken",
+                         query, res_tvalid, res_tlast, next));
+    end
+
+    // Move the release by a random number of core cycles. The status handshake misses
+    // a drop of BUSY shorter than its round trip at most phases, so each try ends the
+    // query at another one.
+    core_cycles($urandom_range(11));
+
+    // read STATUS while the row and the final beat are taken
+    ended_before = queries_ended;
+    if (idle_delay < 0) begin
+      chained_query = next;
+    end
+    fork
+      begin
+        // back-to-back reads
+        @(posedge clk_fabric);
+        #(HOLD_NS);
+        ahb_hsel = 1'b1;
+        ahb_htrans = HTRANS_NONSEQ;
+        ahb_haddr = REG_STATUS;
+        ahb_hwrite = 1'b0;
+        ahb_hsize = 3'd2;
+        @(posedge clk_fabric);
+        address_at.push_back($realtime);
+        forever begin
+          stop = (queries_ended != ended_before && $realtime >= final_beat_at + BUSY_READS_AFTER * FABRIC_NS)
+                 || address_at.size() >= BUSY_READS_MAX;
+          if (stop) begin
+            #(HOLD_NS);
+            ahb_hsel = 1'b0;
+            ahb_htrans = HTRANS_IDLE;
+          end
+          @(posedge clk_fabric);
+          if (!ahb_hreadyout || ahb_hresp) begin
+            error_at($sformatf("busy_held: STATUS read %0d did not answer OKAY", busy.size()));
+          end
+          busy.push_back(ahb_hrdata[BUSY]);
+          if (stop) begin
+            break;
+          end
+          address_at.push_back($realtime);
+        end
+      end
+      begin
+        // release the result
+        fabric_cycles(4);
+        #(HOLD_NS);
+        ready_mode = READY_HIGH;
+        while (queries_ended == ended_before) begin
+          @(posedge clk_core);
+        end
+
+        // hold the next query's end back, as its row or final beat can come within the reads
+        ready_mode = READY_LOW;
+
+        // offer the next query on the idle unit
+        if (idle_delay >= 0) begin
+          repeat (idle_delay) @(posedge clk_core);
+          #(HOLD_NS);
+          begin_query_checks(next);
+          start_list(beats_from[next], beats_to[next]);
+        end
+      end
+    join
+    next_first_at = early_taken_at;
+    what = idle_delay < 0 ? "held" : $sformatf("idle, offered %0d cycles after T", idle_delay);
+
+    // check that the try took the planned course
+    if (early_taken < 0) begin
+      error_at($sformatf("busy_held: first beat of query %0d not taken during the STATUS reads", next));
+    end else if ((idle_delay < 0) != (early_taken < final_beat_cycle)) begin
+      error_at($sformatf("busy_held: first beat of query %0d taken %0d core cycles from T in a try planned as %s", next,
+                         early_taken - final_beat_cycle, what));
+    end
+
+    // check BUSY in the reads that lie inside a query's bounds
+    checked = 0;
+    low = 0;
+    first_low = -1;
+    pattern = "";
+    foreach (busy[i]) begin
+      if (i > 0 && address_at[i - 1] < final_beat_at && address_at[i] >= final_beat_at) begin
+        pattern = {pattern, "|"};
+      end
+      pattern = {pattern, busy[i] ? "1" : "0"};
+      must = (address_at[i] >= first_at + STATUS_LAG * FABRIC_NS && address_at[i] + FABRIC_NS < final_beat_at)
+             || (early_taken >= 0 && address_at[i] >= early_taken_at + STATUS_LAG * FABRIC_NS);
+      if (must) begin
+        checked++;
+        if (!busy[i]) begin
+          low++;
+          if (first_low < 0) begin
+            first_low = i;
+          end
+        end
+      end
+    end
+    $display("cycle %0d: busy_held: query %0d to %0d, %s, first beat %0d cycles from T: BUSY %s (| at T), %0d of %0d reads checked",
+             cycle, query, next, what, early_taken - final_beat_cycle, pattern, checked, busy.size());
+    if (checked == 0) begin
+      error_at($sformatf("busy_held: query %0d to %0d: no STATUS read inside BUSY's bounds", query, next));
+    end else if (low > 0) begin
+      error_at($sformatf("busy_held: query %0d to %0d (%s): %0d reads with BUSY low, the first with its address phase %0.2f ns from T, next first beat %0.2f ns from T",
+                         query, next, what, low, address_at[first_low] - final_beat_at, early_taken_at - final_beat_at));
+    end
+
+    // fill the next query's segment
+    early_query = -1;
+    early_beats = 0;
+    show_query(next);
+    start_fill(fills_from[next], fills_to[next]);
+  endtask
+
+  // Chain the case's queries, each ending while the next one starts, then let the last
+  // one end and check that BUSY falls.
+  task automatic run_busy_held();
+    logic [31:0] status;
+    realtime first_at;
+    int idle_delay;
+    set_op(0);
+    ready_mode = READY_LOW;
+    early_query = 0;
+    early_taken = -1;
+    begin_query(0, 1'b0);
+    while (early_taken < 0) begin
+      @(posedge clk_core);
+    end
+    first_at = early_taken_at;
+    for (int query = 0; query + 1 < query_total; query++) begin
+      idle_delay = query + 1 + BUSY_IDLE_TRIES < query_total ? -1 : BUSY_IDLE_STEP * (query + 1 + BUSY_IDLE_TRIES - query_total);
+      busy_try(query, idle_delay, first_at, first_at);
+    end
+    ready_mode = READY_HIGH;
+    wait_query();
+    fabric_cycles(STATUS_LAG);
+    ahb_read(REG_STATUS, status);
+    if (status[BUSY]) begin
+      error_at($sformatf("busy_held: STATUS %08h: BUSY high %0d fabric cycles after the last final beat", status, STATUS_LAG));
+    end
+    check_query_count("QUERY_COUNT after the chained queries");
+  endtask
+
+  // BUSY with a first beat alone
+
+  // A beat taken while a query ends passes to the slices this many core cycles after the
+  // final beat.
+  localparam int BUSY_PASS_CYCLES = 17;
+
+  // tries, the first beat's greatest offsets before and after the final beat and the
+  // list_tvalid gap after the first beat has passed, all in core cycles
+  localparam int BUSY_START_TRIES = 160;
+  localparam int BUSY_START_BEFORE = 48;
+  localparam int BUSY_START_AFTER = 60;
+  localparam int BUSY_START_GAP_MIN = 2;
+  localparam int BUSY_START_GAP_MAX = 10;
+
+  // STATUS reads after the later of the two handshakes, in fabric cycles
+  localparam int BUSY_START_READS_AFTER = STATUS_LAG + 12;
+
+  // Hold the query's final beat at res_ and offer the next query's first beat alone, so
+  // that its handshake falls offset core cycles from the final beat's (T), before or
+  // after it. The rest of the next query's beats follow gap cycles after the first one
+  // has passed to the slices. STATUS is read back to back from before both handshakes
+  // until BUSY_START_READS_AFTER fabric cycles after the later one, and every read from
+  // STATUS_LAG fabric cycles after a query's first beat to that query's final beat must
+  // show BUSY.
+  task automatic busy_start_try(input int query, input int next, input int offset, input int gap,
+                                input realtime first_at, output realtime next_first_at);
+    longint started;
+    longint ended_before;
+    longint rest_edge;
+    longint second_taken;
+    realtime address_at [$];
+    realtime later_at;
+    bit busy [$];
+    bit stop;
+    bit must;
+    int list_step;
+    int release_step;
+    int last_step;
+    int checked;
+    int low;
+    int first_low;
+    string pattern;
+    string what;
+    what = $sformatf("query %0d to %0d, first beat %0d cycles from T, list_tvalid low %0d cycles after it passes",
+                     query, next, offset, gap);
+
+    // wait for the final beat at res_, with every beat of the query taken
+    started = cycle;
+    while (!(list_index >= beats_to[query] && res_tvalid && res_tlast && !res_tready) && cycle - started < BUSY_WAIT_LIMIT) begin
+      @(posedge clk_core);
+    end
+    if (!res_tvalid || !res_tlast || res_tready) begin
+      error_at($sformatf("busy_start: %s: final beat not waiting at res_", what));
+    end
+
+    // read STATUS while the query ends and the next one starts
+    early_query = next;
+    early_taken = -1;
+    rest_edge = -1;
+    second_taken = -1;
+    ended_before = queries_ended;
+    chained_query = next;
+    fork
+      begin
+        // back-to-back reads
+        @(posedge clk_fabric);
+        #(HOLD_NS);
+        ahb_hsel = 1'b1;
+        ahb_htrans = HTRANS_NONSEQ;
+        ahb_haddr = REG_STATUS;
+        ahb_hwrite = 1'b0;
+        ahb_hsize = 3'd2;
+        @(posedge clk_fabric);
+        address_at.push_back($realtime);
+        forever begin
+          later_at = final_beat_at > early_taken_at ? final_beat_at : early_taken_at;
+          stop = (queries_ended != ended_before && early_taken >= 0
+                  && $realtime >= later_at + BUSY_START_READS_AFTER * FABRIC_NS)
+                 || address_at.size() >= BUSY_READS_MAX;
+          if (stop) begin
+            #(HOLD_NS);
+            ahb_hsel = 1'b0;
+            ahb_htrans = HTRANS_IDLE;
+          end
+          @(posedge clk_fabric);
+          if (!ahb_hreadyout || ahb_hresp) begin
+            error_at($sformatf("busy_start: STATUS read %0d did not answer OKAY", busy.size()));
+          end
+          busy.push_back(ahb_hrdata[BUSY]);
+          if (stop) begin
+            break;
+          end
+          address_at.push_back($realtime);
+        end
+      end
+      begin
+        // Release the final beat and offer the first beat at a random core edge. The release
+        // reaches res_tready on the first edge after it and a list command offers its
+        // beat from the second, so the handshakes follow on the second and third edges.
+        fabric_cycles(2);
+        core_cycles($urandom_range(15));
+        list_step = offset > 1 ? offset - 1 : 0;
+        release_step = list_step + 1 - offset;
+        last_step = list_step > release_step ? list_step : release_step;
+        for (int step = 0; step <= last_step; step++) begin
+          #(HOLD_NS);
+          if (step == release_step) begin
+            ready_mode = READY_HIGH;
+          end
+          if (step == list_step) begin
+            start_list(beats_from[next], beats_from[next] + 1);
+          end
+          if (step < last_step) begin
+            @(posedge clk_core);
+          end
+        end
+
+        // hold the next query's end back
+        @(negedge clk_core);
+        while (queries_ended == ended_before && cycle - started < BUSY_WAIT_LIMIT) begin
+          @(negedge clk_core);
+        end
+        ready_mode = READY_LOW;
+
+        // Offer the rest once the first beat has passed, from the edge gap cycles on.
+        // Waits are on falling edges, where the stamps of the last handshakes are complete.
+        while (early_taken < 0 && cycle - started < BUSY_WAIT_LIMIT) begin
+          @(negedge clk_core);
+        end
+        if (early_taken >= 0) begin
+          rest_edge = gap + (early_taken > final_beat_cycle + BUSY_PASS_CYCLES ? early_taken : final_beat_cycle + BUSY_PASS_CYCLES);
+          while (cycle < rest_edge - 1) begin
+            @(negedge clk_core);
+          end
+          start_list(beats_from[next] + 1, beats_to[next]);
+          while (list_index < beats_from[next] + 2 && cycle - started < BUSY_WAIT_LIMIT) begin
+            @(negedge clk_core);
+          end
+          second_taken = cycle - 1;
+        end
+      end
+    join
+    next_first_at = early_taken_at;
+
+    // check that the try took the planned course
+    if (queries_ended == ended_before || early_taken < 0) begin
+      error_at($sformatf("busy_start: %s: final beat taken %0d, first beat taken %0d", what,
+                         queries_ended != ended_before, early_taken >= 0));
+    end else if (early_taken - final_beat_cycle != offset || second_taken != rest_edge + 1) begin
+      error_at($sformatf("busy_start: %s: first beat %0d cycles from T and second beat %0d cycles after it, planned %0d and %0d",
+                         what, early_taken - final_beat_cycle, second_taken - early_taken, offset, rest_edge + 1 - early_taken));
+    end
+
+    // check BUSY in the reads that lie inside a query's bounds
+    checked = 0;
+    low = 0;
+    first_low = -1;
+    pattern = "";
+    foreach (busy[i]) begin
+      if (i > 0 && address_at[i - 1] < final_beat_at && address_at[i] >= final_beat_at) begin
+        pattern = {pattern, "|"};
+      end
+      pattern = {pattern, busy[i] ? "1" : "0"};
+      must = (address_at[i] >= first_at + STATUS_LAG * FABRIC_NS && address_at[i] + FABRIC_NS < final_beat_at)
+             || (early_taken >= 0 && address_at[i] >= early_taken_at + STATUS_LAG * FABRIC_NS);
+      if (must) begin
+        checked++;
+        if (!busy[i]) begin
+          low++;
+          if (first_low < 0) begin
+            first_low = i;
+          end
+        end
+      end
+    end
+    $display("cycle %0d: busy_start: %s: BUSY %s (| at T), %0d of %0d reads checked", cycle, what, pattern, checked,
+             busy.size());
+    if (checked == 0) begin
+      error_at($sformatf("busy_start: %s: no STATUS read inside BUSY's bounds", what));
+    end else if (low > 0) begin
+      error_at($sformatf("busy_start: %s: %0d reads with BUSY low, the first with its address phase %0.2f ns from T, first beat %0.2f ns from T",
+                         what, low, address_at[first_low] - final_beat_at, early_taken_at - final_beat_at));
+    end
+    early_query = -1;
+    early_beats = 0;
+    show_query(next);
+  endtask
+
+  // Chain the case's queries that have no row, no segment and two beats or more, with
+  // the operations of the first of them, and end the last one.
+  task automatic run_busy_start();
+    int queries [$];
+    int offset;
+    int gap;
+    realtime first_at;
+
+    // choose the queries without rows or segments
+    for (int index = 0; index < query_total; index++) begin
+      if (row_count(index) == 0 && fills_to[index] == fills_from[index] && beats_to[index] - beats_from[index] >= 2
+          && (queries.size() == 0 || op_mem[index] == op_mem[queries[0]])) begin
+        queries.push_back(index);
+      end
+    end
+    if (queries.size() < 2) begin
+      error_at($sformatf("busy_start: %0d queries of the case have two beats and neither rows nor segments, 2 needed",
+                         queries.size()));
+      return;
+    end
+    $display("busy_start: %0d tries over %0d queries, first beat -%0d to %0d cycles from T, list_tvalid low %0d to %0d cycles after it passes",
+             BUSY_START_TRIES, queries.size(), BUSY_START_BEFORE, BUSY_START_AFTER, BUSY_START_GAP_MIN,
+             BUSY_START_GAP_MAX);
+
+    // start the first query with its end held back
+    set_op(queries[0]);
+    ready_mode = READY_LOW;
+    early_query = queries[0];
+    early_taken = -1;
+    begin_query(queries[0], 1'b0);
+    while (early_taken < 0) begin
+      @(posedge clk_core);
+    end
+    first_at = early_taken_at;
+
+    // chain the tries
+    for (int attempt = 0; attempt < BUSY_START_TRIES; attempt++) begin
+      // Take the first beat while the final beat waits in three tries of four. The beat
+      // then passes to the slices BUSY_PASS_CYCLES after T, and the reads that follow the
+      // pass must show BUSY only when the beat came well before T. The fourth try takes
+      // it on the draining or idle unit.
+      if (attempt % 4 != 3) begin
+        offset = -int'($urandom_range(BUSY_START_BEFORE, 1));
+      end else begin
+        offset = int'($urandom_range(BUSY_START_AFTER));
+      end
+      gap = int'($urandom_range(BUSY_START_GAP_MAX, BUSY_START_GAP_MIN));
+      busy_start_try(queries[attempt % queries.size()], queries[(attempt + 1) % queries.size()], offset, gap,
+                     first_at, first_at);
+    end
+    ready_mode = READY_HIGH;
+    wait_query();
+    check_query_count("QUERY_COUNT after the chained queries");
+  endtask
+
   // figures
   task automatic print_figures();
     if (test_name == "workload" || test_name == "random_banks" || test_name == "stalls") begin
@@ -2607,10 +3153,12 @@ module mgu_tb;
   // case folder of a test, empty for an unknown one
   function automatic string cases_of(string name);
     case (name)
-      "workload", "random_banks", "mix", "edges", "pages", "stalls", "latency", "ahb", "review", "final_hold":
+      "workload", "random_banks", "mix", "edges", "pages", "stalls", "latency", "ahb", "review", "final_hold",
+      "busy_held":
         return {"tests/cases/", name};
+      "busy_start": return "tests/cases/busy_held";
       "final_empty": return "tests/cases/final_hold";
-      "reset_core", "reset_fabric", "reset_both": return "tests/cases/reset";
+      "reset_core", "reset_fabric", "reset_both", "core_reset_fabric": return "tests/cases/reset";
       "query_count": return "tests/cases/query_count";
       "cfg_current", "query_start", "query_start_reset": return "tests/cases/query_ops";
       default: return "";
@@ -2629,6 +3177,9 @@ module mgu_tb;
       "cfg_current": run_cfg_current();
       "query_start": run_query_start(AFTER_WRITE);
       "query_start_reset": run_query_start(AFTER_RESET);
+      "core_reset_fabric": run_core_reset_fabric();
+      "busy_held": run_busy_held();
+      "busy_start": run_busy_start();
       default: run_all();
     endcase
   endtask
@@ -2701,12 +3252,19 @@ module mgu_tb;
     // run of its own with the same seed.
     parts.push_back(test_name);
     case (test_name)
-      "stalls": parts.push_back("query_count");
+      "stalls": begin
+        parts.push_back("query_count");
+        parts.push_back("busy_held");
+        parts.push_back("busy_start");
+      end
       "ahb": begin
         parts.push_back("cfg_current");
         parts.push_back("query_start");
       end
-      "reset_fabric": parts.push_back("query_start_reset");
+      "reset_fabric": begin
+        parts.push_back("query_start_reset");
+        parts.push_back("core_reset_fabric");
+      end
       default: ;
     endcase
     $display("run %s, seed %0d, clk_core %0d ps, clk_fabric 2500 ps", test_name, seed, period_ps);
