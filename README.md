@@ -32,41 +32,32 @@ does not change them unless a row names it.
   signoff/mgu_slice_eco.toml --record`, commit 1352232, figures in
   `runs/signoff.csv`; again on the rebuilt slice, run
   `mgu_slice_rebuild_01`).
-- The top `mgu_top` is built from the RTL of 13196e9 (run
-  `mgu_top_rtl_01`: a query ends only once its result registers are
-  empty, CFG_CURRENT falls with a QUERY_OP write, the merge operations are
-  fixed at the handshake of a query's first list beat, and the register
-  file reads the core reset through a plain synchronizer) as trial `fp10`:
-  synthesized, placed, clocked and routed globally (run
-  `mgu_top_route_11`), then routed in detail with 0 violations and
-  finished to GDS (run `mgu_top_route_12`, 2 h 24 min at 14 threads,
-  41.4 GB). In sign-off's timing checks it misses setup by 129.4 ps at SS
-  (296 endpoints, the list and configuration trees' east hop from tap 7 to
-  tap 14), hold by 79.9 ps at SS and 85.9 ps at FF (scan hops in the
-  request crossbar's allocators), and has 1,031 pins over the slew limit
-  at SS. Its clock checks find the port registers up to 85.0 ps from
-  their mean at SS (552 of 1,713 over 44.4 ps, the latest
-  `u_list_dist/port_taken`) and clock slew of 110.4 ps at TT on 179 pins.
-  One clock-gate copy
-  (`u_rsp_xbar/g_alloc[6].u_alloc/_5198__split18`) has its clock pin on no
-  net, left so by the tree builder, so its nine registers have no clock
-  and scan chain 4 does not shift (the other nine chains pass); the flow
-  now joins any such pin to the nearest leaf net after the tree and in
-  the post-route repair (0cc5acb). Sign-off's structure, crossings,
-  equiv and rtl checks fail on `fp10` only on that pin and those nine
-  registers; its size, placement and grid checks pass. No whole sign-off
-  run has been made on `fp10`. Its post-route repair `fp10r` has run its first session
-  (the lost clock pin joined, slew, hold and setup repaired on
-  estimates), but its detailed route was stopped in its second iteration
-  (run `mgu_top_route_12`).
-- The trials before 13196e9 (up to `fp9r8`) were built from the RTL
-  before the mends and stay in their records (runs `mgu_top_route_08` to
-  `mgu_top_route_10`, `mgu_top_repair_03` to `mgu_top_repair_06`,
-  `mgu_top_eco_01`, `mgu_top_eco_rev_01` and `mgu_top_eco_rev_03`). The
-  top's last whole sign-off run is among them (run `mgu_top_route_08`,
-  **SIGNOFF FAIL**, every miss pending). The ECO revision's top script
-  (`make eco-top`) was last run on `fp9r` at e3c1fbb and has not run on
-  `fp10`.
+- The top `mgu_top` is built from the RTL of 58d0e83 as trial `fp11`
+  (flow of 5f3ec48): the mends of records `mgu_top_rtl_01` (a query ends
+  only once its result registers are empty, CFG_CURRENT falls with a
+  QUERY_OP write, the merge operations are fixed at the handshake of a
+  query's first list beat, the core reset reaches the register file
+  through one clocked value) and `mgu_top_rtl_02` (CORE_RESET holds
+  through a fabric reset, BUSY holds while a next query's first beat
+  waits). `fp11` is synthesized (79,895 cells, sign-off's size check
+  passes), placed (-11.7 ps setup at SS on placement parasitics), clocked
+  (port registers within 24.5 ps of the mean, setup -24.8 ps and hold
+  -99.9 ps after the tree's repair) and routed globally (run
+  `mgu_top_route_13`: setup +0.1 ps and hold -78.7 ps on the router's
+  parasitics). It has not been routed in detail, repaired after
+  routing or timed by sign-off, so no sign-off figure of the top below
+  is of the current RTL.
+- The earlier trials stay in their records: `fp10` (RTL of 13196e9,
+  routed to GDS, runs `mgu_top_route_11` and `mgu_top_route_12`, with
+  its first post-route repair `fp10r`, whose route was not resumed once
+  the RTL changed) and the trials up to `fp9r8` before it (runs
+  `mgu_top_route_08` to `mgu_top_route_10`, `mgu_top_repair_03` to
+  `mgu_top_repair_06`, `mgu_top_eco_01`, `mgu_top_eco_rev_01` and
+  `mgu_top_eco_rev_03`). The top's last whole sign-off run is among them
+  (run `mgu_top_route_08`, **SIGNOFF FAIL**, every miss pending). Where
+  the tables below give a routed top's figure, it is `fp10`'s and says
+  so. The ECO revision's top script (`make eco-top`) was last run on
+  `fp9r` at e3c1fbb.
 - Hand-off views of the slice, both revisions, are built and checked (run
   `views_slice_01`, and again on the rebuilt slice, run
   `mgu_slice_rebuild_01`). The top's base views were built from `fp9r2`
@@ -92,23 +83,23 @@ does not change them unless a row names it.
 | Slice cells as placed | nearest 26,000 | 20,662 at depth 4 (28,425 with repair, taps aside) | no cell changed | `mgu_slice_route_06`; `mgu_top_eco_rev_01` |
 | Slice utilization | 52% | 53.5% | the base database | `make check-slice-physical` on `mgu_slice_route_06` |
 | Slice port registers' clock (own check) | at most 30 ps apart | 51.6 ps (253.6 to 305.3 ps at SS); sign-off's check from the mean passes at 28.0 ps | the base database | same |
-| SLVT share | at most 28% of cells | slice 10.0%; top 8.2% as routed (`fp10`) | not measured | `make check-slice-physical` on `mgu_slice_route_06`; `make check-top-physical` on `fp10`, `mgu_top_route_12` |
+| SLVT share | at most 28% of cells | slice 10.0%; top 8.2% as routed (`fp10`, RTL of 13196e9) | not measured | `make check-slice-physical` on `mgu_slice_route_06`; `make check-top-physical` on `fp10`, `mgu_top_route_12` |
 | Cells touched by the ECO | slice at most 3%, top at most 15% | | slice 0%; the top's ECO has not run on `fp10` (on `fp9r`, the RTL before 13196e9: 2.82%, through global routing) | `mgu_top_eco_rev_03`, e3c1fbb |
-| Result pins | middle third of the south edge (base), eastern third (ECO) | pins in the middle third (539.2 to 1,075.7 um); the result bank's check fails on `res_tvalid`, whose launching gate `u_result_gate/_0_` lies 274.0 um from its pin (1 of 866 bits beyond 67.4 um) | not run on `fp10` | `result_pins.py` in `make check-top-physical` on `fp10`, `mgu_top_route_12` |
+| Result pins | middle third of the south edge (base), eastern third (ECO) | pins in the middle third (539.2 to 1,075.7 um); on `fp10` (RTL of 13196e9) the result bank's check fails on `res_tvalid`, whose launching gate `u_result_gate/_0_` lies 274.0 um from its pin (1 of 866 bits beyond 67.4 um) | not run on `fp10` | `result_pins.py` in `make check-top-physical` on `fp10`, `mgu_top_route_12` |
 | List-input budget | 40% (base), 50% (ECO) of the period | in the constraints | in the ECO constraints; not timed on `fp10` (on `fp9r`'s ECO, the RTL before 13196e9: -233.7 ps on global-route parasitics) | `eco/mgu_top_eco_func.sdc`; `mgu_top_eco_rev_03` |
-| Top planned size | 80,000 cells, synthesis may hold 1.5 times | 79,884 cells synthesized by sign-off's count (`fp10`; 79,892 by the flow's), size check passes | same netlist | `signoff --only size` on `fp10`, `mgu_top_route_12`, 13196e9 |
-| Top strip | about 6:1 | 1,616.6 x 270 um (5.99:1), channels 9.95 um | the base outline | `make check-top-physical` on `fp10`, `mgu_top_route_12` |
-| Top setup at SS after placement | no worse than -44 ps | -100.1 ps on trial `fp10` (4 endpoints, the list tree's west hop); +9.9 ps on `fp7` with the RTL before 13196e9 | | `mgu_top_route_11`, 13196e9; `mgu_top_route_09`, 1ec1f36 |
-| Top setup and hold after the tree | at least 0 | -86.6 ps setup, -74.8 ps hold after the tree step's repair (placement parasitics) | | `mgu_top_route_11`, trial `fp10`, 13196e9 |
-| Top clock slew | at most 60 ps at TT (sign-off); 45 ps at SS at the leaves (flow's aim) | routed `fp10`: 110.4 ps at TT on 179 of 28,646 clock pins (`u_req_xbar` allocator slots) | | `--only clocks` on `fp10`, `mgu_top_route_12` |
-| Top port registers' clock | at most 44.4 ps from the mean | within 27.0 ps of the mean after the tree (placement parasitics); routed `fp10`: 85.0 ps from the mean at SS, 78.0 TT, 74.1 FF (552 of 1,713 over at SS, the latest `u_list_dist/port_taken`); own check (max less min, limit 30 ps): 1,720 registers 764.8 to 911.0 ps at SS, 146.2 ps apart | clock tree frozen | `mgu_top_route_11`; `--only clocks` and `make check-top-physical` on `fp10`, `mgu_top_route_12` |
-| Top global routing | no overflow | 0 overflow (3,598,465 um); setup +0.1 ps and hold -30.2 ps on the router's parasitics after repair | | `mgu_top_route_11`, trial `fp10`, 13196e9 |
-| Top detailed routing | no violation | 0 violations after 6 iterations (48,542 in the first), 2 h 24 min at 14 threads, 41.4 GB | not routed | `mgu_top_route_12`, trial `fp10` |
-| Top setup and hold, routed (sign-off's timing checks) | at least 0 | `fp10`: -129.4 ps setup (SS, 296 endpoints, TNS -10.96 ns), hold -79.9 ps (SS), -85.9 ps (FF), 1,031 slew pins over at SS | not routed | `--only parasitics,slack,electrical` on `fp10`, `mgu_top_route_12` |
-| Top sign-off | SIGNOFF PASS | no whole run on `fp10`; the last, on `fp6` (the RTL before 13196e9), ended SIGNOFF FAIL with every miss pending | no run | `mgu_top_route_08`, 81aa4c4 |
-| Top static IR drop | at most 2% | not run on `fp10`; on `fp6` (the RTL before 13196e9) sign-off 7.66% VDD, 7.31% VSS (tool row) and own check 1.18% VDD, 1.17% VSS | not run | `mgu_top_route_08`; `mgu_top_ir_01`, 160806d |
-| Flat timing, both levels | at least 0 | not run on `fp10`; on `fp9r6` (the RTL before 13196e9) func SS -69.4 ps setup, func FF hold -104.2 ps, and the slice pins' flat and hierarchical slacks up to about 68 ps apart | not run | `make flat-timing` on `fp9r6`, `mgu_top_repair_05`, ef42468 |
-| Scan chains | every chain passes; longest core chain within 15% of their mean | `fp10`: 9 of 10 chains pass (78,415 flops); chain 4 fails, since a clock-gate copy on it has its clock pin on no net; longest core chain 8,710 flops (0.04% above the mean of 8,706) | not run | `tests/scan/run.sh` on `fp10`, `mgu_top_route_12` |
+| Top planned size | 80,000 cells, synthesis may hold 1.5 times | 79,895 cells synthesized (`fp11`), size check passes | same netlist | `signoff --only size` on `fp11`, `mgu_top_route_13`, 58d0e83 |
+| Top strip | about 6:1 | 1,616.6 x 270 um (5.99:1), channels 9.95 um (as routed on `fp10`; `fp11` has the same outline and floorplan) | the base outline | `make check-top-physical` on `fp10`, `mgu_top_route_12` |
+| Top setup at SS after placement | no worse than -44 ps | -11.7 ps on trial `fp11` (4 endpoints, TNS -31.6 ps, response spine to a request allocator's credit counter) | | `make top-timing` on `fp11`, `mgu_top_route_13`, 58d0e83 |
+| Top setup and hold after the tree | at least 0 | -24.8 ps setup, -99.9 ps hold (TNS -7.46 ns) after the tree step's repair (placement parasitics) | | `mgu_top_route_13`, trial `fp11`, 58d0e83 |
+| Top clock slew | at most 60 ps at TT (sign-off); 45 ps at SS at the leaves (flow's aim) | not run on `fp11`; routed `fp10` (RTL of 13196e9): 110.4 ps at TT on 179 of 28,646 clock pins (`u_req_xbar` allocator slots) | | `--only clocks` on `fp10`, `mgu_top_route_12` |
+| Top port registers' clock | at most 44.4 ps from the mean | `fp11`: within 24.5 ps of the mean after the tree (placement parasitics, 201 delay buffers); routed `fp10` (RTL of 13196e9): 85.0 ps from the mean at SS, 78.0 TT, 74.1 FF (552 of 1,713 over at SS, the latest `u_list_dist/port_taken`); own check (max less min, limit 30 ps): 1,720 registers 764.8 to 911.0 ps at SS, 146.2 ps apart | clock tree frozen | `mgu_top_route_13`; `--only clocks` and `make check-top-physical` on `fp10`, `mgu_top_route_12` |
+| Top global routing | no overflow | `fp11`: 0 overflow in the first route (3,584,916 um), the router's congestion warning after the slew repair's incremental routes (count not reported); setup +0.1 ps and hold -78.7 ps (TNS -163.1 ps, list-input skid registers) on the router's parasitics after repair | | `mgu_top_route_13`, trial `fp11`, 58d0e83 |
+| Top detailed routing | no violation | `fp11` not routed in detail; `fp10` (RTL of 13196e9): 0 violations after 6 iterations (48,542 in the first), 2 h 24 min at 14 threads, 41.4 GB | not routed | `mgu_top_route_12`, trial `fp10` |
+| Top setup and hold, routed (sign-off's timing checks) | at least 0 | not run on `fp11`; `fp10` (RTL of 13196e9): -129.4 ps setup (SS, 296 endpoints, TNS -10.96 ns), hold -79.9 ps (SS), -85.9 ps (FF), 1,031 slew pins over at SS | not routed | `--only parasitics,slack,electrical` on `fp10`, `mgu_top_route_12` |
+| Top sign-off | SIGNOFF PASS | no whole run on `fp11` or `fp10`; the last, on `fp6` (the RTL before 13196e9), ended SIGNOFF FAIL with every miss pending | no run | `mgu_top_route_08`, 81aa4c4 |
+| Top static IR drop | at most 2% | not run on `fp11` (on `fp10` sign-off's power check stopped at its workload, which fails on that netlist's nine unclocked registers); on `fp6` (the RTL before 13196e9) sign-off 7.66% VDD, 7.31% VSS (tool row) and own check 1.18% VDD, 1.17% VSS | not run | `mgu_top_route_08`; `mgu_top_ir_01`, 160806d |
+| Flat timing, both levels | at least 0 | not run on `fp11` or `fp10`; on `fp9r6` (the RTL before 13196e9) func SS -69.4 ps setup, func FF hold -104.2 ps, and the slice pins' flat and hierarchical slacks up to about 68 ps apart | not run | `make flat-timing` on `fp9r6`, `mgu_top_repair_05`, ef42468 |
+| Scan chains | every chain passes; longest core chain within 15% of their mean | not run on `fp11`; `fp10` (RTL of 13196e9): 9 of 10 chains pass (78,415 flops); chain 4 fails, since a clock-gate copy on it has its clock pin on no net; longest core chain 8,710 flops (0.04% above the mean of 8,706) | not run | `tests/scan/run.sh` on `fp10`, `mgu_top_route_12` |
 | Protocol models | pass, each old rule failing | pass (11.75 M and 1.28 M states) | same RTL | `make model`, 38369d8 |
 
 The SRAM timing rests on the kit's single fakeram Liberty view with a 10%
@@ -116,47 +107,42 @@ derate, as `signoff` notes, so every SRAM path's figure is an estimate.
 
 ## Open
 
-- **Top timing on `fp10`** (`signoff/pending`, rows slack, clocks,
-  electrical; run `mgu_top_route_12`): setup misses by 129.4 ps at SS on
-  the list and configuration trees' east hop, launched under tap 7 (clock
-  at 955.0 ps) and captured under tap 14 (757.5 ps), through `BUFx3`
-  repeaters driving 18 to 34 fF of routed wire, as on `fp9` before its
-  repairs; hold misses by up to 85.9 ps on the request crossbar
-  allocators' scan hops, which the hold repair at global route left at
-  -30.2 ps on its own parasitics; 1,031 pins are over the slew limit at SS.
-  The post-route repair `fp10r` ran its first session (12 minutes at 5
-  threads: 466 slew buffers, 203 hold buffers, 2,313 cells changed; setup
-  0.0 ps and hold -6.4 ps with the changed nets on placement estimates);
-  its detailed route took 51 minutes for the first iteration (59,058
-  violations, 39.0 GB) and was stopped in the second, since it could not
-  end within the session; `6_repair_grt.odb` is kept. The earlier
-  trials' repairs (runs `mgu_top_repair_03` to `mgu_top_repair_06`, RTL
-  before 13196e9) reached -23.1 ps of setup at
-  best, but their port alignment and leaf splits under tap 7 cost hold
+- **Top layout on the current RTL**: trial `fp11` has reached the global
+  route (run `mgu_top_route_13`); its detailed route (about 2 h 30 min
+  alone on the machine), post-route repair (`make top-repair`), sign-off
+  timing and clock checks, scan test and a whole sign-off run are next.
+- **Top timing** (`signoff/pending`, rows slack, clocks, electrical; last
+  measured on `fp10`, RTL of 13196e9, run `mgu_top_route_12`): setup
+  missed by 129.4 ps at SS on the list and configuration trees' east hop,
+  launched under tap 7 (clock at 955.0 ps) and captured under tap 14
+  (757.5 ps), through `BUFx3` repeaters driving 18 to 34 fF of routed
+  wire; hold by up to 85.9 ps on the request crossbar allocators' scan
+  hops; 1,031 pins over the slew limit at SS. The first session of
+  `fp10`'s post-route repair took setup to 0.0 ps and hold to -6.4 ps
+  with the changed nets on placement estimates (466 slew and 203 hold
+  buffers, 2,313 cells changed). The earlier trials' repairs (runs
+  `mgu_top_repair_03` to `mgu_top_repair_06`) reached -23.1 ps of setup
+  at best, but their port alignment and leaf splits under tap 7 cost hold
   (to -211.1 ps); the skew between far taps comes from about 830 ps of
   insertion under 5% derates, which a faster trunk would shorten.
 - **Clock pins on no net**: on `fp10` the tree builder left one clock-gate
   copy's `CLK` on no net (nine registers unclocked, scan chain 4 broken),
   although it had counted the pin among tap 8's sinks; its cause inside
   the tree builder was not traced. `flow/scripts/clock_sink_check.tcl`
-  now joins such pins to the nearest leaf net after the tree and in the
-  post-route repair. Sign-off's `structure` check names the pin on no net
-  and its `crossings` check the nine unclocked registers (their other
-  items pass on `fp10`'s final netlist, the narrowed reset entries among
-  them); its timing checks do not name them.
-- **Global route's hold repair**: it is meant to stop after 500 moves, but
-  the resizer's `-max_iterations` does not bind its hold loop, which spent
-  70 minutes and 483 buffers on `fp10` with its worst endpoint held at
-  -30.2 ps (run `mgu_top_route_11`). Left as it is, so that `fp10`
-  rebuilds from its commit.
-- **Top clocks** (`fp10`, run `mgu_top_route_12`): port registers up to
+  joins such pins to the nearest leaf net after the tree and in the
+  post-route repair; on `fp11` it found none after the tree.
+- **Global route's hold repair** now repairs hold to no margin
+  (`TOP_GRT_HOLD_MARGIN`, 5f3ec48): on `fp10`, to the flow's 10 ps, it
+  spent 46 of its 70 minutes on endpoints between 0 and that margin with
+  the total slack unchanged, and its move cap did not bind.
+- **Top clocks** (last measured on `fp10`, run `mgu_top_route_12`): port registers up to
   85.0 ps from their mean at SS (552 of 1,713 over 44.4 ps; the list
   distributor late, the latest at 911.0 ps against a mean of 826.0 ps),
   and clock slew of 110.4 ps at TT on 179 pins under the request
   crossbar's allocators. The tree step had left them within 27.0 ps on
   placement parasitics, so the routed tree departs from its estimate by
   about 60 ps; the post-route repair aims them at the mean again.
-- **Flat timing** has not run on `fp10`. On the earlier trials the slices'
+- **Flat timing** has not run on `fp11` or `fp10`. On the earlier trials the slices'
   timing views hid a setup miss into slice 7's reorder buffer, and the
   slice pins' flat and hierarchical slacks differed by up to about 68 ps:
   `write_timing_model` leaves the derates out, so the slices' setup and
@@ -170,7 +156,7 @@ derate, as `signoff` notes, so every SRAM path's figure is an estimate.
   `mgu_top_repair_05`). Neither a cap on glibc's arenas nor jemalloc
   lowered it. The repair's route unroutes the crossbar allocators'
   scan-flop nets first, after which DRT-1231 has not recurred.
-- **ECO revision of the top**: not run on `fp10`. On `fp9r` (RTL before
+- **ECO revision of the top**: not run on `fp11` or `fp10`. On `fp9r` (RTL before
   13196e9) the moved result outputs missed setup by 169.5 ps, `res_tready`
   by 173.9 ps and the list inputs by 233.7 ps on global-route parasitics
   (run `mgu_top_eco_rev_03`); its detailed route, equivalence and the
@@ -183,6 +169,10 @@ derate, as `signoff` notes, so every SRAM path's figure is an estimate.
   sign-off 1.6d (run `mgu_top_ir_02`); the project's own check
   (`make check-top-ir`) spreads it and finds 1.18% against 2%. Both have
   run on the top of run `mgu_top_route_08` only (RTL before 13196e9).
+  Tried again on `fp10` with sign-off 1.6d, the drop analysis did not
+  run: sign-off's power check, which gives it the activity, stopped on
+  its workload, which fails on `fp10`'s final netlist (its nine
+  unclocked registers; run `mgu_top_route_13`).
 - **Bench:** `final_hold` fails on the current RTL as a listed miss, since
   no traffic now reaches the state it was written for (the final beat
   pending while a lane holds a row), so the final-beat term of the lanes'
@@ -190,9 +180,9 @@ derate, as `signoff` notes, so every SRAM path's figure is an estimate.
   13196e9 it fails with no final beat for its query 1: query 0 ends only
   once its rows are taken, so query 1's segment, offered before that end
   against the fill rule, goes to query 0 (run `mgu_top_rtl_01`). The
-  weaknesses of the four tests added at 13196e9 are listed in that run's
-  record. The probed runs are outside sign-off's twelve bench runs.
-- **Scan:** on `fp10` nine of the ten balanced chains pass the shift
+  weaknesses of the four tests added at 13196e9 and the three added at
+  edea52b are listed in records `mgu_top_rtl_01` and `mgu_top_rtl_02`. The probed runs are outside sign-off's twelve bench runs.
+- **Scan:** not run on `fp11`; on `fp10` nine of the ten balanced chains pass the shift
   simulation and chain 4 fails on the unclocked clock-gate copy (longest
   core chain 8,710 flops). The stitch by place joins slice 7's chain end to a top register about
   1.2 ns of path away; the functional mode declares setup through the
@@ -237,12 +227,13 @@ the flow writes several gigabytes there.
 Run time, from the logs of the runs named: the slice takes about an hour
 from synthesis to GDS at 6 threads, 48 minutes of it in detailed routing
 (run `mgu_slice_route_06`), and its whole sign-off run about 30 minutes.
-The top (trial `fp10`, runs `mgu_top_route_11` and `mgu_top_route_12`)
-takes about 5 h 25 min to GDS: synthesis 3 minutes, floorplan and
-placement 15 minutes and the tree 14 minutes at 8 threads, global routing
-and its repair 2 h 13 min at 8 threads (70 minutes of it in the uncapped
-hold repair), detailed routing 2 h 24 min at 14 threads (41.4 GB, and it
-must run alone), and the final database and GDS 7 minutes. The
+The top takes about 5 h 15 min to GDS: on trial `fp11` (run
+`mgu_top_route_13`) synthesis 3 minutes, floorplan and placement 14
+minutes, the tree 27 minutes and global routing with its repair 1 h 56
+min at 8 threads (56 minutes of it in slew repair, 27 in hold repair),
+and on `fp10` (run `mgu_top_route_12`) detailed routing 2 h 24 min at 14
+threads (41.4 GB, and it must run alone) and the final database and GDS
+7 minutes. The
 post-route repair's first session takes 7 to 18 minutes, and its
 detailed route 54 to 87 minutes at 14 threads (38 to 40 GB; runs
 `mgu_top_repair_03` to `mgu_top_repair_06`). Sign-off's timing checks on
