@@ -131,9 +131,10 @@ of the interface can see it there; 160 such tries raised no error.
 On the RTL of 58d0e83 all twelve runs pass (``signoff run
 signoff/mgu_top.toml --only bench``, 16 of 16 items); on the RTL of
 4f798b2 only ``stalls`` and ``reset_fabric`` fail, each from its new part
-alone. The ``stalls`` run grows from 22,851 to 58,205 cycles and
-``reset_fabric`` from 67,752 to 71,223; the bench's simulation time went
-from 12.9 s to between 14.3 and 15.9 s on a loaded machine.
+alone. With ``busy_start`` as well, sign-off's ``rtl_simulation_s`` for the
+twelve runs was 18.2 s at commit edea52b (5 jobs, beside other work),
+against 12.9 s before the new tests; ``stalls`` grows from 22,851 to
+76,254 cycles and ``reset_fabric`` from 67,752 to 71,223.
 
 Weaknesses
 ----------
