@@ -79,6 +79,27 @@ The tree's setup repair and the global route's slew repair (``repair_design``,
 about twice ``fp10``'s time on about the same work; the cause was not
 looked for.
 
+Detailed route
+--------------
+
+From the kept global route, alone on the machine:
+
+.. code-block:: text
+
+   make top-route TOP_VARIANT=fp11 TOP_CPUS=0-13 TOP_THREADS=14
+   make top-final top-gds TOP_VARIANT=fp11 TOP_CPUS=0-13 TOP_THREADS=14
+
+.. code-block:: text
+
+   violations by iteration: 48,796  7,016  4,829  122  5  0
+   iteration 0: 43 min 19 s, iteration 1: 52 min 53 s
+   detailed_route 2 h 0 min; whole step 2 h 7 min 13 s, peak 41.3 GB (RSS), 14 threads
+   total wire length 3,351,429 um; 0 antenna violations
+
+Against ``fp10`` (record ``mgu_top_route_12``) the first iteration starts
+from about the same count (48,542) and the step ends 17 minutes sooner;
+the global route's congestion warning left no mark on the detailed route.
+
 Sign-off's drop analysis, tried again
 -------------------------------------
 
@@ -101,6 +122,6 @@ tried again on ``fp11``.
 Not run
 -------
 
-The detailed route, the post-route repair, sign-off's timing and clock
-checks, the scan test and a whole sign-off run have not run on ``fp11``
-at this record's commit. ``5_1_grt.odb`` is kept for the detailed route.
+The post-route repair, sign-off's timing and clock checks, flat timing,
+the top's own physical checks and a whole sign-off run have not run on
+``fp11`` at this record's commit; the routed database is kept for them.

@@ -44,9 +44,10 @@ does not change them unless a row names it.
   (port registers within 24.5 ps of the mean, setup -24.8 ps and hold
   -99.9 ps after the tree's repair) and routed globally (run
   `mgu_top_route_13`: setup +0.1 ps and hold -78.7 ps on the router's
-  parasitics). It has not been routed in detail, repaired after
-  routing or timed by sign-off, so no sign-off figure of the top below
-  is of the current RTL.
+  parasitics), then routed in detail with 0 violations (2 h 7 min at 14
+  threads, 41.3 GB). It has not been repaired after routing or timed by
+  sign-off, so no sign-off timing figure of the top below is of the
+  current RTL.
 - The earlier trials stay in their records: `fp10` (RTL of 13196e9,
   routed to GDS, runs `mgu_top_route_11` and `mgu_top_route_12`, with
   its first post-route repair `fp10r`, whose route was not resumed once
@@ -94,7 +95,7 @@ does not change them unless a row names it.
 | Top clock slew | at most 60 ps at TT (sign-off); 45 ps at SS at the leaves (flow's aim) | not run on `fp11`; routed `fp10` (RTL of 13196e9): 110.4 ps at TT on 179 of 28,646 clock pins (`u_req_xbar` allocator slots) | | `--only clocks` on `fp10`, `mgu_top_route_12` |
 | Top port registers' clock | at most 44.4 ps from the mean | `fp11`: within 24.5 ps of the mean after the tree (placement parasitics, 201 delay buffers); routed `fp10` (RTL of 13196e9): 85.0 ps from the mean at SS, 78.0 TT, 74.1 FF (552 of 1,713 over at SS, the latest `u_list_dist/port_taken`); own check (max less min, limit 30 ps): 1,720 registers 764.8 to 911.0 ps at SS, 146.2 ps apart | clock tree frozen | `mgu_top_route_13`; `--only clocks` and `make check-top-physical` on `fp10`, `mgu_top_route_12` |
 | Top global routing | no overflow | `fp11`: 0 overflow in the first route (3,584,916 um), the router's congestion warning after the slew repair's incremental routes (count not reported); setup +0.1 ps and hold -78.7 ps (TNS -163.1 ps, list-input skid registers) on the router's parasitics after repair | | `mgu_top_route_13`, trial `fp11`, 58d0e83 |
-| Top detailed routing | no violation | `fp11` not routed in detail; `fp10` (RTL of 13196e9): 0 violations after 6 iterations (48,542 in the first), 2 h 24 min at 14 threads, 41.4 GB | not routed | `mgu_top_route_12`, trial `fp10` |
+| Top detailed routing | no violation | `fp11`: 0 violations after 6 iterations (48,796 in the first), 3,351,429 um, 0 antenna violations, 2 h 7 min at 14 threads, 41.3 GB | not routed | `mgu_top_route_13`, trial `fp11`, 58d0e83 |
 | Top setup and hold, routed (sign-off's timing checks) | at least 0 | not run on `fp11`; `fp10` (RTL of 13196e9): -129.4 ps setup (SS, 296 endpoints, TNS -10.96 ns), hold -79.9 ps (SS), -85.9 ps (FF), 1,031 slew pins over at SS | not routed | `--only parasitics,slack,electrical` on `fp10`, `mgu_top_route_12` |
 | Top sign-off | SIGNOFF PASS | no whole run on `fp11` or `fp10`; the last, on `fp6` (the RTL before 13196e9), ended SIGNOFF FAIL with every miss pending | no run | `mgu_top_route_08`, 81aa4c4 |
 | Top static IR drop | at most 2% | not run on `fp11` (on `fp10` sign-off's power check stopped at its workload, which fails on that netlist's nine unclocked registers); on `fp6` (the RTL before 13196e9) sign-off 7.66% VDD, 7.31% VSS (tool row) and own check 1.18% VDD, 1.17% VSS | not run | `mgu_top_route_08`; `mgu_top_ir_01`, 160806d |
@@ -107,10 +108,10 @@ derate, as `signoff` notes, so every SRAM path's figure is an estimate.
 
 ## Open
 
-- **Top layout on the current RTL**: trial `fp11` has reached the global
-  route (run `mgu_top_route_13`); its detailed route (about 2 h 30 min
-  alone on the machine), post-route repair (`make top-repair`), sign-off
-  timing and clock checks, scan test and a whole sign-off run are next.
+- **Top layout on the current RTL**: trial `fp11` is routed in detail
+  with 0 violations (run `mgu_top_route_13`); its post-route repair
+  (`make top-repair`), sign-off's timing and clock checks and a whole
+  sign-off run are next.
 - **Top timing** (`signoff/pending`, rows slack, clocks, electrical; last
   measured on `fp10`, RTL of 13196e9, run `mgu_top_route_12`): setup
   missed by 129.4 ps at SS on the list and configuration trees' east hop,
@@ -150,8 +151,8 @@ derate, as `signoff` notes, so every SRAM path's figure is an estimate.
   the views' clock-to-output tables rise about 2.7 times as steeply with
   load as the slice's own timing (runs `mgu_top_repair_04`,
   `mgu_top_repair_06`); the rest of the gap is not explained.
-- **Router time and memory**: the top's detailed route took 2 h 24 min and
-  41.4 GB at 14 threads on `fp10` and must run alone; a post-route
+- **Router time and memory**: the top's detailed route took 2 h 7 min and
+  41.3 GB at 14 threads on `fp11` (2 h 24 min on `fp10`) and must run alone; a post-route
   repair's route took 38 to 40 GB (runs `mgu_top_route_10`,
   `mgu_top_repair_05`). Neither a cap on glibc's arenas nor jemalloc
   lowered it. The repair's route unroutes the crossbar allocators'
@@ -227,13 +228,13 @@ the flow writes several gigabytes there.
 Run time, from the logs of the runs named: the slice takes about an hour
 from synthesis to GDS at 6 threads, 48 minutes of it in detailed routing
 (run `mgu_slice_route_06`), and its whole sign-off run about 30 minutes.
-The top takes about 5 h 15 min to GDS: on trial `fp11` (run
+The top takes about 4 h 55 min to GDS: on trial `fp11` (run
 `mgu_top_route_13`) synthesis 3 minutes, floorplan and placement 14
 minutes, the tree 27 minutes and global routing with its repair 1 h 56
 min at 8 threads (56 minutes of it in slew repair, 27 in hold repair),
-and on `fp10` (run `mgu_top_route_12`) detailed routing 2 h 24 min at 14
-threads (41.4 GB, and it must run alone) and the final database and GDS
-7 minutes. The
+detailed routing 2 h 7 min at 14 threads (41.3 GB, and it must run
+alone), and the final database and GDS about 7 minutes (`fp10`, run
+`mgu_top_route_12`). The
 post-route repair's first session takes 7 to 18 minutes, and its
 detailed route 54 to 87 minutes at 14 threads (38 to 40 GB; runs
 `mgu_top_repair_03` to `mgu_top_repair_06`). Sign-off's timing checks on
