@@ -96,9 +96,35 @@ From the kept global route, alone on the machine:
    detailed_route 2 h 0 min; whole step 2 h 7 min 13 s, peak 41.3 GB (RSS), 14 threads
    total wire length 3,351,429 um; 0 antenna violations
 
+.. image:: mgu_top_route_13_routed.png
+
+The routed strip (the flow's final routing picture, scaled).
+
 Against ``fp10`` (record ``mgu_top_route_12``) the first iteration starts
 from about the same count (48,542) and the step ends 17 minutes sooner;
 the global route's congestion warning left no mark on the detailed route.
+
+Checks on the routed top
+------------------------
+
+After the final database, on cores 0 to 7:
+
+.. code-block:: text
+
+   SCAN_CPUS=0-3 tests/scan/run.sh --slice .../mgu_slice/base/6_final.odb --top .../fp11/6_final.odb
+     scan trace: 78414 flops on 10 chains; longest core chain 8710 flops, 0.04% above the mean (limit 15%)
+     scan sim: 52261 cycles in 13.3 s; scan: 10 passed, 0 failed; scan: PASS
+   signoff run signoff/mgu_top.toml --only structure,crossings,placement,grid -j4 -D results=.../fp11
+     PASS  structure    7 of 7 items passed
+     PASS  placement    4 of 4 items passed
+
+The same run's crossings and grid checks had not ended after 21 minutes
+and were stopped, to leave the machine to the project's CI run; equiv,
+rtl, routing, macros, drc, lvs, power, ir and the timing and clock checks
+were not started on ``fp11``.
+
+The clock pin that ``fp10``'s tree left on no net has no counterpart
+here: the structure check finds no undriven pin, and every chain shifts.
 
 Sign-off's drop analysis, tried again
 -------------------------------------

@@ -83,3 +83,4 @@ mgu_top_route_12_fp10,mgu_top,"fp10 (RTL of 13196e9) routed in detail, 6 iterati
 mgu_top_route_12_fp10_clocks,mgu_top,"sign-off clock checks on fp10 (1 h 26 min): port registers up to 85.0 ps from the mean at SS (552 of 1713 over 44.4 ps; u_list_dist late), 78.0 TT, 74.1 FF; clock slew 110.4 ps at TT on 179 pins; scan shift 9 of 10 chains pass (chain 4: unclocked gate copy)",,,,,,,,13196e9
 mgu_top_route_13_fp11,mgu_top,"fp11 (RTL of 58d0e83) synthesized, placed (-11.7 ps at SS, placement parasitics), tree (setup -24.8, hold -99.9 after repair; port registers within 24.5 ps of the mean), global route (0 overflow first route; congestion warning after slew repair; setup +0.1, hold -78.7 at u_list_dist/skid_beat after repair)",0.1,0,-78.7,0,,,79895,58d0e83 (global route with the flow of 5f3ec48)
 mgu_top_route_13_fp11_route,mgu_top,"fp11 (RTL of 58d0e83) routed in detail, 6 iterations (48,796 7,016 4,829 122 5 0), 0 violations, 0 antenna violations, 3,351,429 um (2 h 7 min, 41.3 GB at 14 threads); final database",,,,0,0,,79895,58d0e83
+mgu_top_route_13_fp11_checks,mgu_top,"fp11 routed: scan shift test 10 of 10 chains pass (78,414 flops, longest core chain 8,710, 0.04% above the mean); sign-off structure 7 of 7 and placement 4 of 4 pass; crossings and grid stopped unfinished",,,,,,,,58d0e83

@@ -45,9 +45,11 @@ does not change them unless a row names it.
   -99.9 ps after the tree's repair) and routed globally (run
   `mgu_top_route_13`: setup +0.1 ps and hold -78.7 ps on the router's
   parasitics), then routed in detail with 0 violations (2 h 7 min at 14
-  threads, 41.3 GB). It has not been repaired after routing or timed by
-  sign-off, so no sign-off timing figure of the top below is of the
-  current RTL.
+  threads, 41.3 GB). On it sign-off's structure and placement checks
+  pass (its other checks have not run on `fp11`), and the scan shift
+  test passes on all ten chains. It has not been
+  repaired after routing or timed by sign-off, so no sign-off timing
+  figure of the top below is of the current RTL.
 - The earlier trials stay in their records: `fp10` (RTL of 13196e9,
   routed to GDS, runs `mgu_top_route_11` and `mgu_top_route_12`, with
   its first post-route repair `fp10r`, whose route was not resumed once
@@ -100,7 +102,7 @@ does not change them unless a row names it.
 | Top sign-off | SIGNOFF PASS | no whole run on `fp11` or `fp10`; the last, on `fp6` (the RTL before 13196e9), ended SIGNOFF FAIL with every miss pending | no run | `mgu_top_route_08`, 81aa4c4 |
 | Top static IR drop | at most 2% | not run on `fp11` (on `fp10` sign-off's power check stopped at its workload, which fails on that netlist's nine unclocked registers); on `fp6` (the RTL before 13196e9) sign-off 7.66% VDD, 7.31% VSS (tool row) and own check 1.18% VDD, 1.17% VSS | not run | `mgu_top_route_08`; `mgu_top_ir_01`, 160806d |
 | Flat timing, both levels | at least 0 | not run on `fp11` or `fp10`; on `fp9r6` (the RTL before 13196e9) func SS -69.4 ps setup, func FF hold -104.2 ps, and the slice pins' flat and hierarchical slacks up to about 68 ps apart | not run | `make flat-timing` on `fp9r6`, `mgu_top_repair_05`, ef42468 |
-| Scan chains | every chain passes; longest core chain within 15% of their mean | not run on `fp11`; `fp10` (RTL of 13196e9): 9 of 10 chains pass (78,415 flops); chain 4 fails, since a clock-gate copy on it has its clock pin on no net; longest core chain 8,710 flops (0.04% above the mean of 8,706) | not run | `tests/scan/run.sh` on `fp10`, `mgu_top_route_12` |
+| Scan chains | every chain passes; longest core chain within 15% of their mean | `fp11`: all 10 chains pass the shift simulation (78,414 flops, 52,261 shift cycles), longest core chain 8,710 flops (0.04% above the mean); `fp10` (RTL of 13196e9): 9 of 10 chains pass (78,415 flops); chain 4 fails, since a clock-gate copy on it has its clock pin on no net; longest core chain 8,710 flops (0.04% above the mean of 8,706) | not run | `tests/scan/run.sh` on `fp11`, `mgu_top_route_13`; on `fp10`, `mgu_top_route_12` |
 | Protocol models | pass, each old rule failing | pass (11.75 M and 1.28 M states) | same RTL | `make model`, 38369d8 |
 
 The SRAM timing rests on the kit's single fakeram Liberty view with a 10%
@@ -183,7 +185,7 @@ derate, as `signoff` notes, so every SRAM path's figure is an estimate.
   against the fill rule, goes to query 0 (run `mgu_top_rtl_01`). The
   weaknesses of the four tests added at 13196e9 and the three added at
   edea52b are listed in records `mgu_top_rtl_01` and `mgu_top_rtl_02`. The probed runs are outside sign-off's twelve bench runs.
-- **Scan:** not run on `fp11`; on `fp10` nine of the ten balanced chains pass the shift
+- **Scan:** on `fp11` all ten chains pass; on `fp10` nine of the ten balanced chains pass the shift
   simulation and chain 4 fails on the unclocked clock-gate copy (longest
   core chain 8,710 flops). The stitch by place joins slice 7's chain end to a top register about
   1.2 ns of path away; the functional mode declares setup through the
