@@ -84,3 +84,6 @@ mgu_top_route_12_fp10_clocks,mgu_top,"sign-off clock checks on fp10 (1 h 26 min)
 mgu_top_route_13_fp11,mgu_top,"fp11 (RTL of 58d0e83) synthesized, placed (-11.7 ps at SS, placement parasitics), tree (setup -24.8, hold -99.9 after repair; port registers within 24.5 ps of the mean), global route (0 overflow first route; congestion warning after slew repair; setup +0.1, hold -78.7 at u_list_dist/skid_beat after repair)",0.1,0,-78.7,0,,,79895,58d0e83 (global route with the flow of 5f3ec48)
 mgu_top_route_13_fp11_route,mgu_top,"fp11 (RTL of 58d0e83) routed in detail, 6 iterations (48,796 7,016 4,829 122 5 0), 0 violations, 0 antenna violations, 3,351,429 um (2 h 7 min, 41.3 GB at 14 threads); final database",,,,0,0,,79895,58d0e83
 mgu_top_route_13_fp11_checks,mgu_top,"fp11 routed: scan shift test 10 of 10 chains pass (78,414 flops, longest core chain 8,710, 0.04% above the mean); sign-off structure 7 of 7 and placement 4 of 4 pass; crossings and grid stopped unfinished",,,,,,,,58d0e83
+mgu_top_route_14_fp11r_grt,mgu_top,"fp11r: post-route repair of fp11, first session (12 min at 8 threads): 193 clock-leaf copies, port registers to within 63.9 ps of the mean, 396 slew and 86 hold buffers, 1839 cells changed; setup -9.0, hold -12.9 with the changed nets on placement estimates",-9.0,,-12.9,,,,,d8f21d6
+mgu_top_route_14_fp11r_route,mgu_top,"fp11r detailed route: iterations 54,869 and 3,833 violations (1 h 21 min, 39.4 GB at 14 threads), DRT-1231 at u_result/g_lane[0].u_stage/data_out[87] SI in the third; stopped 14 minutes into the retry",,,,,,,,d8f21d6
+mgu_top_route_14_fp11_signoff,mgu_top,"fp11 routed, no post-route repair: whole sign-off run SIGNOFF OPEN, 25 checks pass (open slack, clocks, electrical, ir); setup -63.6 SS, hold -86.3 SS / -70.0 FF at the list inputs, port registers 77.0 ps from the mean, clock slew 91.2 ps TT, 955 slew pins over at SS, drop 7.66% VDD",-63.6,-1305,-86.3,0,0,,79895,58d0e83
